@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------
+#  Makefile    build, test and sign-off targets of teak_ct
+# ----------------------------------------------------------------------
+
+SHELL    := /bin/bash
+CONFIG   := signoff/teak_ct.toml
+PYTHON   ?= python3
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
+.PHONY: ci ci-function ci-flow bench function pytest model
+
+# ======================================================================
+#  Continuous integration
+# ======================================================================
+# The functional checks and the flow run side by side.
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function: function pytest
+
+ci-flow: check-place early check-floorplan
+
+# ======================================================================
+#  Function
+# ======================================================================
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+
+pytest:
+	$(PYTHON) -m pytest -q tests
+
+model:
+	$(MAKE) -C model
+
+# ======================================================================
+#  Physical flow
+# ======================================================================
+include flow/flow.mk

@@ -1,0 +1,240 @@
+.. ===========================================================================
+.. design_review.rst  Review findings on the teak_ct plan
+.. ===========================================================================
+
+=====================
+Teak-CT Design Review
+=====================
+
+----------------
+1. Plan review
+----------------
+
+The plan of teak_ct was reviewed against the requirements before design work
+began. Concrete cases were worked through it step by step, covering area and
+pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Every fault
+below was shown with its failing case, and the plan was fixed before the RTL
+was written. The findings are listed below, most severe first, with the test
+or run that covers each fix. Run names in quotes are testbench runs
+(Teak-CT Specification, section 13.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A dead neighbour stops returning credits. The transmitter feeding it
+       waits at zero, the diagonal scheduler stops all four outputs, the row
+       halves stay held, and within about two frame periods every live chip
+       holds ``in_ready`` low.
+     - high
+     - A transmitter without credit for longer than LINK_TIMEOUT marks its
+       link down and drops its traffic, and the host can disable a link. One
+       dead neighbour costs only its own sources, which are zero-filled and
+       flagged.
+     - "dead_neighbour"
+   * - R2
+     - While idle, the first of two back-to-back flits is taken by the free
+       input register before the wake reaches the root gate, and the first
+       gated edge writes only the second. The flit, its credit and the flit
+       pairing are lost, and the ingress loses its first word the same way.
+     - high
+     - The first gated stage behind each free input register opens
+       combinationally on that register's valid bit. The credit inputs and
+       counters stay on the free clock.
+     - "wake_idle"
+   * - R3
+     - The farthest sinks lay 3.8 to 3.9 mm from the clock pin, and with a
+       divider flop in the divided trees the far gated sink came to 3.6 ns,
+       about 4 ns with one leaf buffer, against the 3.5 ns limit.
+     - high
+     - The divided clocks come from root gates, so no divider flop sits in any
+       tree and every tree has the same cells. The south banks turn to R180
+       and the packer gathers in the middle of the south channel, which
+       brings the farthest sink to about 3.4 mm and the budget to 3.06 ns.
+     - trial tree at placement, at ss with and without derate, and the clock
+       script on every routed run
+   * - R4
+     - A source late at its row-mate is zero-filled there and sent on time to
+       the destination. The column header named only source columns, so the
+       destination emitted zeros with the late flag clear, for twelve of the
+       sixteen sources.
+     - medium
+     - The column header carries the sender's four row-bank late flags, and
+       each output flag is the OR of that flag and the column-hop flag.
+     - "late_sources"
+   * - R5
+     - Reset stopped the divider flops first, so clk_half and clk_quarter
+       stopped with ``bf_valid`` still high, and the first ``bf_clk`` edge
+       after release delivered a stale word with no header.
+     - medium
+     - During reset the divided gates open on every cycle, so every domain is
+       reset within a few edges and no clock stops first. The domain resets
+       are held for two clk_quarter periods after the divided clocks restart.
+     - "reset_phases"
+   * - R6
+     - A chip that leaves reset before its neighbour returns its initial
+       credits while the neighbour's counters are still in reset, and they
+       are lost for good.
+     - medium
+     - Initial credits start 64 clk_root cycles after reset ends, and the
+       releases of all chips must lie within 48 cycles.
+     - "reset_skew", ``model/link.m``
+   * - R7
+     - While the output is busy with frames, a read response gets its first
+       slot about 1,550 clk_root cycles after the read. A burst of reads
+       overflows a short queue, stalls the ingress for about a frame, and the
+       chip is zero-filled at every other chip.
+     - medium
+     - An eight-entry response queue and a host limit of eight outstanding
+       reads. A ninth read holds ``in_ready`` low and nothing is lost.
+     - "config_reads"
+   * - R8
+     - Idle enable registers on an early clock branch (about 1.1 ns), fed from
+       registers at 3.2 ns, give clk_root paths 2 ns of skew against the
+       0.6 ns limit.
+     - medium
+     - The enable registers are ordinary clk_root registers. The gating check
+       still keeps about 9 ns of slack.
+     - skew per domain from the clock script, and the gating slack at sign-off
+   * - R9
+     - The unit estimates sum to about 24,000 placed cells at a buffer depth
+       of 32 and about 33,000 at 64, short of the planned 35,000.
+     - medium
+     - RX_DEPTH is set within 16 to 64 after the first synthesis. If 64 still
+       falls short, the planned size is corrected in the specification, and
+       no logic is added to reach it.
+     - cell count of the first synthesis and placement, recorded in
+       ``runs/`` with the depth chosen
+   * - R10
+     - The two link budgets of 7.3 ns exceed one period together, so the
+       credit round trip is at least 16 cycles with the adapter stages, and
+       a depth of 16 has no margin.
+     - low
+     - The round trip is stated with its adapter stages. The scheduler stalls
+       all outputs together when a column transmitter runs short, and a frame
+       still fits in its period for round trips up to about 30 cycles.
+     - "round_trip rt=16", "round_trip rt=24"
+   * - R11
+     - Ten pins on each side face of an end bank are reachable only through a
+       1 um core margin.
+     - low
+     - A channel of about 30 um under a placement blockage between each end
+       bank and the core's side edge.
+     - floorplan check at placement, and routing without an open or DRC
+       marker at those pins
+   * - R12
+     - Divider flops clocked from the ``clk_root`` pin see no scan_clk in
+       shift mode, which breaks full scan.
+     - low
+     - Removed with R3. The divide counter is an ordinary clk_root register on
+       a scan chain.
+     - scan shift simulation through every chain of the final netlist
+
+------------------
+2. Second review
+------------------
+
+A second review of the plan worked six further cases through it by reading
+alone. Every case held for the plan as written, and each is fixed in the
+specification. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One chip is reset with its six neighbours, as the plan allowed. A
+       neighbour then returns its initial credits to a chip outside the reset
+       whose counter is already full, which can overflow the receive buffer,
+       while the credits owed in the other direction are never sent again and
+       that live link times out.
+     - high
+     - Only whole-array resets are supported, and the integration notes say
+       so. A link reset handshake was not added, because the array is reset
+       as a whole between observations and a handshake would add a state to
+       every link for a case that the array does not need.
+     - ``model/link.m``, configurations link-lone-rx and link-lone-tx, which
+       must fail
+   * - S2
+     - In reset the divided gates open on every cycle, so ``bf_clk`` ran at
+       75 MHz and clocked the beamformer at four times its rated speed, and a
+       24 ns output budget cannot fit the 13.333 ns period. Timing passes
+       because ``bf_clk`` is only defined at 53.332 ns.
+     - high
+     - ``bf_clk`` has its own root gate, closed in reset and reopened on the
+       divided phase with the first clk_quarter edge out of reset, so its
+       period is never shorter than 53.332 ns.
+     - "reset_phases", which measures every ``bf_clk`` period, in reset too
+   * - S3
+     - After a neighbour dies, its row-mates stall for a link timeout and fall
+       about a frame behind. A column deadline short enough for full rate then
+       zero-fills their live sources in every frame. One long enough to keep
+       them makes the dead chip's column-mates wait for it in every frame,
+       which leaves 81% of the required rate.
+     - high
+     - The bank of a down link is closed late at once in every frame once its
+       group's counter has started, the start of each counter is defined, and
+       COL_DEADLINE (1,400) exceeds LINK_TIMEOUT + ROW_DEADLINE (1,284) and stays below LINK_TIMEOUT + 514 (1,542).
+     - "dead_neighbour", ``model/bank.m``
+   * - S4
+     - ``bf_clk`` branched below the idle gate, so an idle count shorter than
+       the last frame stopped it with the final word still in the
+       beamformer's pipeline.
+     - medium
+     - The ``bf_clk`` root gate ignores idle. Idle stops only the packer's
+       clk_quarter branch.
+     - "resync", which checks that ``bf_clk`` runs after the last frame while
+       the block is idle
+   * - S5
+     - A new observation after idle restarts its frame numbers at 0 while
+       every bank expects the old sequence to continue. Every frame is
+       dropped, and the output stays silent until a reset.
+     - high
+     - The expected frame is zero after reset, and a FRAME_NEXT write sets the
+       expected frame of every writer, the scheduler and the packer while no
+       frame is open. The host writes it before such an observation.
+     - "resync"
+   * - S6
+     - With an idle count below 64, the block stops its gated clocks before
+       the receivers have sent their initial credits. No neighbour can send a
+       flit to wake it, and its links time out at the other chips.
+     - medium
+     - Idle entry waits until every receiver has returned its initial credits
+       and has no credit return pending, whatever the idle count.
+     - "resync", with IDLE_COUNT = 32 right after reset
+
+---------------------------
+3. Findings of the models
+---------------------------
+
+The protocol models of the Teak-CT Specification, section 13.2, found one
+further fault, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A deadline counter started only by a complete close never starts when
+       every linked bank of a group is down and the unlinked bank closes the
+       frame late. The down banks are never closed and the group deadlocks.
+     - medium
+     - The counter starts at the first close of the frame, complete or late.
+     - ``model/bank.m``, configuration bank-complete-close, which must fail

@@ -1,0 +1,975 @@
+.. ===========================================================================
+.. plan.rst  Specification of the teak_ct corner-turn block
+.. ===========================================================================
+
+=====================
+Teak-CT Specification
+=====================
+
+-----------
+1. Overview
+-----------
+
+Teak-CT is the corner-turn engine of one chip in a 4x4 array of beamformer
+chips. Every chip channelizes its own antennas into 16 slices, one for each
+chip of the array, and Teak-CT delivers every antenna of the chip's own
+sixteenth of the band to the local beamformer. A slice travels in two hops.
+The row hop carries it to the row-mate that owns its destination column, and
+the column hop carries it on to the destination chip. Every row and every
+column of the array is fully linked, so a chip has three row links and three
+column links instead of fifteen.
+
+The block is one flat level, ``teak_ct``, in sky130hd with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its main figures are listed
+below.
+
+==========================  ====================================================
+Parameter                   Value
+==========================  ====================================================
+Main clock                  clk_root, 75 MHz
+Divided clocks              clk_half 37.5 MHz, clk_quarter 18.75 MHz
+Scan clock                  scan_clk, 25 MHz
+Ingress                     one 32-bit word per clk_root cycle (2.4 Gb/s)
+Output                      one 128-bit word per clk_quarter cycle (2.4 Gb/s)
+Links                       6, 16-bit flits with credits, one flit per cycle
+Frame period                1,028 clk_root cycles (13.71 us)
+Memories                    8 SRAMs of 512 x 32 bits, two frames each
+Standard cells              35,000 placed (planned)
+Core                        about 2,980 x 2,010 um at 46% utilization
+==========================  ====================================================
+
+The SRAM macro has a Liberty model at the typical corner only. Every figure
+in this specification that rests on that model is marked (est.).
+
+---------------------------
+2. Function and data flow
+---------------------------
+
+2.1 Array and link numbering
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Chip (r, c) learns its row r and column c from the CHIP_POS register. Links
+are numbered alike on every chip. Row link k (k = 0 to 2) connects in both
+directions to chip (r, (c + k + 1) mod 4), and column link k connects to chip
+((r + k + 1) mod 4, c). The neighbour sees the same link under index 2 - k.
+
+The banks are numbered from the links. Row bank 0 holds the local slice and
+row bank k + 1 is written by row link k, so row bank j holds the words of
+source column (c + j) mod 4. Column bank 0 is written by the chip's own path
+and column bank k + 1 by column link k, so column bank j holds source row
+(r + j) mod 4.
+
+2.2 Units
+~~~~~~~~~
+
+The units are listed below in data-flow order, one module to a file, with a
+first cell estimate at a receive buffer depth of 32.
+
+=====================  ======================  =====================  =========  =====================================================
+Unit                   Module                  Clock                  Cells      Function
+=====================  ======================  =====================  =========  =====================================================
+ingress                teak_ingress            clk_root               800        input register, skid buffer, packet parser
+splitter               teak_splitter           clk_root               700        routes payload words by slice
+link transmitter x6    teak_link_tx            clk_root               6 x 350    word queue, 32-to-16 serializer, frame drop
+link receiver x6       teak_link_rx            clk_root               6 x 1,300  input register, RX_DEPTH flit buffer, credit return
+bank writer x8         teak_bank_writer        clk_half               8 x 300    frame check, half ownership, SRAM port 0
+SRAM wrapper x8        teak_sram_512x32        clk_half               0          holds the macro as ``u_sram``
+scheduler              teak_scheduler          clk_half               1,500      diagonal row-bank reads, 4x4 crossbar
+packer                 teak_packer             clk_half, clk_quarter  1,200      column-bank reads, header, bf outputs
+credit and deadline    teak_credit_deadline    clk_root               1,200      credit counters, link timeout, deadlines
+configuration          teak_config             clk_root               2,000      registers, counters, response queue
+idle detect            teak_idle               clk_root               150        traffic monitor, root gate enables
+clocks and resets      teak_clocks             all                    60         test mux, root gates, divide counter, reset staging
+=====================  ======================  =====================  =========  =====================================================
+
+The wrappers ``teak_clock_gate`` (sky130_fd_sc_hd__sdlclkp_4),
+``teak_clock_mux`` (sky130_fd_sc_hd__mux2_2) and ``teak_sync`` (two
+sky130_fd_sc_hd__dfxtp_1) hold every kit cell that the RTL instantiates.
+
+2.3 Ingress and row hop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress takes words from ``in_data`` into an input register on the free
+clk_root branch, passes them through a skid buffer and parses the packets of
+section 3.1. Data frames go to the splitter and configuration packets to the
+configuration unit.
+
+The splitter sends a header word to each of its four outputs and then each
+payload word n to the destination column c' = s mod 4 of its slice
+s = n mod 16. A word whose c' equals the chip's column c goes to row bank 0,
+and any other word goes to row transmitter k = (c' - c - 1) mod 4. Each row
+link therefore carries one payload word in four, spread evenly over the frame.
+
+A transmitter queues eight words and sends each as two flits while it holds
+credit. A receiver holds RX_DEPTH flits, pairs them into words and hands them
+to its bank writer on clk_half.
+
+2.4 Scheduler and column hop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the four row banks have closed frame G, the scheduler sends one column
+frame to each of its four outputs. Output 0 is column bank 0 and output k + 1
+is column transmitter k, so output o carries destination row (r + o) mod 4.
+All four outputs take the header word together. Then four phases p = 0 to 3
+of 64 clk_half cycles follow, and in phase p row bank j feeds output
+(j + p) mod 4 from addresses {r', i} with r' = (r + (j + p) mod 4) mod 4 and
+i = 0 to 63. Every row bank is read once in each clk_half cycle. Segment p of
+output o therefore comes from row bank (o - p) mod 4, which holds source
+column (c + o - p) mod 4.
+
+All four outputs stall together when any column transmitter that is not down
+lacks queue space, or when the writer of column bank 0 is not ready, and no
+output runs ahead of the others. A down transmitter accepts and drops its
+words. After the last word the scheduler releases the four row halves of
+frame G and moves to G + 1.
+
+2.5 Packer and output
+~~~~~~~~~~~~~~~~~~~~~
+
+When the four column banks have closed frame G, the packer sends one header
+word and 256 data words on ``bf_data``, one word per clk_quarter cycle. Lane j
+of data word t is word {t / 64, t mod 64} of column bank j, so output lane j
+carries source row (r + j) mod 4. The lane order is fixed by wiring and
+follows from the chip row in the header, and the packer does no rotation.
+
+The next frame follows without a gap when it is ready. Otherwise the packer
+sends one read response from the queue if one is waiting, and otherwise it
+leaves ``bf_valid`` low for that cycle. Read responses are therefore sent only
+between frames. After the last word of frame G the packer releases the four
+column halves, moves to G + 1 and adds one to FRAME_COUNT.
+
+-------------------------
+3. Frame and link formats
+-------------------------
+
+3.1 Ingress packets
+~~~~~~~~~~~~~~~~~~~
+
+Every packet on the ingress is a whole number of quads, where a quad is four
+32-bit words. The type is held in bits [31:28] of the first word, as listed
+below.
+
+=======  ===================  ==========  ==============================  ===================
+Type     Packet               Words       Word 0                          Word 1
+=======  ===================  ==========  ==============================  ===================
+4'h1     data frame           4 + 1,024   {4'h1, 12'h000, frame[15:0]}    ignored
+4'h2     configuration write  4           {4'h2, 20'h0, addr[7:0]}        write data [31:0]
+4'h3     configuration read   4           {4'h3, 20'h0, addr[7:0]}        ignored
+other    unknown              4           any                             ignored
+=======  ===================  ==========  ==============================  ===================
+
+Words 2 and 3 of every header quad are ignored, and the zero fields of word 0
+are not checked. An unknown quad is dropped and counted in ERR_COUNT, and the
+next quad is parsed as a new packet. Payload word n (0 to 1,023) of a data
+frame equals 16i + s and holds four complex samples of 4 + 4 bits of slice s
+(0 to 15) and sample group i (0 to 63). Slice s is destined for chip
+(s / 4, s mod 4). The block never looks inside a payload word.
+
+3.2 Row link frames
+~~~~~~~~~~~~~~~~~~~
+
+A row link frame is one header word followed by 256 payload words. The header
+holds the frame number in bits [15:0] and zero in bits [31:16]. In a frame
+sent to destination column c', payload word m = 4i + r' is the ingress word of
+slice 4r' + c' and group i, so the row frame keeps the ingress order of its
+256 words.
+
+3.3 Column link frames
+~~~~~~~~~~~~~~~~~~~~~~
+
+A column link frame is one header word followed by four segments of 64
+payload words. Word i of segment g is sample group i of the destination
+chip's slice from the source chip in the segment's source column. The header
+fields are listed below. The scheduler sends the same frame to column bank 0.
+
+===========  ====================================================================
+Bits         Content
+===========  ====================================================================
+[15:0]       frame number
+[17:16]      source column of segment 0
+[19:18]      source column of segment 1
+[21:20]      source column of segment 2
+[23:22]      source column of segment 3
+[27:24]      row-hop late flags of the sender, bit sc for absolute source column sc
+[31:28]      zero
+===========  ====================================================================
+
+3.4 Flits and credits
+~~~~~~~~~~~~~~~~~~~~~
+
+Each 32-bit link word travels as two 16-bit flits, bits [15:0] first, so a
+link frame is 514 flits. A flit is one clk_root cycle with ``*_tx_valid``
+high and the flit on ``*_tx_data``. There is no framing signal. A receiver
+counts 2 header flits and 512 payload flits from the end of its reset, so a
+truncated frame leaves it misaligned until the next reset.
+
+A credit is a pulse of one clk_root cycle on ``*_rx_credit`` and returns
+buffer space for one flit. A transmitter starts from reset with no credit and
+sends only while it holds one. A receiver returns its RX_DEPTH initial
+credits, one per clk_root cycle, starting 64 clk_root cycles after its reset
+ends, and afterwards one credit for each flit that leaves its buffer. The
+specification's limit on credit return is 12 clk_root cycles without
+contention, from the flit's valid at the receiver's pins to its credit at the
+credit pin, wake from idle included.
+
+.. to confirm
+
+The receiver returns a credit 4 to 6 clk_root cycles after its flit arrives.
+
+3.5 Output words
+~~~~~~~~~~~~~~~~
+
+Every output frame is one header word followed by 256 data words, sent on
+consecutive clk_quarter cycles. The header fields are listed below.
+
+===========  ========================================================
+Bits         Frame header
+===========  ========================================================
+[127:124]    4'h1
+[123:122]    chip row r
+[121:120]    chip column c
+[119:48]     zero
+[47:32]      late flags, bit 4sr + sc for source chip (sr, sc)
+[31:16]      zero
+[15:0]       frame number
+===========  ========================================================
+
+Lane j of data word t (0 to 255) is bits [32j + 31:32j]. It holds sample
+group t mod 64 of slice 4r + c from source chip ((r + j) mod 4, t / 64), or
+zero where that word was not written (section 4.3). A data word carries no
+type field, and it is known by its place after a header.
+
+A read response is a single word between frames, with the fields listed
+below.
+
+===========  ========================================================
+Bits         Read response
+===========  ========================================================
+[127:124]    4'h3
+[123:40]     zero
+[39:32]      register address
+[31:0]       register data
+===========  ========================================================
+
+----------------------------
+4. Banks and half ownership
+----------------------------
+
+4.1 Memories
+~~~~~~~~~~~~
+
+Each of the eight SRAMs holds two 256-word halves, selected by address bit 8,
+and frame F uses half F[0]. The instances are ``u_row_bank0`` to
+``u_row_bank3`` and ``u_col_bank0`` to ``u_col_bank3``. Port 0 only writes
+and is driven by the bank writer. Port 1 only reads and is driven by the
+scheduler for the row banks and by the packer for the column banks. Both
+ports run on clk_half, and every macro input is driven straight from a
+register because the macro pins face long wires. Row bank addresses within a
+half are {r', i} and column bank addresses are {source column, i}.
+
+The macro gives read data after the falling edge of clk_half, 6.67 ns after
+the rising edge, and the data is captured at the next rising edge. The read
+therefore has 20 ns, against the half cycle (13.33 ns) that the specification
+grants it (est.).
+
+4.2 Writer rules
+~~~~~~~~~~~~~~~~
+
+A half belongs to its writer until its frame is closed and then to its reader
+until the reader releases it. Each writer keeps an expected frame number E
+(16 bits, zero after reset) and, for each half, an owner and a count of the
+payload words written (0 to 256). A column writer also keeps, for each half,
+the four segment source columns and the row-hop late flags of the header. On
+the header of frame F a writer acts as listed below.
+
+==============  ================================================================================
+Header frame    Action
+==============  ================================================================================
+F = E           The frame is written into half E[0]. While the reader still owns that half the
+                writer stalls, which stops its credits and back-pressures the link.
+F = E + 1       Frame E was never sent, so half E[0] is closed late and E becomes E + 1. The
+                frame is then written as above.
+any other F     The header and its 256 payload words are dropped, the payload words are counted
+                in DROP_COUNT, and their credits are returned.
+==============  ================================================================================
+
+A half is closed, its owner becomes the reader and E becomes E + 1, when its
+256th payload word is written (complete) or when the deadline unit closes it
+early (late). Payload words that arrive for a half already closed late are
+dropped and counted in DROP_COUNT, and their credits are returned. A reader
+releases the four halves of its frame G when it has read them, and its next
+frame becomes G + 1. The writer and the reader never own the same half, so no
+address is written and read in the same cycle.
+
+4.3 Zero fill
+~~~~~~~~~~~~~
+
+A word that was not written in its frame is read as zero. A word counts as
+written when its write index is below the half's count. The write index of
+row bank word {r', i} is 4i + r'. The write index of column bank word
+{sc, i} is 64g + i, where g is the segment that held source column sc. A
+column half that received no header has a count of zero and reads as zero
+throughout.
+
+4.4 Frame number after reset and between observations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After reset E is zero in every writer, and the next frame of the scheduler
+and of the packer is zero. A write to FRAME_NEXT sets all ten to the written
+value, but only while no frame is open anywhere in the block (STATUS bit 0
+clear). A frame is open from the cycle in which the ingress, a receiver or a
+writer takes any word or flit of it until the packer has released its column
+halves and every transmitter has sent or dropped its words. The host writes
+FRAME_NEXT before every observation whose frame numbers do not continue those
+of the previous one, because otherwise every frame of the new observation is
+dropped by the frame check.
+
+---------------------------------
+5. Deadlines and link timeout
+---------------------------------
+
+5.1 Deadlines
+~~~~~~~~~~~~~
+
+The deadline unit counts clk_root cycles for two groups. The row group is the
+four row banks and is read by the scheduler. The column group is the four
+column banks and is read by the packer. For its reader's next frame G, each
+group works as follows.
+
+.. to confirm
+
+#. The group's counter starts in the cycle after the first bank of the group
+   closes frame G, complete or late.
+#. From then on, every bank of the group whose link is down and that has not
+   closed frame G is closed late at once.
+#. When the counter reaches ROW_DEADLINE (row group) or COL_DEADLINE (column
+   group), every bank that has not closed frame G is closed late.
+#. The reader starts frame G when all four banks have closed it, and when it
+   releases them the counter starts anew for G + 1.
+
+A counter started only by a complete close can wait indefinitely. When every
+linked bank of a group is down and the one unlinked bank closes frame G late,
+because its source skipped that frame, no bank ever closes G complete, and the
+down banks are never closed. Any close therefore starts the counter.
+
+A link is down when its transmitter has timed out or its LINK_DISABLE bit is
+set, and the bank written by the receiver of the same link then counts as
+down. Row bank 0 and column bank 0 have no link and are never down. Every
+half closed late is counted in LATE_COUNT.
+
+5.2 Late flags
+~~~~~~~~~~~~~~
+
+At the row hop, the scheduler sets bit sc of the column header's late flags
+when the row bank that holds source column sc closed frame G with fewer than
+256 words. At the column hop, the packer flags source chip (sr, sc), with
+sr = (r + j) mod 4, when any of the following holds.
+
+* Bit sc of the late flags in column bank j's header is set.
+* Column bank j closed with fewer than 64(g + 1) words, where g is the segment
+  that held source column sc.
+* Column bank j received no header for the frame, in which case all four
+  sources of row sr are flagged.
+
+Lateness found at the row hop thus reaches the output of the destination chip.
+
+5.3 Link timeout and link disable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transmitter that has a flit to send and no credit for more than
+LINK_TIMEOUT consecutive clk_root cycles marks its link down. It discards the
+rest of the frame and everything after it, keeps its input ready so that the
+splitter and the scheduler never wait on it, and sets its LINK_DOWN bit. The
+link stays down until the next reset.
+
+A transmitter whose LINK_DISABLE bit is set drops whole frames from the next
+frame header on, and it resumes sending at the first frame header after the
+bit is cleared. A frame in progress is never truncated. The deadline unit
+treats a disabled link as down from the cycle after the write.
+
+----------------
+6. Configuration
+----------------
+
+The block is configured by in-band packets on the local ingress
+(section 3.1). A write carries an 8-bit word address and 32 bits of data. A
+read is answered by one read response on ``bf_data`` (section 3.5), which
+waits in an eight-entry queue for a slot between output frames. Packets take
+effect in ingress order, so a read returns the value left by every earlier
+write. The register groups are listed below. Their fields, and the outcome
+wherever two requests meet on one register or resource, are given in Teak-CT
+Ports and Registers, sections 3 and 4.
+
+====================  ======================================================
+Group                 Registers
+====================  ======================================================
+Identification        ID
+Array position        CHIP_POS
+Links                 LINK_DISABLE, LINK_DOWN, LINK_TIMEOUT, TX_CREDIT0 to 5
+Deadlines             ROW_DEADLINE, COL_DEADLINE
+Idle                  IDLE_COUNT
+Frame numbering       FRAME_NEXT
+Status and counters   STATUS, FRAME_COUNT, DROP_COUNT, LATE_COUNT, ERR_COUNT
+====================  ======================================================
+
+----------------------
+7. Clocks and resets
+----------------------
+
+7.1 Clocks
+~~~~~~~~~~
+
+The clocks are listed below. Setup uncertainty is 3% of each period and hold
+uncertainty is 50 ps.
+
+=============  ======================================  ===========  ==================================================
+Clock          Source                                  Period (ns)  Drives
+=============  ======================================  ===========  ==================================================
+clk_root       port ``clk_root``, west edge            13.333       ingress, splitter, links, credits, configuration
+clk_half       root gate ``u_gate_half``               26.666       bank writers, SRAMs, scheduler
+clk_quarter    root gate ``u_gate_quarter``            53.332       packer, bf output registers
+bf_clk         root gate ``u_gate_bf`` to port         53.332       the beamformer
+scan_clk       port ``scan_clk``, west edge            40.000       every register in shift mode
+=============  ======================================  ===========  ==================================================
+
+clk_half and clk_quarter are generated on the gate outputs with
+``-edges {1 2 5}`` and ``-edges {1 2 9}``. Each is high for one clk_root high
+phase, and its rising edges coincide with those of clk_root. bf_clk is
+generated on the ``bf_clk`` port with the waveform of clk_quarter. Paths
+between clk_root, clk_half and clk_quarter are timed at their nearest edges,
+so every crossing is a single 13.333 ns path with its hold check at the
+shared edge. No multicycle path is used.
+
+7.2 Clock structure
+~~~~~~~~~~~~~~~~~~~
+
+The ``clk_root`` port feeds the test mux ``u_test_mux``, which selects
+``scan_clk`` when ``test_mode`` is 1, and the mux feeds five root gates. The
+dividers are these gates, and no divider flop sits in any clock path, so every
+tree has the same cells from the pin. The gates are listed below.
+
+=================  ===========================================================  ==============================================
+Gate               Open                                                         Drives
+=================  ===========================================================  ==============================================
+u_gate_free        always                                                       input registers, credit counters, idle detect,
+                                                                                divide counter, reset synchronizer and staging,
+                                                                                initial credit logic
+u_gate_root        when not idle, and always in reset                           gated clk_root logic
+u_gate_half        every second cycle when not idle, and every cycle in reset   clk_half
+u_gate_quarter     every fourth cycle when not idle, and every cycle in reset   clk_quarter
+u_gate_bf          every fourth cycle in phase with clk_quarter, never stopped  bf_clk port
+                   by idle, and closed in reset
+=================  ===========================================================  ==============================================
+
+The gate enables come from ordinary clk_root registers on the free branch, and
+the gating checks are timed with propagated clocks. ``half_tick`` and
+``quarter_tick`` are the registered enables of the divided gates. Each is high
+in the clk_root cycle that ends with a rising edge of its clock, and clk_root
+logic uses them to hand words to clk_half and clk_quarter logic. The test
+enable of every clock gate is ``scan_en``.
+
+7.3 Reset
+~~~~~~~~~
+
+``rst_n`` is active low and asynchronous at the pin. It passes through the
+two-stage synchronizer ``u_reset_sync`` on the free branch and is staged into
+the synchronous, active-high domain resets ``rst_root``, ``rst_half`` and
+``rst_quarter``. All domains share this one reset, and no domain can be reset
+alone. Every clock gate enable includes its domain's reset, so gated
+registers are reset too.
+
+.. to confirm
+
+The sequence is listed below. Cycles are rising edges of clk_root, counted
+from the edge at which the synchronizer output first holds the low level (A)
+or the high level (R). A is the second or third edge after ``rst_n`` falls,
+and R the second or third edge after it rises, depending on whether the
+first stage samples the transition cleanly. Every input is taken from the
+cycle after reset ends, and a flit or credit pulse in that cycle is counted.
+
+================  =========================================================================
+Edge              Event
+================  =========================================================================
+A                 synchronized reset asserted
+A + 1             domain resets asserted, divide counter held at phase 0, root, half and
+                  quarter gates opened for every cycle, bf gate closed
+A + 2 onward      every domain clocked at the clk_root rate and held in reset
+R                 synchronized reset released, divide counter runs from phase 0
+R + 8             domain resets released, so reset ends
+R + 9             first edge out of reset, a rising edge of every clock and of ``bf_clk``,
+                  and ``in_ready`` rises after it
+R + 72            receivers start returning their RX_DEPTH initial credits
+================  =========================================================================
+
+The domain resets are held for two clk_quarter periods after the divided
+clocks restart, so every domain sees reset at its own rate before its first
+working edge. No clock stops before its domain is reset, because the divided
+gates stay open through the reset. ``in_ready``, every ``*_rx_credit``, every
+``*_tx_valid`` and ``bf_valid`` are low, and ``bf_clk`` is held low, from
+edge A + 2 until reset ends. Edge A + 2 is no later than the fifth clk_root
+edge after ``rst_n`` falls. The last ``bf_clk`` pulse before reset and the
+first after it are at least 53.332 ns apart, so the beamformer never sees a
+faster clock.
+
+.. to confirm
+
+The minimum reset length is 3 clk_root cycles (40 ns) of ``rst_n`` low, with
+clk_root running. A pulse of three periods contains at least two rising edges
+that lie clear of both of its transitions, so the synchronizer holds the low
+level for at least two cycles even when one edge lands on a transition. One
+cycle is all that the staging needs, because from there the sequence runs to
+its end by itself and every domain clocks at the clk_root rate while it is
+held in reset. The credit handshake is cleared at both ends of every link
+only because the whole array is reset together (Teak-CT Integration Notes,
+section 2).
+
+---------------------
+8. Modes and corners
+---------------------
+
+The two modes are listed below. Each has its own constraint file, arranged by
+clock and interface.
+
+=========  ===================  ==================================================================
+Mode       Case analysis        Clocks
+=========  ===================  ==================================================================
+func       test_mode = 0        clk_root, clk_half, clk_quarter, bf_clk
+shift      test_mode = 1,       scan_clk clocks every register through the open gates, with the
+           scan_en = 1          dividers bypassed
+=========  ===================  ==================================================================
+
+The corners are listed below. On-chip variation is 5% on cells and nets and
+10% on the SRAMs.
+
+==================  ======================================
+Corner              Used for
+==================  ======================================
+ss_100C_1v60        setup and hold
+ff_n40C_1v95        hold
+tt_025C_1v80        power, IR drop and clock slew
+==================  ======================================
+
+Port delays count from the mean clock arrival at the port registers, except
+those of the bf outputs, which count from the ``bf_clk`` pin. ``rst_n`` is
+bounded by a maximum delay with its hold check cut, because it is
+synchronized on arrival.
+
+-------------
+9. Floorplan
+-------------
+
+9.1 Outline and macros
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. to confirm
+
+The core is about 2,980 x 2,010 um (1.48:1), sized for 46% utilization of
+standard cells and macros over the core (section 12.8). Its exact size is set
+from the first placed cell area and locked at RTL freeze.
+
+The macro placement follows the data flow. The row banks stand in one row
+along the north edge in MX orientation, and the column banks in one row along
+the south edge in R180, each west to east from bank 0 to bank 3. Every SRAM
+then has its write port facing its writer and its read port facing its
+reader, and the clock pins of the eastern banks lie toward the mid-line.
+SRAMs stand at least 60 um apart, with their top edges on the 6.9 um grid.
+Each end bank is separated from the core's side edge by a channel of about
+30 um under a placement blockage, because ten control and address pins sit on
+each side face of the macro.
+
+9.2 Regions
+~~~~~~~~~~~
+
+The regions from north to south are listed below.
+
+======================  =======================================================================
+Region                  Contents
+======================  =======================================================================
+north channel, 130 um   row link pins, receivers and transmitters, each above its bank
+north SRAM row          row banks 0 to 3, west to east
+centre band, 900 um     clock root, ingress, splitter, configuration and idle detect in the
+                        west, scheduler and crossbar in the centre, column link units in the east
+south SRAM row          column banks 0 to 3, west to east
+south channel, 100 um   packer in the middle, bf pins in the middle 1.5 mm of the edge
+======================  =======================================================================
+
+The pins sit on the edges given in Teak-CT Ports and Registers, section 1.
+The clock pins and the root cluster are at mid-height on the west edge.
+Signals route on met1 to met4. Power uses met4 and met5, with met5 straps
+over the SRAMs joined to their met4 rings. Floorplan, macro and pin placement
+are scripts that find objects by name.
+
+---------------
+10. Clock tree
+---------------
+
+A root cluster beside the ``clk_root`` pin holds the test mux, the five root
+gates and the divide counter. Trunks of inverter pairs or large buffers run
+east along the die's mid-line on met3 and met4 to tap points, and the tree
+builder makes the leaf trees below the taps. Leaf gates drive about 16 flops
+each, which keeps the clock-pin slew under 150 ps at typical. The SRAM clock
+pins are sinks of the clk_half tree. The ``bf_clk`` branch runs from its own
+root gate beside that of clk_quarter, and its pin arrival is balanced with
+the clock pins of the bf output registers, so that data and clock leave the
+block together. After the tree is built, a scripted step measures each tree
+at ss and adds delay at the roots of the early ones.
+
+The limits on the trees are listed below. Each holds at every corner and is
+measured by the project's clock script on the routed layout.
+
+=============================================================  ===========
+Quantity                                                       Limit (ns)
+=============================================================  ===========
+skew within each domain                                        0.6
+arrival difference of two functional clocks at a crossing      0.6
+insertion from the ``clk_root`` pin                            3.5
+port register arrival from its clock's mean arrival            0.5
+=============================================================  ===========
+
+----------------------------
+11. Power, idle and scan
+----------------------------
+
+11.1 Clock gating and idle
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At least 90% of flops sit behind clock gates, because every register group
+with a load enable is clocked through ``teak_clock_gate``. The idle detector
+stops the gated clk_root branch, clk_half and clk_quarter when IDLE_COUNT is
+not zero and the following has held for IDLE_COUNT consecutive clk_root
+cycles.
+
+* No word has reached the ingress input register and no flit has reached any
+  receiver input register.
+* No frame is open, every transmitter queue and receive buffer is empty, and
+  the response queue is empty.
+* Every receiver has returned all its initial credits and has no credit
+  return pending.
+
+``bf_clk`` keeps running while the block is idle, with ``bf_valid`` low. The
+input registers, the credit inputs and the credit counters stay on the free
+branch, so no credit is missed while idle. A word or flit wakes the block
+through its input register. The first gated stage behind each input register
+opens combinationally on that register's valid bit, so the first word or flit
+after idle is written one edge after it arrives, and the gated branches
+restart within 2 clk_root cycles. A word or flit that arrives while the block
+is idle is therefore handled exactly as in normal operation.
+
+11.2 Power
+~~~~~~~~~~
+
+Standard-cell idle power, with traffic stopped and configuration kept, must be
+at most 15% of the full-load figure, both taken from the "workload" run. The
+static IR drop must be at most 2% on each rail (36 mV at 1.80 V), taking
+4 mW for each SRAM (est.).
+
+11.3 Scan
+~~~~~~~~~
+
+The design has full scan and synchronous reset. There are eight chains on
+``scan_in[7:0]`` and ``scan_out[7:0]``, shifted by scan_clk at 25 MHz. A
+chain never crosses from one clock tree to another, so no lockup latch is
+needed, and no chain ends on the first stage of a synchronizer. The divide
+counter and the gate enable registers are ordinary clk_root registers, so
+they are on the chains too. The RTL leaves ``scan_in`` unused and ties
+``scan_out`` low, and the flow replaces the flops and stitches the chains.
+
+-----------------------
+12. Sizes and margins
+-----------------------
+
+12.1 Frame period and rates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A data frame is 4 + 1,024 words, so at one ingress word per clk_root cycle a
+frame period is 1,028 clk_root cycles (13.71 us). Its 1,024 payload words
+leave as 256 data words after one header word, and at one word per
+clk_quarter cycle of four clk_root cycles these 257 words also take 1,028
+clk_root cycles. Both ends therefore carry 2.4 Gb/s, 32 bits at 75 MHz in and
+128 bits at 18.75 MHz out. A quad in never yields more than one word out, so
+the output always keeps pace with the input, and each configuration packet
+costs the frame stream exactly one output slot.
+
+12.2 Link load and column-hop burst
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row link carries one payload word in four, which is 256 words and a header,
+or 514 flits, in each 1,028-cycle frame period. That is 50% of its capacity of
+one flit per clk_root cycle, spread evenly over the frame. The column hop is
+bursty. In a scheduler pass each output takes one 32-bit word per clk_half
+cycle, two flits every two clk_root cycles, so a column link runs at one flit
+per cycle for the 514 cycles of the pass and then waits for the next frame.
+Its average load is also 50%, but its credits must carry the burst at full
+rate.
+
+12.3 Credit round trip and RX_DEPTH
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link budgets of 7.3 ns out and 7.3 ns in add to 14.6 ns, which is more
+than one clk_root period, so each direction of a link has a register stage in
+the link adapter at the die edge. The round trip of a credit, from the cycle
+in which a flit leaves a transmitter to the cycle in which its credit lets
+another flit leave, is built up below from the specification's return limit.
+
+=====================================================  ===============
+Stage                                                  clk_root cycles
+=====================================================  ===============
+adapter stage, flit direction                          1
+receiver, flit valid to credit pulse (limit)           12
+adapter stage, credit direction                        1
+transmitter credit input register                      1
+credit count to the next flit on the pins              1
+round trip                                             16
+=====================================================  ===============
+
+A link runs at one flit per cycle only while its credits cover the whole
+round trip, so it sustains min(1, RX_DEPTH / T) flits per cycle for a round
+trip of T cycles. RX_DEPTH is therefore the longest round trip carried at
+full rate. It must be at least 16, and the planned depth of 32 carries the
+column burst at full rate for round trips up to 32 cycles. When a column link
+falls below full rate, the scheduler stalls all four outputs together and a
+pass takes 514 T / RX_DEPTH cycles. That still fits in the frame period for T
+up to 2 RX_DEPTH, less a few cycles of scheduler pipeline, which is about
+30 cycles at a depth of 16. The row links need only half rate and hold their
+load over the same range.
+
+12.4 Reset release skew
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A receiver starts its initial credits 64 clk_root cycles after its reset ends,
+and a transmitter counts credits from the first cycle after its own reset
+ends. Releases of neighbouring chips that lie within 48 cycles of each other
+therefore leave 16 cycles of margin, which covers the one-cycle uncertainty
+of the synchronizer at each end and the adapter stage, and no initial credit
+is lost. A credit that is lost is lost until the next reset, and the link then
+runs short of credit or times out.
+
+12.5 Deadlines and link timeout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row half is written over a whole frame period, and the same half is wanted
+again by the frame after next, one frame period after the half closes. In
+that time the row group may wait out its deadline, and the scheduler must
+then read the half in 514 cycles, so ROW_DEADLINE + 514 must not exceed 1,028.
+The default of 256 meets this with 258 cycles to spare, and it covers a skew
+of a quarter of a frame period between the frames of row-mates.
+
+LINK_TIMEOUT defaults to one frame period, 1,028 cycles. It must outlast the
+wait for a neighbour's initial credits after reset, up to 48 + 64 cycles and
+three register stages, or about 115 cycles, because a live link would
+otherwise go down at the start of every observation. The host keeps it at
+256 or more.
+
+A column half is written in one 514-cycle burst and read by the packer in
+1,028 cycles. Two halves cover 2,056 cycles, so a column group that waited D
+cycles in every frame would keep full rate only for D up to 514. For this
+reason the bank of a down link is closed at once, and no frame waits for a
+dead source once its link is down. The column deadline matters in the frame
+in which a neighbour dies. Its row-mates stall at their splitters for up to
+LINK_TIMEOUT before the link goes down, and their row groups may then wait up
+to ROW_DEADLINE, so their column frames can reach the other rows up to
+1,028 + 256 = 1,284 cycles late. COL_DEADLINE must be larger, so that the live
+sources of that row are kept and not zero-filled.
+
+The column deadline has an upper bound too. While the packer waits for the
+late row, the column writers of the on-time rows fill their other half and
+then stall on the half that the packer still holds. That stall lasts
+COL_DEADLINE + 1,028 - 1,542 = COL_DEADLINE - 514 cycles, and during it the
+neighbour's transmitter sees no credit. It must stay below LINK_TIMEOUT, or a
+healthy link is marked down, so COL_DEADLINE < 1,028 + 514 = 1,542. The
+default of 1,400 lies inside the window from 1,284 to 1,542, with 116 cycles
+of margin below and 142 above. After that frame the back-pressure delays the
+on-time rows at their ingress until every row runs at the same offset, and the
+output returns to one word per clk_quarter cycle.
+
+12.6 Response queue
+~~~~~~~~~~~~~~~~~~~
+
+A read accepted between frames F and F + 1 delays frame F + 1 by one quad at
+the ingress. The free slot reaches the output after frame F has been sent,
+one frame period and one scheduler pass later, or about
+1,028 + 514 = 1,550 clk_root cycles after the read. Eight entries hold one
+read of each status and counter register (LINK_DOWN, STATUS, FRAME_NEXT and
+the four counters) with one to spare. A ninth outstanding read is held at the
+ingress until a response leaves, which can stop the ingress for about
+1,550 cycles, longer than ROW_DEADLINE, and makes this chip's sources late at
+its row-mates. The host therefore keeps at most eight reads outstanding.
+
+12.7 Cell count
+~~~~~~~~~~~~~~~
+
+.. to confirm
+
+The units of section 2.2 sum to about 20,000 synthesized cells, or 24,000
+placed, before scan, hold and clock cells. RX_DEPTH (16 to 64) is the sizing
+parameter, and a deeper buffer buys tolerance of a longer round trip
+(section 12.3). It is set after the first synthesis to come nearest the
+planned 35,000 placed cells. If a depth of 64 still falls short, the planned
+size is corrected here, and no logic is added to reach it. Until then
+RX_DEPTH is 32.
+
+12.8 Outline
+~~~~~~~~~~~~
+
+The outline follows from 46% utilization, counted as standard cells plus
+macros over the core, and from the SRAM rows, as derived below.
+
+.. to confirm
+
+==============================================================  ==================
+Item                                                            Value
+==============================================================  ==================
+SRAM macro                                                      683.1 x 416.54 um
+eight SRAMs                                                     2.276 mm2
+standard cells, 35,000 placed                                   about 0.50 mm2
+core at 46%                                                     about 6.0 mm2
+width, 4 x 683.1 + 3 x 60 + 2 x 30 um, rounded up               2,980 um
+height, 6.0 mm2 over 2.98 mm                                    2,010 um
+SRAM rows and bands, 2 x 416.54 + 130 + 900 + 100 um            1,963 um
+utilization at 2,980 x 2,010 um                                 46.3%
+aspect ratio                                                    1.48:1
+==============================================================  ==================
+
+The width is set by the SRAM rows and the height by the utilization. At the
+aspect limit of 1.5:1 the height cannot fall below 1,987 um, so the 46% start
+holds with this arrangement while the placed cell area is at least 0.45 mm2.
+
+12.9 Clock insertion and gating slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The farthest sinks are the clk1 pin of ``u_row_bank3`` and the writer of row
+link 2, about 3.4 mm (Manhattan) from the ``clk_root`` pin. The insertion
+budget at ss is built up below, from the kit's cell delays and 0.5 ns/mm of
+trunk. It holds for all three functional clocks because their trees have the
+same cells.
+
+=========================================  ==========
+Stage                                      Delay (ns)
+=========================================  ==========
+pin to root cluster                        0.15
+test mux                                   0.34
+root gate (divide and idle)                0.40
+trunk, 3.4 mm at 0.5 ns/mm                 1.70
+leaf gate                                  0.47
+total                                      3.06
+total with 5% derate                       3.21
+=========================================  ==========
+
+The margin against the 3.5 ns limit is 0.44 ns, or 0.29 ns with the derate.
+The load of the SRAM clock pins comes from the typical-only model, so the
+clk_half figures are estimates (est.). A trial tree at placement checks the
+budget at ss before the outline is locked.
+
+The idle and divide enables launch from clk_root registers at the full
+insertion of about 3.1 ns and are captured at the root gates about 0.5 ns
+after the pin, so the gating check loses the insertion below the gate. With
+about 1 ns of clock-to-output and logic, the gate setup and 0.4 ns of
+uncertainty, it keeps about 9 ns of slack in the 13.333 ns period.
+
+---------------------
+13. Verification plan
+---------------------
+
+13.1 Reference model
+~~~~~~~~~~~~~~~~~~~~
+
+The Python reference model ``model/teak_ct.py`` implements this specification
+at the level of words and flits. From ingress packets, the traffic of the 15
+other chips on the six links and the configuration state, it produces the
+expected ``bf_*`` words and transmit link frames. The testbench compares the
+"workload" run with vectors generated from it, and a unit test of the model
+runs under pytest.
+
+13.2 Protocol models
+~~~~~~~~~~~~~~~~~~~~
+
+The credit link and the bank half ownership are model-checked in Murphi
+before their RTL, by ``make model``, outside CI. ``model/link.m`` follows one
+direction of a link between two chips cycle by cycle, with flits, credits,
+initial credits after resets that end apart, and the link timeout. A message
+that reaches an end in a state that does not expect it is an error. A
+constant selects the array reset, which must pass, or a reset of one end
+alone and a release skew beyond the bound, which must fail.
+``model/bank.m`` follows the bank writers, the deadline unit and the reader of
+one group cycle by cycle, with the expected frame, the half owners, the
+counts, the deadline counter and the down-link rule. Both check ownership,
+data, order, credit conservation and freedom from deadlock.
+
+The models are kept at the smallest sizes at which requests collide: a
+receive buffer of two flits, link frames of three flits, two banks in a
+group, frames of two words and frame numbers modulo 4. They leave out the
+flit pairing, the column header and late flags, the counters, the crossing
+between clk_root and clk_half, and the coupling of the row and column groups,
+which appears only as a reader stall. Their configurations are listed below.
+
+.. to confirm
+
+=====================  ===========================================================  ========
+Configuration          Case                                                         Expected
+=====================  ===========================================================  ========
+link                   array reset, release skew within the bound                   pass
+link-lone-rx           receiver reset alone                                         fail
+link-lone-tx           transmitter reset alone                                      fail
+link-wide-skew         release skew beyond the bound                                fail
+bank                   deadline counter started by any close                        pass
+bank-complete-close    deadline counter started only by a complete close            fail
+=====================  ===========================================================  ========
+
+The lone resets break credit conservation, which is why only whole-array
+resets are supported. The link model also showed that the link timeout must
+outlast the wait for the first initial credit after reset (section 12.5), and
+the bank model that a counter started only by a complete close can deadlock
+(section 5.1).
+
+13.3 Testbench runs
+~~~~~~~~~~~~~~~~~~~
+
+The self-checking testbench ``tb/teak_ct_tb.sv`` is written from this
+specification. It plays the 15 other chips over the six links with
+credit-correct link models and checks every ``bf_data`` word and every word
+on the transmit links. Its runs are listed below.
+
+=====================  ===========================================================================
+Run                    Shows
+=====================  ===========================================================================
+workload               full ingress rate and full link traffic for eight frames in steady state,
+                       with the figures in_words_per_cycle, out_words_per_cycle and
+                       credit_return_cycles, then a stopped-traffic window of at least 20 us
+                       for idle power
+dead_neighbour         a row and a column neighbour stop sending and returning credits in
+                       mid-observation, live outputs keep full rate, dead sources are zero and
+                       flagged, LINK_DOWN shows them
+wake_idle              back-to-back words and flits and credit pulses while idle lose nothing,
+                       and every credit count is exact
+late_sources           a row neighbour late at this chip and a column header reporting a late
+                       row-hop source give the right output and column header flags and zero
+                       fill
+reset_phases           reset at the minimum length at each of the four divide counter phases in
+                       mid-frame, outputs low in reset, no word after reset without a header,
+                       no bf_clk period under 53.332 ns
+reset_skew             neighbour releases up to 48 cycles apart keep exact credit counts and
+                       full link rate
+config_reads           eight reads in mid-observation, then nine, every response arrives and
+                       in_ready is held on the ninth
+round_trip rt=16       full rate at a link round trip of 16 cycles
+round_trip rt=24       full rate at a link round trip of 24 cycles
+config_regs            reset values, writes and reads of every register, clearing counters,
+                       unmapped addresses and unknown quads
+reset_traffic          reset in mid-traffic from a random start state (seed 7), with an access
+                       in the first cycle after reset ends
+resync                 a second observation after idle restarting at frame 0 after a
+                       FRAME_NEXT write, idle entry waiting for initial credits, and bf_clk
+                       running after the last frame while idle
+=====================  ===========================================================================
+
+13.4 Other checks
+~~~~~~~~~~~~~~~~~
+
+The project's own scripts cover a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, the
+clock-tree measurements of section 10 on the routed layout, and the floorplan
+and scan targets of sections 9 and 11 on the placed design. The ``signoff``
+command checks the testbench on RTL and netlists, coverage, mutants,
+equivalence, clock-domain crossings, timing in both modes at the slow and
+fast corners, the layout, the power grid and IR drop, and DRC and LVS. The
+runs are recorded in ``runs/``.
