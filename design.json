@@ -26,9 +26,10 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "teak_ct_tb",
-    "files": ["tb/teak_ct_tb.sv"],
+    "files": ["tb/teak_tb_pkg.sv", "tb/teak_link_model.sv", "tb/teak_bf_monitor.sv",
+              "tb/teak_ct_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/workload_bf.hex", "tests/cases/workload_tx.hex"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

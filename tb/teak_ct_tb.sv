@@ -1,0 +1,1098 @@
+// =============================================================================
+// teak_ct_tb.sv    Self-checking testbench of teak_ct
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module teak_ct_tb;
+  import teak_tb_pkg::*;
+
+  // ===========================================================================
+  // Run options
+  // ===========================================================================
+
+  string  test_name = "workload";
+  int     seed      = 1;
+  real    watchdog_ns;
+
+  // ===========================================================================
+  // Pins
+  // ===========================================================================
+
+  logic         clk_root = 0;
+  logic         rst_n    = 0;
+  logic [31:0]  in_data  = '0;
+  logic         in_valid = 0;
+  logic         in_ready;
+  logic [47:0]  row_rx_data;
+  logic [2:0]   row_rx_valid;
+  logic [2:0]   row_rx_credit;
+  logic [47:0]  row_tx_data;
+  logic [2:0]   row_tx_valid;
+  logic [2:0]   row_tx_credit;
+  logic [47:0]  col_rx_data;
+  logic [2:0]   col_rx_valid;
+  logic [2:0]   col_rx_credit;
+  logic [47:0]  col_tx_data;
+  logic [2:0]   col_tx_valid;
+  logic [2:0]   col_tx_credit;
+  logic [127:0] bf_data;
+  logic         bf_valid;
+  logic         bf_clk;
+  logic [7:0]   scan_out;
+
+  teak_ct dut (
+    .clk_root      (clk_root),
+    .scan_clk      (1'b0),
+    .rst_n         (rst_n),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out),
+    .in_data       (in_data),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .row_rx_data   (row_rx_data),
+    .row_rx_valid  (row_rx_valid),
+    .row_rx_credit (row_rx_credit),
+    .row_tx_data   (row_tx_data),
+    .row_tx_valid  (row_tx_valid),
+    .row_tx_credit (row_tx_credit),
+    .col_rx_data   (col_rx_data),
+    .col_rx_valid  (col_rx_valid),
+    .col_rx_credit (col_rx_credit),
+    .col_tx_data   (col_tx_data),
+    .col_tx_valid  (col_tx_valid),
+    .col_tx_credit (col_tx_credit),
+    .bf_data       (bf_data),
+    .bf_valid      (bf_valid),
+    .bf_clk        (bf_clk)
+  );
+
+  // ===========================================================================
+  // Neighbours and output checker
+  // ===========================================================================
+
+  for (genvar link = 0; link < 3; link++) begin : g_row
+    teak_link_model #(.LINK(link)) u_model (
+      .clk       (clk_root),
+      .rx_data   (row_rx_data[16 * link +: 16]),
+      .rx_valid  (row_rx_valid[link]),
+      .rx_credit (row_rx_credit[link]),
+      .tx_data   (row_tx_data[16 * link +: 16]),
+      .tx_valid  (row_tx_valid[link]),
+      .tx_credit (row_tx_credit[link])
+    );
+  end
+
+  for (genvar link = 0; link < 3; link++) begin : g_col
+    teak_link_model #(.LINK(link + 3)) u_model (
+      .clk       (clk_root),
+      .rx_data   (col_rx_data[16 * link +: 16]),
+      .rx_valid  (col_rx_valid[link]),
+      .rx_credit (col_rx_credit[link]),
+      .tx_data   (col_tx_data[16 * link +: 16]),
+      .tx_valid  (col_tx_valid[link]),
+      .tx_credit (col_tx_credit[link])
+    );
+  end
+
+  teak_bf_monitor u_monitor (
+    .bf_clk   (bf_clk),
+    .bf_data  (bf_data),
+    .bf_valid (bf_valid)
+  );
+
+  // ===========================================================================
+  // Clock
+  // ===========================================================================
+
+  initial begin
+    forever begin
+      #(period_ns / 2.0) clk_root = 1;
+      cycle++;
+      #(period_ns / 2.0) clk_root = 0;
+    end
+  end
+
+  // ===========================================================================
+  // Ingress driver
+  // ===========================================================================
+
+  localparam int KIND_OTHER   = 0;
+  localparam int KIND_HEADER  = 1;
+  localparam int KIND_PAYLOAD = 2;
+
+  typedef struct {
+    logic [31:0] word;
+    int          kind;
+    int          frame;
+    int          index;
+  } ingress_t;
+
+  ingress_t ingress [$];
+  bit       ingress_hold;
+  bit       accept;
+  bit       col_lockstep = 1;
+  int       measure_first = -1;
+  int       row_pause_frame [3] = '{-1, -1, -1};
+  int       row_pause_kept [3];
+  int       row_pause_cycles [3];
+  int       col_pause_frame [3] = '{-1, -1, -1};
+  int       col_pause_kept [3];
+  int       col_pause_cycles [3];
+  longint   last_payload_cycle [int];
+  bit       header_sent_early [6];
+  real      last_payload_time [int];
+
+  always @(negedge clk_root)
+    accept = in_valid && in_ready;
+
+  function automatic void feed_column(int link, int frame, longint ready);
+    feed_word_t entry;
+    entry.word = col_neighbour_header(link, frame);
+    entry.ready = ready;
+    if (header_sent_early[link + 3] && frame == 0)
+      header_sent_early[link + 3] = 0;
+    else
+      feed_push(link + 3, entry);
+    for (int index = 0; index < FRAME_WORDS; index++) begin
+      entry.word = col_neighbour_word(link, frame, index);
+      if (frame == col_pause_frame[link] && index >= col_pause_kept[link])
+        entry.ready = ready + col_pause_cycles[link];
+      feed_push(link + 3, entry);
+    end
+  endfunction
+
+  function automatic void took(ingress_t item);
+    feed_word_t entry;
+    in_words++;
+    if (item.kind == KIND_HEADER) begin
+      in_header_cycle[item.frame] = cycle;
+      ingress_frames.push_back(item.frame);
+      in_word_at_header[item.frame] = in_words - 1;
+      if (item.frame == measure_first)
+        measure_latency = 1;
+      if (item.frame == measure_first + 8)
+        measure_latency = 0;
+      for (int link = 0; link < 3; link++)
+        if (!dead[link]) begin
+          entry.word = 32'(item.frame & 16'hFFFF);
+          entry.ready = cycle + row_delay;
+          if (header_sent_early[link] && item.frame == 0)
+            header_sent_early[link] = 0;
+          else
+            feed_push(link, entry);
+        end
+    end
+    if (item.kind == KIND_PAYLOAD && item.index % 4 == chip_col) begin
+      for (int link = 0; link < 3; link++)
+        if (!dead[link]) begin
+          int index = item.index / 4;
+          entry.word = row_neighbour_word(link, item.frame, index);
+          entry.ready = cycle + row_delay;
+          if (item.frame == row_pause_frame[link] && index >= row_pause_kept[link])
+            entry.ready = in_header_cycle[item.frame] + FRAME_PERIOD + row_pause_cycles[link];
+          feed_push(link, entry);
+        end
+    end
+    if (item.kind == KIND_PAYLOAD && item.index == 4 * FRAME_WORDS - 1) begin
+      last_payload_cycle[item.frame] = cycle;
+      last_payload_time[item.frame] = $realtime;
+      if (col_lockstep)
+        for (int link = 0; link < 3; link++)
+          if (!dead[link + 3])
+            feed_column(link, item.frame, cycle + col_delay);
+    end
+  endfunction
+
+  always @(posedge clk_root) begin
+    #1;
+    if (in_reset) begin
+      ingress.delete();
+      accept = 0;
+    end else if (accept) begin
+      took(ingress.pop_front());
+    end
+    // nothing is offered before the dut's own reset has ended
+    if (!in_reset && cycle >= release_cycle + 10 && !ingress_hold && ingress.size() > 0) begin
+      in_valid = 1;
+      in_data  = ingress[0].word;
+    end else begin
+      in_valid = 0;
+      in_data  = '0;
+    end
+  end
+
+  // ===========================================================================
+  // Packets
+  // ===========================================================================
+
+  function automatic void push_word(logic [31:0] word, int kind, int frame, int index);
+    ingress_t item;
+    item.word  = word;
+    item.kind  = kind;
+    item.frame = frame;
+    item.index = index;
+    ingress.push_back(item);
+  endfunction
+
+  function automatic void send_frame(int frame);
+    push_word({4'h1, 12'h000, 16'(frame)}, KIND_HEADER, frame, 0);
+    for (int word = 1; word < 4; word++)
+      push_word(32'h0, KIND_OTHER, frame, word);
+    for (int index = 0; index < 4 * FRAME_WORDS; index++)
+      push_word(sample(chip_row, chip_col, frame, index % 16, index / 16), KIND_PAYLOAD, frame, index);
+  endfunction
+
+  function automatic void send_frames(int first, int count);
+    for (int frame = first; frame < first + count; frame++)
+      send_frame(frame);
+  endfunction
+
+  function automatic void config_write(logic [7:0] address, logic [31:0] data);
+    push_word({4'h2, 20'h0, address}, KIND_OTHER, NO_FRAME, 0);
+    push_word(data, KIND_OTHER, NO_FRAME, 1);
+    push_word(32'h0, KIND_OTHER, NO_FRAME, 2);
+    push_word(32'h0, KIND_OTHER, NO_FRAME, 3);
+  endfunction
+
+  function automatic void config_read(logic [7:0] address, logic [31:0] value,
+                                      logic [31:0] mask = 32'hFFFF_FFFF);
+    response_t expected;
+    push_word({4'h3, 20'h0, address}, KIND_OTHER, NO_FRAME, 0);
+    for (int word = 1; word < 4; word++)
+      push_word(32'h0, KIND_OTHER, NO_FRAME, word);
+    expected.address = address;
+    expected.value   = value;
+    expected.mask    = mask;
+    response_expect.push_back(expected);
+  endfunction
+
+  // columns on a fixed timeline, for rows that never stall
+  function automatic void schedule_columns(int first, int count, longint start);
+    col_lockstep = 0;
+    for (int frame = first; frame < first + count; frame++)
+      for (int link = 0; link < 3; link++)
+        feed_column(link, frame, start + longint'(frame - first + 1) * FRAME_PERIOD + col_delay);
+  endfunction
+
+  // ===========================================================================
+  // Waiting
+  // ===========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_root);
+    #1;
+  endtask
+
+  task automatic wait_output(int frames, int limit, string what);
+    longint stop = cycle + limit;
+    while (out_frames_seen < frames && cycle < stop)
+      @(posedge clk_root);
+    #1;
+    if (out_frames_seen < frames)
+      fail($sformatf("%s: %0d output frames after %0d cycles, %0d expected",
+                     what, out_frames_seen, limit, frames));
+  endtask
+
+  task automatic wait_responses(int count, int limit, string what);
+    longint stop = cycle + limit;
+    while (response_data.size() < count && cycle < stop)
+      @(posedge clk_root);
+    #1;
+    if (response_data.size() < count)
+      fail($sformatf("%s: %0d read responses after %0d cycles, %0d expected",
+                     what, response_data.size(), limit, count));
+  endtask
+
+  task automatic wait_ingress_empty(int limit, string what);
+    longint stop = cycle + limit;
+    while ((ingress.size() > 0 || in_valid) && cycle < stop)
+      @(posedge clk_root);
+    #1;
+    if (ingress.size() > 0)
+      fail($sformatf("%s: ingress still holds %0d words after %0d cycles", what, ingress.size(), limit));
+  endtask
+
+  // reads one register at once and returns its value
+  task automatic read_register(logic [7:0] address, output logic [31:0] value);
+    int count = response_data.size();
+    config_read(address, 32'h0, 32'h0);
+    wait_responses(count + 1, 4 * FRAME_PERIOD, $sformatf("read of register %02h", address));
+    value = (response_data.size() > count) ? response_data[count] : 32'hx;
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] value, string what);
+    logic [31:0] got;
+    read_register(address, got);
+    if (got !== value)
+      fail($sformatf("%s: register %02h reads %08h, %08h expected", what, address, got, value));
+  endtask
+
+  // ===========================================================================
+  // Reset
+  // ===========================================================================
+
+  function automatic void clear_state();
+    for (int link = 0; link < 6; link++) begin
+      feed_clear(link);
+      tx_log_count[link] = 0;
+      tx_frame[link] = 0;
+      if (link < 3)
+        row_frame_index[link] = 0;
+      tx_frames_seen[link] = 0;
+      dead[link] = 0;
+      hold_credits[link] = 0;
+      initial_pool[link] = POOL;
+      extra_pulse[link] = -1;
+      early_flits[link] = 0;
+      withhold_from[link] = -1;
+      release_withheld[link] = 0;
+      withheld[link] = 0;
+      header_sent_early[link] = 0;
+      neighbour_wait_max[link] = 0;
+    end
+    ingress_frames.delete();
+    response_expect.delete();
+    response_data.delete();
+    response_time.delete();
+    header_slot.delete();
+    header_time.delete();
+    in_header_cycle.delete();
+    in_word_at_header.delete();
+    last_payload_cycle.delete();
+    last_payload_time.delete();
+    out_frame = 0;
+    out_frames_seen = 0;
+    in_frame = 0;
+    measure_latency = 0;
+    col_lockstep = 1;
+    reset_scenario();
+  endfunction
+
+  // rst_n low for "length" cycles, driven just after a rising edge
+  task automatic array_reset(int length = 3);
+    rst_n = 0;
+    reset_fall_cycle = cycle;
+    reset_count++;
+    in_reset = 1;
+    clear_state();
+    wait_cycles(length);
+    rst_n = 1;
+    release_cycle = cycle;
+    in_reset = 0;
+  endtask
+
+  // ===========================================================================
+  // Pins in reset and while quiet
+  // ===========================================================================
+
+  bit     quiet_check;
+  longint rises_at_reset;
+
+  always @(negedge clk_root) begin
+    if (cycle >= reset_fall_cycle + 5 && (in_reset || cycle <= release_cycle + 10)) begin
+      if (cycle == reset_fall_cycle + 5)
+        rises_at_reset = bf_rises;
+      else if (bf_rises != rises_at_reset)
+        fail("bf_clk pulsed while the block is in reset");
+      if (in_ready !== 1'b0)
+        fail("in_ready not low in reset");
+      if (bf_valid !== 1'b0)
+        fail("bf_valid not low in reset");
+      if (row_rx_credit !== 3'b0 || col_rx_credit !== 3'b0)
+        fail("rx_credit not low in reset");
+      if (row_tx_valid !== 3'b0 || col_tx_valid !== 3'b0)
+        fail("tx_valid not low in reset");
+    end
+    if (!in_reset && cycle == release_cycle + 11 && release_cycle > 0 && bf_rises != rises_at_reset + 1)
+      fail($sformatf("bf_clk rose %0d times by the first edge out of reset, once expected",
+                     bf_rises - rises_at_reset));
+    if (!in_reset && cycle == release_cycle + 12 && in_ready !== 1'b1)
+      fail("in_ready not high after the first edge out of reset");
+    if (quiet_check && (bf_valid || row_tx_valid != 0 || col_tx_valid != 0 ||
+                        row_rx_credit != 0 || col_rx_credit != 0))
+      fail("output activity while the block should be idle");
+  end
+
+  // ===========================================================================
+  // Common steps
+  // ===========================================================================
+
+  function automatic void set_position(int row, int col);
+    chip_row = row;
+    chip_col = col;
+    config_write(8'h01, 32'(row * 4 + col));
+  endfunction
+
+  // reset, position and the neighbours' initial credits
+  task automatic start(int length = 3);
+    array_reset(length);
+    set_position(chip_row, chip_col);
+    while (cycle < release_cycle + 120)
+      wait_cycles(1);
+  endtask
+
+  task automatic rates(int first, int last, output real in_rate, output real out_rate);
+    if (!in_header_cycle.exists(first) || !in_header_cycle.exists(last) ||
+        !header_slot.exists(first) || !header_slot.exists(last)) begin
+      fail($sformatf("frames %0d to %0d were not all seen at both ends", first, last));
+      in_rate = 0.0;
+      out_rate = 0.0;
+      return;
+    end
+    in_rate = real'(in_word_at_header[last] - in_word_at_header[first]) /
+              real'(in_header_cycle[last] - in_header_cycle[first]);
+    out_rate = real'((last - first) * (FRAME_WORDS + 1)) /
+               real'(header_slot[last] - header_slot[first]);
+  endtask
+
+  task automatic expect_full_rate(int first, int last, string what);
+    real in_rate;
+    real out_rate;
+    rates(first, last, in_rate, out_rate);
+    $display("%s: frames %0d to %0d, %0.4f words in and %0.4f words out per cycle",
+             what, first, last, in_rate, out_rate);
+    if (in_rate < 0.9999)
+      fail($sformatf("%s: ingress rate %0.4f words per clk_root cycle", what, in_rate));
+    if (out_rate < 0.9999)
+      fail($sformatf("%s: output rate %0.4f words per clk_quarter cycle", what, out_rate));
+  endtask
+
+  // wait for the last output frame, then for every link to drain
+  task automatic drain(int frames, string what);
+    wait_ingress_empty(frames * (FRAME_PERIOD + 100) + 4000, what);
+    wait_output(frames, 4 * FRAME_PERIOD + 2000, what);
+    wait_cycles(2 * round_trip + 60);
+  endtask
+
+  task automatic expect_credits(string what);
+    for (int link = 0; link < 6; link++)
+      if (!dead[link]) begin
+        expect_register(8'h10 + 8'(link), POOL, what);
+        if (neighbour_credit[link] != RX_DEPTH)
+          fail($sformatf("%s: neighbour on link %0d holds %0d credits, %0d expected",
+                         what, link, neighbour_credit[link], RX_DEPTH));
+      end
+  endtask
+
+  task automatic expect_no_timeout(string what);
+    for (int link = 0; link < 6; link++)
+      if (!dead[link] && neighbour_wait_max[link] >= 1028)
+        fail($sformatf("%s: neighbour on link %0d waited %0d cycles for credit",
+                       what, link, neighbour_wait_max[link]));
+  endtask
+
+  task automatic expect_tx_frames(int frames, string what);
+    for (int link = 0; link < 6; link++)
+      if (!dead[link] && tx_frames_seen[link] != frames)
+        fail($sformatf("%s: %0d frames on transmit link %0d, %0d expected",
+                       what, tx_frames_seen[link], link, frames));
+  endtask
+
+  // ===========================================================================
+  // Workload
+  // ===========================================================================
+
+  localparam int WORKLOAD_FRAMES = 12;
+  localparam int VECTOR_WORDS    = WORKLOAD_FRAMES * (FRAME_WORDS + 1);
+
+  logic [127:0] bf_vectors [VECTOR_WORDS];
+  logic [31:0]  tx_vectors [6 * VECTOR_WORDS];
+
+  task automatic compare_vectors();
+    // marks that a missing or short file leaves in place
+    bf_vectors[VECTOR_WORDS - 1] = {4{32'hDEAD_BEEF}};
+    tx_vectors[6 * VECTOR_WORDS - 1] = 32'hDEAD_BEEF;
+    $readmemh("tests/cases/workload_bf.hex", bf_vectors);
+    $readmemh("tests/cases/workload_tx.hex", tx_vectors);
+    if (bf_vectors[VECTOR_WORDS - 1] === {4{32'hDEAD_BEEF}} || tx_vectors[6 * VECTOR_WORDS - 1] === 32'hDEAD_BEEF) begin
+      fail("reference vectors in tests/cases are missing or short");
+      return;
+    end
+    if (bf_log.size() != VECTOR_WORDS)
+      fail($sformatf("%0d output words logged, %0d in the reference vectors", bf_log.size(), VECTOR_WORDS));
+    for (int index = 0; index < bf_log.size() && index < VECTOR_WORDS; index++)
+      if (bf_log[index] !== bf_vectors[index]) begin
+        fail($sformatf("output word %0d is %032h, reference model %032h",
+                       index, bf_log[index], bf_vectors[index]));
+        break;
+      end
+    for (int link = 0; link < 6; link++) begin
+      if (tx_log_count[link] != VECTOR_WORDS)
+        fail($sformatf("%0d words logged on transmit link %0d, %0d in the reference vectors",
+                       tx_log_count[link], link, VECTOR_WORDS));
+      for (int index = 0; index < tx_log_count[link] && index < VECTOR_WORDS; index++)
+        if (tx_log[link][index] !== tx_vectors[link * VECTOR_WORDS + index]) begin
+          fail($sformatf("transmit link %0d word %0d is %08h, reference model %08h",
+                         link, index, tx_log[link][index], tx_vectors[link * VECTOR_WORDS + index]));
+          break;
+        end
+    end
+  endtask
+
+  task automatic test_workload();
+    real    in_rate;
+    real    out_rate;
+    real    idle_start;
+    longint rises;
+
+    start();
+    logging = 1;
+    measure_first = 2;
+    latency_max = 0;
+    latency_count = 0;
+    send_frames(0, WORKLOAD_FRAMES);
+    drain(WORKLOAD_FRAMES, "workload");
+    logging = 0;
+    expect_tx_frames(WORKLOAD_FRAMES, "workload");
+
+    // full load, eight frames
+    rates(2, 10, in_rate, out_rate);
+    $display("FIGURE in_words_per_cycle %0.4f", in_rate);
+    $display("FIGURE out_words_per_cycle %0.4f", out_rate);
+    $display("FIGURE credit_return_cycles %0d", latency_max);
+    if (in_rate < 0.9999)
+      fail($sformatf("ingress rate %0.4f words per clk_root cycle in steady state", in_rate));
+    if (out_rate < 0.9999)
+      fail($sformatf("output rate %0.4f words per clk_quarter cycle in steady state", out_rate));
+    if (latency_count == 0)
+      fail("no credit return was measured");
+    if (latency_max > 12)
+      fail($sformatf("credit return took %0d clk_root cycles, limit 12", latency_max));
+    if (header_time.exists(2) && last_payload_time.exists(WORKLOAD_FRAMES - 1)) begin
+      $display("FIGURE workload_start_ns %0.1f", header_time[2]);
+      $display("FIGURE workload_end_ns %0.1f", last_payload_time[WORKLOAD_FRAMES - 1]);
+    end
+
+    // stopped traffic, configuration kept
+    wait_cycles(300);
+    idle_start = $realtime;
+    rises = bf_rises;
+    quiet_check = 1;
+    wait_cycles(1510);
+    quiet_check = 0;
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (bf_rises - rises < 370)
+      fail($sformatf("bf_clk rose %0d times in the idle window", bf_rises - rises));
+
+    compare_vectors();
+    expect_credits("workload");
+    expect_no_timeout("workload");
+    expect_register(8'h0A, WORKLOAD_FRAMES, "workload");
+    expect_register(8'h0B, 0, "workload");
+    expect_register(8'h0C, 0, "workload");
+    expect_register(8'h0D, 0, "workload");
+    expect_register(8'h03, 0, "workload");
+    expect_register(8'h09, 32'h2, "workload");
+  endtask
+
+  // ===========================================================================
+  // Link round trip
+  // ===========================================================================
+
+  task automatic test_round_trip();
+    start();
+    measure_first = 2;
+    latency_max = 0;
+    send_frames(0, 8);
+    drain(8, "round trip");
+    expect_tx_frames(8, "round trip");
+    expect_full_rate(2, 7, $sformatf("round trip of %0d cycles", round_trip));
+    if (latency_max > 12)
+      fail($sformatf("credit return took %0d clk_root cycles, limit 12", latency_max));
+    expect_credits("round trip");
+    expect_no_timeout("round trip");
+  endtask
+
+  // ===========================================================================
+  // Registers
+  // ===========================================================================
+
+  task automatic test_config_regs();
+    logic [31:0] value;
+
+    start();
+    wait_cycles(100);
+
+    // reset values
+    expect_register(8'h00, 32'h5443_0100, "reset value");
+    expect_register(8'h01, 32'(chip_row * 4 + chip_col), "position");
+    expect_register(8'h02, 0, "reset value");
+    expect_register(8'h03, 0, "reset value");
+    expect_register(8'h04, 1028, "reset value");
+    expect_register(8'h05, 256, "reset value");
+    expect_register(8'h06, 1400, "reset value");
+    expect_register(8'h07, 256, "reset value");
+    expect_register(8'h08, 0, "reset value");
+    expect_register(8'h09, 32'h2, "reset value");
+    for (int address = 8'h0A; address <= 8'h0D; address++)
+      expect_register(8'(address), 0, "reset value");
+    for (int link = 0; link < 6; link++)
+      expect_register(8'h10 + 8'(link), POOL, "initial credits");
+
+    // read and write fields
+    config_write(8'h02, 32'hFFFF_FFFF);
+    expect_register(8'h02, 32'h3F, "LINK_DISABLE field");
+    config_write(8'h02, 32'h0);
+    for (int address = 8'h04; address <= 8'h07; address++) begin
+      config_write(8'(address), 32'hFFFF_0000 | 32'(address * 300 + 7));
+      expect_register(8'(address), 32'(address * 300 + 7), "16-bit field");
+    end
+    config_write(8'h04, 1028);
+    config_write(8'h05, 256);
+    config_write(8'h06, 1400);
+    config_write(8'h07, 256);
+    config_write(8'h01, 32'hFFFF_FFF0 | 32'(chip_row * 4 + chip_col));
+    expect_register(8'h01, 32'(chip_row * 4 + chip_col), "CHIP_POS field");
+    config_write(8'h08, 32'hABCD_1234);
+    expect_register(8'h08, 32'h1234, "FRAME_NEXT while quiet");
+    config_write(8'h08, 32'h0);
+    expect_register(8'h08, 0, "FRAME_NEXT while quiet");
+
+    // read-only and unmapped addresses
+    config_write(8'h00, 32'h0);
+    config_write(8'h03, 32'h3F);
+    config_write(8'h09, 32'h0);
+    config_write(8'h12, 32'h0);
+    config_write(8'h0E, 32'hFFFF_FFFF);
+    config_write(8'hFF, 32'hFFFF_FFFF);
+    expect_register(8'h00, 32'h5443_0100, "write to RO");
+    expect_register(8'h03, 0, "write to RO");
+    expect_register(8'h09, 32'h2, "write to RO");
+    expect_register(8'h12, POOL, "write to RO");
+    expect_register(8'h0E, 0, "unmapped");
+    expect_register(8'h0F, 0, "unmapped");
+    expect_register(8'h16, 0, "unmapped");
+    expect_register(8'h80, 0, "unmapped");
+    expect_register(8'hFF, 0, "unmapped");
+
+    // unknown quads
+    for (int kind = 0; kind < 16; kind++)
+      if (kind < 1 || kind > 3) begin
+        push_word({4'(kind), 28'h0000_001}, KIND_OTHER, NO_FRAME, 0);
+        for (int word = 1; word < 4; word++)
+          push_word(32'h2000_0001, KIND_OTHER, NO_FRAME, word);
+      end
+    expect_register(8'h0D, 13, "unknown quads");
+    expect_register(8'h01, 32'(chip_row * 4 + chip_col), "unknown quads left CHIP_POS");
+    config_write(8'h0D, 32'h1234);
+    expect_register(8'h0D, 0, "ERR_COUNT cleared");
+
+    // frame and drop counters: frame 7 is neither E nor E + 1 after frame 1
+    send_frames(0, 2);
+    send_frame(7);
+    send_frame(2);
+    drain(3, "counters");
+    expect_register(8'h0A, 3, "FRAME_COUNT");
+    expect_register(8'h0B, 7 * FRAME_WORDS, "DROP_COUNT of a stray frame");
+    expect_register(8'h0C, 0, "LATE_COUNT");
+    expect_register(8'h08, 3, "FRAME_NEXT after frame 2");
+    config_write(8'h0A, 0);
+    config_write(8'h0B, 32'hFFFF_FFFF);
+    expect_register(8'h0A, 0, "FRAME_COUNT cleared");
+    expect_register(8'h0B, 0, "DROP_COUNT cleared");
+    expect_credits("registers");
+  endtask
+
+  // ===========================================================================
+  // Configuration reads
+  // ===========================================================================
+
+  localparam logic [7:0] STEADY_ADDRESS [9] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04,
+                                                8'h05, 8'h06, 8'h07, 8'h0C};
+
+  function automatic logic [31:0] steady_value(logic [7:0] address);
+    case (address)
+      8'h00:   return 32'h5443_0100;
+      8'h01:   return 32'(chip_row * 4 + chip_col);
+      8'h04:   return 1028;
+      8'h05:   return 256;
+      8'h06:   return 1400;
+      8'h07:   return 256;
+      default: return 0;
+    endcase
+  endfunction
+
+  longint stall_start = -1;
+  longint stall_longest;
+  longint stall_end;
+
+  always @(negedge clk_root)
+    if (in_valid && !in_ready && !in_reset) begin
+      if (stall_start < 0)
+        stall_start = cycle;
+    end else if (stall_start >= 0) begin
+      if (cycle > stall_start + 1 && stall_start > release_cycle + 12)
+        $display("ingress held from cycle %0d for %0d cycles", stall_start, cycle - stall_start);
+      if (cycle - stall_start > stall_longest) begin
+        stall_longest = cycle - stall_start;
+        stall_end = cycle;
+      end
+      stall_start = -1;
+    end
+
+  task automatic test_config_reads();
+    longint first_slot;
+    start();
+    send_frames(0, 2);
+    for (int read = 0; read < 8; read++)
+      config_read(STEADY_ADDRESS[read], steady_value(STEADY_ADDRESS[read]));
+    send_frames(2, 3);
+    wait_ingress_empty(6 * FRAME_PERIOD, "eight reads");
+    stall_start = -1;
+    stall_longest = 0;
+    for (int read = 0; read < 9; read++)
+      config_read(STEADY_ADDRESS[read], steady_value(STEADY_ADDRESS[read]));
+    send_frames(5, 3);
+    drain(8, "configuration reads");
+    wait_responses(17, 100, "configuration reads");
+    expect_tx_frames(8, "configuration reads");
+
+    // The first eight fit the queue, so the ingress keeps full rate and the
+    // output is busy in every slot, with eight of them taken by responses.
+    if (header_slot.exists(0) && header_slot.exists(4) &&
+        header_slot[4] - header_slot[0] != 4 * (FRAME_WORDS + 1) + 8)
+      fail($sformatf("frames 0 to 4 took %0d output slots with eight responses, %0d expected",
+                     header_slot[4] - header_slot[0], 4 * (FRAME_WORDS + 1) + 8));
+    if (in_header_cycle.exists(0) && in_header_cycle.exists(4) &&
+        in_word_at_header[4] - in_word_at_header[0] != in_header_cycle[4] - in_header_cycle[0])
+      fail("ingress stalled with eight reads outstanding");
+
+    // the ninth holds in_ready low until a response of the second batch leaves
+    $display("ninth read: ingress held for %0d cycles", stall_longest);
+    if (stall_longest < 100)
+      fail($sformatf("ninth outstanding read held the ingress for only %0d cycles", stall_longest));
+    if (response_time.size() > 8 &&
+        real'(stall_end) * period_ns < response_time[8] - 16.0 * 4.0 * period_ns)
+      fail("ingress resumed long before a response of the second batch left");
+    expect_full_rate(5, 7, "after the ninth read");
+    expect_credits("configuration reads");
+  endtask
+
+  // ===========================================================================
+  // Late sources
+  // ===========================================================================
+
+  task automatic test_late_sources();
+    int row_link = 0;
+    int col_report_link = 1;
+    int col_late_link = 2;
+    int reported_col = 0;
+
+    start();
+
+    // row link 0 stops after 200 words of frame 2 until its deadline has passed
+    row_pause_frame[row_link] = 2;
+    row_pause_kept[row_link] = 200;
+    row_pause_cycles[row_link] = 256 + 200;
+    row_kept[2 * 8 + wrap4(chip_col + row_link + 1)] = 200;
+
+    // column link 1 reports source column 0 late at its own row hop in frame 2
+    remote_kept[(2 * 8 + col_report_link) * 4 + reported_col] = 100;
+
+    // column link 2 stops after 200 words of frame 3 until its deadline has passed
+    col_pause_frame[col_late_link] = 3;
+    col_pause_kept[col_late_link] = 200;
+    col_pause_cycles[col_late_link] = 2050;
+    column_kept[3 * 8 + col_late_link] = 200;
+
+    send_frames(0, 6);
+    drain(6, "late sources");
+    expect_tx_frames(6, "late sources");
+    expect_register(8'h0B, 2 * 56, "DROP_COUNT of the late words");
+    expect_register(8'h0C, 2, "LATE_COUNT");
+    expect_register(8'h0A, 6, "FRAME_COUNT");
+    expect_credits("late sources");
+    expect_no_timeout("late sources");
+  endtask
+
+  // ===========================================================================
+  // Dead neighbours
+  // ===========================================================================
+
+  task automatic test_dead_neighbour();
+    int          row_link = 1;
+    int          col_link = 0;
+    logic [31:0] value;
+
+    start();
+    send_frames(0, 13);
+
+    // both stop in the middle of frame 3
+    while (!in_header_cycle.exists(3) || cycle < in_header_cycle[3] + 500)
+      wait_cycles(1);
+    dead[row_link] = 1;
+    dead[col_link + 3] = 1;
+    feed_clear(row_link);
+    feed_clear(col_link + 3);
+    dead_row_column = wrap4(chip_col + row_link + 1);
+    dead_row_frame = 3;
+    dead_col_link = col_link;
+    dead_col_frame = 3;
+    lenient_first = 2;
+    lenient_last = 7;
+
+    drain(13, "dead neighbours");
+    read_register(8'h03, value);
+    if (value != 32'((1 << row_link) | (1 << (col_link + 3))))
+      fail($sformatf("LINK_DOWN reads %02h, %02h expected", value, (1 << row_link) | (1 << (col_link + 3))));
+    expect_full_rate(8, 12, "after the links went down");
+    expect_credits("dead neighbours");
+    expect_no_timeout("dead neighbours");
+  endtask
+
+  // ===========================================================================
+  // Wake from idle
+  // ===========================================================================
+
+  task automatic test_wake_idle();
+    start();
+
+    // columns ahead of this chip's own path at the wake
+    config_write(8'h06, 2000);
+    row_delay = 0;
+    for (int link = 0; link < 6; link++)
+      withhold_from[link] = 2 * 514 - 8;
+    send_frames(0, 2);
+    drain(2, "before idle");
+
+    // idle, then the last eight credits of every link
+    wait_cycles(400);
+    quiet_check = 1;
+    for (int link = 0; link < 6; link++)
+      release_withheld[link] = 1;
+    wait_cycles(60);
+    quiet_check = 0;
+    for (int link = 0; link < 6; link++)
+      if (withheld[link] != 0 || neighbour_credit[link] != RX_DEPTH)
+        fail($sformatf("link %0d: credits not settled before the wake", link));
+
+    // one frame wakes the block on the ingress and on all six links at once
+    col_lockstep = 0;
+    for (int link = 0; link < 3; link++)
+      feed_column(link, 2, cycle + 1);
+    send_frame(2);
+    drain(3, "wake");
+    expect_tx_frames(3, "wake");
+    expect_credits("wake");
+    expect_register(8'h0B, 0, "nothing dropped");
+    expect_register(8'h0C, 0, "nothing late");
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  // reset at a chosen clk_root phase after a rising edge of bf_clk
+  task automatic reset_at_phase(int phase, int length = 3);
+    longint rises = bf_rises;
+    while (bf_rises == rises)
+      wait_cycles(1);
+    wait_cycles(phase);
+    start(length);
+  endtask
+
+  task automatic test_reset_phases();
+    start();
+    for (int phase = 0; phase < 4; phase++) begin
+      send_frames(0, 3);
+      while (!in_header_cycle.exists(2) || cycle < in_header_cycle[2] + 600)
+        wait_cycles(1);
+      if (!in_frame)
+        fail("output not busy when reset was applied");
+      reset_at_phase(phase);
+    end
+    send_frames(0, 3);
+    drain(3, "after the resets");
+    expect_tx_frames(3, "after the resets");
+    expect_credits("after the resets");
+  endtask
+
+  task automatic check_initial_credits(string what);
+    for (int link = 0; link < 6; link++) begin
+      if (initial_credits[link] != RX_DEPTH)
+        fail($sformatf("%s: %0d initial credits on link %0d", what, initial_credits[link], link));
+      if (first_credit_cycle[link] - release_cycle > 76)
+        fail($sformatf("%s: first initial credit on link %0d came %0d cycles after rst_n rose",
+                       what, link, first_credit_cycle[link] - release_cycle));
+    end
+  endtask
+
+  task automatic test_reset_skew();
+    int skews [3][6] = '{'{48, 48, 48, 48, 48, 48},
+                         '{-48, -48, -48, -48, -48, -48},
+                         '{-24, 24, 0, 13, -13, 24}};
+    for (int round = 0; round < 3; round++) begin
+      for (int link = 0; link < 6; link++)
+        skew[link] = skews[round][link];
+      start();
+      wait_cycles(100);
+      check_initial_credits($sformatf("skew round %0d", round));
+      expect_credits($sformatf("skew round %0d", round));
+    end
+    send_frames(0, 4);
+    drain(4, "skewed reset");
+    expect_tx_frames(4, "skewed reset");
+    expect_full_rate(0, 3, "skewed reset");
+    expect_credits("skewed reset");
+  endtask
+
+  // small generator of our own, so that a seed gives the same run anywhere
+  int unsigned random_state;
+
+  function automatic int unsigned random_below(int unsigned limit);
+    random_state = random_state * 32'd1664525 + 32'd1013904223;
+    return (random_state >> 8) % limit;
+  endfunction
+
+  task automatic test_reset_traffic();
+    int offset;
+    int phase;
+
+    random_state = seed;
+    start();
+    send_frames(0, 3);
+    offset = int'(random_below(2 * FRAME_PERIOD));
+    phase = int'(random_below(4));
+    $display("reset %0d cycles into frame 1 at phase %0d", offset, phase);
+    while (!in_header_cycle.exists(1) || cycle < in_header_cycle[1] + offset)
+      wait_cycles(1);
+
+    // Every input moves in the first cycle after reset ends. A credit pulse
+    // one cycle earlier falls in reset and must be ignored.
+    rst_n = 0;
+    reset_fall_cycle = cycle;
+    reset_count++;
+    in_reset = 1;
+    clear_state();
+    for (int link = 0; link < 6; link++) begin
+      initial_pool[link] = POOL - (link % 2);
+      early_flits[link] = 2;
+    end
+    wait_cycles(3);
+    rst_n = 1;
+    release_cycle = cycle;
+    in_reset = 0;
+    for (int link = 0; link < 6; link++) begin
+      feed_word_t entry;
+      entry.word = (link < 3) ? 32'h0 : col_neighbour_header(link - 3, 0);
+      entry.ready = release_cycle + 10;
+      header_sent_early[link] = 1;
+      feed_push(link, entry);
+      extra_pulse[link] = release_cycle + 8 + 2 * (link % 2);
+    end
+    wait_cycles(9);
+    set_position(chip_row, chip_col);
+    wait_cycles(200);
+    send_frames(0, 3);
+    drain(3, "after reset in traffic");
+    expect_tx_frames(3, "after reset in traffic");
+    expect_register(8'h01, 32'(chip_row * 4 + chip_col), "write in the first cycle");
+    expect_credits("after reset in traffic");
+  endtask
+
+  // ===========================================================================
+  // Second observation
+  // ===========================================================================
+
+  task automatic test_resync();
+    longint rises;
+
+    // idle must wait for the initial credits
+    array_reset(3);
+    set_position(chip_row, chip_col);
+    config_write(8'h07, 32);
+    wait_cycles(200);
+    check_initial_credits("short idle count");
+    expect_register(8'h09, 32'h2, "STATUS after reset");
+
+    // first observation, with a FRAME_NEXT write while frames are open
+    send_frames(0, 2);
+    config_write(8'h08, 32'h40);
+    send_frames(2, 1);
+    drain(3, "first observation");
+    wait_cycles(200);
+    rises = bf_rises;
+    quiet_check = 1;
+    wait_cycles(400);
+    quiet_check = 0;
+    if (bf_rises - rises < 99)
+      fail($sformatf("bf_clk rose %0d times while idle after the last frame", bf_rises - rises));
+    expect_register(8'h0D, 1, "FRAME_NEXT write while a frame is open");
+    expect_register(8'h08, 3, "next frame after the first observation");
+
+    // second observation restarts at frame 0
+    config_write(8'h08, 0);
+    expect_register(8'h08, 0, "FRAME_NEXT while quiet");
+    out_frame = 0;
+    out_frames_seen = 0;
+    for (int link = 0; link < 6; link++) begin
+      tx_frame[link] = 0;
+      tx_frames_seen[link] = 0;
+    end
+    send_frames(0, 3);
+    drain(3, "second observation");
+    expect_tx_frames(3, "second observation");
+    expect_register(8'h0A, 6, "FRAME_COUNT");
+    expect_register(8'h0B, 0, "nothing dropped");
+    expect_credits("second observation");
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0 && response_expect.size() != 0)
+      fail($sformatf("%0d read responses never arrived", response_expect.size()));
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, failures);
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rt=%d", round_trip));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    case (test_name)
+      "workload", "dead_neighbour", "resync", "reset_phases": watchdog_ns = 400_000.0;
+      default:                                                watchdog_ns = 300_000.0;
+    endcase
+    for (int link = 0; link < 6; link++)
+      skew[link] = 0;
+    rst_n = 0;
+    in_reset = 1;
+    wait_cycles(2);
+
+    case (test_name)
+      "workload":       test_workload();
+      "dead_neighbour": test_dead_neighbour();
+      "wake_idle":      test_wake_idle();
+      "late_sources":   test_late_sources();
+      "reset_phases":   test_reset_phases();
+      "reset_skew":     test_reset_skew();
+      "config_reads":   test_config_reads();
+      "round_trip":     test_round_trip();
+      "config_regs":    test_config_regs();
+      "reset_traffic":  test_reset_traffic();
+      "resync":         test_resync();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------
+#  mutate.tcl    placement that breaks the floorplan targets
+# ----------------------------------------------------------------------
+#
+# Reads FLOW_DB and writes the broken copy to FLOW_MUTANT.
+
+read_db $::env(FLOW_DB)
+set block [ord::get_db_block]
+
+# Bank turned back to R0
+[$block findInst u_row_bank1/u_sram] setOrient R0
+
+# Beamformer pin moved to the west edge
+place_pin -pin_name bf_valid -layer met3 -location {0.5 1200} -pin_size {1 0.3}
+
+# West side channel of the north row opened to cells
+set north_y [[[$block findInst u_row_bank0/u_sram] getBBox] yMin]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] == [[$block getCoreArea] xMin] && [$box yMin] == $north_y} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# One chain cut at a scan flop's data input
+foreach inst [$block getInsts] {
+    set scan_data [$inst findITerm SCD]
+    if {$scan_data ne "NULL" && [$scan_data getNet] ne "NULL"} {
+        $scan_data disconnect
+        break
+    }
+}
+
+write_db $::env(FLOW_MUTANT)
