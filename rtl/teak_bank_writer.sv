@@ -15,7 +15,7 @@ module teak_bank_writer #(
   input  logic [31:0]     word_data,
   output logic            word_ready,
 
-  input  logic            read_half,
+  input  logic            force_half,
   input  logic [1:0]      release_half,
   input  logic            force_close,
   input  logic            frame_load,
@@ -90,7 +90,7 @@ module teak_bank_writer #(
 
   // Every close lands on the current half, because a half that the reader
   // waits for and the writer still owns is always the frame being written.
-  assign force_effective = force_close && current_free && read_half == current_half;
+  assign force_effective = force_close && current_free && force_half == current_half;
 
   // A pending header waits while the force is applied, so that it is checked
   // against the advanced frame number.

@@ -137,7 +137,7 @@ module teak_config (
 
   always_ff @(posedge clk_row_deadline) begin
     if (rst) begin
-      row_deadline <= 16'd512;
+      row_deadline <= 16'd256;
     end else begin
       row_deadline <= cfg_wdata[15:0];
     end
@@ -152,7 +152,7 @@ module teak_config (
 
   always_ff @(posedge clk_col_deadline) begin
     if (rst) begin
-      col_deadline <= 16'd1600;
+      col_deadline <= 16'd1400;
     end else begin
       col_deadline <= cfg_wdata[15:0];
     end
@@ -287,27 +287,27 @@ module teak_config (
 
   always_comb begin
     case (cfg_addr)
-      ADDR_ID:           read_value = ID_VALUE;
-      ADDR_CHIP_POS:     read_value = {28'd0, chip_pos};
-      ADDR_LINK_DISABLE: read_value = {26'd0, link_disable};
-      ADDR_LINK_DOWN:    read_value = {26'd0, link_down};
-      ADDR_LINK_TIMEOUT: read_value = {16'd0, link_timeout};
-      ADDR_ROW_DEADLINE: read_value = {16'd0, row_deadline};
-      ADDR_COL_DEADLINE: read_value = {16'd0, col_deadline};
-      ADDR_IDLE_COUNT:   read_value = {16'd0, idle_count};
-      ADDR_FRAME_NEXT:   read_value = {16'd0, next_frame};
-      ADDR_STATUS:       read_value = {30'd0, credits_settled == 6'h3f, frame_open};
-      ADDR_FRAME_COUNT:  read_value = counter[0];
-      ADDR_DROP_COUNT:   read_value = counter[1];
-      ADDR_LATE_COUNT:   read_value = counter[2];
-      ADDR_ERR_COUNT:    read_value = counter[3];
-      ADDR_TX_CREDIT0 + 8'd0: read_value = {24'd0, credit_count[0]};
-      ADDR_TX_CREDIT0 + 8'd1: read_value = {24'd0, credit_count[1]};
-      ADDR_TX_CREDIT0 + 8'd2: read_value = {24'd0, credit_count[2]};
-      ADDR_TX_CREDIT0 + 8'd3: read_value = {24'd0, credit_count[3]};
-      ADDR_TX_CREDIT0 + 8'd4: read_value = {24'd0, credit_count[4]};
-      ADDR_TX_CREDIT0 + 8'd5: read_value = {24'd0, credit_count[5]};
-      default:           read_value = 32'd0;
+      ADDR_ID:                  read_value = ID_VALUE;
+      ADDR_CHIP_POS:            read_value = {28'd0, chip_pos};
+      ADDR_LINK_DISABLE:        read_value = {26'd0, link_disable};
+      ADDR_LINK_DOWN:           read_value = {26'd0, link_down};
+      ADDR_LINK_TIMEOUT:        read_value = {16'd0, link_timeout};
+      ADDR_ROW_DEADLINE:        read_value = {16'd0, row_deadline};
+      ADDR_COL_DEADLINE:        read_value = {16'd0, col_deadline};
+      ADDR_IDLE_COUNT:          read_value = {16'd0, idle_count};
+      ADDR_FRAME_NEXT:          read_value = {16'd0, next_frame};
+      ADDR_STATUS:              read_value = {30'd0, credits_settled == 6'h3f, frame_open};
+      ADDR_FRAME_COUNT:         read_value = counter[0];
+      ADDR_DROP_COUNT:          read_value = counter[1];
+      ADDR_LATE_COUNT:          read_value = counter[2];
+      ADDR_ERR_COUNT:           read_value = counter[3];
+      ADDR_TX_CREDIT0 + 8'd0:   read_value = {24'd0, credit_count[0]};
+      ADDR_TX_CREDIT0 + 8'd1:   read_value = {24'd0, credit_count[1]};
+      ADDR_TX_CREDIT0 + 8'd2:   read_value = {24'd0, credit_count[2]};
+      ADDR_TX_CREDIT0 + 8'd3:   read_value = {24'd0, credit_count[3]};
+      ADDR_TX_CREDIT0 + 8'd4:   read_value = {24'd0, credit_count[4]};
+      ADDR_TX_CREDIT0 + 8'd5:   read_value = {24'd0, credit_count[5]};
+      default:                  read_value = 32'd0;
     endcase
   end
 

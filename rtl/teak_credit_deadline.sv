@@ -23,10 +23,10 @@ module teak_credit_deadline (
   input  logic [15:0]          col_deadline,
   input  logic                 row_read_half,
   input  logic                 col_read_half,
+  output logic                 row_force_half,
+  output logic                 col_force_half,
   input  logic [3:0][1:0]      row_closed,
-  input  logic [3:0][1:0]      row_complete,
   input  logic [3:0][1:0]      col_closed,
-  input  logic [3:0][1:0]      col_complete,
   output logic [3:0]           row_force,
   output logic [3:0]           col_force
 );
@@ -124,56 +124,77 @@ module teak_credit_deadline (
   logic [1:0]           read_half;
   logic [1:0][15:0]     deadline;
   logic [1:0][3:0][1:0] closed;
-  logic [1:0][3:0][1:0] complete;
   logic [1:0][3:0]      bank_down;
   logic [1:0][3:0]      force_close;
+  logic [1:0]           force_half;
 
   assign read_half    = {col_read_half, row_read_half};
   assign deadline     = {col_deadline, row_deadline};
   assign closed       = {col_closed, row_closed};
-  assign complete     = {col_complete, row_complete};
   assign bank_down[0] = {link_down[2:0] | link_disable[2:0], 1'b0};
   assign bank_down[1] = {link_down[5:3] | link_disable[5:3], 1'b0};
   assign row_force    = force_close[0];
   assign col_force    = force_close[1];
+  assign row_force_half = force_half[0];
+  assign col_force_half = force_half[1];
 
   for (genvar group = 0; group < 2; group++) begin : g_deadline
     logic        clk_deadline;
     logic        read_half_last;
+    logic        release_seen;
+    logic        ahead;
+    logic        ahead_now;
+    logic        target_half;
+    logic        target_half_last;
+    logic        retarget;
     logic        running;
     logic [15:0] remaining;
-    logic [3:0]  bank_closed;
-    logic [3:0]  bank_complete;
-    logic        restart;
+    logic [3:0]  read_closed;
+    logic [3:0]  target_closed;
     logic        start;
+    logic        counting;
     logic        expired;
 
     for (genvar j = 0; j < 4; j++) begin : g_bank
-      assign bank_closed[j]   = closed[group][j][read_half[group]];
-      assign bank_complete[j] = complete[group][j][read_half[group]];
+      assign read_closed[j]   = closed[group][j][read_half[group]];
+      assign target_closed[j] = closed[group][j][target_half];
     end
 
-    // The reader moving to its next frame restarts the count.
-    assign restart = read_half[group] != read_half_last;
-    assign start   = !running && !restart && bank_complete != 4'd0;
-    assign expired = running && remaining == 16'd0;
+    // The count belongs to the oldest frame that is not closed in all four
+    // banks. Once the reader's frame is closed everywhere the target moves to
+    // the frame after it, whose half the reader has already released, so a
+    // source is timed from the first close of its frame and not from the
+    // reader's progress.
+    assign release_seen = read_half[group] != read_half_last;
+    assign ahead_now    = ahead && !release_seen;
+    assign target_half  = read_half[group] ^ ahead_now;
+    assign retarget     = target_half != target_half_last;
+    assign start        = (!running || retarget) && target_closed != 4'd0;
+    assign counting     = start || (running && !retarget);
+    assign expired      = running && !retarget && remaining == 16'd0;
 
     always_ff @(posedge clk_gated) begin
       if (rst) begin
         read_half_last     <= 1'b0;
+        target_half_last   <= 1'b0;
+        ahead              <= 1'b0;
         running            <= 1'b0;
         force_close[group] <= 4'd0;
+        force_half[group]  <= 1'b0;
       end else begin
-        read_half_last <= read_half[group];
+        read_half_last   <= read_half[group];
+        force_half[group] <= target_half;
+        target_half_last <= target_half;
+        ahead            <= ahead_now || (!release_seen && read_closed == 4'hf);
 
-        if (restart) begin
-          running <= 1'b0;
-        end else if (start) begin
+        if (start) begin
           running <= 1'b1;
+        end else if (retarget) begin
+          running <= 1'b0;
         end
 
         for (int j = 0; j < 4; j++) begin
-          force_close[group][j] <= !restart && running && !bank_closed[j] && (expired || bank_down[group][j]);
+          force_close[group][j] <= counting && !target_closed[j] && (expired || bank_down[group][j]);
         end
       end
     end

@@ -147,6 +147,8 @@ module teak_ct #(
   logic                  row_read_half;
   logic [1:0]            row_release;
   logic                  col_read_half;
+  logic                  row_force_half;
+  logic                  col_force_half;
   logic [1:0]            col_release;
   logic [7:0]            read_select_n;
   logic [7:0][8:0]       read_address;
@@ -192,6 +194,7 @@ module teak_ct #(
   teak_splitter u_splitter (
     .clk         (clk_gated),
     .rst         (rst_root),
+    .scan_en     (scan_en),
     .chip_col    (chip_pos[1:0]),
     .frame_valid (frame_valid),
     .frame_first (frame_first),
@@ -218,6 +221,7 @@ module teak_ct #(
   teak_link_tx u_row_tx0 (
     .clk          (clk_gated),
     .rst          (rst_root),
+    .scan_en      (scan_en),
     .in_tick      (1'b1),
     .in_valid     (split_valid[0]),
     .in_first     (split_first[0]),
@@ -237,6 +241,7 @@ module teak_ct #(
   teak_link_tx u_row_tx1 (
     .clk          (clk_gated),
     .rst          (rst_root),
+    .scan_en      (scan_en),
     .in_tick      (1'b1),
     .in_valid     (split_valid[1]),
     .in_first     (split_first[1]),
@@ -256,6 +261,7 @@ module teak_ct #(
   teak_link_tx u_row_tx2 (
     .clk          (clk_gated),
     .rst          (rst_root),
+    .scan_en      (scan_en),
     .in_tick      (1'b1),
     .in_valid     (split_valid[2]),
     .in_first     (split_first[2]),
@@ -343,6 +349,7 @@ module teak_ct #(
   teak_link_tx u_col_tx0 (
     .clk          (clk_gated),
     .rst          (rst_root),
+    .scan_en      (scan_en),
     .in_tick      (half_tick),
     .in_valid     (scheduler_valid),
     .in_first     (scheduler_first),
@@ -362,6 +369,7 @@ module teak_ct #(
   teak_link_tx u_col_tx1 (
     .clk          (clk_gated),
     .rst          (rst_root),
+    .scan_en      (scan_en),
     .in_tick      (half_tick),
     .in_valid     (scheduler_valid),
     .in_first     (scheduler_first),
@@ -381,6 +389,7 @@ module teak_ct #(
   teak_link_tx u_col_tx2 (
     .clk          (clk_gated),
     .rst          (rst_root),
+    .scan_en      (scan_en),
     .in_tick      (half_tick),
     .in_valid     (scheduler_valid),
     .in_first     (scheduler_first),
@@ -480,7 +489,7 @@ module teak_ct #(
     .word_first     (bank_first[0]),
     .word_data      (bank_data[0]),
     .word_ready     (bank_ready[0]),
-    .read_half      (row_read_half),
+    .force_half     (row_force_half),
     .release_half   (row_release),
     .force_close    (row_force[0]),
     .frame_load     (frame_load),
@@ -520,7 +529,7 @@ module teak_ct #(
     .word_first     (bank_first[1]),
     .word_data      (bank_data[1]),
     .word_ready     (bank_ready[1]),
-    .read_half      (row_read_half),
+    .force_half     (row_force_half),
     .release_half   (row_release),
     .force_close    (row_force[1]),
     .frame_load     (frame_load),
@@ -560,7 +569,7 @@ module teak_ct #(
     .word_first     (bank_first[2]),
     .word_data      (bank_data[2]),
     .word_ready     (bank_ready[2]),
-    .read_half      (row_read_half),
+    .force_half     (row_force_half),
     .release_half   (row_release),
     .force_close    (row_force[2]),
     .frame_load     (frame_load),
@@ -600,7 +609,7 @@ module teak_ct #(
     .word_first     (bank_first[3]),
     .word_data      (bank_data[3]),
     .word_ready     (bank_ready[3]),
-    .read_half      (row_read_half),
+    .force_half     (row_force_half),
     .release_half   (row_release),
     .force_close    (row_force[3]),
     .frame_load     (frame_load),
@@ -641,7 +650,7 @@ module teak_ct #(
     .word_first     (bank_first[4]),
     .word_data      (bank_data[4]),
     .word_ready     (bank_ready[4]),
-    .read_half      (col_read_half),
+    .force_half     (col_force_half),
     .release_half   (col_release),
     .force_close    (col_force[0]),
     .frame_load     (frame_load),
@@ -681,7 +690,7 @@ module teak_ct #(
     .word_first     (bank_first[5]),
     .word_data      (bank_data[5]),
     .word_ready     (bank_ready[5]),
-    .read_half      (col_read_half),
+    .force_half     (col_force_half),
     .release_half   (col_release),
     .force_close    (col_force[1]),
     .frame_load     (frame_load),
@@ -721,7 +730,7 @@ module teak_ct #(
     .word_first     (bank_first[6]),
     .word_data      (bank_data[6]),
     .word_ready     (bank_ready[6]),
-    .read_half      (col_read_half),
+    .force_half     (col_force_half),
     .release_half   (col_release),
     .force_close    (col_force[2]),
     .frame_load     (frame_load),
@@ -761,7 +770,7 @@ module teak_ct #(
     .word_first     (bank_first[7]),
     .word_data      (bank_data[7]),
     .word_ready     (bank_ready[7]),
-    .read_half      (col_read_half),
+    .force_half     (col_force_half),
     .release_half   (col_release),
     .force_close    (col_force[3]),
     .frame_load     (frame_load),
@@ -870,10 +879,10 @@ module teak_ct #(
     .col_deadline  (col_deadline),
     .row_read_half (row_read_half),
     .col_read_half (col_read_half),
+    .row_force_half (row_force_half),
+    .col_force_half (col_force_half),
     .row_closed    (half_closed[3:0]),
-    .row_complete  (half_complete[3:0]),
     .col_closed    (half_closed[7:4]),
-    .col_complete  (half_complete[7:4]),
     .row_force     (row_force),
     .col_force     (col_force)
   );

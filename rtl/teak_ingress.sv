@@ -110,12 +110,17 @@ module teak_ingress (
   end
 
   // Ready is registered, so it allows for the word in the input register and
-  // one more transfer before the new value is seen.
+  // one more transfer before the new value is seen. A read that will find
+  // the response queue full drops ready as soon as the parser has taken its
+  // first word. The rest of the read still gets in, but the packet behind it
+  // waits outside the skid buffer and resumes at full rate.
+  logic read_held;
+
   always_ff @(posedge clk_free) begin
     if (rst) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= (occupancy + {2'd0, input_valid}) <= 3'(SKID_DEPTH - 2);
+      in_ready <= ((occupancy + {2'd0, input_valid}) <= 3'(SKID_DEPTH - 2)) && !read_held;
     end
   end
 
@@ -142,6 +147,7 @@ module teak_ingress (
   assign is_config     = (head_type == TYPE_WRITE) | (head_type == TYPE_READ);
   assign output_space  = ~frame_valid | frame_ready;
   assign start_blocked = cfg_valid & ~cfg_ready;
+  assign read_held     = ~cfg_ready & (cfg_valid | (state == CONFIG_BODY));
 
   always_comb begin
     case (state)

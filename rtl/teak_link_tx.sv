@@ -7,6 +7,7 @@ module teak_link_tx #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        in_tick,
   input  logic        in_valid,
   input  logic        in_first,
@@ -63,8 +64,6 @@ module teak_link_tx #(
   // Word queue
   // --------------------------------------------------------------------------
 
-  // This unit has no scan_en input, so the test enables of its gates are tied
-  // low. Shift mode needs scan_en routed here before scan insertion.
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : gen_entry
     logic        entry_clk;
     logic [31:0] stored;
@@ -72,7 +71,7 @@ module teak_link_tx #(
     teak_clock_gate u_gate (
       .clk         (clk),
       .enable      (push & (write_index == INDEX_WIDTH'(entry))),
-      .test_enable (1'b0),
+      .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
@@ -121,7 +120,7 @@ module teak_link_tx #(
   teak_clock_gate u_gate_data (
     .clk         (clk),
     .enable      (send),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 

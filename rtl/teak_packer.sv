@@ -162,11 +162,15 @@ module teak_packer (
   for (genvar j = 0; j < 4; j++) begin : g_bank
     logic [8:0]      count;
     logic [7:0]      columns;
+    logic [3:0]      row_late;
+    logic            header_seen;
     logic [3:0][1:0] segment_of;
     logic [3:0]      found;
 
-    assign count   = bank_count[j][frame[0]];
-    assign columns = bank_columns[j][frame[0]];
+    assign count       = bank_count[j][frame[0]];
+    assign columns     = bank_columns[j][frame[0]];
+    assign row_late    = bank_late[j][frame[0]];
+    assign header_seen = bank_header[j][frame[0]];
 
     // Lowest segment that names each source column
     for (genvar sc = 0; sc < 4; sc++) begin : g_column
@@ -181,11 +185,11 @@ module teak_packer (
         end
       end
 
-      assign column_late[j][sc] = !bank_header[j][frame[0]] || bank_late[j][frame[0]][sc] ||
+      assign column_late[j][sc] = !header_seen || row_late[sc] ||
                                   !found[sc] || count < {3'(segment_of[sc]) + 3'd1, 6'd0};
     end
 
-    assign written[j] = bank_header[j][frame[0]] && found[source_column] &&
+    assign written[j] = header_seen && found[source_column] &&
                         {1'b0, segment_of[source_column], group} < count;
   end
 

@@ -170,6 +170,7 @@ module teak_scheduler (
   logic [5:0]      group;
   logic [3:0][1:0] dest_row;
   logic [3:0]      written;
+  logic [3:0]      bank_short;
 
   assign phase = step[7:6];
   assign group = step[5:0];
@@ -177,9 +178,10 @@ module teak_scheduler (
   for (genvar j = 0; j < 4; j++) begin : g_address
     logic [8:0] count;
 
-    assign dest_row[j] = chip_row + 2'(j) + phase;
-    assign count       = bank_count[j][frame[0]];
-    assign written[j]  = {1'b0, group, dest_row[j]} < count;
+    assign dest_row[j]   = chip_row + 2'(j) + phase;
+    assign count         = bank_count[j][frame[0]];
+    assign written[j]    = {1'b0, group, dest_row[j]} < count;
+    assign bank_short[j] = !count[8];
   end
 
   logic clk_address;
@@ -263,7 +265,7 @@ module teak_scheduler (
     logic [1:0] bank;
 
     assign bank             = 2'(column) - chip_pos[1:0];
-    assign row_late[column] = !bank_count[bank][frame[0]][8];
+    assign row_late[column] = bank_short[bank];
   end
 
   for (genvar o = 0; o < 4; o++) begin : g_header

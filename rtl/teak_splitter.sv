@@ -5,6 +5,7 @@
 module teak_splitter (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [1:0]  chip_col,
   input  logic        frame_valid,
   input  logic        frame_first,
@@ -78,9 +79,7 @@ module teak_splitter (
   // Output buffers
   // --------------------------------------------------------------------------
 
-  // Each buffer shifts toward entry 0, which is the output register. This
-  // unit has no scan_en input, so the test enables of its gates are tied low
-  // and shift mode needs scan_en routed here before scan insertion.
+  // Each buffer shifts toward entry 0, which is the output register.
   for (genvar port = 0; port < OUTPUTS; port++) begin : gen_output
     logic [BUFFER_DEPTH-1:0]        valid;
     logic [BUFFER_DEPTH-1:0]        valid_next;
@@ -122,7 +121,7 @@ module teak_splitter (
       teak_clock_gate u_gate (
         .clk         (clk),
         .enable      (shift[entry] | fill[entry] | rst),
-        .test_enable (1'b0),
+        .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
