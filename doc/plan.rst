@@ -333,19 +333,22 @@ dropped by the frame check.
 
 The deadline unit counts clk_root cycles for two groups. The row group is the
 four row banks and is read by the scheduler. The column group is the four
-column banks and is read by the packer. For its reader's next frame G, each
-group works as follows.
-
-.. to confirm
+column banks and is read by the packer. Each group times one frame at a time,
+the oldest frame that is not yet closed in all four banks. That is the
+reader's frame G until all four banks have closed it, and G + 1 from then on,
+even while the reader is still reading G. A source is therefore timed from the
+first close of its own frame, never from the reader's progress. For that
+frame each group works as follows.
 
 #. The group's counter starts in the cycle after the first bank of the group
-   closes frame G, complete or late.
+   closes the frame, complete or late.
 #. From then on, every bank of the group whose link is down and that has not
-   closed frame G is closed late at once.
+   closed the frame is closed late at once.
 #. When the counter reaches ROW_DEADLINE (row group) or COL_DEADLINE (column
-   group), every bank that has not closed frame G is closed late.
-#. The reader starts frame G when all four banks have closed it, and when it
-   releases them the counter starts anew for G + 1.
+   group), every bank that has not closed the frame is closed late.
+#. The reader starts frame G when all four banks have closed it. When all four
+   have closed it the counter is free for the next frame, and it starts again
+   at the first close of G + 1.
 
 A counter started only by a complete close can wait indefinitely. When every
 linked bank of a group is down and the one unlinked bank closes frame G late,
