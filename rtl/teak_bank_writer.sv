@@ -22,7 +22,6 @@ module teak_bank_writer #(
   input  logic [15:0]     frame_value,
 
   output logic [1:0]      half_closed,
-  output logic [1:0]      half_complete,
   output logic [1:0][8:0] half_count,
   output logic [1:0]      half_header,
   output logic [1:0][7:0] half_columns,
@@ -140,10 +139,6 @@ module teak_bank_writer #(
   end
 
   assign half_closed = owner;
-
-  for (genvar h = 0; h < 2; h++) begin : g_complete
-    assign half_complete[h] = owner[h] && half_count[h][8];
-  end
 
   assign busy = pending || writing || owner != 2'b00 || half_count[0] != 9'd0 || half_count[1] != 9'd0;
 

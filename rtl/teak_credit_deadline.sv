@@ -128,13 +128,13 @@ module teak_credit_deadline (
   logic [1:0][3:0]      force_close;
   logic [1:0]           force_half;
 
-  assign read_half    = {col_read_half, row_read_half};
-  assign deadline     = {col_deadline, row_deadline};
-  assign closed       = {col_closed, row_closed};
-  assign bank_down[0] = {link_down[2:0] | link_disable[2:0], 1'b0};
-  assign bank_down[1] = {link_down[5:3] | link_disable[5:3], 1'b0};
-  assign row_force    = force_close[0];
-  assign col_force    = force_close[1];
+  assign read_half      = {col_read_half, row_read_half};
+  assign deadline       = {col_deadline, row_deadline};
+  assign closed         = {col_closed, row_closed};
+  assign bank_down[0]   = {link_down[2:0] | link_disable[2:0], 1'b0};
+  assign bank_down[1]   = {link_down[5:3] | link_disable[5:3], 1'b0};
+  assign row_force      = force_close[0];
+  assign col_force      = force_close[1];
   assign row_force_half = force_half[0];
   assign col_force_half = force_half[1];
 
@@ -182,10 +182,10 @@ module teak_credit_deadline (
         force_close[group] <= 4'd0;
         force_half[group]  <= 1'b0;
       end else begin
-        read_half_last   <= read_half[group];
+        read_half_last    <= read_half[group];
         force_half[group] <= target_half;
-        target_half_last <= target_half;
-        ahead            <= ahead_now || (!release_seen && read_closed == 4'hf);
+        target_half_last  <= target_half;
+        ahead             <= ahead_now || (!release_seen && read_closed == 4'hf);
 
         if (start) begin
           running <= 1'b1;

@@ -129,7 +129,6 @@ module teak_ct #(
 
   // bank writers
   logic [7:0][1:0]       half_closed;
-  logic [7:0][1:0]       half_complete;
   logic [7:0][1:0][8:0]  half_count;
   logic [3:0][1:0]       half_header;
   logic [3:0][1:0][7:0]  half_columns;
@@ -495,7 +494,6 @@ module teak_ct #(
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[0]),
-    .half_complete  (half_complete[0]),
     .half_count     (half_count[0]),
     .half_header    (),
     .half_columns   (),
@@ -535,7 +533,6 @@ module teak_ct #(
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[1]),
-    .half_complete  (half_complete[1]),
     .half_count     (half_count[1]),
     .half_header    (),
     .half_columns   (),
@@ -575,7 +572,6 @@ module teak_ct #(
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[2]),
-    .half_complete  (half_complete[2]),
     .half_count     (half_count[2]),
     .half_header    (),
     .half_columns   (),
@@ -615,7 +611,6 @@ module teak_ct #(
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[3]),
-    .half_complete  (half_complete[3]),
     .half_count     (half_count[3]),
     .half_header    (),
     .half_columns   (),
@@ -656,7 +651,6 @@ module teak_ct #(
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[4]),
-    .half_complete  (half_complete[4]),
     .half_count     (half_count[4]),
     .half_header    (half_header[0]),
     .half_columns   (half_columns[0]),
@@ -696,7 +690,6 @@ module teak_ct #(
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[5]),
-    .half_complete  (half_complete[5]),
     .half_count     (half_count[5]),
     .half_header    (half_header[1]),
     .half_columns   (half_columns[1]),
@@ -736,7 +729,6 @@ module teak_ct #(
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[6]),
-    .half_complete  (half_complete[6]),
     .half_count     (half_count[6]),
     .half_header    (half_header[2]),
     .half_columns   (half_columns[2]),
@@ -776,7 +768,6 @@ module teak_ct #(
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[7]),
-    .half_complete  (half_complete[7]),
     .half_count     (half_count[7]),
     .half_header    (half_header[3]),
     .half_columns   (half_columns[3]),
@@ -862,29 +853,29 @@ module teak_ct #(
   // --------------------------------------------------------------------------
 
   teak_credit_deadline u_credit_deadline (
-    .clk_free      (clk_free),
-    .clk_gated     (clk_gated),
-    .rst           (rst_root),
-    .scan_en       (scan_en),
-    .row_tx_credit (row_tx_credit),
-    .col_tx_credit (col_tx_credit),
-    .flit_sent     (flit_sent),
-    .flit_waiting  (flit_waiting),
-    .credit_ok     (credit_ok),
-    .credit_count  (credit_count),
-    .link_timeout  (link_timeout),
-    .link_disable  (link_disable),
-    .link_down     (link_down),
-    .row_deadline  (row_deadline),
-    .col_deadline  (col_deadline),
-    .row_read_half (row_read_half),
-    .col_read_half (col_read_half),
+    .clk_free       (clk_free),
+    .clk_gated      (clk_gated),
+    .rst            (rst_root),
+    .scan_en        (scan_en),
+    .row_tx_credit  (row_tx_credit),
+    .col_tx_credit  (col_tx_credit),
+    .flit_sent      (flit_sent),
+    .flit_waiting   (flit_waiting),
+    .credit_ok      (credit_ok),
+    .credit_count   (credit_count),
+    .link_timeout   (link_timeout),
+    .link_disable   (link_disable),
+    .link_down      (link_down),
+    .row_deadline   (row_deadline),
+    .col_deadline   (col_deadline),
+    .row_read_half  (row_read_half),
+    .col_read_half  (col_read_half),
     .row_force_half (row_force_half),
     .col_force_half (col_force_half),
-    .row_closed    (half_closed[3:0]),
-    .col_closed    (half_closed[7:4]),
-    .row_force     (row_force),
-    .col_force     (col_force)
+    .row_closed     (half_closed[3:0]),
+    .col_closed     (half_closed[7:4]),
+    .row_force      (row_force),
+    .col_force      (col_force)
   );
 
   // --------------------------------------------------------------------------
