@@ -59,6 +59,7 @@ var
 
   -- deadline unit
   link_down   : array [Bank] of boolean;
+  ahead       : boolean;
   started     : boolean;
   counter     : 0..DEADLINE;
 
@@ -106,6 +107,16 @@ begin
   w.expected := successor(f);
 end;
 
+-- Once the reader's frame is closed in every bank the count moves on to the
+-- frame after it, whose half the reader released one frame earlier.
+function timed_frame() : Frame;
+begin
+  if ahead then
+    return successor(next_frame);
+  end;
+  return next_frame;
+end;
+
 function frame_open() : boolean;
 begin
   if reader_mode != READER_IDLE | started then
@@ -146,6 +157,7 @@ begin
 
     link_down[b] := false;
   end;
+  ahead := false;
   started := false;
   undefine counter;
   next_frame := 0;
@@ -223,6 +235,8 @@ ruleset reader_stall : boolean do
     any_complete : boolean;
     any_closed   : boolean;
     all_closed   : boolean;
+    reader_ready : boolean;
+    timed        : Frame;
     read_half    : Half;
     address      : Address;
     h            : Half;
@@ -240,20 +254,25 @@ ruleset reader_stall : boolean do
     released := false;
 
     -- deadline unit
+    timed := timed_frame();
     any_complete := false;
     any_closed := false;
     all_closed := true;
+    reader_ready := true;
     for b : Bank do
       force_close[b] := false;
-      if closed_complete(b, next_frame) then
+      if closed_complete(b, timed) then
         any_complete := true;
       end;
-      if closed(b, next_frame) then
+      if closed(b, timed) then
         any_closed := true;
       else
         all_closed := false;
       end;
-      if started & !closed(b, next_frame) then
+      if !closed(b, next_frame) then
+        reader_ready := false;
+      end;
+      if started & !closed(b, timed) then
         if link_down[b] | counter = DEADLINE then
           force_close[b] := true;
         end;
@@ -332,8 +351,8 @@ ruleset reader_stall : boolean do
     -- A writer caught inside the frame drops the rest of it, rather than
     -- comparing frame numbers, which wrap.
     for b : Bank do
-      if force_close[b] & writer[b].expected = next_frame then
-        close_half(writer[b], next_frame);
+      if force_close[b] & writer[b].expected = timed then
+        close_half(writer[b], timed);
         if writer[b].mode = WRITING then
           writer[b].mode := DROPPING;
           undefine writer[b].frame;
@@ -353,11 +372,18 @@ ruleset reader_stall : boolean do
       counter := 0;
     end;
 
+    -- move on to the next frame
+    if all_closed & !ahead then
+      ahead := true;
+      started := false;
+      undefine counter;
+    end;
+
     -- reader
     read_half := half_of(next_frame);
     switch reader_mode
     case READER_IDLE:
-      if all_closed then
+      if reader_ready then
         for b : Bank do
           assert old[b].held_frame[read_half] = next_frame "reader found another frame in the half";
         end;
@@ -391,11 +417,12 @@ ruleset reader_stall : boolean do
             undefine writer[b].held_frame[read_half];
             undefine writer[b].memory[read_half];
           end;
+          -- The count of the next frame runs on across the release.
+          assert ahead "reader released a frame that was still timed";
           next_frame := successor(next_frame);
+          ahead := false;
           reader_mode := READER_IDLE;
           undefine read_step;
-          started := false;
-          undefine counter;
           released := true;
         else
           read_step := read_step + 1;
@@ -423,6 +450,13 @@ invariant "reader owns only halves of its own and the next frame"
         (writer[b].held_frame[h] = next_frame | writer[b].held_frame[h] = successor(next_frame))
     end
   end;
+
+invariant "counter runs only for a closed frame"
+  started -> exists b : Bank do closed(b, timed_frame()) end;
+
+invariant "next frame timed only once the reader's frame is closed"
+  ahead -> reader_mode != READER_IDLE
+           & forall b : Bank do closed(b, next_frame) end;
 
 liveness "reader finishes frames"
   released;
