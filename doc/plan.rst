@@ -914,7 +914,7 @@ link                   array reset, release skew within the bound               
 link-lone-rx           receiver reset alone                                         fail
 link-lone-tx           transmitter reset alone                                      fail
 link-wide-skew         release skew beyond the bound                                fail
-bank                   deadline counter started by any close                        pass
+bank                   deadline counter started by any close of the timed frame     pass
 bank-complete-close    deadline counter started only by a complete close            fail
 =====================  ===========================================================  ========
 
