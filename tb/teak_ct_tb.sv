@@ -201,7 +201,7 @@ module teak_ct_tb;
       last_payload_time[item.frame] = $realtime;
       if (col_lockstep)
         for (int link = 0; link < 3; link++)
-          if (!dead[link + 3])
+          if (!dead[link + 3] && !silent(link + 3, item.frame))
             feed_column(link, item.frame, cycle + col_delay);
     end
   endfunction
@@ -778,17 +778,22 @@ module teak_ct_tb;
 
   task automatic test_late_sources();
     int row_link = 0;
+    int other_row_link = 2;
     int col_report_link = 1;
     int col_late_link = 2;
     int reported_col = 0;
 
     start();
 
-    // row link 0 stops after 200 words of frame 2 until its deadline has passed
+    // row links 0 and 2 stop in frame 2 until the row deadline has passed
     row_pause_frame[row_link] = 2;
     row_pause_kept[row_link] = 200;
     row_pause_cycles[row_link] = 256 + 200;
     row_kept[2 * 8 + wrap4(chip_col + row_link + 1)] = 200;
+    row_pause_frame[other_row_link] = 2;
+    row_pause_kept[other_row_link] = 230;
+    row_pause_cycles[other_row_link] = 256 + 200;
+    row_kept[2 * 8 + wrap4(chip_col + other_row_link + 1)] = 230;
 
     // column link 1 reports source column 0 late at its own row hop in frame 2
     remote_kept[(2 * 8 + col_report_link) * 4 + reported_col] = 100;
@@ -802,8 +807,8 @@ module teak_ct_tb;
     send_frames(0, 6);
     drain(6, "late sources");
     expect_tx_frames(6, "late sources");
-    expect_register(8'h0B, 2 * 56, "DROP_COUNT of the late words");
-    expect_register(8'h0C, 2, "LATE_COUNT");
+    expect_register(8'h0B, 56 + 26 + 56, "DROP_COUNT of the late words");
+    expect_register(8'h0C, 3, "LATE_COUNT");
     expect_register(8'h0A, 6, "FRAME_COUNT");
     expect_credits("late sources");
     expect_no_timeout("late sources");
@@ -816,10 +821,25 @@ module teak_ct_tb;
   task automatic test_dead_neighbour();
     int          row_link = 1;
     int          col_link = 0;
+    int          disabled_link = 1;
     logic [31:0] value;
 
     start();
-    send_frames(0, 13);
+    send_frames(0, 14);
+
+    // column link 1 disabled after frame 13 and enabled after frame 15, its
+    // neighbour silent in between
+    config_write(8'h02, 32'h10);
+    config_read(8'h02, 32'h10);
+    send_frames(14, 2);
+    config_write(8'h02, 32'h0);
+    send_frame(16);
+    silent_first[disabled_link + 3] = 13;
+    silent_last[disabled_link + 3] = 14;
+    disable_first[disabled_link + 3] = 13;
+    disable_last[disabled_link + 3] = 15;
+    for (int frame = 13; frame <= 14; frame++)
+      column_kept[frame * 8 + disabled_link] = 0;
 
     // both stop in the middle of frame 3
     while (!in_header_cycle.exists(3) || cycle < in_header_cycle[3] + 500)
@@ -835,11 +855,26 @@ module teak_ct_tb;
     lenient_first = 2;
     lenient_last = 7;
 
-    drain(13, "dead neighbours");
+    drain(17, "dead neighbours");
     read_register(8'h03, value);
     if (value != 32'((1 << row_link) | (1 << (col_link + 3))))
       fail($sformatf("LINK_DOWN reads %02h, %02h expected", value, (1 << row_link) | (1 << (col_link + 3))));
     expect_full_rate(8, 12, "after the links went down");
+
+    // frame 14 dropped, frames 13 and 15 either way, frame 16 sent
+    if (tx_frame[disabled_link + 3] != 17 || tx_frames_seen[disabled_link + 3] < 14 ||
+        tx_frames_seen[disabled_link + 3] > 16)
+      fail($sformatf("disabled column link sent %0d frames up to frame %0d, 14 to 16 up to frame 16 expected",
+                     tx_frames_seen[disabled_link + 3], tx_frame[disabled_link + 3] - 1));
+    expect_register(8'h02, 0, "LINK_DISABLE cleared");
+
+    // A disabled bank is closed at once and holds up no frame. The three
+    // packets in between cost at most one slot each, or none while the
+    // output runs behind the ingress.
+    if (header_slot.exists(13) && header_slot.exists(16) &&
+        header_slot[16] - header_slot[13] > 3 * (FRAME_WORDS + 1) + 3)
+      fail($sformatf("frames 13 to 16 took %0d output slots with three packets, at most %0d expected",
+                     header_slot[16] - header_slot[13], 3 * (FRAME_WORDS + 1) + 3));
     expect_credits("dead neighbours");
     expect_no_timeout("dead neighbours");
   endtask

@@ -183,7 +183,13 @@ module teak_link_model
                          ingress_frames[row_frame_index[INDEX]] : NO_FRAME;
         row_frame_index[INDEX]++;
       end
-      if (frame != tx_frame[LINK])
+      // frames around a LINK_DISABLE write may be missing
+      if (COLUMN)
+        while (frame > tx_frame[LINK] && may_drop(LINK, tx_frame[LINK]))
+          tx_frame[LINK]++;
+      if (must_drop(LINK, frame))
+        fail($sformatf("%s: frame %0d sent while the link is disabled", NAME, frame));
+      else if (frame != tx_frame[LINK])
         fail($sformatf("%s: frame %0d sent, %0d expected", NAME, frame, tx_frame[LINK]));
       tx_frame[LINK] = frame + 1;
       tx_frames_seen[LINK]++;

@@ -118,6 +118,10 @@ package teak_tb_pkg;
   int          dead_col_frame;
   int          lenient_first = -1;      // frames whose lateness is not known exactly
   int          lenient_last  = -1;
+  int          silent_first [6];        // frames a neighbour never sends
+  int          silent_last [6];
+  int          disable_first [6];       // frames a disabled transmitter may drop,
+  int          disable_last [6];        // and must drop strictly inside the range
 
   // ===========================================================================
   // Neighbour feed
@@ -167,6 +171,12 @@ package teak_tb_pkg;
     dead_col_link   = -1;
     lenient_first   = -1;
     lenient_last    = -1;
+    for (int link = 0; link < 6; link++) begin
+      silent_first[link]  = -1;
+      silent_last[link]   = -1;
+      disable_first[link] = -1;
+      disable_last[link]  = -1;
+    end
   endfunction
 
   // ===========================================================================
@@ -208,6 +218,18 @@ package teak_tb_pkg;
 
   function automatic bit lenient(int frame);
     return frame >= lenient_first && frame <= lenient_last;
+  endfunction
+
+  function automatic bit silent(int link, int frame);
+    return frame >= silent_first[link] && frame <= silent_last[link];
+  endfunction
+
+  function automatic bit may_drop(int link, int frame);
+    return frame >= disable_first[link] && frame <= disable_last[link];
+  endfunction
+
+  function automatic bit must_drop(int link, int frame);
+    return frame > disable_first[link] && frame < disable_last[link];
   endfunction
 
   // ===========================================================================
