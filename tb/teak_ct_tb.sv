@@ -128,6 +128,7 @@ module teak_ct_tb;
     int          kind;
     int          frame;
     int          index;
+    bit          skipped;               // a word of a frame this chip never received
   } ingress_t;
 
   ingress_t ingress [$];
@@ -166,17 +167,20 @@ module teak_ct_tb;
 
   function automatic void took(ingress_t item);
     feed_word_t entry;
-    in_words++;
-    if (item.kind == KIND_HEADER) begin
+    if (!item.skipped)
+      in_words++;
+    if (item.kind == KIND_HEADER && !item.skipped) begin
       in_header_cycle[item.frame] = cycle;
       ingress_frames.push_back(item.frame);
       in_word_at_header[item.frame] = in_words - 1;
+    end
+    if (item.kind == KIND_HEADER) begin
       if (item.frame == measure_first)
         measure_latency = 1;
       if (item.frame == measure_first + 8)
         measure_latency = 0;
       for (int link = 0; link < 3; link++)
-        if (!dead[link]) begin
+        if (!dead[link] && !silent(link, item.frame)) begin
           entry.word = 32'(item.frame & 16'hFFFF);
           entry.ready = cycle + row_delay;
           if (header_sent_early[link] && item.frame == 0)
@@ -187,7 +191,7 @@ module teak_ct_tb;
     end
     if (item.kind == KIND_PAYLOAD && item.index % 4 == chip_col) begin
       for (int link = 0; link < 3; link++)
-        if (!dead[link]) begin
+        if (!dead[link] && !silent(link, item.frame)) begin
           int index = item.index / 4;
           entry.word = row_neighbour_word(link, item.frame, index);
           entry.ready = cycle + row_delay;
@@ -213,9 +217,12 @@ module teak_ct_tb;
       accept = 0;
     end else if (accept) begin
       took(ingress.pop_front());
+    end else if (!ingress_hold && ingress.size() > 0 && ingress[0].skipped) begin
+      took(ingress.pop_front());
     end
     // nothing is offered before the dut's own reset has ended
-    if (!in_reset && cycle >= release_cycle + 10 && !ingress_hold && ingress.size() > 0) begin
+    if (!in_reset && cycle >= release_cycle + 10 && !ingress_hold && ingress.size() > 0 &&
+        !ingress[0].skipped) begin
       in_valid = 1;
       in_data  = ingress[0].word;
     end else begin
@@ -228,12 +235,14 @@ module teak_ct_tb;
   // Packets
   // ===========================================================================
 
-  function automatic void push_word(logic [31:0] word, int kind, int frame, int index);
+  function automatic void push_word(logic [31:0] word, int kind, int frame, int index,
+                                    bit skipped = 0);
     ingress_t item;
-    item.word  = word;
-    item.kind  = kind;
-    item.frame = frame;
-    item.index = index;
+    item.word    = word;
+    item.kind    = kind;
+    item.frame   = frame;
+    item.index   = index;
+    item.skipped = skipped;
     ingress.push_back(item);
   endfunction
 
@@ -243,6 +252,16 @@ module teak_ct_tb;
       push_word(32'h0, KIND_OTHER, frame, word);
     for (int index = 0; index < 4 * FRAME_WORDS; index++)
       push_word(sample(chip_row, chip_col, frame, index % 16, index / 16), KIND_PAYLOAD, frame, index);
+  endfunction
+
+  // The neighbours send the frame on its own timeline, but the ingress stays
+  // empty for one frame period.
+  function automatic void skip_frame(int frame);
+    push_word(32'h0, KIND_HEADER, frame, 0, 1);
+    for (int word = 1; word < 4; word++)
+      push_word(32'h0, KIND_OTHER, frame, word, 1);
+    for (int index = 0; index < 4 * FRAME_WORDS; index++)
+      push_word(32'h0, KIND_PAYLOAD, frame, index, 1);
   endfunction
 
   function automatic void send_frames(int first, int count);
@@ -348,6 +367,8 @@ module teak_ct_tb;
       extra_pulse[link] = -1;
       early_flits[link] = 0;
       withhold_from[link] = -1;
+      credit_spacing[link] = 1;
+      last_tx_flit[link] = -1;
       release_withheld[link] = 0;
       withheld[link] = 0;
       header_sent_early[link] = 0;
@@ -598,6 +619,16 @@ module teak_ct_tb;
     measure_first = 2;
     latency_max = 0;
     send_frames(0, 8);
+
+    // Column link 1 keeps its credits back for 100 cycles in the middle of
+    // the first scheduler pass. That is well inside the link timeout, so
+    // every output waits and nothing is dropped.
+    while (flits_from_dut[4] < 300)
+      wait_cycles(1);
+    hold_credits[4] = 1;
+    wait_cycles(100);
+    hold_credits[4] = 0;
+
     drain(8, "round trip");
     expect_tx_frames(8, "round trip");
     expect_full_rate(2, 7, $sformatf("round trip of %0d cycles", round_trip));
@@ -694,6 +725,19 @@ module teak_ct_tb;
     config_write(8'h0B, 32'hFFFF_FFFF);
     expect_register(8'h0A, 0, "FRAME_COUNT cleared");
     expect_register(8'h0B, 0, "DROP_COUNT cleared");
+
+    // frame numbers with the top bits set
+    config_write(8'h08, 32'hE5A3);
+    expect_register(8'h08, 32'hE5A3, "FRAME_NEXT with the top bits set");
+    out_frame = 'hE5A3;
+    for (int link = 3; link < 6; link++)
+      tx_frame[link] = 'hE5A3;
+    send_frames('hE5A3, 2);
+    drain(5, "high frame numbers");
+    expect_register(8'h0A, 2, "FRAME_COUNT after the high frame numbers");
+    expect_register(8'h0B, 0, "nothing dropped after the high frame numbers");
+    expect_register(8'h0C, 0, "nothing late after the high frame numbers");
+    expect_register(8'h08, 32'hE5A5, "FRAME_NEXT after the high frame numbers");
     expect_credits("registers");
   endtask
 
@@ -782,6 +826,7 @@ module teak_ct_tb;
     int col_report_link = 1;
     int col_late_link = 2;
     int reported_col = 0;
+    int disabled_row_link = 1;
 
     start();
 
@@ -804,12 +849,41 @@ module teak_ct_tb;
     col_pause_cycles[col_late_link] = 2050;
     column_kept[3 * 8 + col_late_link] = 200;
 
-    send_frames(0, 6);
-    drain(6, "late sources");
-    expect_tx_frames(6, "late sources");
+    send_frames(0, 7);
+
+    // Row link 1 is disabled for frames 7 and 8 and its neighbour stays
+    // silent. The reads before the write let every row bank close frame 6
+    // first, so that frame is kept whole.
+    config_read(8'h02, 0);
+    config_read(8'h03, 0);
+    config_read(8'h00, 32'h5443_0100);
+    config_read(8'h01, 32'(chip_row * 4 + chip_col));
+    config_write(8'h02, 32'h2);
+    send_frames(7, 2);
+    config_write(8'h02, 32'h0);
+    silent_first[disabled_row_link] = 7;
+    silent_last[disabled_row_link] = 8;
+    disable_first[disabled_row_link] = 6;
+    disable_last[disabled_row_link] = 10;
+    for (int frame = 7; frame <= 8; frame++)
+      row_kept[frame * 8 + wrap4(chip_col + disabled_row_link + 1)] = 0;
+
+    // local frame 9 never arrives, so row bank 0 closes it late and empty
+    skip_frame(9);
+    row_kept[9 * 8 + chip_col] = 0;
+    send_frame(10);
+
+    drain(11, "late sources");
+    for (int link = 0; link < 6; link++) begin
+      int frames = (link >= 3) ? 11 : (link == disabled_row_link) ? 8 : 10;
+      if (tx_frames_seen[link] != frames || tx_frame[link] != 11)
+        fail($sformatf("late sources: %0d frames on transmit link %0d up to frame %0d, %0d up to frame 10 expected",
+                       tx_frames_seen[link], link, tx_frame[link] - 1, frames));
+    end
     expect_register(8'h0B, 56 + 26 + 56, "DROP_COUNT of the late words");
-    expect_register(8'h0C, 3, "LATE_COUNT");
-    expect_register(8'h0A, 6, "FRAME_COUNT");
+    expect_register(8'h0C, 3 + 2 + 1, "LATE_COUNT");
+    expect_register(8'h0A, 11, "FRAME_COUNT");
+    expect_register(8'h03, 0, "LINK_DOWN after a disabled row link");
     expect_credits("late sources");
     expect_no_timeout("late sources");
   endtask
@@ -820,9 +894,12 @@ module teak_ct_tb;
 
   task automatic test_dead_neighbour();
     int          row_link = 1;
+    int          other_row_link = 2;
     int          col_link = 0;
     int          disabled_link = 1;
     logic [31:0] value;
+    logic [31:0] down_links;
+    longint      last_flit;
 
     start();
     send_frames(0, 14);
@@ -845,21 +922,36 @@ module teak_ct_tb;
     while (!in_header_cycle.exists(3) || cycle < in_header_cycle[3] + 500)
       wait_cycles(1);
     dead[row_link] = 1;
+    dead[other_row_link] = 1;
     dead[col_link + 3] = 1;
     feed_clear(row_link);
+    feed_clear(other_row_link);
     feed_clear(col_link + 3);
-    dead_row_column = wrap4(chip_col + row_link + 1);
+    dead_row_source[wrap4(chip_col + row_link + 1)] = 1;
+    dead_row_source[wrap4(chip_col + other_row_link + 1)] = 1;
     dead_row_frame = 3;
+    stall_longest = 0;
     dead_col_link = col_link;
     dead_col_frame = 3;
     lenient_first = 2;
     lenient_last = 7;
 
     drain(17, "dead neighbours");
+    down_links = 32'((1 << row_link) | (1 << other_row_link) | (1 << (col_link + 3)));
     read_register(8'h03, value);
-    if (value != 32'((1 << row_link) | (1 << (col_link + 3))))
-      fail($sformatf("LINK_DOWN reads %02h, %02h expected", value, (1 << row_link) | (1 << (col_link + 3))));
+    if (value != down_links)
+      fail($sformatf("LINK_DOWN reads %02h, %02h expected", value, down_links));
     expect_full_rate(8, 12, "after the links went down");
+
+    // The splitter waits on the dead row links until both time out, and
+    // then the ingress resumes within a few register stages.
+    last_flit = (last_tx_flit[row_link] > last_tx_flit[other_row_link]) ?
+                last_tx_flit[row_link] : last_tx_flit[other_row_link];
+    $display("ingress resumed %0d cycles after the last flit to a dead row neighbour",
+             stall_end - last_flit);
+    if (stall_end - last_flit < 1028 || stall_end - last_flit > 1028 + 24)
+      fail($sformatf("ingress resumed %0d cycles after the last flit to a dead row neighbour, %0d to %0d expected",
+                     stall_end - last_flit, 1028, 1028 + 24));
 
     // frame 14 dropped, frames 13 and 15 either way, frame 16 sent
     if (tx_frame[disabled_link + 3] != 17 || tx_frames_seen[disabled_link + 3] < 14 ||
@@ -1022,6 +1114,11 @@ module teak_ct_tb;
     wait_cycles(9);
     set_position(chip_row, chip_col);
     wait_cycles(200);
+
+    // Row neighbour 0 returns a credit only every third cycle. Its link then
+    // carries a third of a flit per cycle and holds the ingress to two thirds
+    // of full rate.
+    credit_spacing[0] = 3;
     send_frames(0, 3);
     drain(3, "after reset in traffic");
     expect_tx_frames(3, "after reset in traffic");

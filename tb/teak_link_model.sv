@@ -160,8 +160,8 @@ module teak_link_model
   endtask
 
   function automatic void schedule_credit(longint when);
-    if (when <= last_pulse)
-      when = last_pulse + 1;
+    if (when < last_pulse + credit_spacing[LINK])
+      when = last_pulse + credit_spacing[LINK];
     credit_out.push_back(when);
     last_pulse = when;
   endfunction
@@ -177,16 +177,20 @@ module teak_link_model
       header = word;
       for (int segment = 0; segment < 4; segment++)
         zero_seen[segment] = 0;
-      // row links forward every ingress frame, the scheduler sends in sequence
+      // Row links forward every ingress frame, the scheduler sends in
+      // sequence, and frames around a LINK_DISABLE write may be missing.
       if (!COLUMN) begin
+        while (row_frame_index[INDEX] < ingress_frames.size() &&
+               ingress_frames[row_frame_index[INDEX]] < frame &&
+               may_drop(LINK, ingress_frames[row_frame_index[INDEX]]))
+          row_frame_index[INDEX]++;
         tx_frame[LINK] = row_frame_index[INDEX] < ingress_frames.size() ?
                          ingress_frames[row_frame_index[INDEX]] : NO_FRAME;
         row_frame_index[INDEX]++;
-      end
-      // frames around a LINK_DISABLE write may be missing
-      if (COLUMN)
+      end else begin
         while (frame > tx_frame[LINK] && may_drop(LINK, tx_frame[LINK]))
           tx_frame[LINK]++;
+      end
       if (must_drop(LINK, frame))
         fail($sformatf("%s: frame %0d sent while the link is disabled", NAME, frame));
       else if (frame != tx_frame[LINK])
@@ -254,6 +258,7 @@ module teak_link_model
         if (flits_from_dut[LINK] >= granted - int'(tx_credit))
           fail($sformatf("%s: flit sent without credit", NAME));
         flits_from_dut[LINK]++;
+        last_tx_flit[LINK] = cycle;
         if (withhold_from[LINK] >= 0 && flits_from_dut[LINK] > withhold_from[LINK])
           withheld[LINK]++;
         else if (!dead[LINK])

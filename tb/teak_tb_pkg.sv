@@ -67,6 +67,8 @@ package teak_tb_pkg;
   longint      extra_pulse [6];         // cycle of one extra credit pulse, or -1
   int          early_flits [6];         // flits sent without credit just after reset
   int          withhold_from [6];       // credits of flits from this count on are kept back
+  int          credit_spacing [6];      // fewest cycles between credits of a neighbour
+  longint      last_tx_flit [6];        // cycle of the latest flit from the dut
   bit          release_withheld [6];
   int          withheld [6];
   int          flits_to_dut [6];
@@ -112,7 +114,7 @@ package teak_tb_pkg;
   int          row_kept [int];          // words our row bank kept of a source column
   int          remote_kept [int];       // same, reported in a column neighbour's header
   int          column_kept [int];       // words a column bank kept of its link frame
-  int          dead_row_column = -1;    // source column behind a dead row link
+  bit          dead_row_source [4];     // source columns behind dead row links
   int          dead_row_frame;
   int          dead_col_link = -1;      // column link whose neighbour is dead
   int          dead_col_frame;
@@ -167,7 +169,8 @@ package teak_tb_pkg;
     row_kept.delete();
     remote_kept.delete();
     column_kept.delete();
-    dead_row_column = -1;
+    for (int column = 0; column < 4; column++)
+      dead_row_source[column] = 0;
     dead_col_link   = -1;
     lenient_first   = -1;
     lenient_last    = -1;
@@ -237,7 +240,7 @@ package teak_tb_pkg;
   // ===========================================================================
 
   function automatic int kept_at_row_hop(int frame, int source_col);
-    if (source_col == dead_row_column && frame >= dead_row_frame)
+    if (dead_row_source[source_col] && frame >= dead_row_frame)
       return 0;
     if (row_kept.exists(frame * 8 + source_col))
       return row_kept[frame * 8 + source_col];
