@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------
+#  checks.mk    project checks beside the sign-off command
+# ----------------------------------------------------------------------
+
+CHECK_FLOW     ?= build/flow
+CHECK_PYTHON   ?= python3
+CHECK_FIRST     = $(firstword $(wildcard $(addprefix $(CHECK_FLOW)/,$(1))))
+
+# Each check reads the latest stage that exists, picked by name, never by
+# date. A missing database reaches the script as an empty argument, and
+# the script fails on it.
+CHECK_SYNTH_DB ?= $(call CHECK_FIRST,3_place.odb 1_synth.odb)
+CHECK_PLACE_DB ?= $(call CHECK_FIRST,3_place.odb)
+CHECK_LATEST   ?= $(call CHECK_FIRST,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)
+CHECK_TREE_DB  ?= $(call CHECK_FIRST,6_final.odb 5_route.odb 4_cts.odb)
+CHECK_SPEF     ?= $(if $(filter %6_final.odb,$(CHECK_TREE_DB)),$(call CHECK_FIRST,6_final.spef))
+CHECK_NETLIST  ?= $(call CHECK_FIRST,6_final.v 6_final.odb 5_route.odb 4_cts.odb 3_place.odb)
+CHECK_POWER_DB ?= $(call CHECK_FIRST,6_final.odb 5_route.odb 3_place.odb)
+
+.PHONY: checks check-scan check-x check-gating check-util check-idle-power check-crossings check-clocks
+
+checks: check-x check-gating check-util check-crossings check-scan check-idle-power check-clocks
+
+# ======================================================================
+#  Simulation
+# ======================================================================
+check-scan:
+	$(CHECK_PYTHON) scripts/scan_shift.py $(CHECK_NETLIST)
+
+check-x:
+	$(CHECK_PYTHON) scripts/xcheck.py
+
+check-idle-power:
+	$(CHECK_PYTHON) scripts/idle_power.py $(CHECK_POWER_DB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+
+# ======================================================================
+#  Netlist and layout
+# ======================================================================
+check-gating:
+	$(CHECK_PYTHON) scripts/gating.py $(CHECK_SYNTH_DB)
+
+check-util:
+	$(CHECK_PYTHON) scripts/utilization.py $(CHECK_PLACE_DB)
+
+# ======================================================================
+#  Timing
+# ======================================================================
+check-crossings:
+	$(CHECK_PYTHON) scripts/crossings.py $(CHECK_LATEST) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+
+check-clocks:
+	$(CHECK_PYTHON) scripts/clocks.py $(CHECK_TREE_DB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
