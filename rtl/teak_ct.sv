@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module teak_ct #(
-  parameter int RX_DEPTH = 32
+  parameter int RX_DEPTH = 64
 ) (
   input  logic         clk_root,
   input  logic         scan_clk,

@@ -11,9 +11,9 @@ patience = 4
 related_clocks = [["clk_root", "clk_half", "clk_quarter", "bf_clk"]]
 
 [files]
-synth = "build/flow/results/sky130hd/teak_ct/base/1_synth.v"
-odb   = "build/flow/results/sky130hd/teak_ct/base/6_final.odb"
-gds   = "build/flow/results/sky130hd/teak_ct/base/6_final.gds"
+synth = "build/flow/1_2_yosys.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -31,8 +31,19 @@ sdc  = ["constraints/teak_ct_shift.sdc"]
 # Macros
 # -----------------------------------------------------------------------------
 
+# The run-time copy of the LEF carries a gate area on each input pin, so that
+# antenna repair protects the nets into the SRAMs.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The SRAM Liberty asks for 0.04 ns on its address, mask and control inputs,
+# which no kit cell can drive; these pins are held to the SDC's 0.75 ns instead.
+[[timing.macro_pin]]
+name   = ["u_*_bank*/u_sram/addr0*", "u_*_bank*/u_sram/addr1*", "u_*_bank*/u_sram/wmask0*",
+          "u_*_bank*/u_sram/din0*", "u_*_bank*/u_sram/csb0", "u_*_bank*/u_sram/csb1",
+          "u_*_bank*/u_sram/web0"]
+reason = "the macro's 0.04 ns input slew limit is met by no cell of the kit"
 
 # -----------------------------------------------------------------------------
 # Crossings and inserted logic

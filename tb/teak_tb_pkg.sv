@@ -11,7 +11,7 @@ package teak_tb_pkg;
   localparam int FRAME_PERIOD = 1028;
   localparam int FRAME_WORDS  = 256;
   localparam int SEGMENT      = 64;
-  localparam int RX_DEPTH     = 32;     // the dut's receive buffer, default of its parameter
+  localparam int RX_DEPTH     = 64;     // the dut's receive buffer, default of its parameter
   localparam int POOL         = 32;     // receive buffer of a neighbour chip
   localparam int NO_FRAME     = -1;
 

@@ -8,7 +8,9 @@ read_db $::env(FLOW_DB)
 set block [ord::get_db_block]
 
 # Bank turned back to R0
-[$block findInst u_row_bank1/u_sram] setOrient R0
+set bank [$block findInst u_row_bank1/u_sram]
+$bank setPlacementStatus PLACED
+$bank setOrient R0
 
 # Beamformer pin moved to the west edge
 place_pin -pin_name bf_valid -layer met3 -location {0.5 1200} -pin_size {1 0.3}

@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------
+#  global_place_after.tcl    root cluster and mode pin buffers
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_BUILD)/floorplan.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ======================================================================
+#  Root cluster
+# ======================================================================
+# Every clock tree starts at the test mux and its root gates, so they and
+# the divide counter are drawn beside the clk_root pin. A fence stalls
+# global placement here (GPL-0304), so the cells are moved once it is
+# done and the legalizer seats them.
+lassign $floorplan_root_cluster x0 y0 x1 y1
+set x $x0
+set y $y0
+foreach inst [$block getInsts] {
+    if {![string match u_clocks/* [$inst getName]]} continue
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set x [expr {$x + 8.28}]
+    if {$x > $x1 - 8.28} {
+        set x $x0
+        set y [expr {$y + 2.72}]
+    }
+}
+
+# ======================================================================
+#  Mode pin buffers
+# ======================================================================
+# buffer_ports leaves out inputs under case analysis, so test_mode and
+# scan_en get their input buffers here, next to their pins.
+foreach port {test_mode scan_en} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $port -buffer_name ${port}_input \
+        -location [list [expr {$pin_x + 5.0}] $pin_y]
+}
