@@ -939,14 +939,16 @@ workload               full ingress rate and full link traffic for eight frames 
                        with the figures in_words_per_cycle, out_words_per_cycle and
                        credit_return_cycles, then a stopped-traffic window of at least 20 us
                        for idle power
-dead_neighbour         a row and a column neighbour stop sending and returning credits in
-                       mid-observation, live outputs keep full rate, dead sources are zero and
-                       flagged, LINK_DOWN shows them
+dead_neighbour         two row neighbours and a column neighbour stop sending and returning
+                       credits in mid-observation, the ingress resumes one LINK_TIMEOUT later,
+                       live outputs keep full rate, dead sources are zero and flagged,
+                       LINK_DOWN shows them, then column link 1 is disabled for two frames
 wake_idle              back-to-back words and flits and credit pulses while idle lose nothing,
                        and every credit count is exact
-late_sources           a row neighbour late at this chip and a column header reporting a late
-                       row-hop source give the right output and column header flags and zero
-                       fill
+late_sources           two row neighbours late at this chip, a column header reporting a late
+                       row-hop source, a row link disabled for two frames and one skipped local
+                       frame give the right output and column header flags, zero fill and
+                       counters
 reset_phases           reset at the minimum length at each of the four divide counter phases in
                        mid-frame, outputs low in reset, no word after reset without a header,
                        no bf_clk period under 53.332 ns
@@ -954,12 +956,14 @@ reset_skew             neighbour releases up to 48 cycles apart keep exact credi
                        full link rate
 config_reads           eight reads in mid-observation, then nine, every response arrives and
                        in_ready is held on the ninth
-round_trip rt=16       full rate at a link round trip of 16 cycles
-round_trip rt=24       full rate at a link round trip of 24 cycles
+round_trip rt=16       full rate at a link round trip of 16 cycles, with a column link's
+                       credits held back for 100 cycles
+round_trip rt=24       the same at a round trip of 24 cycles
 config_regs            reset values, writes and reads of every register, clearing counters,
-                       unmapped addresses and unknown quads
+                       unmapped addresses, unknown quads and a high FRAME_NEXT value
 reset_traffic          reset in mid-traffic from a random start state (seed 7), with an access
-                       in the first cycle after reset ends
+                       in the first cycle after reset ends, and a row neighbour pacing its
+                       credits
 resync                 a second observation after idle restarting at frame 0 after a
                        FRAME_NEXT write, idle entry waiting for initial credits, and bf_clk
                        running after the last frame while idle
