@@ -186,8 +186,14 @@ specification. They are listed below.
      - high
      - The bank of a down link is closed late at once in every frame once its
        group's counter has started, the start of each counter is defined, and
-       COL_DEADLINE (1,400) exceeds LINK_TIMEOUT + ROW_DEADLINE (1,284) and stays below LINK_TIMEOUT + 514 (1,542).
-     - "dead_neighbour", ``model/bank.m``
+       COL_DEADLINE (1,400) exceeds LINK_TIMEOUT + ROW_DEADLINE (1,284) and
+       stays below LINK_TIMEOUT + 514 (1,542). Still open: a column neighbour
+       that keeps returning credits but sends nothing is never marked down,
+       so every frame waits COL_DEADLINE and the output falls to about one
+       frame per 1,795 cycles (57% of the rate). The host must disable such a
+       link by LINK_DISABLE.
+     - "dead_neighbour", ``model/bank.m``; the silent column neighbour has no
+       run yet
    * - S4
      - ``bf_clk`` branched below the idle gate, so an idle count shorter than
        the last frame stopped it with the final word still in the
