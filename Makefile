@@ -29,7 +29,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 pytest:
 	$(PYTHON) -m pytest -q tests

@@ -39,8 +39,6 @@ For example, ``row_tx_data[15:0]`` of chip (1, 2) drives
 
 The array is reset as a whole, and the following rules apply.
 
-.. to confirm
-
 * All sixteen chips are reset together. A reset of one chip, alone or with
   its neighbours, corrupts the credits of the links to the chips outside the
   reset and is not supported (Teak-CT Design Review, case S1).

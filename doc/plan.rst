@@ -34,8 +34,8 @@ Output                      one 128-bit word per clk_quarter cycle (2.4 Gb/s)
 Links                       6, 16-bit flits with credits, one flit per cycle
 Frame period                1,028 clk_root cycles (13.71 us)
 Memories                    8 SRAMs of 512 x 32 bits, two frames each
-Standard cells              35,000 placed (planned)
-Core                        about 2,980 x 2,010 um at 46% utilization
+Standard cells              30,000 placed (planned), 29,845 placed at RX_DEPTH 64
+Core                        2,973.4 x 1,982.9 um (1.5:1), 44.9% starting utilization
 ==========================  ====================================================
 
 The SRAM macro has a Liberty model at the typical corner only. Every figure
@@ -212,9 +212,8 @@ specification's limit on credit return is 12 clk_root cycles without
 contention, from the flit's valid at the receiver's pins to its credit at the
 credit pin, wake from idle included.
 
-.. to confirm
-
-The receiver returns a credit 4 to 6 clk_root cycles after its flit arrives.
+The receiver returns a credit 5 clk_root cycles after its flit arrives at the
+pins, as measured by the "workload" run over eight frames.
 
 3.5 Output words
 ~~~~~~~~~~~~~~~~
@@ -481,8 +480,6 @@ the synchronous, active-high domain resets ``rst_root``, ``rst_half`` and
 alone. Every clock gate enable includes its domain's reset, so gated
 registers are reset too.
 
-.. to confirm
-
 The sequence is listed below. Cycles are rising edges of clk_root, counted
 from the edge at which the synchronizer output first holds the low level (A)
 or the high level (R). A is the second or third edge after ``rst_n`` falls,
@@ -513,8 +510,6 @@ edge A + 2 until reset ends. Edge A + 2 is no later than the fifth clk_root
 edge after ``rst_n`` falls. The last ``bf_clk`` pulse before reset and the
 first after it are at least 53.332 ns apart, so the beamformer never sees a
 faster clock.
-
-.. to confirm
 
 The minimum reset length is 3 clk_root cycles (40 ns) of ``rst_n`` low, with
 clk_root running. A pulse of three periods contains at least two rising edges
@@ -564,11 +559,10 @@ synchronized on arrival.
 9.1 Outline and macros
 ~~~~~~~~~~~~~~~~~~~~~~
 
-.. to confirm
-
-The core is about 2,980 x 2,010 um (1.48:1), sized for 46% utilization of
-standard cells and macros over the core (section 12.8). Its exact size is set
-from the first placed cell area and locked at RTL freeze.
+The core is 2,973.4 x 1,982.9 um (1.5:1). The bank row sets its width and the
+aspect limit its height, which starts the placement at 44.9% utilization of
+standard cells and macros over the core, short of the planned 46%
+(section 12.8).
 
 The macro placement follows the data flow. The row banks stand in one row
 along the north edge in MX orientation, and the column banks in one row along
@@ -801,41 +795,43 @@ its row-mates. The host therefore keeps at most eight reads outstanding.
 12.7 Cell count
 ~~~~~~~~~~~~~~~
 
-.. to confirm
-
-The units of section 2.2 sum to about 20,000 synthesized cells, or 24,000
-placed, before scan, hold and clock cells. RX_DEPTH (16 to 64) is the sizing
-parameter, and a deeper buffer buys tolerance of a longer round trip
-(section 12.3). It is set after the first synthesis to come nearest the
-planned 35,000 placed cells. If a depth of 64 still falls short, the planned
-size is corrected here, and no logic is added to reach it. Until then
-RX_DEPTH is 32.
+The units of section 2.2 were estimated at about 20,000 synthesized cells,
+or 24,000 placed, before scan, hold and clock cells. RX_DEPTH (16 to 64) is
+the sizing parameter, and a deeper buffer buys tolerance of a longer round
+trip (section 12.3). At a depth of 32 the first placed run held 26,019
+cells. At the top depth of 64 the placed run holds 29,845 standard cells
+(500,584 um2, well taps not counted), so RX_DEPTH is 64 and the planned size
+is corrected from 35,000 to 30,000 placed cells. No logic is added to reach a
+size. The runs are recorded in ``runs/``.
 
 12.8 Outline
 ~~~~~~~~~~~~
 
 The outline follows from 46% utilization, counted as standard cells plus
-macros over the core, and from the SRAM rows, as derived below.
-
-.. to confirm
+macros over the core, and from the SRAM rows. The table below gives the
+derivation with the synthesized cell area of the frozen netlist (run
+rx64-counter in ``runs/``).
 
 ==============================================================  ==================
 Item                                                            Value
 ==============================================================  ==================
 SRAM macro                                                      683.1 x 416.54 um
 eight SRAMs                                                     2.276 mm2
-standard cells, 35,000 placed                                   about 0.50 mm2
-core at 46%                                                     about 6.0 mm2
-width, 4 x 683.1 + 3 x 60 + 2 x 30 um, rounded up               2,980 um
-height, 6.0 mm2 over 2.98 mm                                    2,010 um
-SRAM rows and bands, 2 x 416.54 + 130 + 900 + 100 um            1,963 um
-utilization at 2,980 x 2,010 um                                 46.3%
-aspect ratio                                                    1.48:1
+width, 4 x 683.1 + 3 x 60 + 2 x 30 um, on the site grid         2,973.4 um
+least height at the aspect limit of 1.5:1                       1,982.9 um
+core                                                            5.896 mm2
+synthesized standard-cell area                                  about 0.37 mm2
+starting utilization                                            44.9%
+cell area that 46% would need                                   0.436 mm2
+placed utilization, well taps included                          about 48%
+die, with margins of 22 sites and 4 rows                        2,993.7 x 2,004.6 um
 ==============================================================  ==================
 
-The width is set by the SRAM rows and the height by the utilization. At the
-aspect limit of 1.5:1 the height cannot fall below 1,987 um, so the 46% start
-holds with this arrangement while the placed cell area is at least 0.45 mm2.
+The width is set by the SRAM rows and the height by the aspect limit, so the
+core cannot shrink further with this arrangement. The logic falls about
+65,000 um2 short of a 46% start, and no logic is added to reach it. The
+outline is therefore 2,973.4 x 1,982.9 um (5.896 mm2), which starts at 44.9%
+and reaches about 48% once placed, with taps, scan and repair buffers.
 
 12.9 Clock insertion and gating slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -904,8 +900,6 @@ group, frames of two words and frame numbers modulo 4. They leave out the
 flit pairing, the column header and late flags, the counters, the crossing
 between clk_root and clk_half, and the coupling of the row and column groups,
 which appears only as a reader stall. Their configurations are listed below.
-
-.. to confirm
 
 =====================  ===========================================================  ========
 Configuration          Case                                                         Expected

@@ -12,9 +12,13 @@ from pathlib import Path
 import odb
 
 UTILIZATION    = 0.46
+UTIL_TOLERANCE = 0.005
 ASPECT         = (1.0, 1.5)
+ASPECT_BINDING = 0.003      # the height is rounded up to whole rows
 MACRO_GAP      = 60.0
 SIDE_CHANNEL   = 25.0
+PLANNED_SIDE   = 30.0
+WIDTH_SLACK    = 2.0        # site rounding of the gaps and the core
 EDGE_PITCH     = 6.9
 EDGE_OFFSET    = 0.8
 EDGE_TOLERANCE = 0.05
@@ -75,13 +79,32 @@ def check_outline(block, figures, microns):
     width = core.dx() / microns
     height = core.dy() / microns
     start = (figures["cell_area"] + figures["macro_area"]) / (width * height)
-    if abs(start - UTILIZATION) > 0.005:
-        fault(f"starting utilization {100 * start:.1f}% is not {100 * UTILIZATION:.0f}%")
     aspect = max(width, height) / min(width, height)
     if not ASPECT[0] <= aspect <= ASPECT[1]:
         fault(f"aspect ratio {aspect:.3f} outside 1 to 1.5")
     print(f"outline: core {width:.1f} x {height:.1f} um, aspect {aspect:.3f}, "
           f"starting utilization {100 * start:.1f}%")
+
+    # Utilization rule
+    # The four banks in a row fix the core width. When the cells are too
+    # few to fill 46% of the least core that an aspect of 1.5 then allows,
+    # the outline is held to that aspect instead, below 46%.
+    bank_width = max((inst.getMaster().getWidth() / microns for inst in block.getInsts()
+                      if inst.getMaster().isBlock()), default=0.0)
+    least_width = 4 * bank_width + 3 * MACRO_GAP + 2 * PLANNED_SIDE
+    aspect_binds = aspect >= ASPECT[1] - ASPECT_BINDING and width <= least_width + WIDTH_SLACK
+    if abs(start - UTILIZATION) <= UTIL_TOLERANCE:
+        print(f"outline: starting utilization at the planned {100 * UTILIZATION:.0f}%")
+    elif start < UTILIZATION and aspect_binds:
+        print(f"outline: the aspect limit binds, so starting utilization is {100 * start:.1f}%, "
+              f"below the planned {100 * UTILIZATION:.0f}%. The bank row sets the width "
+              f"({width:.1f} um, least {least_width:.1f} um) and an aspect of {ASPECT[1]} the height")
+    elif start < UTILIZATION:
+        fault(f"starting utilization {100 * start:.1f}% is below {100 * UTILIZATION:.0f}% "
+              f"while the aspect limit does not bind (aspect {aspect:.3f}, "
+              f"width {width:.1f} um, least {least_width:.1f} um)")
+    else:
+        fault(f"starting utilization {100 * start:.1f}% is above {100 * UTILIZATION:.0f}%")
     return core
 
 

@@ -25,6 +25,12 @@ export SYNTH_HDL_FRONTEND             = slang
 export SYNTH_HIERARCHICAL             = 1
 export SYNTH_MINIMUM_KEEP_SIZE        = 0
 export ABC_CLOCK_PERIOD_IN_PS         = 13333
+export SYNTH_CANONICALIZE_TCL         = $(TEAK_FLOW)/synth_keep.tcl
+
+# Without the adder map, extract_fa leaves the counters' carry lookahead to
+# ABC instead of folding it back into a chain of half adders.
+export ADDER_MAP_FILE                 =
+
 
 # The SRAM views are run-time copies: the Liberty without its 0.04 ns
 # pin slew limit, the LEF with gate areas on its inputs for antenna repair.
@@ -67,6 +73,7 @@ export GPL_TIMING_DRIVEN              = 0
 export GPL_ROUTABILITY_DRIVEN         = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(TEAK_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL          = $(TEAK_FLOW)/global_place_after.tcl
+export PRE_RESIZE_TCL                 = $(TEAK_FLOW)/scan_enable_tree.tcl
 export POST_RESIZE_TCL                = $(TEAK_FLOW)/place_repair.tcl
 export SETUP_SLACK_MARGIN             = 0.05
 export HOLD_SLACK_MARGIN              = 0.05

@@ -4,6 +4,7 @@
 
 # Both corners are loaded, so repair_timing sees setup at ss. Hold waits
 # for the clock tree.
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing_helper -setup
 report_worst_slack -max

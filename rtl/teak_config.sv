@@ -270,11 +270,24 @@ module teak_config (
       .gated_clk   (clk_counter)
     );
 
+    // Only the low byte adds the increment. The upper bits toggle on a
+    // lookahead of the byte's carry, because a 32-bit ripple carry misses
+    // clk_root at the slow corner.
+    logic [8:0]  low_sum;
+    logic [23:0] high_toggle;
+
+    assign low_sum        = {1'b0, counter[n][7:0]} + 9'(increment[n]);
+    assign high_toggle[0] = low_sum[8];
+
+    for (genvar i = 1; i < 24; i++) begin : g_lookahead
+      assign high_toggle[i] = low_sum[8] && (&counter[n][8 +: i]);
+    end
+
     always_ff @(posedge clk_counter) begin
       if (rst || clear[n]) begin
         counter[n] <= 32'd0;
       end else begin
-        counter[n] <= counter[n] + 32'(increment[n]);
+        counter[n] <= {counter[n][31:8] ^ high_toggle, low_sum[7:0]};
       end
     end
   end

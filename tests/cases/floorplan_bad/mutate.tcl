@@ -33,4 +33,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Core four rows taller than the aspect limit needs
+set core [$block getCoreArea]
+$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] + 4 * 2720}]]
+
 write_db $::env(FLOW_MUTANT)

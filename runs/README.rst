@@ -1,0 +1,95 @@
+====
+Runs
+====
+
+1. Run table
+============
+
+Every run below went through placement only, so overflow and DRC count
+are not yet measured. Slack is read on the placed database with ideal
+clocks, 5% OCV and the SDC's uncertainty: setup at ss, hold at ff. Area is
+the standard-cell area without taps, and cells are placed cells without
+taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit or change
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+     - Cells
+   * - rx32-stock
+     - flow of e7f5a20 at RX_DEPTH 32, stock synthesis
+     - 3_place
+     - -0.10
+     - not read
+     - 0.05
+     - not routed
+     - not routed
+     - 393,500 (ORFS count)
+     - 26,019
+   * - rx64-stock-synth
+     - e7f5a20, stock synthesis, scan_en tree
+     - 3_place
+     - -0.13
+     - -0.33
+     - 0.05
+     - not routed
+     - not routed
+     - 501,266
+     - 33,977
+   * - rx64-speed-synth
+     - e7f5a20, ABC_AREA, no adder map, -noabc
+     - 3_4, stopped
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - rx64-scan-tree
+     - as above, scan_en tree
+     - 3_place
+     - 3.34
+     - 0.00
+     - 0.05
+     - not routed
+     - not routed
+     - 525,194
+     - 50,285
+   * - rx64-placed
+     - as above, scan_en free in repair_design
+     - 3_place
+     - 3.34
+     - 0.00
+     - 0.05
+     - not routed
+     - not routed
+     - 532,127
+     - 50,552
+   * - rx64-counter
+     - counter lookahead, stock synthesis without the adder map
+     - 3_place
+     - 3.33
+     - 0.00
+     - 0.05
+     - not routed
+     - not routed
+     - 500,584
+     - 29,845
+
+2. Records
+==========
+
+The runs that decided something are described in their own records:
+
+- rx64_synthesis.rst: synthesis settings at RX_DEPTH 64, and the outline.
+- rx64_scan_enable.rst: the scan enable net and the time of repair_design.
+- rx64_counter.rst: the counter carry, the adder map and the planned size.
