@@ -833,6 +833,14 @@ core cannot shrink further with this arrangement. The logic falls about
 outline is therefore 2,973.4 x 1,982.9 um (5.896 mm2), which starts at 44.9%
 and reaches about 48% once placed, with taps, scan and repair buffers.
 
+The netlist was frozen with the RTL of commit b6411d5. For that netlist
+(2,647,996 um2 of cells and macros after synthesis), 46% starting
+utilization would need a core of 5,756,512 um2, which on the 2,973.4 um bank
+row is 1,936.0 um high (1.536:1, over the aspect limit), or a die of
+2,993.7 x 1,957.7 um (5,860,839 um2). The admissible outline is therefore
+the one at the aspect limit: core 2,973.4 x 1,982.9 um, die 2,993.7 x
+2,004.6 um (6,001,251 um2).
+
 12.9 Clock insertion and gating slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
