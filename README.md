@@ -10,6 +10,8 @@ beamformer. The block is one flat level, `teak_ct`, in sky130hd with eight
 
 ![layout](runs/layout.png)
 
+The picture shows the placed database of run rx64-counter: the row banks along the north edge, the column banks along the south edge and the standard-cell rows between them.
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
