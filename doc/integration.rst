@@ -142,10 +142,11 @@ afterwards.
 5. Hand-off views
 ------------------
 
-The views below are handed to the chip team. They are built by the
+The views below are handed to the chip team. They are to be built by the
 project's Makefile from the routed database, and none of them is committed.
-
-.. to confirm
+The routed run is not finished yet, so today only the SDC files, the crossing
+table (``make check-crossings``, on the placed database with ideal clocks) and
+the idle-power report (``make check-idle-power``) exist.
 
 ======================  ==============================================================
 View                    Content
