@@ -169,6 +169,10 @@ slacks of the SRAM paths in these views are estimates.
 6. Status
 -----------
 
-No routed layout exists at this revision. The exported clock latency, the
-crossing table and the idle-power figures are still to be measured, and the
-block is not signed off.
+No routed layout exists at this revision, and the block is not signed off.
+On the placed database the idle standard-cell power is 5.2% of full load (an
+estimate from RTL activity), and no crossing is unconstrained. The exported
+clock latency must be measured on the routed layout; the clock-tree trial
+gave a bf_clk latency of 5.7 to 6.3 ns at ss and 2.2 to 2.4 ns at ff from the
+clk_root pin, with placement parasitics and an insertion delay over the
+specification's limit, so those figures will change.
