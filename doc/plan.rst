@@ -959,13 +959,15 @@ reset_skew             neighbour releases up to 48 cycles apart keep exact credi
 config_reads           eight reads in mid-observation, then nine, every response arrives and
                        in_ready is held on the ninth
 round_trip rt=16       full rate at a link round trip of 16 cycles, with a column link's
-                       credits held back for 100 cycles
+                       credits held back for 100 cycles, a column link idle after a burst
+                       with an exact credit count, and a sweep of held column credits that
+                       backs the local path up into the ingress
 round_trip rt=24       the same at a round trip of 24 cycles
 config_regs            reset values, writes and reads of every register, clearing counters,
                        unmapped addresses, unknown quads and a high FRAME_NEXT value
 reset_traffic          reset in mid-traffic from a random start state (seed 7), with an access
-                       in the first cycle after reset ends, and a row neighbour pacing its
-                       credits
+                       in the first cycle after reset ends, a row neighbour pacing its
+                       credits, and LINK_DISABLE of that backed-up row link for two frames
 resync                 a second observation after idle restarting at frame 0 after a
                        FRAME_NEXT write, idle entry waiting for initial credits, and bf_clk
                        running after the last frame while idle

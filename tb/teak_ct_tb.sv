@@ -505,6 +505,15 @@ module teak_ct_tb;
                        what, link, neighbour_wait_max[link]));
   endtask
 
+  // every flit received has had its credit, and no credit more
+  task automatic expect_returned(int link, string what);
+    $display("%s: %0d flits received, %0d credits returned", what, flits_to_dut[link],
+             credits_from_dut[link]);
+    if (credits_from_dut[link] != RX_DEPTH + flits_to_dut[link])
+      fail($sformatf("%s: %0d credits returned on link %0d for %0d flits, %0d expected", what,
+                     credits_from_dut[link], link, flits_to_dut[link], RX_DEPTH + flits_to_dut[link]));
+  endtask
+
   task automatic expect_tx_frames(int frames, string what);
     for (int link = 0; link < 6; link++)
       if (!dead[link] && tx_frames_seen[link] != frames)
@@ -614,23 +623,61 @@ module teak_ct_tb;
   // Link round trip
   // ===========================================================================
 
+  localparam int SWEEP_FRAMES = 12;
+  localparam int SWEEP_HOLD   = 530;
+  localparam int FRAME_FLITS  = 2 * (FRAME_WORDS + 1);
+
   task automatic test_round_trip();
+    int paused_flits = 2 + 2 * 40;
+
     start();
     measure_first = 2;
     latency_max = 0;
+
+    // Column neighbour 1 stops after 40 words of frame 0. The 82 flits
+    // leave the receiver's pointers in their second lap of the buffer.
+    col_pause_frame[1] = 0;
+    col_pause_kept[1] = 40;
+    col_pause_cycles[1] = 160;
     send_frames(0, 8);
 
     // Column link 1 keeps its credits back for 100 cycles in the middle of
     // the first scheduler pass. That is well inside the link timeout, so
     // every output waits and nothing is dropped.
-    while (flits_from_dut[4] < 300)
-      wait_cycles(1);
-    hold_credits[4] = 1;
-    wait_cycles(100);
-    hold_credits[4] = 0;
+    fork
+      begin
+        while (flits_from_dut[4] < 300)
+          wait_cycles(1);
+        hold_credits[4] = 1;
+        wait_cycles(100);
+        hold_credits[4] = 0;
+      end
+      begin
+        while (flits_to_dut[4] < paused_flits)
+          wait_cycles(1);
+        wait_cycles(30);
+        expect_returned(4, "column link 1 paused");
+      end
+    join
 
-    drain(8, "round trip");
-    expect_tx_frames(8, "round trip");
+    // The same hold in the passes of every second frame from frame 10 on,
+    // one cycle longer each time. Near 537 cycles less the round trip the
+    // pass outlasts the slack of the row halves, so the row writers wait at
+    // the header of frame G + 2 and the local path backs up into the
+    // ingress. The sweep moves that release across the local words queued
+    // in the splitter.
+    send_frames(8, 2 * SWEEP_FRAMES + 2);
+    for (int step = 0; step < SWEEP_FRAMES; step++) begin
+      int frame = 10 + 2 * step;
+      while (flits_from_dut[4] < FRAME_FLITS * frame + 300)
+        wait_cycles(1);
+      hold_credits[4] = 1;
+      wait_cycles(SWEEP_HOLD - round_trip + step);
+      hold_credits[4] = 0;
+    end
+
+    drain(10 + 2 * SWEEP_FRAMES, "round trip");
+    expect_tx_frames(10 + 2 * SWEEP_FRAMES, "round trip");
     expect_full_rate(2, 7, $sformatf("round trip of %0d cycles", round_trip));
     if (latency_max > 12)
       fail($sformatf("credit return took %0d clk_root cycles, limit 12", latency_max));
@@ -1120,9 +1167,33 @@ module teak_ct_tb;
     // of full rate.
     credit_spacing[0] = 3;
     send_frames(0, 3);
-    drain(3, "after reset in traffic");
-    expect_tx_frames(3, "after reset in traffic");
+
+    // Row link 0 is disabled for frames 3 and 4 while its splitter output
+    // is backed up, and its neighbour stays silent. The tail of frame 2 is
+    // still sent, but the write can close its row bank early.
+    config_write(8'h02, 32'h1);
+    send_frames(3, 2);
+    config_write(8'h02, 32'h0);
+    send_frames(5, 2);
+    lenient_first = 2;
+    lenient_last = 2;
+    silent_first[0] = 3;
+    silent_last[0] = 4;
+    disable_first[0] = 2;
+    disable_last[0] = 5;
+    for (int frame = 3; frame <= 4; frame++)
+      row_kept[frame * 8 + wrap4(chip_col + 1)] = 0;
+
+    drain(7, "after reset in traffic");
+    for (int link = 1; link < 6; link++)
+      if (tx_frames_seen[link] != 7)
+        fail($sformatf("after reset in traffic: %0d frames on transmit link %0d, 7 expected",
+                       tx_frames_seen[link], link));
+    if (tx_frames_seen[0] < 4 || tx_frames_seen[0] > 5 || tx_frame[0] != 7)
+      fail($sformatf("disabled row link sent %0d frames up to frame %0d, 4 or 5 up to frame 6 expected",
+                     tx_frames_seen[0], tx_frame[0] - 1));
     expect_register(8'h01, 32'(chip_row * 4 + chip_col), "write in the first cycle");
+    expect_register(8'h03, 0, "LINK_DOWN after a disabled row link");
     expect_credits("after reset in traffic");
   endtask
 
@@ -1195,6 +1266,7 @@ module teak_ct_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     case (test_name)
       "workload", "dead_neighbour", "resync", "reset_phases": watchdog_ns = 400_000.0;
+      "round_trip":                                           watchdog_ns = 600_000.0;
       default:                                                watchdog_ns = 300_000.0;
     endcase
     for (int link = 0; link < 6; link++)

@@ -60,6 +60,7 @@ module teak_link_model
     initial_credits[LINK] = 0;
     first_credit_cycle[LINK] = -1;
     flits_to_dut[LINK] = 0;
+    credits_from_dut[LINK] = 0;
   endtask
 
   // The dut may still drive its outputs until edge A + 2 of its reset, while
@@ -75,6 +76,7 @@ module teak_link_model
                        NAME, cycle - release_cycle));
       if (!dead[LINK] && !neighbour_in_reset()) begin
         credits_counted++;
+        credits_from_dut[LINK]++;
         if (credits_counted <= RX_DEPTH) begin
           initial_credits[LINK]++;
           if (first_credit_cycle[LINK] < 0)

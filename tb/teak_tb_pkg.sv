@@ -72,6 +72,7 @@ package teak_tb_pkg;
   bit          release_withheld [6];
   int          withheld [6];
   int          flits_to_dut [6];
+  int          credits_from_dut [6];    // credit pulses the neighbour counted, initial ones included
   int          flits_from_dut [6];
 
   // output stream

@@ -45,8 +45,8 @@ with the run that gave each figure.
 | credit return, flit in to credit out | at most 12 cycles | 5 cycles | bench "workload" |
 | bench runs passing | 12 of 12 | 12 of 12 | `make function` |
 | line and branch coverage | 90% | passes | `make function` (coverage) |
-| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `make function` (mutants) |
-| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 25 of 30 and 16 of 20 | mutants run with `--seed 2` (miss) |
+| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `make function` (mutants) |
+| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | mutants run with `--seed 2` |
 | protocol models | pass | 6 of 6 configurations as expected | `make model` |
 | setup slack at ss, placed, ideal clocks | no worse than -0.67 ns (about 5%) | +3.33 ns clk_root, +4.38 clk_half, +3.67 clk_quarter | runs/rx64_counter.rst |
 | hold slack at ff, placed | at least 0 | +0.05 ns | runs/rx64_counter.rst |
