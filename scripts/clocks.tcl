@@ -31,17 +31,19 @@ if {[llength [get_ports -quiet bf_clk]] && [llength [get_clocks -quiet bf_clk]]}
 # ======================================================================
 #  Crossings
 # ======================================================================
-# clk_skew is the capture clock's arrival less the launch clock's. Ports
-# and the enables of clock gates are no crossing registers.
+# The match is taken between the two registers' own clock arrivals, not
+# from clk_skew, which also holds the capture clock's setup uncertainty.
+# Ports and the enables of clock gates are no crossing registers.
 set functional [lmap clock [all_clocks] { get_name $clock }]
 foreach launch $functional {
     foreach capture $functional {
         if {$launch eq $capture} continue
-        set worst 0.0
-        set where -
         set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
             -path_delay max -group_path_count $many -endpoint_path_count 1]
-        set count 0
+
+        # Names first: an arrival query can rebuild the search and free the
+        # path ends still to be read.
+        set pairs {}
         foreach end $ends {
             if {[$end is_output_delay]} continue
             if {[regexp {dlclkp} [get_property [get_cells -of_objects [$end pin]] ref_name]]} continue
@@ -49,14 +51,26 @@ foreach launch $functional {
                 expr {[get_property $pin is_register_clock] ? $pin : [continue]}
             }] 0]
             if {$start eq ""} continue
-            incr count
-            set skew [expr {abs([$end clk_skew]) * 1e9}]
+            set capture_pin ""
+            foreach pin [get_pins -of_objects [get_cells -of_objects [$end pin]]] {
+                if {[get_property $pin is_register_clock]} { set capture_pin $pin }
+            }
+            if {$capture_pin eq ""} continue
+            lappend pairs [list [get_full_name $start] [get_full_name $capture_pin] [get_full_name [$end pin]]]
+        }
+
+        set worst 0.0
+        set where -
+        foreach pair $pairs {
+            lassign $pair start capture_pin end_pin
+            set skew [expr {abs([get_property [get_pins $start] arrival_max_rise] \
+                - [get_property [get_pins $capture_pin] arrival_max_rise])}]
             if {$skew > $worst} {
                 set worst $skew
-                set where [get_full_name [$end pin]]
+                set where $end_pin
             }
         }
-        if {$count} { puts "CHECK crossing $launch $capture $count $worst $where" }
+        if {[llength $pairs]} { puts "CHECK crossing $launch $capture [llength $pairs] $worst $where" }
     }
 }
 
