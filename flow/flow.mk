@@ -88,6 +88,8 @@ $(FLOW_STAMPS)/place-$(PLACE_KEY): | $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	$(ORFS) do-place
 	touch $@
 
+include flow/route.mk
+
 # ======================================================================
 #  Checks
 # ======================================================================

@@ -5,9 +5,11 @@ Runs
 1. Run table
 ============
 
-Every run below went through placement only, so overflow and DRC count
-are not yet measured. Slack is read on the placed database with ideal
-clocks, 5% OCV and the SDC's uncertainty: setup at ss, hold at ff. Area is
+The placement runs have no overflow or DRC count yet. Their slack is read
+on the placed database with ideal clocks, 5% OCV and the SDC's uncertainty:
+setup at ss, hold at ff. The clock-tree and global-route runs started from
+the placement of rx64-scan-tree, before the RTL freeze, and their slack is
+the flow's own estimate with propagated clocks. Area is
 the standard-cell area without taps, and cells are placed cells without
 taps.
 
@@ -84,6 +86,26 @@ taps.
      - not routed
      - 500,584
      - 29,845
+   * - rx64-cts-trunks
+     - rx64-scan-tree placement, trunks, tile split and leaf balancing
+     - 4_cts
+     - 0.63
+     - 0.00
+     - -0.20
+     - not routed
+     - not routed
+     - 678,057
+     - 62,649
+   * - rx64-grt-first
+     - rx64-cts-trunks, adjustments 0.20 0.15 0 0
+     - 5_1_grt, failed
+     - not read
+     - not read
+     - not read
+     - 1,001
+     - not routed
+     - 678,057
+     - 62,649
 
 2. Records
 ==========
@@ -93,3 +115,5 @@ The runs that decided something are described in their own records:
 - rx64_synthesis.rst: synthesis settings at RX_DEPTH 64, and the outline.
 - rx64_scan_enable.rst: the scan enable net and the time of repair_design.
 - rx64_counter.rst: the counter carry, the adder map and the planned size.
+- clock_tree_trunks.rst: the designed clock tree and its balancing.
+- global_route_first_pass.rst: the first global routing and its overflow.

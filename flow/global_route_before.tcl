@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------
+#  global_route_before.tcl    layer capacity and legalizer padding
+# ----------------------------------------------------------------------
+
+# ======================================================================
+#  Layer capacity
+# ======================================================================
+# Met1 and met2 carry the pin escapes of a flat block beside eight SRAMs,
+# so only they are derated. Set here and not in the floorplan, because
+# the placer reads the same figures and would inflate the cells. With
+# 0.45, 0.35 and 0.1 the run overflowed on 1,213 edges, with 0.3, 0.2 and
+# 0.1 on 244, and with these on 193, all but a few at the SRAM pin edges.
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.15
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# ======================================================================
+#  Legalizer padding
+# ======================================================================
+# A tie cell that abuts some cells breaks npc.2, so it keeps one site
+# clear on each side through the repairs of this stage.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ======================================================================
+#  Forwarded clock
+# ======================================================================
+# With both corners loaded, bf_clk at its port takes the slow corner's
+# latency at the fast one too, so the repair after global routing would
+# chase a hold miss of the bf outputs that one corner alone does not
+# show (+0.04 ns at ff). Their hold is left out until this stage ends.
+set_false_path -hold -to [get_ports {bf_data[*] bf_valid}]
