@@ -9,7 +9,7 @@ PYTHON   ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: ci ci-function ci-flow bench function pytest model
+.PHONY: ci ci-function ci-flow bench function pytest model signoff
 
 # ======================================================================
 #  Continuous integration
@@ -46,3 +46,12 @@ include flow/flow.mk
 #  Own checks
 # ======================================================================
 include scripts/checks.mk
+
+# ======================================================================
+#  Sign-off
+# ======================================================================
+# Every result from the checkout to GDS, then the whole sign-off and the
+# own checks. It takes hours, so it runs outside CI.
+signoff: finish
+	signoff run $(CONFIG) --out build/signoff
+	$(MAKE) checks
