@@ -5,13 +5,14 @@
 # ======================================================================
 #  Layer capacity
 # ======================================================================
-# Met1 and met2 carry the pin escapes of a flat block beside eight SRAMs,
-# so only they are derated. Set here and not in the floorplan, because
-# the placer reads the same figures and would inflate the cells. With
-# 0.45, 0.35 and 0.1 the run overflowed on 1,213 edges, with 0.3, 0.2 and
-# 0.1 on 244, and with these on 193, all but a few at the SRAM pin edges.
+# Met1 carries the pin escapes of a flat block beside eight SRAMs, so
+# only it is derated. Set here and not in the floorplan, because the
+# placer reads the same figures and would inflate the cells. Met2 is left
+# whole for the nets that must go round a row bank through the 60 um
+# gaps, which only met2 and met4 cross. On the rx64-counter placement
+# this took the overflow from 1,464 to 1,219 edges.
 set_global_routing_layer_adjustment met1 0.20
-set_global_routing_layer_adjustment met2 0.15
+set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 

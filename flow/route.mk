@@ -42,6 +42,9 @@ ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Each stage continues from the database of the one before, and every
 # intermediate database is kept. Unlike the stages through placement,
 # these follow file dates, not content hashes.
+# A clean checkout is placed first.
+$(FLOW_BUILD)/3_place.odb: | $(FLOW_STAMPS)/place-$(PLACE_KEY)
+
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/6_final.gds

@@ -8,8 +8,9 @@ Runs
 The placement runs have no overflow or DRC count yet. Their slack is read
 on the placed database with ideal clocks, 5% OCV and the SDC's uncertainty:
 setup at ss, hold at ff. The clock-tree and global-route runs started from
-the placement of rx64-scan-tree, before the RTL freeze, and their slack is
-the flow's own estimate with propagated clocks. Area is
+the placement of rx64-scan-tree, before the RTL freeze, except the
+rx64-frozen runs, which started from rx64-counter. Their slack is the
+flow's own estimate with propagated clocks. Area is
 the standard-cell area without taps, and cells are placed cells without
 taps.
 
@@ -106,6 +107,26 @@ taps.
      - not routed
      - 678,057
      - 62,649
+   * - rx64-frozen-cts
+     - rx64-counter placement, same tree
+     - 4_cts
+     - 0.26
+     - 0.00
+     - -0.11
+     - not routed
+     - not routed
+     - 634,868
+     - 40,351
+   * - rx64-frozen-grt
+     - rx64-frozen-cts, adjustments 0.20 0.15 0 0, then met2 at 0
+     - 5_1_grt, failed
+     - not read
+     - not read
+     - not read
+     - 1,464, then 1,219
+     - not routed
+     - 634,868
+     - 40,351
 
 2. Records
 ==========
@@ -117,3 +138,4 @@ The runs that decided something are described in their own records:
 - rx64_counter.rst: the counter carry, the adder map and the planned size.
 - clock_tree_trunks.rst: the designed clock tree and its balancing.
 - global_route_first_pass.rst: the first global routing and its overflow.
+- frozen_cts_grt.rst: the tree and global routing on the frozen placement.

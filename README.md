@@ -31,7 +31,7 @@ RTL freeze is declared at commit b6411d5 (RTL as of that commit, RX_DEPTH 64) (s
 the outline). Later RTL changes need a reason from a report, a review or a
 failing test.
 
-The figures come from commit b6411d5, except the clock-tree and global-route runs, which started from an earlier placement of the same RTL (runs/README.rst).
+The figures come from the frozen RTL of commit b6411d5.
 
 ## Targets and results
 
@@ -59,9 +59,9 @@ with the run that gave each figure.
 | crossings unconstrained | 0 | 0, worst setup +3.67 ns, hold +0.17 ns at ff | `make check-crossings` (ideal clocks) |
 | scan chains | 8, every flop | 8 chains, 11,607 of 11,607 flops | `make check-scan` (placed netlist) |
 | no control output unknown after reset | 0 | 0 | `make check-x` |
-| clock insertion from the clk_root pin | at most 3.5 ns | 7.34 ns clk_root, 7.26 clk_half, 6.97 clk_quarter at ss (miss) | `make check-clocks` on runs/clock_tree_trunks.rst, placement parasitics |
-| skew in each domain, crossing match | at most 0.6 ns | skew 0.59 ns clk_root, 0.50 clk_half, 0.16 clk_quarter; crossing match 0.39 ns | `make check-clocks` on runs/clock_tree_trunks.rst |
-| global route overflow | 0 | 1,001 edges (miss) | runs/global_route_first_pass.rst |
+| clock insertion from the clk_root pin | at most 3.5 ns | 7.36 ns at ss, worst domain (miss) | `make check-clocks` on runs/frozen_cts_grt.rst, placement parasitics |
+| skew in each domain, crossing match | at most 0.6 ns | skew 0.59 ns at ss, worst domain; crossing match 0.31 ns | `make check-clocks` on runs/frozen_cts_grt.rst |
+| global route overflow | 0 | 1,219 edges (miss) | runs/frozen_cts_grt.rst |
 | static IR drop | at most 2% | not run | needs the routed database |
 | DRC, LVS, antennas | clean | not run | needs the GDS |
 
