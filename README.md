@@ -22,14 +22,16 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 The block is at its first full-size placement. RTL, testbench, reference
 model, Murphi models, constraints for both modes and the flow through
 placement are in place, and CI holds the RTL to the bench, coverage and
-mutants and the placed design to its constraints and floorplan. The clock
-tree, routing, GDS and the whole sign-off run are not done yet, so the design
-is **not signed off**: the last verdict is SIGNOFF PARTIAL from the runs
-named below, and every miss stands in `signoff/pending`.
+mutants and the placed design to its constraints and floorplan. The designed
+clock tree is built but its insertion delay is twice the limit, and global
+routing after it still overflows, so there is no detailed route, GDS or whole
+sign-off run yet. The design is **not signed off**: the last verdict is
+SIGNOFF PARTIAL from the runs named below, and every miss stands in
+`signoff/pending`.
 
-RTL freeze is declared at commit b6411d5 (RTL as of that commit, RX_DEPTH 64) (see the specification, section 12.8, for
-the outline). Later RTL changes need a reason from a report, a review or a
-failing test.
+RTL freeze is declared at commit b6411d5 (RX_DEPTH 64). The specification,
+section 12.8, states the outline. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 The figures come from the frozen RTL of commit b6411d5.
 
