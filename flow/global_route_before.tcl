@@ -16,7 +16,11 @@ set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 
-set_routing_layers -signal met1-met4 -clock met3-met4
+# Clock nets may use met2. Confined to met3 and met4, the 8,291 leaf and
+# delay-cell nets of the tree held most of the overflow of the frozen
+# placement (met3 533 and met4 368 of 1,219 edges), and met4 is the only
+# layer of those two that crosses the bank gaps.
+set_routing_layers -signal met1-met4 -clock met2-met4
 
 # ======================================================================
 #  Legalizer padding

@@ -34,35 +34,55 @@ ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              NUM_CORES=$(FLOW_THREADS) \
              $(ROUTE_SETTINGS)
 
-.PHONY: cts route finish
+.PHONY: cts grt route finish
+
+# ======================================================================
+#  Stage keys
+# ======================================================================
+# As through placement, a stage is redone when the hash of its inputs or
+# of any stage before it changes, never on a file date. Every database of
+# a stage is kept.
+CTS_INPUTS     = flow/route.mk flow/clock_tree.tcl flow/clock_balance.tcl \
+                 constraints/teak_ct_func.sdc
+GRT_INPUTS     = flow/global_route_before.tcl flow/global_route_after.tcl
+ROUTE_INPUTS   = flow/route.mk
+FINISH_INPUTS  = $(FLOW_HOME)/platforms/sky130hd/config.mk
+
+CTS_KEY       := $(call flow_digest,$(PLACE_KEY),$(CTS_INPUTS))
+GRT_KEY       := $(call flow_digest,$(CTS_KEY),$(GRT_INPUTS))
+ROUTE_KEY     := $(call flow_digest,$(GRT_KEY),$(ROUTE_INPUTS))
+FINISH_KEY    := $(call flow_digest,$(ROUTE_KEY),$(FINISH_INPUTS))
+
+cts:    $(FLOW_STAMPS)/cts-$(CTS_KEY)
+grt:    $(FLOW_STAMPS)/grt-$(GRT_KEY)
+route:  $(FLOW_STAMPS)/route-$(ROUTE_KEY)
+finish: $(FLOW_STAMPS)/finish-$(FINISH_KEY)
 
 # ======================================================================
 #  Stages
 # ======================================================================
-# Each stage continues from the database of the one before, and every
-# intermediate database is kept. Unlike the stages through placement,
-# these follow file dates, not content hashes.
-# A clean checkout is placed first.
-$(FLOW_BUILD)/3_place.odb: | $(FLOW_STAMPS)/place-$(PLACE_KEY)
-
-cts: $(FLOW_BUILD)/4_cts.odb
-route: $(FLOW_BUILD)/5_route.odb
-finish: $(FLOW_BUILD)/6_final.gds
-
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/clock_tree.tcl flow/clock_balance.tcl
+$(FLOW_STAMPS)/cts-$(CTS_KEY): | $(FLOW_STAMPS)/place-$(PLACE_KEY)
+	rm -f $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/grt-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
 	$(ROUTE_ORFS) do-4_1_cts do-4_cts
+	touch $@
 
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route_before.tcl flow/global_route_after.tcl
+$(FLOW_STAMPS)/grt-$(GRT_KEY): | $(FLOW_STAMPS)/cts-$(CTS_KEY)
+	rm -f $(FLOW_STAMPS)/grt-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
 	$(ROUTE_ORFS) do-5_1_grt
+	touch $@
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb
+$(FLOW_STAMPS)/route-$(ROUTE_KEY): | $(FLOW_STAMPS)/grt-$(GRT_KEY)
+	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
 	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_route.odb
+$(FLOW_STAMPS)/finish-$(FINISH_KEY): | $(FLOW_STAMPS)/route-$(ROUTE_KEY)
+	rm -f $(FLOW_STAMPS)/finish-*
 	$(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
 
 # ======================================================================
 #  Layout picture
 # ======================================================================
-runs/layout.png: $(FLOW_BUILD)/6_final.gds
-	klayout -zz -r flow/layout_image.py -rd gds=$< -rd png=$@
+runs/layout.png: $(FLOW_STAMPS)/finish-$(FINISH_KEY)
+	klayout -zz -r flow/layout_image.py -rd gds=$(FLOW_BUILD)/6_final.gds -rd png=$@

@@ -33,6 +33,7 @@ module teak_clocks (
   logic       awake;
   logic       root_enable;
   logic       bf_enable;
+  logic       bf_gate_enable;
 
   // --------------------------------------------------------------------------
   // Test mux and free branch
@@ -133,10 +134,15 @@ module teak_clocks (
     .gated_clk   (clk_quarter)
   );
 
-  // bf_clk ignores idle and stays low until the clk_quarter domain leaves reset
+  // bf_clk ignores idle and stays low until the clk_quarter domain leaves
+  // reset. The raw rst_n also holds it low, because the registered enable
+  // is unknown at power-up for the synchronizer's two cycles. It rises only
+  // while bf_enable is held low, so the gate's latch never sees it open.
+  assign bf_gate_enable = bf_enable & rst_n;
+
   teak_clock_gate u_gate_bf (
     .clk         (clk_tree),
-    .enable      (bf_enable),
+    .enable      (bf_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (bf_clk)
   );

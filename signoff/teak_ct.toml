@@ -10,10 +10,14 @@ patience = 4
 # through clock gates, so their edges keep a fixed phase.
 related_clocks = [["clk_root", "clk_half", "clk_quarter", "bf_clk"]]
 
+# The flow's build folder. A trial on another folder: -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_2_yosys.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_2_yosys.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -35,7 +39,7 @@ sdc  = ["constraints/teak_ct_shift.sdc"]
 # antenna repair protects the nets into the SRAMs.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef  = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # The SRAM Liberty asks for 0.04 ns on its address, mask and control inputs,
 # which no kit cell can drive; these pins are held to the SDC's 0.75 ns instead.
