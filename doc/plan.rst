@@ -569,7 +569,12 @@ along the north edge in MX orientation, and the column banks in one row along
 the south edge in R180, each west to east from bank 0 to bank 3. Every SRAM
 then has its write port facing its writer and its read port facing its
 reader, and the clock pins of the eastern banks lie toward the mid-line.
-SRAMs stand at least 60 um apart, with their top edges on the 6.9 um grid.
+SRAMs stand at least 60 um apart. Each top edge lies 0.3 um below a line of
+the 6.9 um global-route grid. The global router blocks the vertical edges of
+the grid cell that holds a macro's top edge, so with the edge 0.8 um above a
+grid line (the first outline) the cells in the first rows above each bank,
+and the write-port pins on its top face, had no way up or down, and that row
+of grid cells held most of the overflow.
 Each end bank is separated from the core's side edge by a channel of about
 30 um under a placement blockage, because ten control and address pins sit on
 each side face of the macro.

@@ -31,7 +31,10 @@ SIGNOFF PARTIAL from the runs named below, and every miss stands in
 
 RTL freeze is declared at commit b6411d5 (RX_DEPTH 64). The specification,
 section 12.8, states the outline. Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One change has been made since, in
+commit bd85b62: the gate-level bench from all-ones starts showed bf_clk at
+the clk_root rate in the first cycles of reset, so the raw rst_n now also
+holds the bf_clk gate's enable low. It adds one AND gate.
 
 The figures come from the frozen RTL of commit b6411d5.
 
