@@ -71,7 +71,9 @@ set_output_delay {*}$scan_outside -min  0.000 $data_out
 # ======================================================================
 set_input_delay  {*}$scan_outside 0.000 [get_ports rst_n]
 
-# rst_n is asynchronous at the pin and enters a two-flop synchronizer. Its
-# path is bounded instead of timed to a clock, and it has no hold requirement.
-set_max_delay 6.667 -from [get_ports rst_n]
+# rst_n is asynchronous at the pin. It enters a two-flop synchronizer and
+# holds the bf_clk gate's enable low. Its paths are bounded from the pin,
+# without the clock latencies, instead of timed to a clock, and they have
+# no hold requirement.
+set_max_delay 6.667 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

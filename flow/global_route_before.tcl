@@ -6,21 +6,20 @@
 #  Layer capacity
 # ======================================================================
 # Met1 carries the pin escapes of a flat block beside eight SRAMs, so
-# only it is derated. Set here and not in the floorplan, because the
-# placer reads the same figures and would inflate the cells. Met2 is left
-# whole for the nets that must go round a row bank through the 60 um
-# gaps, which only met2 and met4 cross. On the rx64-counter placement
-# this took the overflow from 1,464 to 1,219 edges.
-set_global_routing_layer_adjustment met1 0.20
+# only it is derated, and only by a tenth, because the row receivers in
+# the north channel need every horizontal track that it has. Set here and
+# not in the floorplan, because the placer reads the same figures and
+# would inflate the cells.
+set_global_routing_layer_adjustment met1 0.10
 set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 
-# Clock nets may use met2. Confined to met3 and met4, the 8,291 leaf and
-# delay-cell nets of the tree held most of the overflow of the frozen
-# placement (met3 533 and met4 368 of 1,219 edges), and met4 is the only
-# layer of those two that crosses the bank gaps.
-set_routing_layers -signal met1-met4 -clock met2-met4
+# Clock nets may use every signal layer. Confined to met3 and met4, the
+# 8,291 leaf and delay-cell nets of the tree held most of the overflow
+# of the frozen placement, and on met2 to met4 they still filled met3
+# over the row receivers.
+set_routing_layers -signal met1-met4 -clock met1-met4
 
 # ======================================================================
 #  Legalizer padding
