@@ -69,7 +69,9 @@ set_output_delay {*}$scan_outside -min  0.000 $data_out
 # ======================================================================
 #  Reset
 # ======================================================================
-set_input_delay  {*}$scan_outside 0.000 [get_ports rst_n]
+# Its bound below runs from the pin itself, so the input delay is taken at
+# the clock source and not at the registers' mean arrival.
+set_input_delay  0.000 -clock scan_clk [get_ports rst_n]
 
 # rst_n is asynchronous at the pin. It enters a two-flop synchronizer and
 # holds the bf_clk gate's enable low. Its paths are bounded from the pin,
