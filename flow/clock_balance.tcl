@@ -1,56 +1,42 @@
 # ----------------------------------------------------------------------
-#  clock_balance.tcl    leaf tree delays and timing repair
+#  clock_balance.tcl    tree delays at ss and timing repair
 # ----------------------------------------------------------------------
 
 set ::block [ord::get_db_block]
 
-# Register, gate and SRAM clock pins below a net, through buffers and
-# delay cells.
-proc sinks_below {net} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} continue
-            set inst [$term getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {__(clkbuf|buf|clkdlybuf4s\d+)_} $master]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-                }
-            } else {
-                lappend sinks $term
-            }
-        }
-    }
-    return $sinks
-}
-
 proc load_terms {net} {
     lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [continue] : $term} }
 }
-
-# The sinks of the tree that starts at an input pin.
-proc tree_sinks {root} {
-    set inst [$root getInst]
-    foreach output {GCLK X} {
-        set out [$inst findITerm $output]
-        if {$out ne "NULL" && [$out getNet] ne "NULL"} { return [sinks_below [$out getNet]] }
-    }
-    return [list $root]
-}
-
-proc pin_name {term} { return "[[$term getInst] getName]/[[$term getMTerm] getName]" }
-
-proc is_gate {term} { regexp {dlclkp} [[[$term getInst] getMaster] getName] }
 
 proc driver_of {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} { return $term }
     }
     return NULL
+}
+
+proc pin_name {term} { return "[[$term getInst] getName]/[[$term getMTerm] getName]" }
+
+# The output net of a buffer, delay cell or clock gate, or NULL for a sink.
+proc passes_on {inst} {
+    if {![regexp {__(clkbuf|buf|clkdlybuf4s\d+|sdlclkp)_} [[$inst getMaster] getName]]} { return NULL }
+    foreach output {X GCLK} {
+        set out [$inst findITerm $output]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} { return [$out getNet] }
+    }
+    return NULL
+}
+
+# Register and SRAM clock pins below an input pin, through buffers, delay
+# cells and clock gates.
+proc sinks_below {term} {
+    set net [passes_on [$term getInst]]
+    if {$net eq "NULL"} { return [list $term] }
+    set sinks {}
+    foreach load [load_terms $net] {
+        set sinks [concat $sinks [sinks_below $load]]
+    }
+    return $sinks
 }
 
 # The late arrival is the slow corner's, the later of the two.
@@ -76,172 +62,91 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-# Places a delay cell in front of one input pin, beside the pin.
-proc delay_pin {term cell name} {
+# Delay cells by their delay at ss in front of a buf_16 input, which is
+# the heaviest pin they drive. A chain is built from the longest down to
+# the shortest. It comes within 0.1 ns of the delay asked for and never
+# exceeds the limit, so that no tree is pushed past the latest register.
+set ::delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_2  1.00
+    sky130_fd_sc_hd__clkdlybuf4s25_2  0.58
+    sky130_fd_sc_hd__clkdlybuf4s15_2  0.50
+    sky130_fd_sc_hd__clkbuf_2         0.30
+}
+set ::added 0
+
+# Places a chain of delay cells worth about delay ns, and at most limit,
+# in front of one input pin, beside the pin, and returns the delay placed.
+proc delay_pin {term delay limit prefix} {
     set dbu [$::block getDbUnitsPerMicron]
     lassign [$term getAvgXY] found x y
-    insert_buffer -buffer_cell $cell -load_pins [list [pin_name $term]] \
-        -location [list [expr {$x / double($dbu) - 6.0}] [expr {$y / double($dbu)}]] \
-        -buffer_name $name -net_name $name
+    set placed 0.0
+    foreach {cell step} $::delay_cells {
+        while {$placed + $step <= min($delay + 0.1, $limit)} {
+            incr ::added
+            insert_buffer -buffer_cell $cell -load_pins [list [pin_name $term]] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $prefix$::added -net_name $prefix$::added
+            set placed [expr {$placed + $step}]
+        }
+    }
+    return $placed
 }
 
-# ======================================================================
-#  Wide leaf nets
-# ======================================================================
-# The tree builder clusters some registers of the wide leaf groups (the
-# packer capture, the scheduler address) across a whole SRAM row, and one
-# clkbuf_16 over 600 to 1000 um of wire gave up to 0.39 ns of clock-pin
-# slew at typical. The registers of such a net are split into tiles of
-# leaf_span, each behind a buffer at its centre. repair_clock_nets is no
-# help here: it buffers the trunks as well, with small cells, and took
-# the insertion from 6.7 to 11.3 ns.
-set leaf_span 120.0
-set split 0
-foreach net [$::block getNets] {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![regexp {clkbuf} [[[$driver getInst] getMaster] getName]]} continue
-    set loads [lmap term [load_terms $net] {
-        expr {[$term isClocked] ? $term : [continue]}
-    }]
-    if {[llength $loads] < 4} continue
-    set places [lmap term $loads {
-        lassign [$term getAvgXY] found x y
-        list $term [expr {$x / 1000.0}] [expr {$y / 1000.0}]
-    }]
-    set xs [lmap place $places { lindex $place 1 }]
-    set ys [lmap place $places { lindex $place 2 }]
-    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
-            - [tcl::mathfunc::min {*}$ys] <= $leaf_span} continue
-    set tiles [dict create]
-    foreach place $places {
-        dict lappend tiles "[expr {int([lindex $place 1] / $leaf_span)}] [expr {int([lindex $place 2] / $leaf_span)}]" $place
-    }
-    dict for {tile group} $tiles {
-        set sum_x [tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]]
-        set sum_y [tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]]
-        incr split
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
-            -load_pins [lmap member $group { pin_name [lindex $member 0] }] \
-            -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] \
-            -buffer_name leaf_split$split -net_name leaf_split$split
-    }
-}
-puts "Wide leaf nets: $split tile buffers"
-
-# ======================================================================
-#  Leaf trees
-# ======================================================================
-# A leaf tree is a leaf clock gate with its registers, or a tree of
-# registers that hangs straight off a domain's tap, or one SRAM clock pin.
-# Its root is the gate's clock pin or the tap load that starts it. An
-# SRAM clock pin loads a delay cell so heavily (2 ns for one cell at ss)
-# that it gets a buffer of its own first, and the buffer is the root.
 set roots {}
 foreach gate {u_gate_free u_gate_root u_gate_half u_gate_quarter} {
-    set net [[[$::block findInst u_clocks/$gate/u_cell] findITerm GCLK] getNet]
-    while {[llength [$net getITerms]] == 2} {
-        set load [lindex [load_terms $net] 0]
-        set out [[$load getInst] findITerm X]
-        if {$out eq "NULL"} break
-        set net [$out getNet]
-    }
-    foreach term [load_terms $net] {
-        if {[is_gate $term]} continue
-        if {![llength [lmap sink [tree_sinks $term] { expr {[is_gate $sink] ? $sink : [continue]} }]]} {
-            lappend roots $term
-        }
-    }
-}
-foreach inst [$::block getInsts] {
-    if {[regexp {dlclkp} [[$inst getMaster] getName]] && ![string match u_clocks/* [$inst getName]]} {
-        lappend roots [$inst findITerm CLK]
-    }
-    if {[[$inst getMaster] isBlock]} {
-        foreach term [$inst getITerms] {
-            if {![$term isClocked]} continue
-            set buffer [delay_pin $term sky130_fd_sc_hd__clkbuf_8 [$inst getName]_[[$term getMTerm] getName]]
-            lappend roots [[$::block findInst [get_full_name $buffer]] findITerm A]
-        }
-    }
+    set roots [concat $roots [load_terms [[[$::block findInst u_clocks/$gate/u_cell] findITerm GCLK] getNet]]]
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 
-# A tree whose registers spread over more than split_spread is replaced
-# by the subtrees below its root, so that each gets its own delay.
-set split_spread 0.25
-set pending $roots
-set roots {}
-while {[llength $pending]} {
-    set root [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set times [arrivals [tree_sinks $root]]
-    set out NULL
-    foreach output {GCLK X} {
-        if {[[$root getInst] findITerm $output] ne "NULL"} { set out [[$root getInst] findITerm $output] }
-    }
-    if {[llength $times] > 1 && [lindex $times end] - [lindex $times 0] > $split_spread && $out ne "NULL"} {
-        foreach term [load_terms [$out getNet]] {
-            if {![is_gate $term]} { lappend pending $term }
-        }
-    } else {
-        lappend roots $root
-    }
-}
-puts "Leaf trees: [llength $roots]"
-
 # ======================================================================
 #  Balance at ss
 # ======================================================================
-# Every leaf tree is delayed at its root until its earliest register is
-# within limit_margin of the latest register of the block, and never
-# past that latest one. The table's delays are a little long, so the
-# first pass falls short and the second makes up the rest.
-set delay_cells {
-    sky130_fd_sc_hd__clkdlybuf4s50_2  1.00
-    sky130_fd_sc_hd__clkdlybuf4s25_2  0.62
-    sky130_fd_sc_hd__clkbuf_2         0.22
-}
-set limit_margin 0.35
-set added 0
-set latest 0.0
-for {set pass 1} {$pass <= 3} {incr pass} {
-    set spans {}
-    foreach root $roots {
-        set times [arrivals [tree_sinks $root]]
-        if {![llength $times]} continue
-        lappend spans [list $root [lindex $times 0] [lindex $times end]]
-        if {$pass == 1} { set latest [expr {max($latest, [lindex $times end])}] }
+# Every register must arrive within window of the latest one. A subtree
+# whose earliest register is too early is delayed at its top input, as
+# far as its own latest register allows. One that cannot take the delay
+# whole is visited below, down to single registers if need be. The
+# window keeps 0.15 ns of the 0.5 ns skew budget before routing, which also
+# holds down the hold repair.
+set window 0.35
+proc balance {term floor latest} {
+    set times [arrivals [sinks_below $term]]
+    if {![llength $times]} return
+    set need [expr {$floor - [lindex $times 0]}]
+    if {$need < 0.04} return
+    set room [expr {$latest - [lindex $times end]}]
+    if {$need + 0.12 <= $room - 0.05 || [passes_on [$term getInst]] eq "NULL"} {
+        delay_pin $term [expr {$need + 0.15}] [expr {$room - 0.05}] leaf_delay
+        return
     }
-    set low  [tcl::mathfunc::min {*}[lmap span $spans { lindex $span 1 }]]
-    set high [tcl::mathfunc::max {*}[lmap span $spans { lindex $span 2 }]]
-    puts [format "Balance pass %d: registers from %.3f to %.3f ns at ss" $pass $low $high]
-    if {$pass == 3} break
+    foreach load [load_terms [passes_on [$term getInst]]] {
+        balance $load $floor $latest
+    }
+}
 
-    set floor [expr {$latest - $limit_margin}]
-    foreach span $spans {
-        lassign $span root first last
-        set gap [expr {min($floor - $first, $latest - $last)}]
-        foreach {cell delay} $delay_cells {
-            while {$gap > 0.7 * $delay} {
-                incr added
-                delay_pin $root $cell leaf_delay$added
-                set gap [expr {$gap - $delay}]
-            }
-        }
+set all [arrivals [concat {*}[lmap root $roots { sinks_below $root }]]]
+set latest [lindex $all end]
+puts [format "Balance before: registers from %.3f to %.3f ns at ss" [lindex $all 0] $latest]
+for {set pass 1} {$pass <= 6} {incr pass} {
+    set before $::added
+    foreach root $roots {
+        balance $root [expr {$latest - $window}] $latest
     }
     estimate_parasitics -placement
+    set all [arrivals [concat {*}[lmap root $roots { sinks_below $root }]]]
+    puts [format "Balance pass %d: registers from %.3f to %.3f ns at ss, %d delay cells" \
+        $pass [lindex $all 0] [lindex $all end] $::added]
+    if {$::added == $before} break
 }
-puts "Leaf delay cells: $added"
 
 # ======================================================================
 #  Forwarded clock
 # ======================================================================
 # bf_clk leaves at the pin's arrival, and the bf registers launch at
-# theirs. The pin is matched to the registers' mean by delay cells on the
-# short net behind its root gate.
+# theirs. The pin is matched to the registers' mean by delay cells in
+# front of the port buffer.
 set bf_registers {}
 foreach port [$::block getBTerms] {
     if {![string match bf_data* [$port getName]] && [$port getName] ne "bf_valid"} continue
@@ -251,16 +156,11 @@ foreach port [$::block getBTerms] {
     }
     lappend bf_registers [$inst findITerm CLK]
 }
-set bf_gate [$::block findInst u_clocks/u_gate_bf/u_cell]
 set bf_pin  [sta::get_port_pin_error port [get_ports bf_clk]]
-for {set round 1} {$round <= 8} {incr round} {
+set port_buffer [[driver_of [[$::block findBTerm bf_clk] getNet]] getInst]
+for {set round 1} {$round <= 4} {incr round} {
     set gap [expr {[mean [arrivals $bf_registers]] - [slow_arrival $bf_pin]}]
-    if {$gap < 0.1} break
-    foreach {cell delay} $delay_cells {
-        if {$gap > 0.6 * $delay} break
-    }
-    set trunk [lindex [load_terms [[$bf_gate findITerm GCLK] getNet]] 0]
-    delay_pin $trunk $cell bf_delay$round
+    if {$gap < 0.15 || [delay_pin [$port_buffer findITerm A] $gap $gap bf_delay] == 0.0} break
     estimate_parasitics -placement
 }
 puts [format "bf_clk pin %.3f ns, bf registers %.3f ns at ss" [slow_arrival $bf_pin] [mean [arrivals $bf_registers]]]

@@ -1,15 +1,15 @@
 # ----------------------------------------------------------------------
-#  clock_tree.tcl    root trunks, tap nets and leaf tree settings
+#  clock_tree.tcl    root lines, taps and leaf clusters
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_BUILD)/floorplan.tcl
 set ::block [ord::get_db_block]
 set ::dbu   [$::block getDbUnitsPerMicron]
 
-set ::trunk_cell    sky130_fd_sc_hd__clkbuf_16
-set ::tap_cell      sky130_fd_sc_hd__buf_16
-set ::trunk_step    900.0
-set ::row_height    2.72
+set ::leaf_cell  sky130_fd_sc_hd__clkbuf_16
+set ::tap_cell   sky130_fd_sc_hd__buf_16
+set ::line_step  1700.0
+set ::row_height 2.72
 
 proc microns {value} { expr {$value / double($::dbu)} }
 
@@ -28,45 +28,172 @@ proc load_terms {net} {
     return $loads
 }
 
-# Buffers every trunk_step along a path of points, from the first point on.
-# The net keeps its name and its sinks, and becomes the tap net.
-proc lay_trunk {net name points} {
-    set total 0.0
-    set marks [list [lindex $points 0]]
-    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
-        lassign $from x0 y0
-        lassign $to   x1 y1
-        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        set next [expr {$::trunk_step - fmod($total, $::trunk_step)}]
-        while {$next < $length - 1.0} {
-            set part [expr {$next / $length}]
-            lappend marks [list [expr {$x0 + $part * ($x1 - $x0)}] [expr {$y0 + $part * ($y1 - $y0)}]]
-            set next [expr {$next + $::trunk_step}]
-        }
-        set total [expr {$total + $length}]
-    }
-    lappend marks [lindex $points end]
+proc pin_name {term} { return "[[$term getInst] getName]/[[$term getMTerm] getName]" }
 
-    # The buffer takes over the net towards the sinks, and the new net on
-    # its input becomes a trunk segment. The tree builder skips a net that a
-    # clock buffer drives (CTS-0105), so the tap is a plain buffer.
-    set count 0
-    foreach mark $marks {
-        incr count
-        set cell [expr {$count == [llength $marks] ? $::tap_cell : $::trunk_cell}]
-        set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -location $mark \
-            -buffer_name ${name}_trunk$count -net_name ${name}_trunk$count]
-        set segment [[[$::block findInst [get_full_name $buffer]] findITerm A] getNet]
-        $segment setNonDefaultRule $::trunk_rule
+proc is_gate {inst} { string match *dlclkp* [[$inst getMaster] getName] }
+
+# A load as {term x y}, at its pin.
+proc item_of {term} {
+    lassign [$term getAvgXY] found x y
+    list $term [microns $x] [microns $y]
+}
+
+proc span_of {items} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc centre_of {items} {
+    set count [llength $items]
+    list [expr {[tcl::mathop::+ 0.0 {*}[lmap item $items { lindex $item 1 }]] / $count}] \
+         [expr {[tcl::mathop::+ 0.0 {*}[lmap item $items { lindex $item 2 }]] / $count}]
+}
+
+# ======================================================================
+#  Floorplan bands
+# ======================================================================
+# Groups never straddle an SRAM row, so that no buffer lands on a bank.
+# Band 0 is the south channel, 2 the centre band, 4 the north channel,
+# and 1 and 3 hold the SRAM side faces.
+set ::macro_boxes {}
+foreach site $floorplan_macros {
+    lassign $site name x y
+    set master [[$::block findInst $name] getMaster]
+    lappend ::macro_boxes [list $x $y [expr {$x + [microns [$master getWidth]]}] \
+        [expr {$y + [microns [$master getHeight]]}]]
+}
+set ::south_bottom [tcl::mathfunc::min {*}[lmap box $::macro_boxes { lindex $box 1 }]]
+set ::north_bottom [tcl::mathfunc::max {*}[lmap box $::macro_boxes { lindex $box 1 }]]
+set ::south_top    [tcl::mathfunc::min {*}[lmap box $::macro_boxes { lindex $box 3 }]]
+set ::north_top    [tcl::mathfunc::max {*}[lmap box $::macro_boxes { lindex $box 3 }]]
+set ::gaps {}
+foreach box $floorplan_soft_blockages {
+    lassign $box x0 y0 x1 y1
+    if {[lsearch -real $::gaps [expr {($x0 + $x1) / 2.0}]] < 0} { lappend ::gaps [expr {($x0 + $x1) / 2.0}] }
+}
+foreach box $floorplan_hard_blockages {
+    lassign $box x0 y0 x1 y1
+    if {[lsearch -real $::gaps [expr {($x0 + $x1) / 2.0}]] < 0} { lappend ::gaps [expr {($x0 + $x1) / 2.0}] }
+}
+
+set core [$::block getCoreArea]
+set ::core_x0 [microns [$core xMin]]
+set ::core_x1 [microns [$core xMax]]
+
+proc band_of {y} {
+    if {$y >= $::north_top - 5.0}    { return 4 }
+    if {$y >  $::north_bottom + 5.0} { return 3 }
+    if {$y >= $::south_top - 5.0}    { return 2 }
+    if {$y >  $::south_bottom + 5.0} { return 1 }
+    return 0
+}
+
+# Moves a point off any bank to the nearest edge outside it, clear of the
+# blocked channels at the core's side edges.
+proc legal_spot {x y} {
+    if {[band_of $y] in {1 3}} {
+        set x [expr {min(max($x, $::core_x0 + 35.0), $::core_x1 - 35.0)}]
     }
-    return $net
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set inside [expr {min(max($x, $::core_x0 + 35.0), $::core_x1 - 35.0)}]
+        set moves [list [list [expr {$x0 - 8.0}] $y] [list [expr {$x1 + 8.0}] $y] \
+            [list $inside [expr {$y0 - 8.0}]] [list $inside [expr {$y1 + 8.0}]]]
+        set best {}
+        set nearest 1e9
+        foreach move $moves {
+            lassign $move mx my
+            if {$mx < $::core_x0 + 35.0 || $mx > $::core_x1 - 35.0} continue
+            set distance [expr {abs($mx - $x) + abs($my - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set best $move
+            }
+        }
+        return $best
+    }
+    return [list $x $y]
+}
+
+# ======================================================================
+#  Grouping
+# ======================================================================
+# Splits a list of items until every group holds at most max_count items
+# within max_span (half perimeter). A wide group is cut at its largest
+# gap, so that separate clusters stay whole, otherwise at its median.
+proc bisect {items max_count max_span} {
+    if {[llength $items] <= 1} { return [list $items] }
+    set span [span_of $items]
+    if {[llength $items] <= $max_count && $span <= $max_span} { return [list $items] }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set cut [expr {[llength $sorted] / 2}]
+    if {$span > $max_span} {
+        set widest 0.0
+        for {set i 1} {$i < [llength $sorted]} {incr i} {
+            set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set at $i
+            }
+        }
+        if {$widest > 0.25 * max($width, $height)} { set cut $at }
+    } elseif {[llength $items] > $max_count} {
+        set cut [expr {[llength $sorted] / ((([llength $sorted] + $max_count - 1) / $max_count))}]
+    }
+    concat [bisect [lrange $sorted 0 $cut-1] $max_count $max_span] \
+           [bisect [lrange $sorted $cut end] $max_count $max_span]
+}
+
+proc group {items max_count max_span {by_band 1}} {
+    if {!$by_band} { return [bisect $items $max_count $max_span] }
+    set bands [dict create]
+    foreach item $items {
+        dict lappend bands [band_of [lindex $item 2]] $item
+    }
+    set groups {}
+    dict for {band members} $bands {
+        set groups [concat $groups [bisect $members $max_count $max_span]]
+    }
+    return $groups
+}
+
+# Inserts one buffer at the centre of a group and returns its input as an
+# item.
+proc drive_group {items cell name {beside {}}} {
+    lassign [legal_spot {*}[centre_of [expr {[llength $beside] ? [list $beside] : $items}]]] x y
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap item $items { pin_name [lindex $item 0] }] \
+        -location [list $x $y] -buffer_name $name -net_name $name]
+    set input [[sta::sta_to_db_inst $buffer] findITerm A]
+    return [list $input $x $y]
+}
+
+# One level of a tree: every group of more than min_size items gets a
+# buffer, and the rest pass up unchanged.
+proc buffer_level {items max_count max_span min_size cell prefix {by_band 1}} {
+    set upper {}
+    foreach members [group $items $max_count $max_span $by_band] {
+        if {[llength $members] < $min_size} {
+            set upper [concat $upper $members]
+            continue
+        }
+        incr ::buffer_count
+        lappend upper [drive_group $members $cell ${prefix}$::buffer_count]
+    }
+    return $upper
 }
 
 # ======================================================================
 #  Trunk rule
 # ======================================================================
-# Double width and spacing on met3 and met4 for the trunks alone. The
-# leaf trees keep the default rule.
+# Double width and spacing on met3 and met4 for the root lines alone.
 set widths {}
 set spacings {}
 foreach name {met3 met4} {
@@ -83,7 +210,7 @@ set ::trunk_rule [$::block findNonDefaultRule clock_trunk]
 set root_pin [lindex [[$::block findBTerm clk_root] getBPins] 0]
 set mid_y [microns [expr {([[$root_pin getBBox] yMin] + [[$root_pin getBBox] yMax]) / 2}]]
 lassign $floorplan_root_cluster cluster_x0 cluster_y0 cluster_x1 cluster_y1
-set start_x [expr {$cluster_x1 + 10.0}]
+set ::start_x [expr {$cluster_x1 + 10.0}]
 
 foreach gate {u_test_mux u_gate_free u_gate_root u_gate_half u_gate_quarter u_gate_bf} {
     set inst [$::block findInst u_clocks/$gate/u_cell]
@@ -96,56 +223,164 @@ foreach gate {u_test_mux u_gate_free u_gate_root u_gate_half u_gate_quarter u_ga
 }
 
 # ======================================================================
-#  Channels
+#  Leaf gates
 # ======================================================================
-# A trunk to sinks behind an SRAM row turns off the mid-line into the
-# nearest gap between two banks.
-set channels {}
-foreach box $floorplan_soft_blockages {
-    lassign $box x0 y0 x1 y1
-    lappend channels [expr {($x0 + $x1) / 2.0}]
-}
-set north_row [lindex [lsort -real [lmap site $floorplan_macros { lindex $site 2 }]] end]
-set south_top [expr {[lindex [lsort -real [lmap site $floorplan_macros { lindex $site 2 }]] 0] + 416.54}]
-
-proc trunk_path {start_x mid_y tap_x tap_y channels north_row south_top lane} {
-    set lane_y [expr {$mid_y + $lane * $::row_height * 2}]
-    if {$tap_y > $north_row || $tap_y < $south_top} {
-        set gap [lindex [lsort -real -command [list apply {{x a b} {
-            expr {abs($a - $x) < abs($b - $x) ? -1 : 1}
-        }} $tap_x] $channels] 0]
-        return [list [list $start_x $lane_y] [list $gap $lane_y] [list $gap $tap_y] [list $tap_x $tap_y]]
+# A leaf gate cannot drive even sixteen registers within the 150 ps clock
+# slew at typical, so its registers are split into clusters of at most
+# sixteen, each behind a buffer at its centre. Wide groups (the packer
+# and scheduler capture, the bank writers) get one or two more levels,
+# and their gates are later hung that many levels higher in the domain
+# tree, because their own trees are that much longer.
+set ::buffer_count 0
+set ::gate_depth [dict create]
+foreach inst [$::block getInsts] {
+    if {![is_gate $inst] || [string match u_clocks/* [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || ![llength [load_terms $net]]} continue
+    set items [lmap term [load_terms $net] { item_of $term }]
+    set items [buffer_level $items 16 250.0 1 $::leaf_cell leaf]
+    set depth 1
+    while {[llength $items] > 3 || ([llength $items] > 1 && [span_of $items] > 250.0)} {
+        if {$depth == 1} {
+            set items [buffer_level $items 6 350.0 2 $::tap_cell leaf]
+        } else {
+            set items [list [drive_group $items $::tap_cell leaf[incr ::buffer_count] [item_of [$inst findITerm CLK]]]]
+        }
+        incr depth
     }
-    return [list [list $start_x $lane_y] [list $tap_x $lane_y]]
+    dict set ::gate_depth [$inst getName] $depth
+}
+set deep [llength [lmap {name depth} $::gate_depth { expr {$depth > 1 ? $name : [continue]} }]]
+puts "Leaf gates: [dict size $::gate_depth], $deep with more than one level, $::buffer_count buffers"
+
+# ======================================================================
+#  Root lines
+# ======================================================================
+# A line runs from the root cluster east along its lane of the mid-line,
+# then north or south to its group, through the nearest bank gap if the
+# group lies beyond an SRAM row. A buf_16 repeats it every line_step,
+# which keeps each stage near 0.35 pF. Shorter steps cost more in stage
+# delay than they save in slew.
+proc line_path {x y lane_y} {
+    set band [band_of $y]
+    if {$band == 2} {
+        return [list [list $::start_x $lane_y] [list $x $lane_y] [list $x $y]]
+    }
+    set gap [lindex [lsort -real -command [list apply {{x a b} {
+        expr {abs($a - $x) < abs($b - $x) ? -1 : 1}
+    }} $x] $::gaps] 0]
+    return [list [list $::start_x $lane_y] [list $gap $lane_y] [list $gap $y] [list $x $y]]
+}
+
+proc points_along {path count} {
+    set length 0.0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    set points {}
+    for {set i 0} {$i < $count} {incr i} {
+        set goal [expr {$i * $length / $count}]
+        set walked 0.0
+        foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+            lassign $from x0 y0
+            lassign $to x1 y1
+            set part [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$walked + $part >= $goal - 1e-6} {
+                set fraction [expr {$part > 0 ? ($goal - $walked) / $part : 0.0}]
+                lappend points [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+                break
+            }
+            set walked [expr {$walked + $part}]
+        }
+    }
+    return [list $length $points]
+}
+
+# Lays the repeaters of one line, from the far end back to the root, and
+# returns the input of the first.
+proc lay_line {items name lane_y} {
+    if {[llength $items] > 1} {
+        set items [list [drive_group $items $::tap_cell ${name}_end]]
+    }
+    lassign [lindex $items 0] term x y
+    lassign [points_along [line_path $x $y $lane_y] 1] length
+    set ::line_length $length
+    set count [expr {max(1, int(ceil($length / $::line_step)))}]
+    lassign [points_along [line_path $x $y $lane_y] $count] length points
+    set index $count
+    foreach point [lreverse $points] {
+        lassign [legal_spot {*}$point] px py
+        set buffer [insert_buffer -buffer_cell $::tap_cell -load_pins [list [pin_name $term]] \
+            -location [list $px $py] -buffer_name ${name}_$index -net_name ${name}_$index]
+        set inst [sta::sta_to_db_inst $buffer]
+        [[$inst findITerm X] getNet] setNonDefaultRule $::trunk_rule
+        set term [$inst findITerm A]
+        incr index -1
+    }
+    return $term
 }
 
 # ======================================================================
-#  Domain trunks
+#  Domain trees
 # ======================================================================
-# Each root gate drives one trunk to a tap at the centre of its sinks'
-# bounding box, and the tree builder grows the leaf tree from the tap.
-set ::tap_nets {}
+# A line ends in a tap at the centre of up to fourteen leaf clusters within
+# 700 um, and each leaf cluster holds up to sixteen registers, SRAM pins
+# or compact leaf gates within 200 um. A gate with two levels of its own
+# hangs straight on a tap, and one with more gets a line of its own.
 set lane 0
 foreach {gate name} {u_gate_free clk_free u_gate_root clk_gated u_gate_half clk_half u_gate_quarter clk_quarter} {
     set net [[[$::block findInst u_clocks/$gate/u_cell] findITerm GCLK] getNet]
-    set xs {}
-    set ys {}
+    set leaves {}
+    set lines {}
+    set singles {}
     foreach term [load_terms $net] {
-        lassign [$term getAvgXY] found x y
-        lappend xs [microns $x]
-        lappend ys [microns $y]
+        set inst [$term getInst]
+        set depth [expr {[is_gate $inst] ? [dict get $::gate_depth [$inst getName]] : 1}]
+        switch -- [expr {min($depth, 3)}] {
+            1 { lappend leaves  [item_of $term] }
+            2 { lappend lines   [item_of $term] }
+            3 { lappend singles [item_of $term] }
+        }
     }
-    set xs [lsort -real $xs]
-    set ys [lsort -real $ys]
-    set tap_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
-    set tap_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]
-    if {$tap_y < $north_row && $tap_y > $south_top} {
-        set tap_y [expr {$mid_y + $lane * $::row_height * 2}]
+
+    # Registers, SRAM pins and gates never share a leaf cluster, so that
+    # each cluster can be delayed on its own.
+    set kinds [dict create]
+    foreach item $leaves {
+        set inst [[lindex $item 0] getInst]
+        set kind [expr {[is_gate $inst] ? "gate" : ([[$inst getMaster] isBlock] ? "sram" : "register")}]
+        dict lappend kinds $kind $item
     }
-    set points [trunk_path $start_x $mid_y $tap_x $tap_y $channels $north_row $south_top $lane]
-    set tap [lay_trunk $net $name $points]
-    lappend ::tap_nets [$tap getName]
-    puts "Trunk $name: [llength [load_terms $tap]] sinks, tap at [format {%.0f %.0f} $tap_x $tap_y]"
+    set first $::buffer_count
+    dict for {kind members} $kinds {
+        set lines [concat $lines [buffer_level $members 16 200.0 1 $::leaf_cell ${name}_leaf]]
+    }
+
+    set lane_y [expr {$mid_y + ($lane - 2) * 4 * $::row_height}]
+    set starts {}
+    set index 0
+    set lengths {}
+    foreach members [concat [group $lines 14 700.0] [lmap item $singles { list $item }]] {
+        incr index
+        lappend starts [lay_line $members ${name}_line$index $lane_y]
+        lappend lengths [expr {$::line_length + ([llength $members] > 1 ? 700.0 : 0.0)}]
+    }
+    puts "Domain $name: [llength $leaves] leaf loads, [llength $starts] lines,\
+        [expr {$::buffer_count - $first}] cluster buffers"
+
+    # A root gate drives up to four lines itself. Of more, the two longest
+    # stay on the gate and the others share a buf_16 per sixteen lines,
+    # which costs them a stage.
+    if {[llength $starts] > 4} {
+        set order [lsort -real -decreasing -indices $lengths]
+        set shared [lmap index [lrange $order 2 end] { lindex $starts $index }]
+        set count [expr {([llength $shared] + 15) / 16}]
+        for {set i 0} {$i < $count} {incr i} {
+            set share [lrange $shared [expr {$i * [llength $shared] / $count}] \
+                [expr {($i + 1) * [llength $shared] / $count - 1}]]
+            drive_group [lmap term $share { item_of $term }] $::tap_cell ${name}_root [list {} $::start_x $lane_y]
+        }
+    }
     incr lane
 }
 
@@ -164,55 +399,22 @@ if {[[lindex [load_terms $bf_net] 0] getInst] ne $port_buffer} {
 set port_y [expr {[microns [[$::block getCoreArea] yMin]] + 5.44}]
 $port_buffer setLocation [expr {round(($port_x - 2.0) * $::dbu)}] [expr {round($port_y * $::dbu)}]
 $port_buffer setPlacementStatus PLACED
-set points [trunk_path $start_x $mid_y $port_x [expr {$port_y + 10.0}] $channels $north_row $south_top $lane]
-lay_trunk $bf_net bf_clk $points
+lay_line [list [item_of [$port_buffer findITerm A]]] bf_clk_line [expr {$mid_y + 2 * 4 * $::row_height}]
 
 # ======================================================================
-#  Leaf trees
+#  Tree builder
 # ======================================================================
-# A leaf gate cannot drive even sixteen registers within the 150 ps clock
-# slew at typical (the bare gate gave 0.5 ns), and the tree builder spends
-# two levels on so few. A gate with up to leaf_single registers within
-# leaf_span of each other drives them through one buffer at their centre.
-# Other leaf nets go to the tree builder, which works only on the nets
-# listed. It splits the list
-# at spaces and looks each name up as written, escapes included, so the
-# names go in as one plain string.
-set leaf_single 24
-set leaf_span   250.0
-set leaf_nets {}
+# Every clock net is built above, because the tree builder put a root
+# buffer and one to four clkbuf_16 levels on each net that it was given.
+# The flow still runs it, so it is handed one leaf cluster net, which a
+# clock buffer already drives, and it leaves the tree unchanged
+# (CTS-0083).
 foreach inst [$::block getInsts] {
-    if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
-    if {[string match u_clocks/* [$inst getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set loads [load_terms $net]
-    set xs {}
-    set ys {}
-    foreach term $loads {
-        lassign [$term getAvgXY] found x y
-        lappend xs [microns $x]
-        lappend ys [microns $y]
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] > $leaf_single || $span > $leaf_span} {
-        lappend leaf_nets [$net getName]
-        continue
-    }
-    set sum_x [tcl::mathop::+ {*}$xs]
-    set sum_y [tcl::mathop::+ {*}$ys]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$net getName] \
-        -location [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]] \
-        -buffer_name [$inst getName]_leaf -net_name [$inst getName]_leaf
+    if {[[$inst getMaster] getName] eq $::leaf_cell} break
 }
-puts "Leaf gate nets for the tree builder: [llength $leaf_nets]"
-
+set leaf_net [[$inst findITerm X] getNet]
 set ::env(CTS_ARGS) [list \
-    -clk_nets [join [concat $::tap_nets $leaf_nets]] \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -clk_nets [$leaf_net getName] \
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -sink_clustering_enable \
-    -sink_clustering_size 16 \
-    -sink_clustering_max_diameter 60 \
     -apply_ndr none]

@@ -70,7 +70,10 @@ export BUFFER_PORTS_ARGS              = -buffer_cell sky130_fd_sc_hd__buf_4
 # Timing-driven global placement took twelve minutes for no better
 # slack, so setup is repaired once the nets are buffered instead.
 export GPL_TIMING_DRIVEN              = 0
-export GPL_ROUTABILITY_DRIVEN         = 0
+# Routability mode spreads the row receivers' read multiplexers, which
+# otherwise fill met1 and met3 in the 130 um north channel (153 edges over
+# at global route, against none with it).
+export GPL_ROUTABILITY_DRIVEN         = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(TEAK_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL          = $(TEAK_FLOW)/global_place_after.tcl
 export PRE_RESIZE_TCL                 = $(TEAK_FLOW)/scan_enable_tree.tcl
