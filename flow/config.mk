@@ -83,3 +83,9 @@ export HOLD_SLACK_MARGIN              = 0.05
 export TNS_END_PERCENT                = 100
 
 export SKIP_REPORT_METRICS            = 1
+
+# ======================================================================
+#  Final report
+# ======================================================================
+export PWR_NETS_VOLTAGES              = vccd1 1.8
+export GND_NETS_VOLTAGES              = vssd1 0.0
