@@ -145,8 +145,10 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 #  Forwarded clock
 # ======================================================================
 # bf_clk leaves at the pin's arrival, and the bf registers launch at
-# theirs. The pin is matched to the registers' mean by delay cells in
-# front of the port buffer.
+# theirs. The pin is brought to 0.1 ns after the registers' mean by delay
+# cells in front of the port buffer. In shift mode bf_clk is timed as an
+# output against the mean arrival of every register, and a pin 0.4 ns
+# early at ss failed its hold check there.
 set bf_registers {}
 foreach port [$::block getBTerms] {
     if {![string match bf_data* [$port getName]] && [$port getName] ne "bf_valid"} continue
@@ -159,8 +161,8 @@ foreach port [$::block getBTerms] {
 set bf_pin  [sta::get_port_pin_error port [get_ports bf_clk]]
 set port_buffer [[driver_of [[$::block findBTerm bf_clk] getNet]] getInst]
 for {set round 1} {$round <= 4} {incr round} {
-    set gap [expr {[mean [arrivals $bf_registers]] - [slow_arrival $bf_pin]}]
-    if {$gap < 0.15 || [delay_pin [$port_buffer findITerm A] $gap $gap bf_delay] == 0.0} break
+    set gap [expr {[mean [arrivals $bf_registers]] + 0.1 - [slow_arrival $bf_pin]}]
+    if {$gap < 0.05 || [delay_pin [$port_buffer findITerm A] $gap [expr {$gap + 0.3}] bf_delay] == 0.0} break
     estimate_parasitics -placement
 }
 puts [format "bf_clk pin %.3f ns, bf registers %.3f ns at ss" [slow_arrival $bf_pin] [mean [arrivals $bf_registers]]]

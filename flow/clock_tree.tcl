@@ -8,7 +8,7 @@ set ::dbu   [$::block getDbUnitsPerMicron]
 
 set ::leaf_cell  sky130_fd_sc_hd__clkbuf_16
 set ::tap_cell   sky130_fd_sc_hd__buf_16
-set ::line_step  1700.0
+set ::line_step  700.0
 set ::row_height 2.72
 
 proc microns {value} { expr {$value / double($::dbu)} }
@@ -258,9 +258,9 @@ puts "Leaf gates: [dict size $::gate_depth], $deep with more than one level, $::
 # ======================================================================
 # A line runs from the root cluster east along its lane of the mid-line,
 # then north or south to its group, through the nearest bank gap if the
-# group lies beyond an SRAM row. A buf_16 repeats it every line_step,
-# which keeps each stage near 0.35 pF. Shorter steps cost more in stage
-# delay than they save in slew.
+# group lies beyond an SRAM row. A buf_16 repeats it every line_step.
+# With 1,700 um steps, which cost least on placement estimates, one routed
+# stage ran 2,870 um to a leaf gate and reached 2.2 ns of slew at ss.
 proc line_path {x y lane_y} {
     set band [band_of $y]
     if {$band == 2} {

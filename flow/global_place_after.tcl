@@ -38,3 +38,27 @@ foreach port {test_mode scan_en} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $port -buffer_name ${port}_input \
         -location [list [expr {$pin_x + 5.0}] $pin_y]
 }
+
+# ======================================================================
+#  Port buffers
+# ======================================================================
+# Global placement pulls each port buffer toward its loads, which left up
+# to 1.7 mm of wire behind a pin with nothing but the board's driver on it
+# (1.6 ns of slew at ss, and 36 antenna diodes on one net). Each buffer is
+# put back beside its pin, and repair_design buffers the logic side.
+set core  [$block getCoreArea]
+set inset [expr {round(3.0 * $dbu)}]
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} continue
+    set box    [[lindex [$port getBPins] 0] getBBox]
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset - $width, $x))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset - $height, $y))}]
+    $inst setLocation $x $y
+}

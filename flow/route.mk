@@ -9,16 +9,16 @@ ROUTE_HOOKS       = $(abspath flow)
 
 ROUTE_GLOBAL_ARGS = -congestion_iterations 50 -verbose
 
-# The repair after global routing is skipped. With 450 edges over
-# capacity, its incremental reroute of the 540 nets that it had buffered
-# ran over twelve minutes without an end. Timing is repaired on the tree.
+# The repair after global routing buffers the nets that placement
+# estimates had left long: without it, 38 SRAM read-data pins were over
+# their load limit and 3,911 pins over the slew limit at ss after routing.
 ROUTE_SETTINGS    = SKIP_CTS_REPAIR_TIMING=1 \
                     PRE_CTS_TCL=$(ROUTE_HOOKS)/clock_tree.tcl \
                     POST_CTS_TCL=$(ROUTE_HOOKS)/clock_balance.tcl \
                     TEAK_SDC=$(abspath constraints/teak_ct_func.sdc) \
                     PRE_GLOBAL_ROUTE_TCL=$(ROUTE_HOOKS)/global_route_before.tcl \
                     POST_GLOBAL_ROUTE_TCL=$(ROUTE_HOOKS)/global_route_after.tcl \
-                    SKIP_INCREMENTAL_REPAIR=1 \
+                    SKIP_INCREMENTAL_REPAIR=0 \
                     GLOBAL_ROUTE_ARGS='$(ROUTE_GLOBAL_ARGS)' \
                     SKIP_ANTENNA_REPAIR=1 \
                     DETAILED_ROUTE_END_ITERATION=64 \
