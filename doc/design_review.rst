@@ -244,3 +244,32 @@ further fault, listed below.
      - medium
      - The counter starts at the first close of the frame, complete or late.
      - ``model/bank.m``, configuration bank-complete-close, which must fail
+
+----------------------------------
+4. Findings of the gate-level bench
+----------------------------------
+
+The sign-off's gate-level bench runs every test from all-ones and random
+register starts on the synthesized and final netlists. It found one fault,
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At power-up the registered enable of the ``bf_clk`` root gate is
+       unknown until the reset synchronizer has run, so with the enable at 1
+       ``bf_clk`` ran at the clk_root rate (13.3 ns) in the first cycles of
+       reset, against the rule of case S2.
+     - medium
+     - The raw ``rst_n`` also holds the gate's enable low. It can rise only
+       while the registered enable is still low, so the gate's latch never
+       samples a change. The path is bounded to 6.667 ns from the pin.
+     - every bench run from all-ones starts in the sign-off's gate-level
+       bench, whose ``bf_clk`` period check failed on all 24 before the fix

@@ -606,10 +606,15 @@ are scripts that find objects by name.
 ---------------
 
 A root cluster beside the ``clk_root`` pin holds the test mux, the five root
-gates and the divide counter. Trunks of inverter pairs or large buffers run
-east along the die's mid-line on met3 and met4 to tap points, and the tree
-builder makes the leaf trees below the taps. Leaf gates drive about 16 flops
-each, which keeps the clock-pin slew under 150 ps at typical. The SRAM clock
+gates and the divide counter. The registers of every leaf gate are grouped
+in clusters of up to 16 within 250 um, each behind a clkbuf_16, which keeps
+the clock-pin slew under 150 ps at typical. The clusters of each domain are
+grouped into taps of up to 14 within 700 um, and no group straddles an SRAM
+row. A line of buf_16 repeaters, one every 700 um on double-width met3 and
+met4 where it runs on those layers, runs from each root gate along its lane
+of the mid-line and through the nearest bank gap to each tap. The stock tree
+builder's leaf trees below one tap per domain gave 7.4 ns of insertion at
+ss, and are not used. The SRAM clock
 pins are sinks of the clk_half tree. The ``bf_clk`` branch runs from its own
 root gate beside that of clk_quarter, and its pin arrival is balanced with
 the clock pins of the bf output registers, so that data and clock leave the

@@ -127,6 +127,46 @@ taps.
      - not routed
      - 634,868
      - 40,351
+   * - rx64-full1
+     - bf_clk power-up fix, banks 0.3 um below a grid line, earlier tree
+     - 5_1_grt, failed
+     - -2.48 (rst_n bound, SDC fixed after)
+     - -2.81
+     - -4.22 (bf outputs, both corners)
+     - 153
+     - not routed
+     - not read
+     - not read
+   * - rx64-north170
+     - rx64-full1 with a 170 um north channel
+     - 5_1_grt, failed
+     - not read
+     - not read
+     - not read
+     - 8
+     - not routed
+     - not read
+     - not read
+   * - rx64-routability
+     - rx64-full1 with routability-driven placement
+     - 5_1_grt, stopped in antenna repair
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - rx64-full2
+     - commit 14bc674: new clock tree, routability-driven placement
+     - 6_final, GDS
+     - 0.72 (flow, after the tree)
+     - 0.00
+     - -0.91 at ss (sign-off, slow clock line)
+     - 0
+     - 0
+     - 570,619
+     - 36,601
 
 2. Records
 ==========
@@ -139,3 +179,8 @@ The runs that decided something are described in their own records:
 - clock_tree_trunks.rst: the designed clock tree and its balancing.
 - global_route_first_pass.rst: the first global routing and its overflow.
 - frozen_cts_grt.rst: the tree and global routing on the frozen placement.
+- global_route_overflow.rst: the causes of the global-route overflow and
+  the settings that removed it.
+- rx64_full2_route.rst: the first run from RTL to GDS, its detailed routing
+  and antenna repair.
+- signoff_first.rst: the first whole sign-off, on rx64-full2.
