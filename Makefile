@@ -41,6 +41,7 @@ model:
 #  Physical flow
 # ======================================================================
 include flow/flow.mk
+include flow/eco.mk
 
 # ======================================================================
 #  Own checks
@@ -52,6 +53,6 @@ include scripts/checks.mk
 # ======================================================================
 # Every result from the checkout to GDS, then the whole sign-off and the
 # own checks. It takes hours, so it runs outside CI.
-signoff: finish
+signoff: eco
 	signoff run $(CONFIG) --out build/signoff
 	$(MAKE) checks
