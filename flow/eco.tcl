@@ -7,6 +7,23 @@ load_design 5_route_base.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal met1-met4 -clock met1-met4
+set ::block $block
+
+proc port_driver {port} {
+    foreach term [[[$::block findBTerm $port] getNet] getITerms] {
+        if {[$term isOutputSignal]} { return [$term getInst] }
+    }
+    error "no driver on port $port"
+}
+
+proc delay_input {inst cell name} {
+    set dbu [$::block getDbUnitsPerMicron]
+    lassign [[$inst findITerm A] getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins [list "[$inst getName]/A"] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name $name
+}
+
 
 # ======================================================================
 #  Parasitics
@@ -38,6 +55,19 @@ foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
 }
 
+# The clock nets stay as the tree built them. A repair of a clock line
+# split it into nets that the incremental global route never took up, and
+# the router left them open.
+set bf_clk_input [[[port_driver bf_clk] findITerm A] getNet]
+set clock_nets {}
+foreach net [$block getNets] {
+    if {$net eq $bf_clk_input} continue
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend clock_nets $net
+    }
+}
+
 remove_fillers
 global_route -start_incremental
 # The extraction here is the nominal one, against sign-off's maximum RC at
@@ -53,22 +83,6 @@ repair_timing -hold -hold_margin 0.05 -verbose
 # there by up to 0.15 ns at ss. A clkbuf_2 in front of its port buffer
 # moves it later, and a delay gate in front of each bf output buffer keeps
 # the outputs' own hold against the later pin (0.02 ns of slack at ff).
-proc port_driver {port} {
-    foreach term [[[$::block findBTerm $port] getNet] getITerms] {
-        if {[$term isOutputSignal]} { return [$term getInst] }
-    }
-    error "no driver on port $port"
-}
-
-proc delay_input {inst cell name} {
-    set dbu [$::block getDbUnitsPerMicron]
-    lassign [[$inst findITerm A] getAvgXY] found x y
-    insert_buffer -buffer_cell $cell -load_pins [list "[$inst getName]/A"] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name $name -net_name $name
-}
-
-set ::block $block
 delay_input [port_driver bf_clk] sky130_fd_sc_hd__clkbuf_2 eco_bf_clk_delay
 foreach port [$block getBTerms] {
     set name [$port getName]
@@ -130,6 +144,11 @@ detailed_route {*}$route_args
 for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
+}
+
+foreach net $clock_nets { $net setDoNotTouch 0 }
+if {![design_is_routed -verbose]} {
+    error "the ECO left nets unrouted"
 }
 
 filler_placement $::env(FILL_CELLS)

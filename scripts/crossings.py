@@ -16,10 +16,19 @@ args = parser.parse_args()
 
 check = Check("crossings", args.report)
 table = check.report.with_suffix(".csv") if not args.csv else args.csv
+# One session for each corner: with both loaded, a divided or forwarded
+# clock takes the slow corner's latency at the fast one too.
+sessions = {}
 try:
-    design, env = timing_env(args, "ss ff")
-    records = openroad("crossings.tcl", check.report.with_suffix(".log"), env)
-    records = describe(check, design, args.sdc, records)
+    for corner in ("ss", "ff"):
+        design, env = timing_env(args, corner)
+        log = check.report.with_name(f"{check.report.stem}_{corner}.log")
+        records = openroad("crossings.tcl", log, env)
+        if not sessions:
+            records = describe(check, design, args.sdc, records)
+        else:
+            records = [record for record in records if record[0] not in ("clocks", "parasitics")]
+        sessions[corner] = records
 except CheckError as error:
     check.abort(error)
 
@@ -30,21 +39,34 @@ def slack(text):
     return None if text == "none" else float(text)
 
 
+found = {}
+for corner, records in sessions.items():
+    for record in records:
+        if record[0] == "missing" and len(record) == 2:
+            if corner == "ss":
+                check.miss(f"clock {record[1]} is not defined")
+        elif record[0] == "pair" and len(record) == 9:
+            try:
+                found[corner, record[1], record[2]] = {
+                    "launch": record[1], "capture": record[2], "paths": int(record[3]),
+                    "unconstrained": int(record[4]), "example": record[5],
+                    "ss_setup": slack(record[6]), "ss_hold": slack(record[7]), "ff_hold": slack(record[8]),
+                }
+            except ValueError:
+                check.abort(f"unparsed line 'CHECK {' '.join(record)}'")
+        else:
+            check.abort(f"unexpected line 'CHECK {' '.join(record)}'")
+
+# Paths and the slow corner's slacks come from the ss session, the fast
+# corner's hold from the ff session. A pair must appear in both.
 pairs = []
-for record in records:
-    if record[0] == "missing" and len(record) == 2:
-        check.miss(f"clock {record[1]} is not defined")
-    elif record[0] == "pair" and len(record) == 9:
-        try:
-            pairs.append({
-                "launch": record[1], "capture": record[2], "paths": int(record[3]),
-                "unconstrained": int(record[4]), "example": record[5],
-                "ss_setup": slack(record[6]), "ss_hold": slack(record[7]), "ff_hold": slack(record[8]),
-            })
-        except ValueError:
-            check.abort(f"unparsed line 'CHECK {' '.join(record)}'")
-    else:
-        check.abort(f"unexpected line 'CHECK {' '.join(record)}'")
+for (corner, launch, capture), pair in found.items():
+    if corner != "ss":
+        continue
+    fast = found.get(("ff", launch, capture))
+    if fast is None:
+        check.abort(f"{launch} to {capture} was not reported at ff")
+    pairs.append(dict(pair, ff_hold=fast["ff_hold"]))
 if not pairs:
     check.abort("no clock pair was timed")
 

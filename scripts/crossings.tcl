@@ -22,7 +22,8 @@ foreach clock $functional {
 # A register input records every clock whose data arrives there, cut paths
 # included, so it shows crossings that no check times. The capturing
 # clocks are those at the register's own clock pins.
-report_checks -path_delay max -corner ss > /dev/null
+set corner [lindex $::env(CHECK_CORNERS) 0]
+report_checks -path_delay max -corner $corner > /dev/null
 set captures [dict create]
 foreach pin [all_registers -clock_pins] {
     set inst [get_full_name [get_cells -of_objects $pin]]
@@ -48,6 +49,7 @@ foreach pin [all_registers -data_pins] {
 #  Timed paths by pair and corner
 # ======================================================================
 proc worst {launch capture delay corner} {
+    if {$corner ni $::env(CHECK_CORNERS)} { return none }
     set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
         -path_delay $delay -corner $corner -group_path_count 1]
     if {[llength $ends] == 0} { return none }
@@ -58,7 +60,7 @@ foreach launch $present {
     foreach capture $present {
         if {$launch eq $capture} continue
         set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
-            -path_delay max -corner ss -group_path_count $many -endpoint_path_count 1]
+            -path_delay max -corner $corner -group_path_count $many -endpoint_path_count 1]
         set timed [dict create]
         foreach end $ends { dict set timed [get_full_name [$end pin]] 1 }
         set loose 0
