@@ -5,14 +5,12 @@ Runs
 1. Run table
 ============
 
-The placement runs have no overflow or DRC count yet. Their slack is read
-on the placed database with ideal clocks, 5% OCV and the SDC's uncertainty:
-setup at ss, hold at ff. The clock-tree and global-route runs started from
-the placement of rx64-scan-tree, before the RTL freeze, except the
-rx64-frozen runs, which started from rx64-counter. Their slack is the
-flow's own estimate with propagated clocks. Area is
-the standard-cell area without taps, and cells are placed cells without
-taps.
+The placement runs have no overflow or DRC count. Their slack is read on
+the placed database with ideal clocks, 5% OCV and the SDC's uncertainty:
+setup at ss, hold at ff. The clock-tree and global-route runs give the
+flow's own estimate with propagated clocks, and the runs to GDS the
+sign-off's figures where marked. Area is the standard-cell area without
+taps and fill, and cells are cells without taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +165,16 @@ taps.
      - 0
      - 570,619
      - 36,601
+   * - rx64-full4
+     - commit 30dc43a: port buffers at pins, repair after global route, 700 um lines
+     - 6_final, GDS, whole sign-off
+     - +1.28 (sign-off, ss)
+     - 0.00
+     - -0.025 at ff, 4 ports; -0.15 bf_clk in shift (sign-off)
+     - 0
+     - 0
+     - 586,913
+     - 37,906
 
 2. Records
 ==========
@@ -184,3 +192,5 @@ The runs that decided something are described in their own records:
 - rx64_full2_route.rst: the first run from RTL to GDS, its detailed routing
   and antenna repair.
 - signoff_first.rst: the first whole sign-off, on rx64-full2.
+- rx64_full4_signoff.rst: the second run to GDS, its whole sign-off and
+  the own checks.

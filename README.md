@@ -10,7 +10,7 @@ beamformer. The block is one flat level, `teak_ct`, in sky130hd with eight
 
 ![layout](runs/layout.png)
 
-The picture shows the placed database of run rx64-counter: the row banks along the north edge, the column banks along the south edge and the standard-cell rows between them.
+The picture shows the GDS of run rx64-full4: the row banks along the north edge, the column banks along the south edge, the logic between them and in the two channels, and fill in the rest of the rows.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review table in
@@ -19,15 +19,15 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-The block is at its first full-size placement. RTL, testbench, reference
-model, Murphi models, constraints for both modes and the flow through
-placement are in place, and CI holds the RTL to the bench, coverage and
-mutants and the placed design to its constraints and floorplan. The designed
-clock tree is built but its insertion delay is twice the limit, and global
-routing after it still overflows, so there is no detailed route, GDS or whole
-sign-off run yet. The design is **not signed off**: the last verdict is
-SIGNOFF PARTIAL from the runs named below, and every miss stands in
-`signoff/pending`.
+The block is routed at full size and has a GDS. The whole sign-off has
+run in both modes on the routed database of run rx64-full4
+(runs/rx64_full4_signoff.rst): drc, lvs, routing, antenna, equivalence,
+gate-level bench, crossings, clocks, power and IR drop pass, and the
+verdict is SIGNOFF FAIL on slack, electrical and record. The design is
+**not signed off**. Every miss, and every miss of the project's own
+checks, stands in `signoff/pending` with its figure. A scripted ECO stage
+(`make eco`) repairs the routed database; its result has not been signed
+off yet (see below).
 
 RTL freeze is declared at commit b6411d5 (RX_DEPTH 64). The specification,
 section 12.8, states the outline. Later RTL changes need a reason from a
@@ -36,7 +36,8 @@ commit bd85b62: the gate-level bench from all-ones starts showed bf_clk at
 the clk_root rate in the first cycles of reset, so the raw rst_n now also
 holds the bf_clk gate's enable low. It adds one AND gate.
 
-The figures come from the frozen RTL of commit b6411d5.
+The layout figures come from run rx64-full4 (commit 30dc43a). The bench,
+coverage and mutant figures come from the same RTL.
 
 ## Targets and results
 
@@ -53,22 +54,23 @@ with the run that gave each figure.
 | mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `make function` (mutants) |
 | mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | mutants run with `--seed 2` |
 | protocol models | pass | 6 of 6 configurations as expected | `make model` |
-| setup slack at ss, placed, ideal clocks | no worse than -0.67 ns (about 5%) | +3.33 ns clk_root, +4.38 clk_half, +3.67 clk_quarter | runs/rx64_counter.rst |
-| hold slack at ff, placed | at least 0 | +0.05 ns | runs/rx64_counter.rst |
-| placed standard cells | 35,000 planned, corrected to 30,000 | 29,845 at RX_DEPTH 64 | runs/rx64_counter.rst |
-| SRAM macro area | at least 2,270,000 um2 | 2,276,253 um2 | runs/rx64_counter.rst |
-| starting utilization | 46% | 44.9% (aspect limit binds) | `make check-floorplan` (miss) |
+| setup slack, routed, extracted, both modes | at least 0 | +1.28 ns (func, ss) | sign-off on rx64-full4 |
+| hold slack, routed, every mode and corner | at least 0 | -0.025 ns at ff on 4 input ports; bf_clk output in shift -0.15 ns at ss (miss) | sign-off on rx64-full4 |
+| standard cells, final | 35,000 planned, corrected to 30,000 | 37,906 without fill and taps (11,607 flops) | runs/rx64_full4_signoff.rst |
+| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2 | sign-off goals on rx64-full4 |
+| utilization | 46% | 44.9% at the start, 48.2% placed (aspect limit binds, miss) | `make check-util` on rx64-full4 |
 | aspect ratio | 1:1 to 1.5:1 | 1.500 | `make check-floorplan` |
 | flops behind clock gates | at least 90% | 97.5% | `make check-gating` |
-| idle standard-cell power against full load | at most 15% | 5.2% (estimate: RTL activity, placed parasitics) | `make check-idle-power` |
-| crossings unconstrained | 0 | 0, worst setup +3.67 ns, hold +0.17 ns at ff | `make check-crossings` (ideal clocks) |
-| scan chains | 8, every flop | 8 chains, 11,607 of 11,607 flops | `make check-scan` (placed netlist) |
+| idle standard-cell power against full load | at most 15% | 18.1% (miss; estimate: RTL activity, extracted parasitics) | `make check-idle-power` on rx64-full4 |
+| crossings unconstrained | 0 | 0, worst setup +1.46 ns at ss, hold +0.04 ns at ff | `make check-crossings` on rx64-full4 |
+| scan chains | 8, every flop | 8 chains, 11,607 of 11,607 flops | `make check-scan` on rx64-full4 |
 | no control output unknown after reset | 0 | 0 | `make check-x` |
-| clock insertion from the clk_root pin | at most 3.5 ns | 7.36 ns at ss, worst domain (miss) | `make check-clocks` on runs/frozen_cts_grt.rst, placement parasitics |
-| skew in each domain, crossing match | at most 0.6 ns | skew 0.59 ns at ss, worst domain; crossing match 0.31 ns | `make check-clocks` on runs/frozen_cts_grt.rst |
-| global route overflow | 0 | 1,219 edges (miss) | runs/frozen_cts_grt.rst |
-| static IR drop | at most 2% | not run | needs the routed database |
-| DRC, LVS, antennas | clean | not run | needs the GDS |
+| clock insertion from the clk_root pin | at most 3.5 ns | 5.47 ns at ss, 3.16 at tt, 2.19 at ff (miss) | `make check-clocks` on rx64-full4, extracted |
+| skew in each domain, crossing match | at most 0.6 ns | skew 0.71 ns at ss (miss), 0.48 at tt; crossing match 0.51 ns at ss | `make check-clocks` on rx64-full4 |
+| global route overflow | 0 | 0 | runs/global_route_overflow.rst |
+| slew, load and fanout | Liberty and SDC limits | 2,012 pins over 0.75 ns and 6 SRAM outputs over their load at ss (miss) | sign-off on rx64-full4 |
+| static IR drop | at most 2% | 0.03% (0.55 mV; supplies fed at the met5 pins) | sign-off on rx64-full4 |
+| DRC, LVS, antennas | clean | clean | sign-off on rx64-full4 |
 
 ## Tests
 
@@ -87,6 +89,7 @@ the flow through placement with its checks (`check-place`, `early`,
 | `make model` | the Murphi models of the credit link and the bank ownership (rumur, outside CI, about 75 s) |
 | `make synth floorplan place` | the flow stages, each redone when the content of its inputs changes |
 | `make cts route finish` | clock tree, routing, fill and GDS |
+| `make eco` | repair of slew, load and hold on the routed database, then fill and GDS again |
 | `make check-x check-gating check-util check-scan check-idle-power check-crossings check-clocks` | the project's own checks |
 | `make signoff` | every result from a clean checkout to GDS, then the whole sign-off and the own checks |
 
