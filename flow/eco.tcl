@@ -136,6 +136,9 @@ foreach net [dict values $touched] {
 puts "ECO cells changed: $changed, nets rerouted: [dict size $touched]"
 global_route -end_incremental
 
+# Antenna repair may add diodes to clock nets.
+foreach net $clock_nets { $net setDoNotTouch 0 }
+
 # ======================================================================
 #  Detailed route and antennas
 # ======================================================================
@@ -146,7 +149,6 @@ for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
     detailed_route {*}$route_args
 }
 
-foreach net $clock_nets { $net setDoNotTouch 0 }
 if {![design_is_routed -verbose]} {
     error "the ECO left nets unrouted"
 }

@@ -1,0 +1,22 @@
+name,figure,value
+teak_ct,bench_credit_return_cycles,5
+teak_ct,bench_cycles,16181
+teak_ct,bench_idle_end_ns,212578
+teak_ct,bench_idle_start_ns,192444
+teak_ct,bench_in_words_per_cycle,1
+teak_ct,bench_out_words_per_cycle,1
+teak_ct,bench_workload_end_ns,166149
+teak_ct,bench_workload_start_ns,50189.2
+teak_ct,cell_area_um2,586914
+teak_ct,core_area_um2,5.89597e+06
+teak_ct,die_area_um2,6.00125e+06
+teak_ct,excepted_endpoints,8
+teak_ct,exceptions,10
+teak_ct,hold_slack_ns,-0.154761
+teak_ct,max_delays_ns,6.667
+teak_ct,period_ns,13.333
+teak_ct,power_mw,89.7624
+teak_ct,setup_slack_ns,1.27685
+teak_ct,synth_cells,26371
+teak_ct,timed_endpoints,49049
+teak_ct,wire_length_um,3.07292e+06
