@@ -194,6 +194,7 @@ The runs that decided something are described in their own records:
 - signoff_first.rst: the first whole sign-off, on rx64-full2.
 - rx64_full4_signoff.rst: the second run to GDS, its whole sign-off and
   the own checks.
+- eco_stage.rst: trials of the scripted ECO stage.
 
 signoff.csv holds the main figures of the sign-off run of rx64-full4, as
 written by ``signoff run signoff/teak_ct.toml -D flow=build/flow_full4

@@ -1,0 +1,54 @@
+.. ===========================================================================
+.. eco_stage.rst  Trials of the scripted ECO stage
+.. ===========================================================================
+
+=========================================
+Run record: ECO stage on the routed block
+=========================================
+
+1. Stage
+--------
+
+``make eco`` (``flow/eco.mk``) keeps the router's database of each routed
+result as ``5_route_base.odb``, extracts it in a session of its own
+(``flow/eco_extract.tcl``) and runs ``flow/eco.tcl``: slew and load repair
+to a fifth below their limits, hold repair to 0.05 ns, a clkbuf_2 ahead of
+the bf_clk port buffer and a delay gate ahead of each bf output buffer,
+legalization of the new and resized cells only, incremental global route
+of every net whose cells or pins changed, detailed route, antenna repair,
+fill, and then the flow's fill, final report and GDS again.
+
+2. Trials
+---------
+
+===========================  ==============================================  ================================================
+Trial                        Result                                          Change made
+===========================  ==============================================  ================================================
+rx64-full2, extraction in    detailed route stopped at once, DRT-1010        extraction moved to a session of its own
+the same session             (non-orthogonal wires on untouched nets)
+rx64-full2, margin 10%       routed to 0 violations in 27 iterations and     clock nets held do-not-touch; the stage fails on
+                             antenna-clean, but sign-off found 4 clock        any unrouted net
+                             nets open and slews up to 5.2 ns at ss
+rx64-full4, first full       1,436 cells changed, 3,701 nets rerouted,       clock nets released before antenna repair
+stage                        router 32,048 violations to 0 in 14
+                             iterations; antenna repair then stopped on a
+                             diode for a do-not-touch clock net (ODB-0373)
+rx64-full4, second full      started from the same database; see section 3   --
+stage
+===========================  ==============================================  ================================================
+
+On rx64-full4 the repair found 975 slew and 34 load violations and 381
+hold endpoints under 0.05 ns (both corners loaded, nominal extraction),
+resized 868 cells and added 117 buffers and 321 hold buffers.
+
+3. Open items
+-------------
+
+* The incremental global route took about 15 minutes, because it also
+  reroutes the clock nets of resized registers, and the detailed route
+  about 20 more.
+* No ECO result has been signed off yet. The result of the second full
+  stage is recorded in the README's status when it exists.
+* The repair runs with both corners loaded and the nominal extraction, so
+  it can add hold buffers that one corner alone does not need, and can
+  miss slews that sign-off's maximum RC shows.

@@ -26,8 +26,10 @@ gate-level bench, crossings, clocks, power and IR drop pass, and the
 verdict is SIGNOFF FAIL on slack, electrical and record. The design is
 **not signed off**. Every miss, and every miss of the project's own
 checks, stands in `signoff/pending` with its figure. A scripted ECO stage
-(`make eco`) repairs the routed database; its result has not been signed
-off yet (see below).
+(`make eco`, runs/eco_stage.rst) repairs slew, load and hold on the routed
+database and makes the GDS again. It has not yet run to its end on
+rx64-full4, so `make signoff`, which runs it, has not been shown to
+finish, and no ECO result has been signed off.
 
 RTL freeze is declared at commit b6411d5 (RX_DEPTH 64). The specification,
 section 12.8, states the outline. Later RTL changes need a reason from a
