@@ -53,6 +53,6 @@ include scripts/checks.mk
 # ======================================================================
 # Every result from the checkout to GDS, then the whole sign-off and the
 # own checks. It takes hours, so it runs outside CI.
-signoff: eco
+signoff: finish
 	signoff run $(CONFIG) --out build/signoff
 	$(MAKE) checks
