@@ -47,8 +47,15 @@ resized 868 cells and added 117 buffers and 321 hold buffers.
 * The incremental global route took about 15 minutes, because it also
   reroutes the clock nets of resized registers, and the detailed route
   about 20 more.
-* No ECO result has been signed off yet. The result of the second full
-  stage is recorded in the README's status when it exists.
 * The repair runs with both corners loaded and the nominal extraction, so
   it can add hold buffers that one corner alone does not need, and can
   miss slews that sign-off's maximum RC shows.
+* The second full stage on rx64-full4 ran to its end (antenna-clean after
+  rounds of 85, 9 and 3 nets). ``signoff run --only
+  parasitics,electrical,slack,routing,antenna,placement`` on it found five
+  clock line nets open (``clk_free_line3_35315`` and four more), slews up
+  to 4.98 ns on 1,205 pins at ss (2,012 before), hold -0.13 ns at ff on 11
+  endpoints and the bf_clk shift hold at -0.01 ns (-0.15 before). The line
+  nets are plain signal nets made by the tree script, so the ECO did not
+  hold them, and design_is_routed did not see the opens. The stage is kept
+  as ``make eco`` but not run by ``make signoff``.

@@ -27,9 +27,9 @@ verdict is SIGNOFF FAIL on slack, electrical and record. The design is
 **not signed off**. Every miss, and every miss of the project's own
 checks, stands in `signoff/pending` with its figure. A scripted ECO stage
 (`make eco`, runs/eco_stage.rst) repairs slew, load and hold on the routed
-database and makes the GDS again. It has not yet run to its end on
-rx64-full4, so `make signoff`, which runs it, has not been shown to
-finish, and no ECO result has been signed off.
+database and makes the GDS again. On rx64-full4 it ran to its end, but
+left five clock line nets open, so it is not part of `make signoff`, and
+the reference result stays rx64-full4 (runs/eco_stage.rst).
 
 RTL freeze is declared at commit b6411d5 (RX_DEPTH 64). The specification,
 section 12.8, states the outline. Later RTL changes need a reason from a
