@@ -14,11 +14,9 @@ import odb
 UTILIZATION    = 0.46
 UTIL_TOLERANCE = 0.005
 ASPECT         = (1.0, 1.5)
-ASPECT_BINDING = 0.003      # the height is rounded up to whole rows
-MACRO_GAP      = 60.0
+DIE_AREA_MAX   = 5861000.0
+MACRO_GAP      = 50.0
 SIDE_CHANNEL   = 25.0
-PLANNED_SIDE   = 30.0
-WIDTH_SLACK    = 2.0        # site rounding of the gaps and the core
 EDGE_PITCH     = 6.9
 EDGE_OFFSET    = 6.6
 EDGE_TOLERANCE = 0.05
@@ -76,35 +74,27 @@ def check_settings(config):
 
 def check_outline(block, figures, microns):
     core = block.getCoreArea()
+    die = block.getDieArea()
     width = core.dx() / microns
     height = core.dy() / microns
+    die_area = die.dx() * die.dy() / microns ** 2
     start = (figures["cell_area"] + figures["macro_area"]) / (width * height)
     aspect = max(width, height) / min(width, height)
+    print(f"outline: core {width:.1f} x {height:.1f} um, aspect {aspect:.3f}, "
+          f"starting utilization {100 * start:.2f}%, die {die_area:.0f} um2")
     if not ASPECT[0] <= aspect <= ASPECT[1]:
         fault(f"aspect ratio {aspect:.3f} outside 1 to 1.5")
-    print(f"outline: core {width:.1f} x {height:.1f} um, aspect {aspect:.3f}, "
-          f"starting utilization {100 * start:.1f}%")
+    if die_area > DIE_AREA_MAX:
+        fault(f"die area {die_area:.0f} um2 is over {DIE_AREA_MAX:.0f} um2")
 
-    # Utilization rule
-    # The four banks in a row fix the core width. When the cells are too
-    # few to fill 46% of the least core that an aspect of 1.5 then allows,
-    # the outline is held to that aspect instead, below 46%.
-    bank_width = max((inst.getMaster().getWidth() / microns for inst in block.getInsts()
-                      if inst.getMaster().isBlock()), default=0.0)
-    least_width = 4 * bank_width + 3 * MACRO_GAP + 2 * PLANNED_SIDE
-    aspect_binds = aspect >= ASPECT[1] - ASPECT_BINDING and width <= least_width + WIDTH_SLACK
-    if abs(start - UTILIZATION) <= UTIL_TOLERANCE:
-        print(f"outline: starting utilization at the planned {100 * UTILIZATION:.0f}%")
-    elif start < UTILIZATION and aspect_binds:
-        print(f"outline: the aspect limit binds, so starting utilization is {100 * start:.1f}%, "
-              f"below the planned {100 * UTILIZATION:.0f}%. The bank row sets the width "
-              f"({width:.1f} um, least {least_width:.1f} um) and an aspect of {ASPECT[1]} the height")
-    elif start < UTILIZATION:
-        fault(f"starting utilization {100 * start:.1f}% is below {100 * UTILIZATION:.0f}% "
-              f"while the aspect limit does not bind (aspect {aspect:.3f}, "
-              f"width {width:.1f} um, least {least_width:.1f} um)")
-    else:
-        fault(f"starting utilization {100 * start:.1f}% is above {100 * UTILIZATION:.0f}%")
+    # Starting utilization
+    # The height is whole rows, rounded down, so the start lies at 46% or
+    # just above.
+    if start < UTILIZATION:
+        fault(f"starting utilization {100 * start:.2f}% is below {100 * UTILIZATION:.0f}%")
+    elif start > UTILIZATION + UTIL_TOLERANCE:
+        fault(f"starting utilization {100 * start:.2f}% is more than {100 * UTIL_TOLERANCE:.1f} point "
+              f"above {100 * UTILIZATION:.0f}%")
     return core
 
 

@@ -145,10 +145,11 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 #  Forwarded clock
 # ======================================================================
 # bf_clk leaves at the pin's arrival, and the bf registers launch at
-# theirs. The pin is brought to 0.1 ns after the registers' mean by delay
-# cells in front of the port buffer. In shift mode bf_clk is timed as an
-# output against the mean arrival of every register, and a pin 0.4 ns
-# early at ss failed its hold check there.
+# theirs. In shift mode bf_clk is timed as an output against the mean
+# arrival of every register, which lies about 0.3 ns after the bf
+# registers at ss, and a pin 0.1 ns after the bf registers missed that
+# hold check by 0.15 ns. The pin is brought 0.15 ns after the later of the
+# two means by delay cells in front of its port buffer.
 set bf_registers {}
 foreach port [$::block getBTerms] {
     if {![string match bf_data* [$port getName]] && [$port getName] ne "bf_valid"} continue
@@ -158,14 +159,41 @@ foreach port [$::block getBTerms] {
     }
     lappend bf_registers [$inst findITerm CLK]
 }
+set all_registers {}
+foreach root $roots {
+    foreach sink [sinks_below $root] {
+        if {![[[$sink getInst] getMaster] isBlock]} { lappend all_registers $sink }
+    }
+}
 set bf_pin  [sta::get_port_pin_error port [get_ports bf_clk]]
 set port_buffer [[driver_of [[$::block findBTerm bf_clk] getNet]] getInst]
 for {set round 1} {$round <= 4} {incr round} {
-    set gap [expr {[mean [arrivals $bf_registers]] + 0.1 - [slow_arrival $bf_pin]}]
+    set target [expr {max([mean [arrivals $bf_registers]], [mean [arrivals $all_registers]]) + 0.15}]
+    set gap [expr {$target - [slow_arrival $bf_pin]}]
     if {$gap < 0.05 || [delay_pin [$port_buffer findITerm A] $gap [expr {$gap + 0.3}] bf_delay] == 0.0} break
     estimate_parasitics -placement
 }
-puts [format "bf_clk pin %.3f ns, bf registers %.3f ns at ss" [slow_arrival $bf_pin] [mean [arrivals $bf_registers]]]
+puts [format "bf_clk pin %.3f ns, bf registers %.3f ns, all registers %.3f ns at ss" [slow_arrival $bf_pin] \
+    [mean [arrivals $bf_registers]] [mean [arrivals $all_registers]]]
+
+# The later pin eats into the bf outputs' hold at ff. Each output gets two
+# delay gates in front of its port buffer, about 0.4 ns at ff, which its
+# 24 ns output budget easily takes. The flow's own hold repair cannot do
+# it, because with both corners loaded bf_clk at its port takes the slow
+# corner's latency at the fast one too.
+set dbu [$::block getDbUnitsPerMicron]
+foreach port [$::block getBTerms] {
+    set name [$port getName]
+    if {![string match bf_data* $name] && $name ne "bf_valid"} continue
+    set input [[[driver_of [$port getNet]] getInst] findITerm A]
+    lassign [$input getAvgXY] found x y
+    foreach stage {1 2} {
+        set label bf_hold_[regsub -all {\W} $name _]_$stage
+        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list [pin_name $input]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $label -net_name $label
+    }
+}
 
 # ======================================================================
 #  Constraints on the built tree

@@ -12,8 +12,9 @@ import odb
 
 UTILIZATION    = 0.46       # cells and macros over the core
 ASPECT_MAX     = 1.5
-SIDE_CHANNEL   = 30.0       # end bank to core side edge, under a hard blockage
-MACRO_GAP      = 60.0       # least space between banks
+SIDE_CHANNEL   = 25.0       # end bank to core side edge, under a hard blockage
+MACRO_GAP      = 50.0       # least space between banks
+DIE_AREA_MAX   = 5861000.0  # the specification's outline limit
 NORTH_CHANNEL  = 130.0      # row link logic and pins
 SOUTH_CHANNEL  = 100.0      # packer and bf_* pins
 EDGE_PITCH     = 6.9        # global-route cell height
@@ -67,11 +68,15 @@ def main(synth_odb, out_dir):
     # Outline
     gap = snap_up(MACRO_GAP, SITE_WIDTH)
     core_width = snap_up(4 * width + 3 * gap + 2 * SIDE_CHANNEL, SITE_WIDTH)
+    # The height is rounded down to whole rows, so the start is 46% or just
+    # above, unless the aspect limit asks for more rows.
     core_area = (cell_area + macro_area) / UTILIZATION
-    core_height = snap_up(max(core_area / core_width, core_width / ASPECT_MAX), ROW_HEIGHT)
+    core_height = max(snap_down(core_area / core_width, ROW_HEIGHT), snap_up(core_width / ASPECT_MAX, ROW_HEIGHT))
     core_x0, core_y0 = DIE_MARGIN_X, DIE_MARGIN_Y
     core_x1, core_y1 = core_x0 + core_width, core_y0 + core_height
     die_x1, die_y1 = core_x1 + DIE_MARGIN_X, core_y1 + DIE_MARGIN_Y
+    if die_x1 * die_y1 > DIE_AREA_MAX:
+        sys.exit(f"floorplan: die of {die_x1 * die_y1:.0f} um2 is over {DIE_AREA_MAX:.0f} um2")
 
     # Macro rows
     north_top = snap_down(core_y1 - NORTH_CHANNEL - EDGE_OFFSET, EDGE_PITCH) + EDGE_OFFSET

@@ -62,3 +62,34 @@ foreach port [$block getBTerms] {
     set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset - $height, $y))}]
     $inst setLocation $x $y
 }
+
+# ======================================================================
+#  SRAM read-data buffers
+# ======================================================================
+# A read-data pin drives at most 27.6 fF at ss, and the bank buses run a
+# millimetre or more to the crossbar. Each pin gets a buffer just outside
+# the macro, beside the pin, and repair_design buffers the bus beyond it.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    foreach term [$inst getITerms] {
+        if {![string match dout* [[$term getMTerm] getName]]} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+        set box [$term getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
+            set y [expr {[$macro yMin] / double($dbu) - 4.0}]
+        } else {
+            set y [expr {[$macro yMax] / double($dbu) + 4.0}]
+        }
+        set name [regsub -all {\W} "[$inst getName]_[[$term getMTerm] getName]" _]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name ${name}_buffer \
+            -location [list $x $y]
+    }
+}
+
+# ======================================================================
+#  Spare cells
+# ======================================================================
+source [file join [file dirname [info script]] spare_cells.tcl]

@@ -40,7 +40,8 @@ check-gating:
 	$(CHECK_PYTHON) scripts/gating.py $(CHECK_SYNTH_DB)
 
 check-util:
-	$(CHECK_PYTHON) scripts/utilization.py $(CHECK_PLACE_DB)
+	$(CHECK_PYTHON) scripts/utilization.py $(CHECK_PLACE_DB) --start $(call CHECK_FIRST,1_synth.odb) \
+	    $(if $(call CHECK_FIRST,6_final.odb),--final $(call CHECK_FIRST,6_final.odb))
 
 # ======================================================================
 #  Timing

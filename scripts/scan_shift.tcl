@@ -19,8 +19,10 @@ foreach bterm [$block getBTerms] {
     puts "CHECK port [$bterm getName] [string tolower [$bterm getIoType]]"
 }
 
+# Spare flops have their clock tied low and stay off the chains.
 set flops {}
 foreach inst [$block getInsts] {
+    if {[string match spare* [$inst getName]]} continue
     if {[regexp {^sky130_fd_sc_hd__(s|e|se)?df} [[$inst getMaster] getName]]} {
         lappend flops [$inst getName]
     }

@@ -100,3 +100,11 @@ max = 12
 [[goal]]
 figure = "macro_area_um2"
 min = 2270000                      # eight 512x32 SRAMs of 683.1 x 416.54 um
+
+# Outline: 46% starting utilization of the frozen netlist's cells and
+# macros (2,647,996 um2) gives a core of 5,756,512 um2 and, with the
+# margins, a die of about 5,860,800 um2 at an aspect of at most 1.5:1
+
+[[goal]]
+figure = "die_area_um2"
+max = 5861000

@@ -33,9 +33,15 @@ def test_gating_fails_without_a_database(tmp_path):
 
 
 def test_utilization_fails_on_outline_and_density(tmp_path):
-    output = run("utilization.py", CASES / "utilization_bad" / "placed.def", report=tmp_path / "utilization.txt")
+    placed = CASES / "utilization_bad" / "placed.def"
+    output = run("utilization.py", placed, "--start", placed, report=tmp_path / "utilization.txt")
     assert "die aspect ratio 3.000" in output
-    assert "utilization 2.45% is more than 1 point from 46%" in output
+    assert "starting utilization 2.45% is below 46%" in output
+
+
+def test_utilization_fails_without_a_start(tmp_path):
+    output = run("utilization.py", CASES / "utilization_bad" / "placed.def", report=tmp_path / "utilization.txt")
+    assert "check did not run: no synthesized database" in output
 
 
 def test_xcheck_fails_without_reset(tmp_path):

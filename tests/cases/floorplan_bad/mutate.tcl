@@ -33,8 +33,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core four rows taller than the aspect limit needs
+# Core and die four rows taller than the outline allows
 set core [$block getCoreArea]
 $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] + 4 * 2720}]]
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 4 * 2720}]]
 
 write_db $::env(FLOW_MUTANT)
