@@ -51,8 +51,8 @@ include scripts/checks.mk
 # ======================================================================
 #  Sign-off
 # ======================================================================
-# Every result from the checkout to GDS, then the whole sign-off and the
-# own checks. It takes hours, so it runs outside CI.
-signoff: finish
+# Every result from the checkout to GDS and the ECO on it, then the whole
+# sign-off and the own checks. It takes hours, so it runs outside CI.
+signoff: eco
 	signoff run $(CONFIG) --out build/signoff
 	$(MAKE) checks

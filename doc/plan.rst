@@ -817,39 +817,36 @@ size. The runs are recorded in ``runs/``.
 12.8 Outline
 ~~~~~~~~~~~~
 
-The outline follows from 46% utilization, counted as standard cells plus
-macros over the core, and from the SRAM rows. The table below gives the
-derivation with the synthesized cell area of the frozen netlist (run
-rx64-counter in ``runs/``).
+The outline follows from 46% starting utilization, counted as the
+synthesized standard cells plus the macros over the core, from the SRAM
+rows and from the 1:1 to 1.5:1 aspect limit. The table below gives the
+derivation for the frozen netlist (2,647,996 um2 of cells and macros after
+synthesis, run rx64-counter in ``runs/``).
 
 ==============================================================  ==================
 Item                                                            Value
 ==============================================================  ==================
 SRAM macro                                                      683.1 x 416.54 um
 eight SRAMs                                                     2.276 mm2
-width, 4 x 683.1 + 3 x 60 + 2 x 30 um, on the site grid         2,973.4 um
-least height at the aspect limit of 1.5:1                       1,982.9 um
-core                                                            5.896 mm2
-synthesized standard-cell area                                  about 0.37 mm2
-starting utilization                                            44.9%
-cell area that 46% would need                                   0.436 mm2
-placed utilization, well taps included                          about 48%
-die, with margins of 22 sites and 4 rows                        2,993.7 x 2,004.6 um
+synthesized standard-cell area                                  0.372 mm2
+core that 46% needs                                             5,756,512 um2
+width, 4 x 683.1 + 3 x 50.14 + 2 x 25 um, on the site grid      2,932.96 um
+height, whole rows rounded down (721 rows of 2.72 um)           1,961.12 um
+aspect                                                          1.496
+starting utilization                                            46.04%
+die, with margins of 22 sites and 4 rows                        2,953.20 x 1,982.88 um
+die area                                                        5,855,840 um2
 ==============================================================  ==================
 
-The width is set by the SRAM rows and the height by the aspect limit, so the
-core cannot shrink further with this arrangement. The logic falls about
-65,000 um2 short of a 46% start, and no logic is added to reach it. The
-outline is therefore 2,973.4 x 1,982.9 um (5.896 mm2), which starts at 44.9%
-and reaches about 48% once placed, with taps, scan and repair buffers.
-
-The netlist was frozen with the RTL of commit b6411d5. For that netlist
-(2,647,996 um2 of cells and macros after synthesis), 46% starting
-utilization would need a core of 5,756,512 um2, which on the 2,973.4 um bank
-row is 1,936.0 um high (1.536:1, over the aspect limit), or a die of
-2,993.7 x 1,957.7 um (5,860,839 um2). The admissible outline is therefore
-the one at the aspect limit: core 2,973.4 x 1,982.9 um, die 2,993.7 x
-2,004.6 um (6,001,251 um2).
+The gaps between banks are 50 um and the side channels 25 um. At the
+aspect limit the core could be at most about 2,938 um wide, so the bank row
+can spend about 206 um on gaps and channels. Narrower gaps lower the die
+area further, because every row of height carries the wider x margins, but
+they crowd the pins of neighbouring banks. The height is rounded down to
+whole rows, so the start lies at 46% or just above. Taps, scan and repair
+buffers add about 4 points once placed. ``floorplan.py`` stops on a die
+over the specification's 5,861,000 um2, and ``check-floorplan`` and
+``check-util`` judge the start, the die area, the gaps and the keep-outs.
 
 12.9 Clock insertion and gating slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

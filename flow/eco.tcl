@@ -7,37 +7,69 @@ load_design 5_route_base.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal met1-met4 -clock met1-met4
-set ::block $block
-
-proc port_driver {port} {
-    foreach term [[[$::block findBTerm $port] getNet] getITerms] {
-        if {[$term isOutputSignal]} { return [$term getInst] }
-    }
-    error "no driver on port $port"
-}
-
-proc delay_input {inst cell name} {
-    set dbu [$::block getDbUnitsPerMicron]
-    lassign [[$inst findITerm A] getAvgXY] found x y
-    insert_buffer -buffer_cell $cell -load_pins [list "[$inst getName]/A"] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name $name -net_name $name
-}
-
 
 # ======================================================================
 #  Parasitics
 # ======================================================================
-read_spef $::env(RESULTS_DIR)/5_route_base.spef
+# Sign-off's own extraction of the same layout, one file a corner.
+read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
 
 # With both corners loaded, bf_clk at its port takes the slow corner's
 # latency at the fast one too, which shows the bf outputs' hold as a miss
-# of 2 to 4 ns that one corner alone does not have. Left out of the repair.
+# of 2 to 4 ns that one corner alone does not have. Their hold is set by
+# the delay gates of the clock tree stage and left out of this repair.
 set_false_path -hold -to [get_ports {bf_data[*] bf_valid}]
 
 puts "ECO before"
+report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
+
+# ======================================================================
+#  Clock network held
+# ======================================================================
+# Every cell and net from the clock ports down to the register clock pins
+# stays as built and routed. A repaired or resized clock cell moves its
+# pins, and the router left such clock nets open on an earlier block.
+# Registers are held too, so that no resize moves a leaf pin.
+proc clock_fanout {net} {
+    set nets [list $net]
+    set cells {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach term [[lindex $nets $index] getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[$inst getMaster] isBlock} continue
+            if {![regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|dlygate\w+|sdlclkp|dlclkp|mux2|and2)_} $master]} continue
+            if {$inst in $cells} continue
+            lappend cells $inst
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    return [list $nets $cells]
+}
+
+set clock_nets {}
+set clock_cells {}
+foreach port {clk_root scan_clk} {
+    lassign [clock_fanout [[$block findBTerm $port] getNet]] nets cells
+    set clock_nets  [concat $clock_nets $nets]
+    set clock_cells [concat $clock_cells $cells]
+}
+foreach inst $clock_cells { $inst setDoNotTouch 1 }
+foreach net $clock_nets { $net setDoNotTouch 1 }
+set held_registers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr held_registers
+    }
+}
+puts "ECO held: [llength $clock_cells] clock cells, [llength $clock_nets] clock nets, $held_registers registers"
 
 # ======================================================================
 #  Repair
@@ -55,40 +87,10 @@ foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
 }
 
-# The clock nets stay as the tree built them. A repair of a clock line
-# split it into nets that the incremental global route never took up, and
-# the router left them open.
-set bf_clk_input [[[port_driver bf_clk] findITerm A] getNet]
-set clock_nets {}
-foreach net [$block getNets] {
-    if {$net eq $bf_clk_input} continue
-    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend clock_nets $net
-    }
-}
-
 remove_fillers
 global_route -start_incremental
-# The extraction here is the nominal one, against sign-off's maximum RC at
-# ss, so slew and load are repaired to a fifth below their limits.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.05 -verbose
-
-# ======================================================================
-#  Forwarded clock
-# ======================================================================
-# In shift mode bf_clk is timed as an output against the mean arrival of
-# every register, about 0.3 ns after the bf registers, and it missed hold
-# there by up to 0.15 ns at ss. A clkbuf_2 in front of its port buffer
-# moves it later, and a delay gate in front of each bf output buffer keeps
-# the outputs' own hold against the later pin (0.02 ns of slack at ff).
-delay_input [port_driver bf_clk] sky130_fd_sc_hd__clkbuf_2 eco_bf_clk_delay
-foreach port [$block getBTerms] {
-    set name [$port getName]
-    if {![string match bf_data* $name] && $name ne "bf_valid"} continue
-    delay_input [port_driver $name] sky130_fd_sc_hd__dlygate4sd3_1 eco_[regsub -all {\W} $name _]_delay
-}
 
 # Only new and resized cells move. The rest are locked while the
 # legalizer runs, and placed again after it.
@@ -101,6 +103,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
@@ -129,6 +132,10 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+set clock_touched [lmap net $clock_nets { expr {[dict exists $touched [$net getName]] ? [$net getName] : [continue]} }]
+if {[llength $clock_touched]} {
+    error "the ECO changed clock nets: [lrange $clock_touched 0 9]"
+}
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -136,19 +143,21 @@ foreach net [dict values $touched] {
 puts "ECO cells changed: $changed, nets rerouted: [dict size $touched]"
 global_route -end_incremental
 
-# Antenna repair may add diodes to clock nets.
-foreach net $clock_nets { $net setDoNotTouch 0 }
-
 # ======================================================================
 #  Detailed route and antennas
 # ======================================================================
+# Antenna repair may add a diode to a clock net, which a do-not-touch net
+# refuses (ODB-0373), so the nets are released for it.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
+foreach net $clock_nets { $net setDoNotTouch 0 }
 for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
 }
-
+if {[check_antennas]} {
+    error "the ECO left antenna violations"
+}
 if {![design_is_routed -verbose]} {
     error "the ECO left nets unrouted"
 }
