@@ -41,7 +41,7 @@ proc clock_fanout {net} {
             if {[$term isOutputSignal]} continue
             set inst [$term getInst]
             set master [[$inst getMaster] getName]
-            if {[$inst getMaster] isBlock} continue
+            if {[[$inst getMaster] isBlock]} continue
             if {![regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|dlygate\w+|sdlclkp|dlclkp|mux2|and2)_} $master]} continue
             if {$inst in $cells} continue
             lappend cells $inst

@@ -48,6 +48,8 @@ set spare_masters {
 }
 set tie_lib [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
 set group 0
+set spares {}
+set spare_nets {}
 foreach site $sites {
     lassign $site x y
     set tie [odb::dbInst_create $block $tie_lib spare${group}_tie]
@@ -55,7 +57,6 @@ foreach site $sites {
     $tie setPlacementStatus PLACED
     set low [odb::dbNet_create $block spare${group}_low]
     [$tie findITerm LO] connect $low
-    $tie setDoNotTouch 1
 
     set index 0
     foreach name $spare_masters {
@@ -69,10 +70,19 @@ foreach site $sites {
             set mterm [$term getMTerm]
             if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} { $term connect $low }
         }
-        if {$name ne "dfxtp_1"} { $inst setDoNotTouch 1 }
+        lappend spares $inst
         incr index
     }
-    $low setDoNotTouch 1
+    lappend spares $tie
+    lappend spare_nets $low
     incr group
 }
+
+# Later global connections skip do-not-touch cells, so the supplies are
+# joined first.
+global_connect
+foreach inst $spares {
+    if {![string match *dfxtp* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net $spare_nets { $net setDoNotTouch 1 }
 puts "spare cells: $group groups of [llength $spare_masters] cells and a tie cell"
