@@ -1022,7 +1022,33 @@ module teak_ct_tb;
   // Wake from idle
   // ===========================================================================
 
+  longint row_flit_from = -1;
+  longint first_row_flit;
+
+  always @(negedge clk_root)
+    if (row_flit_from >= 0 && first_row_flit < 0 && cycle >= row_flit_from && row_tx_valid != 3'b0)
+      first_row_flit = cycle;
+
+  // one frame on the ingress and on all six links at once, and the cycles
+  // from its header at the ingress to its first row flit
+  task automatic wake_frame(int frame, string what, output longint delay);
+    col_lockstep = 0;
+    for (int link = 0; link < 3; link++)
+      feed_column(link, frame, cycle + 1);
+    row_flit_from = cycle;
+    first_row_flit = -1;
+    send_frame(frame);
+    drain(frame + 1, what);
+    row_flit_from = -1;
+    delay = -1;
+    if (first_row_flit >= 0 && in_header_cycle.exists(frame))
+      delay = first_row_flit - in_header_cycle[frame];
+  endtask
+
   task automatic test_wake_idle();
+    longint wake_delay;
+    longint awake_delay;
+
     start();
 
     // columns ahead of this chip's own path at the wake
@@ -1044,16 +1070,27 @@ module teak_ct_tb;
       if (withheld[link] != 0 || neighbour_credit[link] != RX_DEPTH)
         fail($sformatf("link %0d: credits not settled before the wake", link));
 
-    // one frame wakes the block on the ingress and on all six links at once
-    col_lockstep = 0;
-    for (int link = 0; link < 3; link++)
-      feed_column(link, 2, cycle + 1);
-    send_frame(2);
-    drain(3, "wake");
+    // one frame wakes the block
+    wake_frame(2, "wake", wake_delay);
     expect_tx_frames(3, "wake");
     expect_credits("wake");
     expect_register(8'h0B, 0, "nothing dropped");
     expect_register(8'h0C, 0, "nothing late");
+
+    // The same frame after as long a quiet time, with IDLE_COUNT at 0 so that
+    // the clocks never stop. A frame from idle waits one or two cycles for
+    // the gated branches to restart, so equal delays mean that the block
+    // never stopped.
+    config_write(8'h07, 0);
+    wait_cycles(460);
+    wake_frame(3, "no idle", awake_delay);
+    expect_tx_frames(4, "no idle");
+    $display("first row flit %0d cycles after the ingress header from idle, %0d with IDLE_COUNT 0",
+             wake_delay, awake_delay);
+    if (wake_delay < 0 || awake_delay < 0 || wake_delay - awake_delay < 1 || wake_delay - awake_delay > 2)
+      fail($sformatf("first row flit %0d cycles after the header from idle, %0d without idle, 1 or 2 more expected",
+                     wake_delay, awake_delay));
+    expect_credits("no idle");
   endtask
 
   // ===========================================================================
