@@ -273,3 +273,128 @@ listed below.
        samples a change. The path is bounded to 6.667 ns from the pin.
      - every bench run from all-ones starts in the sign-off's gate-level
        bench, whose ``bf_clk`` period check failed on all 24 before the fix
+
+-------------------------------------
+5. Review of the idle clock change
+-------------------------------------
+
+The change to sections 7.2 and 11.1 of the Teak-CT Specification, which
+moves the receive buffers, the skid buffer and their write pointers to the
+gated clk_root branch and opens ``u_gate_root`` on ``wake``, was reviewed
+against the RTL before any RTL was changed, and its findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - Section 11.1 opens the credit return gate only in reset, while
+       initial credits are returned, while a credit is owed and while
+       ``rx_credit`` is high. After reset the credit count is 0 and must
+       count 63 cycles before the first initial credit, but none of these
+       terms holds then, so the count stays at 0, no initial credit is ever
+       returned and every neighbour's link times out.
+     - high
+     - The gate is open in reset, for as long as the credit count is short
+       of its end value (the 64-cycle wait and the initial credits), while a
+       credit is owed and while ``rx_credit`` is high.
+     - "reset_skew", "resync", and every run that counts initial credits
+   * - I2
+     - Section 12.9 gives about 9 ns of gating slack for registered enables
+       at 3.1 ns of insertion. ``wake`` adds an OR of seven registers and up
+       to 3 mm of wire, and the routed insertion is 5.47 ns at ss, so it
+       arrives about 8.5 to 11 ns after the pin edge against about 13.2 ns
+       at the root gate, 2 to 4.5 ns of slack. The port-enabled data gates
+       are not budgeted at all.
+     - low
+     - Section 12.9 derives the ``wake`` path separately, with the OR placed
+       beside the root cluster and the wire buffered along the clock lane.
+       It also gives the data gates, whose clock pins lead their registers
+       by about 0.6 ns, which leaves about 4.5 ns after the 7.3 ns link
+       delay and about 6 ns after the 5.3 ns ingress delay.
+     - gating checks in sign-off timing, func mode at ss and ff
+   * - I3
+     - The change gives no estimate of the idle figure it must reach. In the
+       idle window of rx64-full4 the free branch takes 11.46 mW. Of this,
+       7.62 mW goes to the 388 receive and skid entry gates and their share
+       of the free buffers, 3.84 mW to the rest (0.87 mW of it in the 291
+       free registers). The limit of 15% needs at most 9.57 mW. If the
+       trunk lines to the link units stay, only the gates, their leaf
+       clusters and most registers go, and the margin is small.
+     - low
+     - Section 11.2 states the estimate, an idle figure of about 3 mW if the
+       free buffers fall with their sinks and about 9 mW if every trunk
+       stays, and the
+       change is accepted only on the routed figure. Delay that the balance
+       step adds to the shorter free branch counts against it.
+     - check-idle-power on the routed block, from the "workload" run
+   * - I4
+     - Section 11.1 says clk_half and clk_quarter restart within 2 clk_root
+       cycles. Their enables are live from the second edge after the valid
+       bit is captured, but the first clk_half edge comes 3 or 4 edges after
+       it and the first clk_quarter edge 3 to 6, on the divide phase.
+     - low
+     - The section gives the edges (3 or 4, and 3 to 6) and says that no
+       data waits on them before the write into the buffer.
+     - "wake_idle"
+   * - I5
+     - Section 7.2 gives the root gate enable as ``root_enable`` ORed with
+       ``wake``, and only section 11.1 says that ``root_enable`` also takes
+       ``wake``. The free branch of section 7.2 leaves out ``in_ready``,
+       which section 11.1 lists. Without the second term a single flit
+       leaves the gated branch closed for one edge after its write, which
+       costs a cycle but loses nothing.
+     - low
+     - The enable rule and the free registers are given once, in section
+       7.2, and section 11.1 refers to them.
+     - "wake_idle", with a single flit in the first cycle of idle
+   * - I6
+     - Worked cycle by cycle from the capture edge E of the valid bit: a flit
+       in the first closed cycle of idle (written at E + 1 by ``wake``, the
+       branch open at E + 2 by ``root_enable`` and at E + 3 by the released
+       stop), a flit in the cycle in which the stop is set, two
+       back-to-back flits (written at E + 1 and E + 2, each from its own
+       data capture), a flit and a word together, and a burst of words
+       against ``in_ready``. Extra edges of the gated branch in idle see a
+       quiet state with ``half_tick`` low and change nothing.
+     - none
+     - No fault found. The credit after idle now leaves one cycle sooner
+       than before (E + 3).
+     - "wake_idle"
+   * - I7
+     - Worked: a credit pulse while idle (counted by its own gate on the
+       free branch), the credit return gate with I1 fixed, reset entered
+       during idle and released (the root gate open from A + 2 through
+       ``root_enable``, whatever ``wake`` holds), unknown valid bits at
+       power-up, and the idle conditions with both buffer pointers on the
+       gated branch.
+     - none
+     - No fault found.
+     - "wake_idle", "reset_phases", "resync", "reset_skew"
+   * - I8
+     - Worked: glitches on ``wake`` and on the port enables into the
+       sdlclkp latch, which is open only while its clock is low, so a
+       glitch cannot reach its output. Hold at the root gate and at the data
+       gates, whose clock pins lead their registers. The new crossings from
+       the free registers to the gated buffers, which are single clk_root
+       paths held by the domain skew limit.
+     - none
+     - No fault found.
+     - sign-off timing at ss and ff, skew from the clock script
+   * - I9
+     - Worked: scan shift with ``scan_en`` opening every gate, the scan
+       stitch tracing each flop through its leaf gate to a root gate before
+       the tree is built, equivalence with the same kit gates on both sides,
+       and the gate-level bench, where the link and ingress models drive
+       the valid ports 1 ns after the edge, so a zero-delay netlist latch
+       is already closed.
+     - none
+     - No fault found. Every flop stays on a chain.
+     - scan shift simulation, check-scan, sign-off equivalence and
+       gate-level bench

@@ -453,10 +453,13 @@ tree has the same cells from the pin. The gates are listed below.
 =================  ===========================================================  ==============================================
 Gate               Open                                                         Drives
 =================  ===========================================================  ==============================================
-u_gate_free        always                                                       input registers, credit counters, idle detect,
+u_gate_free        always                                                       input valid bits, credit inputs, idle detect,
                                                                                 divide counter, reset synchronizer and staging,
-                                                                                initial credit logic
-u_gate_root        when not idle, and always in reset                           gated clk_root logic
+                                                                                and the leaf gates of the input data
+                                                                                registers, credit counters and credit return
+u_gate_root        when not idle, in any cycle in which an input valid bit is   gated clk_root logic, with the receive buffers,
+                   set, and always in reset                                     the ingress skid buffer and their write
+                                                                                pointers
 u_gate_half        every second cycle when not idle, and every cycle in reset   clk_half
 u_gate_quarter     every fourth cycle when not idle, and every cycle in reset   clk_quarter
 u_gate_bf          every fourth cycle in phase with clk_quarter, never stopped  bf_clk port
@@ -464,7 +467,11 @@ u_gate_bf          every fourth cycle in phase with clk_quarter, never stopped  
 =================  ===========================================================  ==============================================
 
 The gate enables come from ordinary clk_root registers on the free branch, and
-the gating checks are timed with propagated clocks. ``half_tick`` and
+the gating checks are timed with propagated clocks. The enable of
+``u_gate_root`` is ``root_enable`` ORed with ``wake``, the OR of the seven
+input valid bits (ingress and six receivers). ``wake`` has no register of its
+own, so it runs from the link units to the root cluster within one cycle and
+is timed as a gating check like the registered enables. ``half_tick`` and
 ``quarter_tick`` are the registered enables of the divided gates. Each is high
 in the clk_root cycle that ends with a rising edge of its clock, and clk_root
 logic uses them to hand words to clk_half and clk_quarter logic. The test
@@ -653,14 +660,41 @@ cycles.
 * Every receiver has returned all its initial credits and has no credit
   return pending.
 
-``bf_clk`` keeps running while the block is idle, with ``bf_valid`` low. The
-input registers, the credit inputs and the credit counters stay on the free
-branch, so no credit is missed while idle. A word or flit wakes the block
-through its input register. The first gated stage behind each input register
-opens combinationally on that register's valid bit, so the first word or flit
-after idle is written one edge after it arrives, and the gated branches
-restart within 2 clk_root cycles. A word or flit that arrives while the block
-is idle is therefore handled exactly as in normal operation.
+While the block is idle, only the registers that must sample a port or keep
+the clocks in every cycle stay on the free branch. They are listed below.
+
+=================  ==============================================  ===================================
+Unit               Registers                                       Reason
+=================  ==============================================  ===================================
+ingress            ``input_valid``, ``in_ready``                   a word can arrive in any cycle
+each receiver      ``flit_valid``                                  a flit can arrive in any cycle
+credit unit        ``credit_in``, one per link                     a credit is a one-cycle pulse
+idle detector      ``quiet_last``, ``idle_stop``                   it releases the stop
+clocks             reset synchronizer and staging,                 bf_clk runs while idle
+                   divide counter, gate enables
+=================  ==============================================  ===================================
+
+About 30 registers and 20 leaf gates make up the whole free branch, so it is
+short, and its lines end at the link units, the ingress and the root cluster.
+The leaf gates hold the data registers beside the valid bits (``input_data``
+and each ``flit_data``), the six credit counters, the credit return of each
+receiver and the idle count. Each data gate opens on its port's valid
+(``rx_valid``, or ``in_valid`` with ``in_ready``), so the word is captured at
+the same edge as its valid bit. A credit return gate opens only in reset,
+while initial credits are returned, while a credit is owed and while
+``rx_credit`` is high, so it is closed once the receiver has settled. Every
+other register stops at its root gate, and ``bf_clk`` keeps running with
+``bf_valid`` low.
+
+A word or flit wakes the block through its input register. In the cycle
+after its valid bit is captured, ``wake`` opens ``u_gate_root``, so the first
+word or flit after idle is written into the skid or receive buffer one edge
+after it arrives. ``root_enable`` also takes ``wake``, so the gated branch
+opens at the following edge as well, by which time the idle detector has
+released the stop. clk_half and clk_quarter restart within 2 clk_root
+cycles. A word or flit that arrives while the block is idle is therefore
+handled exactly as in normal operation, and a credit is counted by its
+counter's gate whether the block is idle or not.
 
 11.2 Power
 ~~~~~~~~~~
