@@ -42,6 +42,7 @@ model:
 # ======================================================================
 include flow/flow.mk
 include flow/eco.mk
+include flow/views.mk
 
 # ======================================================================
 #  Own checks
@@ -51,8 +52,11 @@ include scripts/checks.mk
 # ======================================================================
 #  Sign-off
 # ======================================================================
-# Every result from the checkout to GDS and the ECO on it, then the whole
-# sign-off and the own checks. It takes hours, so it runs outside CI.
+# Every result from the checkout to GDS and the ECO on it, the hand-off
+# views, then the whole sign-off and the own checks. The integration
+# tables are written even when a check misses, and the target then fails.
+# It takes hours, so it runs outside CI.
 signoff: eco
+	$(MAKE) views
 	signoff run $(CONFIG) --out build/signoff
-	$(MAKE) checks
+	$(MAKE) -k checks; status=$$?; $(MAKE) handoff-tables && exit $$status

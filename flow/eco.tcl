@@ -29,10 +29,12 @@ report_check_types -max_slew -max_capacitance -violators
 # ======================================================================
 #  Clock network held
 # ======================================================================
-# Every cell and net from the clock ports down to the register clock pins
-# stays as built and routed. A repaired or resized clock cell moves its
-# pins, and the router left such clock nets open on an earlier block.
-# Registers are held too, so that no resize moves a leaf pin.
+# Every net from the clock ports down to the register clock pins stays as
+# routed. A repaired clock net moves its pins, and the router left such
+# nets open on an earlier block. Registers, clock gates and clock buffers
+# are not resized either, because a new master moves a clock pin; they
+# are held by their masters, since a do-not-touch register refuses a hold
+# buffer at its data pin (RSZ-3006).
 proc clock_fanout {net} {
     set nets [list $net]
     set cells {}
@@ -42,7 +44,7 @@ proc clock_fanout {net} {
             set inst [$term getInst]
             set master [[$inst getMaster] getName]
             if {[[$inst getMaster] isBlock]} continue
-            if {![regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|dlygate\w+|sdlclkp|dlclkp|mux2|and2)_} $master]} continue
+            if {![regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|dlygate\w+|sdlclkp|dlclkp|mux2)_} $master]} continue
             if {$inst in $cells} continue
             lappend cells $inst
             foreach out [$inst getITerms] {
@@ -54,22 +56,16 @@ proc clock_fanout {net} {
 }
 
 set clock_nets {}
-set clock_cells {}
 foreach port {clk_root scan_clk} {
     lassign [clock_fanout [[$block findBTerm $port] getNet]] nets cells
-    set clock_nets  [concat $clock_nets $nets]
-    set clock_cells [concat $clock_cells $cells]
+    set clock_nets [concat $clock_nets $nets]
 }
-foreach inst $clock_cells { $inst setDoNotTouch 1 }
 foreach net $clock_nets { $net setDoNotTouch 1 }
-set held_registers 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        incr held_registers
-    }
-}
-puts "ECO held: [llength $clock_cells] clock cells, [llength $clock_nets] clock nets, $held_registers registers"
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__edf* */sky130_fd_sc_hd__sedf*
+    */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__dlclkp* */sky130_fd_sc_hd__sdlclkp*
+    */sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv*
+    */sky130_fd_sc_hd__clkdlybuf4s*}]
+puts "ECO held: [llength $clock_nets] clock nets"
 
 # ======================================================================
 #  Repair

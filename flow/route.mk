@@ -13,9 +13,7 @@ ROUTE_GLOBAL_ARGS = -congestion_iterations 50 -verbose
 # estimates had left long: without it, 38 SRAM read-data pins were over
 # their load limit and 3,911 pins over the slew limit at ss after routing.
 # Detours and antenna diodes still added up to 0.5 ns of slew at ss after
-# it, so it repairs to a fifth below the limits. The hold margin covers
-# the input ports, whose reference register sign-off picks at each corner
-# alone (-0.025 ns at ff with a margin of 0.05).
+# it, so it repairs to a fifth below the limits.
 ROUTE_SETTINGS    = SKIP_CTS_REPAIR_TIMING=1 \
                     PRE_CTS_TCL=$(ROUTE_HOOKS)/clock_tree.tcl \
                     POST_CTS_TCL=$(ROUTE_HOOKS)/clock_balance.tcl \
@@ -24,7 +22,6 @@ ROUTE_SETTINGS    = SKIP_CTS_REPAIR_TIMING=1 \
                     POST_GLOBAL_ROUTE_TCL=$(ROUTE_HOOKS)/global_route_after.tcl \
                     SKIP_INCREMENTAL_REPAIR=0 \
                     SLEW_MARGIN=20 CAP_MARGIN=20 \
-                    HOLD_SLACK_MARGIN=0.1 \
                     GLOBAL_ROUTE_ARGS='$(ROUTE_GLOBAL_ARGS)' \
                     SKIP_ANTENNA_REPAIR=1 \
                     DETAILED_ROUTE_END_ITERATION=64 \

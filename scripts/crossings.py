@@ -7,6 +7,7 @@ import argparse
 import csv
 
 from check_common import Check, CheckError, openroad
+from handoff_tables import rst_table
 from timing_setup import add_arguments, describe, timing_env
 
 parser = argparse.ArgumentParser()
@@ -86,6 +87,14 @@ with open(table, "w", newline="") as handle:
         writer.writerow([pair["launch"], pair["capture"], pair["paths"], pair["unconstrained"]]
                         + ["" if pair[column] is None else f"{pair[column]:.3f}" for column in columns])
 check.say(f"table        {table}")
+
+# The same table for the integration notes
+rst = check.report.with_suffix(".rst")
+rst.write_text(rst_table(
+    ["Launch", "Capture", "Paths", "Unconstrained", "Setup ss (ns)", "Hold ss (ns)", "Hold ff (ns)"],
+    [[pair["launch"], pair["capture"], pair["paths"], pair["unconstrained"]]
+     + ["-" if pair[column] is None else f"{pair[column]:.3f}" for column in columns] for pair in pairs]))
+check.say(f"table        {rst}")
 
 # ======================================================================
 #  Verdict

@@ -39,7 +39,7 @@ foreach pin [all_registers -data_pins] {
         set launch [get_name $domain]
         if {$launch ni $present} continue
         foreach capture [dict keys [dict get $captures $inst]] {
-            if {$launch eq $capture || $capture ni $present} continue
+            if {$capture ni $present} continue
             dict set reached $launch $capture [get_full_name $pin] 1
         }
     }
@@ -48,6 +48,8 @@ foreach pin [all_registers -data_pins] {
 # ======================================================================
 #  Timed paths by pair and corner
 # ======================================================================
+# Pairs of one clock are listed too, so that the table accounts for every
+# register input and port of the functional clocks.
 proc worst {launch capture delay corner} {
     if {$corner ni $::env(CHECK_CORNERS)} { return none }
     set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
@@ -58,7 +60,6 @@ proc worst {launch capture delay corner} {
 
 foreach launch $present {
     foreach capture $present {
-        if {$launch eq $capture} continue
         set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
             -path_delay max -corner $corner -group_path_count $many -endpoint_path_count 1]
         set timed [dict create]

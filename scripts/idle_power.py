@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import csv
 import json
 import re
 
@@ -20,6 +21,8 @@ parser.add_argument("--vcd", help="activity to use instead of a workload run")
 parser.add_argument("--windows", nargs=4, type=float, metavar="NS",
                     help="load start and end, idle start and end, with --vcd")
 parser.add_argument("--scope", default=SCOPE)
+parser.add_argument("--free-root", default="u_clocks/u_gate_free/u_cell/GCLK",
+                    help="output of the clock gate that never stops")
 args = parser.parse_args()
 
 check = Check("idle_power", args.report)
@@ -116,10 +119,12 @@ def power(design_env, vcd, label):
     env = dict(design_env)
     env["CHECK_VCD"] = str(vcd)
     env["CHECK_SCOPE"] = args.scope
+    env["CHECK_FREE_ROOT"] = args.free_root
     log = work / f"{label}.log"
-    openroad("idle_power.tcl", log, env)
+    records = openroad("idle_power.tcl", log, env)
     groups = {}
     annotated = None
+    sources = {}
     for line in log.read_text().splitlines():
         match = re.match(r"(Sequential|Combinational|Clock|Macro|Pad|Total)\s+((?:\S+\s+){3}\S+)\s+\S+%?$", line)
         if match:
@@ -127,12 +132,24 @@ def power(design_env, vcd, label):
         match = re.search(r"Annotated (\d+) pin activities", line)
         if match:
             annotated = int(match.group(1))
+        match = re.match(r"(vcd|saif|user|unannotated|clock|constant|input|propagated|default)\s+(\d+)$", line)
+        if match:
+            sources[match.group(1)] = int(match.group(2))
     if not {"Sequential", "Combinational", "Clock", "Total"} <= set(groups):
         raise CheckError(f"report_power gave no power groups for the {label} window (log {log})")
     if not annotated:
         raise CheckError(f"no pin of the database took its activity from the {label} window (log {log})")
+    parts = {}
+    free_root = None
+    for record in records:
+        if record[0] == "part" and len(record) == 5:
+            parts[record[1], record[2]] = (int(record[3]), float(record[4]))
+        elif record[0] == "free_root" and len(record) == 2:
+            free_root = None if record[1] == "none" else record[1]
+    if len(parts) != 6:
+        raise CheckError(f"idle_power.tcl gave no split by part for the {label} window (log {log})")
     cells = sum(groups[name][3] for name in ("Sequential", "Combinational", "Clock"))
-    return groups, cells, annotated
+    return groups, cells, annotated, parts, free_root, sources
 
 
 try:
@@ -166,13 +183,46 @@ check.say("The timer takes the activity of the pins named in the VCD and propaga
 check.say()
 check.say("Power by group in each window, in mW:")
 rows = []
-for label, (groups, cells, annotated, (start, end)) in results.items():
+for label, (groups, cells, annotated, parts, free_root, sources, (start, end)) in results.items():
     rows.append([label, f"{start:.1f}", f"{end:.1f}", annotated if annotated is not None else "-"]
                 + [f"{1e3 * groups[name][3]:.4f}" for name in ("Sequential", "Combinational", "Clock")]
                 + [f"{1e3 * cells:.4f}"])
 check.table(["window", "start (ns)", "end (ns)", "pins read", "sequential", "combinational", "clock",
              "standard cells"], rows)
 check.say()
+
+# ======================================================================
+#  Split by part and branch
+# ======================================================================
+# Clock tree cells drive a clock net or gate a clock, registers are the
+# timer's, and logic is the rest. The free branch is every cell below the
+# free root gate down to the first register or clock gate.
+free_root = results["load"][4]
+sources = results["load"][5]
+check.say(f"free root    {free_root or 'not found, so every cell counts as other'}")
+if sources:
+    check.say("pins by activity source, load window: "
+              + ", ".join(f"{name} {count}" for name, count in sorted(sources.items())))
+check.say()
+check.say("Power by part and clock branch, in mW:")
+split_rows = []
+for part in ("clock", "register", "logic"):
+    for branch in ("free", "other"):
+        load_count, load_watts = results["load"][3][part, branch]
+        idle_count, idle_watts = results["idle"][3][part, branch]
+        split_rows.append([part, branch, load_count, f"{1e3 * load_watts:.4f}", f"{1e3 * idle_watts:.4f}"])
+check.table(["part", "branch", "cells", "load", "idle"], split_rows)
+for label in ("load", "idle"):
+    total = sum(watts for _, watts in results[label][3].values())
+    check.say(f"sum {label:<8} {1e3 * total:.4f} mW, report_power {1e3 * results[label][1]:.4f} mW")
+split_table = check.report.with_suffix(".csv")
+with open(split_table, "w", newline="") as handle:
+    writer = csv.writer(handle)
+    writer.writerow(["part", "branch", "cells", "load_mw", "idle_mw"])
+    writer.writerows(split_rows)
+check.say(f"table        {split_table}")
+check.say()
+
 load = results["load"][1]
 idle = results["idle"][1]
 if load <= 0:

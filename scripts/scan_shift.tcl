@@ -22,7 +22,7 @@ foreach bterm [$block getBTerms] {
 # Spare flops have their clock tied low and stay off the chains.
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match spare* [$inst getName]]} continue
+    if {[string match {spare[0-9]*} [$inst getName]]} continue
     if {[regexp {^sky130_fd_sc_hd__(s|e|se)?df} [[$inst getMaster] getName]]} {
         lappend flops [$inst getName]
     }
