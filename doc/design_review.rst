@@ -398,3 +398,49 @@ below.
      - No fault found. Every flop stays on a chain.
      - scan shift simulation, check-scan, sign-off equivalence and
        gate-level bench
+
+---------------------
+6. Known weaknesses
+---------------------
+
+The weaknesses below are known and stay open. Each was found by a run, a
+probe or by reasoning, and none is hidden by a change to the design or to
+the mutant draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 20 36
+
+   * - No.
+     - Weakness
+     - Found by
+     - Status
+   * - W1
+     - A column neighbour that keeps returning credits but sends nothing is
+       never marked down. Every frame then waits COL_DEADLINE, and the
+       output falls to about 57% of the required rate until the host
+       disables the link by LINK_DISABLE (row S3).
+     - reasoning, ``model/bank.m``
+     - open; no testbench run drives a silent but live column neighbour
+   * - W2
+     - The idle-power figure propagates activity from the 1,689 pins that the
+       RTL workload run names, through the rest of the netlist, and the SRAM
+       has a typical view only. It is an estimate. The sign-off's gate-level
+       run writes the activity of the whole workload but of no idle window.
+     - ``make check-idle-power``
+     - open; the figure is marked as an estimate wherever it is quoted
+   * - W3
+     - Mutant 0 of the default draw holds column bank 1's write select on
+       after reset. It only repeats the last write to the same address with
+       the same data, which the SRAM model cannot tell apart, so no pin
+       sequence shows it. A repeated write that meets a port 1 read of the
+       same address is not modelled beyond the SRAM model's warning.
+     - mutants, default draw
+     - survives; no test can catch it at the pins
+   * - W4
+     - Mutant 101 of the default draw holds a FRAME_NEXT load through reset.
+       It reloads frame number 0 into registers that reset has just set to
+       0, and ends at the first edge out of reset, so no pin sequence shows
+       it.
+     - mutants, default draw
+     - survives; no test can catch it at the pins

@@ -53,7 +53,7 @@ with the run that gave each figure.
 | credit return, flit in to credit out | at most 12 cycles | 5 cycles | bench "workload" |
 | bench runs passing | 12 of 12 | 12 of 12 | `make function` |
 | line and branch coverage | 90% | passes | `make function` (coverage) |
-| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `make function` (mutants) |
+| mutants caught, default draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (mutants 0 and 101 survive, see below) | `make function` (mutants) |
 | mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | mutants run with `--seed 2` |
 | protocol models | pass | 6 of 6 configurations as expected | `make model` |
 | setup slack, routed, extracted, both modes | at least 0 | +1.28 ns (func, ss) | sign-off on rx64-full4 |
@@ -94,6 +94,24 @@ the flow through placement with its checks (`check-place`, `early`,
 | `make eco` | repair of slew, load and hold on the routed database, then fill and GDS again |
 | `make check-x check-gating check-util check-scan check-idle-power check-crossings check-clocks` | the project's own checks |
 | `make signoff` | every result from a clean checkout to GDS, then the whole sign-off and the own checks |
+
+## Known weaknesses
+
+These stay open, and the review table (section 6) keeps them with their
+cases.
+
+* A column neighbour that keeps returning credits but sends nothing is never
+  marked down, so every frame waits COL_DEADLINE and the output falls to
+  about 57% of the rate until the host disables the link. No testbench run
+  drives it.
+* The idle-power figure is an estimate. Its activity is propagated from the
+  pins that the RTL workload run names, and the SRAM has a typical view only.
+* Mutant 0 of the default draw (column bank 1's write select held on after
+  reset) survives. It only repeats the last write to the same address with
+  the same data, which the SRAM model cannot tell apart at the pins.
+* Mutant 101 of the default draw (a FRAME_NEXT load held through reset)
+  survives. It reloads frame 0 into registers that reset has just cleared,
+  and ends at the first edge out of reset.
 
 ## Tools
 
