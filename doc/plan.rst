@@ -453,12 +453,9 @@ tree has the same cells from the pin. The gates are listed below.
 =================  ===========================================================  ==============================================
 Gate               Open                                                         Drives
 =================  ===========================================================  ==============================================
-u_gate_free        always                                                       input valid bits, credit inputs, idle detect,
-                                                                                divide counter, reset synchronizer and staging,
-                                                                                and the leaf gates of the input data
-                                                                                registers, credit counters and credit return
-u_gate_root        when not idle, in any cycle in which an input valid bit is   gated clk_root logic, with the receive buffers,
-                   set, and always in reset                                     the ingress skid buffer and their write
+u_gate_free        always                                                       the free branch listed below
+u_gate_root        when not idle, in every cycle in which an input valid bit    gated clk_root logic, with the receive buffers,
+                   is set, and always in reset                                  the ingress skid buffer and their write
                                                                                 pointers
 u_gate_half        every second cycle when not idle, and every cycle in reset   clk_half
 u_gate_quarter     every fourth cycle when not idle, and every cycle in reset   clk_quarter
@@ -467,15 +464,54 @@ u_gate_bf          every fourth cycle in phase with clk_quarter, never stopped  
 =================  ===========================================================  ==============================================
 
 The gate enables come from ordinary clk_root registers on the free branch, and
-the gating checks are timed with propagated clocks. The enable of
-``u_gate_root`` is ``root_enable`` ORed with ``wake``, the OR of the seven
-input valid bits (ingress and six receivers). ``wake`` has no register of its
-own, so it runs from the link units to the root cluster within one cycle and
-is timed as a gating check like the registered enables. ``half_tick`` and
+the gating checks are timed with propagated clocks. ``half_tick`` and
 ``quarter_tick`` are the registered enables of the divided gates. Each is high
 in the clk_root cycle that ends with a rising edge of its clock, and clk_root
 logic uses them to hand words to clk_half and clk_quarter logic. The test
 enable of every clock gate is ``scan_en``.
+
+The enable of ``u_gate_root`` is ``root_enable`` ORed with ``wake``, the OR of
+the seven input valid bits (``input_valid`` and the six ``flit_valid``).
+``root_enable`` is registered from the same terms as the divided enables
+(not idle, or in reset) and from ``wake`` as well, so the branch also stays
+open at the edge after a wake. ``wake`` has no register of its own. It runs
+from the link units to the root cluster within one cycle and is timed as a
+gating check like the registered enables.
+
+The free branch holds only the registers that must sample a port or keep the
+clocks in every cycle. They are listed below.
+
+=================  ==============================================  ===================================
+Unit               Registers                                       Reason
+=================  ==============================================  ===================================
+ingress            ``input_valid``, ``in_ready``                   a word can arrive in any cycle
+each receiver      ``flit_valid``                                  a flit can arrive in any cycle
+credit unit        ``credit_in``, one per link                     a credit is a one-cycle pulse
+idle detector      ``quiet_last``, ``idle_stop``                   it releases the stop
+clocks             reset synchronizer and staging,                 bf_clk runs while idle
+                   divide counter, gate enables
+=================  ==============================================  ===================================
+
+The other registers of the free branch sit behind leaf gates, which are listed
+below.
+
+================  ===================================================  ===========================================
+Leaf gate         Registers                                            Open
+================  ===================================================  ===========================================
+u_gate_input      ``input_data``                                       ``in_valid`` with ``in_ready``
+u_gate_flit       ``flit_data`` of each receiver                       ``rx_valid``
+u_gate_credit     credit counter of each transmitter                   in reset, on a credit pulse or a sent flit
+u_gate_return     credit count, credited pointer and ``rx_credit`` of  in reset, while the credit count is short
+                  each receiver                                        of its end value, while a credit is owed
+                                                                       and while ``rx_credit`` is high
+u_gate_count      idle count                                           on a reload and while the count is above 1
+================  ===================================================  ===========================================
+
+The data gates open on the port's valid, so each word or flit is captured at
+the same edge as its valid bit. The credit count of a receiver runs through
+the 64-cycle wait after reset and then through the initial credits, so the
+return gate must stay open until the count reaches its end value. Once the
+receiver has settled it opens only for a returned credit.
 
 7.3 Reset
 ~~~~~~~~~
@@ -484,8 +520,8 @@ enable of every clock gate is ``scan_en``.
 two-stage synchronizer ``u_reset_sync`` on the free branch and is staged into
 the synchronous, active-high domain resets ``rst_root``, ``rst_half`` and
 ``rst_quarter``. All domains share this one reset, and no domain can be reset
-alone. Every clock gate enable includes its domain's reset, so gated
-registers are reset too.
+alone. The enable of every gate in front of a register with a reset
+includes its domain's reset, so gated registers are reset too.
 
 The sequence is listed below. Cycles are rising edges of clk_root, counted
 from the edge at which the synchronizer output first holds the low level (A)
@@ -660,41 +696,24 @@ cycles.
 * Every receiver has returned all its initial credits and has no credit
   return pending.
 
-While the block is idle, only the registers that must sample a port or keep
-the clocks in every cycle stay on the free branch. They are listed below.
+While the block is idle, only the free branch of section 7.2 is clocked. It
+holds about 30 registers and 20 leaf gates, so it is short, and its lines end
+at the link units, the ingress and the root cluster. Every other register
+stops at its root gate, and ``bf_clk`` keeps running with ``bf_valid`` low.
+A credit pulse is counted by its counter's gate whether the block is idle or
+not.
 
-=================  ==============================================  ===================================
-Unit               Registers                                       Reason
-=================  ==============================================  ===================================
-ingress            ``input_valid``, ``in_ready``                   a word can arrive in any cycle
-each receiver      ``flit_valid``                                  a flit can arrive in any cycle
-credit unit        ``credit_in``, one per link                     a credit is a one-cycle pulse
-idle detector      ``quiet_last``, ``idle_stop``                   it releases the stop
-clocks             reset synchronizer and staging,                 bf_clk runs while idle
-                   divide counter, gate enables
-=================  ==============================================  ===================================
-
-About 30 registers and 20 leaf gates make up the whole free branch, so it is
-short, and its lines end at the link units, the ingress and the root cluster.
-The leaf gates hold the data registers beside the valid bits (``input_data``
-and each ``flit_data``), the six credit counters, the credit return of each
-receiver and the idle count. Each data gate opens on its port's valid
-(``rx_valid``, or ``in_valid`` with ``in_ready``), so the word is captured at
-the same edge as its valid bit. A credit return gate opens only in reset,
-while initial credits are returned, while a credit is owed and while
-``rx_credit`` is high, so it is closed once the receiver has settled. Every
-other register stops at its root gate, and ``bf_clk`` keeps running with
-``bf_valid`` low.
-
-A word or flit wakes the block through its input register. In the cycle
-after its valid bit is captured, ``wake`` opens ``u_gate_root``, so the first
-word or flit after idle is written into the skid or receive buffer one edge
-after it arrives. ``root_enable`` also takes ``wake``, so the gated branch
-opens at the following edge as well, by which time the idle detector has
-released the stop. clk_half and clk_quarter restart within 2 clk_root
-cycles. A word or flit that arrives while the block is idle is therefore
-handled exactly as in normal operation, and a credit is counted by its
-counter's gate whether the block is idle or not.
+A word or flit wakes the block through its input register. Counted from the
+edge E that captures its valid bit, ``wake`` opens ``u_gate_root`` at E + 1,
+so the word or flit is written into the skid or receive buffer one edge after
+it arrives, as in normal operation. ``root_enable`` keeps the branch open at
+E + 2, and from E + 3 on the released stop keeps it open. The divided enables
+follow the released stop, so the first clk_half edge comes 3 or 4 edges after
+E and the first clk_quarter edge 3 to 6, depending on the divide phase. No
+data waits on them before the write into the buffer, and from E + 2 on every
+gate enable is the one of normal operation. A word or flit that arrives while
+the block is idle therefore reaches every output in the same cycle as it
+would with IDLE_COUNT at 0.
 
 11.2 Power
 ~~~~~~~~~~
@@ -703,6 +722,24 @@ Standard-cell idle power, with traffic stopped and configuration kept, must be
 at most 15% of the full-load figure, both taken from the "workload" run. The
 static IR drop must be at most 2% on each rail (36 mV at 1.80 V), taking
 4 mW for each SRAM (est.).
+
+With the receive and skid buffers on the free branch, run rx64-full4 in
+``runs/`` measured 11.5 mW idle against 63.8 mW at full load (18.1%), and the
+free branch took 11.46 mW of the idle figure. The 388 entry gates and their
+share of the free buffers took 7.62 mW of it, and the rest 3.84 mW, of which
+0.87 mW went to the 291 free registers. The limit allows 9.57 mW. The table
+below gives the estimate (est.) for the free branch of section 7.2.
+
+==============================================================  ============  ==============
+Case                                                            Idle (mW)     Of full load
+==============================================================  ============  ==============
+free buffers removed with their sinks                           about 3       about 5%
+every free trunk line kept, gates and leaf clusters removed     about 9       about 14%
+==============================================================  ============  ==============
+
+The second case leaves little margin. Delay that the balancing step adds to
+the shorter free branch counts against it, so the change is accepted only on
+the ``check-idle-power`` figure of the routed block.
 
 11.3 Scan
 ~~~~~~~~~
@@ -854,65 +891,105 @@ size. The runs are recorded in ``runs/``.
 The outline follows from 46% starting utilization, counted as the
 synthesized standard cells plus the macros over the core, from the SRAM
 rows and from the 1:1 to 1.5:1 aspect limit. The table below gives the
-derivation for the frozen netlist (2,647,996 um2 of cells and macros after
-synthesis, run rx64-counter in ``runs/``).
+derivation for the synthesized netlist (2,648,961 um2 of cells and macros).
 
 ==============================================================  ==================
 Item                                                            Value
 ==============================================================  ==================
 SRAM macro                                                      683.1 x 416.54 um
 eight SRAMs                                                     2.276 mm2
-synthesized standard-cell area                                  0.372 mm2
-core that 46% needs                                             5,756,512 um2
-width, 4 x 683.1 + 3 x 50.14 + 2 x 25 um, on the site grid      2,932.96 um
+synthesized standard-cell area                                  0.373 mm2
+core that 46% needs                                             5,758,611 um2
+width, 4 x 683.1 + 3 x 60.26 + 2 x 10 um, on the site grid      2,933.42 um
 height, whole rows rounded down (721 rows of 2.72 um)           1,961.12 um
 aspect                                                          1.496
-starting utilization                                            46.04%
-die, with margins of 22 sites and 4 rows                        2,953.20 x 1,982.88 um
-die area                                                        5,855,840 um2
+starting utilization                                            46.05%
+die, with margins of 22 sites and 4 rows                        2,953.66 x 1,982.88 um
+die area                                                        5,856,753 um2
 ==============================================================  ==================
 
-The gaps between banks are 50 um and the side channels 25 um. At the
-aspect limit the core could be at most about 2,938 um wide, so the bank row
-can spend about 206 um on gaps and channels. Narrower gaps lower the die
-area further, because every row of height carries the wider x margins, but
-they crowd the pins of neighbouring banks. The height is rounded down to
-whole rows, so the start lies at 46% or just above. Taps, scan and repair
-buffers add about 4 points once placed. ``floorplan.py`` stops on a die
-over the specification's 5,861,000 um2, and ``check-floorplan`` and
-``check-util`` judge the start, the die area, the gaps and the keep-outs.
+At the aspect limit the core can be at most about 2,938 um wide, so the
+bank row can spend about 206 um on gaps and side channels. The gaps
+between banks stay at 60 um, because every net between a row receiver in
+the north channel and the logic in the centre band crosses the bank row
+there. With 50 um gaps and 25 um side channels, global routing
+overflowed on met2 in the gap between row banks 1 and 2 (run
+rx64-outline2). The side channels shrink to 10 um instead. They carry no
+pins, and they stay under a hard blockage, because rows that short get no
+well tap. The height is rounded down to whole rows, so the start lies at
+46% or just above. ``floorplan.py`` stops on a die over the
+specification's 5,861,000 um2, and ``check-floorplan`` and ``check-util``
+judge the start, the die area, the gaps and the keep-outs.
 
 12.9 Clock insertion and gating slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The farthest sinks are the clk1 pin of ``u_row_bank3`` and the writer of row
 link 2, about 3.4 mm (Manhattan) from the ``clk_root`` pin. The insertion
-budget at ss is built up below, from the kit's cell delays and 0.5 ns/mm of
-trunk. It holds for all three functional clocks because their trees have the
-same cells.
+budget at ss is built up below for the path to a register in that corner,
+one stage at a time, from the kit's ss_100C_1v60 tables at each stage's load
+and input slew. Every register sits behind the same stages, so the budget
+holds for all three functional clocks. A register clock pin loads about
+1.7 fF, and short local wires take the platform's 0.17 fF/um.
 
-=========================================  ==========
-Stage                                      Delay (ns)
-=========================================  ==========
-pin to root cluster                        0.15
-test mux                                   0.34
-root gate (divide and idle)                0.40
-trunk, 3.4 mm at 0.5 ns/mm                 1.70
-leaf gate                                  0.47
-total                                      3.06
-total with 5% derate                       3.21
-=========================================  ==========
+The lines run on met3 and met4 at twice the minimum width and spacing.
+Their figures per um are listed below, taken from the technology LEF
+(0.047 ohm per square, area and edge capacitance) with the coupling of the
+platform's figures halved for the double spacing.
 
-The margin against the 3.5 ns limit is 0.44 ns, or 0.29 ns with the derate.
-The load of the SRAM clock pins comes from the typical-only model, so the
-clk_half figures are estimates (est.). A trial tree at placement checks the
-budget at ss before the outline is locked.
+=============  ===============  ==============  ==================
+Layer          Width (um)       R (ohm/um)      C (fF/um)
+=============  ===============  ==============  ==================
+met3           0.30             0.157           0.215 (platform)
+met3, lines    0.60             0.078           0.154
+met4           0.30             0.157           0.148 (platform)
+met4, lines    0.60             0.078           0.114
+=============  ===============  ==============  ==================
+
+The stages of the path are listed below. Load is the pin load plus the wire
+capacitance, and the wire delay is the Elmore delay of the net to the next
+stage, and the slew is that at the stage's input. The port row is the
+load-dependent part of the buf_4 driving cell in the constraints, as the
+timer counts it.
+
+============================  ==========  ==========  ==========  ==========  ==========
+Stage                         Cell        Load (fF)   Slew (ns)   Cell (ns)   Wire (ns)
+============================  ==========  ==========  ==========  ==========  ==========
+clock port, 40 um             buf_4       10          0.01        0.05        0.00
+test mux, five root gates     mux2_8      30          0.07        0.33        0.00
+root gate, two root buffers   sdlclkp_4   34          0.13        0.42        0.00
+root buffer, 12 lines         buf_16      141         0.19        0.36        0.01
+line, 1.75 mm                 buf_16      273         0.25        0.52        0.02
+line repeater, 1.6 mm         buf_16      272         0.45        0.58        0.01
+hub, 16 leaf drivers          buf_16      144         0.45        0.45        0.02
+leaf gate clone, 12 flops     sdlclkp_4   46          0.26        0.51        0.00
+total, 3.29 ns                                                    3.22        0.07
+============================  ==========  ==========  ==========  ==========  ==========
+
+The margin against the specification's 3.5 ns is 0.21 ns, and 5% of cell
+derate takes 0.16 ns of it. The cells take 3.22 ns and the wires 0.07 ns,
+so the insertion is set by the number of stages and their loads, not by
+wire resistance. Seven cells from the mux to the leaf cost about 0.3 ns
+each at ss even unloaded, and the 3.4 mm of line adds about 0.16 ns/mm
+through the load on its two buffers. A third line buffer costs more than
+it saves. Leaf gates are cloned by region so that no buffer stands between
+a gate and its registers, since a buffer there costs 0.35 ns.
+
+The placement and global-route estimates of the flow apply the minimum-width
+figures to the lines as well (0.215 fF/um on met3), which puts the path
+0.35 ns later, at about 3.64 ns. A tree built to this budget measured
+3.9 ns at ss on those estimates, because its balancing holds every
+register to the latest one and its hubs and root buffers carry more load
+than the budget's. The budget meets the limit only with the double-width
+figures, which only the extracted layout shows, so the tree is judged on the
+routed, extracted layout. The load of the SRAM clock pins comes from the
+typical-only model, so the clk_half figures are estimates (est.).
 
 The idle and divide enables launch from clk_root registers at the full
-insertion of about 3.1 ns and are captured at the root gates about 0.5 ns
+insertion of about 3.3 ns and are captured at the root gates about 0.4 ns
 after the pin, so the gating check loses the insertion below the gate. With
 about 1 ns of clock-to-output and logic, the gate setup and 0.4 ns of
-uncertainty, it keeps about 9 ns of slack in the 13.333 ns period.
+uncertainty, it keeps about 8.5 ns of slack in the 13.333 ns period.
 
 ---------------------
 13. Verification plan
@@ -987,7 +1064,10 @@ dead_neighbour         two row neighbours and a column neighbour stop sending an
                        live outputs keep full rate, dead sources are zero and flagged,
                        LINK_DOWN shows them, then column link 1 is disabled for two frames
 wake_idle              back-to-back words and flits and credit pulses while idle lose nothing,
-                       and every credit count is exact
+                       the column links and the ingress each wake the block alone, every
+                       credit count is exact, and a frame from idle reaches the row links, and
+                       a lone column flit from idle has its credit back, in the same cycle as
+                       with IDLE_COUNT at 0
 late_sources           two row neighbours late at this chip, a column header reporting a late
                        row-hop source, a row link disabled for two frames and one skipped local
                        frame give the right output and column header flags, zero fill and

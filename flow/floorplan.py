@@ -12,8 +12,8 @@ import odb
 
 UTILIZATION    = 0.46       # cells and macros over the core
 ASPECT_MAX     = 1.5
-SIDE_CHANNEL   = 25.0       # end bank to core side edge, under a hard blockage
-MACRO_GAP      = 50.0       # least space between banks
+SIDE_CHANNEL   = 10.0       # end bank to core side edge, under a hard blockage
+MACRO_GAP      = 60.0       # least space between banks
 DIE_AREA_MAX   = 5861000.0  # the specification's outline limit
 NORTH_CHANNEL  = 130.0      # row link logic and pins
 SOUTH_CHANNEL  = 100.0      # packer and bf_* pins
