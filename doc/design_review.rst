@@ -444,3 +444,11 @@ the mutant draw.
        it.
      - mutants, default draw
      - survives; no test can catch it at the pins
+   * - W5
+     - Mutant 6 of the default draw holds the idle countdown above 1, so the
+       block never goes idle. Since the idle clock change, a word, flit or
+       credit is handled from idle in the same cycle as with IDLE_COUNT 0,
+       and STATUS has no idle bit, so no pin sequence shows it. The wake_idle
+       run caught it by the wake delay of the earlier design.
+     - mutants, default draw
+     - survives; only the idle-power check shows its effect

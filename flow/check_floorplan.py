@@ -270,6 +270,9 @@ def check_scan(block):
     plain = []
     for inst in block.getInsts():
         master = inst.getMaster().getName()
+        # Spare flops have their clock tied low and stay off the chains.
+        if re.match(r"spare\d+_", inst.getName()):
+            continue
         if re.match(r"sky130_fd_sc_hd__s(e)?df", master):
             flops[inst.getName()] = inst
         elif re.match(r"sky130_fd_sc_hd__(df|edf|dl[xr])", master):
@@ -314,11 +317,13 @@ def check_scan(block):
     print(f"scan: {len(flops)} scan flops, chains of {lengths}")
 
 
-def buffered(net, depth=8):
+def buffered(net, limit=4096):
     """The net and every net that buffers drive from it."""
+    # A chain may pass a register whose Q is also a reset or enable net,
+    # and the next scan input then hangs deep in its buffer tree.
     reached = [net] if net is not None else []
     for current in reached:
-        if len(reached) > depth:
+        if len(reached) > limit:
             break
         for iterm in current.getITerms():
             master = iterm.getInst().getMaster().getName()

@@ -3,22 +3,23 @@
 // ----------------------------------------------------------------------------
 
 module teak_clocks (
-  input  logic clk_root,
-  input  logic scan_clk,
-  input  logic test_mode,
-  input  logic scan_en,
-  input  logic rst_n,
-  input  logic idle_stop,
-  output logic clk_free,
-  output logic clk_gated,
-  output logic clk_half,
-  output logic clk_quarter,
-  output logic bf_clk,
-  output logic half_tick,
-  output logic quarter_tick,
-  output logic rst_root,
-  output logic rst_half,
-  output logic rst_quarter
+  input  logic       clk_root,
+  input  logic       scan_clk,
+  input  logic       test_mode,
+  input  logic       scan_en,
+  input  logic       rst_n,
+  input  logic       idle_stop,
+  input  logic [6:0] port_valid,
+  output logic       clk_free,
+  output logic       clk_gated,
+  output logic       clk_half,
+  output logic       clk_quarter,
+  output logic       bf_clk,
+  output logic       half_tick,
+  output logic       quarter_tick,
+  output logic       rst_root,
+  output logic       rst_half,
+  output logic       rst_quarter
 );
 
   localparam int RESET_HOLD_CYCLES = 8;
@@ -32,6 +33,8 @@ module teak_clocks (
   logic       reset_hold_next;
   logic       awake;
   logic       root_enable;
+  logic       wake;
+  logic       root_gate_enable;
   logic       bf_enable;
   logic       bf_gate_enable;
 
@@ -99,11 +102,12 @@ module teak_clocks (
   end
 
   assign awake = ~idle_stop | reset_hold | reset_sync;
+  assign wake  = |port_valid;
 
   // Each enable is registered one cycle ahead of the edge it opens, so
   // half_tick and quarter_tick mark the cycle that ends on a divided edge.
   always_ff @(posedge clk_free) begin
-    root_enable  <= awake;
+    root_enable  <= awake | wake;
     half_tick    <= reset_sync | (phase[0] & awake);
     quarter_tick <= reset_sync | ((phase == 2'd3) & awake);
     bf_enable    <= (phase == 2'd3) & ~reset_hold_next;
@@ -113,9 +117,15 @@ module teak_clocks (
   // Root gates
   // --------------------------------------------------------------------------
 
+  // The root gate also opens on wake, without a register, so that a word or
+  // flit captured while idle is written at the next edge. The OR stays in
+  // this unit so that it is placed in the root cluster, and the path from
+  // the valid bits is timed as a gating check.
+  assign root_gate_enable = root_enable | wake;
+
   teak_clock_gate u_gate_root (
     .clk         (clk_tree),
-    .enable      (root_enable),
+    .enable      (root_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_gated)
   );

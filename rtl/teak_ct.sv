@@ -45,16 +45,17 @@ module teak_ct #(
   // Clocks and resets
   // --------------------------------------------------------------------------
 
-  logic clk_free;
-  logic clk_gated;
-  logic clk_half;
-  logic clk_quarter;
-  logic half_tick;
-  logic quarter_tick;
-  logic rst_root;
-  logic rst_half;
-  logic rst_quarter;
-  logic idle_stop;
+  logic       clk_free;
+  logic       clk_gated;
+  logic       clk_half;
+  logic       clk_quarter;
+  logic       half_tick;
+  logic       quarter_tick;
+  logic       rst_root;
+  logic       rst_half;
+  logic       rst_quarter;
+  logic       idle_stop;
+  logic [6:0] port_valid;
 
   teak_clocks u_clocks (
     .clk_root     (clk_root),
@@ -63,6 +64,7 @@ module teak_ct #(
     .scan_en      (scan_en),
     .rst_n        (rst_n),
     .idle_stop    (idle_stop),
+    .port_valid   (port_valid),
     .clk_free     (clk_free),
     .clk_gated    (clk_gated),
     .clk_half     (clk_half),
@@ -918,6 +920,8 @@ module teak_ct #(
     .response_take    (response_take),
     .busy             (config_busy)
   );
+
+  assign port_valid = {rx_activity, ingress_activity};
 
   teak_idle u_idle (
     .clk              (clk_free),

@@ -54,7 +54,16 @@ module teak_ingress (
     end
   end
 
-  always_ff @(posedge clk_free) begin
+  logic input_clk;
+
+  teak_clock_gate u_gate_input (
+    .clk         (clk_free),
+    .enable      (in_valid & in_ready),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     input_data <= in_data;
   end
 
@@ -71,7 +80,7 @@ module teak_ingress (
   logic [31:0] head;
   logic [31:0] skid [SKID_DEPTH];
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk_gated) begin
     if (rst) begin
       write_pointer <= '0;
     end else if (input_valid) begin
@@ -79,14 +88,12 @@ module teak_ingress (
     end
   end
 
-  // The entry gates run on the free branch and open on input_valid directly,
-  // so a word that wakes the block is kept while the gated branch restarts.
   for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : gen_entry
     logic        entry_clk;
     logic [31:0] stored;
 
     teak_clock_gate u_gate (
-      .clk         (clk_free),
+      .clk         (clk_gated),
       .enable      (input_valid & (write_pointer[1:0] == 2'(entry))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -103,7 +110,7 @@ module teak_ingress (
   assign head_valid = (occupancy != 3'd0);
   assign head       = skid[read_pointer[1:0]];
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk_gated) begin
     if (~rst & input_valid) begin
       no_overflow : assert (occupancy != 3'(SKID_DEPTH));
     end

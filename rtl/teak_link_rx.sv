@@ -43,7 +43,16 @@ module teak_link_rx #(
     end
   end
 
-  always_ff @(posedge clk_free) begin
+  logic flit_clk;
+
+  teak_clock_gate u_gate_flit (
+    .clk         (clk_free),
+    .enable      (rx_valid),
+    .test_enable (scan_en),
+    .gated_clk   (flit_clk)
+  );
+
+  always_ff @(posedge flit_clk) begin
     flit_data <= rx_data;
   end
 
@@ -61,7 +70,7 @@ module teak_link_rx #(
   logic                   buffer_empty;
   logic                   buffer_full;
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk_gated) begin
     if (rst) begin
       write_index <= '0;
       write_wrap  <= 1'b0;
@@ -75,14 +84,12 @@ module teak_link_rx #(
     end
   end
 
-  // The entry gates run on the free branch and open on flit_valid directly,
-  // so a flit that wakes the block is written before the gated branch restarts.
   for (genvar entry = 0; entry < RX_DEPTH; entry++) begin : gen_entry
     logic        entry_clk;
     logic [15:0] stored;
 
     teak_clock_gate u_gate (
-      .clk         (clk_free),
+      .clk         (clk_gated),
       .enable      (flit_valid & (write_index == INDEX_WIDTH'(entry))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -98,7 +105,7 @@ module teak_link_rx #(
   assign buffer_empty = (read_index == write_index) & (read_wrap == write_wrap);
   assign buffer_full  = (read_index == write_index) & (read_wrap != write_wrap);
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge clk_gated) begin
     if (~rst & flit_valid) begin
       no_overflow : assert (~buffer_full);
     end
@@ -190,13 +197,23 @@ module teak_link_rx #(
   logic                   credit_owed;
   logic [INDEX_WIDTH-1:0] credited_index;
   logic                   credited_wrap;
+  logic                   credit_clk;
 
   // Credits are owed for the read pointer, not for pop, because pop can be
   // high while clk_gated is stopped and would then be counted repeatedly.
   assign credit_initial = (credit_count >= COUNT_WIDTH'(CREDIT_DELAY)) & (credit_count != COUNT_WIDTH'(CREDIT_END));
   assign credit_owed    = (credited_index != read_index) | (credited_wrap != read_wrap);
 
-  always_ff @(posedge clk_free) begin
+  // The gate stays open through the wait before the initial credits, or the
+  // count would never leave 0. It closes once the receiver has settled.
+  teak_clock_gate u_gate_return (
+    .clk         (clk_free),
+    .enable      (rst | (credit_count != COUNT_WIDTH'(CREDIT_END)) | credit_owed | rx_credit),
+    .test_enable (scan_en),
+    .gated_clk   (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk) begin
     if (rst) begin
       credit_count <= '0;
     end else if (credit_count != COUNT_WIDTH'(CREDIT_END)) begin
@@ -204,7 +221,7 @@ module teak_link_rx #(
     end
   end
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge credit_clk) begin
     if (rst) begin
       credited_index <= '0;
       credited_wrap  <= 1'b0;
@@ -218,7 +235,7 @@ module teak_link_rx #(
     end
   end
 
-  always_ff @(posedge clk_free) begin
+  always_ff @(posedge credit_clk) begin
     if (rst) begin
       rx_credit <= 1'b0;
     end else begin

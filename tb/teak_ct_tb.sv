@@ -1024,10 +1024,20 @@ module teak_ct_tb;
 
   longint row_flit_from = -1;
   longint first_row_flit;
+  bit     lone_watch;
+  longint lone_flit [3];
+  longint lone_credit [3];
 
-  always @(negedge clk_root)
+  always @(negedge clk_root) begin
     if (row_flit_from >= 0 && first_row_flit < 0 && cycle >= row_flit_from && row_tx_valid != 3'b0)
       first_row_flit = cycle;
+    if (lone_watch)
+      for (int link = 0; link < 3; link++)
+        if (lone_flit[link] < 0 && col_rx_valid[link])
+          lone_flit[link] = cycle;
+        else if (lone_flit[link] >= 0 && lone_credit[link] < 0 && col_rx_credit[link])
+          lone_credit[link] = cycle;
+  end
 
   // one frame on the ingress and on all six links at once, and the cycles
   // from its header at the ingress to its first row flit
@@ -1045,9 +1055,66 @@ module teak_ct_tb;
       delay = first_row_flit - in_header_cycle[frame];
   endtask
 
+  // The column neighbours are left one credit each, so the first flit of
+  // their frame arrives alone. The credits are handed back once the dut
+  // has returned that flit's credit, and the ingress sends the frame after.
+  task automatic lone_flits(int frame, string what, output longint delay [3]);
+    int kept [3];
+    bit returned;
+
+    col_lockstep = 0;
+    @(negedge clk_root);
+    for (int link = 0; link < 3; link++) begin
+      kept[link] = neighbour_credit[link + 3] - 1;
+      neighbour_credit[link + 3] = 1;
+      lone_flit[link] = -1;
+      lone_credit[link] = -1;
+      feed_column(link, frame, cycle + 1);
+    end
+    lone_watch = 1;
+    returned = 0;
+    for (int step = 0; step < 40 && !returned; step++) begin
+      @(negedge clk_root);
+      returned = lone_credit[0] >= 0 && lone_credit[1] >= 0 && lone_credit[2] >= 0;
+    end
+    lone_watch = 0;
+    for (int link = 0; link < 3; link++) begin
+      neighbour_credit[link + 3] += kept[link];
+      delay[link] = (lone_credit[link] >= 0) ? lone_credit[link] - lone_flit[link] : -1;
+    end
+
+    send_frame(frame);
+    drain(frame + 1, what);
+  endtask
+
+  // a frame on the ingress alone, the row neighbours six cycles behind it
+  // and the column neighbours after its last word
+  task automatic ingress_alone(int frame, string what, output longint delay);
+    col_lockstep = 1;
+    row_delay = 6;
+    row_flit_from = cycle;
+    first_row_flit = -1;
+    send_frame(frame);
+    drain(frame + 1, what);
+    row_flit_from = -1;
+    row_delay = 0;
+    delay = -1;
+    if (first_row_flit >= 0 && in_header_cycle.exists(frame))
+      delay = first_row_flit - in_header_cycle[frame];
+  endtask
+
+  task automatic expect_all_returned(string what);
+    for (int link = 0; link < 6; link++)
+      expect_returned(link, $sformatf("%s, link %0d", what, link));
+  endtask
+
   task automatic test_wake_idle();
     longint wake_delay;
     longint awake_delay;
+    longint ingress_delay;
+    longint ingress_awake_delay;
+    longint lone_delay [3];
+    longint lone_awake_delay [3];
 
     start();
 
@@ -1077,20 +1144,51 @@ module teak_ct_tb;
     expect_register(8'h0B, 0, "nothing dropped");
     expect_register(8'h0C, 0, "nothing late");
 
-    // The same frame after as long a quiet time, with IDLE_COUNT at 0 so that
-    // the clocks never stop. A frame from idle waits one or two cycles for
-    // the gated branches to restart, so equal delays mean that the block
-    // never stopped.
+    // the column links wake it alone, then the ingress alone
+    wait_cycles(460);
+    lone_flits(3, "column wake", lone_delay);
+    expect_tx_frames(4, "column wake");
+    expect_credits("column wake");
+    wait_cycles(460);
+    ingress_alone(4, "ingress wake", ingress_delay);
+    expect_tx_frames(5, "ingress wake");
+    expect_credits("ingress wake");
+    expect_all_returned("from idle");
+
+    // The same steps after as long a quiet time, with IDLE_COUNT at 0 so
+    // that the clocks never stop. The wake opens the gated branch at the
+    // edge after the capture, so every delay must equal the one from idle.
     config_write(8'h07, 0);
     wait_cycles(460);
-    wake_frame(3, "no idle", awake_delay);
-    expect_tx_frames(4, "no idle");
+    wake_frame(5, "no idle", awake_delay);
+    wait_cycles(460);
+    lone_flits(6, "column links without idle", lone_awake_delay);
+    wait_cycles(460);
+    ingress_alone(7, "ingress without idle", ingress_awake_delay);
+    expect_tx_frames(8, "no idle");
+
     $display("first row flit %0d cycles after the ingress header from idle, %0d with IDLE_COUNT 0",
              wake_delay, awake_delay);
-    if (wake_delay < 0 || awake_delay < 0 || wake_delay - awake_delay < 1 || wake_delay - awake_delay > 2)
-      fail($sformatf("first row flit %0d cycles after the header from idle, %0d without idle, 1 or 2 more expected",
+    if (wake_delay < 0 || wake_delay != awake_delay)
+      fail($sformatf("first row flit %0d cycles after the header from idle, %0d without idle, equal expected",
                      wake_delay, awake_delay));
+    $display("ingress alone: first row flit %0d cycles after the header from idle, %0d with IDLE_COUNT 0",
+             ingress_delay, ingress_awake_delay);
+    if (ingress_delay < 0 || ingress_delay != ingress_awake_delay)
+      fail($sformatf("ingress alone: first row flit %0d cycles after the header from idle, %0d without idle, equal expected",
+                     ingress_delay, ingress_awake_delay));
+    for (int link = 0; link < 3; link++) begin
+      $display("col link %0d: lone flit credited after %0d cycles from idle, %0d with IDLE_COUNT 0",
+               link, lone_delay[link], lone_awake_delay[link]);
+      if (lone_delay[link] < 0 || lone_delay[link] > 12 || lone_delay[link] != lone_awake_delay[link])
+        fail($sformatf("col link %0d: lone flit credited after %0d cycles from idle, %0d without idle, equal and at most 12 expected",
+                       link, lone_delay[link], lone_awake_delay[link]));
+    end
+
     expect_credits("no idle");
+    expect_all_returned("no idle");
+    expect_register(8'h0B, 0, "nothing dropped");
+    expect_register(8'h0C, 0, "nothing late");
   endtask
 
   // ===========================================================================
@@ -1302,7 +1400,8 @@ module teak_ct_tb;
     void'($value$plusargs("rt=%d", round_trip));
     void'($value$plusargs("period_ns=%f", period_ns));
     case (test_name)
-      "workload", "dead_neighbour", "resync", "reset_phases": watchdog_ns = 400_000.0;
+      "workload", "dead_neighbour", "resync", "reset_phases",
+      "wake_idle":                                            watchdog_ns = 400_000.0;
       "round_trip":                                           watchdog_ns = 600_000.0;
       default:                                                watchdog_ns = 300_000.0;
     endcase

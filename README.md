@@ -53,7 +53,7 @@ with the run that gave each figure.
 | credit return, flit in to credit out | at most 12 cycles | 5 cycles | bench "workload" |
 | bench runs passing | 12 of 12 | 12 of 12 | `make function` |
 | line and branch coverage | 90% | passes | `make function` (coverage) |
-| mutants caught, default draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (mutants 0 and 101 survive, see below) | `make function` (mutants) |
+| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive, see below) | `make function` (mutants) |
 | mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | mutants run with `--seed 2` |
 | protocol models | pass | 6 of 6 configurations as expected | `make model` |
 | setup slack, routed, extracted, both modes | at least 0 | +1.28 ns (func, ss) | sign-off on rx64-full4 |
@@ -109,6 +109,11 @@ cases.
 * Mutant 0 of the default draw (column bank 1's write select held on after
   reset) survives. It only repeats the last write to the same address with
   the same data, which the SRAM model cannot tell apart at the pins.
+* Mutant 6 of the default draw (the idle countdown stuck above 1, so the
+  block never goes idle) survives. Since the idle clock change, a word, flit
+  or credit is handled in the same cycle from idle as with IDLE_COUNT 0, and
+  no register reports idle, so only the idle-power check can show it. Before
+  that change the wake_idle run caught it by the one-cycle wake delay.
 * Mutant 101 of the default draw (a FRAME_NEXT load held through reset)
   survives. It reloads frame 0 into registers that reset has just cleared,
   and ends at the first edge out of reset.
