@@ -977,19 +977,30 @@ a gate and its registers, since a buffer there costs 0.35 ns.
 
 The placement and global-route estimates of the flow apply the minimum-width
 figures to the lines as well (0.215 fF/um on met3), which puts the path
-0.35 ns later, at about 3.64 ns. A tree built to this budget measured
-3.9 ns at ss on those estimates, because its balancing holds every
-register to the latest one and its hubs and root buffers carry more load
-than the budget's. The budget meets the limit only with the double-width
-figures, which only the extracted layout shows, so the tree is judged on the
-routed, extracted layout. The load of the SRAM clock pins comes from the
-typical-only model, so the clk_half figures are estimates (est.).
+0.35 ns later, at about 3.64 ns. A tree built to this budget, with leaf
+gates cloned by region and lines balanced by their tap points instead of
+delay cells, measured 3.9 ns at ss on those estimates, but its skew was
+1.0 to 1.5 ns at ss against the 0.6 ns limit, because sizing slows a
+lightly loaded buffer at ss by 0.15 ns at most and the tap moves were set
+on placement parasitics (run record ``runs/clock_tree_clones.rst``). It was
+not adopted. The flow keeps the tree of leaf clusters, taps and lines
+balanced by delay cells, whose eight stages put the registers 4.8 to 5.2 ns
+after the pin at ss on placement estimates, so the insertion limit is
+missed and stays listed as open. The load of the SRAM clock pins comes
+from the typical-only model, so the clk_half figures are estimates (est.).
 
 The idle and divide enables launch from clk_root registers at the full
-insertion of about 3.3 ns and are captured at the root gates about 0.4 ns
-after the pin, so the gating check loses the insertion below the gate. With
-about 1 ns of clock-to-output and logic, the gate setup and 0.4 ns of
-uncertainty, it keeps about 8.5 ns of slack in the 13.333 ns period.
+insertion, about 5.2 ns at ss with the flow's tree, and are captured at the
+root gates about 0.4 ns after the pin, so the gating check loses the
+insertion below the gate. With about 1 ns of clock-to-output and logic, the
+gate setup and 0.4 ns of uncertainty, it keeps about 6.5 ns of slack in the
+13.333 ns period. The wake enable of ``u_gate_root`` launches from the input
+registers at the same insertion and passes a seven-input OR beside the root
+cluster after up to 3 mm of wire, so it arrives about 8.5 to 11 ns after
+the pin edge against about 13.2 ns, which leaves 2 to 4.5 ns. The data gates
+opened by a port valid lead their registers by about 0.6 ns, which leaves
+about 4.5 ns after the 7.3 ns link input delay and about 6 ns after the
+5.3 ns ingress input delay.
 
 ---------------------
 13. Verification plan
