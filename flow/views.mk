@@ -135,5 +135,8 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 VIEWS_CHECKS     ?= build/checks
 VIEWS_PYTHON     ?= python3
 
+VIEWS_SIGNOFF    ?= build/signoff/report.json
+
 handoff-tables:
-	$(VIEWS_PYTHON) scripts/handoff_tables.py --flow $(VIEWS_FLOW) --checks $(VIEWS_CHECKS) --threads $(VIEWS_THREADS)
+	$(VIEWS_PYTHON) scripts/handoff_tables.py --flow $(VIEWS_FLOW) --checks $(VIEWS_CHECKS) --threads $(VIEWS_THREADS) \
+	    $(if $(VIEWS_SIGNOFF),--signoff $(VIEWS_SIGNOFF))
