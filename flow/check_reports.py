@@ -23,7 +23,17 @@ def setup_warnings(lines):
             warnings[-1][1].append(line.strip())
         elif section == "clock_sources" and line.strip():
             sources.add(line.strip())
-    return [(text, items) for text, items in warnings if not items or set(items) - sources]
+    # Spare flops have their clock tied low on purpose.
+    spare = re.compile(r"spare\d+_\w+/CLK$")
+    kept = []
+    for text, items in warnings:
+        if "unclocked" in text:
+            items = [item for item in items if not spare.match(item)]
+            if not items:
+                continue
+        if not items or set(items) - sources:
+            kept.append((text, items))
+    return kept
 
 
 def check(path):

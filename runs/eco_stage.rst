@@ -58,4 +58,42 @@ resized 868 cells and added 117 buffers and 321 hold buffers.
   endpoints and the bf_clk shift hold at -0.01 ns (-0.15 before). The line
   nets are plain signal nets made by the tree script, so the ECO did not
   hold them, and design_is_routed did not see the opens. The stage is kept
-  as ``make eco`` but not run by ``make signoff``.
+  as ``make eco`` but not run by ``make signoff``. Section 4 gives the
+  second version.
+
+4. Second version of the stage
+------------------------------
+
+The stage was rewritten after the trials above (commits 3d675b0 to
+f610a9a). It reads sign-off's own extraction of the routed layout, one
+SPEF a corner, holds every net of the clock network from the clock ports
+down to the register pins, keeps registers, clock gates and clock buffers
+from being resized by their masters (a do-not-touch register refused a
+hold buffer at its data pin, RSZ-3006), stops if a clock net would be
+rerouted, and ends with a sign-off run of parasitics, routing, electrical
+and slack that must route whole (``flow/eco_gate.py``).
+
+=============================  ==========================================================
+Trial                          Result
+=============================  ==========================================================
+rx64-full4, repair only        303 resizes and 172 buffers for slew and load, 98 hold
+                               buffers; 573 cells changed, no clock net touched
+rx64-full4, whole stage        detailed route to 0 violations and antenna-clean, 58
+(3 threads)                    minutes; the gate then failed: 8 clock line nets open
+                               (for example ``clk_free_line3_35315``, whose repeater
+                               output on li1 does not reach the next repeater) with 8
+                               Min_Area violations on met3 and met4 on those nets;
+                               slew at ss over on 1,120 pins (worst 2.76 ns on
+                               ``u_row_rx2/wire8649``), hold at ff -0.022 ns
+rx64-final, whole stage        detailed route to 0 violations, then five antenna rounds
+(8 threads, in make signoff)   with one violation left after each; the stage stopped
+                               on it ("the ECO left antenna violations")
+=============================  ==========================================================
+
+The router rerouted clock line nets that the stage had neither changed nor
+released, in the rounds that clear the violations of neighbouring nets,
+and left them open. Holding the nets does not stop it. The stage is
+therefore kept as ``make eco`` and ``make signoff`` signs off the routed
+result without it. The next step is a metal-only patch routed in a
+scratch session with the clock nets made special, as the detailed router
+then cannot move them.
