@@ -53,11 +53,13 @@ include scripts/checks.mk
 #  Sign-off
 # ======================================================================
 # Every result from the checkout to GDS, the hand-off views, then the whole
-# sign-off and the own checks. The integration tables are written even
-# when a check misses, and the target then fails. The ECO stage is left
+# sign-off and the own checks. The checks and integration tables are
+# written even when the sign-off or a check fails, and the target then fails. The ECO stage is left
 # out until it ends clean (runs/eco_stage.rst). It takes hours, so it runs
 # outside CI.
 signoff: finish
 	$(MAKE) views
-	signoff run $(CONFIG) --out build/signoff
-	$(MAKE) -k checks; status=$$?; $(MAKE) handoff-tables && exit $$status
+	signoff run $(CONFIG) --out build/signoff; status=$$?; \
+	    $(MAKE) -k checks || status=1; \
+	    $(MAKE) handoff-tables || status=1; \
+	    exit $$status

@@ -175,6 +175,46 @@ taps and fill, and cells are cells without taps and fill.
      - 0
      - 586,913
      - 37,906
+   * - rx64-outline1
+     - commit 5b8a8b6: 46% outline (50 um gaps), read-data buffers, spare cells, hold margin 0.1
+     - 5_1_grt, stopped
+     - -2.15 before repair, +0.54 after (tree stage)
+     - not read
+     - 3,790 hold buffers at the tree stage
+     - not converging after 100 extra iterations
+     - not routed
+     - not read
+     - not read
+   * - rx64-outline2
+     - commit a56f017: hold margin 0.05, spare supplies
+     - 5_1_grt, stopped
+     - +0.69 (tree stage)
+     - not read
+     - 2,207 hold buffers at the tree stage
+     - 270 edges in a probe route (met2 224), gap between row banks 1 and 2
+     - not routed
+     - not read
+     - not read
+   * - rx64-outline3
+     - commits a583f38 and 1387d4d: 60 um gaps, 10 um side channels, idle clock change
+     - 5_1_grt
+     - +0.75 (tree stage)
+     - not read
+     - 1,455 hold buffers at the tree stage, 101 at global route
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - rx64-final
+     - clean clone of b956e89 (make signoff), signed off as of df67ccc
+     - 6_final, GDS, whole sign-off, release run
+     - +1.37 (sign-off, ss)
+     - 0.00
+     - -0.020 at ff, 1 port; -0.014 bf_clk in shift at ff (sign-off)
+     - 0
+     - 0
+     - 587,485
+     - 39,952 placed
 
 2. Records
 ==========
@@ -195,7 +235,12 @@ The runs that decided something are described in their own records:
 - rx64_full4_signoff.rst: the second run to GDS, its whole sign-off and
   the own checks.
 - eco_stage.rst: trials of the scripted ECO stage.
+- outline_runs.rst: the 46% outline and the bank gaps.
+- clock_tree_clones.rst: the fourth clock tree attempt, with cloned leaf
+  gates.
+- rx64_final_signoff.rst: the final run, its whole sign-off, the own
+  checks and the release run.
 
-signoff.csv holds the main figures of the sign-off run of rx64-full4, as
-written by ``signoff run signoff/teak_ct.toml -D flow=build/flow_full4
---record``; the sign-off's record check holds later runs to them.
+signoff.csv holds the main figures of the sign-off of rx64-final, as
+written by ``signoff run signoff/teak_ct.toml --record`` in the clone of
+that run; the sign-off's record check holds later runs to them.

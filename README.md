@@ -10,7 +10,7 @@ beamformer. The block is one flat level, `teak_ct`, in sky130hd with eight
 
 ![layout](runs/layout.png)
 
-The picture shows the GDS of run rx64-full4: the row banks along the north edge, the column banks along the south edge, the logic between them and in the two channels, and fill in the rest of the rows.
+The picture shows the GDS of run rx64-final: the row banks along the north edge, the column banks along the south edge, the logic between them and in the two channels, and fill in the rest of the rows.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review table in
@@ -19,27 +19,37 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-The block is routed at full size and has a GDS. The whole sign-off has
-run in both modes on the routed database of run rx64-full4
-(runs/rx64_full4_signoff.rst): drc, lvs, routing, antenna, equivalence,
-gate-level bench, crossings, clocks, power and IR drop pass, and the
-verdict is SIGNOFF FAIL on slack, electrical and record. The design is
-**not signed off**. Every miss, and every miss of the project's own
-checks, stands in `signoff/pending` with its figure. A scripted ECO stage
-(`make eco`, runs/eco_stage.rst) repairs slew, load and hold on the routed
-database and makes the GDS again. On rx64-full4 it ran to its end, but
-left five clock line nets open, so it is not part of `make signoff`, and
-the reference result stays rx64-full4 (runs/eco_stage.rst).
+The block is **not signed off**. Release 1.0 is the routed result of run
+rx64-final: a clean clone of commit b956e89 built to GDS by `make signoff`,
+signed off as of commit df67ccc (runs/rx64_final_signoff.rst). The whole
+sign-off passes 25 checks, drc, lvs, routing, equivalence, the gate-level
+bench, crossings, clocks, power, IR drop and goals among them, and its
+verdict is SIGNOFF FAIL on antenna (3 nets into SRAM pins), with slack (one
+input port -0.020 ns at ff, bf_clk in shift -0.014 ns at ff) and electrical
+(1,219 slews over 0.75 ns at ss) open. The release run with `--release`
+is recorded in runs/rx64_final_signoff.rst. Every miss, and every miss of
+the project's own checks, stands in `signoff/pending` with its figure and
+cause.
 
-RTL freeze is declared at commit b6411d5 (RX_DEPTH 64). The specification,
-section 12.8, states the outline. Later RTL changes need a reason from a
-report, a review or a failing test. One change has been made since, in
-commit bd85b62: the gate-level bench from all-ones starts showed bf_clk at
-the clk_root rate in the first cycles of reset, so the raw rst_n now also
-holds the bf_clk gate's enable low. It adds one AND gate.
+Closed since rx64-full4: the 46% outline within the specification's die
+area, idle power (3.6% of full load, estimate), the SRAM read-data loads,
+most of the port and bf_clk hold misses, and the functional clock skew.
+Open: clock insertion at ss (5.23 ns against 3.5 ns after four tree
+attempts), scan_clk skew in shift, slews at ss, the antenna misses, the
+same-clock hold of the own crossing table on the flow's extraction, and
+the ECO stage, which stopped with one antenna violation left and is not
+part of `make signoff` (runs/eco_stage.rst).
 
-The layout figures come from run rx64-full4 (commit 30dc43a). The bench,
-coverage and mutant figures come from the same RTL.
+RTL freeze is declared at commit b6411d5 (RX_DEPTH 64). Two changes have
+been made since, each for a report: commit bd85b62 (the gate-level bench
+from all-ones starts showed bf_clk at the clk_root rate in reset, so the raw
+rst_n also holds the bf_clk gate's enable low), and commit 1387d4d (idle
+power was 18.1% of full load on rx64-full4, so the receive buffers stop
+with the gated branch, which opens on the input valid bits; the plan
+change was reviewed first, review rows I1 to I9).
+
+The layout figures come from run rx64-final. The bench, coverage and
+mutant figures come from the same RTL.
 
 ## Targets and results
 
@@ -53,26 +63,28 @@ with the run that gave each figure.
 | credit return, flit in to credit out | at most 12 cycles | 5 cycles | bench "workload" |
 | bench runs passing | 12 of 12 | 12 of 12 | `make function` |
 | line and branch coverage | 90% | passes | `make function` (coverage) |
-| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive, see below) | `make function` (mutants) |
-| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | mutants run with `--seed 2` |
+| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive, see below) | sign-off of rx64-final (mutants) |
+| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20, before the idle clock change (not run since) | mutants run with `--seed 2` |
 | protocol models | pass | 6 of 6 configurations as expected | `make model` |
-| setup slack, routed, extracted, both modes | at least 0 | +1.28 ns (func, ss) | sign-off on rx64-full4 |
-| hold slack, routed, every mode and corner | at least 0 | -0.025 ns at ff on 4 input ports; bf_clk output in shift -0.15 ns at ss (miss) | sign-off on rx64-full4 |
-| standard cells, final | 35,000 planned, corrected to 30,000 | 37,906 without fill and taps (11,607 flops) | runs/rx64_full4_signoff.rst |
-| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2 | sign-off goals on rx64-full4 |
-| utilization | 46% | 44.9% at the start, 48.2% placed (aspect limit binds, miss) | `make check-util` on rx64-full4 |
-| aspect ratio | 1:1 to 1.5:1 | 1.500 | `make check-floorplan` |
-| flops behind clock gates | at least 90% | 97.5% | `make check-gating` |
-| idle standard-cell power against full load | at most 15% | 18.1% (miss; estimate: RTL activity, extracted parasitics) | `make check-idle-power` on rx64-full4 |
-| crossings unconstrained | 0 | 0, worst setup +1.46 ns at ss, hold +0.04 ns at ff | `make check-crossings` on rx64-full4 |
-| scan chains | 8, every flop | 8 chains, 11,607 of 11,607 flops | `make check-scan` on rx64-full4 |
-| no control output unknown after reset | 0 | 0 | `make check-x` |
-| clock insertion from the clk_root pin | at most 3.5 ns | 5.47 ns at ss, 3.16 at tt, 2.19 at ff (miss) | `make check-clocks` on rx64-full4, extracted |
-| skew in each domain, crossing match | at most 0.6 ns | skew 0.71 ns at ss (miss), 0.48 at tt; crossing match 0.51 ns at ss | `make check-clocks` on rx64-full4 |
-| global route overflow | 0 | 0 | runs/global_route_overflow.rst |
-| slew, load and fanout | Liberty and SDC limits | 2,012 pins over 0.75 ns and 6 SRAM outputs over their load at ss (miss) | sign-off on rx64-full4 |
-| static IR drop | at most 2% | 0.03% (0.55 mV; supplies fed at the met5 pins) | sign-off on rx64-full4 |
-| DRC, LVS, antennas | clean | clean | sign-off on rx64-full4 |
+| setup slack, routed, extracted, both modes | at least 0 | +1.37 ns (func, ss) | sign-off of rx64-final |
+| hold slack, routed, every mode and corner | at least 0 | -0.020 ns at ff on in_data[20]; bf_clk output in shift -0.014 ns at ff (miss) | sign-off of rx64-final |
+| standard cells, final | 35,000 planned, corrected to 30,000 | 39,952 placed cells in the sign-off count (11,623 registers) | sign-off of rx64-final |
+| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2 | sign-off goals of rx64-final |
+| die area | at most 5,861,000 um2 | 5,856,753 um2 | sign-off goals of rx64-final |
+| utilization at the start | 46% | 46.05% (49.35% placed, 50.78% final) | `make check-util` on rx64-final |
+| aspect ratio | 1:1 to 1.5:1 | 1.496 | `make check-floorplan` |
+| flops behind clock gates | at least 90% | 99.7% | `make check-gating` on rx64-final |
+| idle standard-cell power against full load | at most 15% | 3.6% (estimate: RTL activity, flow extraction) | `make check-idle-power` on rx64-final |
+| crossings unconstrained | 0 | 0; same-clock hold -0.029 ns at ss on the flow's extraction (miss); sign-off crossings pass | `make check-crossings` on rx64-final |
+| scan chains | 8, every flop | 8 chains, 11,607 of 11,607 scan flops (12 spare flops off the chains) | `make check-scan` on rx64-final |
+| no control output unknown after reset | 0 | 0 | `make check-x` on rx64-final |
+| clock insertion from the clk_root pin | at most 3.5 ns | 5.23 ns at ss (miss), 2.96 at tt, 2.04 at ff | `make check-clocks` on rx64-final |
+| skew in each domain | at most 0.6 ns | func 0.54 ns at ss; scan_clk 0.67 ns at ss in shift (miss) | `make check-clocks` on rx64-final |
+| global route overflow | 0 | 0 | rx64-final, global route |
+| slew, load and fanout | Liberty and SDC limits | 1,219 pins over 0.75 ns at ss (miss); loads pass | sign-off of rx64-final |
+| static IR drop | at most 2% | 0.03% (0.55 mV; supplies fed at the met5 pins) | sign-off of rx64-final |
+| DRC, LVS | clean | clean | sign-off of rx64-final |
+| antennas | clean | 3 nets into SRAM pins (miss) | sign-off of rx64-final |
 
 ## Tests
 
@@ -91,9 +103,11 @@ the flow through placement with its checks (`check-place`, `early`,
 | `make model` | the Murphi models of the credit link and the bank ownership (rumur, outside CI, about 75 s) |
 | `make synth floorplan place` | the flow stages, each redone when the content of its inputs changes |
 | `make cts route finish` | clock tree, routing, fill and GDS |
-| `make eco` | repair of slew, load and hold on the routed database, then fill and GDS again |
+| `make eco` | repair of slew, load and hold on the routed database, then fill and GDS again; not part of `make signoff` (runs/eco_stage.rst) |
 | `make check-x check-gating check-util check-scan check-idle-power check-crossings check-clocks` | the project's own checks |
-| `make signoff` | every result from a clean checkout to GDS, then the whole sign-off and the own checks |
+| `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC |
+| `make handoff-tables` | the generated tables of the integration notes |
+| `make signoff` | every result from a clean checkout to GDS, the views, the whole sign-off, the own checks and the tables |
 
 ## Known weaknesses
 
