@@ -97,8 +97,23 @@ gates, and the receive buffers stop with the gated branch.
 4. Release run
 --------------
 
-``signoff run signoff/teak_ct.toml --release`` ran in the same clone after
-the record run. Its verdict is given in the README.
+``signoff run signoff/teak_ct.toml --record`` and then ``signoff run
+signoff/teak_ct.toml --release`` ran in the same clone, each on its own
+output folder (18.6 minutes for the release run). Under the release bars an
+open item fails, and the record now passes:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+   FAIL  slack        32 of 36 items passed
+   FAIL  antenna      0 of 1 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF FAIL teak_ct (not signed off): 26 passed; failed: antenna, slack, electrical;
+   not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check was not applicable in the clone, which has no copy of the
+lock beside it; ``signoff lock`` passes in the working checkout. The
+mutants were not run with ``--seed 2`` after the idle clock change.
 
 5. Open items
 -------------

@@ -27,7 +27,8 @@ bench, crossings, clocks, power, IR drop and goals among them, and its
 verdict is SIGNOFF FAIL on antenna (3 nets into SRAM pins), with slack (one
 input port -0.020 ns at ff, bf_clk in shift -0.014 ns at ff) and electrical
 (1,219 slews over 0.75 ns at ss) open. The release run with `--release`
-is recorded in runs/rx64_final_signoff.rst. Every miss, and every miss of
+gave SIGNOFF FAIL with 26 checks passed and antenna, slack and electrical
+failed (runs/rx64_final_signoff.rst). Every miss, and every miss of
 the project's own checks, stands in `signoff/pending` with its figure and
 cause.
 
