@@ -39,12 +39,12 @@
       "+test=late_sources",
       "+test=reset_phases",
       "+test=reset_skew",
-      "+test=config_reads",
+      "+test=config_regs+config_reads",
       "+test=round_trip +rt=16",
       "+test=round_trip +rt=24",
-      "+test=config_regs",
       "+test=reset_traffic +seed=7",
-      "+test=resync"
+      "+test=resync",
+      "+test=silent_neighbour"
     ]
   },
   "spec": "doc/plan.rst",

@@ -403,9 +403,11 @@ below.
 6. Known weaknesses
 ---------------------
 
-The weaknesses below are known and stay open. Each was found by a run, a
-probe or by reasoning, and none is hidden by a change to the design or to
-the mutant draw.
+The weaknesses below are known. Each was found by a run, a probe or by
+reasoning, and none is hidden by a change to the design or to the mutant
+draw. A row whose status names a run was closed by a testbench check, and
+the others stay open. Mutant numbers are those of the default draw or of
+the draw ``--seed 2``, as the row states.
 
 .. list-table::
    :header-rows: 1
@@ -417,11 +419,18 @@ the mutant draw.
      - Status
    * - W1
      - A column neighbour that keeps returning credits but sends nothing is
-       never marked down. Every frame then waits COL_DEADLINE, and the
-       output falls to about 57% of the required rate until the host
-       disables the link by LINK_DISABLE (row S3).
-     - reasoning, ``model/bank.m``
-     - open; no testbench run drives a silent but live column neighbour
+       never marked down. Its column bank is closed late at COL_DEADLINE in
+       every frame, zero-filled and flagged, and the output falls to 0.7022
+       words per clk_quarter cycle until the host disables the link by
+       LINK_DISABLE (row S3). The live column neighbours then wait 1,029
+       cycles for credit in every frame, against a LINK_TIMEOUT of 1,028,
+       where the Teak-CT Specification, section 12.5, gives 886 cycles for
+       a single late frame. A neighbour of this design may therefore mark
+       its link down.
+     - reasoning, ``model/bank.m``, "silent_neighbour"
+     - open; the "silent_neighbour" run checks the late close, zero fill
+       and flags of every frame and the data of every other source, and
+       reports the rate and the wait
    * - W2
      - The idle-power figure propagates activity from the 1,689 pins that the
        RTL workload run names, through the rest of the netlist, and the SRAM
@@ -452,3 +461,49 @@ the mutant draw.
        run caught it by the wake delay of the earlier design.
      - mutants, default draw
      - survives; only the idle-power check shows its effect
+   * - W6
+     - Mutant 11 of the draw ``--seed 2`` lets idle ignore the receivers'
+       busy bits. The only receiver state that no other busy bit covers for
+       more than a cycle is the first flit of a word waiting for its second.
+       That flit wakes the block in the same cycle as with IDLE_COUNT 0, so
+       no pin sequence shows the mutant. A probe with IDLE_COUNT at 2 and
+       column flits held back for 60 and 200 cycles gave the same pins as
+       the design.
+     - mutants, draw ``--seed 2``
+     - survives; no test can catch it at the pins
+   * - W7
+     - Mutant 24 of the draw ``--seed 2`` inverts word_valid in the busy bit
+       of row receiver 1, which then reads busy whenever it holds no word,
+       so the block never goes idle. As for W5, no pin sequence shows it.
+       The probe of W6 gave the same pins with the root clock gate never
+       closed.
+     - mutants, draw ``--seed 2``
+     - survives; only the idle-power check shows its effect
+   * - W8
+     - Mutant 90 of the draw ``--seed 2`` drops link_down from the word drop
+       term of row transmitter 2. In the cycle in which that link goes down
+       with a full queue, the transmitter holds its input ready low once
+       more, and the ingress resumes one cycle later.
+     - mutants, draw ``--seed 2``
+     - caught by "dead_neighbour", which expects the ingress to resume
+       exactly LINK_TIMEOUT + 6 cycles (1,034) after the last flit to the
+       later dead row neighbour, where it allowed 1,028 to 1,052 before
+   * - W9
+     - Mutant 94 of the draw ``--seed 2`` holds open the clock gate of the
+       timeout counter of row link 0. The counter then also steps in the
+       first cycle after a stall, so a stall of LINK_TIMEOUT + 1 cycles
+       marks the link down, one cycle early.
+     - mutants, draw ``--seed 2``
+     - caught by "reset_traffic", which holds the credits of row neighbour
+       0 back for LINK_TIMEOUT + 1 cycles and expects the link to stay up;
+       a probe one cycle longer marks it down
+   * - W10
+     - Mutant 102 of the draw ``--seed 2`` holds the in_ready of column
+       transmitter 1 high while its queue is full. The column transmitters'
+       in_ready is not connected, and inside it only gates the drop
+       decision for a header offered into a full queue. The scheduler
+       issues a word only when every live column transmitter has room for
+       it and for the words in its pipeline, so no header meets a full
+       queue and no pin sequence shows the mutant.
+     - mutants, draw ``--seed 2``
+     - survives; no test can catch it at the pins

@@ -990,15 +990,16 @@ module teak_ct_tb;
       fail($sformatf("LINK_DOWN reads %02h, %02h expected", value, down_links));
     expect_full_rate(8, 12, "after the links went down");
 
-    // The splitter waits on the dead row links until both time out, and
-    // then the ingress resumes within a few register stages.
+    // The splitter waits on the dead row links until both time out. The
+    // later one goes down LINK_TIMEOUT + 2 cycles after its last flit, and
+    // in_ready rises four cycles after that.
     last_flit = (last_tx_flit[row_link] > last_tx_flit[other_row_link]) ?
                 last_tx_flit[row_link] : last_tx_flit[other_row_link];
     $display("ingress resumed %0d cycles after the last flit to a dead row neighbour",
              stall_end - last_flit);
-    if (stall_end - last_flit < 1028 || stall_end - last_flit > 1028 + 24)
-      fail($sformatf("ingress resumed %0d cycles after the last flit to a dead row neighbour, %0d to %0d expected",
-                     stall_end - last_flit, 1028, 1028 + 24));
+    if (stall_end - last_flit != LINK_TIMEOUT + 6)
+      fail($sformatf("ingress resumed %0d cycles after the last flit to a dead row neighbour, %0d expected",
+                     stall_end - last_flit, LINK_TIMEOUT + 6));
 
     // frame 14 dropped, frames 13 and 15 either way, frame 16 sent
     if (tx_frame[disabled_link + 3] != 17 || tx_frames_seen[disabled_link + 3] < 14 ||
@@ -1016,6 +1017,83 @@ module teak_ct_tb;
                      header_slot[16] - header_slot[13], 3 * (FRAME_WORDS + 1) + 3));
     expect_credits("dead neighbours");
     expect_no_timeout("dead neighbours");
+  endtask
+
+  // ===========================================================================
+  // Silent column neighbour
+  // ===========================================================================
+
+  localparam int SILENT_FRAMES = 10;
+
+  int  col_flits_out;
+  real col_frame_end [int];
+
+  always @(negedge clk_root)
+    if (!in_reset && col_tx_valid[0]) begin
+      col_flits_out++;
+      if (col_flits_out % FRAME_FLITS == 0)
+        col_frame_end[col_flits_out / FRAME_FLITS - 1] = $realtime;
+    end
+
+  // Column neighbour 1 keeps its link up and returns every credit, but never
+  // sends a frame. Its column bank closes late in every frame, and no link
+  // goes down.
+  task automatic test_silent_neighbour();
+    int  silent_link = 1;
+    int  longest_wait = 0;
+    real timed_from;
+    real delay;
+    real in_rate;
+    real out_rate;
+
+    start();
+    col_flits_out = 0;
+    col_frame_end.delete();
+    silent_first[silent_link + 3] = 0;
+    silent_last[silent_link + 3] = SILENT_FRAMES;
+    dead_col_link = silent_link;
+    dead_col_frame = 0;
+
+    send_frames(0, SILENT_FRAMES);
+    wait_ingress_empty(2 * SILENT_FRAMES * FRAME_PERIOD + 4000, "silent column neighbour");
+    wait_output(SILENT_FRAMES, 4 * FRAME_PERIOD + 2000, "silent column neighbour");
+    wait_cycles(2 * round_trip + 60);
+    expect_tx_frames(SILENT_FRAMES, "silent column neighbour");
+
+    // Column bank 0 closes with the last column flit of the scheduler. The
+    // group times a frame from that close, or from the output header of the
+    // frame before if that comes later, and the silent bank is closed
+    // COL_DEADLINE after it. The header follows within four clk_quarter slots.
+    for (int frame = 0; frame < SILENT_FRAMES; frame++) begin
+      if (!col_frame_end.exists(frame) || !header_time.exists(frame)) begin
+        fail($sformatf("silent column neighbour: frame %0d not seen on the column link and the output", frame));
+        continue;
+      end
+      timed_from = col_frame_end[frame];
+      if (frame > 0 && header_time.exists(frame - 1) && header_time[frame - 1] > timed_from)
+        timed_from = header_time[frame - 1];
+      delay = (header_time[frame] - timed_from) / period_ns;
+      $display("frame %0d: output header %0.1f cycles after the column group began to time it",
+               frame, delay);
+      if (delay < real'(COL_DEADLINE) || delay > real'(COL_DEADLINE + 16))
+        fail($sformatf("frame %0d: output header %0.1f cycles after the column group began to time it, %0d to %0d expected",
+                       frame, delay, COL_DEADLINE, COL_DEADLINE + 16));
+    end
+
+    rates(2, SILENT_FRAMES - 1, in_rate, out_rate);
+    $display("silent column neighbour: frames 2 to %0d, %0.4f words out per clk_quarter cycle",
+             SILENT_FRAMES - 1, out_rate);
+    for (int link = 0; link < 6; link++)
+      if (neighbour_wait_max[link] > longest_wait)
+        longest_wait = neighbour_wait_max[link];
+    $display("silent column neighbour: live neighbours waited at most %0d cycles for credit",
+             longest_wait);
+
+    expect_register(8'h0C, SILENT_FRAMES, "LATE_COUNT, one half of each frame");
+    expect_register(8'h0B, 0, "nothing dropped");
+    expect_register(8'h0A, SILENT_FRAMES, "FRAME_COUNT");
+    expect_register(8'h03, 0, "LINK_DOWN with a silent column neighbour");
+    expect_credits("silent column neighbour");
   endtask
 
   // ===========================================================================
@@ -1257,9 +1335,30 @@ module teak_ct_tb;
     return (random_state >> 8) % limit;
   endfunction
 
+  // Holds the neighbour's credits back for "cycles" cycles from the next
+  // pulse on, and gives the cycles between the flits on either side.
+  task automatic hold_row_credits(int link, int cycles, output longint gap);
+    longint last_flit = -1;
+    @(negedge clk_root);
+    while (!row_tx_credit[link])
+      @(negedge clk_root);
+    hold_credits[link] = 1;
+    for (int step = 0; step < cycles; step++) begin
+      @(negedge clk_root);
+      if (row_tx_valid[link])
+        last_flit = cycle;
+    end
+    hold_credits[link] = 0;
+    do
+      @(negedge clk_root);
+    while (!row_tx_valid[link]);
+    gap = cycle - last_flit;
+  endtask
+
   task automatic test_reset_traffic();
-    int offset;
-    int phase;
+    int     offset;
+    int     phase;
+    longint credit_gap;
 
     random_state = seed;
     start();
@@ -1318,6 +1417,17 @@ module teak_ct_tb;
     disable_last[0] = 5;
     for (int frame = 3; frame <= 4; frame++)
       row_kept[frame * 8 + wrap4(chip_col + 1)] = 0;
+
+    // Row neighbour 0 keeps its credits back for LINK_TIMEOUT + 1 cycles
+    // after one pulse, in the middle of frame 1. Its transmitter then waits
+    // that long with a full queue, one cycle short of the timeout.
+    while (!in_header_cycle.exists(1) || cycle < in_header_cycle[1] + 300)
+      wait_cycles(1);
+    hold_row_credits(0, LINK_TIMEOUT + 1, credit_gap);
+    $display("row link 0: flits %0d cycles apart around the held credit", credit_gap);
+    if (credit_gap != LINK_TIMEOUT + 2)
+      fail($sformatf("row link 0: flits %0d cycles apart around the held credit, %0d expected",
+                     credit_gap, LINK_TIMEOUT + 2));
 
     drain(7, "after reset in traffic");
     for (int link = 1; link < 6; link++)
@@ -1394,37 +1504,63 @@ module teak_ct_tb;
     $finish;
   endtask
 
+  // Tests joined by "+" run one after another in one run, each from its own
+  // reset, because the bench is held to twelve runs.
+  string tests [$];
+
+  function automatic void split_tests();
+    int from = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name.getc(index) == "+") begin
+        tests.push_back(test_name.substr(from, index - 1));
+        from = index + 1;
+      end
+  endfunction
+
+  function automatic real test_watchdog_ns(string name);
+    case (name)
+      "workload", "dead_neighbour", "resync", "reset_phases",
+      "wake_idle", "silent_neighbour":                        return 400_000.0;
+      "round_trip":                                           return 600_000.0;
+      default:                                                return 300_000.0;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":         test_workload();
+      "dead_neighbour":   test_dead_neighbour();
+      "wake_idle":        test_wake_idle();
+      "late_sources":     test_late_sources();
+      "reset_phases":     test_reset_phases();
+      "reset_skew":       test_reset_skew();
+      "config_reads":     test_config_reads();
+      "round_trip":       test_round_trip();
+      "config_regs":      test_config_regs();
+      "reset_traffic":    test_reset_traffic();
+      "resync":           test_resync();
+      "silent_neighbour": test_silent_neighbour();
+      default:            fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("rt=%d", round_trip));
     void'($value$plusargs("period_ns=%f", period_ns));
-    case (test_name)
-      "workload", "dead_neighbour", "resync", "reset_phases",
-      "wake_idle":                                            watchdog_ns = 400_000.0;
-      "round_trip":                                           watchdog_ns = 600_000.0;
-      default:                                                watchdog_ns = 300_000.0;
-    endcase
+    split_tests();
+    watchdog_ns = 0.0;
+    foreach (tests[index])
+      watchdog_ns += test_watchdog_ns(tests[index]);
     for (int link = 0; link < 6; link++)
       skew[link] = 0;
     rst_n = 0;
     in_reset = 1;
     wait_cycles(2);
 
-    case (test_name)
-      "workload":       test_workload();
-      "dead_neighbour": test_dead_neighbour();
-      "wake_idle":      test_wake_idle();
-      "late_sources":   test_late_sources();
-      "reset_phases":   test_reset_phases();
-      "reset_skew":     test_reset_skew();
-      "config_reads":   test_config_reads();
-      "round_trip":     test_round_trip();
-      "config_regs":    test_config_regs();
-      "reset_traffic":  test_reset_traffic();
-      "resync":         test_resync();
-      default:          fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[index])
+      run_test(tests[index]);
     finish_run();
   end
 

@@ -13,6 +13,8 @@ package teak_tb_pkg;
   localparam int SEGMENT      = 64;
   localparam int RX_DEPTH     = 64;     // the dut's receive buffer, default of its parameter
   localparam int POOL         = 32;     // receive buffer of a neighbour chip
+  localparam int LINK_TIMEOUT = 1028;   // reset values of the registers
+  localparam int COL_DEADLINE = 1400;
   localparam int NO_FRAME     = -1;
 
   // ===========================================================================

@@ -64,8 +64,8 @@ with the run that gave each figure.
 | credit return, flit in to credit out | at most 12 cycles | 5 cycles | bench "workload" |
 | bench runs passing | 12 of 12 | 12 of 12 | `make function` |
 | line and branch coverage | 90% | passes | `make function` (coverage) |
-| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive, see below) | sign-off of rx64-final (mutants) |
-| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20, before the idle clock change (not run since) | mutants run with `--seed 2` |
+| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive, see below) | `make function` checks (mutants) |
+| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 11, 24 and 102 survive, see below) | mutants run with `--seed 2` |
 | protocol models | pass | 6 of 6 configurations as expected | `make model` |
 | setup slack, routed, extracted, both modes | at least 0 | +1.37 ns (func, ss) | sign-off of rx64-final |
 | hold slack, routed, every mode and corner | at least 0 | -0.020 ns at ff on in_data[20]; bf_clk output in shift -0.014 ns at ff (miss) | sign-off of rx64-final |
@@ -96,7 +96,9 @@ The test command, run by `.ci/run`, is
 It runs, side by side, `signoff run signoff/teak_ct.toml --only
 lock,design,bench,coverage,mutants` with the Python tests (`pytest tests`), and
 the flow through placement with its checks (`check-place`, `early`,
-`check-floorplan`). Other targets:
+`check-floorplan`). The bench holds the twelve runs that the sign-off
+allows, so the config_regs and config_reads tests share one run
+(`+test=config_regs+config_reads`), each from its own reset. Other targets:
 
 | target | what it does |
 |---|---|
@@ -112,13 +114,17 @@ the flow through placement with its checks (`check-place`, `early`,
 
 ## Known weaknesses
 
-These stay open, and the review table (section 6) keeps them with their
-cases.
+These stay open, apart from the two mutants that the last item names, and
+the review table (section 6) keeps them all with their cases.
 
 * A column neighbour that keeps returning credits but sends nothing is never
-  marked down, so every frame waits COL_DEADLINE and the output falls to
-  about 57% of the rate until the host disables the link. No testbench run
-  drives it.
+  marked down. Its bank is closed late at COL_DEADLINE in every frame, and
+  the output falls to 0.7022 words per clk_quarter cycle until the host
+  disables the link. The live column neighbours then wait 1,029 cycles for
+  credit in every frame, one more than LINK_TIMEOUT, so a neighbour of this
+  design may mark its link down. The silent_neighbour run drives the case
+  and checks the late closes, the zero fill and flags, and every other
+  source.
 * The idle-power figure is an estimate. Its activity is propagated from the
   pins that the RTL workload run names, and the SRAM has a typical view only.
 * Mutant 0 of the default draw (column bank 1's write select held on after
@@ -132,6 +138,19 @@ cases.
 * Mutant 101 of the default draw (a FRAME_NEXT load held through reset)
   survives. It reloads frame 0 into registers that reset has just cleared,
   and ends at the first edge out of reset.
+* Mutants 11 and 24 of the draw `--seed 2` survive for the reason of mutant
+  6. Mutant 11 lets idle ignore the receivers' busy bits, so the block can
+  stop while a receiver waits for the second flit of a word, and that flit
+  wakes it in the same cycle. Mutant 24 keeps row receiver 1 busy, so the
+  block never goes idle.
+* Mutant 102 of the draw `--seed 2` (column transmitter 1's in_ready held
+  high on a full queue) survives. That in_ready is not connected, and the
+  scheduler never offers a word to a full column queue.
+* Mutants 90 and 94 of the draw `--seed 2` are caught since. The
+  dead_neighbour run expects the ingress to resume exactly LINK_TIMEOUT + 6
+  cycles after the last flit to a dead row neighbour, and the reset_traffic
+  run holds row neighbour 0's credits back for LINK_TIMEOUT + 1 cycles and
+  expects the link to stay up.
 
 ## Tools
 
