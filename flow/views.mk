@@ -131,12 +131,30 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 # ======================================================================
 # The crossing and idle-power tables are taken from the reports that
 # check-crossings, check-idle-power and check-gating left in VIEWS_CHECKS,
-# which must have been made from the same flow folder.
-VIEWS_CHECKS     ?= build/checks
+# which must have been made from the same flow folder. The latency table
+# is timed on sign-off's parasitics, like the checks.
+VIEWS_CHECKS     ?= $(CHECK_REPORTS)
+VIEWS_PARASITICS ?= $(CHECK_SPEF_DIR)
 VIEWS_PYTHON     ?= python3
 
 VIEWS_SIGNOFF    ?= build/signoff/report.json
+VIEWS_DOC        ?= doc/integration.rst
+
+# The tables name the run and the commit that built it, for example
+# RUN=rx64-final. The commit is read when make starts and handed down, so
+# a sign-off that runs for hours still names the checkout it began from.
+ifeq ($(origin COMMIT),undefined)
+COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
+endif
+export COMMIT
+
+ifneq ($(filter signoff handoff-tables,$(MAKECMDGOALS)),)
+ifeq ($(strip $(RUN)),)
+$(error give the run a name for the hand-off tables, for example RUN=rx64-final)
+endif
+endif
 
 handoff-tables:
 	$(VIEWS_PYTHON) scripts/handoff_tables.py --flow $(VIEWS_FLOW) --checks $(VIEWS_CHECKS) --threads $(VIEWS_THREADS) \
+	    --parasitics $(VIEWS_PARASITICS) --run "$(RUN)" --commit "$(COMMIT)" --doc $(VIEWS_DOC) \
 	    $(if $(VIEWS_SIGNOFF),--signoff $(VIEWS_SIGNOFF))

@@ -2,6 +2,8 @@
 #  check_common.py    tool runs and reports shared by the checks
 # ----------------------------------------------------------------------
 
+import functools
+import hashlib
 import os
 import re
 import subprocess
@@ -10,7 +12,8 @@ from pathlib import Path
 
 ROOT      = Path(__file__).resolve().parents[1]
 SCRIPTS   = ROOT / "scripts"
-REPORTS   = ROOT / "build" / "checks"
+REPORTS   = ROOT / os.environ.get("CHECK_REPORTS", "build/checks")
+THREADS   = os.environ.get("CHECK_THREADS", "4")
 PDK_ROOT  = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 CELLS     = PDK_ROOT / "sky130A" / "libs.ref" / "sky130_fd_sc_hd"
 SRAM_NAME = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -93,7 +96,7 @@ def run_tool(command, log, env=None, timeout=3600, cwd=ROOT):
 def openroad(script, log, env, timeout=3600):
     """Runs a Tcl script of this folder and returns its CHECK lines, split
     into fields. The script must close with 'CHECK end'."""
-    command = ["openroad", "-no_init", "-threads", "4", "-exit", str(SCRIPTS / script)]
+    command = ["openroad", "-no_init", "-threads", THREADS, "-exit", str(SCRIPTS / script)]
     lines = run_tool(command, log, env, timeout)
     records = [line.split()[1:] for line in lines if line.startswith("CHECK ")]
     if not records or records[-1] != ["end"]:
@@ -153,6 +156,16 @@ def design_env(design, top="teak_ct", corners="ss ff tt", sdc=None):
     if sdc:
         env["CHECK_SDC"] = str(Path(sdc).resolve())
     return env
+
+
+@functools.lru_cache(maxsize=None)
+def file_digest(path):
+    """The sha256 of a file, in full."""
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
 
 
 def latest(*paths):

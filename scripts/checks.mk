@@ -3,8 +3,12 @@
 # ----------------------------------------------------------------------
 
 CHECK_FLOW     ?= build/flow
+CHECK_SPEF_DIR ?= build/signoff/parasitics
 CHECK_PYTHON   ?= python3
 CHECK_FIRST     = $(firstword $(wildcard $(addprefix $(CHECK_FLOW)/,$(1))))
+
+export CHECK_REPORTS ?= build/checks
+export CHECK_THREADS ?= 4
 
 # Each check reads the latest stage that exists, picked by name, never by
 # date. A missing database reaches the script as an empty argument, and
@@ -13,9 +17,13 @@ CHECK_SYNTH_DB ?= $(call CHECK_FIRST,3_place.odb 1_synth.odb)
 CHECK_PLACE_DB ?= $(call CHECK_FIRST,3_place.odb)
 CHECK_LATEST   ?= $(call CHECK_FIRST,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)
 CHECK_TREE_DB  ?= $(call CHECK_FIRST,6_final.odb 5_route.odb 4_cts.odb)
-CHECK_SPEF     ?= $(if $(filter %6_final.odb,$(CHECK_TREE_DB)),$(call CHECK_FIRST,6_final.spef))
 CHECK_NETLIST  ?= $(call CHECK_FIRST,6_final.v 6_final.odb 5_route.odb 4_cts.odb 3_place.odb)
 CHECK_POWER_DB ?= $(call CHECK_FIRST,6_final.odb 5_route.odb 3_place.odb)
+
+# A routed database is timed on sign-off's own extraction, one SPEF a
+# corner, and never on the flow's. The script fails when a corner's file
+# is missing or the sign-off run timed another database.
+CHECK_ROUTED    = $(if $(and $(filter 5_% 6_%,$(notdir $(1))),$(CHECK_SPEF_DIR)),--parasitics $(CHECK_SPEF_DIR))
 
 .PHONY: checks check-scan check-x check-gating check-util check-idle-power check-crossings check-clocks
 
@@ -31,7 +39,7 @@ check-x:
 	$(CHECK_PYTHON) scripts/xcheck.py
 
 check-idle-power:
-	$(CHECK_PYTHON) scripts/idle_power.py $(CHECK_POWER_DB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+	$(CHECK_PYTHON) scripts/idle_power.py $(CHECK_POWER_DB) $(call CHECK_ROUTED,$(CHECK_POWER_DB))
 
 # ======================================================================
 #  Netlist and layout
@@ -47,7 +55,7 @@ check-util:
 #  Timing
 # ======================================================================
 check-crossings:
-	$(CHECK_PYTHON) scripts/crossings.py $(CHECK_LATEST) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+	$(CHECK_PYTHON) scripts/crossings.py $(CHECK_LATEST) $(call CHECK_ROUTED,$(CHECK_LATEST))
 
 check-clocks:
-	$(CHECK_PYTHON) scripts/clocks.py $(CHECK_TREE_DB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+	$(CHECK_PYTHON) scripts/clocks.py $(CHECK_TREE_DB) $(call CHECK_ROUTED,$(CHECK_TREE_DB))

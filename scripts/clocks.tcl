@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-#  clocks.tcl    clock arrivals at one corner in one mode
+#  clocks.tcl    clock arrivals and slews at one corner and mode
 # ----------------------------------------------------------------------
 
 source [file dirname [info script]]/load_timing.tcl
@@ -90,6 +90,42 @@ foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_cou
             puts "CHECK port [get_full_name [$end pin]] [get_full_name $pin]"
             break
         }
+    }
+}
+
+# ======================================================================
+#  Clock network slew
+# ======================================================================
+# The limits are read back from the timer, so that every form of
+# set_max_transition in the SDC counts as the timer holds it.
+close [file tempfile readback .sdc]
+write_sdc -no_timestamp $readback
+set stream [open $readback]
+foreach line [split [read $stream] \n] {
+    if {[string match {set_max_transition*get_clocks*} $line]} { puts "CHECK limit $line" }
+}
+close $stream
+file delete $readback
+
+proc clock_names {pin} {
+    set names [lmap clock [get_property $pin clocks] { get_name $clock }]
+    return [expr {[llength $names] ? [join $names ,] : "-"}]
+}
+
+foreach port [get_ports *] {
+    set pin [sta::get_port_pin_error port $port]
+    if {![sta::is_clock $pin]} continue
+    puts "CHECK slew port [get_full_name $pin] [get_property $pin slew_max] [clock_names $pin] 0"
+}
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] { dict set sinks [get_full_name $pin] 1 }
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} continue
+    set master [get_property $cell ref_name]
+    foreach pin [get_pins -of_objects $cell] {
+        if {![sta::is_clock $pin]} continue
+        set name [get_full_name $pin]
+        puts "CHECK slew $master $name [get_property $pin slew_max] [clock_names $pin] [dict exists $sinks $name]"
     }
 }
 puts "CHECK end"

@@ -21,12 +21,12 @@ table = check.report.with_suffix(".csv") if not args.csv else args.csv
 # clock takes the slow corner's latency at the fast one too.
 sessions = {}
 try:
-    for corner in ("ss", "ff"):
-        design, env = timing_env(args, corner)
+    plan = [(corner, *timing_env(args, corner)) for corner in ("ss", "ff")]
+    for corner, design, env in plan:
         log = check.report.with_name(f"{check.report.stem}_{corner}.log")
         records = openroad("crossings.tcl", log, env)
         if not sessions:
-            records = describe(check, design, args.sdc, records)
+            records = describe(check, design, args.sdc, records, ("ss", "ff"))
         else:
             records = [record for record in records if record[0] not in ("clocks", "parasitics")]
         sessions[corner] = records

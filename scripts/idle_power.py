@@ -8,8 +8,8 @@ import csv
 import json
 import re
 
-from check_common import ROOT, SRAM_HOME, SRAM_NAME, CELLS, Check, CheckError, need_file, run_tool, openroad
-from timing_setup import add_arguments, timing_env
+from check_common import ROOT, SRAM_HOME, SRAM_NAME, CELLS, THREADS, Check, CheckError, need_file, run_tool, openroad
+from timing_setup import add_arguments, parasitics_words, timing_env
 
 LIMIT   = 0.15
 SCOPE   = "idle_power_top/bench/dut"
@@ -45,7 +45,7 @@ def workload():
     build = work / "obj"
     run_tool(["verilator", "--binary", "--timing", "--trace", "--timescale", "1ns/1ps",
               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
-              "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-j", "4", "--Mdir", str(build),
+              "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-j", THREADS, "--Mdir", str(build),
               "--top-module", "idle_power_top", "-o", "idle_power"] + [str(path) for path in sources],
              work / "verilator.log", timeout=3600)
     vcd = work / "workload.vcd"
@@ -177,7 +177,8 @@ except CheckError as error:
 # ======================================================================
 check.say(f"design       {design}")
 check.say(f"activity     {source}")
-check.say(f"parasitics   {env['CHECK_PARASITICS']}, clocks {'propagated' if env['CHECK_PROPAGATED'] == '1' else 'ideal'}")
+check.say(f"parasitics   {parasitics_words(env['CHECK_PARASITICS'], ['tt'])}, "
+          f"clocks {'propagated' if env['CHECK_PROPAGATED'] == '1' else 'ideal'}")
 check.say("corner       tt_025C_1v80, SRAM power left out")
 check.say("The timer takes the activity of the pins named in the VCD and propagates it to the rest.")
 check.say()
