@@ -57,6 +57,11 @@ set_load 0.010 [all_outputs]
 # driver meets at ss. Its pins are held to this design limit instead.
 set_max_transition 0.750 [current_design]
 
+# The clock tree is held to the worst stage input slew of its budget at ss
+# (0.45 ns, the plan, section 12.9) with a little room, so that no stage
+# slows the next by a soft edge.
+set_max_transition -clock_path 0.500 [all_clocks]
+
 # ======================================================================
 #  Ports
 # ======================================================================

@@ -662,7 +662,19 @@ pins are sinks of the clk_half tree. The ``bf_clk`` branch runs from its own
 root gate beside that of clk_quarter, and its pin arrival is balanced with
 the clock pins of the bf output registers, so that data and clock leave the
 block together. After the tree is built, a scripted step measures each tree
-at ss and adds delay at the roots of the early ones.
+at ss and adds delay at the roots of the early ones. All four branches are
+balanced together, because in shift scan_clk reaches every register. A
+delay cell never drives another delay cell or a register, since its output
+edge is slow: each one is followed by a clkbuf_2. A leaf gate whose taps lie
+more than 700 um apart gets one more level of taps grouped within 700 um.
+
+Every net of the tree is a clock net in the database, from the clock ports
+down to the register and SRAM clock pins, and the lines and taps, which
+buf_16 cells drive, carry the double-width, double-spacing rule
+``clock_trunk`` on met3 and met4. The flow checks both after the tree,
+global route, detailed route and the final stage. The constraints hold the
+clock path to 0.5 ns of slew, the worst stage input slew of the budget in
+section 12.9 (0.45 ns at ss) with a little room.
 
 The limits on the trees are listed below. Each holds at every corner and is
 measured by the project's clock script on the routed layout.
@@ -1002,6 +1014,45 @@ opened by a port valid lead their registers by about 0.6 ns, which leaves
 about 4.5 ns after the 7.3 ns link input delay and about 6 ns after the
 5.3 ns ingress input delay.
 
+12.10 Wire length, antennas and slew margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On met1 to met4 the kit limits the ratio of a wire's side area to the gate
+area that it reaches. The limit is 400 with no diffusion on the net and
+rises with the diffusion area, to 2,609 at 0.0225 um2 and 11,600 at
+22.5 um2 (piecewise linear in the technology LEF). A net's driver brings
+its output diffusion, so a buf_4 (0.891 um2) allows a ratio of 2,956. Each
+diode_2 adds 0.435 um2, which buys only about 170 more, so a net that is
+much too long takes dozens of diodes. In rx64-final, 5,197 diodes sat on
+529 nets, and single-load nets of 0.6 to 1.3 mm behind long-wire buffers
+took up to 62 each.
+
+The cure is to keep every run short. The figures for the longest run into
+the input of a buf_4 (0.2475 um2 of gate) at a ratio of 2,956 are given
+below. A wire's side area is twice its length times the layer's thickness.
+
+=========  ===============  =====================  ==================
+Layer      Thickness (um)   Side area per um       Longest run (um)
+=========  ===============  =====================  ==================
+met3       0.8              1.6 um2                457
+met4       1.2              2.4 um2                305
+=========  ===============  =====================  ==================
+
+The slew budget at ss allows more. A buf_4 reaches 0.6 ns (the 0.75 ns
+limit less the 20% repair margin) at about 138 fF, which is 640 um of met3
+at 0.215 fF/um, and a buf_16 carries 1.9 mm. So the antenna rule sets the
+length, and repair_design cuts every net into runs of at most 300 um
+after placement (``-max_wire_length 300``). Every SRAM input also gets a
+buf_4 just outside the macro edge nearest its pin, because the macro's
+LEF gives each input only 0.06 um2 of gate, for which no diode count
+passes the rule at any useful length.
+
+Antenna diodes and detours add load after the repair at global route, so
+the repair there keeps a margin of 20% below the slew and capacitance
+limits, and the ECO stage repairs what is left on sign-off's extraction. The rise from the global-route
+estimate to sign-off's extraction is given in the run record of each
+deciding run.
+
 ---------------------
 13. Verification plan
 ---------------------
@@ -1088,21 +1139,25 @@ reset_phases           reset at the minimum length at each of the four divide co
                        no bf_clk period under 53.332 ns
 reset_skew             neighbour releases up to 48 cycles apart keep exact credit counts and
                        full link rate
-config_reads           eight reads in mid-observation, then nine, every response arrives and
-                       in_ready is held on the ninth
+config_regs and        one run, each test from its own reset: reset values, writes and reads
+config_reads           of every register, clearing counters, unmapped addresses, unknown
+                       quads and a high FRAME_NEXT value, then eight reads in mid-observation,
+                       then nine, every response arrives and in_ready is held on the ninth
 round_trip rt=16       full rate at a link round trip of 16 cycles, with a column link's
                        credits held back for 100 cycles, a column link idle after a burst
                        with an exact credit count, and a sweep of held column credits that
                        backs the local path up into the ingress
 round_trip rt=24       the same at a round trip of 24 cycles
-config_regs            reset values, writes and reads of every register, clearing counters,
-                       unmapped addresses, unknown quads and a high FRAME_NEXT value
 reset_traffic          reset in mid-traffic from a random start state (seed 7), with an access
                        in the first cycle after reset ends, a row neighbour pacing its
                        credits, and LINK_DISABLE of that backed-up row link for two frames
 resync                 a second observation after idle restarting at frame 0 after a
                        FRAME_NEXT write, idle entry waiting for initial credits, and bf_clk
                        running after the last frame while idle
+silent_neighbour       column neighbour 1 keeps its link up and returns credits but sends
+                       nothing for ten frames: each frame closes 1,400 to 1,416 cycles after
+                       its group starts timing it, that source is zero-filled and flagged
+                       late, every other source is delivered, and the output rate is reported
 =====================  ===========================================================================
 
 13.4 Other checks

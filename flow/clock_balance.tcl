@@ -46,12 +46,19 @@ proc slow_arrival {pin} {
     return $late
 }
 
-proc arrivals {terms} {
+# The early arrival is the fast corner's.
+proc fast_arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    if {$early eq "" || $early eq "INF" || $early eq "-INF"} { return "" }
+    return $early
+}
+
+proc arrivals {terms {corner slow}} {
     set found {}
     foreach term $terms {
         set pin [get_pins -quiet [pin_name $term]]
         if {$pin eq ""} continue
-        set arrival [slow_arrival $pin]
+        set arrival [${corner}_arrival $pin]
         if {$arrival ne ""} { lappend found $arrival }
     }
     return [lsort -real $found]
@@ -62,31 +69,55 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-# Delay cells by their delay at ss in front of a buf_16 input, which is
-# the heaviest pin they drive. A chain is built from the longest down to
-# the shortest. It comes within 0.1 ns of the delay asked for and never
-# exceeds the limit, so that no tree is pushed past the latest register.
+# Delay stages by their delay at ss in front of a buf_16 input, the
+# heaviest pin they drive. A delay cell never drives another delay cell or
+# a register: a clkdlybuf4s cell has a slow output edge, and in a chain
+# each one slowed the next, up to 1.1 ns of slew at ss. So each delay cell
+# is followed by a clkbuf_2, which restores the edge, and a chain in front
+# of a register or SRAM pin ends in one as well. A chain is built from the
+# longest stage down to the shortest. It comes within 0.1 ns of the delay
+# asked for and never exceeds the limit, so that no tree is pushed past
+# the latest register.
 set ::delay_cells {
-    sky130_fd_sc_hd__clkdlybuf4s50_2  1.00
-    sky130_fd_sc_hd__clkdlybuf4s25_2  0.58
-    sky130_fd_sc_hd__clkdlybuf4s15_2  0.50
+    sky130_fd_sc_hd__clkdlybuf4s50_2  1.30
+    sky130_fd_sc_hd__clkdlybuf4s25_2  0.88
+    sky130_fd_sc_hd__clkdlybuf4s15_2  0.80
     sky130_fd_sc_hd__clkbuf_2         0.30
 }
+set ::restore_cell sky130_fd_sc_hd__clkbuf_2
 set ::added 0
 
-# Places a chain of delay cells worth about delay ns, and at most limit,
+proc insert_stage {term cell x y prefix} {
+    incr ::added
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list [pin_name $term]] -location [list $x $y] \
+        -buffer_name $prefix$::added -net_name $prefix$::added]
+    return [[sta::sta_to_db_inst $buffer] findITerm A]
+}
+
+# Places a chain of delay stages worth about delay ns, and at most limit,
 # in front of one input pin, beside the pin, and returns the delay placed.
 proc delay_pin {term delay limit prefix} {
     set dbu [$::block getDbUnitsPerMicron]
     lassign [$term getAvgXY] found x y
-    set placed 0.0
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set sink [expr {[passes_on [$term getInst]] eq "NULL"}]
+    set placed [expr {$sink ? 0.30 : 0.0}]
+    set stages {}
     foreach {cell step} $::delay_cells {
         while {$placed + $step <= min($delay + 0.1, $limit)} {
-            incr ::added
-            insert_buffer -buffer_cell $cell -load_pins [list [pin_name $term]] \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name $prefix$::added -net_name $prefix$::added
+            lappend stages $cell
             set placed [expr {$placed + $step}]
+        }
+    }
+    if {![llength $stages] && !($sink && $placed <= min($delay + 0.1, $limit))} { return 0.0 }
+    if {$sink} { set term [insert_stage $term $::restore_cell $x $y $prefix] }
+    foreach cell $stages {
+        if {$cell ne $::restore_cell} {
+            set term [insert_stage $term $cell $x $y $prefix]
+            set term [insert_stage $term $::restore_cell $x $y $prefix]
+        } else {
+            set term [insert_stage $term $cell $x $y $prefix]
         }
     }
     return $placed
@@ -107,10 +138,12 @@ report_worst_slack -max
 # Every register must arrive within window of the latest one. A subtree
 # whose earliest register is too early is delayed at its top input, as
 # far as its own latest register allows. One that cannot take the delay
-# whole is visited below, down to single registers if need be. The
-# window keeps 0.15 ns of the 0.5 ns skew budget before routing, which also
-# holds down the hold repair.
-set window 0.35
+# whole is visited below, down to single registers if need be. All four
+# branches are balanced together, because in shift scan_clk reaches every
+# register and its skew is their spread. The spread grew by about 0.3 ns
+# from placement estimates to the routed layout, so the window leaves
+# 0.35 ns of the 0.6 ns skew limit for that.
+set window 0.25
 proc balance {term floor latest} {
     set times [arrivals [sinks_below $term]]
     if {![llength $times]} return
@@ -149,7 +182,14 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 # arrival of every register, which lies about 0.3 ns after the bf
 # registers at ss, and a pin 0.1 ns after the bf registers missed that
 # hold check by 0.15 ns. The pin is brought 0.15 ns after the later of the
-# two means by delay cells in front of its port buffer.
+# two means at ss by delay stages in front of its port buffer. The line to
+# the port scales with the corner unlike the tree, and a pin set at ss
+# alone came 0.014 ns before the mean at ff, so the pin is also held
+# 0.08 ns after the mean at ff, converted to ss by the pin's own ratio.
+# With both corners loaded, a divided clock takes the slow corner's latency
+# down to its divider at ff too, so the mean at ff is taken over the
+# clk_root registers alone, and the margin allows for the window between
+# them and the rest.
 set bf_registers {}
 foreach port [$::block getBTerms] {
     if {![string match bf_data* [$port getName]] && [$port getName] ne "bf_valid"} continue
@@ -165,16 +205,29 @@ foreach root $roots {
         if {![[[$sink getInst] getMaster] isBlock]} { lappend all_registers $sink }
     }
 }
+set root_registers {}
+foreach gate {u_gate_free u_gate_root} {
+    foreach root [load_terms [[[$::block findInst u_clocks/$gate/u_cell] findITerm GCLK] getNet]] {
+        foreach sink [sinks_below $root] {
+            if {![[[$sink getInst] getMaster] isBlock]} { lappend root_registers $sink }
+        }
+    }
+}
 set bf_pin  [sta::get_port_pin_error port [get_ports bf_clk]]
 set port_buffer [[driver_of [[$::block findBTerm bf_clk] getNet]] getInst]
 for {set round 1} {$round <= 4} {incr round} {
     set target [expr {max([mean [arrivals $bf_registers]], [mean [arrivals $all_registers]]) + 0.15}]
     set gap [expr {$target - [slow_arrival $bf_pin]}]
+    set ratio [expr {[slow_arrival $bf_pin] / [fast_arrival $bf_pin]}]
+    set fast_gap [expr {[mean [arrivals $root_registers fast]] + 0.08 - [fast_arrival $bf_pin]}]
+    set gap [expr {max($gap, $fast_gap * $ratio)}]
     if {$gap < 0.05 || [delay_pin [$port_buffer findITerm A] $gap [expr {$gap + 0.3}] bf_delay] == 0.0} break
     estimate_parasitics -placement
 }
 puts [format "bf_clk pin %.3f ns, bf registers %.3f ns, all registers %.3f ns at ss" [slow_arrival $bf_pin] \
     [mean [arrivals $bf_registers]] [mean [arrivals $all_registers]]]
+puts [format "bf_clk pin %.3f ns, clk_root registers %.3f ns at ff" [fast_arrival $bf_pin] \
+    [mean [arrivals $root_registers fast]]]
 
 # The later pin eats into the bf outputs' hold at ff. Each output gets two
 # delay gates in front of its port buffer, about 0.4 ns at ff, which its
@@ -194,6 +247,14 @@ foreach port [$::block getBTerms] {
             -buffer_name $label -net_name $label
     }
 }
+
+# ======================================================================
+#  Clock net type
+# ======================================================================
+# The delay stages made new clock nets, which take the clock type so that
+# the router and the repairs treat them as clock.
+source [file join [file dirname [info script]] clock_nets.tcl]
+mark_clock_nets $::block
 
 # ======================================================================
 #  Constraints on the built tree

@@ -230,7 +230,10 @@ foreach gate {u_test_mux u_gate_free u_gate_root u_gate_half u_gate_quarter u_ga
 # sixteen, each behind a buffer at its centre. Wide groups (the packer
 # and scheduler capture, the bank writers) get one or two more levels,
 # and their gates are later hung that many levels higher in the domain
-# tree, because their own trees are that much longer.
+# tree, because their own trees are that much longer. A gate whose taps
+# lie more than 700 um apart gets one more level of taps grouped within
+# 700 um, because one buf_16 beside the gate driving taps 1.3 mm apart
+# reached 1.08 ns of slew at ss.
 set ::buffer_count 0
 set ::gate_depth [dict create]
 foreach inst [$::block getInsts] {
@@ -243,6 +246,8 @@ foreach inst [$::block getInsts] {
     while {[llength $items] > 3 || ([llength $items] > 1 && [span_of $items] > 250.0)} {
         if {$depth == 1} {
             set items [buffer_level $items 6 350.0 2 $::tap_cell leaf]
+        } elseif {[span_of $items] > 700.0 && [llength [set grouped [buffer_level $items 6 700.0 2 $::tap_cell leaf]]] < [llength $items]} {
+            set items $grouped
         } else {
             set items [list [drive_group $items $::tap_cell leaf[incr ::buffer_count] [item_of [$inst findITerm CLK]]]]
         }
@@ -402,6 +407,15 @@ $port_buffer setPlacementStatus PLACED
 lay_line [list [item_of [$port_buffer findITerm A]]] bf_clk_line [expr {$mid_y + 2 * 4 * $::row_height}]
 
 # ======================================================================
+#  Clock net type
+# ======================================================================
+# insert_buffer makes plain signal nets. Every net of the tree takes the
+# clock type, and the lines and taps the trunk rule, so that the router
+# and the repairs treat them as clock.
+source [file join [file dirname [info script]] clock_nets.tcl]
+mark_clock_nets $::block
+
+# ======================================================================
 #  Tree builder
 # ======================================================================
 # Every clock net is built above, because the tree builder put a root
@@ -410,7 +424,7 @@ lay_line [list [item_of [$port_buffer findITerm A]]] bf_clk_line [expr {$mid_y +
 # clock buffer already drives, and it leaves the tree unchanged
 # (CTS-0083).
 foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $::leaf_cell} break
+    if {[[$inst getMaster] getName] eq $::leaf_cell && [string match *leaf* [$inst getName]]} break
 }
 set leaf_net [[$inst findITerm X] getNet]
 set ::env(CTS_ARGS) [list \

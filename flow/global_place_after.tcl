@@ -90,6 +90,38 @@ foreach inst [$block getInsts] {
 }
 
 # ======================================================================
+#  SRAM input drivers
+# ======================================================================
+# An SRAM input has only the LEF's 0.06 um2 of gate area, so a long route
+# that ends at one broke the antenna rule on met3 whatever diodes the repair
+# gave it. Each address, data, mask and control input gets a driver just
+# outside the macro edge nearest the pin, so that the net into the macro is
+# a few microns long and the long route ends at a standard-cell gate.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin direction] ne "input"} continue
+        set term [sta::sta_to_db_pin $pin]
+        set name [[$term getMTerm] getName]
+        if {[string match clk* $name] || [$term getNet] eq "NULL"} continue
+        set box [$term getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set edges [list \
+            [list [expr {$x - [$macro xMin] / double($dbu)}] [expr {[$macro xMin] / double($dbu) - 4.0}] $y] \
+            [list [expr {[$macro xMax] / double($dbu) - $x}] [expr {[$macro xMax] / double($dbu) + 4.0}] $y] \
+            [list [expr {$y - [$macro yMin] / double($dbu)}] $x [expr {[$macro yMin] / double($dbu) - 4.0}]] \
+            [list [expr {[$macro yMax] / double($dbu) - $y}] $x [expr {[$macro yMax] / double($dbu) + 4.0}]]]
+        lassign [lindex [lsort -real -index 0 $edges] 0] distance driver_x driver_y
+        set label [regsub -all {\W} "[$inst getName]_$name" _]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list $pin] \
+            -buffer_name ${label}_driver -net_name ${label}_in \
+            -location [list $driver_x $driver_y]
+    }
+}
+
+# ======================================================================
 #  Spare cells
 # ======================================================================
 source [file join [file dirname [info script]] spare_cells.tcl]

@@ -36,3 +36,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # chase a hold miss of the bf outputs that one corner alone does not
 # show (+0.04 ns at ff). Their hold is left out until this stage ends.
 set_false_path -hold -to [get_ports {bf_data[*] bf_valid}]
+
+# ======================================================================
+#  Scan enable
+# ======================================================================
+# The SDC holds scan_en at 0, and repair_design skips a constant net, which
+# left 725 scan enable pins over the slew limit at ss in the routed block.
+# It stays free through this stage, so that the repairs buffer its tree
+# and the hold repair sees the shift paths as well.
+unset_case_analysis [get_ports scan_en]

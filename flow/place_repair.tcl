@@ -1,7 +1,22 @@
 # ----------------------------------------------------------------------
-#  place_repair.tcl    setup repair after placement buffering
+#  place_repair.tcl    wire length and setup repair after buffering
 # ----------------------------------------------------------------------
 
+# ======================================================================
+#  Wire length
+# ======================================================================
+# A long single-layer run into one gate breaks the antenna rule, and each
+# diode buys the net only about 170 of side-area ratio, so single-load
+# nets of 0.6 to 1.3 mm took up to 62 diodes. Every net is cut into runs of
+# at most 300 um, the length derived in the plan (section 12.10) from the
+# rule and the gate area of a buf_4. The scan enable tree is still free of
+# its case analysis here, so it is cut too.
+estimate_parasitics -placement
+repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 20
+
+# ======================================================================
+#  Setup
+# ======================================================================
 # Both corners are loaded, so repair_timing sees setup at ss. Hold waits
 # for the clock tree.
 set_case_analysis 0 [get_ports scan_en]

@@ -45,8 +45,8 @@ ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # As through placement, a stage is redone when the hash of its inputs or
 # of any stage before it changes, never on a file date. Every database of
 # a stage is kept.
-CTS_INPUTS     = flow/route.mk flow/clock_tree.tcl flow/clock_balance.tcl \
-                 constraints/teak_ct_func.sdc
+CTS_INPUTS     = flow/route.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_nets.tcl \
+                 flow/check_clock_nets.tcl constraints/teak_ct_func.sdc
 GRT_INPUTS     = flow/global_route_before.tcl flow/global_route_after.tcl
 ROUTE_INPUTS   = flow/route.mk
 FINISH_INPUTS  = $(FLOW_HOME)/platforms/sky130hd/config.mk
@@ -62,26 +62,39 @@ route:  $(FLOW_STAMPS)/route-$(ROUTE_KEY)
 finish: $(FLOW_STAMPS)/finish-$(FINISH_KEY)
 
 # ======================================================================
+#  Clock net check
+# ======================================================================
+# After each stage every net of the clock network must still be a clock
+# net, and the lines and taps must keep the trunk rule.
+clock_nets_check = CLOCK_NETS_DB=$(abspath $(FLOW_BUILD)/$(1)) $(FLOW_OPENROAD) -exit flow/check_clock_nets.tcl \
+                   > $(FLOW_BUILD)/reports/clock_nets_$(basename $(1)).log 2>&1 \
+                   || { tail -25 $(FLOW_BUILD)/reports/clock_nets_$(basename $(1)).log; exit 1; }
+
+# ======================================================================
 #  Stages
 # ======================================================================
 $(FLOW_STAMPS)/cts-$(CTS_KEY): | $(FLOW_STAMPS)/place-$(PLACE_KEY)
 	rm -f $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/grt-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
 	$(ROUTE_ORFS) do-4_1_cts do-4_cts
+	$(call clock_nets_check,4_cts.odb)
 	touch $@
 
 $(FLOW_STAMPS)/grt-$(GRT_KEY): | $(FLOW_STAMPS)/cts-$(CTS_KEY)
 	rm -f $(FLOW_STAMPS)/grt-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
 	$(ROUTE_ORFS) do-5_1_grt
+	$(call clock_nets_check,5_1_grt.odb)
 	touch $@
 
 $(FLOW_STAMPS)/route-$(ROUTE_KEY): | $(FLOW_STAMPS)/grt-$(GRT_KEY)
 	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
 	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call clock_nets_check,5_route.odb)
 	touch $@
 
 $(FLOW_STAMPS)/finish-$(FINISH_KEY): | $(FLOW_STAMPS)/route-$(ROUTE_KEY)
 	rm -f $(FLOW_STAMPS)/finish-*
 	$(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call clock_nets_check,6_final.odb)
 	touch $@
 
 # ======================================================================

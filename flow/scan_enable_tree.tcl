@@ -44,7 +44,7 @@ if {[llength $enable_buffer] != 1} {
     utl::error FLW 902 "Expected one scan_en input buffer, found [llength $enable_buffer]."
 }
 set enable_net    [get_nets -of_objects [get_pins -of_objects $enable_buffer -filter "direction == output"]]
-set leaves  [buffer_by_tile $enable_net 150.0 40 sky130_fd_sc_hd__buf_4 scan_en_leaf]
+set leaves  [buffer_by_tile $enable_net 150.0 24 sky130_fd_sc_hd__buf_4 scan_en_leaf]
 set regions [buffer_by_tile $enable_net 600.0 16 sky130_fd_sc_hd__buf_8 scan_en_region]
 puts "scan_en tree: $regions region and $leaves leaf buffers"
 

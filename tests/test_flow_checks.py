@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------
-#  test_flow_checks.py    placement report check on a broken report
+#  test_flow_checks.py    flow checks on planted faults
 # ----------------------------------------------------------------------
 
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -33,3 +34,15 @@ def test_eco_gate_fails_without_a_report(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert "no sign-off report" in result.stderr
+
+
+def test_clock_net_check_finds_each_planted_fault():
+    case = ROOT / "tests" / "cases" / "clock_nets_bad"
+    environment = dict(os.environ, TEAK_ROOT=str(ROOT), FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    result = subprocess.run(["openroad", "-no_init", "-exit", str(case / "clock_nets_bad.tcl")],
+                            capture_output=True, text=True, env=environment, timeout=300)
+    assert result.returncode == 0, result.stderr
+    lines = result.stdout.splitlines()
+    for expected in (case / "expected.txt").read_text().splitlines():
+        assert expected in lines, expected
+    assert len([line for line in lines if line.startswith("FAULT")]) == 2
