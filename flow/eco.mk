@@ -2,9 +2,14 @@
 #  eco.mk    repair stage on the routed database
 # ----------------------------------------------------------------------
 
-ECO_INPUTS  = flow/eco.mk flow/eco.tcl flow/eco_gate.py signoff/teak_ct.toml signoff/teak_ct.limits.toml
+ECO_INPUTS  = flow/eco.mk flow/eco_repair.tcl flow/eco_spef.py flow/eco.tcl flow/eco_route.py \
+              flow/eco_splice.py flow/eco_wires.py flow/eco_gate.py \
+              signoff/teak_ct.toml signoff/teak_ct.limits.toml
 ECO_KEY    := $(call flow_digest,$(FINISH_KEY),$(ECO_INPUTS))
 ECO_BASE    = $(FLOW_BUILD)/eco_base
+ECO_DIR     = $(FLOW_BUILD)/eco
+ECO_SPEF    = $(abspath $(FLOW_BUILD)/eco_input/parasitics)
+ECO_RUN     = $(ROUTE_ORFS) run ECO_DIR=$(abspath $(ECO_DIR))
 
 .PHONY: eco
 
@@ -12,9 +17,12 @@ eco: $(FLOW_STAMPS)/eco-$(ECO_KEY)
 
 # The routed result is kept once for each finish, so that every ECO starts
 # from it and not from an earlier ECO. Sign-off extracts it, one file a
-# corner, and the ECO repairs against those parasitics. The fill, final
-# report and GDS are then made again from the repaired database, which
-# sign-off checks for opens, slew, load and slack before the stage ends.
+# corner. Slew, load and hold are repaired in one session at ss and then
+# hold in one at ff, each on that corner's extraction alone, because with
+# both corners loaded a divided clock takes the slow latency up to its
+# divider at ff too, which shows hold misses that sign-off does not have.
+# The new and resized cells are then legalized, their nets routed in a
+# copy where every other net is special, and the wiring spliced back.
 $(FLOW_STAMPS)/eco-$(ECO_KEY): | $(FLOW_STAMPS)/finish-$(FINISH_KEY)
 	rm -f $(FLOW_STAMPS)/eco-*
 	test -f $(FLOW_STAMPS)/base-$(FINISH_KEY) || { \
@@ -23,11 +31,40 @@ $(FLOW_STAMPS)/eco-$(ECO_KEY): | $(FLOW_STAMPS)/finish-$(FINISH_KEY)
 	    cp $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/1_2_yosys.v $(ECO_BASE)/ && \
 	    cp -r $(FLOW_BUILD)/views $(ECO_BASE)/ && \
 	    rm -f $(FLOW_STAMPS)/base-* && touch $(FLOW_STAMPS)/base-$(FINISH_KEY); }
-	signoff run $(CONFIG) --only parasitics -D flow=$(ECO_BASE) --out $(FLOW_BUILD)/eco_parasitics
-	$(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_SPEF_DIR=$(abspath $(FLOW_BUILD)/eco_parasitics/parasitics)
-	$(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	signoff run $(CONFIG) --only parasitics,routing,electrical,slack -D flow=$(FLOW_BUILD) \
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	signoff run $(CONFIG) --only parasitics,antenna -D flow=$(ECO_BASE) --out $(FLOW_BUILD)/eco_input
+
+# ======================================================================
+#  Repair, one corner a session
+# ======================================================================
+	$(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_4_eco_slow \
+	    CORNERS=slow ECO_CORNER=slow ECO_INPUT=5_route_base.odb ECO_OUTPUT=eco/repair_slow.odb \
+	    ECO_SPEF=$(ECO_SPEF)/ss_100C_1v60.spef
+	python3 flow/eco_spef.py $(ECO_SPEF)/ff_n40C_1v95.spef $(ECO_DIR)/changed_nets.txt \
+	    $(ECO_DIR)/ff_n40C_1v95.spef
+	$(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_4_eco_fast \
+	    CORNERS=fast ECO_CORNER=fast ECO_INPUT=eco/repair_slow.odb ECO_OUTPUT=eco/repair_fast.odb \
+	    ECO_SPEF=$(abspath $(ECO_DIR))/ff_n40C_1v95.spef
+
+# ======================================================================
+#  Placement, routing and splice
+# ======================================================================
+# With nothing repaired, the routed input and its final views stand, or
+# are made again from it if an earlier ECO replaced them.
+	$(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_place
+	if [ -s $(ECO_DIR)/route_nets.txt ]; then \
+	    $(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco_route.py) RUN_LOG_NAME_STEM=5_4_eco_route && \
+	    $(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco_splice.py) RUN_LOG_NAME_STEM=5_4_eco_splice && \
+	    $(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; \
+	elif ! cmp -s $(FLOW_BUILD)/5_route_base.odb $(FLOW_BUILD)/5_route.odb; then \
+	    cp $(FLOW_BUILD)/5_route_base.odb $(FLOW_BUILD)/5_route.odb && \
+	    $(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; \
+	fi
+
+# ======================================================================
+#  Result
+# ======================================================================
+	signoff run $(CONFIG) --only parasitics,routing,antenna,electrical,slack -D flow=$(FLOW_BUILD) \
 	    --out $(FLOW_BUILD)/eco_check
-	python3 flow/eco_gate.py $(FLOW_BUILD)/eco_check/report.json
+	python3 flow/eco_gate.py $(FLOW_BUILD)/eco_check/report.json $(FLOW_BUILD)/eco_input/report.json
 	touch $@

@@ -1,164 +1,129 @@
 # ----------------------------------------------------------------------
-#  eco.tcl    hold, slew and load repair on the routed database
+#  eco.tcl    legalization and wire removal after the ECO repair
 # ----------------------------------------------------------------------
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_base.odb 5_route.sdc
+set work $::env(ECO_DIR)
+read_db $::env(RESULTS_DIR)/eco/repair_fast.odb
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-set_routing_layers -signal met1-met4 -clock met1-met4
 
-# ======================================================================
-#  Parasitics
-# ======================================================================
-# Sign-off's own extraction of the same layout, one file a corner.
-read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
-
-# With both corners loaded, bf_clk at its port takes the slow corner's
-# latency at the fast one too, which shows the bf outputs' hold as a miss
-# of 2 to 4 ns that one corner alone does not have. Their hold is set by
-# the delay gates of the clock tree stage and left out of this repair.
-set_false_path -hold -to [get_ports {bf_data[*] bf_valid}]
-
-puts "ECO before"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
-
-# ======================================================================
-#  Clock network held
-# ======================================================================
-# Every net from the clock ports down to the register clock pins stays as
-# routed. A repaired clock net moves its pins, and the router left such
-# nets open on an earlier block. Registers, clock gates and clock buffers
-# are not resized either, because a new master moves a clock pin; they
-# are held by their masters, since a do-not-touch register refuses a hold
-# buffer at its data pin (RSZ-3006).
-proc clock_fanout {net} {
-    set nets [list $net]
-    set cells {}
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach term [[lindex $nets $index] getITerms] {
-            if {[$term isOutputSignal]} continue
-            set inst [$term getInst]
-            set master [[$inst getMaster] getName]
-            if {[[$inst getMaster] isBlock]} continue
-            if {![regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|dlygate\w+|sdlclkp|dlclkp|mux2)_} $master]} continue
-            if {$inst in $cells} continue
-            lappend cells $inst
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-            }
-        }
-    }
-    return [list $nets $cells]
-}
-
-set clock_nets {}
-foreach port {clk_root scan_clk} {
-    lassign [clock_fanout [[$block findBTerm $port] getNet]] nets cells
-    set clock_nets [concat $clock_nets $nets]
-}
-foreach net $clock_nets { $net setDoNotTouch 1 }
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__edf* */sky130_fd_sc_hd__sedf*
-    */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__dlclkp* */sky130_fd_sc_hd__sdlclkp*
-    */sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv*
-    */sky130_fd_sc_hd__clkdlybuf4s*}]
-puts "ECO held: [llength $clock_nets] clock nets"
-
-# ======================================================================
-#  Repair
-# ======================================================================
 proc net_pins {net} {
     lsort [lmap term [$net getITerms] { concat [[$term getInst] getName] [[$term getMTerm] getName] }]
 }
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
+proc read_lines {path} {
+    set file [open $path]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    return $lines
 }
 
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 0.05 -verbose
+proc write_lines {path lines} {
+    set file [open $path w]
+    if {[llength $lines]} { puts $file [join $lines \n] }
+    close $file
+}
 
+# ======================================================================
+#  Input state
+# ======================================================================
+set cells_before [dict create]
+set pins_before  [dict create]
+foreach line [read_lines $work/input_state.txt] {
+    if {[lindex $line 0] eq "inst"} {
+        lassign $line kind name master x y orient
+        dict set cells_before $name [list $master $x $y]
+    } else {
+        dict set pins_before [lindex $line 1] [lindex $line 2]
+    }
+}
+set clock_nets [read_lines $work/clock_nets.txt]
+
+proc changed_cells {} {
+    set changed {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::cells_before $name]} {
+            lassign [dict get $::cells_before $name] master x y
+            if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation]} continue
+        }
+        lappend changed $inst
+    }
+    return $changed
+}
+
+proc changed_nets {} {
+    set changed [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
+            dict set changed $name $net
+        }
+    }
+    return $changed
+}
+
+# ======================================================================
+#  Nothing to repair
+# ======================================================================
+# With no new, resized or moved cell and no net changed, the routed input
+# stands as it is.
+set repaired [changed_cells]
+set touched  [changed_nets]
+puts "ECO cells added or resized: [llength $repaired], nets changed: [dict size $touched]"
+if {![llength $repaired] && ![dict size $touched]} {
+    write_lines $work/route_nets.txt {}
+    puts "ECO: nothing to repair, the routed input is passed through"
+    exit
+}
+
+# ======================================================================
+#  Legalization
+# ======================================================================
 # Only new and resized cells move. The rest are locked while the
 # legalizer runs, and placed again after it.
+remove_fillers
+set free [dict create]
+foreach inst $repaired { dict set free [$inst getName] 1 }
 set locked {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $free [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
 
-# Every net on a new, resized or moved cell is routed again, and so is
-# every net whose pins changed. A buffer that the repair removes leaves its
-# two nets merged under one wire that no longer fits its pins (DRT-1010).
-set touched [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set touched $name $net
-    }
-}
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-    }
-    incr changed
+# ======================================================================
+#  Nets to route
+# ======================================================================
+# A net is routed again if its pins changed or if one of its cells is new,
+# resized or moved. A buffer that the repair removed leaves its two nets
+# merged under one wire that no longer fits its pins (DRT-1010).
+set moved [changed_cells]
+foreach inst $moved {
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
         dict set touched [$net getName] $net
     }
 }
-set clock_touched [lmap net $clock_nets { expr {[dict exists $touched [$net getName]] ? [$net getName] : [continue]} }]
+set clock_touched [lmap name $clock_nets { expr {[dict exists $touched $name] ? $name : [continue]} }]
 if {[llength $clock_touched]} {
-    error "the ECO changed clock nets: [lrange $clock_touched 0 9]"
+    utl::error FLW 931 "The ECO would reroute clock nets: [lrange $clock_touched 0 9]"
 }
+
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO cells changed: $changed, nets rerouted: [dict size $touched]"
-global_route -end_incremental
+puts "ECO cells changed: [llength $moved], nets to route: [dict size $touched]"
+write_lines $work/route_nets.txt [dict keys $touched]
 
-# ======================================================================
-#  Detailed route and antennas
-# ======================================================================
-# Antenna repair may add a diode to a clock net, which a do-not-touch net
-# refuses (ODB-0373), so the nets are released for it.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-foreach net $clock_nets { $net setDoNotTouch 0 }
-for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-if {[check_antennas]} {
-    error "the ECO left antenna violations"
-}
-if {![design_is_routed -verbose]} {
-    error "the ECO left nets unrouted"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(RESULTS_DIR)/5_route.odb
+# The router works on a copy read from DEF, in which every other net is
+# special (flow/eco_route.py), because it moves and opens untouched nets
+# in a database that it may change.
+write_def $work/patched.def
+write_db $work/patched.odb

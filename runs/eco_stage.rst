@@ -97,3 +97,151 @@ therefore kept as ``make eco`` and ``make signoff`` signs off the routed
 result without it. The next step is a metal-only patch routed in a
 scratch session with the clock nets made special, as the detailed router
 then cannot move them.
+
+5. Third version of the stage
+-----------------------------
+
+The stage was rewritten to repair what sign-off sees and to keep the
+router off the clock network. ``make eco`` now runs the steps below on
+the kept routed result (``5_route_base.odb``).
+
+1. Sign-off extracts the input (``--only parasitics,antenna``), one SPEF
+   a corner, and records its antenna violations.
+2. ``flow/eco_repair.tcl`` at ss alone (``CORNERS=slow``) reads the ss
+   SPEF over a placement estimate, so that the nets it changes are
+   estimated and every other net keeps sign-off's parasitics. scan_en is
+   freed for ``repair_design -slew_margin 10 -cap_margin 10`` and held
+   again for ``repair_timing -hold -hold_margin 0.03``.
+3. The same script at ff alone repairs hold on the ff SPEF, from which
+   ``flow/eco_spef.py`` has dropped the nets that the ss session changed.
+   With one corner a session, a divided clock no longer takes the slow
+   latency at ff, so the repair sees the hold misses that sign-off sees.
+4. Both sessions hold every clock-network net (do-not-touch), every
+   clock cell fed by clock nets alone (do-not-touch) and the register,
+   gate and clock-buffer masters (dont_use), and stop if a clock net's
+   pins change.
+5. ``flow/eco.tcl`` compares cells and net pins with the input. With no
+   change the input is passed through and nothing is routed. Otherwise
+   fillers are removed, unchanged cells are LOCKED around
+   ``detailed_placement`` and PLACED again, and the wires of nets whose
+   pins changed or moved are destroyed before a DEF is written.
+6. ``flow/eco_route.py`` reads that DEF in a scratch session, makes every
+   other net special with its own shapes, and runs ``global_route``
+   (which routes only the unrouted nets), ``detailed_route`` and the
+   antenna loop. Held nets named by the router's markers, other than
+   clock and supply nets, are released and the scratch session starts
+   again with them, for up to three passes. It fails on any marker or
+   antenna violation left.
+7. ``flow/eco_splice.py`` copies the new wiring and any diodes into the
+   database, places fill, runs ``global_connect``, and fails if a clock
+   net's wire differs from the input, if any other net outside the routed
+   set differs, or if a routed net leaves a pin unjoined
+   (``flow/eco_wires.py``, a shape-by-shape connectivity check). On the
+   input it found 0 of 34,518 signal nets open, as sign-off did.
+8. The flow's fill, final report and GDS are made again, and
+   ``flow/eco_gate.py`` fails unless sign-off's parasitics and routing
+   pass and no antenna violation is new.
+
+The stage was run on a copy of the rx64-final build with four threads,
+by ``make eco`` with the copy's stage stamps set to the current keys (the
+flow's other stages were being changed, so their keys no longer matched
+the copy). The repair sessions reported the following lines.
+
+::
+
+    ECO slow before: slew 1219, load 0
+    [INFO RSZ-0034] Found 120 slew violations.
+    [INFO RSZ-0039] Resized 74 instances.
+    [INFO RSZ-0038] Inserted 43 buffers in 86 nets.
+    [INFO RSZ-0033] No hold violations found.
+    ECO slow after: slew 56, load 0
+    ECO fast before: slew 0, load 0
+    worst slack min -0.014
+    [INFO RSZ-0046] Found 15 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 15 hold buffers.
+    worst slack min 0.030
+    ECO cells added or resized: 132, nets changed: 116
+    ECO cells changed: 132, nets to route: 269
+
+The ss session's count of 1,219 slews before repair equals sign-off's
+count on the same layout, so the session reads sign-off's parasitics.
+The 56 slews left at ss are on clock-network nets (the clock delay cells
+of u_scheduler, for example ``leaf_delay3305265/A`` at 1.10 ns), which
+the stage holds.
+
+The scratch routing passes gave the following results.
+
+===========  ===========  ==========  ============================  ===============
+Pass         Nets routed  Iterations  Markers left                  Router time
+===========  ===========  ==========  ============================  ===============
+1            269          10          270 (118 held nets named)     5 min 13 s
+2            387          10          131 (67 held nets named)      5 min 19 s
+3            454          17 of 64    108, then 224 (stopped)       about 8 min
+===========  ===========  ==========  ============================  ===============
+
+With every other net held, the first pass stopped at a plateau of about
+240 markers in a trial of 17 iterations, 318 of 333 of them between a
+held net and a routed one, and 147 within 0.5 um of a changed cell.
+Releasing every net within 1 um of a changed cell (776 nets) raised the
+first iteration's markers from 5,784 to 23,638, so that trial was
+stopped. Holding only the clock network, with every other net routed as
+it was, stopped the router at once with DRT-0352, because the global
+router counted the existing wires as congestion. Of the 131 markers
+after pass 2, 32 lay between a clock net and a routed net, which no
+release can clear.
+
+To check the splice and the stage's own checks, pass 3 was repeated in
+a diagnostic copy of the script that writes the scratch database despite
+its markers (25 iterations, then five antenna rounds of 10 iterations,
+which added 41 diodes and ended with 388 markers and no antenna
+violation). The splice then reported the following lines in 20 s.
+
+::
+
+    ECO splice: 454 nets spliced, 41 antenna cells added
+    ECO check: 451 nets changed, all rerouted; 2609 clock nets unchanged; no open net
+
+Sign-off (``--only parasitics,routing,antenna,electrical,slack``) was run
+on that spliced layout after the flow's fill, final report and GDS. It
+uses the current SDC, which adds a 0.5 ns clock-path slew limit, so its
+slew figure is not strictly comparable with the release run. The
+figures before (sign-off of rx64-final) and after are given below.
+
+==================================  ======================  =====================
+Figure                              rx64-final              Spliced layout
+==================================  ======================  =====================
+Slew over the limit at ss           1,219 pins, 1.10 ns     180 pins, 1.074 ns
+Load over the limit                 0                       0
+Setup at ss (func), worst           +1.369 ns               +1.371 ns
+Hold at ss (func), worst            +0.050 ns               +0.138 ns
+Hold at ff (func), worst            -0.020 ns (in_data[20]) +0.018 ns
+bf_clk output hold (shift), tt/ff   -0.003 / -0.014 ns      -0.001 / -0.013 ns
+Antenna violations                  3 (SRAM pins)           the same 3
+Cells resized / added               --                      74 / 58 and 41 diodes
+Nets rerouted                       --                      454
+Opens / router rules / shorts       0 / 0 / 0               0 / 35 / 21
+==================================  ======================  =====================
+
+6. Open items
+-------------
+
+* The router does not converge with the other nets held: the three
+  passes left 270, 131 and over 100 markers, so ``make eco`` stops in
+  ``flow/eco_route.py`` and writes no result. About a quarter of the
+  markers lie against clock wires, next to new or resized cells. A fix
+  is to keep the legalizer from placing new and resized cells under
+  clock wires (a blockage over the clock shapes, for instance), which
+  was not tried.
+* The spliced layout above carries the diagnostic run's 388 router
+  markers, so it is no sign-off candidate. It served only to run the
+  splice, its checks and sign-off's figures, and ``flow/eco_gate.py``
+  fails it on routing (``eco gate: routing is fail``).
+* The bf_clk output hold in shift is on a clock net, which the stage
+  holds, and is left to the clock tree stage. The slews left at ss are
+  on clock delay and leaf nets, also held.
+* Hold at ff is repaired without the ss corner loaded, so a hold buffer
+  is not judged for setup at ss. Sign-off's setup figures cover it.
+* The pass-through branch (nothing to repair) was not run on a layout.
+* ``make signoff`` does not run ``make eco``. Once the stage ends clean,
+  the Makefile's signoff target should depend on ``eco`` instead of
+  ``finish``.

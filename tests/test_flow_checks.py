@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------
-#  test_flow_checks.py    flow checks on planted faults
+#  test_flow_checks.py    flow and ECO checks on planted faults
 # ----------------------------------------------------------------------
 
 import os
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -20,20 +21,58 @@ def test_report_check_fails_on_each_planted_fault():
     assert "bf_clk" not in result.stdout
 
 
+def run_gate(result, inputs):
+    return subprocess.run([sys.executable, str(ROOT / "flow" / "eco_gate.py"), str(result), str(inputs)],
+                          capture_output=True, text=True)
+
+
 def test_eco_gate_fails_on_an_open_net():
-    result = subprocess.run([sys.executable, str(ROOT / "flow" / "eco_gate.py"),
-                             str(ROOT / "tests" / "cases" / "eco_gate_bad" / "report.json")],
-                            capture_output=True, text=True)
+    case = ROOT / "tests" / "cases"
+    result = run_gate(case / "eco_gate_bad" / "report.json", case / "eco_gate_antenna" / "input.json")
     assert result.returncode == 1
     assert "routing is fail" in result.stderr
     assert "slack did not run" in result.stderr
 
 
 def test_eco_gate_fails_without_a_report(tmp_path):
-    result = subprocess.run([sys.executable, str(ROOT / "flow" / "eco_gate.py"), str(tmp_path / "report.json")],
-                            capture_output=True, text=True)
+    result = run_gate(tmp_path / "report.json", tmp_path / "input.json")
     assert result.returncode == 1
     assert "no sign-off report" in result.stderr
+
+
+def test_eco_gate_fails_on_a_new_antenna_violation():
+    case = ROOT / "tests" / "cases" / "eco_gate_antenna"
+    result = run_gate(case / "result.json", case / "input.json")
+    assert result.returncode == 1
+    assert "new antenna violations (2 against 1): net7702" in result.stderr
+    assert "u_row_bank3/net1948" not in result.stderr
+
+
+def test_eco_gate_passes_the_input_violations():
+    case = ROOT / "tests" / "cases" / "eco_gate_antenna"
+    result = run_gate(case / "result.json", case / "result.json")
+    assert result.returncode == 0, result.stderr
+
+
+def test_eco_spef_drops_the_changed_nets(tmp_path):
+    case = ROOT / "tests" / "cases" / "eco_spef"
+    output = tmp_path / "kept.spef"
+    result = subprocess.run([sys.executable, str(ROOT / "flow" / "eco_spef.py"), str(case / "input.spef"),
+                             str(case / "changed.txt"), str(output)], capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    nets = [line.split()[1] for line in output.read_text().splitlines() if line.startswith("*D_NET")]
+    assert nets == ["*1", "*3"]
+
+
+def test_eco_wires_find_a_planted_gap():
+    assert shutil.which("openroad"), "openroad is needed for this check"
+    case = ROOT / "tests" / "cases" / "eco_open"
+    environment = dict(os.environ, FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    result = subprocess.run(["openroad", "-python", "-exit", str(case / "wires.py")],
+                            capture_output=True, text=True, env=environment, cwd=case)
+    assert result.returncode == 0, result.stderr
+    for expected in (case / "expected.txt").read_text().splitlines():
+        assert expected in result.stdout, expected
 
 
 def test_clock_net_check_finds_each_planted_fault():
