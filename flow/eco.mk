@@ -3,13 +3,16 @@
 # ----------------------------------------------------------------------
 
 ECO_INPUTS  = flow/eco.mk flow/eco_repair.tcl flow/eco_spef.py flow/eco.tcl flow/eco_route.py \
-              flow/eco_splice.py flow/eco_wires.py flow/eco_gate.py \
+              flow/eco_splice.py flow/eco_wires.py flow/eco_gate.py flow/eco_check.py flow/eco_untapped.py \
               signoff/teak_ct.toml signoff/teak_ct.limits.toml
 ECO_KEY    := $(call flow_digest,$(FINISH_KEY),$(ECO_INPUTS))
 ECO_BASE    = $(FLOW_BUILD)/eco_base
 ECO_DIR     = $(FLOW_BUILD)/eco
 ECO_SPEF    = $(abspath $(FLOW_BUILD)/eco_input/parasitics)
-ECO_RUN     = $(ROUTE_ORFS) run ECO_DIR=$(abspath $(ECO_DIR))
+# The changed nets are routed in place (plain), or in a copy with every
+# other net held (held), which did not converge on rx64-final.
+ECO_ROUTE  ?= plain
+ECO_RUN     = $(ROUTE_ORFS) run ECO_DIR=$(abspath $(ECO_DIR)) ECO_ROUTE=$(ECO_ROUTE)
 
 .PHONY: eco
 
@@ -32,7 +35,9 @@ $(FLOW_STAMPS)/eco-$(ECO_KEY): | $(FLOW_STAMPS)/finish-$(FINISH_KEY)
 	    cp -r $(FLOW_BUILD)/views $(ECO_BASE)/ && \
 	    rm -f $(FLOW_STAMPS)/base-* && touch $(FLOW_STAMPS)/base-$(FINISH_KEY); }
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
-	signoff run $(CONFIG) --only parasitics,antenna -D flow=$(ECO_BASE) --out $(FLOW_BUILD)/eco_input
+	signoff run $(CONFIG) --only parasitics,antenna,placement -D flow=$(ECO_BASE) --out $(FLOW_BUILD)/eco_input; \
+	    test -f $(FLOW_BUILD)/eco_input/report.json
+	python3 flow/eco_untapped.py $(FLOW_BUILD)/eco_input/report.json $(ECO_DIR)/untapped.txt
 
 # ======================================================================
 #  Repair, one corner a session
@@ -52,7 +57,10 @@ $(FLOW_STAMPS)/eco-$(ECO_KEY): | $(FLOW_STAMPS)/finish-$(FINISH_KEY)
 # With nothing repaired, the routed input and its final views stand, or
 # are made again from it if an earlier ECO replaced them.
 	$(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_place
-	if [ -s $(ECO_DIR)/route_nets.txt ]; then \
+	if [ -s $(ECO_DIR)/route_nets.txt ] && [ "$(ECO_ROUTE)" = plain ]; then \
+	    $(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco_check.py) RUN_LOG_NAME_STEM=5_4_eco_check && \
+	    $(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; \
+	elif [ -s $(ECO_DIR)/route_nets.txt ]; then \
 	    $(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco_route.py) RUN_LOG_NAME_STEM=5_4_eco_route && \
 	    $(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco_splice.py) RUN_LOG_NAME_STEM=5_4_eco_splice && \
 	    $(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; \

@@ -68,6 +68,24 @@ proc changed_nets {} {
 # ======================================================================
 # With no new, resized or moved cell and no net changed, the routed input
 # stands as it is.
+# ======================================================================
+#  Cells on an untapped well
+# ======================================================================
+# Sign-off's placement check names any cell whose well has no tap. Such a
+# cell is moved three rows toward the core's middle, clear of the short
+# row ends beside the macros, and the legalizer seats it there.
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach {all name x y} [regexp -all -inline {(\S+) at \(([-\d.]+), ([-\d.]+)\)} [join [read_lines $work/untapped.txt] \n]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 932 "untapped cell $name is not in the database" }
+    lassign [$inst getLocation] cell_x cell_y
+    set step [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set cell_y [expr {$cell_y > $middle ? $cell_y - $step : $cell_y + $step}]
+    $inst setLocation $cell_x $cell_y
+    puts "ECO moves untapped cell $name to [expr {$cell_y / 1000.0}]"
+}
+
 set repaired [changed_cells]
 set touched  [changed_nets]
 puts "ECO cells added or resized: [llength $repaired], nets changed: [dict size $touched]"
@@ -82,6 +100,15 @@ if {![llength $repaired] && ![dict size $touched]} {
 # ======================================================================
 # Only new and resized cells move. The rest are locked while the
 # legalizer runs, and placed again after it.
+set plain [expr {$::env(ECO_ROUTE) eq "plain"}]
+if {$plain} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_global_routing_layer_adjustment met1 0.10
+    set_routing_layers -signal met1-met4 -clock met1-met4
+    pin_access
+    global_route -congestion_iterations 50
+    global_route -start_incremental
+}
 remove_fillers
 set free [dict create]
 foreach inst $repaired { dict set free [$inst getName] 1 }
@@ -122,8 +149,30 @@ foreach net [dict values $touched] {
 puts "ECO cells changed: [llength $moved], nets to route: [dict size $touched]"
 write_lines $work/route_nets.txt [dict keys $touched]
 
-# The router works on a copy read from DEF, in which every other net is
-# special (flow/eco_route.py), because it moves and opens untouched nets
-# in a database that it may change.
+# ======================================================================
+#  Routing in place
+# ======================================================================
+# The plain mode routes the changed nets in this database, as the flow's
+# own router does, and flow/eco_check.py then requires every clock net to
+# keep its wire exactly and every net to join its pins. The held mode
+# routes them in a copy read from DEF, in which every other net is special
+# (flow/eco_route.py), and splices the wiring back.
+if {$plain} {
+    global_route -end_incremental -congestion_iterations 50
+    set route_args [list -output_drc $work/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+    detailed_route {*}$route_args
+    for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    if {[check_antennas]} { utl::error FLW 933 "The ECO left antenna violations" }
+    set markers [expr {[file exists $work/eco_drc.rpt] ? [llength [regexp -all -inline {violation type} [read_lines $work/eco_drc.rpt]]] : 0}]
+    if {$markers} { utl::error FLW 934 "The ECO router left $markers violations" }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    write_db $work/routed_plain.odb
+    exit
+}
 write_def $work/patched.def
 write_db $work/patched.odb
