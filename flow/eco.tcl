@@ -101,14 +101,6 @@ if {![llength $repaired] && ![dict size $touched]} {
 # Only new and resized cells move. The rest are locked while the
 # legalizer runs, and placed again after it.
 set plain [expr {$::env(ECO_ROUTE) eq "plain"}]
-if {$plain} {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set_global_routing_layer_adjustment met1 0.10
-    set_routing_layers -signal met1-met4 -clock met1-met4
-    pin_access
-    global_route -congestion_iterations 50
-    global_route -start_incremental
-}
 remove_fillers
 set free [dict create]
 foreach inst $repaired { dict set free [$inst getName] 1 }
@@ -157,8 +149,13 @@ write_lines $work/route_nets.txt [dict keys $touched]
 # keep its wire exactly and every net to join its pins. The held mode
 # routes them in a copy read from DEF, in which every other net is special
 # (flow/eco_route.py), and splices the wiring back.
+# Pin access needs the new cells legal, so the guides of every net are
+# made again here, after the legalizer.
 if {$plain} {
-    global_route -end_incremental -congestion_iterations 50
+    set_global_routing_layer_adjustment met1 0.10
+    set_routing_layers -signal met1-met4 -clock met1-met4
+    pin_access
+    global_route -congestion_iterations 50
     set route_args [list -output_drc $work/eco_drc.rpt -droute_end_iter 64 -verbose 1]
     detailed_route {*}$route_args
     for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
