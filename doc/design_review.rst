@@ -507,3 +507,139 @@ the draw ``--seed 2``, as the row states.
        queue and no pin sequence shows the mutant.
      - mutants, draw ``--seed 2``
      - survives; no test can catch it at the pins
+
+--------------------------------------------
+7. Review of the silent column source change
+--------------------------------------------
+
+The release 1.2 change, section 5.4 of the Teak-CT Specification and the
+sections that it touches, was reviewed against the requirements and the whole
+specification by a reviewer who had no part in it. The figures come from a
+prototype of the rule in a copy of the frozen RTL, run on a copy of the
+testbench with probe tests added, whose neighbours send each column frame 24
+cycles after this chip's ingress has taken it. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A column source falls silent after one earlier frame of the same
+       observation was closed at COL_DEADLINE. That close left the ingress
+       backed up, because input and output then run at the same rate, and
+       the live column writers stalled about 430 cycles in every frame. The
+       first close of the silent bank then made the live column neighbours
+       wait 1,319 cycles for credit, against a LINK_TIMEOUT of 1,028. A
+       second link falling silent gave 1,319 cycles, and a link whose count
+       LINK_DISABLE had left at 1 gave 1,315. Section 12.5 claimed that
+       N = 2 meets both bounds, and section 5.4 that the live neighbours get
+       their credits back as at full rate.
+     - high
+     - None found. The wait is then about COL_DEADLINE - 86 cycles, and the
+       window of section 12.5 needs COL_DEADLINE above LINK_TIMEOUT +
+       ROW_DEADLINE, so no N and no register setting meets it. Sections 5.4
+       and 12.5 and Teak-CT Ports and Registers, section 2.5, now state the
+       case, which stays open beside W1.
+     - "silent_neighbour" in release 1.2, with a frame closed at
+       COL_DEADLINE before the link falls silent, which reports the wait
+   * - E2
+     - A silent neighbour resumes with frame numbers four behind the
+       expected frame. Every header cleared the count whatever the frame
+       check did, so each dropped frame reset it, the link was never silent
+       again, every frame waited COL_DEADLINE, the output fell to 0.69 to
+       0.71 words per clk_quarter cycle and the live column neighbours
+       waited 1,319 cycles.
+     - medium
+     - Only a header for frame E - 1, E or E + 1 (modulo 2^16) clears the
+       count, and a header for any other frame is dropped and leaves it.
+       With this rule in the prototype the link stayed silent at full rate,
+       and a resume in step, 700 or 1,300 cycles late, still ended the
+       silence. Sections 5.4 and 12.5, and Teak-CT Ports and Registers,
+       sections 2.5 and 4, are changed.
+     - "silent_neighbour" in release 1.2, with headers out of step and then
+       in step, and the model's unit test
+   * - E3
+     - A whole row stops its ingress in mid-observation. The chip's own
+       scheduler then sends nothing, and column bank 0, which the rule left
+       out, was closed at COL_DEADLINE in every frame. With no ingress and
+       no row traffic the output frames came 1,404 and 1,544 cycles apart
+       and the live column neighbours waited 1,029 cycles, as in W1.
+     - medium
+     - The rule covers column bank 0, with the headers of the chip's own
+       scheduler, and LINK_SILENT bit 6 shows it. Sections 5.1 and 5.4, and
+       Teak-CT Ports and Registers, sections 2.5 and 3, are changed. The fix
+       was not run.
+     - "silent_neighbour" in release 1.2, in a test of its own with no
+       ingress and no row traffic
+   * - E4
+     - The verification plan was not changed. On the prototype the
+       "silent_neighbour" run as section 13.3 states it failed 8 times,
+       because the output headers of frames 2 to 9 came 512 to 888 cycles
+       after the group began to time them, against 1,400 to 1,416. The
+       "config_regs" run expects ID 0x5443_0100 and reads address 0x0E as
+       unmapped. Neither the
+       reference model nor ``model/bank.m`` has a silent count, though the
+       change adds a new collision, a header and a close at once at one
+       clk_half edge.
+     - medium
+     - Sections 13.1, 13.2 and 13.3 state what the model, ``model/bank.m``
+       and the two changed runs cover in release 1.2, before the ECO RTL.
+     - the release 1.2 runs of section 13.3, the model's unit test under
+       pytest, ``model/bank.m`` with the silent count
+   * - E5
+     - A header taken in the same cycle as the close by COL_DEADLINE had to
+       leave the count at zero. The count is kept on clk_root and the header
+       is taken at a clk_half edge, and in the frozen RTL the close reaches
+       the writer one or two clk_root cycles after the counter reaches
+       COL_DEADLINE. A header in between left the count at 0 or 1 by
+       internal timing that the pins do not show, so the outcome could not
+       be checked.
+     - low
+     - Within the clk_half cycle of the close the order is free and the
+       count is left at 0 or 1. The close takes effect first, so the header
+       is checked against the advanced frame. Section 5.4 and Teak-CT Ports
+       and Registers, section 4, are changed.
+     - ``model/bank.m`` with the silent count, and a testbench that accepts
+       either count
+   * - E6
+     - The register table gave the ID reset value as 0x5443_0100 while the
+       release table gave 0x5443_0102 for release 1.2, so a release 1.2
+       bench that reads the register table fails. The specification also
+       calls the block that ``make`` builds from the frozen RTL release 1.1,
+       while the README and the run records call it release 1.0, and no
+       document says what release 1.1 is.
+     - low
+     - The register table gives the ID by release. The release names are
+       not changed here, because the README is outside this change.
+     - "config_regs" in release 1.2
+   * - E7
+     - Teak-CT Ports and Registers, section 2.5, wrote the frame that ends
+       the silence if its half was still open, and the specification if it
+       is frame E or E + 1. A header for frame E + 2, whose half E[0] is
+       open, was written by one and dropped by the other.
+     - low
+     - Section 2.5 follows the rule of E2.
+     - "silent_neighbour" in release 1.2, with headers out of step
+   * - E8
+     - Teak-CT Ports and Registers, section 4, left the count unchanged
+       while LINK_DISABLE is set. The receiver and the writer of a disabled
+       link still take frames, so a header in that time clears the count by
+       rule 2 of section 5.4, and the link is no longer silent when the bit
+       is cleared.
+     - low
+     - The row says that the closes at once leave the count unchanged and
+       that a header that clears the count ends the silence whether the bit
+       is set or not.
+     - "silent_neighbour" in release 1.2, with a header while the bit is set
+
+The cases below held on the prototype. A silent link from reset had frames
+0 and 1 closed at COL_DEADLINE with waits of at most 889 cycles and ran at
+full rate from frame 2. A live link whose frame was 1,500 cycles late
+reached a count of 1, which its header cleared. A link silent in one
+observation resumed at the first frame after a FRAME_NEXT write. The other
+eleven runs of the testbench passed with the rule in place.

@@ -109,6 +109,52 @@ after reset ends, every input is taken (Teak-CT Specification, section 7.3).
 While the block is idle, every input is taken exactly as in normal operation,
 and the block wakes on it.
 
+2.5 Silent column neighbour
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A column neighbour on column link k can keep its link up and return credits
+while it sends no frame. Its sources are those of output lane k + 1, source
+row (r + k + 1) mod 4. Release 1.1 waits for it in every frame, and release
+1.2 marks the link silent after two frames (Teak-CT Specification,
+section 5.4). In release 1.2 column bank 0, output lane 0, is silent in the
+same way when the chip's own row has no ingress, and LINK_SILENT bit 6 shows
+it. What is seen at the outputs and registers is listed below.
+
+=============================  ==================  =====================  ==================  ==============================
+Case                           Column bank closed  Lane k + 1             LINK_SILENT bit     Output
+=============================  ==================  =====================  ==================  ==============================
+release 1.1, every frame       at COL_DEADLINE     zero, 4 flags set      address unmapped    0.7022 words per clk_quarter
+                                                                                              cycle, live column neighbours
+                                                                                              wait up to 1,029 cycles
+release 1.2, first and second  at COL_DEADLINE     zero, 4 flags set      set at the second   each frame waits COL_DEADLINE,
+                                                                          close               live column neighbours wait
+                                                                                              up to 890 cycles
+release 1.2, third and later   at once             zero, 4 flags set      set                 one word per clk_quarter cycle
+release 1.2, header in step    at COL_DEADLINE     data, flags as         cleared as the      one word per clk_quarter cycle
+                               at the latest       received               header is taken
+release 1.2, headers of        at once             zero, 4 flags set      set                 one word per clk_quarter cycle
+frames out of step
+=============================  ==================  =====================  ==================  ==============================
+
+The four flags are bits 4sr + sc of the header's late flags for
+sr = (r + k + 1) mod 4 and every sc. LATE_COUNT rises by one in every frame
+that the bank does not receive, in both releases. In release 1.2 only a
+header for frame E - 1, E or E + 1 of the bank's writer ends the silence.
+Its frame is written if it is E or E + 1, and frame E - 1 is dropped. A
+header for any other frame is out of step, and it is dropped and leaves the
+link silent. The payload words of every dropped frame are counted in
+DROP_COUNT.
+
+The waits of up to 890 cycles hold only if no frame of the observation was
+closed at COL_DEADLINE before. Otherwise the live column neighbours wait
+about 1,320 cycles at the first close at COL_DEADLINE, beyond LINK_TIMEOUT
+(Teak-CT Specification, section 12.5).
+
+In both releases a silent link is up. ``col_tx_valid[k]`` carries flits to
+the neighbour for as long as it returns credits, ``col_rx_credit[k]``
+returns a credit for every flit received, and LINK_DOWN bit 3 + k stays
+clear.
+
 -----------------------------
 3. Configuration registers
 -----------------------------
@@ -131,7 +177,7 @@ writes. Bits outside the listed fields read as zero and ignore writes.
 ============  ===============  ======  ===========  ======  ==============================================================
 Address       Name             Access  Reset        Bits    Function
 ============  ===============  ======  ===========  ======  ==============================================================
-0x00          ID               RO      0x5443_0100  [31:0]  block identification
+0x00          ID               RO      by release   [31:0]  block identification, listed below
 0x01          CHIP_POS         RW      0            [3:2]   chip row r
                                                     [1:0]   chip column c
 0x02          LINK_DISABLE     RW      0            [2:0]   row links 0 to 2 disabled
@@ -149,8 +195,22 @@ Address       Name             Access  Reset        Bits    Function
 0x0B          DROP_COUNT       RC      0            [31:0]  payload words dropped by the frame check
 0x0C          LATE_COUNT       RC      0            [31:0]  halves closed late
 0x0D          ERR_COUNT        RC      0            [31:0]  unknown quads and ignored FRAME_NEXT writes
+0x0E          LINK_SILENT      RO      0            [5:3]   column links 0 to 2 silent, in the order of LINK_DISABLE,
+                                                            release 1.2 only
+                                                    [6]     column bank 0 silent, release 1.2 only
 0x10 to 0x15  TX_CREDIT0 to 5  RO      0            [7:0]   credit count of row links 0 to 2, then column links 0 to 2
 ============  ===============  ======  ===========  ======  ==============================================================
+
+The two releases differ in the registers listed below. In release 1.1 the
+address of LINK_SILENT is unmapped, and the host tells the releases apart by
+the ID.
+
+============  ===============  ==========================  ==========================
+Address       Name             Release 1.1                 Release 1.2
+============  ===============  ==========================  ==========================
+0x00          ID               0x5443_0100                 0x5443_0102
+0x0E          LINK_SILENT      reads as zero               bits [6:3] as listed above
+============  ===============  ==========================  ==========================
 
 The counters wrap at 2^32. CHIP_POS is taken by the splitter, the scheduler
 and the packer, each at the start of its own frame. LINK_TIMEOUT, the two
@@ -222,6 +282,25 @@ testbench accepts either.
        or as up, from the cycle after the write.
    * - LINK_DISABLE cleared on a link that has timed out
      - The link stays down until the next reset.
+   * - In release 1.2, a header and the close of its column bank by
+       COL_DEADLINE in the same clk_half cycle
+     - The close takes effect first, and the header is checked against the
+       advanced expected frame. The order of the two in the silent count is
+       free, so the count is left at 0 or 1.
+   * - In release 1.2, a header from a silent column link and the close at
+       once of its half, at the same clk_half edge
+     - The close takes effect first and the header is checked against the
+       advanced expected frame, as frame E - 1. The link is no longer silent,
+       and its next frame is timed by COL_DEADLINE.
+   * - In release 1.2, LINK_DISABLE set and later cleared on a silent column
+       link
+     - While the bit is set the bank is closed at once as for any disabled
+       link, and the closes leave the silent count unchanged. A header that
+       clears the count ends the silence whether the bit is set or not, and
+       otherwise the link stays silent after the bit is cleared.
+   * - In release 1.2, a silent column link timing out
+     - The link is down until the next reset, as in release 1.1. Its
+       LINK_SILENT bit still follows the silent count.
    * - A CHIP_POS write in the middle of a frame
      - Each of the splitter, the scheduler and the packer keeps the old value
        to the end of its current frame and takes the new one at its next frame

@@ -356,8 +356,10 @@ down banks are never closed. Any close therefore starts the counter.
 
 A link is down when its transmitter has timed out or its LINK_DISABLE bit is
 set, and the bank written by the receiver of the same link then counts as
-down. Row bank 0 and column bank 0 have no link and are never down. Every
-half closed late is counted in LATE_COUNT.
+down. In release 1.2 a column bank also counts as down while it is silent
+(section 5.4), column bank 0 included. Otherwise row bank 0 and column bank 0,
+which have no link, are never down. Every half closed late is counted in
+LATE_COUNT.
 
 5.2 Late flags
 ~~~~~~~~~~~~~~
@@ -389,6 +391,72 @@ frame header on, and it resumes sending at the first frame header after the
 bit is cleared. A frame in progress is never truncated. The deadline unit
 treats a disabled link as down from the cycle after the write.
 
+5.4 Silent column source
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A column neighbour can keep its link up and return every credit while it
+sends no frame. Release 1.1, which ``make`` builds from the frozen RTL, never
+marks such a link down, so its bank is closed late at COL_DEADLINE in every
+frame until the host sets its LINK_DISABLE bit, and the output falls to
+0.7022 words per clk_quarter cycle in the "silent_neighbour" run. Release
+1.2, the functional ECO on the released block, marks the link silent
+instead. The rule applies to the four column banks, to banks 1 to 3 with the
+headers of their links and to bank 0 with the headers of the chip's own
+scheduler. The scheduler sends nothing when no row bank of the chip closes a
+frame, which happens when the chip's whole row has no ingress, and bank 0
+would otherwise hold the column group for COL_DEADLINE in every frame, as a
+silent link does in release 1.1. A row bank closed at ROW_DEADLINE in every
+frame still leaves the scheduler its 514 cycles (section 12.5), so the row
+banks keep the release 1.1 rule in both releases.
+
+In release 1.2 the deadline unit keeps a silent count of 0 to 2 for each
+column bank, which follows the rules below.
+
+#. The count rises by one when the column deadline closes the bank, that
+   is, when the counter reaches COL_DEADLINE while the bank is neither
+   closed nor down (item 3 of section 5.1). A complete close, a close by the
+   header of frame E + 1 and a close at once of a down bank leave the count
+   unchanged.
+#. The count is cleared by reset and whenever the bank's writer takes a frame
+   header for frame E - 1, E or E + 1, counted modulo 2^16 (section 4.2).
+   Frame E - 1 is the frame that the bank has just closed, so a header that
+   arrives after its frame was closed still clears the count. A header for
+   any other frame is dropped and leaves the count unchanged, so a source
+   whose frames are all dropped is treated as silent. If a header and a close
+   by the deadline fall in the same clk_half cycle, the order is free and the
+   count is left at 0 or 1.
+#. At a count of 2 the bank is silent and its LINK_SILENT bit is set. The
+   bank then counts as down in the column group, so from the next frame on it
+   is closed late at once when the group's counter starts (item 2 of
+   section 5.1).
+#. The bank stays silent until its writer takes a header that clears the
+   count by rule 2, which also clears the LINK_SILENT bit. That frame is
+   written if it is the expected frame E or E + 1, and frame E - 1 is dropped
+   (section 4.2). The next frame is timed by COL_DEADLINE again.
+
+The value 2 is derived in section 12.5. A silent link is not down. Its
+transmitter keeps sending while it holds credit, its receiver returns a
+credit for every flit it takes, and its LINK_DOWN bit stays clear. Every
+frame closed at once is zero-filled for the four sources of that row, which
+are flagged late, and it is counted in LATE_COUNT, as for a down link
+(sections 4.3 and 5.2).
+
+Because the silent bank no longer holds the column group for COL_DEADLINE,
+the packer starts each frame as soon as the live banks have closed it, and
+the output returns to one word per clk_quarter cycle from the first frame
+closed at once. The two frames closed at COL_DEADLINE before it are the only
+ones that the silent source costs in output rate. They leave the ingress
+backed up for the rest of the observation, because input and output then
+run at the same rate, so the live column writers still stall on a half that
+the packer holds in every frame, for about 430 cycles (section 12.5).
+
+The silent state and the down state are independent. A silent link that
+times out is down until the next reset, as in section 5.3, and a disabled
+link's bank is closed at once whether or not it is silent. Closes at once
+leave the count unchanged, so a link that was silent when its LINK_DISABLE
+bit was set is still silent when the bit is cleared, until a header clears
+its count. The host needs no write to end the state.
+
 ----------------
 6. Configuration
 ----------------
@@ -407,7 +475,8 @@ Group                 Registers
 ====================  ======================================================
 Identification        ID
 Array position        CHIP_POS
-Links                 LINK_DISABLE, LINK_DOWN, LINK_TIMEOUT, TX_CREDIT0 to 5
+Links                 LINK_DISABLE, LINK_DOWN, LINK_TIMEOUT, TX_CREDIT0 to 5,
+                      and LINK_SILENT in release 1.2
 Deadlines             ROW_DEADLINE, COL_DEADLINE
 Idle                  IDLE_COUNT
 Frame numbering       FRAME_NEXT
@@ -872,6 +941,65 @@ of margin below and 142 above. After that frame the back-pressure delays the
 on-time rows at their ingress until every row runs at the same offset, and the
 output returns to one word per clk_quarter cycle.
 
+In release 1.2 a column bank is silent after N = 2 consecutive closes by
+COL_DEADLINE with no header between them that clears its count
+(section 5.4). N has a lower bound, because a healthy link must never be
+marked silent, and an upper bound, because the live column neighbours must
+not time out while the silent bank is still waited for.
+
+A live source is closed at COL_DEADLINE only when its frame reaches the
+column group more than COL_DEADLINE after the group starts timing it. The
+largest such delay comes from the death of a row-mate, and the window above
+keeps that frame when the rows reach the column group together. Ingress
+frames of different rows may lie up to a quarter of a frame period apart,
+the skew that ROW_DEADLINE covers between row-mates. The frame of a row that
+already lagged by that much reaches the group up to 1,284 + 256 = 1,540
+cycles after the timing start, so each live source of the row can be closed
+late once, in the frame in which its row-mate dies. The header of that
+frame still arrives, at most 1,540 cycles after the start, and clears the
+count, because it is frame E - 1 or E. The group times the next frame only once this one is closed in all
+four banks, so the next close by the deadline comes no earlier than
+2 x 1,400 = 2,800 cycles after the same start. Two closes without a header
+between them would need a lag of more than twice COL_DEADLINE, and a
+healthy source reaches a count of 1 at most. N must therefore be at least 2.
+
+A single frame closed at COL_DEADLINE holds the live column writers for at
+most COL_DEADLINE - 514 = 886 cycles, as derived above, but the stalls grow
+when late frames follow each other. Each live column neighbour stalls on the
+half of the frame two earlier, and its longest credit wait in the
+"silent_neighbour" run of release 1.1 is listed below against the number of
+frames that had closed at COL_DEADLINE before the stall.
+
+==================================  ===================
+Frames closed at COL_DEADLINE       Wait (clk_root)
+==================================  ===================
+1                                   829
+2                                   890
+3                                   1,029
+==================================  ===================
+
+After three late frames the wait passes LINK_TIMEOUT (1,028), so a
+neighbour of this design may mark a healthy link down. Two late frames keep
+it at 890, 138 cycles below LINK_TIMEOUT, so N must be at most 2, and N = 2
+is the only value that meets both bounds on a column path with slack. The
+third frame of a silent source is then closed at once, and from that frame on
+the output runs at one word per clk_quarter cycle.
+
+The upper bound holds only while the column path has slack. A frame closed
+at COL_DEADLINE leaves the ingress backed up for the rest of the
+observation, since input and output then run at the same rate, and the live
+column writers then stall in every frame for about one 514-cycle burst less
+what the receive buffer absorbs, about 430 cycles. A later close at
+COL_DEADLINE adds its 886 cycles to that stall, so the live column
+neighbours wait about 1,320 cycles, beyond LINK_TIMEOUT, whatever N is. This
+follows when a column source falls silent after an earlier late frame of the
+same observation, when a second one falls silent, and when a bank whose count
+was left at 1 is closed at COL_DEADLINE again. No setting of the registers
+avoids it while ROW_DEADLINE covers the skew between row-mates, because the
+wait is then about COL_DEADLINE - 86 cycles and the window above needs
+COL_DEADLINE above LINK_TIMEOUT + ROW_DEADLINE. The case is open (Teak-CT
+Design Review, section 7).
+
 12.6 Response queue
 ~~~~~~~~~~~~~~~~~~~
 
@@ -880,7 +1008,8 @@ the ingress. The free slot reaches the output after frame F has been sent,
 one frame period and one scheduler pass later, or about
 1,028 + 514 = 1,550 clk_root cycles after the read. Eight entries hold one
 read of each status and counter register (LINK_DOWN, STATUS, FRAME_NEXT and
-the four counters) with one to spare. A ninth outstanding read is held at the
+the four counters) with one to spare. Release 1.2 adds LINK_SILENT, which
+takes the spare entry. A ninth outstanding read is held at the
 ingress until a response leaves, which can stop the ingress for about
 1,550 cycles, longer than ROW_DEADLINE, and makes this chip's sources late at
 its row-mates. The host therefore keeps at most eight reads outstanding.
@@ -1065,7 +1194,9 @@ at the level of words and flits. From ingress packets, the traffic of the 15
 other chips on the six links and the configuration state, it produces the
 expected ``bf_*`` words and transmit link frames. The testbench compares the
 "workload" run with vectors generated from it, and a unit test of the model
-runs under pytest.
+runs under pytest. For release 1.2 the model gains the silent count of each
+column bank (section 5.4), LINK_SILENT and the ID of that release before the
+ECO RTL is written, and its unit test covers rules 1 to 4 of section 5.4.
 
 13.2 Protocol models
 ~~~~~~~~~~~~~~~~~~~~
@@ -1080,7 +1211,11 @@ alone and a release skew beyond the bound, which must fail.
 ``model/bank.m`` follows the bank writers, the deadline unit and the reader of
 one group cycle by cycle, with the expected frame, the half owners, the
 counts, the deadline counter and the down-link rule. Both check ownership,
-data, order, credit conservation and freedom from deadlock.
+data, order, credit conservation and freedom from deadlock. For release 1.2,
+``model/bank.m`` gains the silent count of its linked bank and headers for
+frames out of step before the ECO RTL is written, because a silent bank
+closed at once and a header at the same clk_half edge are new collisions in
+the group.
 
 The models are kept at the smallest sizes at which requests collide: a
 receive buffer of two flits, link frames of three flits, two banks in a
@@ -1158,6 +1293,25 @@ silent_neighbour       column neighbour 1 keeps its link up and returns credits 
                        nothing for ten frames: each frame closes 1,400 to 1,416 cycles after
                        its group starts timing it, that source is zero-filled and flagged
                        late, every other source is delivered, and the output rate is reported
+=====================  ===========================================================================
+
+In release 1.2 two runs change as listed below. The bench stays at twelve
+runs, so the new cases of section 5.4 join the "silent_neighbour" run.
+
+=====================  ===========================================================================
+Run                    Shows in release 1.2
+=====================  ===========================================================================
+silent_neighbour       frames 0 and 1 closed at COL_DEADLINE and every later frame at once at
+                       full output rate, LINK_SILENT bit 4 set from the second close and the
+                       live neighbours' waits reported, then headers out of step, which are
+                       dropped with the link kept silent, then headers in step, which end the
+                       silence, LINK_DISABLE bit 4 set and cleared with a header while it is
+                       set, and a frame closed at COL_DEADLINE before the link falls silent,
+                       with the wait of the open case of section 12.5 reported, then in a test
+                       of its own no ingress and no row traffic, with column bank 0 closed at
+                       once from the third frame and LINK_SILENT bit 6 set
+config_regs and        ID 0x5443_0102, and LINK_SILENT read as a register instead of an unmapped
+config_reads           address
 =====================  ===========================================================================
 
 13.4 Other checks
