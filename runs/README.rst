@@ -215,6 +215,18 @@ taps and fill, and cells are cells without taps and fill.
      - 0
      - 587,485
      - 39,952 placed
+   * - rx64-r11
+     - clean clone of 3049797 (make finish, make signoff), record and
+       release as of cceea92
+     - 6_final, GDS, whole sign-off, ECO trial, release run
+     - +0.67 (sign-off, ss)
+     - 0.00
+     - -0.006 at tt and -0.0003 at ff, scan pins; -0.020 bf_clk in shift
+       at ff (sign-off)
+     - 0
+     - 0
+     - 607,030
+     - 25,079 without buffers and ties (sign-off size)
 
 2. Records
 ==========
@@ -238,9 +250,11 @@ The runs that decided something are described in their own records:
 - outline_runs.rst: the 46% outline and the bank gaps.
 - clock_tree_clones.rst: the fourth clock tree attempt, with cloned leaf
   gates.
-- rx64_final_signoff.rst: the final run, its whole sign-off, the own
+- rx64_final_signoff.rst: the release 1.0 run, its whole sign-off, the own
   checks and the release run.
+- rx64_r11_signoff.rst: the release 1.1 run, with the fixes by class, its
+  whole sign-off, the own checks, the ECO trial and the release run.
 
-signoff.csv holds the main figures of the sign-off of rx64-final, as
+signoff.csv holds the main figures of the sign-off of rx64-r11, as
 written by ``signoff run signoff/teak_ct.toml --record`` in the clone of
 that run; the sign-off's record check holds later runs to them.

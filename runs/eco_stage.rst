@@ -245,3 +245,36 @@ Opens / router rules / shorts       0 / 0 / 0               0 / 35 / 21
 * ``make signoff`` does not run ``make eco``. Once the stage ends clean,
   the Makefile's signoff target should depend on ``eco`` instead of
   ``finish``.
+
+7. Routing in place, on rx64-r11
+--------------------------------
+
+The stage's default mode now routes the changed nets in the database, as
+the flow's router does, and ``flow/eco_check.py`` fails the stage if any
+clock net's wire differs from the input or any net whose wire changed
+leaves a pin unjoined. The held mode of section 5 stays as
+``ECO_ROUTE=held``. Cells that sign-off's placement check finds on a well
+without a tap are moved three rows inward before legalization.
+
+The first trial stopped at pin access (DRT-0073 on new buffers), because
+the guides were made before the legalizer, so pin access and global
+routing now follow it. The second trial on rx64-r11 gave the figures
+below, from the tool's own lines.
+
+=================================  =====================================
+Step                               Result
+=================================  =====================================
+repair at ss                       slew 305 to 53 pins; 12 buffers, 51
+                                   resized (RSZ-0038, RSZ-0039)
+hold at ff                         46 hold buffers (RSZ-0032)
+legalization                       110 cells changed, 268 nets routed
+detailed route                     2,648 to 0 violations in 7 iterations
+antenna rounds                     10, 1 and 0 violations, 24 diodes
+own check                          ``eco_check: clock nets changed (1030)``
+=================================  =====================================
+
+The router moved the wires of 1,030 of the 3,654 clock nets, although no
+clock net was destroyed, so the stage failed and wrote no result. The
+clock type on the tree's nets did not keep the router off them. ``make
+signoff`` signs off the routed result without the stage, and its pending
+row stays.

@@ -10,7 +10,7 @@ beamformer. The block is one flat level, `teak_ct`, in sky130hd with eight
 
 ![layout](runs/layout.png)
 
-The picture shows the GDS of run rx64-final: the row banks along the north edge, the column banks along the south edge, the logic between them and in the two channels, and fill in the rest of the rows.
+The picture shows the GDS of run rx64-r11: the row banks along the north edge, the column banks along the south edge, the logic between them and in the two channels, and fill in the rest of the rows.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review table in
@@ -19,27 +19,36 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-The block is **not signed off**. Release 1.0 is the routed result of run
-rx64-final: a clean clone of commit b956e89 built to GDS by `make signoff`,
-signed off as of commit df67ccc (runs/rx64_final_signoff.rst). The whole
-sign-off passes 25 checks, drc, lvs, routing, equivalence, the gate-level
-bench, crossings, clocks, power, IR drop and goals among them, and its
-verdict is SIGNOFF FAIL on antenna (3 nets into SRAM pins), with slack (one
-input port -0.020 ns at ff, bf_clk in shift -0.014 ns at ff) and electrical
-(1,219 slews over 0.75 ns at ss) open. The release run with `--release`
-gave SIGNOFF FAIL with 26 checks passed and antenna, slack and electrical
-failed (runs/rx64_final_signoff.rst). Every miss, and every miss of
-the project's own checks, stands in `signoff/pending` with its figure and
-cause.
+The block is **not signed off**. Release 1.1 is the routed result of run
+rx64-r11: a clean clone of commit 3049797 built to GDS and signed off by
+`make finish` and `make signoff RUN=rx64-r11`, with the record and release
+runs as of commit cceea92, which changes no stage
+(runs/rx64_r11_signoff.rst). Its sign-off passes 24 checks, drc, lvs,
+routing, antenna, equivalence, the gate-level bench, crossings, clocks,
+power and IR drop among them. The verdict is SIGNOFF FAIL on placement (one
+port buffer on a well with no tap), with slack and electrical open. The
+release run's verdict is given in runs/README.rst and below. Every miss,
+and every miss of the project's own checks, stands in `signoff/pending`
+with its figure and cause.
 
-Closed since rx64-full4: the 46% outline within the specification's die
-area, idle power (3.6% of full load, estimate), the SRAM read-data loads,
-most of the port and bf_clk hold misses, and the functional clock skew.
-Open: clock insertion at ss (5.23 ns against 3.5 ns after four tree
-attempts), scan_clk skew in shift, slews at ss, the antenna misses, the
-same-clock hold of the own crossing table on the flow's extraction, and
-the ECO stage, which stopped with one antenna violation left and is not
-part of `make signoff` (runs/eco_stage.rst).
+Closed since release 1.0 (rx64-final): the antenna rule (3 nets into SRAM
+pins, now a driver beside every SRAM input; diodes from 5,197 to 1,255),
+the port hold at ff, 914 of the 1,219 slews at ss (the scan enable tree and
+the clock delay chains), the clock type and trunk rule on every clock net
+(checked after each stage), and the own checks and hand-off tables, which
+now read sign-off's per-corner extraction. Open: slews at ss on diode-loaded
+long nets (305 pins), hold on two scan data pins (-0.006 ns at tt) and
+bf_clk in shift (-0.020 ns at ff), the untapped port buffer, the clock
+figures of `make check-clocks` (insertion 5.59 ns at ss against 3.5 ns,
+skew 0.89 ns at ss against 0.6 ns, which rose from 0.67 ns, and 18 clock
+pins over the 0.5 ns clock-path slew), and the ECO stage, which repairs
+the slews and holds but fails its own check because the router moves the
+wires of 1,030 clock nets, so `make signoff` runs without it
+(runs/eco_stage.rst).
+
+The sign-off's slew check judges clock pins against the 0.75 ns design
+limit and not against the SDC's 0.5 ns clock-path limit, so that limit is
+measured by `make check-clocks` on sign-off's extraction.
 
 RTL freeze is declared at commit b6411d5 (RX_DEPTH 64). Two changes have
 been made since, each for a report: commit bd85b62 (the gate-level bench
@@ -49,13 +58,18 @@ power was 18.1% of full load on rx64-full4, so the receive buffers stop
 with the gated branch, which opens on the input valid bits; the plan
 change was reviewed first, review rows I1 to I9).
 
-The layout figures come from run rx64-final. The bench, coverage and
-mutant figures come from the same RTL.
+Release 1.2 (a silent column source marked down, plan section 5.4) is
+specified and reviewed (review rows E1 to E8, one high fault without a
+fix), and not built: no RTL patch, testbench change or ECO exists yet.
+
+The layout figures come from run rx64-r11. The bench, coverage and mutant
+figures come from the same RTL.
 
 ## Targets and results
 
 The table below holds the specification's targets against the measured figures,
-with the run that gave each figure.
+with the run that gave each figure. The sign-off figures of rx64-r11 come
+from its run at commit 3049797.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -67,25 +81,27 @@ with the run that gave each figure.
 | mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive, see below) | `make function` checks (mutants) |
 | mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 11, 24 and 102 survive, see below) | mutants run with `--seed 2` |
 | protocol models | pass | 6 of 6 configurations as expected | `make model` |
-| setup slack, routed, extracted, both modes | at least 0 | +1.37 ns (func, ss) | sign-off of rx64-final |
-| hold slack, routed, every mode and corner | at least 0 | -0.020 ns at ff on in_data[20]; bf_clk output in shift -0.014 ns at ff (miss) | sign-off of rx64-final |
-| standard cells, final | 35,000 planned, corrected to 30,000 | 39,952 placed cells in the sign-off count (11,623 registers) | sign-off of rx64-final |
-| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2 | sign-off goals of rx64-final |
-| die area | at most 5,861,000 um2 | 5,856,753 um2 | sign-off goals of rx64-final |
-| utilization at the start | 46% | 46.05% (49.35% placed, 50.78% final) | `make check-util` on rx64-final |
+| setup slack, routed, extracted, both modes | at least 0 | +0.67 ns (func, ss) | sign-off of rx64-r11 |
+| hold slack, routed, every mode and corner | at least 0 | -0.006 ns at tt and -0.0003 ns at ff on two scan data pins; bf_clk output in shift -0.020 ns at ff (miss) | sign-off of rx64-r11 |
+| standard cells, final | 35,000 planned, corrected to 30,000 | 25,079 cells without buffers and ties (sign-off size), 607,030 um2 | sign-off of rx64-r11 |
+| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2 | sign-off goals of rx64-r11 |
+| die area | at most 5,861,000 um2 | 5,856,753 um2 | sign-off goals of rx64-r11 |
+| utilization at the start | 46% | 46.05% (49.87% placed, 51.12% final) | `make check-util` on rx64-r11 |
 | aspect ratio | 1:1 to 1.5:1 | 1.496 | `make check-floorplan` |
-| flops behind clock gates | at least 90% | 99.7% | `make check-gating` on rx64-final |
-| idle standard-cell power against full load | at most 15% | 3.6% (estimate: RTL activity, flow extraction) | `make check-idle-power` on rx64-final |
-| crossings unconstrained | 0 | 0; same-clock hold -0.029 ns at ss on the flow's extraction (miss); sign-off crossings pass | `make check-crossings` on rx64-final |
-| scan chains | 8, every flop | 8 chains, 11,607 of 11,607 scan flops (12 spare flops off the chains) | `make check-scan` on rx64-final |
-| no control output unknown after reset | 0 | 0 | `make check-x` on rx64-final |
-| clock insertion from the clk_root pin | at most 3.5 ns | 5.23 ns at ss (miss), 2.96 at tt, 2.04 at ff | `make check-clocks` on rx64-final |
-| skew in each domain | at most 0.6 ns | func 0.54 ns at ss; scan_clk 0.67 ns at ss in shift (miss) | `make check-clocks` on rx64-final |
-| global route overflow | 0 | 0 | rx64-final, global route |
-| slew, load and fanout | Liberty and SDC limits | 1,219 pins over 0.75 ns at ss (miss); loads pass | sign-off of rx64-final |
-| static IR drop | at most 2% | 0.03% (0.55 mV; supplies fed at the met5 pins) | sign-off of rx64-final |
-| DRC, LVS | clean | clean | sign-off of rx64-final |
-| antennas | clean | 3 nets into SRAM pins (miss) | sign-off of rx64-final |
+| flops behind clock gates | at least 90% | 99.7% | `make check-gating` on rx64-r11 |
+| idle standard-cell power against full load | at most 15% | 3.5% (estimate: RTL activity, sign-off's tt extraction) | `make check-idle-power` on rx64-r11 |
+| crossings unconstrained | 0 | 0; same-clock hold -0.0003 ns at ff (miss, the endpoint sign-off misses) | `make check-crossings` on rx64-r11 |
+| scan chains | 8, every flop | 8 chains, 11,607 of 11,607 scan flops (12 spare flops off the chains) | `make check-scan` on rx64-r11 |
+| no control output unknown after reset | 0 | 0 | `make check-x` on rx64-r11 |
+| clock insertion from the clk_root pin | at most 3.5 ns | 5.59 ns at ss (miss), 3.07 at tt, 1.98 at ff | `make check-clocks` on rx64-r11 |
+| skew in each domain | at most 0.6 ns | 0.89 ns at ss for clk_half and scan_clk, 0.66 ns for clk_root (miss); ff and tt pass | `make check-clocks` on rx64-r11 |
+| clock-path slew | at most 0.5 ns | 18 pins over at ss, 6 at tt (miss; worst 0.88 ns on the scheduler's tap nets) | `make check-clocks` on rx64-r11 |
+| global route overflow | 0 | 0 | rx64-r11, global route |
+| slew, load and fanout | Liberty and SDC limits | 305 pins over 0.75 ns at ss (miss); loads pass | sign-off of rx64-r11 |
+| static IR drop | at most 2% | 0.03% (0.55 mV; supplies fed at the met5 pins) | sign-off of rx64-r11 |
+| DRC, LVS | clean | clean | sign-off of rx64-r11 |
+| antennas | clean | clean (1,255 diodes) | sign-off of rx64-r11 |
+| well taps | every cell | one port buffer on an untapped well (miss) | sign-off of rx64-r11 |
 
 ## Tests
 
@@ -106,11 +122,11 @@ allows, so the config_regs and config_reads tests share one run
 | `make model` | the Murphi models of the credit link and the bank ownership (rumur, outside CI, about 75 s) |
 | `make synth floorplan place` | the flow stages, each redone when the content of its inputs changes |
 | `make cts route finish` | clock tree, routing, fill and GDS |
-| `make eco` | repair of slew, load and hold on the routed database, then fill and GDS again; not part of `make signoff` (runs/eco_stage.rst) |
+| `make eco` | repair of slew, load and hold on sign-off's extraction of the routed database, routing of the changed nets, its own checks, then fill and GDS again; not part of `make signoff` while it fails its clock-wire check (runs/eco_stage.rst) |
 | `make check-x check-gating check-util check-scan check-idle-power check-crossings check-clocks` | the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC |
 | `make handoff-tables` | the generated tables of the integration notes |
-| `make signoff` | every result from a clean checkout to GDS, the views, the whole sign-off, the own checks and the tables |
+| `make signoff RUN=NAME` | every result from a clean checkout to GDS, the views, the whole sign-off, the own checks and the tables, which name the run and commit |
 
 ## Known weaknesses
 
@@ -151,6 +167,17 @@ the review table (section 6) keeps them all with their cases.
   cycles after the last flit to a dead row neighbour, and the reset_traffic
   run holds row neighbour 0's credits back for LINK_TIMEOUT + 1 cycles and
   expects the link to stay up.
+
+* The wire-length repair after placement (`-max_wire_length 300`) places
+  its buffers near the driver's end, so 173 single-load nets still run 450
+  to 900 um from a buffer to one load and take 1,152 of the 1,255 diodes.
+  Their diode pins hold 261 of the 305 slews at ss.
+* The ECO router moves clock wires that the stage never destroyed (1,030
+  clock nets on rx64-r11), and with the other nets held it did not
+  converge, so no ECO result has been signed off.
+* The clock skew at ss rose from 0.67 ns (rx64-final) to 0.89 ns on
+  rx64-r11 with the tree changes of this release; the late sinks were not
+  traced one by one.
 
 ## Tools
 
