@@ -130,7 +130,7 @@ allows, so the config_regs and config_reads tests share one run
 
 ## Known weaknesses
 
-These stay open, apart from the two mutants that the last item names, and
+These stay open, apart from mutants 90 and 94 of the draw `--seed 2`, and
 the review table (section 6) keeps them all with their cases.
 
 * A column neighbour that keeps returning credits but sends nothing is never
