@@ -178,8 +178,9 @@ The parasitics are extracted by OpenRCX with the kit's extraction rules and
 the via resistances of its technology LEF, both at their maximum for
 ss_100C_1v60, nominal for tt_025C_1v80 and minimum for ff_n40C_1v95. The flow
 platform has one set of rules only, and the flow extracts its ``6_final.spef``
-once with them. The checks and tables of sections 5.2 to 5.4 read that file,
-as the flow's own checks do.
+once with them. The checks and tables of sections 5.2 to 5.4 read sign-off's
+own extraction instead, one SPEF a corner, so that their figures agree with
+the sign-off.
 
 The constraints as written source the sign-off tool's port budget procedures,
 which reference the port delays to the register nearest the mean clock arrival
@@ -523,5 +524,6 @@ timed again.
 
 The status of every target, with the run behind each figure, is kept in
 the README's target table, and the open items in ``signoff/pending``. The
-tables of sections 5, 6, 8 and 9 are generated from run rx64-final, whose
-flow folder they name as ``flow``, and the IR drop table from its sign-off.
+tables of sections 5, 6, 8 and 9 are generated from run rx64-r11 (release
+1.1), whose run name and commit they give, on sign-off's per-corner
+extraction, and the IR drop table from its sign-off.

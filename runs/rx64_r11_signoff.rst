@@ -13,8 +13,8 @@ The run started from a clean clone of commit 3049797, with eight threads.
 ``make finish`` built every stage from synthesis in 84 minutes, and ``make
 signoff RUN=rx64-r11`` then wrote the views, ran the whole sign-off, the own
 checks and the hand-off tables in 38 minutes. The clone was then brought to
-commit cceea92 (ECO stage, pending rows), which changes no stage key, for
-the ECO trial and the record and release runs.
+commits 59043d4 to 23e6ff1 (ECO stage, pending rows, record), which change
+no stage key, for the ECO trial and the record and release runs.
 
 The changes against rx64-final, each made at a cause read from the
 rx64-final reports, are listed below.
@@ -160,9 +160,33 @@ ECO.
 5. Release run
 --------------
 
-``signoff run signoff/teak_ct.toml --record`` and then ``--release`` ran in
-the same clone, each with its own output folder. Their verdicts are in
-``runs/README.rst`` and the README.
+``signoff run signoff/teak_ct.toml --record`` ran in the same clone at
+commit cceea92 (19.8 minutes) and wrote ``runs/signoff.csv``. With the
+pending rows of that commit, its verdict was:
+
+.. code-block:: text
+
+   SIGNOFF OPEN teak_ct (not signed off): 25 passed; open: placement, slack, electrical;
+   not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``signoff run signoff/teak_ct.toml --release`` then ran at commit 23e6ff1,
+which adds the committed record and the early pending row, with its own
+output folder:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+   FAIL  slack        30 of 36 items passed
+   FAIL  placement    3 of 4 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF FAIL teak_ct (not signed off): 26 passed; failed: placement, slack, electrical;
+   not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars an open item fails, so the verdict holds the same
+three misses as the record run, and the record passes.
+
+The lock check is not applicable in the clone, which has no copy of the
+lock beside it.
 
 6. Not run or not checked
 -------------------------

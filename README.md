@@ -21,13 +21,16 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 
 The block is **not signed off**. Release 1.1 is the routed result of run
 rx64-r11: a clean clone of commit 3049797 built to GDS and signed off by
-`make finish` and `make signoff RUN=rx64-r11`, with the record and release
-runs as of commit cceea92, which changes no stage
+`make finish` and `make signoff RUN=rx64-r11`, with the record run at
+commit cceea92 and the release run at commit 23e6ff1, which change no stage
 (runs/rx64_r11_signoff.rst). Its sign-off passes 24 checks, drc, lvs,
 routing, antenna, equivalence, the gate-level bench, crossings, clocks,
-power and IR drop among them. The verdict is SIGNOFF FAIL on placement (one
-port buffer on a well with no tap), with slack and electrical open. The
-release run's verdict is given in runs/README.rst and below. Every miss,
+power and IR drop among them. The verdict of `make signoff` was SIGNOFF FAIL on
+placement (one port buffer on a well with no tap), the antenna pending row
+that was no longer needed, and the record of release 1.0, with slack and
+electrical open. With the pending rows updated, the record run gave SIGNOFF
+OPEN with 25 checks passed and placement, slack and electrical open, and
+the release run gave SIGNOFF FAIL with 26 checks passed and placement, slack and electrical failed (under the release bars an open item fails). Every miss,
 and every miss of the project's own checks, stands in `signoff/pending`
 with its figure and cause.
 
