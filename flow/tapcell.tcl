@@ -20,4 +20,35 @@ foreach row [$block getRows] {
     }
 }
 
-tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME)
+# A row end beside a macro that is shorter than the tap pitch gets no tap
+# from tapcell, and a cell legalized there sits on an untapped well. Such
+# pieces go, so that no cell can be placed in them.
+set tap_pitch 14
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < [ord::microns_to_dbu $tap_pitch]} {
+        odb::dbRow_destroy $row
+    }
+}
+
+tapcell -distance $tap_pitch -tapcell_master $::env(TAP_CELL_NAME)
+
+# Every row piece left must hold a tap.
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} continue
+    dict lappend taps [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0]
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set held 0
+    foreach x [expr {[dict exists $taps [$box yMin]] ? [dict get $taps [$box yMin]] : {}}] {
+        if {$x >= [$box xMin] && $x < [$box xMax]} {
+            set held 1
+            break
+        }
+    }
+    if {!$held} {
+        utl::error FLW 940 "Row [$row getName] holds no tap"
+    }
+}
