@@ -18,7 +18,7 @@ export PDK_ROOT  ?= /opt/pdk
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
-ci-function: function pytest
+ci-function: function pytest eco1-function
 
 ci-flow: check-place early check-floorplan
 
@@ -36,6 +36,8 @@ pytest:
 
 model:
 	$(MAKE) -C model
+
+include eco/eco1.mk
 
 # ======================================================================
 #  Physical flow

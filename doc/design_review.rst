@@ -512,12 +512,14 @@ the draw ``--seed 2``, as the row states.
 7. Review of the silent column source change
 --------------------------------------------
 
-The release 1.2 change, section 5.4 of the Teak-CT Specification and the
+The release 1.3 change, section 5.4 of the Teak-CT Specification and the
 sections that it touches, was reviewed against the requirements and the whole
-specification by a reviewer who had no part in it. The figures come from a
-prototype of the rule in a copy of the frozen RTL, run on a copy of the
-testbench with probe tests added, whose neighbours send each column frame 24
-cycles after this chip's ingress has taken it. The findings are listed below.
+specification by a reviewer who had no part in it. It was reviewed as release
+1.2, a name that now belongs to the physical closure of release 1.1, which
+keeps its RTL. The figures come from a prototype of the rule in a copy of the
+frozen RTL, run on a copy of the testbench with probe tests added, whose
+neighbours send each column frame 24 cycles after this chip's ingress has
+taken it. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -540,12 +542,17 @@ cycles after this chip's ingress has taken it. The findings are listed below.
        N = 2 meets both bounds, and section 5.4 that the live neighbours get
        their credits back as at full rate.
      - high
-     - None found. The wait is then about COL_DEADLINE - 86 cycles, and the
-       window of section 12.5 needs COL_DEADLINE above LINK_TIMEOUT +
-       ROW_DEADLINE, so no N and no register setting meets it. Sections 5.4
-       and 12.5 and Teak-CT Ports and Registers, section 2.5, now state the
-       case, which stays open beside W1.
-     - "silent_neighbour" in release 1.2, with a frame closed at
+     - No fix within this change. The wait is then about COL_DEADLINE - 86
+       cycles, and the window of section 12.5 needs COL_DEADLINE above
+       LINK_TIMEOUT + ROW_DEADLINE, so no N and no register setting meets
+       it. The change does not cause the case: in the "silent_neighbour" run
+       of release 1.1 the live column neighbours wait 1,029 cycles in every
+       frame, and the change bounds the case to the frames closed at
+       COL_DEADLINE before the count reaches N. It stays open as a listed
+       weakness beside W1, and its figures will be the waits measured by the
+       release 1.3 run. Sections 5.4 and 12.5 and Teak-CT Ports and
+       Registers, section 2.5, state the case. A cure is proposed in row E9.
+     - "silent_neighbour" in release 1.3, with a frame closed at
        COL_DEADLINE before the link falls silent, which reports the wait
    * - E2
      - A silent neighbour resumes with frame numbers four behind the
@@ -561,7 +568,7 @@ cycles after this chip's ingress has taken it. The findings are listed below.
        and a resume in step, 700 or 1,300 cycles late, still ended the
        silence. Sections 5.4 and 12.5, and Teak-CT Ports and Registers,
        sections 2.5 and 4, are changed.
-     - "silent_neighbour" in release 1.2, with headers out of step and then
+     - "silent_neighbour" in release 1.3, with headers out of step and then
        in step, and the model's unit test
    * - E3
      - A whole row stops its ingress in mid-observation. The chip's own
@@ -574,7 +581,7 @@ cycles after this chip's ingress has taken it. The findings are listed below.
        scheduler, and LINK_SILENT bit 6 shows it. Sections 5.1 and 5.4, and
        Teak-CT Ports and Registers, sections 2.5 and 3, are changed. The fix
        was not run.
-     - "silent_neighbour" in release 1.2, in a test of its own with no
+     - "silent_neighbour" in release 1.3, in a test of its own with no
        ingress and no row traffic
    * - E4
      - The verification plan was not changed. On the prototype the
@@ -588,8 +595,11 @@ cycles after this chip's ingress has taken it. The findings are listed below.
        clk_half edge.
      - medium
      - Sections 13.1, 13.2 and 13.3 state what the model, ``model/bank.m``
-       and the two changed runs cover in release 1.2, before the ECO RTL.
-     - the release 1.2 runs of section 13.3, the model's unit test under
+       and the changed runs cover in release 1.3, before the ECO RTL. The
+       "late_sources" run also reads the ID, in mid-observation, which the
+       ECO RTL showed on the frozen testbench, so section 13.3 lists it as a
+       third changed run.
+     - the release 1.3 runs of section 13.3, the model's unit test under
        pytest, ``model/bank.m`` with the silent count
    * - E5
      - A header taken in the same cycle as the close by COL_DEADLINE had to
@@ -608,15 +618,17 @@ cycles after this chip's ingress has taken it. The findings are listed below.
        either count
    * - E6
      - The register table gave the ID reset value as 0x5443_0100 while the
-       release table gave 0x5443_0102 for release 1.2, so a release 1.2
-       bench that reads the register table fails. The specification also
+       release table gave a new ID for the change, so a bench of the change
+       that reads the register table fails. The specification also
        calls the block that ``make`` builds from the frozen RTL release 1.1,
        while the README and the run records call it release 1.0, and no
        document says what release 1.1 is.
      - low
-     - The register table gives the ID by release. The release names are
-       not changed here, because the README is outside this change.
-     - "config_regs" in release 1.2
+     - The register table gives the ID by release. The README and the run
+       records now call the result of run rx64-r11 release 1.1, and the
+       Teak-CT Integration Notes, section 4.4, list the releases with their
+       IDs.
+     - "config_regs" and "late_sources" in release 1.3
    * - E7
      - Teak-CT Ports and Registers, section 2.5, wrote the frame that ends
        the silence if its half was still open, and the specification if it
@@ -624,7 +636,7 @@ cycles after this chip's ingress has taken it. The findings are listed below.
        open, was written by one and dropped by the other.
      - low
      - Section 2.5 follows the rule of E2.
-     - "silent_neighbour" in release 1.2, with headers out of step
+     - "silent_neighbour" in release 1.3, with headers out of step
    * - E8
      - Teak-CT Ports and Registers, section 4, left the count unchanged
        while LINK_DISABLE is set. The receiver and the writer of a disabled
@@ -635,7 +647,22 @@ cycles after this chip's ingress has taken it. The findings are listed below.
      - The row says that the closes at once leave the count unchanged and
        that a header that clears the count ends the silence whether the bit
        is set or not.
-     - "silent_neighbour" in release 1.2, with a header while the bit is set
+     - "silent_neighbour" in release 1.3, with a header while the bit is set
+   * - E9
+     - Proposed change, not built. A cure of E1 and W1 changes the
+       link-down rule of section 5.3: a transmitter does not mark its link
+       down while the receiver of the same link still takes flits from that
+       neighbour. A neighbour whose credits are held back by this chip's
+       stalled column writers still receives this chip's column frames, so
+       it keeps its link up.
+     - high
+     - None in release 1.3. The rule needs its own specification and review,
+       with its own failing cases. A neighbour whose receiver has died while
+       its transmitter runs would never be marked down, and this chip's
+       splitter and scheduler would wait on the link for good. The window
+       in which a column link, which carries one burst a frame, counts as
+       taking flits must be derived.
+     - its own review, before any RTL
 
 The cases below held on the prototype. A silent link from reset had frames
 0 and 1 closed at COL_DEADLINE with waits of at most 889 cycles and ran at
@@ -643,3 +670,7 @@ full rate from frame 2. A live link whose frame was 1,500 cycles late
 reached a count of 1, which its header cleared. A link silent in one
 observation resumed at the first frame after a FRAME_NEXT write. The other
 eleven runs of the testbench passed with the rule in place.
+
+The change goes ahead with N = 2 and the fixes of rows E2 to E8. Row E1
+stays open as a listed weakness, and row E9 is recorded for a change of its
+own.

@@ -130,6 +130,32 @@ dies, because the splitter waits on that link until it is marked down, and
 for several hundred cycles while the array settles to a common frame offset
 afterwards.
 
+4.4 Releases
+~~~~~~~~~~~~
+
+The releases are listed below, and the host tells release 1.3 from the
+others by the ID register. Release 1.2 closes the layout of release 1.1 and
+keeps its RTL, so the two behave alike at every pin and register.
+
+=======  ===========  ================================================================
+Release  ID           Content
+=======  ===========  ================================================================
+1.1      0x5443_0100  frozen RTL, layout of run rx64-r11
+1.2      0x5443_0100  RTL of release 1.1, physical closure of its layout
+1.3      0x5443_0103  silent column source and the LINK_SILENT register, a functional
+                      ECO on the released layout
+=======  ===========  ================================================================
+
+In release 1.3 a column source that sends no frame is marked silent after
+two frames, and from the third frame on it costs no output rate (Teak-CT
+Specification, section 5.4). The host needs no write to end the state.
+
+In releases 1.1 and 1.2 the live column neighbours wait beyond LINK_TIMEOUT
+for credit in every frame of a silent source, and a neighbour may then mark
+a healthy link down. Release 1.3 leaves this wait only in a frame closed at
+COL_DEADLINE after an earlier such frame of the same observation (Teak-CT
+Design Review, section 7, row E1).
+
 ------------------
 5. Hand-off views
 ------------------

@@ -114,31 +114,30 @@ and the block wakes on it.
 
 A column neighbour on column link k can keep its link up and return credits
 while it sends no frame. Its sources are those of output lane k + 1, source
-row (r + k + 1) mod 4. Release 1.1 waits for it in every frame, and release
-1.2 marks the link silent after two frames (Teak-CT Specification,
-section 5.4). In release 1.2 column bank 0, output lane 0, is silent in the
+row (r + k + 1) mod 4. Releases 1.1 and 1.2 wait for it in every frame, and
+release 1.3 marks the link silent after two frames (Teak-CT Specification,
+section 5.4). In release 1.3 column bank 0, output lane 0, is silent in the
 same way when the chip's own row has no ingress, and LINK_SILENT bit 6 shows
 it. What is seen at the outputs and registers is listed below.
 
 =============================  ==================  =====================  ==================  ==============================
-Case                           Column bank closed  Lane k + 1             LINK_SILENT bit     Output
+Release and case               Column bank closed  Lane k + 1             LINK_SILENT bit     Output
 =============================  ==================  =====================  ==================  ==============================
-release 1.1, every frame       at COL_DEADLINE     zero, 4 flags set      address unmapped    0.7022 words per clk_quarter
+1.1 and 1.2, every frame       at COL_DEADLINE     zero, 4 flags set      address unmapped    0.7022 words per clk_quarter
                                                                                               cycle, live column neighbours
                                                                                               wait up to 1,029 cycles
-release 1.2, first and second  at COL_DEADLINE     zero, 4 flags set      set at the second   each frame waits COL_DEADLINE,
+1.3, first and second frames   at COL_DEADLINE     zero, 4 flags set      set at the second   each frame waits COL_DEADLINE,
                                                                           close               live column neighbours wait
                                                                                               up to 890 cycles
-release 1.2, third and later   at once             zero, 4 flags set      set                 one word per clk_quarter cycle
-release 1.2, header in step    at COL_DEADLINE     data, flags as         cleared as the      one word per clk_quarter cycle
+1.3, third and later frames    at once             zero, 4 flags set      set                 one word per clk_quarter cycle
+1.3, header in step            at COL_DEADLINE     data, flags as         cleared as the      one word per clk_quarter cycle
                                at the latest       received               header is taken
-release 1.2, headers of        at once             zero, 4 flags set      set                 one word per clk_quarter cycle
-frames out of step
+1.3, headers out of step       at once             zero, 4 flags set      set                 one word per clk_quarter cycle
 =============================  ==================  =====================  ==================  ==============================
 
 The four flags are bits 4sr + sc of the header's late flags for
 sr = (r + k + 1) mod 4 and every sc. LATE_COUNT rises by one in every frame
-that the bank does not receive, in both releases. In release 1.2 only a
+that the bank does not receive, in every release. In release 1.3 only a
 header for frame E - 1, E or E + 1 of the bank's writer ends the silence.
 Its frame is written if it is E or E + 1, and frame E - 1 is dropped. A
 header for any other frame is out of step, and it is dropped and leaves the
@@ -150,7 +149,7 @@ closed at COL_DEADLINE before. Otherwise the live column neighbours wait
 about 1,320 cycles at the first close at COL_DEADLINE, beyond LINK_TIMEOUT
 (Teak-CT Specification, section 12.5).
 
-In both releases a silent link is up. ``col_tx_valid[k]`` carries flits to
+In every release a silent link is up. ``col_tx_valid[k]`` carries flits to
 the neighbour for as long as it returns credits, ``col_rx_credit[k]``
 returns a credit for every flit received, and LINK_DOWN bit 3 + k stays
 clear.
@@ -196,19 +195,20 @@ Address       Name             Access  Reset        Bits    Function
 0x0C          LATE_COUNT       RC      0            [31:0]  halves closed late
 0x0D          ERR_COUNT        RC      0            [31:0]  unknown quads and ignored FRAME_NEXT writes
 0x0E          LINK_SILENT      RO      0            [5:3]   column links 0 to 2 silent, in the order of LINK_DISABLE,
-                                                            release 1.2 only
-                                                    [6]     column bank 0 silent, release 1.2 only
+                                                            release 1.3 only
+                                                    [6]     column bank 0 silent, release 1.3 only
 0x10 to 0x15  TX_CREDIT0 to 5  RO      0            [7:0]   credit count of row links 0 to 2, then column links 0 to 2
 ============  ===============  ======  ===========  ======  ==============================================================
 
-The two releases differ in the registers listed below. In release 1.1 the
-address of LINK_SILENT is unmapped, and the host tells the releases apart by
-the ID.
+Release 1.2 is the physical closure of release 1.1 and has the same RTL and
+ID. Release 1.3 differs from both in the registers listed below. In releases
+1.1 and 1.2 the address of LINK_SILENT is unmapped, and the host tells
+release 1.3 from them by the ID.
 
 ============  ===============  ==========================  ==========================
-Address       Name             Release 1.1                 Release 1.2
+Address       Name             Releases 1.1 and 1.2        Release 1.3
 ============  ===============  ==========================  ==========================
-0x00          ID               0x5443_0100                 0x5443_0102
+0x00          ID               0x5443_0100                 0x5443_0103
 0x0E          LINK_SILENT      reads as zero               bits [6:3] as listed above
 ============  ===============  ==========================  ==========================
 
@@ -282,24 +282,24 @@ testbench accepts either.
        or as up, from the cycle after the write.
    * - LINK_DISABLE cleared on a link that has timed out
      - The link stays down until the next reset.
-   * - In release 1.2, a header and the close of its column bank by
+   * - In release 1.3, a header and the close of its column bank by
        COL_DEADLINE in the same clk_half cycle
      - The close takes effect first, and the header is checked against the
        advanced expected frame. The order of the two in the silent count is
        free, so the count is left at 0 or 1.
-   * - In release 1.2, a header from a silent column link and the close at
+   * - In release 1.3, a header from a silent column link and the close at
        once of its half, at the same clk_half edge
      - The close takes effect first and the header is checked against the
        advanced expected frame, as frame E - 1. The link is no longer silent,
        and its next frame is timed by COL_DEADLINE.
-   * - In release 1.2, LINK_DISABLE set and later cleared on a silent column
+   * - In release 1.3, LINK_DISABLE set and later cleared on a silent column
        link
      - While the bit is set the bank is closed at once as for any disabled
        link, and the closes leave the silent count unchanged. A header that
        clears the count ends the silence whether the bit is set or not, and
        otherwise the link stays silent after the bit is cleared.
-   * - In release 1.2, a silent column link timing out
-     - The link is down until the next reset, as in release 1.1. Its
+   * - In release 1.3, a silent column link timing out
+     - The link is down until the next reset, as in releases 1.1 and 1.2. Its
        LINK_SILENT bit still follows the silent count.
    * - A CHIP_POS write in the middle of a frame
      - Each of the splitter, the scheduler and the packer keeps the old value

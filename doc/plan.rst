@@ -356,7 +356,7 @@ down banks are never closed. Any close therefore starts the counter.
 
 A link is down when its transmitter has timed out or its LINK_DISABLE bit is
 set, and the bank written by the receiver of the same link then counts as
-down. In release 1.2 a column bank also counts as down while it is silent
+down. In release 1.3 a column bank also counts as down while it is silent
 (section 5.4), column bank 0 included. Otherwise row bank 0 and column bank 0,
 which have no link, are never down. Every half closed late is counted in
 LATE_COUNT.
@@ -399,17 +399,19 @@ sends no frame. Release 1.1, which ``make`` builds from the frozen RTL, never
 marks such a link down, so its bank is closed late at COL_DEADLINE in every
 frame until the host sets its LINK_DISABLE bit, and the output falls to
 0.7022 words per clk_quarter cycle in the "silent_neighbour" run. Release
-1.2, the functional ECO on the released block, marks the link silent
-instead. The rule applies to the four column banks, to banks 1 to 3 with the
-headers of their links and to bank 0 with the headers of the chip's own
-scheduler. The scheduler sends nothing when no row bank of the chip closes a
-frame, which happens when the chip's whole row has no ingress, and bank 0
-would otherwise hold the column group for COL_DEADLINE in every frame, as a
-silent link does in release 1.1. A row bank closed at ROW_DEADLINE in every
-frame still leaves the scheduler its 514 cycles (section 12.5), so the row
-banks keep the release 1.1 rule in both releases.
+1.2 closes the layout of release 1.1 and keeps its RTL and function.
+Release 1.3, the functional ECO on the released block, marks the link
+silent instead. The rule applies to the four column banks, to banks 1 to 3
+with the headers of their links and to bank 0 with the headers of the
+chip's own scheduler. The scheduler sends nothing when no row bank of the
+chip closes a frame, which happens when the chip's whole row has no
+ingress, and bank 0 would otherwise hold the column group for COL_DEADLINE
+in every frame, as a silent link does in releases 1.1 and 1.2. A row bank
+closed at ROW_DEADLINE in every frame still leaves the scheduler its 514
+cycles (section 12.5), so the row banks keep the rule of release 1.1 in
+every release.
 
-In release 1.2 the deadline unit keeps a silent count of 0 to 2 for each
+In release 1.3 the deadline unit keeps a silent count of 0 to 2 for each
 column bank, which follows the rules below.
 
 #. The count rises by one when the column deadline closes the bank, that
@@ -476,7 +478,7 @@ Group                 Registers
 Identification        ID
 Array position        CHIP_POS
 Links                 LINK_DISABLE, LINK_DOWN, LINK_TIMEOUT, TX_CREDIT0 to 5,
-                      and LINK_SILENT in release 1.2
+                      and LINK_SILENT in release 1.3
 Deadlines             ROW_DEADLINE, COL_DEADLINE
 Idle                  IDLE_COUNT
 Frame numbering       FRAME_NEXT
@@ -941,7 +943,7 @@ of margin below and 142 above. After that frame the back-pressure delays the
 on-time rows at their ingress until every row runs at the same offset, and the
 output returns to one word per clk_quarter cycle.
 
-In release 1.2 a column bank is silent after N = 2 consecutive closes by
+In release 1.3 a column bank is silent after N = 2 consecutive closes by
 COL_DEADLINE with no header between them that clears its count
 (section 5.4). N has a lower bound, because a healthy link must never be
 marked silent, and an upper bound, because the live column neighbours must
@@ -997,8 +999,14 @@ same observation, when a second one falls silent, and when a bank whose count
 was left at 1 is closed at COL_DEADLINE again. No setting of the registers
 avoids it while ROW_DEADLINE covers the skew between row-mates, because the
 wait is then about COL_DEADLINE - 86 cycles and the window above needs
-COL_DEADLINE above LINK_TIMEOUT + ROW_DEADLINE. The case is open (Teak-CT
-Design Review, section 7).
+COL_DEADLINE above LINK_TIMEOUT + ROW_DEADLINE.
+
+The silent count does not cause this case. Releases 1.1 and 1.2 have it in
+every frame of a silent source, with waits of 1,029 cycles in their
+"silent_neighbour" run, and release 1.3 bounds it to the frames closed at
+COL_DEADLINE before the count reaches N. It stays open as a listed weakness.
+A cure changes the link-down rule of section 5.3 and is left to a change of
+its own (Teak-CT Design Review, section 7, rows E1 and E9).
 
 12.6 Response queue
 ~~~~~~~~~~~~~~~~~~~
@@ -1008,7 +1016,7 @@ the ingress. The free slot reaches the output after frame F has been sent,
 one frame period and one scheduler pass later, or about
 1,028 + 514 = 1,550 clk_root cycles after the read. Eight entries hold one
 read of each status and counter register (LINK_DOWN, STATUS, FRAME_NEXT and
-the four counters) with one to spare. Release 1.2 adds LINK_SILENT, which
+the four counters) with one to spare. Release 1.3 adds LINK_SILENT, which
 takes the spare entry. A ninth outstanding read is held at the
 ingress until a response leaves, which can stop the ingress for about
 1,550 cycles, longer than ROW_DEADLINE, and makes this chip's sources late at
@@ -1194,7 +1202,7 @@ at the level of words and flits. From ingress packets, the traffic of the 15
 other chips on the six links and the configuration state, it produces the
 expected ``bf_*`` words and transmit link frames. The testbench compares the
 "workload" run with vectors generated from it, and a unit test of the model
-runs under pytest. For release 1.2 the model gains the silent count of each
+runs under pytest. For release 1.3 the model gains the silent count of each
 column bank (section 5.4), LINK_SILENT and the ID of that release before the
 ECO RTL is written, and its unit test covers rules 1 to 4 of section 5.4.
 
@@ -1211,11 +1219,12 @@ alone and a release skew beyond the bound, which must fail.
 ``model/bank.m`` follows the bank writers, the deadline unit and the reader of
 one group cycle by cycle, with the expected frame, the half owners, the
 counts, the deadline counter and the down-link rule. Both check ownership,
-data, order, credit conservation and freedom from deadlock. For release 1.2,
-``model/bank.m`` gains the silent count of its linked bank and headers for
-frames out of step before the ECO RTL is written, because a silent bank
-closed at once and a header at the same clk_half edge are new collisions in
-the group.
+data, order, credit conservation and freedom from deadlock. For release 1.3,
+``model/bank.m`` gains the silent count of each bank and headers for frames
+out of step before the ECO RTL is written, because a silent bank closed at
+once and a header at the same clk_half edge are new collisions in the group.
+It then also checks that a silent bank is closed as soon as the group's
+counter runs.
 
 The models are kept at the smallest sizes at which requests collide: a
 receive buffer of two flits, link frames of three flits, two banks in a
@@ -1233,6 +1242,7 @@ link-lone-tx           transmitter reset alone                                  
 link-wide-skew         release skew beyond the bound                                fail
 bank                   deadline counter started by any close of the timed frame     pass
 bank-complete-close    deadline counter started only by a complete close            fail
+bank-silent-waited     silent bank waited for like a live one (release 1.3)         fail
 =====================  ===========================================================  ========
 
 The lone resets break credit conservation, which is why only whole-array
@@ -1295,11 +1305,11 @@ silent_neighbour       column neighbour 1 keeps its link up and returns credits 
                        late, every other source is delivered, and the output rate is reported
 =====================  ===========================================================================
 
-In release 1.2 two runs change as listed below. The bench stays at twelve
+In release 1.3 three runs change as listed below. The bench stays at twelve
 runs, so the new cases of section 5.4 join the "silent_neighbour" run.
 
 =====================  ===========================================================================
-Run                    Shows in release 1.2
+Run                    Shows in release 1.3
 =====================  ===========================================================================
 silent_neighbour       frames 0 and 1 closed at COL_DEADLINE and every later frame at once at
                        full output rate, LINK_SILENT bit 4 set from the second close and the
@@ -1310,8 +1320,9 @@ silent_neighbour       frames 0 and 1 closed at COL_DEADLINE and every later fra
                        with the wait of the open case of section 12.5 reported, then in a test
                        of its own no ingress and no row traffic, with column bank 0 closed at
                        once from the third frame and LINK_SILENT bit 6 set
-config_regs and        ID 0x5443_0102, and LINK_SILENT read as a register instead of an unmapped
+config_regs and        ID 0x5443_0103, and LINK_SILENT read as a register instead of an unmapped
 config_reads           address
+late_sources           ID 0x5443_0103 in the register reads before the row link is disabled
 =====================  ===========================================================================
 
 13.4 Other checks

@@ -1,0 +1,91 @@
+# =============================================================================
+# teak_ct_eco1.toml : sign-off configuration of release 1.3
+# =============================================================================
+
+include = "signoff/teak_ct.limits.toml"
+patience = 4
+
+# signoff reads the paths in design.json from the repository root, so
+# make eco1-tree writes a copy of the patched tree's design.json whose
+# RTL, bench, test and model paths lead into $eco1/tree.
+design = "$eco1/design.json"
+
+related_clocks = [["clk_root", "clk_half", "clk_quarter", "bf_clk"]]
+
+# The patched tree from make eco1-tree, and the released flow folder
+[vars]
+eco1 = "build/eco1"
+flow = "build/flow"
+
+# -----------------------------------------------------------------------------
+# Physical ECO
+# -----------------------------------------------------------------------------
+
+# The metal change on the released layout fills in these tables. Until then
+# only the function checks of make eco1-function can run.
+#
+# [files]
+# synth = ""                          netlist synthesised from the patched RTL
+# odb   = ""
+# gds   = ""
+#
+# [frozen]
+# start  = "$flow/6_final.odb"
+# keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# except = []                         added and resized cells, and the new flops
+# reason = ""
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/teak_ct_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/teak_ct_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name   = ["u_*_bank*/u_sram/addr0*", "u_*_bank*/u_sram/addr1*", "u_*_bank*/u_sram/wmask0*",
+          "u_*_bank*/u_sram/din0*", "u_*_bank*/u_sram/csb0", "u_*_bank*/u_sram/csb1",
+          "u_*_bank*/u_sram/web0"]
+reason = "the macro's 0.04 ns input slew limit is met by no cell of the kit"
+
+# -----------------------------------------------------------------------------
+# Crossings and inserted logic
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_clocks.u_gate_bf.u_cell*"]
+reason = "asynchronous hold-off of the bf_clk gate at power-up, released while the registered enable is low"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "asynchronous reset pin, synchronized on the free clk_root branch"
+
+[[inserted]]
+ports  = ["scan_in*", "scan_out*"]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+to_ns    = "workload_end_ns"
