@@ -4,6 +4,8 @@
 
 ECO_INPUTS  = flow/eco.mk flow/eco_repair.tcl flow/eco_spef.py flow/eco.tcl flow/eco_route.py \
               flow/eco_splice.py flow/eco_wires.py flow/eco_gate.py flow/eco_check.py flow/eco_untapped.py \
+              flow/eco_clock_effect.py flow/eco_clock_effect.tcl scripts/load_timing.tcl scripts/load_design.tcl \
+              scripts/timing_setup.py scripts/check_common.py constraints/teak_ct_shift.sdc \
               signoff/teak_ct.toml signoff/teak_ct.limits.toml
 ECO_KEY    := $(call flow_digest,$(FINISH_KEY),$(ECO_INPUTS))
 ECO_BASE    = $(FLOW_BUILD)/eco_base
@@ -24,8 +26,10 @@ eco: $(FLOW_STAMPS)/eco-$(ECO_KEY)
 # hold in one at ff, each on that corner's extraction alone, because with
 # both corners loaded a divided clock takes the slow latency up to its
 # divider at ff too, which shows hold misses that sign-off does not have.
-# The new and resized cells are then legalized, their nets routed in a
-# copy where every other net is special, and the wiring spliced back.
+# The new and resized cells are then legalized clear of the clock wires
+# and their nets routed. The router still moves some clock wires, so the
+# result is judged by the clock arrivals on sign-off's extraction of both
+# layouts, and not by the clock wires themselves.
 $(FLOW_STAMPS)/eco-$(ECO_KEY): | $(FLOW_STAMPS)/finish-$(FINISH_KEY)
 	rm -f $(FLOW_STAMPS)/eco-*
 	test -f $(FLOW_STAMPS)/base-$(FINISH_KEY) || { \
@@ -74,5 +78,9 @@ $(FLOW_STAMPS)/eco-$(ECO_KEY): | $(FLOW_STAMPS)/finish-$(FINISH_KEY)
 # ======================================================================
 	signoff run $(CONFIG) --only parasitics,routing,antenna,electrical,slack -D flow=$(FLOW_BUILD) \
 	    --out $(FLOW_BUILD)/eco_check
+	python3 flow/eco_clock_effect.py --before $(ECO_BASE)/6_final.odb --before-spef $(ECO_SPEF) \
+	    --after $(FLOW_BUILD)/6_final.odb --after-spef $(FLOW_BUILD)/eco_check/parasitics \
+	    --out $(ECO_DIR)/clock_effect --threads $(FLOW_THREADS) \
+	    $$(test -f $(ECO_DIR)/clock_wires.txt && echo --clock-wires $(ECO_DIR)/clock_wires.txt)
 	python3 flow/eco_gate.py $(FLOW_BUILD)/eco_check/report.json $(FLOW_BUILD)/eco_input/report.json
 	touch $@

@@ -110,10 +110,103 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+
+# ======================================================================
+#  Clock wires kept clear of changed cells
+# ======================================================================
+# The detailed router rips up any wire in the way of a new pin, clock
+# wires included, whatever their type. Placement blockages over the li1
+# and met1 clock shapes near each changed cell keep the legalizer from
+# seating it under or against them, and are removed after it.
+set unit  [$block getDbUnitsPerMicron]
+set tile  [expr {10 * $unit}]
+set clear [expr {round(0.2 * $unit)}]
+set reach [expr {10 * $unit}]
+
+proc tiles {x0 y0 x1 y1} {
+    set keys {}
+    for {set column [expr {$x0 / $::tile}]} {$column <= $x1 / $::tile} {incr column} {
+        for {set row [expr {$y0 / $::tile}]} {$row <= $y1 / $::tile} {incr row} { lappend keys $column,$row }
+    }
+    return $keys
+}
+
+set clock_shapes [dict create]
+set path_itr  [odb::new_dbWirePathItr]
+set wire_path [odb::new_dbWirePath]
+set path_item [odb::new_dbWirePathShape]
+foreach name $clock_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
+    odb::dbWirePathItr_begin $path_itr $wire
+    while {[odb::dbWirePathItr_getNextPath $path_itr $wire_path]} {
+        while {[odb::dbWirePathItr_getNextShape $path_itr $path_item]} {
+            set shape [odb::dbWirePathShape_shape_get $path_item]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ni {li1 met1}} continue
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            foreach key [tiles {*}$box] { dict lappend clock_shapes $key $box }
+        }
+    }
+}
+
+proc against_clock {inst} {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $::clear}]
+    set y0 [expr {[$box yMin] - $::clear}]
+    set x1 [expr {[$box xMax] + $::clear}]
+    set y1 [expr {[$box yMax] + $::clear}]
+    foreach key [tiles $x0 $y0 $x1 $y1] {
+        if {![dict exists $::clock_shapes $key]} continue
+        foreach shape [dict get $::clock_shapes $key] {
+            lassign $shape sx0 sy0 sx1 sy1
+            if {$sx0 < $x1 && $x0 < $sx1 && $sy0 < $y1 && $y0 < $sy1} { return 1 }
+        }
+    }
+    return 0
+}
+
+proc count_against {insts} {
+    llength [lmap inst $insts { expr {[against_clock $inst] ? $inst : [continue]} }]
+}
+
+set blockages {}
+set seen [dict create]
+foreach inst $repaired {
+    set box [$inst getBBox]
+    set wx0 [expr {[$box xMin] - $reach}]
+    set wy0 [expr {[$box yMin] - $reach}]
+    set wx1 [expr {[$box xMax] + $reach}]
+    set wy1 [expr {[$box yMax] + $reach}]
+    foreach key [tiles $wx0 $wy0 $wx1 $wy1] {
+        if {![dict exists $clock_shapes $key]} continue
+        foreach shape [dict get $clock_shapes $key] {
+            lassign $shape sx0 sy0 sx1 sy1
+            set bx0 [expr {max($sx0 - $clear, $wx0)}]
+            set by0 [expr {max($sy0 - $clear, $wy0)}]
+            set bx1 [expr {min($sx1 + $clear, $wx1)}]
+            set by1 [expr {min($sy1 + $clear, $wy1)}]
+            if {$bx0 >= $bx1 || $by0 >= $by1 || [dict exists $seen $bx0,$by0,$bx1,$by1]} continue
+            dict set seen $bx0,$by0,$bx1,$by1 1
+            lappend blockages [odb::dbBlockage_create $block $bx0 $by0 $bx1 $by1]
+        }
+    }
+}
+puts "ECO clock blockages: [llength $blockages], changed cells against clock wires before legalization:\
+    [count_against $repaired]"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
+puts "ECO changed cells against clock wires after legalization: [count_against [changed_cells]]"
 
 # ======================================================================
 #  Nets to route

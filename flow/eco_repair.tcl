@@ -120,6 +120,21 @@ proc report_state {label} {
 }
 
 # ======================================================================
+#  Setup check
+# ======================================================================
+# The hold sessions at tt and ff do not see ss, so the repaired result is
+# read once more at ss and every hold buffer must leave setup met.
+if {[info exists ::env(ECO_SETUP_CHECK)]} {
+    set worst [sta::worst_slack -max]
+    report_state check
+    puts "ECO setup check at $corner: worst slack [format %.3f $worst] ns"
+    if {$worst < 0} {
+        utl::error FLW 932 "The repaired result misses setup at $corner by [format %.3f $worst] ns"
+    }
+    exit
+}
+
+# ======================================================================
 #  Repair
 # ======================================================================
 # The SDC holds scan_en at 0, and repair_design skips a constant net, so

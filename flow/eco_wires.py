@@ -136,6 +136,52 @@ def shapes(wire):
     return items
 
 
+def merged(rects):
+    """Collinear rectangles of one width on one layer joined into one."""
+    runs = {}
+    for layer, x0, y0, x1, y1 in rects:
+        if x1 - x0 >= y1 - y0:
+            runs.setdefault((layer, "h", y0, y1), []).append((x0, x1))
+        else:
+            runs.setdefault((layer, "v", x0, x1), []).append((y0, y1))
+    joined = []
+    for (layer, direction, low, high), spans in runs.items():
+        spans.sort()
+        start, end = spans[0]
+        for first, last in spans[1:] + [(None, None)]:
+            if first is not None and first <= end:
+                end = max(end, last)
+                continue
+            joined.append((layer, start, low, end, high) if direction == "h" else (layer, low, start, high, end))
+            start, end = first, last
+    return joined
+
+
+def shape_set(net):
+    """The wire as an unordered set of ("rect", layer, box) and ("via", via,
+    x, y) items, so that two encodings of the same metal compare equal."""
+    wire = net.getWire()
+    if wire is None:
+        return frozenset()
+    items = shapes(wire)
+    rects = merged([item[1:] for item in items if item[0] == "rect"])
+    return frozenset([("rect", *rect) for rect in rects]
+                     + [("via", item[1].getName(), item[2], item[3]) for item in items if item[0] == "via"])
+
+
+def measure(shape_items):
+    """Centre-line length in database units and via count of a shape set."""
+    length = sum(max(item[4] - item[2], item[5] - item[3]) - min(item[4] - item[2], item[5] - item[3])
+                 for item in shape_items if item[0] == "rect")
+    return length, sum(1 for item in shape_items if item[0] == "via")
+
+
+def item_box(item):
+    if item[0] == "rect":
+        return item[2:]
+    return (item[2], item[3], item[2], item[3])
+
+
 # ======================================================================
 #  Connectivity
 # ======================================================================

@@ -85,3 +85,52 @@ def test_clock_net_check_finds_each_planted_fault():
     for expected in (case / "expected.txt").read_text().splitlines():
         assert expected in lines, expected
     assert len([line for line in lines if line.startswith("FAULT")]) == 2
+
+
+def run_clock_effect(folder):
+    return subprocess.run([sys.executable, str(ROOT / "flow" / "eco_clock_effect.py"), "--tables", "--out",
+                           str(folder), "--modes", "func", "--corners", "ss"], capture_output=True, text=True)
+
+
+def test_eco_clock_effect_fails_on_a_moved_sink(tmp_path):
+    case = ROOT / "tests" / "cases" / "eco_clock_moved"
+    for table in ("before_func_ss.txt", "after_func_ss.txt"):
+        shutil.copy(case / table, tmp_path)
+    result = run_clock_effect(tmp_path)
+    assert result.returncode == 1
+    for expected in (case / "expected.txt").read_text().splitlines():
+        assert expected in result.stdout, expected
+
+
+def test_eco_clock_effect_passes_an_unchanged_layout(tmp_path):
+    case = ROOT / "tests" / "cases" / "eco_clock_moved"
+    for table in ("before_func_ss.txt", "after_func_ss.txt"):
+        shutil.copy(case / "before_func_ss.txt", tmp_path / table)
+    result = run_clock_effect(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "eco clock effect: PASS" in result.stdout
+
+
+def test_eco_clock_effect_fails_on_a_cut_table(tmp_path):
+    case = ROOT / "tests" / "cases" / "eco_clock_moved"
+    shutil.copy(case / "before_func_ss.txt", tmp_path)
+    lines = (case / "after_func_ss.txt").read_text().splitlines()
+    (tmp_path / "after_func_ss.txt").write_text("\n".join(lines[:-1]) + "\n")
+    result = run_clock_effect(tmp_path)
+    assert result.returncode == 1
+    assert "the check did not run" in result.stderr
+    (tmp_path / "after_func_ss.txt").unlink()
+    result = run_clock_effect(tmp_path)
+    assert result.returncode == 1
+    assert "no table at" in result.stderr
+
+
+def test_eco_wires_shape_sets_see_through_the_encoding():
+    assert shutil.which("openroad"), "openroad is needed for this check"
+    case = ROOT / "tests" / "cases" / "eco_clock_moved"
+    environment = dict(os.environ, FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    result = subprocess.run(["openroad", "-python", "-exit", str(case / "shapes.py")],
+                            capture_output=True, text=True, env=environment, cwd=case)
+    assert result.returncode == 0, result.stderr
+    for expected in (case / "shapes_expected.txt").read_text().splitlines():
+        assert expected in result.stdout, expected
