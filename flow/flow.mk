@@ -37,7 +37,7 @@ SYNTH_INPUTS      = $(sort $(wildcard rtl/*.sv)) constraints/teak_ct_func.sdc \
 FLOORPLAN_INPUTS  = flow/floorplan.py flow/scan_replace.tcl flow/macro_place.tcl flow/tapcell.tcl \
                     flow/pdn.tcl
 PLACE_INPUTS      = flow/scan_stitch.tcl flow/io_placement.tcl flow/global_place_after.tcl flow/spare_cells.tcl \
-                    flow/scan_enable_tree.tcl flow/place_repair.tcl
+                    flow/scan_enable_tree.tcl flow/place_repair.tcl flow/repeater_spacing.tcl
 
 SYNTH_KEY        := $(call flow_digest,synth,$(SYNTH_INPUTS))
 FLOORPLAN_KEY    := $(call flow_digest,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))

@@ -15,13 +15,31 @@ estimate_parasitics -placement
 repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 20
 
 # ======================================================================
+#  Repeater spacing
+# ======================================================================
+# The repair leaves its repeaters where the Steiner tree put them, often
+# over a bank, and the legalizer then drops them at the nearest bank edge,
+# which left runs of up to 658 um in the placed block. They are spread
+# evenly along a free path instead, at most 270 um apart so that
+# legalizing and pin offsets stay within 300 um. A driver that now sees
+# a longer first run gets its slew repaired again, and the buffers of
+# that repair are spread in turn.
+source [file join [file dirname [info script]] repeater_spacing.tcl]
+repeater::space
+estimate_parasitics -placement
+repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 20
+repeater::space
+repeater::report
+
+# ======================================================================
 #  Setup
 # ======================================================================
 # Both corners are loaded, so repair_timing sees setup at ss. Hold waits
-# for the clock tree.
+# for the clock tree. Buffer removal is left out, because it joins the
+# runs of a repeater chain back into one long wire.
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing_helper -setup
+repair_timing_helper -setup -skip_buffer_removal
 report_worst_slack -max
 report_tns
 

@@ -12,8 +12,11 @@ ROUTE_GLOBAL_ARGS = -congestion_iterations 50 -verbose
 # The repair after global routing buffers the nets that placement
 # estimates had left long: without it, 38 SRAM read-data pins were over
 # their load limit and 3,911 pins over the slew limit at ss after routing.
-# Detours and antenna diodes still added up to 0.5 ns of slew at ss after
-# it, so it repairs to a fifth below the limits.
+# The margin of 30% comes from the slew that sign-off's extraction gave
+# against the global-route estimate on the same pins of rx64-r11: 1.37
+# times at the 95th percentile and 1.45 at most on nets with diodes
+# (runs/slew_margin.rst). Buffer removal is off, so that timing repair
+# does not take out the repeaters that keep each run within 300 um.
 ROUTE_SETTINGS    = SKIP_CTS_REPAIR_TIMING=1 \
                     PRE_CTS_TCL=$(ROUTE_HOOKS)/clock_tree.tcl \
                     POST_CTS_TCL=$(ROUTE_HOOKS)/clock_balance.tcl \
@@ -21,7 +24,8 @@ ROUTE_SETTINGS    = SKIP_CTS_REPAIR_TIMING=1 \
                     PRE_GLOBAL_ROUTE_TCL=$(ROUTE_HOOKS)/global_route_before.tcl \
                     POST_GLOBAL_ROUTE_TCL=$(ROUTE_HOOKS)/global_route_after.tcl \
                     SKIP_INCREMENTAL_REPAIR=0 \
-                    SLEW_MARGIN=20 CAP_MARGIN=20 \
+                    SLEW_MARGIN=30 CAP_MARGIN=20 \
+                    SKIP_BUFFER_REMOVAL=1 \
                     GLOBAL_ROUTE_ARGS='$(ROUTE_GLOBAL_ARGS)' \
                     SKIP_ANTENNA_REPAIR=1 \
                     DETAILED_ROUTE_END_ITERATION=64 \
