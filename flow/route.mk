@@ -51,7 +51,8 @@ ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # a stage is kept.
 CTS_INPUTS     = flow/route.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_nets.tcl \
                  flow/check_clock_nets.tcl constraints/teak_ct_func.sdc
-GRT_INPUTS     = flow/global_route_before.tcl flow/global_route_after.tcl
+GRT_INPUTS     = flow/global_route_before.tcl flow/global_route_after.tcl flow/hold_corner.tcl \
+                 constraints/teak_ct_shift.sdc
 ROUTE_INPUTS   = flow/route.mk
 FINISH_INPUTS  = $(FLOW_HOME)/platforms/sky130hd/config.mk
 
@@ -75,6 +76,21 @@ clock_nets_check = CLOCK_NETS_DB=$(abspath $(FLOW_BUILD)/$(1)) $(FLOW_OPENROAD) 
                    || { tail -25 $(FLOW_BUILD)/reports/clock_nets_$(basename $(1)).log; exit 1; }
 
 # ======================================================================
+#  Hold at each corner and mode
+# ======================================================================
+# After global routing, hold is repaired on the routed guides once for
+# each corner and mode that sign-off times, one corner a session
+# (flow/hold_corner.tcl). The margin keeps 30 ps for the rise from the
+# guide estimate to the extraction.
+HOLD_STEPS   = typical:func fast:func typical:shift fast:shift
+HOLD_MARGIN  = 0.03
+HOLD_VIEWS   = $(FLOW_VIEWS)/$(SRAM_NAME)_tt_typical.lib
+hold_step    = $(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/hold_corner.tcl) RUN_LOG_NAME_STEM=5_1_hold_$(1)_$(2) \
+               CORNERS=$(1) HOLD_CORNER=$(1) HOLD_MODE=$(2) HOLD_SDC=5_1_hold_$(2).sdc HOLD_MARGIN=$(HOLD_MARGIN) \
+               TYPICAL_LIB_FILES='$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+               $(abspath $(FLOW_VIEWS))/$(SRAM_NAME)_tt_typical.lib'
+
+# ======================================================================
 #  Stages
 # ======================================================================
 $(FLOW_STAMPS)/cts-$(CTS_KEY): | $(FLOW_STAMPS)/place-$(PLACE_KEY)
@@ -83,9 +99,12 @@ $(FLOW_STAMPS)/cts-$(CTS_KEY): | $(FLOW_STAMPS)/place-$(PLACE_KEY)
 	$(call clock_nets_check,4_cts.odb)
 	touch $@
 
-$(FLOW_STAMPS)/grt-$(GRT_KEY): | $(FLOW_STAMPS)/cts-$(CTS_KEY)
+$(FLOW_STAMPS)/grt-$(GRT_KEY): | $(FLOW_STAMPS)/cts-$(CTS_KEY) $(HOLD_VIEWS)
 	rm -f $(FLOW_STAMPS)/grt-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
 	$(ROUTE_ORFS) do-5_1_grt
+	cp $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/5_1_grt_flow.odb
+	$(foreach mode,func shift,cp constraints/teak_ct_$(mode).sdc $(FLOW_BUILD)/5_1_hold_$(mode).sdc;)
+	$(foreach step,$(HOLD_STEPS),$(call hold_step,$(word 1,$(subst :, ,$(step))),$(word 2,$(subst :, ,$(step)))) &&) true
 	$(call clock_nets_check,5_1_grt.odb)
 	touch $@
 
