@@ -1,6 +1,6 @@
 diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
---- a/tb/teak_ct_tb.sv	2026-12-24 23:19:33.285514211 +0000
-+++ b/tb/teak_ct_tb.sv	2026-12-24 23:19:33.288628763 +0000
+--- a/tb/teak_ct_tb.sv
++++ b/tb/teak_ct_tb.sv
 @@ -205,8 +205,13 @@
        last_payload_time[item.frame] = $realtime;
        if (col_lockstep)
@@ -67,7 +67,7 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
      config_read(8'h01, 32'(chip_row * 4 + chip_col));
      config_write(8'h02, 32'h2);
      send_frames(7, 2);
-@@ -1023,79 +1028,308 @@
+@@ -1023,79 +1028,400 @@
    // Silent column neighbour
    // ===========================================================================
  
@@ -424,20 +424,113 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 +    expect_credits("silent column bank 0");
 +  endtask
 +
++  // ===========================================================================
++  // Closes at once of silent and disabled column banks
++  // ===========================================================================
++
++  localparam int AT_ONCE_TRIALS  = 6;
++  localparam int AT_ONCE_FIRST   = 1418;
++  localparam int DISABLED_FRAMES = 2;
++
++  // Column links 1 and 2 are silent, and in frame F column link 1 sends a
++  // header for frame F - 1 and column link 2 one for frame F, in the same
++  // cycle. The bank of column link 0 closes F about 1,426 cycles after the
++  // ingress took its last word, because its writer waits for the half that
++  // the packer holds, and that close has both silent banks closed at once.
++  // The sweep moves the two headers across it one cycle a step. The frame
++  // check of column link 2 shows whether the headers came before the close
++  // or after it, and the count of column link 1 must follow the same order.
++  task automatic test_silent_at_once();
++    int          frame = 0;
++    logic [31:0] dropped;
++    bit          before_seen = 0;
++    bit          after_seen = 0;
++
++    start();
++
++    // headers of frames E - 1 and E at a close at once
++    for (int trial = 0; trial < AT_ONCE_TRIALS; trial++) begin
++      int offset = AT_ONCE_FIRST + trial;
++      int target = frame + 2;
++      bit after;
++      string side;
++      mute_column(1, frame, target);
++      mute_column(2, frame, target);
++      lenient_first = target;
++      lenient_last = target;
++      send_frames(frame, 3);
++      while (!last_payload_cycle.exists(target))
++        wait_cycles(1);
++      feed_column(1, target - 1, last_payload_cycle[target] + offset);
++      feed_column(2, target, last_payload_cycle[target] + offset);
++      drain(target + 1, "headers at a close at once");
++
++      read_register(8'h0B, dropped);
++      after = dropped == 2 * FRAME_WORDS;
++      side = after ? "after" : "before";
++      $display("headers at a close at once: offset %0d, frame %0d of column link 2 %s, so the headers came %s the close",
++               offset, target, after ? "dropped" : "written", side);
++      if (!after && dropped != FRAME_WORDS)
++        fail($sformatf("headers at a close at once: offset %0d, DROP_COUNT %0d, %0d or %0d expected",
++                       offset, dropped, FRAME_WORDS, 2 * FRAME_WORDS));
++      before_seen |= !after;
++      after_seen |= after;
++      expect_register(8'h0E, after ? 32'h10 : 32'h0,
++                      $sformatf("LINK_SILENT after headers %s the close at once, offset %0d", side, offset));
++
++      // both silent banks late in the two quiet frames, then one or both in frame F
++      expect_counts(after ? 6 : 5, int'(dropped), "headers at a close at once");
++      frame += 3;
++    end
++    if (!before_seen || !after_seen)
++      fail("headers at a close at once: every header came on one side of the close, the sweep missed it");
++
++    // A COL_DEADLINE of 0 has the counter reach it in the cycle in which the
++    // down banks are closed at once. Every column link is disabled and sends
++    // nothing, so column bank 0 alone starts the group, and no count moves.
++    // No column source is live, so the usual lower bound on COL_DEADLINE
++    // does not matter here.
++    for (int link = 0; link < 3; link++) begin
++      mute_column(link, frame, frame + DISABLED_FRAMES - 1);
++      disable_first[link + 3] = frame - 1;
++      disable_last[link + 3] = frame + DISABLED_FRAMES;
++    end
++    config_write(8'h06, 0);
++    config_write(8'h02, 32'h38);
++    send_frames(frame, DISABLED_FRAMES);
++    drain(frame + DISABLED_FRAMES, "column links disabled");
++    expect_back_to_back(frame, frame + DISABLED_FRAMES - 1, "column links disabled");
++    expect_register(8'h0E, 32'h10, "LINK_SILENT after closes at once with COL_DEADLINE at 0");
++    expect_counts(3 * DISABLED_FRAMES, 0, "column links disabled");
++    config_write(8'h02, 0);
++    config_write(8'h06, COL_DEADLINE);
++    frame += DISABLED_FRAMES;
++
++    for (int link = 0; link < 6; link++)
++      if (tx_frames_seen[link] != frame - (link >= 3 ? DISABLED_FRAMES : 0))
++        fail($sformatf("closes at once: %0d frames on transmit link %0d, %0d expected",
++                       tx_frames_seen[link], link, frame - (link >= 3 ? DISABLED_FRAMES : 0)));
++    expect_register(8'h06, COL_DEADLINE, "COL_DEADLINE restored");
++    expect_register(8'h0A, frame, "FRAME_COUNT");
++    expect_register(8'h03, 0, "LINK_DOWN with silent and disabled column links");
++    expect_credits("closes at once");
++  endtask
++
    // ===========================================================================
    // Wake from idle
    // ===========================================================================
-@@ -1520,7 +1754,8 @@
+@@ -1520,7 +1846,9 @@
    function automatic real test_watchdog_ns(string name);
      case (name)
        "workload", "dead_neighbour", "resync", "reset_phases",
 -      "wake_idle", "silent_neighbour":                        return 400_000.0;
 +      "wake_idle", "silent_bank0":                            return 400_000.0;
-+      "silent_neighbour":                                     return 2_500_000.0;
++      "silent_at_once":                                       return 1_200_000.0;
++      "silent_neighbour":                                     return 3_300_000.0;
        "round_trip":                                           return 600_000.0;
        default:                                                return 300_000.0;
      endcase
-@@ -1539,7 +1774,11 @@
+@@ -1539,7 +1867,13 @@
        "config_regs":      test_config_regs();
        "reset_traffic":    test_reset_traffic();
        "resync":           test_resync();
@@ -445,14 +538,16 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 +      "silent_neighbour": begin
 +                            test_silent_neighbour();
 +                            test_silent_bank0();
++                            test_silent_at_once();
 +                          end
 +      "silent_bank0":     test_silent_bank0();
++      "silent_at_once":   test_silent_at_once();
        default:            fail($sformatf("unknown test %s", name));
      endcase
    endtask
 diff -ruN a/tb/teak_tb_pkg.sv b/tb/teak_tb_pkg.sv
---- a/tb/teak_tb_pkg.sv	2026-12-24 23:19:33.285720908 +0000
-+++ b/tb/teak_tb_pkg.sv	2026-12-24 23:19:33.288930609 +0000
+--- a/tb/teak_tb_pkg.sv
++++ b/tb/teak_tb_pkg.sv
 @@ -127,6 +127,7 @@
    int          silent_last [6];
    int          disable_first [6];       // frames a disabled transmitter may drop,
