@@ -230,26 +230,65 @@ foreach gate {u_test_mux u_gate_free u_gate_root u_gate_half u_gate_quarter u_ga
 # sixteen, each behind a buffer at its centre. Wide groups (the packer
 # and scheduler capture, the bank writers) get one or two more levels,
 # and their gates are later hung that many levels higher in the domain
-# tree, because their own trees are that much longer. A gate whose taps
-# lie more than 700 um apart gets one more level of taps grouped within
-# 700 um, because one buf_16 beside the gate driving taps 1.3 mm apart
-# reached 1.08 ns of slew at ss.
+# tree, because their own trees are that much longer.
+#
+# The spans below hold the driver's own spot as well as its loads. The
+# router takes these nets on met1 and met2, where detours around the
+# banks made 783 um of half-perimeter into 1,701 um of wire. A buf_16
+# stayed under 0.42 ns of slew at ss up to 1,100 um of routed wire, and a
+# sdlclkp_4 under 0.41 ns up to 300 um, so a tap net is held to 500 um
+# and a gate net to 250 um. One buf_16 beside a wide gate driving taps
+# 1.4 mm apart reached 0.88 ns of slew at ss, so the taps of such a gate
+# are split by region, each region behind a buf_16 of its own beside the
+# gate, which costs no stage. A region farther than a tap net reaches gets
+# a relay first: single region taps of 612 to 639 um reached 0.46 to
+# 0.57 ns of slew at ss on global routes.
+set ::gate_span 250.0
+set ::tap_span  500.0
+
+proc moved_toward {items spot} {
+    lassign [centre_of $items] x y
+    lassign $spot term gx gy
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    set move [expr {min($distance, max(0.0, $::tap_span - [span_of $items]))}]
+    if {$distance == 0.0} { return [list {} $x $y] }
+    list {} [expr {$x + ($gx - $x) * $move / $distance}] [expr {$y + ($gy - $y) * $move / $distance}]
+}
+
+proc region_taps {items spot} {
+    set upper {}
+    foreach members [group $items 6 [expr {$::tap_span / 2}]] {
+        for {set relay 0} {$relay < 4 && [span_of [concat $members [list $spot]]] > $::tap_span} {incr relay} {
+            incr ::buffer_count
+            set members [list [drive_group $members $::tap_cell leaf$::buffer_count [moved_toward $members $spot]]]
+        }
+        incr ::buffer_count
+        lappend upper [drive_group $members $::tap_cell leaf$::buffer_count $spot]
+    }
+    return $upper
+}
+
 set ::buffer_count 0
 set ::gate_depth [dict create]
 foreach inst [$::block getInsts] {
     if {![is_gate $inst] || [string match u_clocks/* [$inst getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL" || ![llength [load_terms $net]]} continue
+    set spot [item_of [$inst findITerm GCLK]]
     set items [lmap term [load_terms $net] { item_of $term }]
     set items [buffer_level $items 16 250.0 1 $::leaf_cell leaf]
     set depth 1
-    while {[llength $items] > 3 || ([llength $items] > 1 && [span_of $items] > 250.0)} {
-        if {$depth == 1} {
+    while {[llength $items] > 3 || [span_of [concat $items [list $spot]]] > $::gate_span} {
+        set reach [span_of [concat $items [list $spot]]]
+        if {$depth == 1 && [llength $items] > 1} {
             set items [buffer_level $items 6 350.0 2 $::tap_cell leaf]
-        } elseif {[span_of $items] > 700.0 && [llength [set grouped [buffer_level $items 6 700.0 2 $::tap_cell leaf]]] < [llength $items]} {
+        } elseif {[span_of $items] > $::tap_span \
+                && [llength [set grouped [buffer_level $items 6 $::tap_span 2 $::tap_cell leaf]]] < [llength $items]} {
             set items $grouped
+        } elseif {$reach > $::tap_span} {
+            set items [region_taps $items $spot]
         } else {
-            set items [list [drive_group $items $::tap_cell leaf[incr ::buffer_count] [item_of [$inst findITerm CLK]]]]
+            set items [list [drive_group $items $::tap_cell leaf[incr ::buffer_count] $spot]]
         }
         incr depth
     }
@@ -328,10 +367,12 @@ proc lay_line {items name lane_y} {
 # ======================================================================
 #  Domain trees
 # ======================================================================
-# A line ends in a tap at the centre of up to fourteen leaf clusters within
+# A line ends in a tap at the centre of up to ten leaf clusters within
 # 700 um, and each leaf cluster holds up to sixteen registers, SRAM pins
 # or compact leaf gates within 200 um. A gate with two levels of its own
-# hangs straight on a tap, and one with more gets a line of its own.
+# hangs straight on a tap, and one with more gets a line of its own. A tap
+# of twelve clusters reached 0.48 ns of slew at ss on placement
+# estimates, over the 0.45 ns stage budget.
 set lane 0
 foreach {gate name} {u_gate_free clk_free u_gate_root clk_gated u_gate_half clk_half u_gate_quarter clk_quarter} {
     set net [[[$::block findInst u_clocks/$gate/u_cell] findITerm GCLK] getNet]
@@ -365,7 +406,7 @@ foreach {gate name} {u_gate_free clk_free u_gate_root clk_gated u_gate_half clk_
     set starts {}
     set index 0
     set lengths {}
-    foreach members [concat [group $lines 14 700.0] [lmap item $singles { list $item }]] {
+    foreach members [concat [group $lines 10 700.0] [lmap item $singles { list $item }]] {
         incr index
         lappend starts [lay_line $members ${name}_line$index $lane_y]
         lappend lengths [expr {$::line_length + ([llength $members] > 1 ? 700.0 : 0.0)}]

@@ -49,7 +49,7 @@ ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # As through placement, a stage is redone when the hash of its inputs or
 # of any stage before it changes, never on a file date. Every database of
 # a stage is kept.
-CTS_INPUTS     = flow/route.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_nets.tcl \
+CTS_INPUTS     = flow/route.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_rebalance.tcl flow/clock_nets.tcl \
                  flow/check_clock_nets.tcl constraints/teak_ct_func.sdc
 GRT_INPUTS     = flow/global_route_before.tcl flow/global_route_after.tcl flow/hold_corner.tcl \
                  constraints/teak_ct_shift.sdc
