@@ -54,14 +54,24 @@ include scripts/checks.mk
 # ======================================================================
 #  Sign-off
 # ======================================================================
-# Every result from the checkout to GDS, the hand-off views, then the whole
-# sign-off and the own checks. The checks and integration tables are
-# written even when the sign-off or a check fails, and the target then
-# fails. The ECO stage is left out while it fails its own check
-# (runs/eco_stage.rst). It takes hours, so it runs outside CI.
+# Every result from the checkout to GDS, the ECO stage on the routed
+# result, the hand-off views, then the whole sign-off and the own checks.
+# The checks and integration tables are written even when the sign-off or
+# a check fails, and the target then fails. If the ECO stage fails its own
+# checks, the routed result without it is restored and signed off, and
+# the target fails. It takes hours, so it runs outside CI.
 signoff: finish
-	$(MAKE) views
-	signoff run $(CONFIG) --out build/signoff; status=$$?; \
+	status=0; \
+	    $(MAKE) eco || { status=1; echo "signoff: the ECO stage failed, the routed result is signed off without it"; \
+	        $(MAKE) eco-restore || exit 1; }; \
+	    $(MAKE) views || exit 1; \
+	    signoff run $(CONFIG) --out build/signoff || status=1; \
 	    $(MAKE) -k checks || status=1; \
 	    $(MAKE) handoff-tables || status=1; \
 	    exit $$status
+
+# The routed result as the flow left it, with its fill, report and GDS.
+.PHONY: eco-restore
+eco-restore:
+	cp $(FLOW_BUILD)/5_route_base.odb $(FLOW_BUILD)/5_route.odb
+	$(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -139,15 +139,18 @@ if {[info exists ::env(ECO_SETUP_CHECK)]} {
 # ======================================================================
 # The SDC holds scan_en at 0, and repair_design skips a constant net, so
 # the enable tree is freed for the slew repair and held again for hold.
+# The flow repairs with its own margins before routing, so only what
+# sign-off's extraction shows as a miss is repaired here, and a layout
+# that meets every limit passes through the stage unrouted.
 if {$corner eq "slow"} {
     unset_case_analysis [get_ports scan_en]
     report_state before
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 0 -cap_margin 0
     set_case_analysis 0 [get_ports scan_en]
 } else {
     report_state before
 }
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.0 -verbose
 unset_case_analysis [get_ports scan_en]
 report_state after
 set_case_analysis 0 [get_ports scan_en]

@@ -20,14 +20,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # ======================================================================
 #  Held logic
 # ======================================================================
-# The tree is built, so no clock cell or register changes master, and the
-# forwarded data keeps its own budget against bf_clk (clock_balance.tcl).
+# The tree is built, so no clock cell or register changes master. The bf
+# outputs are repaired too: with one corner loaded, bf_clk at its port
+# has its own latency, so their hold is real here.
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__edf* */sky130_fd_sc_hd__sedf*
     */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__dlclkp* */sky130_fd_sc_hd__sdlclkp*
     */sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv* */sky130_fd_sc_hd__clkdlybuf4s*}]
-if {$::env(HOLD_MODE) eq "func"} {
-    set_false_path -hold -to [get_ports {bf_data[*] bf_valid}]
-}
 
 # ======================================================================
 #  Repair
