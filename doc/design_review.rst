@@ -245,9 +245,9 @@ further fault, listed below.
      - The counter starts at the first close of the frame, complete or late.
      - ``model/bank.m``, configuration bank-complete-close, which must fail
 
-----------------------------------
+-----------------------------------
 4. Findings of the gate-level bench
-----------------------------------
+-----------------------------------
 
 The sign-off's gate-level bench runs every test from all-ones and random
 register starts on the synthesized and final netlists. It found one fault,
@@ -663,6 +663,24 @@ taken it. The findings are listed below.
        in which a column link, which carries one burst a frame, counts as
        taking flits must be derived.
      - its own review, before any RTL
+   * - E10
+     - Rule 2 of section 5.4 left the count at 0 or 1 when a header and a
+       close by COL_DEADLINE fall in the same clk_half cycle. That holds
+       only from a count of 0. From a count of 1, a header for frame E - 1,
+       where E is the frame being closed, is checked after the close, as
+       Teak-CT Ports and Registers, section 4, requires. Against the
+       advanced expected frame it is frame E - 2 and is dropped, so the
+       count reaches 2 and the bank is silent. The ECO RTL gives 2, where
+       the header taken first would give 1. A healthy source does not meet
+       the case, because that header comes more than twice COL_DEADLINE
+       after its frame's timing start (section 12.5).
+     - low
+     - Rule 2 says that the order is free and the count ends as either
+       order would leave it, and it gives this case. The RTL is unchanged.
+     - not covered. The sweep of a header across the close by COL_DEADLINE
+       in "silent_neighbour" (row E5) starts from a count of 0, so the case
+       from a count of 1 is not run. ``model/bank.m`` takes the close first,
+       as the RTL does, so it cannot tell the two orders apart.
 
 The cases below held on the prototype. A silent link from reset had frames
 0 and 1 closed at COL_DEADLINE with waits of at most 889 cycles and ran at
@@ -673,4 +691,4 @@ eleven runs of the testbench passed with the rule in place.
 
 The change goes ahead with N = 2 and the fixes of rows E2 to E8. Row E1
 stays open as a listed weakness, and row E9 is recorded for a change of its
-own.
+own. Row E10 changes the wording of section 5.4 only.

@@ -286,7 +286,9 @@ testbench accepts either.
        COL_DEADLINE in the same clk_half cycle
      - The close takes effect first, and the header is checked against the
        advanced expected frame. The order of the two in the silent count is
-       free, so the count is left at 0 or 1.
+       free, so the count ends as either order would leave it: 0 or 1 from a
+       count of 0, and 1 or 2 from a count of 1 when the header is for the
+       frame just closed (Teak-CT Specification, section 5.4).
    * - In release 1.3, a header from a silent column link and the close at
        once of its half, at the same clk_half edge
      - The close takes effect first and the header is checked against the

@@ -426,7 +426,12 @@ column bank, which follows the rules below.
    any other frame is dropped and leaves the count unchanged, so a source
    whose frames are all dropped is treated as silent. If a header and a close
    by the deadline fall in the same clk_half cycle, the order is free and the
-   count is left at 0 or 1.
+   count ends as either order would leave it. From a count of 0 it ends at 0
+   or 1. From a count of 1, a header for frame E - 1 that is taken first
+   clears the count and the close leaves it at 1. Checked after the close,
+   against the advanced expected frame (Teak-CT Ports and Registers,
+   section 4), the same header is frame E - 2 and is dropped, so the count
+   reaches 2 and the bank is silent.
 #. At a count of 2 the bank is silent and its LINK_SILENT bit is set. The
    bank then counts as down in the column group, so from the next frame on it
    is closed late at once when the group's counter starts (item 2 of
@@ -658,13 +663,25 @@ Corner              Used for
 ==================  ======================================
 ss_100C_1v60        setup and hold
 ff_n40C_1v95        hold
-tt_025C_1v80        power, IR drop and clock slew
+tt_025C_1v80        hold, power, IR drop and clock slew
 ==================  ======================================
 
 Port delays count from the mean clock arrival at the port registers, except
 those of the bf outputs, which count from the ``bf_clk`` pin. ``rst_n`` is
 bounded by a maximum delay with its hold check cut, because it is
 synchronized on arrival.
+
+The flow repairs setup and hold after the clock tree with the ss and ff
+corners loaded together in func mode. With both loaded, a divided clock takes
+the slow corner's latency down to its divider at ff as well, and neither tt
+nor the scan_clk tree is seen. After global routing, hold is therefore
+repaired again on the routed guides, once for each corner and mode that
+sign-off times for hold at tt and ff (tt func, ff func, tt shift and
+ff shift), with one corner loaded at a time. The margin is 0.03 ns,
+which covers the rise from the guide estimate to sign-off's extraction. The
+bf outputs are repaired in these steps too, because with one corner
+loaded ``bf_clk`` at its port has its own latency. No clock cell or
+register changes master in this step.
 
 -------------
 9. Floorplan
@@ -720,32 +737,88 @@ are scripts that find objects by name.
 ---------------
 
 A root cluster beside the ``clk_root`` pin holds the test mux, the five root
-gates and the divide counter. The registers of every leaf gate are grouped
-in clusters of up to 16 within 250 um, each behind a clkbuf_16, which keeps
-the clock-pin slew under 150 ps at typical. The clusters of each domain are
-grouped into taps of up to 14 within 700 um, and no group straddles an SRAM
-row. A line of buf_16 repeaters, one every 700 um on double-width met3 and
-met4 where it runs on those layers, runs from each root gate along its lane
-of the mid-line and through the nearest bank gap to each tap. The stock tree
-builder's leaf trees below one tap per domain gave 7.4 ns of insertion at
-ss, and are not used. The SRAM clock
-pins are sinks of the clk_half tree. The ``bf_clk`` branch runs from its own
-root gate beside that of clk_quarter, and its pin arrival is balanced with
-the clock pins of the bf output registers, so that data and clock leave the
-block together. After the tree is built, a scripted step measures each tree
-at ss and adds delay at the roots of the early ones. All four branches are
-balanced together, because in shift scan_clk reaches every register. A
-delay cell never drives another delay cell or a register, since its output
-edge is slow: each one is followed by a clkbuf_2. A leaf gate whose taps lie
-more than 700 um apart gets one more level of taps grouped within 700 um.
+gates and the divide counter. Below it the flow builds every tree by script.
+The stock tree builder's leaf trees below one tap per domain gave 7.4 ns of
+insertion at ss, so the flow hands it a single leaf cluster net, which it
+leaves unchanged. Each root gate drives lines of buf_16 repeaters, one every
+700 um on double-width met3 and met4 where it runs on those layers. A line runs
+along its gate's lane of the mid-line, and through the nearest bank gap if
+its tap lies beyond an SRAM row. Its tap drives leaf clusters, and each leaf
+cluster drives registers, SRAM clock pins or leaf gates. No group straddles
+an SRAM row, so no buffer is placed on a bank. The SRAM clock pins are sinks
+of the clk_half tree.
+
+The levels are listed below. A span is the half-perimeter of a net's loads,
+and where the table says so it also includes the driver's own position. The
+spans and counts are derived in section 12.9.
+
+=======================  ===========  ==========================================  ======================
+Level                    Cell         Loads                                       Span (um)
+=======================  ===========  ==========================================  ======================
+line repeater            buf_16       next repeater or the tap                    700 of line
+domain tap               buf_16       up to 10 leaf clusters                      700, tap at the centre
+domain leaf cluster      clkbuf_16    up to 16 registers, SRAM pins or gates      200
+leaf gate                sdlclkp_4    up to 3 taps or clusters                    250, gate included
+leaf gate tap            buf_16       up to 6 taps or clusters                    500, driver included
+leaf gate cluster        clkbuf_16    up to 16 registers                          250
+=======================  ===========  ==========================================  ======================
+
+A leaf cluster keeps the clock-pin slew under 150 ps at typical. A domain
+leaf cluster holds registers, SRAM pins or gates, never two kinds, so that
+each cluster can be delayed on its own. A root gate drives up to four lines
+itself. When it has more, the two longest stay on the gate and the others
+share one buf_16 for every sixteen lines, which costs them a stage.
+
+The registers of a wide leaf gate (the packer and scheduler capture and the
+bank writers) need one or more levels of taps below the gate, and the gate
+is hung that many levels higher in its domain. A gate with two levels of its
+own hangs straight on a domain tap, and one with more gets a line of its
+own. When the taps of a gate lie more than 500 um from it, they are split by
+region, up to six within 250 um, and each region is driven by a buf_16 of
+its own placed beside the gate. A region that still spans more than 500 um
+with the gate counted gets relays first, buf_16 cells placed toward the
+gate, until it fits.
+
+After the tree is built, a scripted step measures every register at ss on
+placement estimates. Every subtree whose earliest register lies more than
+0.25 ns before the latest register of the block is delayed at its top
+input, as far as its own latest register allows, and one that cannot take
+the delay whole is visited below. All four branches are balanced together,
+because in shift scan_clk reaches every register. The window leaves
+0.35 ns of the 0.6 ns skew limit for the rise from placement estimates to
+the routed layout. Up to six passes are run, and each pass is legalized
+before it is measured. The delay cells collect beside the root cluster at
+the line starts, and when only the final legalization spread them, their
+added wire put the latest registers later than the balance had measured.
+A delay cell never drives another delay cell or a register, because its
+output edge is slow, so each one is followed by a clkbuf_2.
+
+The ``bf_clk`` branch runs from its own root gate beside that of
+clk_quarter to the port buffer, which is placed at the south edge. The pin
+is brought 0.15 ns after the later of two mean arrivals at ss, that of the
+bf output registers and that of every register, and 0.08 ns after the mean
+of the clk_root registers at ff, to meet the shift-mode output hold of
+``bf_clk`` at every corner. Delay stages in front of the port buffer bring
+the pin near both targets. The smallest stage is 0.3 ns at ss, so a trim
+step then sizes the port buffer (buf_4, buf_2 or buf_1) and the clkbuf_2
+in front of it (clkbuf_2 or clkbuf_1). Of the sizes that meet both targets
+with the pin slew under 0.45 ns at ss, the earliest is kept. When none
+does, a clkbuf_2 is added in front and the sizes are tried again. Each bf
+output then gets two delay gates in front of its port buffer, about 0.4 ns
+at ff, to restore the hold that the later pin takes from it. A second
+balance on the global-route estimate is scripted but is not called by the
+flow, because it had not finished its first pass after 13 minutes (run
+record "Clock skew of rx64-r11, traced by stage", section 5).
 
 Every net of the tree is a clock net in the database, from the clock ports
 down to the register and SRAM clock pins, and the lines and taps, which
 buf_16 cells drive, carry the double-width, double-spacing rule
 ``clock_trunk`` on met3 and met4. The flow checks both after the tree,
-global route, detailed route and the final stage. The constraints hold the
-clock path to 0.5 ns of slew, the worst stage input slew of the budget in
-section 12.9 (0.45 ns at ss) with a little room.
+global route, detailed route and the final stage. Clock nets may use met1
+to met4 at global route, and most of the line and tap wire is placed on
+met1 and met2 (section 12.9). The constraints hold the clock path to 0.5 ns
+of slew, the worst stage input slew of the budget in section 12.9 (0.45 ns
+at ss) with a little room.
 
 The limits on the trees are listed below. Each holds at every corner and is
 measured by the project's clock script on the routed layout.
@@ -758,6 +831,32 @@ arrival difference of two functional clocks at a crossing      0.6
 insertion from the ``clk_root`` pin                            3.5
 port register arrival from its clock's mean arrival            0.5
 =============================================================  ===========
+
+Trees built from the placement of rx64-r11 measured at CTS as listed
+below, on placement estimates at ss (run record "Clock skew of rx64-r11,
+traced by stage", section 4). The second row has the spans and counts of
+this section, the third also legalizes each balance pass, and the last, the
+flow tree, also relays regions past 500 um instead of 700 um. Insertion is
+the latest register, and slew is the worst clock pin, with the number of
+pins over 0.5 ns in brackets. The bf_clk figure is the pin's late arrival
+less the mean late arrival of the registers in shift and less the 0.05 ns
+hold uncertainty, at tt and ff.
+
+============================  ========  ========  ===========  ========  =========  ==========  ==============
+Tree                          clk_root  clk_half  clk_quarter  scan_clk  Insertion  Slew (ns)   bf_clk tt / ff
+                              skew      skew      skew         skew      (ns)                   (ns)
+============================  ========  ========  ===========  ========  =========  ==========  ==============
+rx64-r11                      0.377     0.460     0.164        0.492     5.296      0.741 (13)  +0.038 / +0.002
+new spans                     0.411     0.525     0.144        0.604     5.573      0.374 (0)   +0.121 / +0.060
+passes legalized              0.305     0.255     0.140        0.305     5.282      0.374 (0)   +0.139 / +0.072
+flow tree                     0.320     0.264     0.140        0.320     5.309      0.374 (0)   +0.154 / +0.085
+============================  ========  ========  ===========  ========  =========  ==========  ==============
+
+In the flow tree no clock pin comes near the limit at tt or ff (0.236 ns
+and 0.176 ns at most), and the worst arrival difference at a crossing is
+0.201 ns at ss. The flow tree has been run through CTS only. Its routed
+skew, insertion and bf_clk output hold are open, and the insertion already
+misses the 3.5 ns limit (section 12.9).
 
 ----------------------------
 11. Power, idle and scan
@@ -1131,12 +1230,40 @@ gates cloned by region and lines balanced by their tap points instead of
 delay cells, measured 3.9 ns at ss on those estimates, but its skew was
 1.0 to 1.5 ns at ss against the 0.6 ns limit, because sizing slows a
 lightly loaded buffer at ss by 0.15 ns at most and the tap moves were set
-on placement parasitics (run record ``runs/clock_tree_clones.rst``). It was
-not adopted. The flow keeps the tree of leaf clusters, taps and lines
-balanced by delay cells, whose eight stages put the registers 4.8 to 5.2 ns
-after the pin at ss on placement estimates, so the insertion limit is
-missed and stays listed as open. The load of the SRAM clock pins comes
-from the typical-only model, so the clk_half figures are estimates (est.).
+on placement parasitics (run record "Clock tree with cloned leaf gates").
+It was not adopted. The flow keeps the tree of section 10, with leaf
+clusters, taps and lines balanced by delay cells. That tree put the
+registers of rx64-r11 4.79 to 5.18 ns after the pin at ss on placement
+estimates and 4.71 to 5.60 ns on sign-off's extraction, and the flow tree
+reaches 5.31 ns at CTS (run record "Clock skew of rx64-r11, traced by
+stage", sections 1 and 4). The insertion limit is therefore missed and
+stays listed as open. The load of the SRAM clock pins comes from the
+typical-only model, so the clk_half figures are estimates (est.).
+
+The stage slew of 0.45 ns at ss also sets the spans and counts of
+section 10, judged on routed wire rather than on the estimate. The lines and
+taps are laid out for met3 and met4, but clock nets may use met1 to met4
+at global route, and in rx64-r11 the nets with the trunk rule held 112 mm
+of met1, 47 mm of met2, 8.7 mm of met3 and 1.3 mm of met4. Near the banks
+the router's detours doubled the half-perimeter. The tap of
+``u_row_writer1``, 783 um of half-perimeter, was routed as 1,701 um and
+reached 0.84 ns of slew at ss. On the routed nets of rx64-r11 a buf_16
+stayed under 0.42 ns at ss up to 1,100 um of wire, and a sdlclkp_4 under
+0.41 ns up to 300 um. A tap net is therefore held to 500 um of
+half-perimeter and a gate net to 250 um. Both spans count the driver's
+own position, because a tap beside its gate drives from one end of its
+loads.
+
+The top tap of ``u_scheduler`` in rx64-r11, one buf_16 driving taps over
+1,471 um of half-perimeter (2,481 um routed), reached 0.88 ns of slew at
+ss, so the taps of a wide gate are split by region, each behind a buf_16 of
+its own beside the gate. That costs no stage, where a buffer in the middle
+of the net would cost about 0.3 ns at ss. On the global routes of the first
+tree built with these rules, single region taps of 612 and 626 um still put
+two clock pins over the 0.5 ns limit (0.574 ns at worst), so a region
+beyond 500 um gets a relay first. A domain tap of
+twelve leaf clusters reached 0.48 ns of slew at ss on placement estimates,
+over the stage budget, so a domain tap drives at most ten.
 
 The idle and divide enables launch from clk_root registers at the full
 insertion, about 5.2 ns at ss with the flow's tree, and are captured at the
@@ -1176,19 +1303,60 @@ met4       1.2              2.4 um2                305
 =========  ===============  =====================  ==================
 
 The slew budget at ss allows more. A buf_4 reaches 0.6 ns (the 0.75 ns
-limit less the 20% repair margin) at about 138 fF, which is 640 um of met3
-at 0.215 fF/um, and a buf_16 carries 1.9 mm. So the antenna rule sets the
-length, and repair_design cuts every net into runs of at most 300 um
-after placement (``-max_wire_length 300``). Every SRAM input also gets a
-buf_4 just outside the macro edge nearest its pin, because the macro's
-LEF gives each input only 0.06 um2 of gate, for which no diode count
+limit less the 20% margin of the repair after placement) at about 138 fF,
+which is 640 um of met3 at 0.215 fF/um, and a buf_16 carries 1.9 mm. So the
+antenna rule sets the length, and repair_design cuts every net into runs of
+at most 300 um after placement (``-max_wire_length 300``). Every SRAM input
+also gets a buf_4 just outside the macro edge nearest its pin, because the
+macro's LEF gives each input only 0.06 um2 of gate, for which no diode count
 passes the rule at any useful length.
 
-Antenna diodes and detours add load after the repair at global route, so
-the repair there keeps a margin of 20% below the slew and capacitance
-limits, and the ECO stage repairs what is left on sign-off's extraction. The rise from the global-route
-estimate to sign-off's extraction is given in the run record of each
-deciding run.
+The repair leaves its repeaters where its Steiner trees put them, often over
+an SRAM, and the legalizer then moves them to the nearest bank edge, which
+leaves runs well over 300 um. The repeaters of each chain are therefore
+moved off the SRAMs and spaced evenly along a free path at most 270 um
+apart, so that legalizing and pin offsets keep every run within 300 um. A
+path is one of the two L shapes or a Z shape through the free bands and the
+channels between the banks, and it may run at most 700 um longer than the
+direct path, which reaches the nearest channel from the middle of a bank,
+because a chain sent round to a far channel costs setup slack. Of the paths
+that keep every gap within 270 um, the one with the fewest repeaters is
+taken, then the shorter one. A run across a bank that no such path avoids
+is kept and reported. A driver that then sees a longer first run is
+repaired again, and the new repeaters are spaced in the same way.
+
+At global route the diodes are placed first, with a ratio margin of 30%.
+They load their nets, so the repair of slew and capacitance runs after them
+on the same global routes, and its new cells are legalized and routed
+incrementally. The nets that this repair routes again can break the rule
+anew, so a second antenna pass follows. The ECO stage repairs what is left
+on sign-off's extraction.
+
+The repair at global route keeps a margin below the 0.75 ns slew limit on
+the global-route estimate, and the margin must cover the rise from that
+estimate to sign-off's extraction. A pin that the estimate puts just
+within a margin m sits at 0.75 (1 - m) ns, and it stays within the limit at
+sign-off while its ratio r of extracted to estimated slew holds
+1 - m <= 1 / r. The ratios measured on rx64-r11 at ss in func mode, for
+the pins that the estimate puts at 0.3 ns or more with the clock pins left
+out, are listed below with the margins that follow from them (run record
+"Slew rise from the global-route estimate, rx64-r11", sections 2 and 3). A
+net counts as diode-loaded when it holds at least one diode.
+
+======================  ======  ======  ===============  =======  ================  ==============
+Nets                    Pins    Median  95th percentile  Maximum  Margin, 95th (%)  Margin, max (%)
+======================  ======  ======  ===============  =======  ================  ==============
+diode-loaded            1,031   1.21    1.37             1.45     27.0              31.2
+other                   43,471  0.99    1.16             1.66     13.6              39.7
+======================  ======  ======  ===============  =======  ================  ==============
+
+The slew margin is therefore 30%, which covers the diode-loaded nets beyond
+their 95th percentile. On rx64-r11 it left no pin within the margin on the
+estimate over the limit at sign-off, where the margin of 20% left 16. The
+few other nets that rise by more than 1.43 are left to the ECO stage. The
+capacitance margin stays at 20%. The ratios hold only because the repair
+runs after the diodes. They come from one run at one corner and mode, and
+the margin has not yet been tried in a flow run.
 
 ---------------------
 13. Verification plan
@@ -1306,20 +1474,30 @@ silent_neighbour       column neighbour 1 keeps its link up and returns credits 
 =====================  ===========================================================================
 
 In release 1.3 three runs change as listed below. The bench stays at twelve
-runs, so the new cases of section 5.4 join the "silent_neighbour" run.
+runs, so the new cases of section 5.4 join the "silent_neighbour" run, which
+runs the tests silent_bank0 and silent_at_once after its own, each from its
+own reset. The first two report the live neighbours' longest wait for credit.
 
 =====================  ===========================================================================
 Run                    Shows in release 1.3
 =====================  ===========================================================================
-silent_neighbour       frames 0 and 1 closed at COL_DEADLINE and every later frame at once at
-                       full output rate, LINK_SILENT bit 4 set from the second close and the
-                       live neighbours' waits reported, then headers out of step, which are
-                       dropped with the link kept silent, then headers in step, which end the
-                       silence, LINK_DISABLE bit 4 set and cleared with a header while it is
-                       set, and a frame closed at COL_DEADLINE before the link falls silent,
-                       with the wait of the open case of section 12.5 reported, then in a test
-                       of its own no ingress and no row traffic, with column bank 0 closed at
-                       once from the third frame and LINK_SILENT bit 6 set
+silent_neighbour       column link 1 silent from reset, frames 0 and 1 closed at COL_DEADLINE
+                       and every later frame at once at full output rate, LINK_SILENT bit 4
+                       set, then headers out of step (E + 2 and E - 4 alone, then four frames
+                       behind in traffic), which are dropped with the link kept silent, then
+                       headers in step, which end the silence, then silent again, then
+                       LINK_DISABLE bit 4 set and cleared with no header, which leaves the link
+                       silent, and set with a header of frame E - 1, which ends the silence,
+                       then a header of frame E + 1 swept across the close by COL_DEADLINE
+                       from a count of 0, which leaves the link live, then a frame closed at
+                       COL_DEADLINE before the link falls silent (the open case of
+                       section 12.5)
+silent_bank0           no ingress and no row traffic, column bank 0 closed at once from the
+                       third frame and LINK_SILENT bit 6 set
+silent_at_once         column links 1 and 2 silent and their headers of frames E - 1 and E
+                       swept across a close at once, with the count following the order that
+                       the frame check shows, then COL_DEADLINE 0 with every column link
+                       disabled, which moves no count
 config_regs and        ID 0x5443_0103, and LINK_SILENT read as a register instead of an unmapped
 config_reads           address
 late_sources           ID 0x5443_0103 in the register reads before the row link is disabled
