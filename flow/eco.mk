@@ -3,16 +3,17 @@
 # ----------------------------------------------------------------------
 
 ECO_INPUTS  = flow/eco.mk flow/eco_repair.tcl flow/eco_spef.py flow/eco.tcl flow/eco_route.py \
-              flow/eco_splice.py flow/eco_wires.py flow/eco_gate.py flow/eco_check.py flow/eco_untapped.py \
-              flow/eco_clock_effect.py flow/eco_clock_effect.tcl scripts/load_timing.tcl scripts/load_design.tcl \
-              scripts/timing_setup.py scripts/check_common.py constraints/teak_ct_shift.sdc \
-              signoff/teak_ct.toml signoff/teak_ct.limits.toml
+              flow/eco_route_plain.py flow/eco_hold.py flow/eco_splice.py flow/eco_wires.py flow/eco_gate.py \
+              flow/eco_check.py flow/eco_untapped.py flow/eco_clock_effect.py flow/eco_clock_effect.tcl \
+              scripts/load_timing.tcl scripts/load_design.tcl scripts/timing_setup.py scripts/check_common.py \
+              constraints/teak_ct_shift.sdc signoff/teak_ct.toml signoff/teak_ct.limits.toml
 ECO_KEY    := $(call flow_digest,$(FINISH_KEY),$(ECO_INPUTS))
 ECO_BASE    = $(FLOW_BUILD)/eco_base
 ECO_DIR     = $(FLOW_BUILD)/eco
 ECO_SPEF    = $(abspath $(FLOW_BUILD)/eco_input/parasitics)
-# The changed nets are routed in place (plain), or in a copy with every
-# other net held (held), which did not converge on rx64-final.
+# The changed nets are routed in place with the clock nets held (plain),
+# or in a copy with every other net held (held), which did not converge
+# on rx64-final.
 ECO_ROUTE  ?= plain
 ECO_RUN     = $(ROUTE_ORFS) run ECO_DIR=$(abspath $(ECO_DIR)) ECO_ROUTE=$(ECO_ROUTE)
 
@@ -27,9 +28,9 @@ eco: $(FLOW_STAMPS)/eco-$(ECO_KEY)
 # both corners loaded a divided clock takes the slow latency up to its
 # divider at ff too, which shows hold misses that sign-off does not have.
 # The new and resized cells are then legalized clear of the clock wires
-# and their nets routed. The router still moves some clock wires, so the
-# result is judged by the clock arrivals on sign-off's extraction of both
-# layouts, and not by the clock wires themselves.
+# and their nets routed with every clock wire held as it was. The result
+# is still judged by the clock arrivals on sign-off's extraction of both
+# layouts, since new wires beside a clock wire change its coupling.
 $(FLOW_STAMPS)/eco-$(ECO_KEY): | $(FLOW_STAMPS)/finish-$(FINISH_KEY)
 	rm -f $(FLOW_STAMPS)/eco-*
 	test -f $(FLOW_STAMPS)/base-$(FINISH_KEY) || { \
@@ -62,6 +63,7 @@ $(FLOW_STAMPS)/eco-$(ECO_KEY): | $(FLOW_STAMPS)/finish-$(FINISH_KEY)
 # are made again from it if an earlier ECO replaced them.
 	$(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_place
 	if [ -s $(ECO_DIR)/route_nets.txt ] && [ "$(ECO_ROUTE)" = plain ]; then \
+	    $(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco_route_plain.py) RUN_LOG_NAME_STEM=5_4_eco_route && \
 	    $(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco_check.py) RUN_LOG_NAME_STEM=5_4_eco_check && \
 	    $(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds; \
 	elif [ -s $(ECO_DIR)/route_nets.txt ]; then \

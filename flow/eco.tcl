@@ -235,33 +235,19 @@ puts "ECO cells changed: [llength $moved], nets to route: [dict size $touched]"
 write_lines $work/route_nets.txt [dict keys $touched]
 
 # ======================================================================
-#  Routing in place
+#  Guides
 # ======================================================================
-# The plain mode routes the changed nets in this database, as the flow's
-# own router does, and flow/eco_check.py then requires every clock net to
-# keep its wire exactly and every net to join its pins. The held mode
-# routes them in a copy read from DEF, in which every other net is special
-# (flow/eco_route.py), and splices the wiring back.
-# Pin access needs the new cells legal, so the guides of every net are
-# made again here, after the legalizer.
+# The plain mode routes the changed nets in this database with the clock
+# nets held (flow/eco_route_plain.py), and the held mode routes them in a
+# copy read from DEF with every other net held (flow/eco_route.py). Pin
+# access needs the new cells legal, so the guides are made here, after
+# the legalizer, and the router runs in a session of its own.
 if {$plain} {
     set_global_routing_layer_adjustment met1 0.10
     set_routing_layers -signal met1-met4 -clock met1-met4
     pin_access
     global_route -congestion_iterations 50
-    set route_args [list -output_drc $work/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-    detailed_route {*}$route_args
-    for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
-        repair_antennas
-        detailed_route {*}$route_args
-    }
-    if {[check_antennas]} { utl::error FLW 933 "The ECO left antenna violations" }
-    set markers [expr {[file exists $work/eco_drc.rpt] ? [llength [regexp -all -inline {violation type} [read_lines $work/eco_drc.rpt]]] : 0}]
-    if {$markers} { utl::error FLW 934 "The ECO router left $markers violations" }
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-    write_db $work/routed_plain.odb
+    write_db $work/placed.odb
     exit
 }
 write_def $work/patched.def

@@ -75,6 +75,16 @@ def test_eco_wires_find_a_planted_gap():
         assert expected in result.stdout, expected
 
 
+def test_eco_hold_restores_the_wire_and_refuses_a_changed_net():
+    case = ROOT / "tests" / "cases" / "eco_hold"
+    environment = dict(os.environ, FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    result = subprocess.run(["openroad", "-python", "-exit", str(case / "hold.py")],
+                            capture_output=True, text=True, env=environment, cwd=case)
+    assert result.returncode == 0, result.stderr
+    for expected in (case / "expected.txt").read_text().splitlines():
+        assert expected in result.stdout, expected
+
+
 def test_clock_net_check_finds_each_planted_fault():
     case = ROOT / "tests" / "cases" / "clock_nets_bad"
     environment = dict(os.environ, TEAK_ROOT=str(ROOT), FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
