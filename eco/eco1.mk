@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------
-#  eco1.mk    patched tree and function checks of release 1.3
+#  eco1.mk    release 1.3: patched tree, function and layout ECO
 # ----------------------------------------------------------------------
 
-ECO1_BUILD  := build/eco1
-ECO1_TREE   := $(ECO1_BUILD)/tree
+ECO1_BUILD  ?= build/eco1
+ECO1_TREE    = $(ECO1_BUILD)/tree
 ECO1_CONFIG := signoff/teak_ct_eco1.toml
 ECO1_OUT    := build/signoff-eco1-function
 ECO1_PATCH   = patch -d $(ECO1_TREE) -p1 --fuzz=0 --no-backup-if-mismatch
@@ -34,3 +34,127 @@ eco1-function: eco1-tree
 	    status=$$?; \
 	    (cd $(ECO1_TREE) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py) || status=1; \
 	    exit $$status
+
+# ======================================================================
+#  Physical ECO on the released layout
+# ======================================================================
+# ECO1_FLOW is the released flow folder, which is only read. The stage
+# works in ECO1_STAGE: the patched netlist in synth, the layout in flow,
+# whose eco folder is the ECO folder that flow/eco.tcl reads.
+ECO1_FLOW     ?= build/flow
+ECO1_STAGE    ?= build/eco1-stage
+ECO1_SYNTH     = $(ECO1_STAGE)/synth
+ECO1_RESULTS   = $(ECO1_STAGE)/flow
+ECO1_WORK      = $(ECO1_RESULTS)/eco
+ECO1_SIGNOFF  ?= build/signoff-eco1
+ECO1_THREADS  ?= $(FLOW_THREADS)
+ECO1_LIBERTY   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+                 $(ECO1_RESULTS)/views/$(SRAM_NAME)_tt_slow.lib
+
+ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(abspath flow/config.mk) \
+            NUM_CORES=$(ECO1_THREADS)
+ECO1_LAYOUT_ORFS = $(ECO1_ORFS) $(ROUTE_SETTINGS) \
+            FLOW_BUILD=$(abspath $(ECO1_RESULTS)) RESULTS_DIR=$(abspath $(ECO1_RESULTS)) \
+            LOG_DIR=$(abspath $(ECO1_RESULTS)/logs) REPORTS_DIR=$(abspath $(ECO1_RESULTS)/reports) \
+            OBJECTS_DIR=$(abspath $(ECO1_RESULTS)/objects)
+ECO1_RUN = $(ECO1_LAYOUT_ORFS) run ECO_DIR=$(abspath $(ECO1_WORK)) ECO_ROUTE=plain
+
+.PHONY: eco1 eco1-synth eco1-patch eco1-logic eco1-layout eco1-signoff eco1-signoff-run eco1-logic-bad
+
+# ======================================================================
+#  Patched netlist
+# ======================================================================
+# The patched RTL goes through the flow's own synthesis settings, with
+# the SRAM views of the released flow folder.
+eco1-synth: eco1-tree
+	rm -rf $(ECO1_SYNTH)
+	mkdir -p $(ECO1_SYNTH)
+	cp -r $(ECO1_FLOW)/views $(ECO1_SYNTH)/
+	$(ECO1_ORFS) FLOW_BUILD=$(abspath $(ECO1_SYNTH)) RESULTS_DIR=$(abspath $(ECO1_SYNTH)) \
+	    LOG_DIR=$(abspath $(ECO1_SYNTH)/logs) REPORTS_DIR=$(abspath $(ECO1_SYNTH)/reports) \
+	    OBJECTS_DIR=$(abspath $(ECO1_SYNTH)/objects) \
+	    VERILOG_FILES="$$(echo $(abspath $(ECO1_TREE))/rtl/*.sv)" \
+	    do-yosys-canonicalize do-yosys do-1_synth
+
+# ======================================================================
+#  Patch in the routed database
+# ======================================================================
+# The released layout is copied in as the routed base of the ECO stage.
+# The netlists are compared register by register, and the plan holds the
+# gates to copy, the new registers and the inputs to rewire.
+eco1-patch:
+	test -f $(ECO1_SYNTH)/1_synth.odb
+	rm -rf $(ECO1_RESULTS)
+	mkdir -p $(ECO1_WORK)
+	cp $(ECO1_FLOW)/6_final.odb $(ECO1_RESULTS)/5_route_base.odb
+	cp $(ECO1_FLOW)/5_route.sdc $(ECO1_RESULTS)/
+	cp -r $(ECO1_FLOW)/views $(ECO1_RESULTS)/
+	$(FLOW_PYTHON) eco/eco1_dump.py $(ECO1_FLOW)/1_synth.odb $(ECO1_WORK)/released.json
+	$(FLOW_PYTHON) eco/eco1_dump.py $(ECO1_SYNTH)/1_synth.odb $(ECO1_WORK)/patched.json
+	$(FLOW_PYTHON) eco/eco1_dump.py $(ECO1_RESULTS)/5_route_base.odb $(ECO1_WORK)/routed.json
+	set -o pipefail; $(PYTHON) eco/eco1_match.py --frozen $(ECO1_WORK)/released.json \
+	    --patched $(ECO1_WORK)/patched.json --routed $(ECO1_WORK)/routed.json --liberty $(ECO1_LIBERTY) \
+	    --plan $(ECO1_WORK)/plan.json | tee $(ECO1_WORK)/match.log
+	set -o pipefail; $(FLOW_PYTHON) eco/eco1_patch.py --routed $(ECO1_RESULTS)/5_route_base.odb \
+	    --plan $(ECO1_WORK)/plan.json --frozen $(ECO1_WORK)/released.json --work $(ECO1_WORK) \
+	    --out $(ECO1_WORK)/repair_fast.odb | tee $(ECO1_WORK)/patch.log
+	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_WORK)/repair_fast.odb
+
+# Every register input of the patched netlist must be proved equal in the
+# database, before routing and again on the final result.
+eco1-logic:
+	$(FLOW_PYTHON) eco/eco1_dump.py $(ECO1_LOGIC_DB) $(ECO1_WORK)/layout.json
+	$(PYTHON) eco/eco1_match.py --check --frozen $(ECO1_WORK)/layout.json --patched $(ECO1_WORK)/patched.json \
+	    --routed $(ECO1_WORK)/routed.json --released $(ECO1_WORK)/released.json --liberty $(ECO1_LIBERTY)
+
+# The check must fail on a layout that computes another function and has
+# lost a register.
+ECO1_LOGIC_BAD = tests/cases/eco1_logic_bad
+
+eco1-logic-bad:
+	mkdir -p $(ECO1_STAGE)
+	! $(PYTHON) eco/eco1_match.py --check --frozen $(ECO1_LOGIC_BAD)/layout.json \
+	    --patched $(ECO1_LOGIC_BAD)/patched.json --liberty $(firstword $(ECO1_LIBERTY)) \
+	    > $(ECO1_STAGE)/logic_bad.log 2>&1
+	while read -r expected; do \
+	    grep -qF "$$expected" $(ECO1_STAGE)/logic_bad.log || { echo "not caught: $$expected"; exit 1; }; \
+	done < $(ECO1_LOGIC_BAD)/expected.txt
+	@echo "eco1_match --check failed on every planted fault"
+
+# ======================================================================
+#  Placement, routing and finish
+# ======================================================================
+# The ECO stage's own scripts legalize the new cells with the others
+# locked, route the nets whose pins changed with the clock nets held,
+# and check that no net is left open. The clock nets that gain the
+# new registers are left out of the held list, so they are routed again.
+eco1-layout:
+	test -f $(ECO1_WORK)/repair_fast.odb
+	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_place
+	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_route_plain.py) RUN_LOG_NAME_STEM=5_4_eco_route
+	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_check.py) RUN_LOG_NAME_STEM=5_4_eco_check
+	$(ECO1_LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_RESULTS)/6_final.odb
+
+# ======================================================================
+#  Sign-off of the result
+# ======================================================================
+# Both parts run, and the target fails if either fails. Each part is a
+# make of its own, so that make -n prints the commands and runs nothing.
+eco1-signoff:
+	status=0; \
+	    $(MAKE) --no-print-directory eco1-signoff-run || status=1; \
+	    $(MAKE) --no-print-directory -k check-scan check-clocks CHECK_FLOW=$(ECO1_RESULTS) \
+	        CHECK_SPEF_DIR=$(ECO1_SIGNOFF)/parasitics CHECK_REPORTS=$(ECO1_STAGE)/checks || status=1; \
+	    exit $$status
+
+eco1-signoff-run:
+	signoff run $(ECO1_CONFIG) -D eco1=$(ECO1_BUILD) -D flow=$(ECO1_FLOW) -D stage=$(ECO1_STAGE) \
+	    --out $(ECO1_SIGNOFF)
+
+eco1:
+	$(MAKE) --no-print-directory eco1-synth
+	$(MAKE) --no-print-directory eco1-patch
+	$(MAKE) --no-print-directory eco1-layout
+	$(MAKE) --no-print-directory eco1-signoff

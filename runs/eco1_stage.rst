@@ -1,0 +1,203 @@
+.. ===========================================================================
+.. eco1_stage.rst  Functional ECO of release 1.3 on the routed block
+.. ===========================================================================
+
+=================================================
+Run record: release 1.3 functional ECO (eco1)
+=================================================
+
+1. Stage
+--------
+
+``make eco1`` (``eco/eco1.mk``) builds release 1.3 on the released routed
+database. ``ECO1_FLOW`` names the released flow folder, which is only read,
+and ``ECO1_STAGE`` the stage's own folder. The steps are listed below.
+
+=================  ==========================================================================
+Target             Step
+=================  ==========================================================================
+eco1-synth         the patched tree of ``make eco1-tree`` synthesised with the flow's own
+                   settings (``flow/config.mk``, ``flow/synth_keep.tcl``) into ``synth``
+eco1-patch         both netlists and the routed database written out
+                   (``eco/eco1_dump.py``), every register input of the patched netlist
+                   compared with the released one (``eco/eco1_match.py``), the changed
+                   cones copied into the database, the new registers added as scan flops
+                   and the dead gates swept (``eco/eco1_patch.py``)
+eco1-logic         every register input of the patched netlist proved equal in the
+                   database, after the patch and again on the final result
+eco1-layout        legalization, routing, antenna repair and fill by the ECO stage's own
+                   scripts (``flow/eco.tcl``, ``flow/eco_route_plain.py``,
+                   ``flow/eco_check.py``), then the flow's fill, final report and GDS
+eco1-signoff       ``signoff run signoff/teak_ct_eco1.toml``, ``make check-scan`` and
+                   ``make check-clocks`` on the result
+=================  ==========================================================================
+
+The comparison keys each net by its structure down to registers, ports and
+ties, with buffers and drive strengths left out. Where the keys of a
+register input differ, both netlists are simulated on the same 4,096 random
+vectors and the input is proved equal or different with a SAT solver
+(python-sat, CaDiCaL). A changed input is then built from the patched
+netlist's gates. Each net of that cone is taken from the database when a
+released net is proved equal to it, or equal to its complement (through one
+new inverter), and copied otherwise. A released net is found in the
+database by its driver's name, which sizing keeps, and buffers that the
+flow removed are passed.
+
+A changed input is rewired ahead of any buffer that the flow put in front
+of it alone, so that the hold buffers stay on the path. A new register is
+a scan twin (sdfxtp_1 for dfxtp_1, as ``scan_replace`` maps it), takes the
+clock net of the nearest released register on the same clock gate, and is
+inserted in that register's chain right after it. The eight chains keep
+their ports. The new cells start at the centroid of the placed pins on
+their nets, with at most four new cells in each 10 um bin, because the
+first trial, with every gate of a cone on its centroid, overflowed global
+routing at one gcell beside a column bank writer (GRT-0116).
+
+The spare cells of ``flow/spare_cells.tcl`` do not serve. The patch needs
+757 gates and nine registers, against 120 spare gates in twelve groups.
+The spare flops are dfxtp_1 with the clock tied low, which the scan check
+leaves off the chains, so a new register built from one would have no
+scan path. The new registers must also carry the names of the patched
+netlist for the equivalence check. The change is a placement ECO in any
+case, so new cells are placed where their logic is.
+
+2. Patch
+--------
+
+The figures below are those of the fallback layout (section 3).
+
+=====================================  ===========================================================
+Item                                   Count
+=====================================  ===========================================================
+register inputs changed                52: 48 read-data bits of the configuration response queue
+                                       (eight entries, bits 0, 1 and 3 to 6) and the four
+                                       ``col_force`` registers of the deadline unit
+registers added                        9: ``col_silent[0..3]``, ``silent_count`` bits 0, 2, 4
+                                       and 6, and ``expired_last``
+gates copied                           757, of which 55 are inverters on a released net
+released nets reused by proof          95
+SAT proofs                             1,325 passed and 76 refuted, over the comparison and
+                                       the search for reusable nets
+dead cells swept                       124
+clock nets given new sinks             2 leaf nets of ``clk_gated`` (u_ingress)
+=====================================  ===========================================================
+
+By unit, the copied gates are 127 to 145 in each column bank writer (the
+``header_in_step`` logic with its frame comparisons), 130 in the
+configuration unit, 54 in the deadline unit and 7 in each row bank writer.
+
+3. Runs
+-------
+
+The stage was developed on the fallback layout, a copy of
+``fb_build/flow`` (its ``6_final.odb``, ``1_synth.odb``, ``5_route.sdc``
+and views) in the build folder ``h_eco1/fb_flow``, with 4 threads. The
+commands are given below. The patched netlist was synthesised once into
+``h_eco1/stage/synth`` and copied to ``h_eco1/fb/synth``.
+
+.. code-block:: sh
+
+   make eco1-synth  ECO1_BUILD=build/h_eco1/eco1 ECO1_STAGE=build/h_eco1/stage ECO1_FLOW=build/h_eco1/fb_flow ECO1_THREADS=4
+   make eco1-patch  ECO1_STAGE=build/h_eco1/fb ECO1_FLOW=build/h_eco1/fb_flow
+   make eco1-layout ECO1_STAGE=build/h_eco1/fb ECO1_FLOW=build/h_eco1/fb_flow ECO1_THREADS=4
+   make eco1-signoff ECO1_BUILD=build/h_eco1/eco1 ECO1_STAGE=build/h_eco1/fb ECO1_FLOW=build/h_eco1/fb_flow \
+        ECO1_SIGNOFF=build/h_eco1/signoff-eco1
+
+The first layout trial, on the layout of rx64-r11, stopped in global
+routing with one overflow on met2 at (1283, 925) from six copied nets
+(GRT-0116). With the new cells spread to four a bin, the run on the
+fallback layout went through. The steps and their times are listed below.
+
+=====================  ===========  ==============================================================
+Step                   Time (min)   Result
+=====================  ===========  ==============================================================
+synthesis              1            27,214 cells against 26,657 in the released netlist
+patch and logic check  0.5          1,288 register inputs proved equal in the patched database
+legalization, guides   4            766 cells legalized with the others locked, no failure, largest
+                                    move 18.4 um, none against a clock wire, 1,377 nets to route
+detailed route         83           0 violations after 23 iterations (6,915 at the first), then
+                                    four antenna rounds of 38, 4, 2 and 1 nets with 82, 29, 9 and
+                                    2 diodes, each routed again to 0 violations
+route check            0.5          3,974 held clock nets unchanged, 2,193 nets changed (1,377
+                                    routed for the ECO, 816 moved by the router), no open net
+fill, report, GDS      3            6_final.odb and 6_final.gds written
+logic check, final     0.5          1,288 register inputs proved equal, 0 missing
+=====================  ===========  ==============================================================
+
+The sign-off of the result (``build/h_eco1/signoff-eco1``) gave the
+results below.
+
+=============================  ==================================================================
+Check                          Result
+=============================  ==================================================================
+equiv                          pass, 6 of 6, against the patched netlist
+rtl, gatesim, bench            pass
+frozen                         6 of 7, ports, pins, pin order, outline, placement and clock
+                               tree kept, but ``eco1_*`` under except matched no change
+placement, routing, antenna    pass
+drc, lvs                       pass, 236 KLayout rules, GDS and database agree
+electrical                     fail, 7 of 19: slew over 0.75 ns on 1,439 pins at ss (worst
+                               9.48 ns on ANTENNA_1061/DIODE), load over the limit on 47 pins
+                               at ss (worst eco1_738/Y, 289 fF against 43 fF)
+slack                          fail, 34 of 36: setup -14.43 ns at ss on 24 endpoints, worst
+                               ``target_half_last`` to ``col_silent[3]/D``, and -0.93 ns at tt;
+                               hold passes at every corner
+clocks, crossings, ir, power   pass
+record                         error, ``runs/signoff.csv`` has no row for teak_ct_eco1
+=============================  ==================================================================
+
+The verdict was SIGNOFF FAIL with 27 checks passed.
+
+Sign-off's frozen figures are given below. The diodes of the antenna
+rounds are not counted as added cells.
+
+==============  =====
+Figure          Value
+==============  =====
+cells_added     766
+cells_removed   124
+cells_resized   0
+cells_moved     0
+nets_rerouted   2,298
+==============  =====
+
+The frozen failure concerned the configuration only, because added cells
+are no change to the kept items. ``eco1_*`` was taken out of the except
+list afterwards, and the list now holds the 125 swept cells of the
+release database, which has ``u_config/wire13139`` besides the 124 of
+the fallback layout. The frozen check was not run again.
+
+``make check-scan`` on the result passed, with every chain shifted in
+simulation. The new registers joined chain 2 (one) and chain 3 (eight), whose lengths went from 1,927 to 1,928
+and 1,935, and the chains hold 11,616 of 11,616 flops (11,607 before).
+``make check-clocks`` failed with 17 misses: insertion of 5.6 to 6.0 ns at
+ss against 3.5 ns, clk_half skew 1.03 ns and scan_clk skew 1.09 ns against
+0.6 ns, and 19 clock pins over the slew limit at ss (worst
+``u_packer/leaf5267388/A``, 1.29 ns). None of them lies on the two rerouted
+``clk_gated`` leaf nets, and the insertion is an open item of the release,
+but the check was not run on the released layout for a comparison.
+
+4. Open items
+-------------
+
+* The copied gates keep the patched netlist's sizes, and no repair runs on
+  them. Long nets from the column bank writers to the deadline unit and to
+  the configuration queue are driven by size-1 gates, and some carry many
+  diodes, hence the slew, load and setup failures above. The ECO stage's
+  repair (``flow/eco_repair.tcl``, slew, load and hold at ss and then ff
+  on sign-off's extraction) or a ``repair_design`` on the new nets before
+  routing is needed next. Neither was run.
+* The two ``clk_gated`` leaf nets that gain the new registers are routed
+  again as plain nets. The clocks check passed, but the clock effect of
+  the ECO stage (``flow/eco_clock_effect.py``) was not run.
+* The release database (``r12_build/flow``) went
+  through ``make eco1-patch`` only: 757 gates and nine registers added,
+  52 inputs rewired, 125 cells swept, 1,319 register inputs proved equal.
+  Its layout and sign-off were not run, because the detailed route alone
+  took 83 minutes on the fallback layout.
+* The layout run took ``flow/eco.tcl`` and ``flow/eco_route_plain.py``
+  from the working tree before commit b35acb8, which committed the ECO
+  route. The stage calls them in the order that ``make eco`` does, but it
+  was not run again with the committed scripts.
+* The except list holds the swept cells by name, so a rebuilt release
+  database can need a new list from ``eco1_swept.txt``.
