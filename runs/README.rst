@@ -227,6 +227,18 @@ taps and fill, and cells are cells without taps and fill.
      - 0
      - 607,030
      - 25,079 without buffers and ties (sign-off size)
+   * - rx64-r12
+     - clean clone of 8203efe (make signoff), ECO stage as of b35acb8,
+       pending rows, record and release as of 7f9334f
+     - 6_final, GDS, ECO stage (nothing to repair), whole sign-off, record
+       and release runs
+     - +0.975 (sign-off, ss)
+     - 0.00
+     - +0.010 at ff (sign-off)
+     - 0
+     - 0
+     - 632,880
+     - 25,079 without buffers and ties (sign-off size)
 
 2. Records
 ==========
@@ -254,7 +266,14 @@ The runs that decided something are described in their own records:
   checks and the release run.
 - rx64_r11_signoff.rst: the release 1.1 run, with the fixes by class, its
   whole sign-off, the own checks, the ECO trial and the release run.
+- slew_margin.rst: the slew rise from the global-route estimate to
+  sign-off's extraction, and the repair margin derived from it.
+- clock_skew_trace.rst: the routed skew traced stage by stage, and the
+  tree changes of release 1.2 at the clock-tree stage.
+- rx64_r12_signoff.rst: the release 1.2 run, its stages, whole sign-off and
+  own checks; rx64_r12_paths.rst holds its worst setup and hold paths.
+- eco1_stage.rst: the functional ECO of release 1.3 on a routed database.
 
-signoff.csv holds the main figures of the sign-off of rx64-r11, as
+signoff.csv holds the main figures of the sign-off of rx64-r12, as
 written by ``signoff run signoff/teak_ct.toml --record`` in the clone of
 that run; the sign-off's record check holds later runs to them.

@@ -207,20 +207,20 @@ uses the current SDC, which adds a 0.5 ns clock-path slew limit, so its
 slew figure is not strictly comparable with the release run. The
 figures before (sign-off of rx64-final) and after are given below.
 
-==================================  ======================  =====================
-Figure                              rx64-final              Spliced layout
-==================================  ======================  =====================
-Slew over the limit at ss           1,219 pins, 1.10 ns     180 pins, 1.074 ns
-Load over the limit                 0                       0
-Setup at ss (func), worst           +1.369 ns               +1.371 ns
-Hold at ss (func), worst            +0.050 ns               +0.138 ns
-Hold at ff (func), worst            -0.020 ns (in_data[20]) +0.018 ns
-bf_clk output hold (shift), tt/ff   -0.003 / -0.014 ns      -0.001 / -0.013 ns
-Antenna violations                  3 (SRAM pins)           the same 3
-Cells resized / added               --                      74 / 58 and 41 diodes
-Nets rerouted                       --                      454
-Opens / router rules / shorts       0 / 0 / 0               0 / 35 / 21
-==================================  ======================  =====================
+==================================  ========================  =====================
+Figure                              rx64-final                Spliced layout
+==================================  ========================  =====================
+Slew over the limit at ss           1,219 pins, 1.10 ns       180 pins, 1.074 ns
+Load over the limit                 0                         0
+Setup at ss (func), worst           +1.369 ns                 +1.371 ns
+Hold at ss (func), worst            +0.050 ns                 +0.138 ns
+Hold at ff (func), worst            -0.020 ns (in_data[20])   +0.018 ns
+bf_clk output hold (shift), tt/ff   -0.003 / -0.014 ns        -0.001 / -0.013 ns
+Antenna violations                  3 (SRAM pins)             the same 3
+Cells resized / added               --                        74 / 58 and 41 diodes
+Nets rerouted                       --                        454
+Opens / router rules / shorts       0 / 0 / 0                 0 / 35 / 21
+==================================  ========================  =====================
 
 6. Open items
 -------------
@@ -278,3 +278,59 @@ clock net was destroyed, so the stage failed and wrote no result. The
 clock type on the tree's nets did not keep the router off them. ``make
 signoff`` signs off the routed result without the stage, and its pending
 row stays.
+
+8. Clock wires judged by effect, and held in the router
+-------------------------------------------------------
+
+The stage's clock check compared each clock net's ordered wire encoding,
+which the router rewrites for every net of a region that it touches. Read
+as sets of shapes, the 1,030 clock nets that the check counted on the
+rx64-r11 trial split as below (``flow/eco_check.py`` on
+``routed_plain.odb`` against ``5_route_base.odb``).
+
+==================================  ============
+Clock nets of the rx64-r11 trial    Count
+==================================  ============
+unchanged                           2,624
+same shapes in another order        927
+patched within 2 um of a change     8
+rerouted                            95
+open                                21
+==================================  ============
+
+The opens were the router's own rip-up, from its fourth iteration on. It
+flags the wires of the 980 nets with the clock_trunk rule (about 510 met3
+spacing markers in its first iteration) and reroutes some of them short of
+their far via. Global routing, the destroyed wires, the antenna rounds and
+the wire types were ruled out by writing the database after each step. The
+stage now routes in a session of its own (``flow/eco_route_plain.py``)
+where every clock net that is not rerouted is a special net drawn from its
+own shapes (``flow/eco_hold.py``, trunk wires widened by their spacing),
+and puts the original wire objects back afterwards. New and resized cells
+are legalized with blockages over the clock wires near them.
+
+The stage also reads every clock sink's arrival at ss and ff in func and
+shift, on sign-off's extraction of its input and of its result
+(``flow/eco_clock_effect.tcl`` and ``.py``), and fails if a sink moves by
+more than 10 ps or an own clock figure gets worse. A planted load on one
+clock net (its ground capacitance times 20) failed it with 16 sinks over
+10 ps, and the table case ``tests/cases/eco_clock_moved`` fails it under
+pytest. The figures on the rx64-r11 trial are given below.
+
+==============================  ==================  =====================
+Figure                          Before the change   Clock nets held
+==============================  ==================  =====================
+clock nets changed              1,030               0
+open nets                       21                  0
+sign-off parasitics, routing    parasitics FAIL     PASS, PASS, antenna
+                                                    PASS
+worst sink change, ss / ff      -589 / -212 ps      +15.8 / +6.1 ps
+sinks over 10 ps, func ss       10,144              157
+==============================  ==================  =====================
+
+The remaining change is coupling from new wires beside gated clock nets
+without the trunk rule (``u_row_rx0/gen_entry[58].entry_clk`` gained 2.4 fF
+on 23.8 fF at ss), so a routed ECO still fails the 10 ps check. On rx64-r12
+the stage found nothing to repair on sign-off's extraction and passed the
+routed result through (runs/rx64_r12_signoff.rst). The held mode of
+section 5 was not run again.
