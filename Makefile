@@ -14,9 +14,13 @@ export PDK_ROOT  ?= /opt/pdk
 # ======================================================================
 #  Continuous integration
 # ======================================================================
-# The functional checks and the flow run side by side.
+# The functional checks and the flow run side by side, each in a make of
+# its own. A shared job server would let the flow's sub-make start its
+# goals in parallel, and synthesis must finish before its database is read.
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) ci-function & function=$$!; \
+	    $(MAKE) ci-flow; flow=$$?; \
+	    wait $$function && exit $$flow
 
 ci-function: function pytest eco1-function
 
