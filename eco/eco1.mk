@@ -98,8 +98,8 @@ eco1-patch:
 	    --plan $(ECO1_WORK)/plan.json | tee $(ECO1_WORK)/match.log
 	set -o pipefail; $(FLOW_PYTHON) eco/eco1_patch.py --routed $(ECO1_RESULTS)/5_route_base.odb \
 	    --plan $(ECO1_WORK)/plan.json --frozen $(ECO1_WORK)/released.json --work $(ECO1_WORK) \
-	    --out $(ECO1_WORK)/repair_fast.odb | tee $(ECO1_WORK)/patch.log
-	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_WORK)/repair_fast.odb
+	    --out $(ECO1_WORK)/patched.odb | tee $(ECO1_WORK)/patch.log
+	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_WORK)/patched.odb
 
 # Every register input of the patched netlist must be proved equal in the
 # database, before routing and again on the final result.
@@ -123,14 +123,27 @@ eco1-logic-bad:
 	@echo "eco1_match --check failed on every planted fault"
 
 # ======================================================================
-#  Placement, routing and finish
+#  Repair, placement, routing and finish
 # ======================================================================
-# The ECO stage's own scripts legalize the new cells with the others
+# The copied gates come with the patched netlist's sizes. They are sized
+# and buffered on placement estimates, for slew, load and setup at ss and
+# then for hold at ff, with every released cell and net and every clock
+# net held. The repaired database is proved again, and flow/eco.tcl reads
+# it as repair_fast.odb.
+#
+# The ECO stage's own scripts then legalize the new cells with the others
 # locked, route the nets whose pins changed with the clock nets held,
 # and check that no net is left open. The clock nets that gain the
 # new registers are left out of the held list, so they are routed again.
+ECO1_REPAIR = $(ECO1_RUN) RUN_SCRIPT=$(abspath eco/eco1_repair.tcl)
+
 eco1-layout:
-	test -f $(ECO1_WORK)/repair_fast.odb
+	test -f $(ECO1_WORK)/patched.odb
+	$(ECO1_REPAIR) RUN_LOG_NAME_STEM=5_4_eco1_slow CORNERS=slow ECO1_CORNER=slow \
+	    ECO1_INPUT=eco/patched.odb ECO1_OUTPUT=eco/repair_slow.odb
+	$(ECO1_REPAIR) RUN_LOG_NAME_STEM=5_4_eco1_fast CORNERS=fast ECO1_CORNER=fast \
+	    ECO1_INPUT=eco/repair_slow.odb ECO1_OUTPUT=eco/repair_fast.odb
+	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_WORK)/repair_fast.odb
 	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_place
 	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_route_plain.py) RUN_LOG_NAME_STEM=5_4_eco_route
 	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_check.py) RUN_LOG_NAME_STEM=5_4_eco_check

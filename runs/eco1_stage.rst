@@ -22,11 +22,12 @@ eco1-patch         both netlists and the routed database written out
                    (``eco/eco1_dump.py``), every register input of the patched netlist
                    compared with the released one (``eco/eco1_match.py``), the changed
                    cones copied into the database, the new registers added as scan flops
-                   and the dead gates swept (``eco/eco1_patch.py``)
+                   and the dead gates swept (``eco/eco1_patch.py``, ``eco/patched.odb``)
 eco1-logic         every register input of the patched netlist proved equal in the
-                   database, after the patch and again on the final result
-eco1-layout        legalization, routing, antenna repair and fill by the ECO stage's own
-                   scripts (``flow/eco.tcl``, ``flow/eco_route_plain.py``,
+                   database, after the patch, after the repair and on the final result
+eco1-layout        the new cells sized and buffered (``eco/eco1_repair.tcl``, section 4),
+                   then legalization, routing, antenna repair and fill by the ECO stage's
+                   own scripts (``flow/eco.tcl``, ``flow/eco_route_plain.py``,
                    ``flow/eco_check.py``), then the flow's fill, final report and GDS
 eco1-signoff       ``signoff run signoff/teak_ct_eco1.toml``, ``make check-scan`` and
                    ``make check-clocks`` on the result
@@ -177,16 +178,86 @@ ss against 3.5 ns, clk_half skew 1.03 ns and scan_clk skew 1.09 ns against
 ``clk_gated`` leaf nets, and the insertion is an open item of the release,
 but the check was not run on the released layout for a comparison.
 
-4. Open items
+4. Repair before routing
+------------------------
+
+The runs of section 3 had no repair, and the copied gates kept the
+patched netlist's sizes. Long nets from the column bank writers to the
+deadline unit and to the configuration queue were driven by size-1 gates,
+hence the slew, load and setup failures there. ``eco/eco1_repair.tcl`` now
+runs in ``eco1-layout`` between the patch and ``flow/eco.tcl``, on
+placement estimates, since the new nets have no wires. The session at ss
+runs ``repair_design`` (maximum wire length 300 um, the flow's margins of
+30% on slew and 20% on load) and then ``repair_timing -setup``. The
+session at ff runs ``repair_timing -hold`` with a margin of 0.03 ns.
+
+Only the 766 new cells and the 766 nets that they drive are free. The
+released cells (445,495 with the fill), the 39,004 nets that they or the
+ports drive, the 3,976 clock nets among them, and 3,407 clock cells are
+held.
+A held cell cannot be do-not-touch while a buffer goes in front of it
+(RSZ-3006), so the released cells are do-not-touch during the setup
+repair only, and the script stops with FLW-0940 if any held cell changed
+master or place or any held net changed pins. Pin swapping and gate
+cloning are off, because both reconnect a new gate's inputs on a held net
+(ODB-0372). Buffer removal is off, as in the flow.
+
+The step was measured on a copy of the fallback patch result in
+``h_eco1r/fb``, with 4 threads, up to legalization and global routing.
+The commands of ``eco1-layout`` were taken from ``make -n`` and run up to
+``flow/eco.tcl``. Detailed routing was not run. The figures below are on placement
+estimates, each corner in a session of its own, and the released layout
+is given for reference. Slew and load count pins over the limit. The
+worst slew at ss went from 8.75 ns (``eco1_739/A2``) to 3.25 ns.
+
+==========================  ============  ============  ============  ============
+Figure                      Patched       Repaired      Legalized     Released
+==========================  ============  ============  ============  ============
+slew at ss                  666           500           563           0
+load at ss                  28            11            11            0
+setup WNS at ss (ns)        -12.185       -0.913        -0.914        +0.957
+setup TNS at ss (ns)        -91.838       -1.573        -1.620        0
+endpoints failing at ss     24            2             3             0
+hold WNS at ss (ns)         +0.249        +0.249        +0.249        +0.249
+slew at ff                  66            39            39            0
+load at ff                  9             0             0             0
+setup WNS at ff (ns)        +3.751        +3.751        +3.751        +3.751
+hold WNS at ff (ns)         +0.020        +0.020        +0.020        +0.020
+==========================  ============  ============  ============  ============
+
+The session at ss added 162 cells and resized 243 (``repair_design``
+resized 237 and put 159 buffers on 102 nets, ``repair_timing`` resized 46
+cells up and added 3 buffers). The session at ff changed nothing, because
+the worst hold slack (+0.020 ns at ``u_row_writer3/drop_event`` SCD) lies
+on released logic and equals that of the released layout. No cell was
+removed. ``eco1-logic`` on the repaired database proved 1,288 register
+inputs equal, with 0 different and 0 registers missing. ``flow/eco.tcl``
+then legalized 928 cells with no failure and a largest move of 27.8 um,
+and left 1,539 nets to route (1,377 without the repair). Two changed
+cells lie against a clock wire after legalization, where the run of
+section 3 had none.
+
+Every slew and load miss left is on a released net that gained loads in
+the copied cones, 57 nets at ss and 9 at ff. The worst is
+``u_col_rx2/_1725_/Y``, 0.21 pF against 0.09 pF, whose net reaches
+``eco1_90/D`` with 3.25 ns at ss. The repair leaves them, because their
+drivers are released cells. In a trial
+that freed them as well, ``repair_design`` cleared every slew and load
+miss at ss (446 buffers on 291 nets) and left setup at -0.871 ns, but it
+resized released drivers such as ``u_col_writer0/_323_``, and the script
+stopped with FLW-0940. The setup miss left runs from
+``target_half_last`` through ``u_col_writer2`` to ``col_silent[2]/D``
+(-0.913 ns at ss), with 14 repeaters between ``eco1_605`` and ``eco1_606``
+across the block.
+
+5. Open items
 -------------
 
-* The copied gates keep the patched netlist's sizes, and no repair runs on
-  them. Long nets from the column bank writers to the deadline unit and to
-  the configuration queue are driven by size-1 gates, and some carry many
-  diodes, hence the slew, load and setup failures above. The ECO stage's
-  repair (``flow/eco_repair.tcl``, slew, load and hold at ss and then ff
-  on sign-off's extraction) or a ``repair_design`` on the new nets before
-  routing is needed next. Neither was run.
+* The repair leaves slew and load misses on the 57 released nets that feed
+  the copied cones and a setup miss of -0.91 ns at ss on placement
+  estimates (section 4). Either the released drivers of those nets are
+  allowed to change, or sign-off electrical and slack will fail again.
+  The repaired database was not routed, and sign-off was not run on it.
 * The two ``clk_gated`` leaf nets that gain the new registers are routed
   again as plain nets. The clocks check passed, but the clock effect of
   the ECO stage (``flow/eco_clock_effect.py``) was not run.
