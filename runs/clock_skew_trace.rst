@@ -194,3 +194,67 @@ first pass after 13 minutes, probably because every inserted cell is routed
 incrementally as it is placed, so the run was stopped and the step is not
 called by the flow. The func hold of the bf outputs against the later
 bf_clk pin was not timed.
+
+6. rx64-r12
+-----------
+
+Release 1.2 (rx64-r12) was traced in the same way. ``6_final.odb`` was
+timed on sign-off's ss SPEF and ``4_cts.odb`` on the placement estimate,
+one session each in func mode, loaded as the clock check loads them. On
+sign-off's extraction clk_half spans 4.992 to 5.840 ns at ss, against
+5.098 to 5.482 ns on the estimate. The rise from the estimate is given
+below for the 10 latest and the 10 earliest clk_half sinks, split by the
+kind of stage as in section 1. The root column holds the port, the test
+mux, the domain gate and the root buffer, and the last column the leaf
+gates and the delay cells.
+
+===========  ===========  =======  ========  ======  ======  =========  =========  ========  ========  ==========
+Domain       Sinks        Routed   Estimate  Rise    Root    Line wire  Line cell  Tap wire  Tap cell  Gate and
+                          (ns)     (ns)      (ns)    (ns)    (ns)       (ns)       (ns)      (ns)      delay (ns)
+===========  ===========  =======  ========  ======  ======  =========  =========  ========  ========  ==========
+clk_half     latest 10    5.768    5.376     +0.392  -0.068  +0.206     -0.139     +0.324    +0.084    -0.015
+clk_half     earliest 10  5.019    5.166     -0.147  -0.068  +0.114     -0.145     +0.011    -0.029    -0.030
+clk_half     all 1,549    5.231    5.229     +0.002  -0.064  +0.226     -0.156     +0.029    -0.015    -0.018
+===========  ===========  =======  ========  ======  ======  =========  =========  ========  ========  ==========
+
+The lines behave as on rx64-r11 and nearly cancel on every group. The
+latest sinks gained their 0.39 ns on the tap side, at two relay nets of
+u_packer, which add 0.43 to 0.44 ns while the rest of each path loses
+about 0.04 ns. The two nets are listed below, each figure routed against
+the estimate. The 66 latest sinks of clk_half sit behind these two nets,
+including the port register read_address[0].
+
+=========================  ====  ================  ===============  ===============  ===============  ============
+Net (relay to tap)         HPWL  Routed met1 /     Wire delay       Slew at tap      Tap cell         Sinks behind
+                           (um)  met2 / met3 (um)  (ns)             (ns)             (ns)
+=========================  ====  ================  ===============  ===============  ===============  ============
+leaf5388085 (address)      678   720 / 777 / 14    0.323 / 0.013    0.688 / 0.262    0.453 / 0.332    4
+leaf5638110 (capture)      599   689 / 772 / 0     0.310 / 0.010    0.668 / 0.236    0.452 / 0.317    62
+=========================  ====  ================  ===============  ===============  ===============  ============
+
+Both nets run from a relay at the north edge of u_col_bank1 (y 534 um) to
+a tap south of it (y 108 um), so they cross the bank. The region tap code
+aimed each relay 500 um from its tap toward the gate, which put the target
+inside the bank (at y 366 and 435 um). The legal spot then moved it about
+170 and 100 um north, and the span from the moved relay back to its tap
+was never measured again. Routed around the 683 um wide bank on met1 and
+met2, each net is 2.2 to 2.4 times its half-perimeter, which gives 0.31 to
+0.32 ns of wire delay and 0.67 to 0.69 ns of slew, and the tap behind it
+loses 0.12 to 0.14 ns more to that slew. The placement estimate sees a
+straight met3 wire of 0.01 ns, so the balance at CTS could not allow for
+it. The global-route estimate of ``5_1_grt.odb`` already shows the two
+pins at 0.528 and 0.510 ns and the sinks at 5.72 and 5.59 ns.
+
+Without these 66 sinks clk_half would span 4.992 to 5.422 ns (skew 0.429
+ns). The fix this points to, not built, is in the region taps of
+``flow/clock_tree.tcl``. Each relay should be aimed along the path through
+the nearest bank gap, as the root lines are, and the span from the legal
+spot back to the group it drives must be measured again, with another relay
+added while it is over 500 um. No relay net would then cross a bank.
+
+The earliest sinks fell by 0.15 ns because their line buffers lost more
+cell delay against the lighter routed loads than their wires gained, most
+of all on the SRAM clocks of u_col_bank0 and u_row_bank0 (-0.24 and -0.20
+ns). The trace covered ss in func mode only. The other four clock pins
+over 0.5 ns (0.510 to 0.532 ns, leaf buffers and a gate of u_row_writer0
+and u_row_rx0), tt, ff and shift mode were not traced.

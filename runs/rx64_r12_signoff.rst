@@ -112,16 +112,30 @@ Port register off its mean         +0.270 ns, passes   +0.607 ns, miss
 
 The clock tree was balanced to 5.08 to 5.47 ns at ss at CTS, and the routed
 spread of clk_half is 4.99 to 5.84 ns, so the latest sinks rose by about
-0.37 ns after routing. That rise, and the later insertion than rx64-r11's
-5.59 ns, were not traced sink by sink in this run. The worst clock pins are
-the two tap nets of u_packer (0.688 and 0.668 ns), which the 500 um span
-rule did not bring under the budget once routed.
+0.37 ns after routing. The trace in runs/clock_skew_trace.rst, section 6,
+puts the whole rise on two relay-to-tap nets of u_packer, whose relays were
+legalized north of u_col_bank1 while their taps lie south of it, so each net
+routes about 1.5 mm around the bank. They carry the two worst clock pins
+(0.688 and 0.668 ns) and the 66 latest clk_half sinks, and without them the
+clk_half skew would be 0.429 ns. The fix (aim relays through the bank gaps
+and measure the span again after legalization) was not built.
 
 4. After the run
 ----------------
 
-``make eco`` in the clone, with the pending rows updated, and the record and
-release runs of sign-off, are recorded in runs/README.rst.
+Three runs followed in the clone, with the pending rows of 7f9334f.
+
+* ``make eco`` ran the stage again. It found nothing to repair and passed
+  the routed result through, and its checks passed::
+
+      ECO: nothing to repair, the routed input is passed through
+      eco clock effect: PASS, no clock sink moved by more than 10 ps and no clock figure got worse
+      eco gate: the repaired layout is routed whole, with no new antenna violation
+
+* ``signoff run signoff/teak_ct.toml --record`` gave SIGNOFF PASS with 28
+  checks passed (not applicable: lock, frozen, rebuilt, levels, faults,
+  record). Its runs/signoff.csv is committed in 139720e.
+* ``signoff run signoff/teak_ct.toml --release`` at 139720e: RELEASE_VERDICT.
 
 5. Not run or open
 ------------------

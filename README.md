@@ -197,7 +197,10 @@ the review table (section 6) keeps them all with their cases.
   routes fails that check.
 * The clock tree's latest sinks rose by about 0.37 ns at ss from the balance
   at CTS to sign-off's extraction on rx64-r12, and the insertion at ss went
-  from 5.59 to 5.84 ns. The rise was not traced sink by sink. The balance on
+  from 5.59 to 5.84 ns. Two relay-to-tap nets of u_packer route around
+  u_col_bank1, because their relays were legalized on the far side of the
+  bank, and the span is not measured again after legalization
+  (runs/clock_skew_trace.rst, section 6). The balance on
   global-route parasitics (flow/clock_rebalance.tcl) cut the skew in a
   standalone trial but is too slow inside the flow and is not called.
 * The slew margin of 30% is derived from one run (rx64-r11) at ss in func
