@@ -135,7 +135,9 @@ Three runs followed in the clone, with the pending rows of 7f9334f.
 * ``signoff run signoff/teak_ct.toml --record`` gave SIGNOFF PASS with 28
   checks passed (not applicable: lock, frozen, rebuilt, levels, faults,
   record). Its runs/signoff.csv is committed in 139720e.
-* ``signoff run signoff/teak_ct.toml --release`` at 139720e: RELEASE_VERDICT.
+* ``signoff run signoff/teak_ct.toml --release`` at 139720e gave SIGNOFF
+  PASS with 29 checks passed, the record check among them (not applicable:
+  lock, frozen, rebuilt, levels, faults).
 
 5. Not run or open
 ------------------

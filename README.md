@@ -19,17 +19,19 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-Release 1.2 is the routed result of run rx64-r12: a clean clone of commit
-8203efe built and signed off by `make signoff RUN=rx64-r12`, which took the
+Release 1.2 is **signed off**: the routed result of run rx64-r12, a clean
+clone of commit 8203efe built by `make signoff RUN=rx64-r12`, which took the
 ECO stage's routing change (b35acb8) and the pending rows of 7f9334f before
-its ECO stage began (runs/rx64_r12_signoff.rst). Its sign-off passed 28
-checks, slack, electrical, placement, antenna, drc, lvs, equivalence, the
-gate-level bench, crossings, clocks, power and IR drop among them, and failed
-only the record check, because its figures moved from the record of release
-1.1 (cell area +4%, power +9%, setup +0.30 ns). The record and release runs
-that follow are given in runs/README.rst, section 2. The ECO stage found
-nothing to repair on sign-off's extraction and passed the routed result
-through.
+its ECO stage began (runs/rx64_r12_signoff.rst). The release run
+(`signoff run signoff/teak_ct.toml --release` at commit 139720e) gave
+SIGNOFF PASS with 29 checks passed, and the record run at 7f9334f SIGNOFF
+PASS with 28, whose figures are in runs/signoff.csv. The sign-off of `make
+signoff` itself failed only the record check, because its figures had moved
+from the record of release 1.1 (cell area +4%, power +9%, setup +0.30 ns),
+and the target failed because the ECO stage's gate read the two pending rows
+that nothing failed under any more. With them removed, `make eco` found
+nothing to repair on sign-off's extraction, passed the routed result through
+and passed its checks. The project's own clock check still misses (below).
 
 Closed since release 1.1 (rx64-r11): slew at ss (305 pins to 0) by
 repeaters spaced along the long nets and a repair after the diodes with a
@@ -66,9 +68,12 @@ eco1-function`, in CI). `make eco1` builds the change on a routed database
 (runs/eco1_stage.rst). It has run on a fallback layout of this release's
 floorplan, where equivalence, placement, routing, antenna, drc, lvs, the
 frozen figures and `make check-scan` passed and electrical and slack failed
-(1,439 slews and setup -14.4 ns at ss), because the copied gates keep their
-synthesis sizes and no repair runs. It has not run on the release 1.2
-database, so release 1.3 is not built or signed off. What the chip team
+(1,439 slews and setup -14.4 ns at ss), because the copied gates kept their
+synthesis sizes. A repair step before routing, added since, brought setup
+to -0.91 ns and the slew pins from 666 to 500 on placement estimates; the
+rest lie on released nets that gained loads, which the step holds. It was
+not routed. The ECO has not run on the release 1.2 database beyond its
+patch step, so release 1.3 is not built or signed off. What the chip team
 must change is in the integration notes, section 4.4.
 
 The layout figures come from run rx64-r12. The bench, coverage and mutant
