@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------
-#  check_clock_nets.tcl    clock net type and rule after a stage
+#  check_clock_nets.tcl    clock net type, rule and shape
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] clock_nets.tcl]
 
 read_db $::env(CLOCK_NETS_DB)
-set faults [clock_net_faults [ord::get_db_block]]
+set faults [concat [clock_net_faults [ord::get_db_block]] [clock_route_faults [ord::get_db_block]]]
 foreach fault [lrange $faults 0 19] { puts "CLOCK NET FAULT $fault" }
 if {[llength $faults]} {
     puts "CLOCK NETS FAIL [llength $faults] faults in $::env(CLOCK_NETS_DB)"

@@ -42,11 +42,15 @@ proc clock_net_driver {net} {
 }
 
 # The lines and taps, which buf_16 cells drive, take the double width and
-# spacing rule. Leaf and delay nets stay at the default width, because
-# there are thousands of them beside the registers.
+# spacing rule. Every other clock net takes double spacing at the default
+# width on met2 to met4, so that later wires, an ECO's among them, keep
+# off it and add no coupling to the clock. Met1 keeps the default rule for
+# pin access at the registers.
 proc mark_clock_nets {block} {
     set rule [$block findNonDefaultRule clock_trunk]
     if {$rule eq "NULL"} { error "no clock_trunk rule in the database" }
+    set leaf_rule [$block findNonDefaultRule clock_leaf]
+    if {$leaf_rule eq "NULL"} { error "no clock_leaf rule in the database" }
     set trunks 0
     set nets [clock_network_nets $block]
     foreach net $nets {
@@ -55,16 +59,19 @@ proc mark_clock_nets {block} {
         if {$driver ne "NULL" && [$driver getName] eq $::clock_trunk_driver} {
             $net setNonDefaultRule $rule
             incr trunks
+        } else {
+            $net setNonDefaultRule $leaf_rule
         }
     }
-    puts "Clock nets: [llength $nets], $trunks with clock_trunk"
+    puts "Clock nets: [llength $nets], $trunks with clock_trunk, [expr {[llength $nets] - $trunks}] with clock_leaf"
 }
 
 # A list of faults, empty when every clock net carries its type and rule.
 proc clock_net_faults {block} {
     set faults {}
-    set rule [$block findNonDefaultRule clock_trunk]
-    if {$rule eq "NULL"} { return [list "no clock_trunk rule in the database"] }
+    foreach name {clock_trunk clock_leaf} {
+        if {[$block findNonDefaultRule $name] eq "NULL"} { return [list "no $name rule in the database"] }
+    }
     set count 0
     foreach net [clock_network_nets $block] {
         incr count
@@ -72,13 +79,138 @@ proc clock_net_faults {block} {
             lappend faults "[$net getName] is a [$net getSigType] net"
         }
         set driver [clock_net_driver $net]
-        if {$driver ne "NULL" && [$driver getName] eq $::clock_trunk_driver} {
-            set has [$net getNonDefaultRule]
-            if {$has eq "NULL" || [$has getName] ne "clock_trunk"} {
-                lappend faults "[$net getName] lacks the clock_trunk rule"
-            }
+        set wanted clock_leaf
+        if {$driver ne "NULL" && [$driver getName] eq $::clock_trunk_driver} { set wanted clock_trunk }
+        set has [$net getNonDefaultRule]
+        if {$has eq "NULL" || [$has getName] ne $wanted} {
+            lappend faults "[$net getName] lacks the $wanted rule"
         }
     }
     if {$count < 2} { lappend faults "only $count clock nets found" }
+    return $faults
+}
+
+# ======================================================================
+#  Route shape
+# ======================================================================
+# A clock net must not cross an SRAM, and its global route must stay
+# within 1.5 times its half-perimeter. A net crosses a bank when both
+# L-shaped paths from its driver to one of its loads pass through the
+# bank (shrunk by 2 um, so that pins on its edge do not count). Nets of
+# more than two loads are measured against their rectilinear spanning
+# tree, which a cluster of sixteen registers needs without any detour.
+# The global route is read from the guides, one gcell less on each guide
+# for its end and one more of rounding at each end, and is only judged
+# once a global route exists.
+proc clock_point_of {term} {
+    lassign [$term getAvgXY] found x y
+    list $x $y
+}
+
+proc clock_path_blocked {x0 y0 x1 y1 boxes} {
+    foreach box $boxes {
+        lassign $box name bx0 by0 bx1 by1
+        if {max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
+            return $name
+        }
+    }
+    return ""
+}
+
+proc clock_tree_length {points} {
+    set inside [list [lindex $points 0]]
+    set outside [lrange $points 1 end]
+    set length 0
+    while {[llength $outside]} {
+        set best -1
+        set nearest 0
+        set index 0
+        foreach point $outside {
+            foreach other $inside {
+                set distance [expr {abs([lindex $point 0] - [lindex $other 0]) + abs([lindex $point 1] - [lindex $other 1])}]
+                if {$best < 0 || $distance < $nearest} {
+                    set best $index
+                    set nearest $distance
+                }
+            }
+            incr index
+        }
+        set length [expr {$length + $nearest}]
+        lappend inside [lindex $outside $best]
+        set outside [lreplace $outside $best $best]
+    }
+    return $length
+}
+
+proc clock_route_faults {block {ratio 1.5}} {
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {2 * $dbu}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$inst getName] [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+            [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+    }
+    set grid [$block getGCellGrid]
+    set routed 0
+    set gcell 0
+    if {$grid ne "NULL" && [llength [set steps [$grid getGridX]]] > 1} {
+        set gcell [expr {[lindex $steps 1] - [lindex $steps 0]}]
+    }
+    set faults {}
+    set unrouted {}
+    set measured 0
+    foreach net [clock_network_nets $block] {
+        set driver {}
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [clock_point_of $term] } else { lappend loads [clock_point_of $term] }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        if {![llength $driver] || ![llength $loads]} continue
+        lassign $driver dx dy
+        foreach load $loads {
+            lassign $load lx ly
+            set first [clock_path_blocked $dx $dy $lx $dy $boxes][clock_path_blocked $lx $dy $lx $ly $boxes]
+            set second [clock_path_blocked $dx $dy $dx $ly $boxes][clock_path_blocked $dx $ly $lx $ly $boxes]
+            if {$first ne "" && $second ne ""} {
+                lappend faults "[$net getName] crosses [lindex [split $first] 0]"
+                break
+            }
+        }
+        set points [concat [list $driver] $loads]
+        set xs [lmap point $points { lindex $point 0 }]
+        set ys [lmap point $points { lindex $point 1 }]
+        set reference [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $loads] > 2} { set reference [clock_tree_length $points] }
+        set guides [$net getGuides]
+        if {![llength $guides]} {
+            lappend unrouted [list $net $reference]
+            continue
+        }
+        set routed 1
+        set length 0
+        foreach guide $guides {
+            set box [$guide getBox]
+            set length [expr {$length + max([$box dx], [$box dy]) - $gcell}]
+        }
+        incr measured
+        if {$length > $ratio * $reference + 2 * $gcell} {
+            lappend faults [format "%s routes %.0f um against %.0f um" [$net getName] \
+                [expr {$length / double($dbu)}] [expr {$reference / double($dbu)}]]
+        }
+    }
+    if {$routed} {
+        foreach item $unrouted {
+            lassign $item net reference
+            if {$reference > 2 * $gcell} { lappend faults "[$net getName] has no global route" }
+        }
+    }
+    puts "Clock route shape: [llength $boxes] macros, $measured global routes measured"
     return $faults
 }

@@ -191,7 +191,7 @@ proc buffer_level {items max_count max_span min_size cell prefix {by_band 1}} {
 }
 
 # ======================================================================
-#  Trunk rule
+#  Clock rules
 # ======================================================================
 # Double width and spacing on met3 and met4 for the root lines alone.
 set widths {}
@@ -203,6 +203,17 @@ foreach name {met3 met4} {
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 set ::trunk_rule [$::block findNonDefaultRule clock_trunk]
+
+# Default width and double spacing on met2 to met4 for every other clock
+# net.
+set widths {}
+set spacings {}
+foreach name {met2 met3 met4} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    lappend widths   $name [microns [$layer getWidth]]
+    lappend spacings $name [expr {2 * [microns [$layer getSpacing]]}]
+}
+create_ndr -name clock_leaf -width $widths -spacing $spacings
 
 # ======================================================================
 #  Root cluster
@@ -246,21 +257,85 @@ foreach gate {u_test_mux u_gate_free u_gate_root u_gate_half u_gate_quarter u_ga
 set ::gate_span 250.0
 set ::tap_span  500.0
 
-proc moved_toward {items spot} {
+# The way from a point to another, through the nearest bank gap where a
+# bank lies across both L-shaped paths.
+proc bank_across {x0 y0 x1 y1} {
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {max($x0, $x1) > $bx0 + 2.0 && min($x0, $x1) < $bx1 - 2.0 \
+                && max($y0, $y1) > $by0 + 2.0 && min($y0, $y1) < $by1 - 2.0} { return 1 }
+    }
+    return 0
+}
+
+proc way_between {x0 y0 x1 y1} {
+    if {![bank_across $x0 $y0 $x1 $y0] && ![bank_across $x1 $y0 $x1 $y1]} {
+        return [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+    }
+    if {![bank_across $x0 $y0 $x0 $y1] && ![bank_across $x0 $y1 $x1 $y1]} {
+        return [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]
+    }
+    set gap [lindex [lsort -real -command [list apply {{x0 x1 a b} {
+        expr {abs($a - $x0) + abs($a - $x1) < abs($b - $x0) + abs($b - $x1) ? -1 : 1}
+    }} $x0 $x1] $::gaps] 0]
+    return [list [list $x0 $y0] [list $gap $y0] [list $gap $y1] [list $x1 $y1]]
+}
+
+proc way_length {way} {
+    set length 0.0
+    foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    return $length
+}
+
+proc point_at {way distance} {
+    set walked 0.0
+    foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set part [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$part > 0 && $walked + $part >= $distance} {
+            set fraction [expr {($distance - $walked) / $part}]
+            return [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+        }
+        set walked [expr {$walked + $part}]
+    }
+    return [lindex $way end]
+}
+
+# The wire a driver at the spot needs to reach the group: its span, plus
+# the detour of the way through a bank gap.
+proc reach_of {items x y} {
+    lassign [centre_of $items] cx cy
+    set way [way_between $x $y $cx $cy]
+    expr {[span_of [concat $items [list [list {} $x $y]]]] + [way_length $way] - abs($cx - $x) - abs($cy - $y)}
+}
+
+# A relay is aimed along the way from its group to the gate and placed as
+# far as the tap budget allows. The legal spot can lie well off the aim
+# (a bank edge), so the reach is measured again from there, and the
+# relay is brought back toward the group until it fits.
+proc relay_spot {items spot} {
     lassign [centre_of $items] x y
     lassign $spot term gx gy
-    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
-    set move [expr {min($distance, max(0.0, $::tap_span - [span_of $items]))}]
-    if {$distance == 0.0} { return [list {} $x $y] }
-    list {} [expr {$x + ($gx - $x) * $move / $distance}] [expr {$y + ($gy - $y) * $move / $distance}]
+    set way [way_between $x $y $gx $gy]
+    set total [way_length $way]
+    set move [expr {min($total, max(0.0, $::tap_span - [span_of $items]))}]
+    while {1} {
+        lassign [legal_spot {*}[point_at $way $move]] px py
+        if {$move <= 0.0 || [reach_of $items $px $py] <= $::tap_span} { return [list {} $px $py] }
+        set move [expr {max(0.0, $move - 25.0)}]
+    }
 }
 
 proc region_taps {items spot} {
     set upper {}
     foreach members [group $items 6 [expr {$::tap_span / 2}]] {
-        for {set relay 0} {$relay < 4 && [span_of [concat $members [list $spot]]] > $::tap_span} {incr relay} {
+        lassign $spot term gx gy
+        for {set relay 0} {$relay < 8 && [reach_of $members $gx $gy] > $::tap_span} {incr relay} {
             incr ::buffer_count
-            set members [list [drive_group $members $::tap_cell leaf$::buffer_count [moved_toward $members $spot]]]
+            set members [list [drive_group $members $::tap_cell leaf$::buffer_count [relay_spot $members $spot]]]
         }
         incr ::buffer_count
         lappend upper [drive_group $members $::tap_cell leaf$::buffer_count $spot]
@@ -278,8 +353,8 @@ foreach inst [$::block getInsts] {
     set items [lmap term [load_terms $net] { item_of $term }]
     set items [buffer_level $items 16 250.0 1 $::leaf_cell leaf]
     set depth 1
-    while {[llength $items] > 3 || [span_of [concat $items [list $spot]]] > $::gate_span} {
-        set reach [span_of [concat $items [list $spot]]]
+    while {[llength $items] > 3 || [reach_of $items {*}[lrange $spot 1 2]] > $::gate_span} {
+        set reach [reach_of $items {*}[lrange $spot 1 2]]
         if {$depth == 1 && [llength $items] > 1} {
             set items [buffer_level $items 6 350.0 2 $::tap_cell leaf]
         } elseif {[span_of $items] > $::tap_span \

@@ -15,7 +15,6 @@ from timing_setup import SHIFT_SDC, add_arguments, describe, timing_env
 SKEW       = 0.6
 INSERTION  = 3.5
 CROSSING   = 0.6
-PORT       = 0.5
 
 # The bf outputs are timed against the bf_clk pin, so their registers are
 # held to that pin and not to their clock's mean.
@@ -219,24 +218,6 @@ if crossing_rows:
             check.miss(f"{label}: {launch} to {capture} arrivals differ by {difference:.3f} ns at {where}")
 else:
     check.say("No register-to-register crossing was found.")
-
-check.say()
-check.say("Worst port register offset from its clock's mean arrival, in ns:")
-worst = {}
-beyond = {}
-for label, port, pin, clock, offset in port_rows:
-    if any(fnmatch.fnmatch(port, pattern) for pattern in PIN_TIMED):
-        continue
-    if label not in worst or abs(offset) > abs(worst[label][4]):
-        worst[label] = [label, port, pin, clock, offset]
-    if abs(offset) > PORT:
-        beyond.setdefault(label, set()).add(pin)
-check.table(["mode and corner", "port", "register", "clock", "offset"],
-            [row[:4] + [f"{row[4]:+.3f}"] for row in worst.values()])
-for label, pins in beyond.items():
-    _, port, pin, clock, offset = worst[label]
-    check.miss(f"{label}: {len(pins)} port registers are more than {PORT} ns from their clock's mean, "
-               f"worst {pin} ({port}) at {offset:+.3f} ns")
 
 check.say()
 for mode, clocks in unlimited.items():

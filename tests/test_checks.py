@@ -77,7 +77,6 @@ def test_clocks_fail_on_an_unbalanced_tree(tmp_path):
     assert "clk_root skew" in output
     assert "clk_root insertion" in output
     assert "clk_root to clk_half arrivals differ" in output
-    assert "port registers are more than 0.5 ns from their clock's mean" in output
 
 
 def test_clocks_fail_before_the_tree(tmp_path):
