@@ -777,7 +777,14 @@ own. When the taps of a gate lie more than 500 um from it, they are split by
 region, up to six within 250 um, and each region is driven by a buf_16 of
 its own placed beside the gate. A region that still spans more than 500 um
 with the gate counted gets relays first, buf_16 cells placed toward the
-gate, until it fits.
+gate, until it fits. A relay is aimed along the way to the gate through the
+nearest bank gap, as a line is, and once its spot is legal the reach from
+there to the group it drives is measured again, the detour through a gap
+included. A relay that then reaches more than 500 um is brought back toward
+its group in 25 um steps and another relay is added. Two relays of release
+1.2 that were aimed into u_col_bank1 and legalized beyond it routed 1.5 mm
+around the bank (run record "Clock skew of rx64-r11, traced by stage",
+section 6).
 
 After the tree is built, a scripted step measures every register at ss on
 placement estimates. Every subtree whose earliest register lies more than
@@ -811,10 +818,23 @@ flow, because it had not finished its first pass after 13 minutes (run
 record "Clock skew of rx64-r11, traced by stage", section 5).
 
 Every net of the tree is a clock net in the database, from the clock ports
-down to the register and SRAM clock pins, and the lines and taps, which
-buf_16 cells drive, carry the double-width, double-spacing rule
-``clock_trunk`` on met3 and met4. The flow checks both after the tree,
-global route, detailed route and the final stage. Clock nets may use met1
+down to the register and SRAM clock pins. The lines and taps, which buf_16
+cells drive, carry the double-width, double-spacing rule ``clock_trunk`` on
+met3 and met4. The other clock nets keep the default rule. Double spacing
+on met2 to met4 for them left global routing without overflow, but the
+repair after global routing then took about 270 s for every 1,000 nets
+against 35 s, because the global router searched for congested nets after
+each change (run record "Clock skew of rx64-r11, traced by stage", section
+8). An ECO keeps its new wires off the clock nets in its own router
+instead. After the tree, global route,
+detailed route and the final stage the flow checks the net type and rule
+of every clock net, and fails a clock net that crosses an SRAM or whose
+global route is more than 1.5 times its half-perimeter. A net of more than
+two loads is measured against its rectilinear spanning tree instead,
+because a cluster of sixteen registers routes at up to twice its
+half-perimeter with no detour (466 such nets on the global routes of
+rx64-r12). On rx64-r12 the check fails four relay nets that cross a bank
+and two leaf gate nets that detour in a crowded channel. Clock nets may use met1
 to met4 at global route, and most of the line and tap wire is placed on
 met1 and met2 (section 12.9). The constraints hold the clock path to 0.5 ns
 of slew, the worst stage input slew of the budget in section 12.9 (0.45 ns
@@ -829,8 +849,13 @@ Quantity                                                       Limit (ns)
 skew within each domain                                        0.6
 arrival difference of two functional clocks at a crossing      0.6
 insertion from the ``clk_root`` pin                            3.5
-port register arrival from its clock's mean arrival            0.5
 =============================================================  ===========
+
+Registers on port paths are held to their clock's mean arrival by
+sign-off's ``clocks`` check, within 3% of the period or 500 ps, as the block
+has macros. The clock script does not repeat it. Its own limit of 0.5 ns
+read 0.607 ns on rx64-r12 (u_packer/read_address[0]) where sign-off, with a
+window of 0.8 ns for clk_half, passed.
 
 Trees built from the placement of rx64-r11 measured at CTS as listed
 below, on placement estimates at ss (run record "Clock skew of rx64-r11,

@@ -42,15 +42,13 @@ proc clock_net_driver {net} {
 }
 
 # The lines and taps, which buf_16 cells drive, take the double width and
-# spacing rule. Every other clock net takes double spacing at the default
-# width on met2 to met4, so that later wires, an ECO's among them, keep
-# off it and add no coupling to the clock. Met1 keeps the default rule for
-# pin access at the registers.
+# spacing rule. Leaf and delay nets stay at the default width, because
+# there are thousands of them beside the registers. A double-spacing rule
+# on them (met2 to met4) slowed the repair after global routing eightfold,
+# in the global router's congestion passes after each change.
 proc mark_clock_nets {block} {
     set rule [$block findNonDefaultRule clock_trunk]
     if {$rule eq "NULL"} { error "no clock_trunk rule in the database" }
-    set leaf_rule [$block findNonDefaultRule clock_leaf]
-    if {$leaf_rule eq "NULL"} { error "no clock_leaf rule in the database" }
     set trunks 0
     set nets [clock_network_nets $block]
     foreach net $nets {
@@ -59,19 +57,15 @@ proc mark_clock_nets {block} {
         if {$driver ne "NULL" && [$driver getName] eq $::clock_trunk_driver} {
             $net setNonDefaultRule $rule
             incr trunks
-        } else {
-            $net setNonDefaultRule $leaf_rule
         }
     }
-    puts "Clock nets: [llength $nets], $trunks with clock_trunk, [expr {[llength $nets] - $trunks}] with clock_leaf"
+    puts "Clock nets: [llength $nets], $trunks with clock_trunk"
 }
 
 # A list of faults, empty when every clock net carries its type and rule.
 proc clock_net_faults {block} {
     set faults {}
-    foreach name {clock_trunk clock_leaf} {
-        if {[$block findNonDefaultRule $name] eq "NULL"} { return [list "no $name rule in the database"] }
-    }
+    if {[$block findNonDefaultRule clock_trunk] eq "NULL"} { return [list "no clock_trunk rule in the database"] }
     set count 0
     foreach net [clock_network_nets $block] {
         incr count
@@ -79,11 +73,11 @@ proc clock_net_faults {block} {
             lappend faults "[$net getName] is a [$net getSigType] net"
         }
         set driver [clock_net_driver $net]
-        set wanted clock_leaf
-        if {$driver ne "NULL" && [$driver getName] eq $::clock_trunk_driver} { set wanted clock_trunk }
-        set has [$net getNonDefaultRule]
-        if {$has eq "NULL" || [$has getName] ne $wanted} {
-            lappend faults "[$net getName] lacks the $wanted rule"
+        if {$driver ne "NULL" && [$driver getName] eq $::clock_trunk_driver} {
+            set has [$net getNonDefaultRule]
+            if {$has eq "NULL" || [$has getName] ne "clock_trunk"} {
+                lappend faults "[$net getName] lacks the clock_trunk rule"
+            }
         }
     }
     if {$count < 2} { lappend faults "only $count clock nets found" }

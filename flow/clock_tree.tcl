@@ -191,7 +191,7 @@ proc buffer_level {items max_count max_span min_size cell prefix {by_band 1}} {
 }
 
 # ======================================================================
-#  Clock rules
+#  Trunk rule
 # ======================================================================
 # Double width and spacing on met3 and met4 for the root lines alone.
 set widths {}
@@ -203,17 +203,6 @@ foreach name {met3 met4} {
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 set ::trunk_rule [$::block findNonDefaultRule clock_trunk]
-
-# Default width and double spacing on met2 to met4 for every other clock
-# net.
-set widths {}
-set spacings {}
-foreach name {met2 met3 met4} {
-    set layer [[ord::get_db_tech] findLayer $name]
-    lappend widths   $name [microns [$layer getWidth]]
-    lappend spacings $name [expr {2 * [microns [$layer getSpacing]]}]
-}
-create_ndr -name clock_leaf -width $widths -spacing $spacings
 
 # ======================================================================
 #  Root cluster

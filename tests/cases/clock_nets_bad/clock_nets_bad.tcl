@@ -49,7 +49,6 @@ set leaf_net [add_net $block leaf_out]
 #  Good network, then planted faults
 # ======================================================================
 odb::dbTechNonDefaultRule_create $block clock_trunk
-odb::dbTechNonDefaultRule_create $block clock_leaf
 mark_clock_nets $block
 set faults [clock_net_faults $block]
 puts "GOOD [llength $faults]"
