@@ -692,3 +692,91 @@ eleven runs of the testbench passed with the rule in place.
 The change goes ahead with N = 2 and the fixes of rows E2 to E8. Row E1
 stays open as a listed weakness, and row E9 is recorded for a change of its
 own. Row E10 changes the wording of section 5.4 only.
+
+----------------------------------------------
+8. Review of the cloned-leaf clock tree change
+----------------------------------------------
+
+The fifth clock tree (every leaf gate cloned by region, enable nets
+buffered, balance on global-route parasitics, bf_clk within its budget)
+changes the clock architecture of section 10 of the Teak-CT Specification.
+It was reviewed against the specification and a description of the change
+alone, before its figures were known. No figure below was run by the
+review. C3, C4 and C5 estimate from the specification's own measurements.
+The findings are listed below, most severe first. The change was run to
+global route (run record "Clock tree with cloned leaf gates", section 5)
+and not adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Balancing each domain to its own latest sink lets two windows of
+       0.6 ns differ by their latest sinks, about 0.27 ns (bf registers 1.7
+       to 3.2 mm from the pin, farthest clk_half sink 3.4 mm), so scan_clk
+       and the crossings can spread 0.87 ns. A 0.6 ns target on global
+       routes leaves nothing for the rise to extraction (clk_half rose from
+       0.264 ns at CTS to 0.847 ns routed on the current tree).
+     - high
+     - Balance every branch to one block-wide window of 0.25 ns, port
+       registers included. The run balanced to 0.25 ns of the latest sink
+       of the block.
+     - run6 at global route: scan_clk 0.319 ns, crossings 0.200 ns at ss.
+       Routed figures not run.
+   * - C2
+     - The estimate of 3.93 ns misses the 3.5 ns limit before the balance,
+       and the adoption criterion (0.5 ns under 5.84 ns) accepts 5.34 ns.
+       The budget of section 12.9 keeps 0.05 ns after derate, and only with
+       lines on double-width met3 and met4, while 159 of 169 mm of trunk
+       wire of rx64-r11 lay on met1 and met2.
+     - high
+     - None within the change. Insertion stays listed as open with the
+       best routed figure.
+     - run6: 4.161 ns at ss on global routes. Not routed.
+   * - C3
+     - About 120 more clones on the free branch toggle in idle, at about
+       19.6 uW each (7.62 mW over 388 entry gates), about 2.3 mW against
+       the idle margin.
+     - medium
+     - Leave the free-branch gates uncloned, or cap their clones. Add the
+       idle figure to the criteria.
+     - not covered. Idle power was not run on the clone tree.
+   * - C4
+     - The bf_clk trim runs before the balance moves the register means.
+       A mean rise of 0.22 ns at ss is 0.085 ns at ff, the whole margin of
+       the bf output hold in shift.
+     - medium
+     - Trim bf_clk and set its output delay gates after the balance,
+       before hold repair.
+     - run6: the finish step trims after the balance, +0.088 / +0.044 ns
+       at tt / ff on global routes. Sign-off hold not run.
+   * - C5
+     - A balance on global-route estimates did not finish a pass in 13
+       minutes on the current tree, and late delay cells moved the latest
+       sink after legalization. The hold cell counts of the earlier attempt
+       were taken at different steps.
+     - medium
+     - Legalize and route each pass before measuring it, and count hold
+       cells of both trees at the same step.
+     - run6: balance at ss 221 s, latest sink 4.200 to 4.221 ns during the
+       balance; hold cells 1,095 against 1,801 after the hold steps.
+   * - C6
+     - Hubs of 16 loads with no span limit: a tap of 12 loads reached
+       0.48 ns on estimates, over the 0.45 ns stage budget.
+     - low
+     - At most 16 loads within 250 um a hub.
+     - run6: no clock pin over 0.5 ns on global routes. Routed slew not run.
+   * - C7
+     - Enable nets of 16 loads within 250 um beside the banks can carry
+       500 um of wire and 16 pins, near the 138 fF at which a buf_4 reaches
+       0.6 ns.
+     - low
+     - Repair the enable trunks before timing repair.
+     - run6: 10 slew pins on 4 nets before the global-route stage's repair,
+       0 after it.

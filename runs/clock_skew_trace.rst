@@ -258,3 +258,311 @@ of all on the SRAM clocks of u_col_bank0 and u_row_bank0 (-0.24 and -0.20
 ns). The trace covered ss in func mode only. The other four clock pins
 over 0.5 ns (0.510 to 0.532 ns, leaf buffers and a gate of u_row_writer0
 and u_row_rx0), tt, ff and shift mode were not traced.
+
+7. rx64-r12 at the other corners and in shift mode
+--------------------------------------------------
+
+Release 1.2 was traced again at tt and ff in func mode and at ss, tt and ff
+in shift mode (scan_clk), in the same way as section 6. ``6_final.odb`` was
+timed on sign-off's SPEF of each corner and ``4_cts.odb`` on the placement
+estimate, one session for each corner and mode, both loaded as the clock
+check loads them. The routed arrivals agree with the clock check's report to
+the last digit in every domain. For the slews below ``5_1_grt.odb`` was also
+timed on its global-route estimate in func mode.
+
+7.1 Clock pins over the slew limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the two u_packer taps of section 6, four clock pins exceed the 0.5
+ns limit at ss, the same four in func and in shift mode, and three of them
+sit on one net. Their slews are given below, routed at ss against the
+global-route and the placement estimates, and routed at tt and ff. No clock
+pin of rx64-r12 exceeds the limit at tt or ff.
+
+==========================================  =========  ======================  =============
+Pin                                         Cell       ss routed / global      tt / ff
+                                                       route / placement (ns)  routed (ns)
+==========================================  =========  ======================  =============
+u_row_writer0/leaf11048660/A                clkbuf_16  0.532 / 0.342 / 0.248   0.348 / 0.247
+u_row_rx0/leaf6338189/A                     clkbuf_16  0.514 / 0.470 / 0.343   0.298 / 0.205
+u_row_rx0/leaf6348190/A                     clkbuf_16  0.510 / 0.469 / 0.343   0.295 / 0.203
+u_row_rx0/gen_entry[30].u_gate/u_cell/GCLK  sdlclkp_4  0.510 / 0.469 / 0.343   0.295 / 0.203
+==========================================  =========  ======================  =============
+
+The nets behind these pins are listed below, with the neighbouring gate net
+gen_entry[29] and the two u_packer relay nets for comparison. The
+global-route length is the sum over the net's guides in ``5_1_grt.odb`` of
+the longer side of each guide less one gcell (6.9 um). The routed length is
+read from the routed DEF, the capacitance is the wire capacitance of
+sign-off's ss SPEF without pins, and the wire delay is taken to the far load
+at ss, routed against the placement estimate.
+
+=================================  ===========================  ======  ====  ==========  ====================  ========  =============
+Net                                Driver                       Fanout  HPWL  Global      Routed met1 / met2 /  Wire      Wire delay
+                                                                        (um)  route (um)  met3 / met4 (um)      cap (fF)  (ns)
+=================================  ===========================  ======  ====  ==========  ====================  ========  =============
+u_row_writer0/leaf11138660         relay leaf11138669 (buf_16)  1       662   1,118       387 / 713 / 0 / 0     212       0.227 / 0.011
+u_row_rx0/gen_entry[30].entry_clk  gate (sdlclkp_4)             2       255   531         101 / 284 / 71 / 67   94        0.036 / 0.003
+u_row_rx0/gen_entry[29].entry_clk  gate (sdlclkp_4)             2       247   248         7 / 90 / 154 / 0      57        0.012 / 0.003
+u_packer/leaf5388085               relay leaf5388094 (buf_16)   1       678   1,539       720 / 777 / 14 / 0    231       0.323 / 0.013
+u_packer/leaf5638110               relay leaf5638119 (buf_16)   1       599   1,497       689 / 772 / 0 / 0     230       0.310 / 0.010
+=================================  ===========================  ======  ====  ==========  ====================  ========  =============
+
+u_row_writer0/leaf11138660 is a relay net with the fault of section 6. The
+gate u_gate_write sits at (1,193, 1,345) um below u_row_bank1, and one of
+its regions is a single leaf buffer (leaf11048660, eleven write_data
+registers) at (788, 1,851) um above the bank. The region tap leaf11148670
+stands beside the gate and drives the relay leaf11138669. By the region tap
+rule the relay was aimed 500 um from the leaf buffer toward the gate, at
+about (1,010, 1,573) um, inside the bank. The legal spot moved it 154 um
+south to the bank's lower edge (1,017, 1,419 um), and the 662 um from there
+to the leaf buffer was never measured.
+
+Both L-shaped paths from the relay to the leaf buffer cross u_row_bank1. The
+route runs west below the bank, dips about 130 um further south into the
+cell rows between x 770 and 1,000 um, climbs the 60 um gap between
+u_row_bank0 and u_row_bank1 and turns east along the bank's upper edge. A
+path that kept to the bank's edge would need about 840 um, against 1,118 um
+of global route and 1,100 um of met1 and met2 wire. The relay leaves 0.320
+ns of slew at its output and the wire brings it to 0.532 ns at the leaf
+buffer, which loses another 0.13 ns of cell delay to it (0.501 against 0.372
+ns). The eleven registers sat 0.30 ns below the latest of clk_half on the
+estimate, so the rise of 0.23 ns leaves them at 5.41 ns, ranks 93 to 113 of
+1,549, and the net does not set the skew. The global-route estimate gave the
+pin 0.342 ns, so sign-off's extraction is the first view that shows it over
+the limit.
+
+u_row_rx0/gen_entry[30].entry_clk is a leaf gate net. The sdlclkp_4 at (869,
+1,285) um drives one leaf buffer 70 um north (leaf6348190, six registers)
+and one 174 um west and 81 um north (leaf6338189, ten registers), so its
+half-perimeter is just over the 250 um gate span. The branch to the west
+leaf buffer was routed 100 um south of the gate, west along y 1,180 um and
+back north on met2 at x 690 um, which doubles the net to 531 um of guides
+and 523 um of wire on all four layers. The neighbouring gen_entry[29], with
+nearly the same pins, took the direct row on met3 and reached 0.354 ns. The
+u_row_rx0 registers lie in one of the most used areas of the final
+congestion map, but the global route reported no overflow there. Its final
+overflow was zero, and the 29 gcells of its congestion report lie above
+u_row_bank2 and u_row_bank3 and, for one, below the gap between u_row_bank1
+and u_row_bank2. The detour is therefore the router's choice in a busy area
+and not a blocked path.
+
+The extra 37 fF of wire is driven by the gate itself, so the gate output and
+both leaf buffer inputs reach 0.510 to 0.514 ns, and the gate's own delay
+rises by 0.12 ns (0.665 against 0.547 ns on the estimate). The sixteen
+registers end at 5.31 to 5.39 ns, ranks 722 to 2,032 of 9,945 in clk_root,
+so this net does not set the skew either. The global-route estimate already
+showed 0.469 ns.
+
+The route shape rule of the clock net check in ``flow/clock_nets.tcl`` (no
+crossing of an SRAM, at most 1.5 times the half-perimeter on the global
+route) flags both nets on ``5_1_grt.odb``. It reports nine faults on six
+nets there. The two u_packer relays and u_row_writer0/leaf11138660 cross a
+bank and exceed the length, the gate nets of gen_entry[30] in u_row_rx0 and
+gen_entry[44] in u_row_rx2 exceed the length, and u_scheduler/leaf11698716
+crosses u_row_bank1 by the L-path test although it is routed in 533 um with
+0.154 ns of slew.
+
+7.2 Skew by corner and mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock check's figures at each corner and mode are given below, with the
+skew of the same domain on the placement estimate and the routed skew
+without the 66 sinks behind the two u_packer relay nets. Only ss exceeds the
+specification's limits of 0.6 ns of skew and 3.5 ns of insertion.
+
+=====  ======  ===========  ======  ========  =========  =====  =============  ============
+Mode   Corner  Clock        Sinks   Earliest  Insertion  Skew   Skew on        Skew without
+                                    (ns)      (ns)       (ns)   estimate (ns)  relays (ns)
+=====  ======  ===========  ======  ========  =========  =====  =============  ============
+func   ss      clk_root     9,945   4.998     5.536      0.538  0.391          0.538
+func   ss      clk_half     1,549   4.992     5.840      0.847  0.385          0.429
+func   ss      clk_quarter  129     5.092     5.358      0.267  0.184          0.267
+func   tt      clk_root     9,945   2.716     3.074      0.358  0.275          0.358
+func   tt      clk_half     1,549   2.739     3.222      0.483  0.245          0.265
+func   tt      clk_quarter  129     2.814     2.936      0.123  0.092          0.123
+func   ff      clk_root     9,945   1.774     1.984      0.209  0.203          0.209
+func   ff      clk_half     1,549   1.805     2.096      0.291  0.184          0.152
+func   ff      clk_quarter  129     1.841     1.912      0.071  0.064          0.071
+shift  ss      scan_clk     11,623  5.001     5.849      0.847  0.405          0.544
+shift  tt      scan_clk     11,623  2.722     3.227      0.506  0.275          0.358
+shift  ff      scan_clk     11,623  1.778     2.099      0.322  0.203          0.209
+=====  ======  ===========  ======  ========  =========  =====  =============  ============
+
+The same two u_packer relay nets set the late end of clk_half at every
+corner and of scan_clk at every corner of shift mode. The 66 sinks behind
+them are the 66 latest of the domain in all six sessions. Their wire delay
+follows the corner (0.323 and 0.310 ns at ss, 0.227 and 0.215 ns at tt,
+0.160 and 0.154 ns at ff), and the slew at their taps stays under the limit
+at tt (0.469 and 0.449 ns) and ff (0.332 and 0.321 ns). They add 0.42, 0.22
+and 0.14 ns to the skew of clk_half at ss, tt and ff, and 0.30, 0.15 and
+0.11 ns to that of scan_clk. Neither net lies on a path of clk_root or
+clk_quarter.
+
+The latest and earliest register groups of each domain are listed below,
+each arrival routed against the estimate.
+
+=====  ======  ===========  =========================  =============  ==============================  =============
+Mode   Corner  Clock        Latest                     Arrival (ns)   Earliest                        Arrival (ns)
+=====  ======  ===========  =========================  =============  ==============================  =============
+func   ss      clk_root     u_row_rx2 gen_entry[44]    5.536 / 5.378  u_row_rx0 gen_entry[11]         4.998 / 5.132
+func   ss      clk_half     u_packer read_address[10]  5.840 / 5.458  u_col_bank0 SRAM clk1           4.992 / 5.234
+func   ss      clk_quarter  u_packer bf_valid          5.358 / 5.278  u_packer bf_data[64]            5.092 / 5.168
+func   tt      clk_root     u_row_rx2 gen_entry[38]    3.074 / 2.993  u_row_rx0 gen_entry[11]         2.716 / 2.837
+func   tt      clk_half     u_packer read_address[10]  3.222 / 3.064  u_col_bank0 SRAM clk1           2.739 / 2.905
+func   tt      clk_quarter  u_packer bf_valid          2.936 / 2.932  u_packer bf_data[64]            2.814 / 2.901
+func   ff      clk_root     u_row_rx2 gen_entry[38]    1.984 / 2.023  u_row_rx0 gen_entry[11]         1.774 / 1.901
+func   ff      clk_half     u_packer read_address[10]  2.096 / 2.073  u_row_writer1 write_address[3]  1.805 / 1.916
+func   ff      clk_quarter  u_packer bf_valid          1.912 / 1.974  u_packer bf_data[64]            1.841 / 1.969
+shift  ss      scan_clk     u_packer read_address[10]  5.849 / 5.458  u_col_bank0 SRAM clk1           5.001 / 5.234
+shift  tt      scan_clk     u_packer read_address[10]  3.227 / 3.065  u_row_rx0 gen_entry[11]         2.722 / 2.837
+shift  ff      scan_clk     u_packer read_address[10]  2.099 / 2.073  u_row_rx0 gen_entry[11]         1.778 / 1.901
+=====  ======  ===========  =========================  =============  ==============================  =============
+
+The rise from the estimate of the 10 latest and the 10 earliest sinks is
+given below, split by the kind of stage as in section 6. The tap columns
+hold the region taps, the relays and the leaf buffers, so the relay nets of
+u_packer fall under tap wire.
+
+========  ========  ===========  ======  ========  ======  ======  =========  =========  ========  ========  ==========
+Mode and  Clock     Sinks        Routed  Estimate  Rise    Root    Line wire  Line cell  Tap wire  Tap cell  Gate and
+corner                           (ns)    (ns)      (ns)    (ns)    (ns)       (ns)       (ns)      (ns)      delay (ns)
+========  ========  ===========  ======  ========  ======  ======  =========  =========  ========  ========  ==========
+func ss   clk_root  latest 10    5.535   5.375     +0.160  -0.065  +0.400     -0.277     +0.003    +0.023    +0.076
+func ss   clk_root  earliest 10  5.001   5.138     -0.137  -0.062  +0.165     -0.191     +0.002    -0.018    -0.033
+func tt   clk_root  latest 10    3.070   2.991     +0.079  -0.048  +0.272     -0.178     +0.058    -0.021    -0.004
+func tt   clk_root  earliest 10  2.718   2.839     -0.121  -0.043  +0.093     -0.113     0.000     -0.021    -0.038
+func tt   clk_half  latest 10    3.183   3.016     +0.167  -0.051  +0.139     -0.109     +0.222    -0.016    -0.017
+func tt   clk_half  earliest 10  2.746   2.866     -0.120  -0.051  +0.075     -0.103     +0.007    -0.024    -0.024
+func ff   clk_root  latest 10    1.982   2.028     -0.046  -0.040  +0.171     -0.173     +0.033    -0.031    -0.006
+func ff   clk_root  earliest 10  1.776   1.902     -0.126  -0.036  +0.059     -0.094     0.000     -0.021    -0.035
+func ff   clk_half  latest 10    2.074   2.043     +0.031  -0.042  +0.088     -0.099     +0.154    -0.054    -0.016
+func ff   clk_half  earliest 10  1.806   1.916     -0.110  -0.040  +0.064     -0.097     +0.001    -0.018    -0.020
+shift ss  scan_clk  latest 10    5.777   5.377     +0.400  -0.060  +0.206     -0.139     +0.324    +0.084    -0.015
+shift ss  scan_clk  earliest 10  5.008   5.146     -0.138  -0.053  +0.144     -0.173     +0.002    -0.019    -0.037
+shift tt  scan_clk  latest 10    3.189   3.016     +0.173  -0.046  +0.139     -0.109     +0.222    -0.016    -0.017
+shift tt  scan_clk  earliest 10  2.724   2.839     -0.116  -0.038  +0.093     -0.113     0.000     -0.021    -0.038
+shift ff  scan_clk  latest 10    2.077   2.043     +0.034  -0.038  +0.088     -0.099     +0.154    -0.054    -0.016
+shift ff  scan_clk  earliest 10  1.779   1.902     -0.123  -0.033  +0.059     -0.094     0.000     -0.021    -0.035
+========  ========  ===========  ======  ========  ======  ======  =========  =========  ========  ========  ==========
+
+In clk_half the tap wire makes the spread at every corner. The latest sinks
+gain 0.32, 0.22 and 0.15 ns of tap wire at ss, tt and ff on the relay nets,
+where the earliest gain at most 0.011 ns. The lines add a further 0.10, 0.06
+and 0.02 ns of difference at ss, tt and ff. The tap behind each relay gains
+0.12 to 0.14 ns of cell delay from the slew at ss, 0.03 ns at tt and none at
+ff, while each relay cell loses 0.03 to 0.05 ns against the resistive load
+of its long wire at every corner. So at ff the latest sinks rise by only
+0.03 ns while the domain as a whole falls by 0.085 ns. The earliest clk_half
+sinks (the u_col_bank0 SRAM clock at ss and tt, the write_address registers
+of u_row_writer1 at ff) fall because their line buffers lose more cell delay
+than their wires gain.
+
+In clk_root the lines make the spread. The latest groups are entries of
+u_row_rx2 in the channel above u_row_bank2 and u_row_bank3, at the far end
+of long lines (six buf_16 on clk_gated_line4 for gen_entry[44], five on the
+line of gen_entry[38]). Their line wire rises by 0.40, 0.27 and 0.17 ns at
+ss, tt and ff, against 0.17, 0.09 and 0.06 ns on the earliest group
+(u_row_rx0 gen_entry[11] at every corner), and the loss of line cell delay
+makes up only part of the difference. At ss gen_entry[44] also carries the
+over-length gate net of section 7.1 (318 um routed against 209 um of
+half-perimeter, in the congested channel), which adds 0.10 ns in its gate
+and tap. So it leads at ss but falls to 16th at tt and 30th at ff, where
+gen_entry[38] leads, with gen_entry[21] of u_row_rx2 and gen_entry[19] of
+u_col_rx2 within 0.03 ns at every corner. At ff the routed skew of clk_root
+(0.209 ns) is barely above the estimate's (0.203 ns).
+
+clk_quarter rises almost uniformly, and its spread beyond the estimate comes
+from one register. bf_valid hangs on a line of its own from the domain gate
+(clk_quarter_line1, four buf_16), whose wire rose by 0.34 ns at ss, so it
+rose 0.15 to 0.18 ns more than the bf_data registers. Without it the skew of
+clk_quarter would be 0.157 ns at ss.
+
+In shift mode scan_clk reaches all 11,623 sinks through the scan input of
+the test mux, 0.003 to 0.009 ns later than in func mode, so its arrivals are
+those of func mode with that offset. Its skew is the spread over the three
+functional trees. It takes its late end from the u_packer relays and its
+early end from the earliest of clk_root and clk_half (the u_col_bank0 SRAM
+clock at ss, u_row_rx0 gen_entry[11] at tt and ff). Without the relay sinks
+the late end would pass to the u_row_rx2 entries of clk_root, and the skew
+would be 0.544, 0.358 and 0.209 ns, so at ss clk_half and scan_clk would
+both come within the 0.6 ns limit. The insertion of the functional clocks at
+ss would still be 1.9 to 2.0 ns over its limit.
+
+7.3 Not checked
+~~~~~~~~~~~~~~~
+
+The congestion of the u_row_rx0 area was read from the flow's final
+congestion map and overflow report. The global-route estimate was timed in
+func mode only. The crossings and the hold of the port registers at tt and
+ff were not traced.
+
+8. Relays through the bank gaps and clock-net spacing
+-----------------------------------------------------
+
+The region taps of ``flow/clock_tree.tcl`` now aim each relay along the way
+to the gate through the nearest bank gap, measure the reach from the
+relay's legal spot to the group it drives again, with the detour through a
+gap, and bring the relay back toward its group until it reaches 500 um or
+less, adding relays as needed. The per-stage clock net check fails a clock
+net that crosses an SRAM or whose global route is more than 1.5 times its
+half-perimeter. Nets of more than two loads are measured against their
+rectilinear spanning tree, since 466 leaf cluster nets of rx64-r12 route
+at 1.5 to 2 times their half-perimeter without a detour. On the databases
+of rx64-r12 the check failed as listed below.
+
+===============  ======  =========================================================
+Database         Faults  Nets
+===============  ======  =========================================================
+``4_cts.odb``    4       the two u_packer relays, u_row_writer0/leaf11138660 and
+                         u_scheduler/leaf11698716 cross a bank
+``5_1_grt.odb``  9       the same four cross a bank; the first three and the
+                         gate nets of gen_entry[30] (u_row_rx0) and gen_entry[44]
+                         (u_row_rx2) exceed 1.5 times their half-perimeter
+``6_final.odb``  9       as on ``5_1_grt.odb``
+===============  ======  =========================================================
+
+On the same placement (``3_place.odb`` of rx64-r12, which release 1.2.1
+reproduces bit for bit) the new tree added two relays (1,241 buffers
+against 1,239), and the check passed on its ``4_cts.odb``. A plain global
+route of it in a session of its own (``global_route -congestion_iterations
+50``, the flow's layer settings) had no overflow and no fault. The flow run
+of release 1.2.1 gives the routed figures.
+
+The coupling of the rx64-r11 ECO trial was traced with
+``flow/clock_neighbours.py`` on the trial's routed database
+(``routed_plain.odb``, 268 nets routed again). It sums the parallel run of
+rerouted signal wires within 0.6 um of a clock wire on the same layer.
+Of 3,654 clock nets, 404 had such neighbours, 335 of them without a rule,
+and the largest runs were beside leaf nets and gate nets of the row and
+column receivers (``u_row_rx2/leaf7627293`` 99 um, ``u_row_rx2/gen_entry[58].entry_clk``
+61 um, ``u_row_rx0/gen_entry[58].entry_clk`` 45 um). The run by layer is
+given below.
+
+============  =====  ==============
+Rule          Layer  Parallel run
+                     (um)
+============  =====  ==============
+none          met1   844
+none          met2   672
+none          met3   878
+clock_trunk   met1   382
+clock_trunk   met2   248
+clock_trunk   met3   0
+clock_trunk   met4   0
+============  =====  ==============
+
+The trunk rule kept every new wire off met3 and met4, so the shift came
+from unspaced clock wire, 41% of it on met1, where a rule would also bind
+the register pins. A rule of double spacing on met2 to met4 for every
+clock net below the trunks (``clock_leaf``, 3,709 nets) was run in the
+first attempt at release 1.2.1 (commit afed818). Its global route had no
+overflow (usage 15.17% against 15.03%), but the slew repair after global
+routing took about 270 s for every 1,000 nets, against 35 s on rx64-r12,
+and would have taken about three hours. Stack samples of the process lay
+in the global router's search for congested nets after each change
+(``FastRouteCore::getCongestionNets`` under ``updateDirtyRoutes``). The run
+was stopped after 12,000 of 40,600 nets, and the rule was taken out again
+(commit 4076333). The ECO's router holds the clock wires as special shapes
+(``flow/eco_hold.py``), which is where new wires can be kept a spacing
+further off on every layer without a cost to the flow.
