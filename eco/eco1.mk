@@ -27,10 +27,16 @@ eco1-tree:
 # ======================================================================
 #  Function
 # ======================================================================
-# Both parts run, and the target fails if either fails.
+# Both parts run, and the target fails if either fails. teak_ct_eco1.toml
+# includes the frozen except list of an ECO layout, which the function
+# checks do not judge, so they are given an empty one.
+ECO1_FUNCTION_STAGE = $(ECO1_BUILD)/function-stage
+
 eco1-function: eco1-tree
+	mkdir -p $(ECO1_FUNCTION_STAGE)/flow/eco
+	printf '[frozen]\nexcept = []\n' > $(ECO1_FUNCTION_STAGE)/flow/eco/eco1_frozen.toml
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -D eco1=$(ECO1_BUILD) \
-	    --out $(ECO1_OUT); \
+	    -D stage=$(ECO1_FUNCTION_STAGE) --out $(ECO1_OUT); \
 	    status=$$?; \
 	    (cd $(ECO1_TREE) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py) || status=1; \
 	    exit $$status
@@ -60,7 +66,7 @@ ECO1_LAYOUT_ORFS = $(ECO1_ORFS) $(ROUTE_SETTINGS) \
             OBJECTS_DIR=$(abspath $(ECO1_RESULTS)/objects)
 ECO1_RUN = $(ECO1_LAYOUT_ORFS) run ECO_DIR=$(abspath $(ECO1_WORK)) ECO_ROUTE=plain
 
-.PHONY: eco1 eco1-synth eco1-patch eco1-logic eco1-layout eco1-signoff eco1-signoff-run eco1-logic-bad
+.PHONY: eco1 eco1-synth eco1-patch eco1-logic eco1-layout eco1-frozen eco1-signoff eco1-signoff-run eco1-logic-bad
 
 # ======================================================================
 #  Patched netlist
@@ -127,9 +133,10 @@ eco1-logic-bad:
 # ======================================================================
 # The copied gates come with the patched netlist's sizes. They are sized
 # and buffered on placement estimates, for slew, load and setup at ss and
-# then for hold at ff, with every released cell and net and every clock
-# net held. The repaired database is proved again, and flow/eco.tcl reads
-# it as repair_fast.odb.
+# then for hold at ff. The released nets that gained loads in the patch
+# are buffered with them and their drivers sized in place, while every
+# other released cell and net and every clock net is held. The repaired
+# database is proved again, and flow/eco.tcl reads it as repair_fast.odb.
 #
 # The ECO stage's own scripts then legalize the new cells with the others
 # locked, route the nets whose pins changed with the clock nets held,
@@ -144,11 +151,68 @@ eco1-layout:
 	$(ECO1_REPAIR) RUN_LOG_NAME_STEM=5_4_eco1_fast CORNERS=fast ECO1_CORNER=fast \
 	    ECO1_INPUT=eco/repair_slow.odb ECO1_OUTPUT=eco/repair_fast.odb
 	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_WORK)/repair_fast.odb
+	$(MAKE) --no-print-directory eco1-route
+
+# A pass that changed no net leaves its routed base as it is.
+eco1-route:
 	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_place
-	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_route_plain.py) RUN_LOG_NAME_STEM=5_4_eco_route
-	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_check.py) RUN_LOG_NAME_STEM=5_4_eco_check
+	if [ -s $(ECO1_WORK)/route_nets.txt ]; then \
+	    $(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_route_plain.py) RUN_LOG_NAME_STEM=5_4_eco_route && \
+	    $(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_check.py) RUN_LOG_NAME_STEM=5_4_eco_check; \
+	else \
+	    cp $(ECO1_RESULTS)/5_route_base.odb $(ECO1_RESULTS)/5_route.odb; \
+	fi
 	$(ECO1_LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory eco1-frozen
+
+# Sign-off's frozen check compares the result with the released layout,
+# and every name of its except list must match a change. The list is
+# therefore taken from the result: released cells removed or moved, new
+# registers on the clock tree, and changed clock cells and sinks.
+eco1-frozen:
+	$(FLOW_PYTHON) eco/eco1_frozen.py --start $(ECO1_FLOW)/6_final.odb --final $(ECO1_RESULTS)/6_final.odb \
+	    --out $(ECO1_WORK)/eco1_frozen.toml
+
+# ======================================================================
+#  Timing repair on the routed result
+# ======================================================================
+# The first pass repairs on placement estimates. Its placed database is
+# then repaired once more for slew, load and setup at ss and for hold at
+# ff on sign-off's extraction of its routed result, in a stage of its own
+# (timing, under the first), and every ECO net is routed again from the
+# released layout. Routing only the nets of this pass in the routed
+# result left one met2 overflow (GRT-0116) beside u_config/_0366_.
+ECO1_TIMING  = $(ECO1_STAGE)/timing
+ECO1_EXTRACT = $(ECO1_STAGE)/extraction
+
+.PHONY: eco1-route eco1-extract eco1-timing eco1-timing-layout
+
+eco1-extract:
+	signoff run $(ECO1_CONFIG) --only parasitics -D eco1=$(ECO1_BUILD) -D flow=$(ECO1_FLOW) -D stage=$(ECO1_STAGE) \
+	    --out $(ECO1_EXTRACT); \
+	    test -f $(ECO1_EXTRACT)/parasitics/ss_100C_1v60.spef
+
+eco1-timing:
+	test -f $(ECO1_EXTRACT)/parasitics/ff_n40C_1v95.spef
+	rm -rf $(ECO1_TIMING)
+	mkdir -p $(ECO1_TIMING)/synth $(ECO1_TIMING)/flow/eco
+	cp $(ECO1_SYNTH)/1_2_yosys.v $(ECO1_TIMING)/synth/
+	cp -r $(ECO1_RESULTS)/5_route_base.odb $(ECO1_RESULTS)/5_route.sdc $(ECO1_RESULTS)/views $(ECO1_TIMING)/flow/
+	cd $(ECO1_WORK) && cp placed.odb input_state.txt clock_nets.txt clock_nets_eco1.txt untapped.txt \
+	    patched.json routed.json released.json $(abspath $(ECO1_TIMING))/flow/eco/
+	$(MAKE) --no-print-directory eco1-timing-layout ECO1_STAGE=$(ECO1_TIMING) \
+	    ECO1_PARASITICS=$(abspath $(ECO1_EXTRACT))/parasitics
+
+eco1-timing-layout:
+	$(ECO1_REPAIR) RUN_LOG_NAME_STEM=5_4_eco1_slow CORNERS=slow ECO1_CORNER=slow \
+	    ECO1_INPUT=eco/placed.odb ECO1_OUTPUT=eco/repair_slow.odb ECO1_SPEF=$(ECO1_PARASITICS)/ss_100C_1v60.spef
+	$(PYTHON) flow/eco_spef.py $(ECO1_PARASITICS)/ff_n40C_1v95.spef $(ECO1_WORK)/changed_nets.txt \
+	    $(ECO1_WORK)/ff_n40C_1v95.spef
+	$(ECO1_REPAIR) RUN_LOG_NAME_STEM=5_4_eco1_fast CORNERS=fast ECO1_CORNER=fast \
+	    ECO1_INPUT=eco/repair_slow.odb ECO1_OUTPUT=eco/repair_fast.odb ECO1_SPEF=$(abspath $(ECO1_WORK))/ff_n40C_1v95.spef
+	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_WORK)/repair_fast.odb
+	$(MAKE) --no-print-directory eco1-route
 
 # ======================================================================
 #  Sign-off of the result
@@ -170,4 +234,6 @@ eco1:
 	$(MAKE) --no-print-directory eco1-synth
 	$(MAKE) --no-print-directory eco1-patch
 	$(MAKE) --no-print-directory eco1-layout
-	$(MAKE) --no-print-directory eco1-signoff
+	$(MAKE) --no-print-directory eco1-extract
+	$(MAKE) --no-print-directory eco1-timing
+	$(MAKE) --no-print-directory eco1-signoff ECO1_STAGE=$(ECO1_TIMING)

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import itertools
 import json
 import random
 import re
@@ -252,6 +253,7 @@ def signature(netlist, net, cache):
 
 frozen_signatures = {}
 patched_signatures = {}
+routed_signatures = {}
 
 # ======================================================================
 #  Proofs
@@ -329,20 +331,25 @@ def variable_of(netlist, net):
 proofs = Counter()
 
 
-def equivalent(frozen_net, patched_net, inverted=False):
-    if frozen.key(frozen_net) == patched.key(patched_net) and not inverted:
-        return True
-    expected = signature(patched, patched_net, patched_signatures)
-    if signature(frozen, frozen_net, frozen_signatures) != (~expected & MASK if inverted else expected):
-        return False
-    left, right = variable_of(frozen, frozen_net), variable_of(patched, patched_net)
-    right = -right if inverted else right
+def proved_equal(left, right):
     miter = new_variable()
     solver.add_clause([-miter, left, right])
     solver.add_clause([-miter, -left, -right])
     proved = not solver.solve(assumptions=[miter])
     proofs["proved" if proved else "refuted"] += 1
     return proved
+
+
+def equivalent(frozen_net, patched_net, inverted=False, start=None):
+    start = start or frozen
+    cache = frozen_signatures if start is frozen else routed_signatures
+    if start.key(frozen_net) == patched.key(patched_net) and not inverted:
+        return True
+    expected = signature(patched, patched_net, patched_signatures)
+    if signature(start, frozen_net, cache) != (~expected & MASK if inverted else expected):
+        return False
+    right = variable_of(patched, patched_net)
+    return proved_equal(variable_of(start, frozen_net), -right if inverted else right)
 
 
 # ======================================================================
@@ -386,6 +393,7 @@ if args.check:
     sys.exit(1 if differ or missing else 0)
 
 routed = {name: master for name, (master, pins) in json.load(open(args.routed))["cells"].items()}
+layout = Netlist(args.routed)
 
 # ======================================================================
 #  Frozen nets in the routed database
@@ -411,13 +419,24 @@ def routed_reference(net):
     return None
 
 
+def layout_net(reference):
+    if reference[0] == "port":
+        return layout.ports[reference[1]][1]
+    return layout.cells[reference[1]][1].get(reference[2])
+
+
+# Reusable nets are taken from the routed database itself, so that every
+# net that the flow kept can serve, whatever its driver was called in the
+# released synthesis.
 by_key = {}
 by_signature = {}
-for net in frozen.driver:
-    key = frozen.key(net)
+for net, source in layout.driver.items():
+    if source[0] != "cell" or layout.kind(source[1]) not in ("gate", "buffer"):
+        continue
+    key = layout.key(net)
     if isinstance(key, int):
         by_key.setdefault(key, net)
-        value = signature(frozen, net, frozen_signatures)
+        value = signature(layout, net, routed_signatures)
         if value not in (0, MASK):
             by_signature.setdefault(value, []).append(net)
 
@@ -495,15 +514,14 @@ def reference(net):
             candidates = [by_key[patched.key(current)]] if patched.key(current) in by_key else []
             candidates += by_signature.get(value, [])[:4]
             for candidate in candidates:
-                found = routed_reference(candidate)
-                if found and equivalent(candidate, current):
+                if equivalent(candidate, current, start=layout):
+                    found = ["pin", *layout.driver[candidate][1:]]
                     reused["reused"] += 1
                     break
-                found = None
-            # A frozen net of the opposite value serves through one inverter.
+            # A routed net of the opposite value serves through one inverter.
             for candidate in ([] if found else by_signature.get(~value & MASK, [])[:4]):
-                inner = routed_reference(candidate)
-                if inner and equivalent(candidate, current, inverted=True):
+                inner = ["pin", *layout.driver[candidate][1:]]
+                if equivalent(candidate, current, inverted=True, start=layout):
                     copy = f"eco1_{len(cells)}"
                     cells.append({"name": copy, "master": "sky130_fd_sc_hd__inv_1", "from": source[1],
                                   "inputs": {"A": inner}, "output": "Y"})
@@ -528,7 +546,201 @@ def reference(net):
     return references[net]
 
 
-rewire = [[name, pin, reference(net)] for name, pin, net in changed]
+# ======================================================================
+#  Corrections of changed inputs
+# ======================================================================
+# A changed input is built, where it can be, from the released net that
+# the register reads and a few nets of the patched cone, through one new
+# gate, so only the logic where the change enters is copied. The nets
+# whose copies cost the fewest gates are taken, and the result is proved.
+# A changed input that no such gate serves is copied whole. The eight
+# entries of the configuration response queue read one net a bit, so
+# each changed bit is corrected once.
+CORRECTIONS = [f"sky130_fd_sc_hd__{name}_1" for name in
+               ("and2", "nand2", "or2", "nor2", "and2b", "or2b", "nand2b", "nor2b", "xor2", "xnor2",
+                "a21o", "a21oi", "o21a", "o21ai", "a21bo", "o21ba", "and3", "or3", "nand3", "nor3",
+                "and3b", "or3b", "nand3b", "nor3b", "mux2", "mux2i", "a31o", "a31oi", "o31a", "o31ai",
+                "a211o", "o211a", "and4", "or4", "nand4", "nor4", "and4b", "or4b")]
+CONE_LIMIT = 4000
+PAIR_LIMIT = 24
+TRIALS = 16
+
+
+def cone(netlist, net):
+    found = []
+    seen = {net}
+    queue = [net]
+    while queue and len(found) < CONE_LIMIT:
+        current = queue.pop(0)
+        source = netlist.driver.get(current)
+        if source is None or source[0] == "cell" and netlist.kind(source[1]) == "tie":
+            continue
+        if source[0] == "port" or netlist.kind(source[1]) == "sequential":
+            found.append(current)
+            continue
+        if netlist.kind(source[1]) != "buffer":
+            found.append(current)
+        for other in netlist.inputs(source[1]).values():
+            if other is not None and other not in seen:
+                seen.add(other)
+                queue.append(other)
+    return found
+
+
+def trial_cost(nets):
+    saved = (len(cells), set(references), Counter(reused), Counter(proofs))
+    for net in nets:
+        reference(net)
+    cost = len(cells) - saved[0]
+    del cells[saved[0]:]
+    for key in set(references) - saved[1]:
+        del references[key]
+    reused.clear()
+    reused.update(saved[2])
+    proofs.clear()
+    proofs.update(saved[3])
+    return cost
+
+
+# A two-input gate takes any net of the cone. The wider gates take nets
+# of the smallest cones that are constant wherever the two values differ,
+# as the terms of an and-or correction are.
+def correction(released, net):
+    released_net = layout_net(released) if released else None
+    if released_net is None or layout.driver.get(released_net) is None:
+        return None
+    old = signature(layout, released_net, routed_signatures)
+    new = signature(patched, net, patched_signatures)
+    differ = old ^ new
+    sizes = {}
+    for inner in cone(patched, net):
+        if inner != net and signature(patched, inner, patched_signatures) not in (0, MASK):
+            sizes[inner] = len(cone(patched, inner))
+    steady = [inner for inner in sizes if signature(patched, inner, patched_signatures) & differ in (0, differ)]
+    smallest = sorted(steady, key=lambda inner: (sizes[inner], inner))[:PAIR_LIMIT]
+    options = []
+    for master in CORRECTIONS:
+        output = next(iter(functions[master]))
+        pins = sorted(pin for pin in directions[master] if pin != output)
+        for own in pins:
+            others = [pin for pin in pins if pin != own]
+            if len(others) == 1:
+                choices = [(inner,) for inner in sizes]
+            else:
+                choices = itertools.permutations(smallest, len(others))
+            for choice in choices:
+                values = {own: old} | {pin: signature(patched, inner, patched_signatures)
+                                       for pin, inner in zip(others, choice)}
+                if evaluate(functions[master][output], values) == new:
+                    options.append((sum(sizes[inner] for inner in choice), len(pins), choice, master, output,
+                                    own, others))
+    best = None
+    for option in sorted(options)[:TRIALS]:
+        cost = trial_cost(option[2]) + 1
+        if best is None or cost < best[0]:
+            best = (cost, *option[2:])
+    full = trial_cost([net])
+    term = and_or_correction(released, released_net, net, old, new, sizes)
+    if term and term[0] < full and (best is None or term[0] < best[0]):
+        return term[1]()
+    if best is None or best[0] >= full:
+        return None
+    _, choice, master, output, own, others = best
+    values = {own: variable_of(layout, released_net)} | {pin: variable_of(patched, inner)
+                                                         for pin, inner in zip(others, choice)}
+    if not proved_equal(encode(functions[master][output], values), variable_of(patched, net)):
+        return None
+    inputs = {own: released} | {pin: reference(inner) for pin, inner in zip(others, choice)}
+    copy = f"eco1_{len(cells)}"
+    cells.append({"name": copy, "master": master, "from": patched.driver[net][1], "inputs": inputs,
+                  "output": output, "correction": True})
+    reused["corrected"] += 1
+    return ["pin", copy, output]
+
+
+# A change that only sets bits is the released net or'ed with an and of
+# up to four terms of the cone (a change that only clears bits is its
+# dual), and the terms are picked greedily. A term of the opposite value
+# takes a new inverter.
+TERMS = 4
+
+
+def and_or_correction(released, released_net, net, old, new, sizes):
+    clears = old & ~new & MASK != 0
+    if clears and new & ~old & MASK:
+        return None
+    flip = MASK if clears else 0
+    old, new = old ^ flip, new ^ flip
+    added = new & ~old & MASK
+    literals = []
+    for inner in sizes:
+        value = signature(patched, inner, patched_signatures) ^ flip
+        if value & added == added:
+            literals.append((sizes[inner] + bool(flip), inner, False, value))
+        elif value & added == 0:
+            literals.append((sizes[inner] + (not flip), inner, True, ~value & MASK))
+    chosen = []
+    term = MASK
+    while term & ~new & MASK and len(chosen) < TERMS:
+        remaining = [literal for literal in literals if literal not in chosen]
+        if not remaining:
+            return None
+        pick = min(remaining, key=lambda literal: (bin(term & literal[3] & ~new & MASK).count("1"), literal[:2]))
+        if term & pick[3] == term:
+            return None
+        chosen.append(pick)
+        term &= pick[3]
+    if term & ~new & MASK:
+        return None
+    extra = sum(inverted != bool(flip) for _, _, inverted, _ in chosen) + (2 if len(chosen) > 1 else 1)
+    cost = trial_cost([inner for _, inner, _, _ in chosen]) + extra
+
+    def build():
+        values = {"R": variable_of(layout, released_net)}
+        node = [("not", ("pin", inner)) if inverted != bool(flip) else ("pin", inner)
+                for _, inner, inverted, _ in chosen]
+        for _, inner, _, _ in chosen:
+            values[inner] = variable_of(patched, inner)
+        node = ("and", node) if len(node) > 1 else node[0]
+        whole = ("and", [("pin", "R"), ("not", node)]) if flip else ("or", [("pin", "R"), node])
+        if not proved_equal(encode(whole, values), variable_of(patched, net)):
+            return None
+        inputs = []
+        for _, inner, inverted, _ in chosen:
+            found = reference(inner)
+            if inverted != bool(flip):
+                copy = f"eco1_{len(cells)}"
+                cells.append({"name": copy, "master": "sky130_fd_sc_hd__inv_1", "from": patched.driver[net][1],
+                              "inputs": {"A": found}, "output": "Y", "correction": True})
+                found = ["pin", copy, "Y"]
+            inputs.append(found)
+        if len(inputs) > 1:
+            copy = f"eco1_{len(cells)}"
+            cells.append({"name": copy, "master": f"sky130_fd_sc_hd__and{len(inputs)}_1", "from": patched.driver[net][1],
+                          "inputs": dict(zip("ABCD", inputs)), "output": "X", "correction": True})
+            inputs = [["pin", copy, "X"]]
+        copy = f"eco1_{len(cells)}"
+        if flip:
+            cells.append({"name": copy, "master": "sky130_fd_sc_hd__and2b_1", "from": patched.driver[net][1],
+                          "inputs": {"A_N": inputs[0], "B": released}, "output": "X", "correction": True})
+        else:
+            cells.append({"name": copy, "master": "sky130_fd_sc_hd__or2_1", "from": patched.driver[net][1],
+                          "inputs": {"A": released, "B": inputs[0]}, "output": "X", "correction": True})
+        reused["corrected"] += 1
+        return ["pin", copy, "X"]
+
+    return cost, build
+
+
+def changed_reference(name, pin, net):
+    if net not in references:
+        found = correction(routed_reference(frozen.cells[name][1][pin]), net)
+        if found:
+            references[net] = found
+    return reference(net)
+
+
+rewire = [[name, pin, changed_reference(name, pin, net)] for name, pin, net in changed]
 
 # New registers are scan twins, clocked from the net of a frozen register
 # that the patched netlist clocks from the same gate.
@@ -550,7 +762,8 @@ with open(args.plan, "w") as file:
     json.dump(plan, file, indent=1)
 
 print(f"eco1_match: {len(changed)} register inputs changed, {len(added)} registers added, "
-      f"{len(cells)} gates copied, {reused['reused']} nets reused by proof, {reused['inverted']} through an inverter")
+      f"{len(cells)} gates copied, {reused['reused']} nets reused by proof, {reused['inverted']} through an inverter, "
+      f"{reused['corrected']} changed nets corrected on their released net")
 print(f"eco1_match: proofs {proofs['proved']} proved, {proofs['refuted']} refuted")
 for name, pin, net in changed:
     print(f"    changed {name}/{pin}")
@@ -558,3 +771,5 @@ for flop in flops:
     print(f"    added {flop['name']} ({flop['master']}), clock of {len(flop['clock_peers'])} registers")
 print("    copied by master: " + ", ".join(f"{master.split('__')[-1]} {count}" for master, count in
                                          Counter(cell["master"] for cell in cells).most_common()))
+print("    copied by unit: " + ", ".join(f"{unit} {count}" for unit, count in sorted(
+    Counter(cell["from"].split("/")[0] if "/" in cell["from"] else "top" for cell in cells).items())))

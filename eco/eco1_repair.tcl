@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-#  eco1_repair.tcl    sizing and buffering of the copied cones
+#  eco1_repair.tcl    sizing and buffering of the ECO cells and nets
 # ----------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -21,19 +21,31 @@ proc read_lines {path} {
     return $lines
 }
 
+proc write_lines {path lines} {
+    set file [open $path w]
+    if {[llength $lines]} { puts $file [join $lines \n] }
+    close $file
+}
+
 # ======================================================================
 #  Released cells and nets
 # ======================================================================
-# Every cell of the routed base keeps its master and place, and every net
-# that such a cell or a port drives keeps its pins. Only the new cells
-# and the nets they drive are left free, so the repair cannot reach into
-# the released logic around the copied cones. A do-not-touch cell refuses
-# a buffer at its input (RSZ-3006), so the released cells are held only
-# while the setup repair runs, which is the one step that sizes cells on
-# the path. The held nets keep the other steps off them.
+# Every cell of the routed base keeps its place, and every net that such
+# a cell or a port drives keeps its pins, except the released nets that
+# gained loads in the patch. Those nets and their drivers belong to the
+# change: the nets may be buffered and the drivers sized, in place. The
+# new cells and the nets they drive are free as well. A do-not-touch cell
+# refuses a buffer at its input (RSZ-3006), so the other released cells
+# are held only while the setup repair runs, which is the one step that
+# sizes cells on the path. The held nets keep the other steps off them.
 set released [dict create]
+set state_pins [dict create]
 foreach line [read_lines $work/input_state.txt] {
-    if {[lindex $line 0] eq "inst"} { dict set released [lindex $line 1] 1 }
+    if {[lindex $line 0] eq "inst"} {
+        dict set released [lindex $line 1] 1
+    } else {
+        dict set state_pins [lindex $line 1] [lindex $line 2]
+    }
 }
 
 proc driver {net} {
@@ -55,11 +67,18 @@ foreach inst [$block getInsts] {
 
 set held_nets {}
 set free_nets 0
+set gained_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set source [driver $net]
     if {$source ne "NULL" && ![dict exists $released [$source getName]] && ![llength [$net getBTerms]]} {
         incr free_nets
+        continue
+    }
+    set name [$net getName]
+    if {$source ne "NULL" && ![llength [$net getBTerms]] &&
+        (![dict exists $state_pins $name] || [dict get $state_pins $name] ne [net_pins $net])} {
+        lappend gained_nets $net
         continue
     }
     $net setDoNotTouch 1
@@ -109,6 +128,18 @@ foreach net $clock_nets {
     }
 }
 
+# The released drivers of the gained nets, less clock cells, which stay
+# held with the clock nets that gain the new registers
+set clock_cell_names [dict create]
+foreach inst $clock_cells { dict set clock_cell_names [$inst getName] 1 }
+set gained_nets [lmap net $gained_nets { expr {[$net isDoNotTouch] ? [continue] : $net} }]
+set drivers [dict create]
+foreach net $gained_nets {
+    set source [driver $net]
+    if {![dict exists $clock_cell_names [$source getName]]} { dict set drivers [$source getName] 1 }
+}
+set released_insts [lmap inst $released_insts { expr {[dict exists $drivers [$inst getName]] ? [continue] : $inst} }]
+
 # A clock gate or mux whose data input a new cell drives stays free, so
 # that the repair can buffer that input.
 set clock_names [dict create]
@@ -122,23 +153,38 @@ foreach inst $clock_cells {
     $inst setDoNotTouch 1
     lappend held_insts $inst
 }
+# The kit's own exclusions come first (the flow sets them in each of its
+# steps): repair_design took probec_p_8 as a buffer, whose met5 shapes
+# fail the power grid check of the final report (PSM-0069).
+set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__edf* */sky130_fd_sc_hd__sedf*
     */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__dlclkp* */sky130_fd_sc_hd__sdlclkp*
     */sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv* */sky130_fd_sc_hd__clkdlybuf4s*}]
 puts "ECO1 $corner held: [llength $released_insts] cells, [llength $held_nets] nets, [llength $clock_nets] clock nets,\
     [llength $held_insts] clock cells"
-puts "ECO1 $corner free: $new_cells new cells, $free_nets nets driven by them"
+puts "ECO1 $corner free: $new_cells new cells, $free_nets nets driven by them,\
+    [llength $gained_nets] released nets that gained loads and [dict size $drivers] of their drivers"
 
 # ======================================================================
 #  Input state
 # ======================================================================
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
+}
+
 set held_pins [dict create]
 foreach net $held_nets { dict set held_pins [$net getName] [net_pins $net] }
 set held_places [dict create]
 foreach inst $released_insts {
     dict set held_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set driver_places [dict create]
+foreach name [dict keys $drivers] {
+    dict set driver_places $name [[$block findInst $name] getLocation]
+}
 set cells_before [llength [$block getInsts]]
+set fillers [dict create]
 set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 
@@ -147,8 +193,14 @@ foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst
 # ======================================================================
 # The new nets have no wires yet, so every net is taken from its
 # placement estimate, and the flow's margins of 30% on slew and 20% on
-# load are kept for the rise to the routed extraction.
+# load are kept for the rise to the routed extraction. In the second
+# pass, sign-off's extraction of the first pass's routed result then
+# replaces the estimate on every net it holds, the new nets included,
+# whose wires the database no longer has.
 estimate_parasitics -placement
+if {[info exists ::env(ECO1_SPEF)]} {
+    read_spef -corner $corner $::env(ECO1_SPEF)
+}
 
 proc report_state {label} {
     puts "ECO1 $::corner $label: slew [sta::max_slew_violation_count],\
@@ -166,12 +218,22 @@ proc report_state {label} {
 # takes the slow latency at ff too. Buffer removal stays off as in the
 # flow. Pin swapping and gate cloning are off, because both reconnect
 # the inputs of a new gate, which a held net refuses (ODB-0372).
+# On sign-off's extraction the margins are smaller, 20% on slew, 10% on
+# load and 0.1 ns on setup, because every ECO net is routed again after
+# this pass. Repaired to the limits alone, 12 slew pins and one setup
+# endpoint (-0.038 ns) missed again on the new routes.
+set routed [info exists ::env(ECO1_SPEF)]
 report_state before
 if {$corner eq "slow"} {
-    repair_design -max_wire_length 300 -slew_margin 30 -cap_margin 20
+    if {$routed} {
+        repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 10
+    } else {
+        repair_design -max_wire_length 300 -slew_margin 30 -cap_margin 20
+    }
     report_state design
     foreach inst $released_insts { $inst setDoNotTouch 1 }
-    repair_timing -setup -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -repair_tns 100
+    repair_timing -setup -setup_margin [expr {$routed ? 0.1 : 0.0}] -skip_buffer_removal -skip_pin_swap \
+        -skip_gate_cloning -repair_tns 100
     foreach inst $released_insts { $inst setDoNotTouch 0 }
     foreach inst $held_insts { $inst setDoNotTouch 1 }
 } else {
@@ -180,12 +242,131 @@ if {$corner eq "slow"} {
 report_state after
 
 # ======================================================================
+#  New cells clear of clock wires
+# ======================================================================
+# The clock nets are routed as held special nets, and a new cell whose
+# pin lies under one of their li1 or met1 wires cannot be reached (a
+# short of load_slew13560/A against u_config/leaf4908037 in the first
+# routed trial). flow/eco.tcl blocks those wires only within 10 um of
+# each cell's start, and the legalizer seated nine cells against them
+# farther away. The cells that it will place are therefore legalized here
+# first, with every released cell locked and every clock wire within
+# 40 um blocked, so that they start legal and clear. The fill goes as in
+# flow/eco.tcl, which places it again after routing.
+if {$corner eq "fast"} {
+    set unit  [$block getDbUnitsPerMicron]
+    set tile  [expr {10 * $unit}]
+    set clear [expr {round(0.2 * $unit)}]
+    set reach [expr {40 * $unit}]
+
+    proc tiles {x0 y0 x1 y1} {
+        set keys {}
+        for {set column [expr {$x0 / $::tile}]} {$column <= $x1 / $::tile} {incr column} {
+            for {set row [expr {$y0 / $::tile}]} {$row <= $y1 / $::tile} {incr row} { lappend keys $column,$row }
+        }
+        return $keys
+    }
+
+    set clock_shapes [dict create]
+    set path_itr  [odb::new_dbWirePathItr]
+    set wire_path [odb::new_dbWirePath]
+    set path_item [odb::new_dbWirePathShape]
+    foreach net $clock_nets {
+        if {[set wire [$net getWire]] eq "NULL"} continue
+        odb::dbWirePathItr_begin $path_itr $wire
+        while {[odb::dbWirePathItr_getNextPath $path_itr $wire_path]} {
+            while {[odb::dbWirePathItr_getNextShape $path_itr $path_item]} {
+                set shape [odb::dbWirePathShape_shape_get $path_item]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$shape getTechLayer] getName]
+                }
+                if {$layer ni {li1 met1}} continue
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                foreach key [tiles {*}$box] { dict lappend clock_shapes $key $box }
+            }
+        }
+    }
+
+    proc against {inst} {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $::clear}]
+        set y0 [expr {[$box yMin] - $::clear}]
+        set x1 [expr {[$box xMax] + $::clear}]
+        set y1 [expr {[$box yMax] + $::clear}]
+        foreach key [tiles $x0 $y0 $x1 $y1] {
+            if {![dict exists $::clock_shapes $key]} continue
+            foreach shape [dict get $::clock_shapes $key] {
+                lassign $shape sx0 sy0 sx1 sy1
+                if {$sx0 < $x1 && $x0 < $sx1 && $sy0 < $y1 && $y0 < $sy1} { return 1 }
+            }
+        }
+        return 0
+    }
+
+    set placed [dict create]
+    foreach line [read_lines $work/input_state.txt] {
+        if {[lindex $line 0] eq "inst"} { dict set placed [lindex $line 1] 1 }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} { dict set fillers [$inst getName] 1 }
+    }
+    remove_fillers
+    set movable {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            lappend movable $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+
+    set blockages {}
+    set seen [dict create]
+    foreach inst $movable {
+        set box [$inst getBBox]
+        set wx0 [expr {[$box xMin] - $reach}]
+        set wy0 [expr {[$box yMin] - $reach}]
+        set wx1 [expr {[$box xMax] + $reach}]
+        set wy1 [expr {[$box yMax] + $reach}]
+        foreach key [tiles $wx0 $wy0 $wx1 $wy1] {
+            if {![dict exists $clock_shapes $key]} continue
+            foreach shape [dict get $clock_shapes $key] {
+                lassign $shape sx0 sy0 sx1 sy1
+                set box [list [expr {$sx0 - $clear}] [expr {$sy0 - $clear}] [expr {$sx1 + $clear}] [expr {$sy1 + $clear}]]
+                if {[dict exists $seen $box]} continue
+                dict set seen $box 1
+                lappend blockages [odb::dbBlockage_create $block {*}$box]
+            }
+        }
+    }
+    set before_count [llength [lmap inst $movable { expr {[against $inst] ? $inst : [continue]} }]]
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set stuck [lmap inst $movable { expr {[against $inst] ? [$inst getName] : [continue]} }]
+    puts "ECO1 $corner cells legalized clear of clock wires: [llength $movable], against them before\
+        $before_count, after [llength $stuck] [lrange $stuck 0 9]"
+}
+
+# ======================================================================
 #  Result
 # ======================================================================
 set moved {}
 dict for {name place} $held_places {
+    if {[dict exists $fillers $name]} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $place} { lappend moved $name }
+}
+dict for {name place} $driver_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getLocation] ne $place} { lappend moved $name }
 }
 set changed {}
 dict for {name pins} $held_pins {
@@ -195,6 +376,18 @@ dict for {name pins} $held_pins {
 if {[llength $moved] || [llength $changed]} {
     utl::error FLW 940 "The $corner repair changed held cells [lrange $moved 0 9] and nets [lrange $changed 0 9]"
 }
+
+# Nets whose pins this pass changed, which flow/eco_spef.py leaves out of
+# the next session's extraction
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { lappend touched $name }
+}
+set previous [expr {[file exists $work/changed_nets.txt] ? [read_lines $work/changed_nets.txt] : {}}]
+write_lines $work/changed_nets.txt [lsort -unique [concat $previous $touched]]
+puts "ECO1 $corner nets changed: [llength $touched]"
 
 set added 0
 set resized 0
@@ -206,7 +399,12 @@ foreach inst [$block getInsts] {
         incr resized
     }
 }
-puts "ECO1 $corner cells added: $added, resized: $resized, removed: [expr {$cells_before + $added - [llength [$block getInsts]]}]"
+set resized_drivers [llength [lmap name [dict keys $drivers] {
+    expr {[dict get $masters_before $name] ne [[[$block findInst $name] getMaster] getName] ? $name : [continue]}
+}]]
+puts "ECO1 $corner cells added: $added, resized: $resized ($resized_drivers released drivers),\
+    removed: [expr {$cells_before + $added - [llength [$block getInsts]] - [dict size $fillers]}],\
+    fill cells removed for placement: [dict size $fillers]"
 
 foreach net $held_nets { $net setDoNotTouch 0 }
 foreach inst $held_insts { $inst setDoNotTouch 0 }
