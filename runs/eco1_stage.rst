@@ -272,3 +272,101 @@ across the block.
   was not run again with the committed scripts.
 * The except list holds the swept cells by name, so a rebuilt release
   database can need a new list from ``eco1_swept.txt``.
+
+6. On the release 1.2 database
+------------------------------
+
+``make eco1`` was run target by target on the routed database of rx64-r12
+(``ECO1_FLOW`` its flow folder, 4 threads), with three changes to the ECO's
+scripts. The patch now takes its reusable nets from the routed database
+itself and corrects a changed register input on its released net where
+one proved gate can do it. The eight entries of the configuration response
+queue read one shared net a bit (``u_config/read_value[b]``), so each
+changed read-data bit is corrected once. The repair frees the released
+nets that gained loads and their drivers. A second pass repairs the
+first pass's placed database on sign-off's extraction of its routed result,
+with 20% on slew, 10% on load and 0.1 ns on setup, and routes every ECO net
+again. The frozen except list is written from the result by
+``eco/eco1_frozen.py`` and included by ``signoff/teak_ct_eco1.toml``.
+
+The gates copied by unit are given below, before (the scripts of 323a2e8)
+and after, on the same netlists.
+
+=================  ======  =====
+Unit               Before  After
+=================  ======  =====
+u_col_writer0      128     121
+u_col_writer1      145     138
+u_col_writer2      145     138
+u_col_writer3      127     127
+u_config           130     51
+u_credit_deadline  54      53
+u_row_writer0..3   28      0
+total              757     628
+=================  ======  =====
+
+The 52 changed inputs now take 56 gates against 190, and no released cell
+is swept (125 before). 572 of the 628 gates feed the nine new registers,
+which have no released net to correct. 524 of them are the column writers'
+new comparison of header + 1 with the expected frame, a 16-bit increment
+and compare that synthesis merged with the released frame match, so the
+copy carries its own copy of that match. A smaller cone would need the new
+logic synthesized with the released comparison nets as free inputs, which
+was not tried.
+
+::
+
+    eco1_match: 52 register inputs changed, 9 registers added, 628 gates copied, 79 nets reused by proof,
+                55 through an inverter, 10 changed nets corrected on their released net
+    eco1_patch: 628 gates and 9 registers added, 52 register inputs rewired, 0 dead cells swept
+    ECO1 slow free: 637 new cells, 637 nets driven by them, 304 released nets that gained loads and 304 of their drivers
+    ECO1 slow before: slew 429, load 22, setup -12.419 ns, hold 0.316 ns
+    ECO1 slow after: slew 0, load 0, setup 0.006 ns, hold 0.316 ns
+    ECO1 slow cells added: 274, resized: 208 (47 released drivers), removed: 0
+
+The sign-off of the three layouts is summarized below. Every other check
+passed on all three (lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, frozen 7 of 7, placement, macros, grid,
+routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks, sdc,
+constrained, exceptions, goals).
+
+========================================  =====================  =====================  =====================
+Figure                                    Pass 1, estimates      Pass 2, no margin      Pass 2, margins
+========================================  =====================  =====================  =====================
+setup at ss, func (ns)                    -0.369                 -0.038                 +0.053
+hold at ff / tt (ns)                      +0.010 / +0.022        +0.011 / +0.020        +0.009 / +0.021
+slew pins over 0.75 ns at ss              24 (0.997 ns)          12 (0.831 ns)          7 (0.796 ns)
+cells added / resized / moved             911 / 47 / 32          913 / 50 / 35          919 / 54 / 37
+nets routed, routing time                 1,269, 22.9 min        1,276, 19.0 min        1,289, 19.6 min
+frozen except list                        41                     44                     46
+record                                    no row                 no row                 no row
+========================================  =====================  =====================  =====================
+
+Each pass routes every ECO net again, so a repair on the previous
+extraction does not fully hold on the new wires, and 7 slew pins on copied
+cells stay over the limit (``eco1_578/Y`` at 0.796 ns). The record check
+fails because runs/signoff.csv has no row for teak_ct_eco1 yet. The router
+held all 4,260 clock nets unchanged and left no net open, and every
+register input was proved again on each result (1,319 proved, 0 differ).
+``make check-scan`` passed with 11,616 of 11,616 flops on chains, the nine
+new registers included. ``make check-clocks`` gave the misses of rx64-r12,
+a little worse (clk_half and scan_clk skew 0.863 ns against 0.847 ns,
+insertion 5.855 ns against 5.840 ns, the worst clock pin 0.696 ns against
+0.688 ns), from coupling and from the two rerouted ``clk_gated`` leaf nets.
+
+Four trials failed on the way. Routing stayed at two shorts under a held
+clock wire (``u_config/leaf4908037``), so the repair now legalizes its new
+cells with li1 and met1 clock wires within 40 um blocked. ``repair_design``
+took ``probec_p_8`` as a buffer and the final report stopped (PSM-0069), so
+the repair sets the kit's unusable cells itself. Routing only the nets of
+the second pass in the routed result stopped on one met2 overflow
+(GRT-0116), so the second pass routes every ECO net again.
+
+Not done: the ECO on the release 1.2.1 database, ``make eco1`` as one
+command, the clock effect check (``flow/eco_clock_effect.py``) on the
+result, a hold repair at tt in its own session (the flow defines only the
+slow and fast corners), a third pass or a larger slew margin for the last
+7 pins, the measurement of the two ``clk_gated`` leaf nets that gain the
+new sinks, the hand-off views of release 1.3, and its record and release
+runs.
+
