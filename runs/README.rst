@@ -239,6 +239,51 @@ taps and fill, and cells are cells without taps and fill.
      - 0
      - 632,880
      - 25,079 without buffers and ties (sign-off size)
+   * - rx64-r121a
+     - clean clone of afed818 (make signoff), relays through the bank gaps,
+       double spacing on every clock net below the trunks
+     - stopped in the repair after global routing (12,000 of 40,600 nets,
+       eight times slower than rx64-r12)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - rx64-r121b
+     - clean clone of 4076333 (make signoff), relays through the bank gaps
+     - 6_final, GDS; the ECO stage stopped on a placement padding check, so
+       the routed result was signed off without it
+     - +0.898 (sign-off, ss)
+     - 0.00
+     - -0.007 at ff (sign-off, one scan endpoint)
+     - 0
+     - 0
+     - 632,995
+     - 25,079 without buffers and ties (sign-off size)
+   * - clones run6
+     - rx64-r12 placement, clone tree of flow/clones (not committed to the
+       flow's tree)
+     - 5_1_grt and hold steps, measured on the global-route estimate
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - 41,413 cells without fill and taps
+   * - rx64-r121
+     - clean clone of 40d127a (make signoff), release 1.2.1
+     - 6_final, GDS, ECO stage (one hold cell), whole sign-off (SIGNOFF
+       PASS, 29 checks), record and release runs
+     - +0.898 (sign-off, ss)
+     - 0.00
+     - +0.006 at ff (sign-off)
+     - 0
+     - 0
+     - 633,005
+     - 25,079 without buffers and ties (sign-off size)
 
 2. Records
 ==========
@@ -272,8 +317,12 @@ The runs that decided something are described in their own records:
   tree changes of release 1.2 at the clock-tree stage.
 - rx64_r12_signoff.rst: the release 1.2 run, its stages, whole sign-off and
   own checks; rx64_r12_paths.rst holds its worst setup and hold paths.
-- eco1_stage.rst: the functional ECO of release 1.3 on a routed database.
+- eco1_stage.rst: the functional ECO of release 1.3 on a routed database,
+  and on the rx64-r12 database (section 6).
+- rx64_r121_signoff.rst: the release 1.2.1 run, its two earlier attempts,
+  whole sign-off and own checks; rx64_r121_paths.rst holds its worst setup
+  and hold paths.
 
-signoff.csv holds the main figures of the sign-off of rx64-r12, as
+signoff.csv holds the main figures of the sign-off of rx64-r121, as
 written by ``signoff run signoff/teak_ct.toml --record`` in the clone of
 that run; the sign-off's record check holds later runs to them.

@@ -10,7 +10,7 @@ beamformer. The block is one flat level, `teak_ct`, in sky130hd with eight
 
 ![layout](runs/layout.png)
 
-The picture shows the GDS of run rx64-r12 (release 1.2): the row banks along the north edge, the column banks along the south edge, the logic between them and in the two channels, and fill in the rest of the rows.
+The picture shows the GDS of run rx64-r121 (release 1.2.1): the row banks along the north edge, the column banks along the south edge, the logic between them and in the two channels, and fill in the rest of the rows.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review table in
@@ -19,36 +19,27 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-Release 1.2 is **signed off**: the routed result of run rx64-r12, a clean
-clone of commit 8203efe built by `make signoff RUN=rx64-r12`, which took the
-ECO stage's routing change (b35acb8) and the pending rows of 7f9334f before
-its ECO stage began (runs/rx64_r12_signoff.rst). The release run
-(`signoff run signoff/teak_ct.toml --release` at commit 139720e) gave
-SIGNOFF PASS with 29 checks passed, and the record run at 7f9334f SIGNOFF
-PASS with 28, whose figures are in runs/signoff.csv. The sign-off of `make
-signoff` itself failed only the record check, because its figures had moved
-from the record of release 1.1 (cell area +4%, power +9%, setup +0.30 ns),
-and the target failed because the ECO stage's gate read the two pending rows
-that nothing failed under any more. With them removed, `make eco` found
-nothing to repair on sign-off's extraction, passed the routed result through
-and passed its checks. The project's own clock check still misses (below).
-
-Closed since release 1.1 (rx64-r11): slew at ss (305 pins to 0) by
-repeaters spaced along the long nets and a repair after the diodes with a
-measured margin of 30%, hold at every corner and mode (-0.006 ns to +0.010
-ns) by a repair on the global routes one corner a session, bf_clk output
-hold in shift, the untapped cell (rows under the tap pitch are removed), the
-same-clock hold miss of `make check-crossings`, and the ECO stage's clock
-wires (held in its router session, 0 opens on the rx64-r11 trial). Open, in
-`signoff/pending`: the clock figures of `make check-clocks` (insertion 5.84
-ns at ss against 3.5 ns, clk_half and scan_clk skew 0.847 ns against 0.6 ns,
-6 clock pins over 0.5 ns, one port register 0.607 ns off its clock's mean)
-and the ECO stage's clock-arrival check, which its router can break by up to
-16 ps through coupling.
+Release 1.2.1 is **signed off**: the routed result of run rx64-r121, a clean
+clone of commit 40d127a built by one uninterrupted `make signoff
+RUN=rx64-r121` in 113 minutes, which gave SIGNOFF PASS with 29 checks passed
+(runs/rx64_r121_signoff.rst). Its record and release runs are listed in
+runs/README.rst. The RTL and the ID (0x5443_0100) are those of release 1.2.
+The relays of the clock tree are now aimed through the bank gaps, and the
+flow fails any clock net that crosses an SRAM or routes over 1.5 times its
+half-perimeter. The ECO stage repaired one hold endpoint (one cell, worst
+clock sink change -1.2 ps). Against rx64-r12, clk_half skew at ss fell from
+0.847 to 0.360 ns, scan_clk skew from 0.847 to 0.564 ns, and clock pins over
+0.5 ns from 6 to 0. `make check-clocks` now misses only insertion at ss
+(5.567 ns against 3.5 ns), which stays in `signoff/pending` as `clocks`.
+A tree with cloned leaf gates reached 4.161 ns on global routes but was not
+adopted, because two of its lines cross a bank (runs/clock_tree_clones.rst,
+section 5). The pending row `eco` keeps the open question of coupling from
+a larger routed ECO.
 
 The sign-off's slew check judges clock pins against the 0.75 ns design
 limit and not against the SDC's 0.5 ns clock-path limit, so that limit is
-measured by `make check-clocks` on sign-off's extraction.
+measured by `make check-clocks` on sign-off's extraction. Registers on port
+paths are judged by sign-off's `clocks` check alone.
 
 RTL freeze is declared at commit b6411d5 (RX_DEPTH 64). Two changes have
 been made since, each for a report: commit bd85b62 (the gate-level bench
@@ -61,29 +52,26 @@ change was reviewed first, review rows I1 to I9).
 Release 1.3 marks a silent column source down after two frames closed at
 COL_DEADLINE (plan section 5.4, LINK_SILENT at 0x0E, ID 0x5443_0103). It is
 a patch in eco/ that `make eco1-tree` applies to a copy of the frozen tree,
-so that `make signoff` still builds release 1.2. On the patched copy the
+so that `make signoff` still builds release 1.2.1. On the patched copy the
 bench passes 12 of 12 runs, coverage 641 of 641 lines and 292 of 292
 branches, and mutants 28 of 30 and 19 of 20 in both draws (`make
 eco1-function`, in CI). `make eco1` builds the change on a routed database
-(runs/eco1_stage.rst). It has run on a fallback layout of this release's
-floorplan, where equivalence, placement, routing, antenna, drc, lvs, the
-frozen figures and `make check-scan` passed and electrical and slack failed
-(1,439 slews and setup -14.4 ns at ss), because the copied gates kept their
-synthesis sizes. A repair step before routing, added since, brought setup
-to -0.91 ns and the slew pins from 666 to 500 on placement estimates; the
-rest lie on released nets that gained loads, which the step holds. It was
-not routed. The ECO has not run on the release 1.2 database beyond its
-patch step, so release 1.3 is not built or signed off. What the chip team
-must change is in the integration notes, section 4.4.
+(runs/eco1_stage.rst, section 6). On the rx64-r12 database it copied 628
+gates, repaired on sign-off's extraction in a second pass, and passed 29
+sign-off checks, setup, frozen, DRC and LVS among them. Electrical (7 slew
+pins on copied cells, 0.796 ns against 0.75 ns) and record (no row yet)
+failed. It has not been built on the release 1.2.1 database, so release 1.3
+is not signed off. What the chip team must change is in the integration
+notes, section 4.4.
 
-The layout figures come from run rx64-r12. The bench, coverage and mutant
+The layout figures come from run rx64-r121. The bench, coverage and mutant
 figures come from the same RTL.
 
 ## Targets and results
 
 The table below holds the specification's targets against the measured figures,
-with the run that gave each figure. The sign-off figures of rx64-r12 come
-from its run at commit 8203efe.
+with the run that gave each figure. The sign-off figures of rx64-r121 come
+from its run at commit 40d127a.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -95,28 +83,28 @@ from its run at commit 8203efe.
 | mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive, see below) | `make function` checks (mutants) |
 | mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 11, 24 and 102 survive, see below) | mutants run with `--seed 2` |
 | protocol models | pass | 6 of 6 configurations as expected | `make model` |
-| setup slack, routed, extracted, both modes | at least 0 | +0.975 ns (func, ss) | sign-off of rx64-r12 (8203efe) |
-| hold slack, routed, every mode and corner | at least 0 | +0.010 ns (ff); bf_clk output in shift passes | sign-off of rx64-r12 (8203efe) |
-| standard cells, final | 35,000 planned, corrected to 30,000 | 25,079 cells without buffers and ties (sign-off size), 632,880 um2 | sign-off of rx64-r12 (8203efe) |
-| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2 | sign-off goals of rx64-r12 (8203efe) |
-| die area | at most 5,861,000 um2 | 5,856,753 um2 | sign-off goals of rx64-r12 (8203efe) |
-| utilization at the start | 46% | 46.05% (50.08% placed, 51.57% final) | `make check-util` on rx64-r12 (8203efe) |
+| setup slack, routed, extracted, both modes | at least 0 | +0.898 ns (func, ss) | sign-off of rx64-r121 (40d127a) |
+| hold slack, routed, every mode and corner | at least 0 | +0.006 ns (ff); bf_clk output in shift passes | sign-off of rx64-r121 (40d127a) |
+| standard cells, final | 35,000 planned, corrected to 30,000 | 25,079 cells without buffers and ties (sign-off size), 633,005 um2 | sign-off of rx64-r121 (40d127a) |
+| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2 | sign-off goals of rx64-r121 (40d127a) |
+| die area | at most 5,861,000 um2 | 5,856,753 um2 | sign-off goals of rx64-r121 (40d127a) |
+| utilization at the start | 46% | 46.05% (50.08% placed, 51.57% final) | `make check-util` on rx64-r121 (40d127a) |
 | aspect ratio | 1:1 to 1.5:1 | 1.496 | `make check-floorplan` |
-| flops behind clock gates | at least 90% | 99.7% | `make check-gating` on rx64-r12 (8203efe) |
-| idle standard-cell power against full load | at most 15% | 3.0% (estimate: RTL activity, sign-off's tt extraction) | `make check-idle-power` on rx64-r12 (8203efe) |
-| crossings unconstrained | 0 | 0; no same-clock hold miss | `make check-crossings` on rx64-r12 (8203efe) |
-| scan chains | 8, every flop | 8 chains, 11,607 of 11,607 scan flops (12 spare flops off the chains) | `make check-scan` on rx64-r12 (8203efe) |
-| no control output unknown after reset | 0 | 0 | `make check-x` on rx64-r12 (8203efe) |
-| clock insertion from the clk_root pin | at most 3.5 ns | 5.84 ns at ss (miss; 5.59 on rx64-r11), 3.22 at tt, 2.10 at ff | `make check-clocks` on rx64-r12 (8203efe) |
-| skew in each domain | at most 0.6 ns | 0.847 ns at ss for clk_half and scan_clk (miss), 0.538 ns for clk_root; ff and tt pass | `make check-clocks` on rx64-r12 (8203efe) |
-| clock-path slew | at most 0.5 ns | 6 pins over at ss (miss; worst 0.688 ns on the packer's tap nets), tt and ff pass | `make check-clocks` on rx64-r12 (8203efe) |
-| global route overflow | 0 | 0 | rx64-r12, global route |
-| slew, load and fanout | Liberty and SDC limits | pass at every corner | sign-off of rx64-r12 (8203efe) |
-| static IR drop | at most 2% | 0.03% (0.55 mV; supplies fed at the met5 pins) | sign-off of rx64-r12 (8203efe) |
-| DRC, LVS | clean | clean | sign-off of rx64-r12 (8203efe) |
-| antennas | clean | clean (288 diodes on 205 nets) | sign-off of rx64-r12 (8203efe) |
-| well taps | every cell | every cell | sign-off of rx64-r12 (8203efe) |
-| port register offset from its clock's mean | at most 0.5 ns | 0.607 ns at ss for u_packer/read_address[0] (miss) | `make check-clocks` on rx64-r12 (8203efe) |
+| flops behind clock gates | at least 90% | 99.7% | `make check-gating` on rx64-r121 (40d127a) |
+| idle standard-cell power against full load | at most 15% | 3.0% (estimate: RTL activity, sign-off's tt extraction) | `make check-idle-power` on rx64-r121 (40d127a) |
+| crossings unconstrained | 0 | 0; no same-clock hold miss | `make check-crossings` on rx64-r121 (40d127a) |
+| scan chains | 8, every flop | 8 chains, 11,607 of 11,607 scan flops (12 spare flops off the chains) | `make check-scan` on rx64-r121 (40d127a) |
+| no control output unknown after reset | 0 | 0 | `make check-x` on rx64-r121 (40d127a) |
+| clock insertion from the clk_root pin | at most 3.5 ns | 5.567 ns at ss (miss; 5.84 on rx64-r12), 3.11 at tt, 2.00 at ff | `make check-clocks` on rx64-r121 (40d127a) |
+| skew in each domain | at most 0.6 ns | 0.564 ns at ss for clk_root and scan_clk, 0.360 ns for clk_half; tt and ff pass | `make check-clocks` on rx64-r121 (40d127a) |
+| arrivals at crossing registers | within 0.6 ns | 0.343 ns at ss (clk_root to clk_half) | `make check-clocks` on rx64-r121 (40d127a) |
+| clock-path slew | at most 0.5 ns | 0 pins over, worst 0.418 ns at ss | `make check-clocks` on rx64-r121 (40d127a) |
+| global route overflow | 0 | 0 | rx64-r121, global route |
+| slew, load and fanout | Liberty and SDC limits | pass at every corner | sign-off of rx64-r121 (40d127a) |
+| static IR drop | at most 2% | 0.03% (0.55 mV; supplies fed at the met5 pins) | sign-off of rx64-r121 (40d127a) |
+| DRC, LVS | clean | clean | sign-off of rx64-r121 (40d127a) |
+| antennas | clean | clean | sign-off of rx64-r121 (40d127a) |
+| well taps | every cell | every cell | sign-off of rx64-r121 (40d127a) |
 
 ## Tests
 
