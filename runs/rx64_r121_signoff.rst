@@ -120,9 +120,14 @@ clk_root insertion rose by 0.03 ns while its skew stays under the limit.
 4. After the run
 ----------------
 
-``signoff run signoff/teak_ct.toml --record`` was run in the clone at
-40d127a, and ``--release`` at the commit that holds its runs/signoff.csv.
-Their verdicts are in the README and in runs/README.rst.
+Two runs followed in the clone, with no layout change.
+
+* ``signoff run signoff/teak_ct.toml --record`` at 40d127a gave SIGNOFF
+  PASS with 28 checks passed (not applicable: lock, frozen, rebuilt,
+  levels, faults, record). Its runs/signoff.csv is committed in a0d7cdb.
+* ``signoff run signoff/teak_ct.toml --release`` at a0d7cdb gave SIGNOFF
+  PASS with 29 checks passed, the record check among them (not applicable:
+  lock, frozen, rebuilt, levels, faults).
 
 5. Not run or open
 ------------------

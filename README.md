@@ -22,8 +22,9 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 Release 1.2.1 is **signed off**: the routed result of run rx64-r121, a clean
 clone of commit 40d127a built by one uninterrupted `make signoff
 RUN=rx64-r121` in 113 minutes, which gave SIGNOFF PASS with 29 checks passed
-(runs/rx64_r121_signoff.rst). Its record and release runs are listed in
-runs/README.rst. The RTL and the ID (0x5443_0100) are those of release 1.2.
+(runs/rx64_r121_signoff.rst). The record run at 40d127a gave SIGNOFF PASS
+with 28 checks (runs/signoff.csv), and the release run (`signoff run
+signoff/teak_ct.toml --release` at a0d7cdb) SIGNOFF PASS with 29. The RTL and the ID (0x5443_0100) are those of release 1.2.
 The relays of the clock tree are now aimed through the bank gaps, and the
 flow fails any clock net that crosses an SRAM or routes over 1.5 times its
 half-perimeter. The ECO stage repaired one hold endpoint (one cell, worst
