@@ -59,7 +59,8 @@ include scripts/checks.mk
 #  Sign-off
 # ======================================================================
 # Every result from the checkout to GDS, the ECO stage on the routed
-# result, the hand-off views, then the whole sign-off and the own checks.
+# result, the hand-off views, then the whole sign-off and the own checks,
+# followed by release 1.3 built on the same database and signed off.
 # The checks and integration tables are written even when the sign-off or
 # a check fails, and the target then fails. If the ECO stage fails its own
 # checks, the routed result without it is restored and signed off, and
@@ -72,6 +73,9 @@ signoff: finish
 	    signoff run $(CONFIG) --out build/signoff || status=1; \
 	    $(MAKE) -k checks || status=1; \
 	    $(MAKE) handoff-tables || status=1; \
+	    $(MAKE) eco1 || status=1; \
+	    $(MAKE) eco1-views || status=1; \
+	    $(MAKE) handoff-tables-eco1 || status=1; \
 	    exit $$status
 
 # The routed result as the flow left it, with its fill, report and GDS.

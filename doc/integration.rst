@@ -156,6 +156,36 @@ a healthy link down. Release 1.3 leaves this wait only in a frame closed at
 COL_DEADLINE after an earlier such frame of the same observation (Teak-CT
 Design Review, section 7, row E1).
 
+4.5 Changes for release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is a functional ECO on the routed layout of release 1.2.1. The
+pins, the abstract, the outline and the supply grid are those of release
+1.2.1, so the block drops into the same place in the chip. The changes that
+the chip team sees are listed below.
+
+====================  ==================================================================
+Item                  Change
+====================  ==================================================================
+ID register (0x00)    reads 0x5443_0103 in place of 0x5443_0100
+LINK_SILENT (0x0E)    new read-only register, bits [6:3] as in Teak-CT Ports and
+                      Registers, section 3; unmapped in the earlier releases
+Host software         tell the release by the ID, and read LINK_SILENT only on 0x5443_0103
+Views                 GDS, netlists, Liberty, SPEF and resolved SDC of release 1.3 replace
+                      those of release 1.2.1 (``make eco1-views``); the LEF is unchanged
+Chip timing           time the block again with the release 1.3 Liberty and SPEF, and
+                      take the ``bf_clk`` latency from the table below
+====================  ==================================================================
+
+The ``bf_clk`` latency and the ``bf`` output times of the release 1.3
+layout are listed below, measured as in section 5.2.
+
+.. begin generated: clock latency, release 1.3
+
+Not generated yet: ``make handoff-tables-eco1`` places this table.
+
+.. end generated: clock latency, release 1.3
+
 ------------------
 5. Hand-off views
 ------------------

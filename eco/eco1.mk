@@ -66,7 +66,8 @@ ECO1_LAYOUT_ORFS = $(ECO1_ORFS) $(ROUTE_SETTINGS) \
             OBJECTS_DIR=$(abspath $(ECO1_RESULTS)/objects)
 ECO1_RUN = $(ECO1_LAYOUT_ORFS) run ECO_DIR=$(abspath $(ECO1_WORK)) ECO_ROUTE=plain
 
-.PHONY: eco1 eco1-synth eco1-patch eco1-logic eco1-layout eco1-frozen eco1-signoff eco1-signoff-run eco1-logic-bad
+.PHONY: eco1 eco1-synth eco1-patch eco1-logic eco1-layout eco1-frozen eco1-signoff eco1-signoff-run eco1-logic-bad \
+        eco1-clock-effect
 
 # ======================================================================
 #  Patched netlist
@@ -154,8 +155,9 @@ eco1-layout:
 	$(MAKE) --no-print-directory eco1-route
 
 # A pass that changed no net leaves its routed base as it is.
+
 eco1-route:
-	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_place
+	$(ECO1_RUN) RUN_SCRIPT=$(abspath $(ECO1_PLACE)) RUN_LOG_NAME_STEM=5_4_eco_place
 	if [ -s $(ECO1_WORK)/route_nets.txt ]; then \
 	    $(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_route_plain.py) RUN_LOG_NAME_STEM=5_4_eco_route && \
 	    $(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_check.py) RUN_LOG_NAME_STEM=5_4_eco_check; \
@@ -215,6 +217,69 @@ eco1-timing-layout:
 	$(MAKE) --no-print-directory eco1-route
 
 # ======================================================================
+#  Touch-up on the routed result
+# ======================================================================
+# Each pass routes every ECO net again, so a repair on the previous pass's
+# wires does not hold on the new ones. The touch-up keeps the second
+# pass's routes, repairs only the ECO nets that are still within the slew
+# margin on sign-off's extraction of them, and routes just the nets that
+# it changes. Run with ECO1_STAGE set to the second pass's stage.
+ECO1_TOUCHUP = $(ECO1_STAGE)/touchup
+
+.PHONY: eco1-touchup eco1-touchup-layout
+
+eco1-touchup:
+	test -f $(ECO1_EXTRACT)/parasitics/ff_n40C_1v95.spef
+	rm -rf $(ECO1_TOUCHUP)
+	mkdir -p $(ECO1_TOUCHUP)/synth $(ECO1_TOUCHUP)/flow/eco
+	cp $(ECO1_SYNTH)/1_2_yosys.v $(ECO1_TOUCHUP)/synth/
+	cp $(ECO1_RESULTS)/6_final.odb $(ECO1_TOUCHUP)/flow/5_route_base.odb
+	cp -r $(ECO1_RESULTS)/5_route.sdc $(ECO1_RESULTS)/views $(ECO1_TOUCHUP)/flow/
+	cd $(ECO1_WORK) && cp clock_nets_eco1.txt patched.json routed.json released.json $(abspath $(ECO1_TOUCHUP))/flow/eco/
+	cat $(ECO1_WORK)/clock_nets.txt $(ECO1_WORK)/clock_nets_eco1.txt > $(ECO1_TOUCHUP)/flow/eco/clock_nets.txt
+	cp $(ECO1_WORK)/route_nets.txt $(ECO1_TOUCHUP)/flow/eco/eco_nets.txt
+	touch $(ECO1_TOUCHUP)/flow/eco/untapped.txt
+	$(MAKE) --no-print-directory eco1-touchup-layout ECO1_STAGE=$(ECO1_TOUCHUP) \
+	    ECO1_PARASITICS=$(abspath $(ECO1_EXTRACT))/parasitics
+
+# The second pass's new registers are on their clock nets now, so every
+# clock net is held.
+eco1-touchup-layout:
+	$(ECO1_RUN) RUN_SCRIPT=$(abspath eco/eco1_touchup.tcl) RUN_LOG_NAME_STEM=5_4_eco1_touchup CORNERS=slow \
+	    ECO1_INPUT=5_route_base.odb ECO1_SPEF=$(ECO1_PARASITICS)/ss_100C_1v60.spef
+	$(ECO1_REPAIR) RUN_LOG_NAME_STEM=5_4_eco1_slow CORNERS=slow ECO1_CORNER=slow ECO1_FREE=$(abspath $(ECO1_WORK))/free_nets.txt \
+	    ECO1_INPUT=5_route_base.odb ECO1_OUTPUT=eco/repair_slow.odb ECO1_SPEF=$(ECO1_PARASITICS)/ss_100C_1v60.spef
+	$(PYTHON) flow/eco_spef.py $(ECO1_PARASITICS)/ff_n40C_1v95.spef $(ECO1_WORK)/changed_nets.txt \
+	    $(ECO1_WORK)/ff_n40C_1v95.spef
+	$(ECO1_REPAIR) RUN_LOG_NAME_STEM=5_4_eco1_fast CORNERS=fast ECO1_CORNER=fast ECO1_FREE=$(abspath $(ECO1_WORK))/free_nets.txt \
+	    ECO1_INPUT=eco/repair_slow.odb ECO1_OUTPUT=eco/repair_fast.odb ECO1_SPEF=$(abspath $(ECO1_WORK))/ff_n40C_1v95.spef
+	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_WORK)/repair_fast.odb
+	$(MAKE) --no-print-directory eco1-route ECO1_PLACE=eco/eco1_place.tcl
+
+# ======================================================================
+#  Slew rise of the ECO nets
+# ======================================================================
+# Each ECO net's worst slew at ss in the second pass's repair view (the
+# first pass's extraction, with the nets that the repair changed taken
+# from their placement estimates) against sign-off's extraction of the
+# result. Run with ECO1_STAGE set to the second pass's stage, whose repair
+# read the extraction of the first pass.
+ECO1_REPAIR_SPEF ?= $(ECO1_STAGE)/../extraction/parasitics
+ECO1_SLEW_RUN     = $(ECO1_RUN) RUN_SCRIPT=$(abspath eco/eco1_slew_rise.tcl) CORNERS=slow
+
+.PHONY: eco1-slew-rise
+
+eco1-slew-rise:
+	$(PYTHON) flow/eco_spef.py $(ECO1_REPAIR_SPEF)/ss_100C_1v60.spef $(ECO1_WORK)/changed_nets.txt \
+	    $(ECO1_WORK)/ss_repair_view.spef
+	$(ECO1_SLEW_RUN) RUN_LOG_NAME_STEM=5_5_slews_repair ECO1_INPUT=eco/repair_fast.odb \
+	    ECO1_SPEF=$(abspath $(ECO1_WORK))/ss_repair_view.spef ECO1_SLEWS=$(abspath $(ECO1_WORK))/slews_repair.txt
+	$(ECO1_SLEW_RUN) RUN_LOG_NAME_STEM=5_5_slews_result ECO1_INPUT=6_final.odb \
+	    ECO1_SPEF=$(abspath $(ECO1_EXTRACT))/parasitics/ss_100C_1v60.spef ECO1_SLEWS=$(abspath $(ECO1_WORK))/slews_result.txt
+	$(PYTHON) eco/eco1_slew_rise.py --repair $(ECO1_WORK)/slews_repair.txt --result $(ECO1_WORK)/slews_result.txt \
+	    --estimated $(ECO1_WORK)/changed_nets.txt --out $(ECO1_WORK)/slew_rise.txt
+
+# ======================================================================
 #  Sign-off of the result
 # ======================================================================
 # Both parts run, and the target fails if either fails. Each part is a
@@ -222,13 +287,26 @@ eco1-timing-layout:
 eco1-signoff:
 	status=0; \
 	    $(MAKE) --no-print-directory eco1-signoff-run || status=1; \
+	    $(MAKE) --no-print-directory eco1-clock-effect || status=1; \
 	    $(MAKE) --no-print-directory -k check-scan check-clocks CHECK_FLOW=$(ECO1_RESULTS) \
 	        CHECK_SPEF_DIR=$(ECO1_SIGNOFF)/parasitics CHECK_REPORTS=$(ECO1_STAGE)/checks || status=1; \
 	    exit $$status
 
+# Every clock sink of the released layout, timed on sign-off's extraction
+# of both layouts, against the ECO stage's 10 ps limit
+ECO1_FLOW_SPEF ?= build/signoff/parasitics
+
+eco1-clock-effect:
+	$(PYTHON) eco/eco1_clock_effect.py --released $(ECO1_WORK)/released.json --out $(ECO1_WORK)/clock_effect \
+	    --before $(ECO1_FLOW)/6_final.odb --before-spef $(ECO1_FLOW_SPEF) \
+	    --after $(ECO1_RESULTS)/6_final.odb --after-spef $(ECO1_SIGNOFF)/parasitics \
+	    --clock-wires $(ECO1_WORK)/clock_wires.txt --jobs 2 --threads $(ECO1_THREADS)
+
 eco1-signoff-run:
 	signoff run $(ECO1_CONFIG) -D eco1=$(ECO1_BUILD) -D flow=$(ECO1_FLOW) -D stage=$(ECO1_STAGE) \
 	    --out $(ECO1_SIGNOFF)
+
+ECO1_FINAL = $(ECO1_TIMING)/touchup
 
 eco1:
 	$(MAKE) --no-print-directory eco1-synth
@@ -236,4 +314,25 @@ eco1:
 	$(MAKE) --no-print-directory eco1-layout
 	$(MAKE) --no-print-directory eco1-extract
 	$(MAKE) --no-print-directory eco1-timing
-	$(MAKE) --no-print-directory eco1-signoff ECO1_STAGE=$(ECO1_TIMING)
+	$(MAKE) --no-print-directory eco1-extract ECO1_STAGE=$(ECO1_TIMING)
+	status=0; \
+	    $(MAKE) --no-print-directory eco1-slew-rise ECO1_STAGE=$(ECO1_TIMING) || status=1; \
+	    $(MAKE) --no-print-directory eco1-touchup ECO1_STAGE=$(ECO1_TIMING) || exit 1; \
+	    $(MAKE) --no-print-directory eco1-signoff ECO1_STAGE=$(ECO1_FINAL) || status=1; \
+	    exit $$status
+
+# ======================================================================
+#  Hand-off views and integration table
+# ======================================================================
+# The views of release 1.3 are written from its final layout into that
+# flow folder's handoff folder, and the bf_clk latency table of the
+# integration notes is timed on its sign-off extraction.
+.PHONY: eco1-views handoff-tables-eco1
+
+eco1-views:
+	$(MAKE) --no-print-directory views VIEWS_FLOW=$(ECO1_FINAL)/flow
+
+handoff-tables-eco1:
+	$(VIEWS_PYTHON) scripts/handoff_tables.py --flow $(ECO1_FINAL)/flow --checks $(ECO1_FINAL)/checks \
+	    --parasitics $(ECO1_SIGNOFF)/parasitics --threads $(VIEWS_THREADS) --run "$(RUN)" --commit "$(COMMIT)" \
+	    --doc $(VIEWS_DOC) --only "clock latency" --release 1.3

@@ -148,7 +148,7 @@ COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
 endif
 export COMMIT
 
-ifneq ($(filter signoff handoff-tables,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff handoff-tables handoff-tables-eco1,$(MAKECMDGOALS)),)
 ifeq ($(strip $(RUN)),)
 $(error give the run a name for the hand-off tables, for example RUN=rx64-final)
 endif

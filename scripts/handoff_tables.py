@@ -429,6 +429,7 @@ if __name__ == "__main__":
     parser.add_argument("--signoff", help="sign-off report.json for the IR drop table")
     parser.add_argument("--only", action="append", choices=TABLES, help="place only this table; may be repeated")
     parser.add_argument("--doc", default=str(ROOT / "doc" / "integration.rst"))
+    parser.add_argument("--release", help="place the tables under the markers of this release, for example 1.3")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
     args.checks = Path(args.checks)
@@ -450,7 +451,8 @@ if __name__ == "__main__":
             blocks["idle power"] = idle_block(args, design)
         if "clock latency" in wanted:
             rows = latency(args, design)
-            blocks["clock latency"] = latency_block(rows, source_line("make handoff-tables", design,
+            command = "make handoff-tables-eco1" if args.release == "1.3" else "make handoff-tables"
+            blocks["clock latency"] = latency_block(rows, source_line(command, design,
                                                                       parasitics_words("spef", ["ss", "tt", "ff"])))
         if {"pins", "scan chains", "spare cells"} & set(wanted):
             database, note = layout_database(args.flow)
@@ -465,7 +467,7 @@ if __name__ == "__main__":
         doc = Path(args.doc)
         text = doc.read_text()
         for name, block in blocks.items():
-            text = place(text, name, block)
+            text = place(text, f"{name}, release {args.release}" if args.release else name, block)
         doc.write_text(text)
     except CheckError as error:
         print(f"handoff_tables: {error}")

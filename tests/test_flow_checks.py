@@ -135,6 +135,35 @@ def test_eco_clock_effect_fails_on_a_cut_table(tmp_path):
     assert "no table at" in result.stderr
 
 
+def run_eco1_clock_effect(folder, released):
+    return subprocess.run([sys.executable, str(ROOT / "eco" / "eco1_clock_effect.py"), "--tables", "--out",
+                           str(folder), "--released", str(released), "--modes", "func", "--corners", "ss"],
+                          capture_output=True, text=True)
+
+
+def test_eco1_clock_effect_passes_new_registers(tmp_path):
+    case = ROOT / "tests" / "cases" / "eco1_clock_new"
+    for table in ("before_func_ss.txt", "after_func_ss.txt"):
+        shutil.copy(case / table, tmp_path)
+    result = run_eco1_clock_effect(tmp_path, case / "released.json")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "eco1 clock effect: PASS" in result.stdout
+    assert "1 clock sinks are in one layout only" in (tmp_path / "report.txt").read_text()
+
+
+def test_eco1_clock_effect_fails_released_sinks_lost_or_added(tmp_path):
+    case = ROOT / "tests" / "cases" / "eco1_clock_new"
+    shutil.copy(case / "before_func_ss.txt", tmp_path)
+    shutil.copy(case / "after_bad_func_ss.txt", tmp_path / "after_func_ss.txt")
+    result = run_eco1_clock_effect(tmp_path, case / "released.json")
+    assert result.returncode == 1
+    for expected in (case / "expected.txt").read_text().splitlines():
+        assert expected in result.stdout, expected
+    result = run_eco1_clock_effect(tmp_path, case / "missing.json")
+    assert result.returncode == 1
+    assert "no released cells" in result.stderr
+
+
 def test_eco_wires_shape_sets_see_through_the_encoding():
     assert shutil.which("openroad"), "openroad is needed for this check"
     case = ROOT / "tests" / "cases" / "eco_clock_moved"
