@@ -154,12 +154,11 @@ eco1-layout:
 	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_WORK)/repair_fast.odb
 	$(MAKE) --no-print-directory eco1-route
 
-ECO1_PLACE ?= flow/eco.tcl
 ECO1_ROUTE ?= flow/eco_route_plain.py
 
 # A pass that changed no net leaves its routed base as it is.
 eco1-route:
-	$(ECO1_RUN) RUN_SCRIPT=$(abspath $(ECO1_PLACE)) RUN_LOG_NAME_STEM=5_4_eco_place
+	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_place
 	if [ -s $(ECO1_WORK)/route_nets.txt ]; then \
 	    $(ECO1_RUN) RUN_SCRIPT=$(abspath $(ECO1_ROUTE)) RUN_LOG_NAME_STEM=5_4_eco_route && \
 	    $(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_check.py) RUN_LOG_NAME_STEM=5_4_eco_check; \
@@ -219,46 +218,6 @@ eco1-timing-layout:
 	$(MAKE) --no-print-directory eco1-route
 
 # ======================================================================
-#  Touch-up on the routed result
-# ======================================================================
-# Each pass routes every ECO net again, so a repair on the previous pass's
-# wires does not hold on the new ones. The touch-up keeps the second
-# pass's routes, repairs only the ECO nets that are still within the slew
-# margin on sign-off's extraction of them, and routes just the nets that
-# it changes. Run with ECO1_STAGE set to the second pass's stage.
-ECO1_TOUCHUP = $(ECO1_STAGE)/touchup
-
-.PHONY: eco1-touchup eco1-touchup-layout
-
-eco1-touchup:
-	test -f $(ECO1_EXTRACT)/parasitics/ff_n40C_1v95.spef
-	rm -rf $(ECO1_TOUCHUP)
-	mkdir -p $(ECO1_TOUCHUP)/synth $(ECO1_TOUCHUP)/flow/eco
-	cp $(ECO1_SYNTH)/1_2_yosys.v $(ECO1_TOUCHUP)/synth/
-	cp $(ECO1_RESULTS)/6_final.odb $(ECO1_TOUCHUP)/flow/5_route_base.odb
-	cp -r $(ECO1_RESULTS)/5_route.sdc $(ECO1_RESULTS)/views $(ECO1_TOUCHUP)/flow/
-	cd $(ECO1_WORK) && cp clock_nets_eco1.txt patched.json routed.json released.json $(abspath $(ECO1_TOUCHUP))/flow/eco/
-	cat $(ECO1_WORK)/clock_nets.txt $(ECO1_WORK)/clock_nets_eco1.txt > $(ECO1_TOUCHUP)/flow/eco/clock_nets.txt
-	cp $(ECO1_WORK)/route_nets.txt $(ECO1_TOUCHUP)/flow/eco/eco_nets.txt
-	touch $(ECO1_TOUCHUP)/flow/eco/untapped.txt
-	$(MAKE) --no-print-directory eco1-touchup-layout ECO1_STAGE=$(ECO1_TOUCHUP) \
-	    ECO1_PARASITICS=$(abspath $(ECO1_EXTRACT))/parasitics
-
-# The second pass's new registers are on their clock nets now, so every
-# clock net is held.
-eco1-touchup-layout:
-	$(ECO1_RUN) RUN_SCRIPT=$(abspath eco/eco1_touchup.tcl) RUN_LOG_NAME_STEM=5_4_eco1_touchup CORNERS=slow \
-	    ECO1_INPUT=5_route_base.odb ECO1_SPEF=$(ECO1_PARASITICS)/ss_100C_1v60.spef
-	$(ECO1_REPAIR) RUN_LOG_NAME_STEM=5_4_eco1_slow CORNERS=slow ECO1_CORNER=slow ECO1_FREE=$(abspath $(ECO1_WORK))/free_nets.txt \
-	    ECO1_INPUT=5_route_base.odb ECO1_OUTPUT=eco/repair_slow.odb ECO1_SPEF=$(ECO1_PARASITICS)/ss_100C_1v60.spef
-	$(PYTHON) flow/eco_spef.py $(ECO1_PARASITICS)/ff_n40C_1v95.spef $(ECO1_WORK)/changed_nets.txt \
-	    $(ECO1_WORK)/ff_n40C_1v95.spef
-	$(ECO1_REPAIR) RUN_LOG_NAME_STEM=5_4_eco1_fast CORNERS=fast ECO1_CORNER=fast ECO1_FREE=$(abspath $(ECO1_WORK))/free_nets.txt \
-	    ECO1_INPUT=eco/repair_slow.odb ECO1_OUTPUT=eco/repair_fast.odb ECO1_SPEF=$(abspath $(ECO1_WORK))/ff_n40C_1v95.spef
-	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_WORK)/repair_fast.odb
-	$(MAKE) --no-print-directory eco1-route ECO1_PLACE=eco/eco1_place.tcl
-
-# ======================================================================
 #  Slew rise of the ECO nets
 # ======================================================================
 # Each ECO net's worst slew at ss in the second pass's repair view (the
@@ -308,7 +267,7 @@ eco1-signoff-run:
 	signoff run $(ECO1_CONFIG) -D eco1=$(ECO1_BUILD) -D flow=$(ECO1_FLOW) -D stage=$(ECO1_STAGE) \
 	    --out $(ECO1_SIGNOFF)
 
-ECO1_FINAL = $(ECO1_TIMING)/touchup
+ECO1_FINAL = $(ECO1_TIMING)
 
 eco1:
 	$(MAKE) --no-print-directory eco1-synth
@@ -319,7 +278,6 @@ eco1:
 	$(MAKE) --no-print-directory eco1-extract ECO1_STAGE=$(ECO1_TIMING)
 	status=0; \
 	    $(MAKE) --no-print-directory eco1-slew-rise ECO1_STAGE=$(ECO1_TIMING) || status=1; \
-	    $(MAKE) --no-print-directory eco1-touchup ECO1_STAGE=$(ECO1_TIMING) || exit 1; \
 	    $(MAKE) --no-print-directory eco1-signoff ECO1_STAGE=$(ECO1_FINAL) || status=1; \
 	    exit $$status
 

@@ -65,13 +65,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# In the touch-up after the second pass, the input state is that of the
-# routed ECO result, and only the nets that ECO1_FREE lists are freed.
-set listed [dict create]
-if {[info exists ::env(ECO1_FREE)]} {
-    foreach name [read_lines $::env(ECO1_FREE)] { dict set listed $name 1 }
-}
-
 set held_nets {}
 set free_nets 0
 set gained_nets {}
@@ -83,8 +76,8 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    if {$source ne "NULL" && ![llength [$net getBTerms]] && ([dict exists $listed $name] ||
-        ![dict exists $state_pins $name] || [dict get $state_pins $name] ne [net_pins $net])} {
+    if {$source ne "NULL" && ![llength [$net getBTerms]] &&
+        (![dict exists $state_pins $name] || [dict get $state_pins $name] ne [net_pins $net])} {
         lappend gained_nets $net
         continue
     }
