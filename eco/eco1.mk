@@ -154,13 +154,11 @@ eco1-layout:
 	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_WORK)/repair_fast.odb
 	$(MAKE) --no-print-directory eco1-route
 
-ECO1_ROUTE ?= flow/eco_route_plain.py
-
 # A pass that changed no net leaves its routed base as it is.
 eco1-route:
 	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_place
 	if [ -s $(ECO1_WORK)/route_nets.txt ]; then \
-	    $(ECO1_RUN) RUN_SCRIPT=$(abspath $(ECO1_ROUTE)) RUN_LOG_NAME_STEM=5_4_eco_route && \
+	    $(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_route_plain.py) RUN_LOG_NAME_STEM=5_4_eco_route && \
 	    $(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_check.py) RUN_LOG_NAME_STEM=5_4_eco_check; \
 	else \
 	    cp $(ECO1_RESULTS)/5_route_base.odb $(ECO1_RESULTS)/5_route.odb; \

@@ -65,6 +65,7 @@ for name in sorted(clocks):
     rule = rule.getName() if rule else "none"
     run = 0
     closest = None
+    beside = collections.Counter()
     for layer, x0, y0, x1, y1 in rects(net):
         seen = set()
         for bx in range(x0 // BUCKET, x1 // BUCKET + 1):
@@ -82,17 +83,18 @@ for name in sorted(clocks):
                     if length <= 0:
                         continue
                     run += length
+                    beside[other[0]] += length
                     by_layer[(rule, layer)] += length
                     closest = max(dx, dy) if closest is None else min(closest, max(dx, dy))
     if run:
-        rows.append((run, closest, name, rule))
+        rows.append((run, closest, name, rule, [other for other, _ in beside.most_common(2)]))
 
 micron = block.getDbUnitsPerMicron()
 rows.sort(reverse=True)
 print(f"{len(rows)} of {len(clocks)} clock nets have rerouted wires within {args.within} um on their layer")
-print(f"{'run (um)':>9}  {'gap (um)':>8}  {'rule':<12}  net")
-for run, closest, name, rule in rows[:args.rows]:
-    print(f"{run / micron:9.1f}  {closest / micron:8.3f}  {rule:<12}  {name}")
+print(f"{'run (um)':>9}  {'gap (um)':>8}  {'rule':<12}  {'net':<50}  longest neighbours")
+for run, closest, name, rule, beside in rows[:args.rows]:
+    print(f"{run / micron:9.1f}  {closest / micron:8.3f}  {rule:<12}  {name:<50}  {' '.join(beside)}")
 print("Parallel run by rule and layer, um:")
 for (rule, layer), length in sorted(by_layer.items()):
     print(f"  {rule:<12}  {layer:<5}  {length / micron:8.1f}")

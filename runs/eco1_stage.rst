@@ -370,3 +370,157 @@ slow and fast corners), a third pass or a larger slew margin for the last
 new sinks, the hand-off views of release 1.3, and its record and release
 runs.
 
+
+7. On the release 1.2.1 database
+--------------------------------
+
+``make eco1`` now runs as one command, and ``make signoff`` runs it after
+the base level's ECO stage, sign-off and own checks, on the same run's
+database (``ECO1_FLOW`` is ``build/flow``). The steps are synth, patch,
+the first pass on placement estimates, its extraction, the second pass on
+that extraction, the second pass's extraction, the slew-rise measurement,
+and the sign-off of the second pass with the clock-effect check,
+``make check-scan`` and ``make check-clocks``. The hand-off views and the
+release 1.3 latency table of the integration notes follow.
+
+The stage was rehearsed on the rx64-r121 database (``build/e13``, 8
+threads, the scripts of 7fb80b0 up to the second pass), and the figures of
+sections 7.1 to 7.3 come from that rehearsal.
+
+7.1 Slew rise of the second pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1-slew-rise`` reads each ECO net's worst slew at ss twice, in
+the second pass's repair view (the first pass's extraction, with the nets
+that the repair changed taken from placement estimates, ``eco/eco1_slew_rise.tcl``)
+and on sign-off's extraction of the result, and ``eco/eco1_slew_rise.py``
+compares them for the nets at 0.3 ns or more in the repair view. The
+results on both databases are given below.
+
+=========================  ======  ======  =====  =====  ==================  ===================
+Database                   Nets    Median  p95    Max    Worst net           Pins over 0.75 ns
+=========================  ======  ======  =====  =====  ==================  ===================
+rx64-r12 (h_eco21 pass 2)  632     1.002   1.147  1.741  ``idle_count[6]``   7 on 2 nets
+rx64-r121 (e13 pass 2)     630     1.002   1.111  1.388  ``eco1_net_340``    0
+=========================  ======  ======  =====  =====  ==================  ===================
+
+The median net keeps its slew. The rise comes from a few nets whose
+second-pass route took a detour: on rx64-r12 ``eco1_net_586`` (a21oi_1
+into o31ai_1) went from 11.3 fF to 20.5 fF of wire and from 0.507 ns to
+0.795 ns. The other net over the limit there, ``row_deadline[4]``, was
+already at 0.731 ns in the repair view, which the 20% margin should have
+brought below 0.6 ns; its driver is a register, which the repair may not
+resize, and why ``repair_design`` left it was not traced. On rx64-r121 the
+second pass leaves no pin over the limit at any corner. Its largest rise
+(39%) is beyond the 20% margin, but no net near the margin rose that far,
+so the margin stays.
+
+A touch-up after the second pass was tried on rx64-r121 (scripts of
+3586b4d): it kept the second pass's routes, freed the 28 ECO nets within
+20% of the slew limit on its extraction, sized 17 drivers and added 8
+buffers, and routed only the 79 nets that touched them. The global router
+stopped with GRT-0116 on three gcell edges of capacity 0 and usage 1, so
+the guides were kept with the overflow, and the detailed router reached 0
+violations. Sign-off then failed electrical with 13 pins over the limit,
+all on released nets that the touch-up had routed again without repair
+(``u_col_writer1/_131_``, an and3_1 into three loads, at 0.941 ns). The
+touch-up was taken out (7fb80b0), and the second pass is signed off.
+
+7.2 Clock effect
+~~~~~~~~~~~~~~~~
+
+``eco/eco1_clock_effect.py`` runs the ECO stage's clock-effect check
+(``flow/eco_clock_effect.py``) on the released layout and the result, each
+on sign-off's extraction, at ss and ff in func and shift. That check fails
+any sink that only one layout holds, so the wrapper takes its tables and
+accepts the sinks of the result only when they are registers that the
+released netlist does not hold; every other miss of the check stands. A
+released sink that is gone, or a released register among the new sinks,
+fails it (``tests/cases/eco1_clock_new``, under pytest). The result of the
+second pass on rx64-r121 is given below.
+
+======================  ======  =========  ==============================================  ================
+Mode and corner         Sinks   Largest    At                                              Over 10 ps
+======================  ======  =========  ==============================================  ================
+func ss_100C_1v60       12,202  +57.6 ps   ``u_ingress/payload_count[3]$_SDFFE_PP0P_/CLK``  1,663
+func ff_n40C_1v95       12,202  +24.6 ps   the same                                        17
+shift ss_100C_1v60      12,202  +58.3 ps   the same                                        1,731
+shift ff_n40C_1v95      12,202  +25.0 ps   the same                                        17
+======================  ======  =========  ==============================================  ================
+
+The clock figures moved by a few picoseconds: insertion at ss 5.567 to
+5.570 ns for clk_root, 5.393 to 5.397 ns for clk_half and 5.350 to
+5.360 ns for clk_quarter; skew 0.564 to 0.565 ns (clk_root), 0.280 to
+0.284 ns (clk_quarter); the worst clock-pin slew 0.418 to 0.421 ns. Each
+of these fails the check, which allows 1 ps, though each stays within its
+target, and insertion stays within 10 ps of release 1.2.1.
+
+The sinks that moved fall into two groups.
+
+* The 27 sinks of the two ``clk_gated`` leaf nets that gain the new
+  registers, ``u_ingress/clk_gated_leaf12658840`` (9 released sinks, 5 new)
+  and ``u_ingress/clk_gated_leaf12688843`` (9 released, 4 new), both driven
+  by clkbuf_16. The patch gives a new register the clock net of the
+  nearest register on the same clock gate, and the nearest such register
+  of the ``silent_count`` registers lies in u_ingress, up to 185 um away
+  from where their logic placed them. The leaf nets grew from 106 um to
+  323 um and from 151 um to 273 um of wire, and their sinks arrive up to
+  57.6 ps later at ss and 24.6 ps at ff. These are the 17 sinks over 10 ps
+  at ff.
+* Whole subtrees below clock lines, moved by 10 to 18 ps at ss. The sinks
+  over 10 ps were traced up their clock paths on the result: all 720 sinks
+  below ``clk_gated_line11`` moved by a median of +15.2 ps, 210 below
+  ``clk_half_line1`` by +12.0 ps, 166 of 211 below ``clk_gated_line10`` by
+  +13.8 ps and 152 below ``u_row_rx2/clk_gated_line4`` by +13.1 ps. ECO
+  wires run beside these lines at the minimum gap, as listed below
+  (``flow/clock_neighbours.py`` on the result, ECO nets against held clock
+  nets, within 0.6 um).
+
+==========  =========  ===========  ==================================================  ============================================
+Run (um)    Gap (um)   Rule         Clock net                                           Longest ECO neighbours
+==========  =========  ===========  ==================================================  ============================================
+286.0       0.200      clock_trunk  ``u_row_rx2/gen_entry[35].u_gate/clk_gated_line33_29068``  ``eco1_net_196``, ``eco1_net_629``
+214.3       0.200      clock_trunk  ``u_col_rx0/gen_entry[59].u_gate/clk_gated_line45_29119``  ``net13517``, ``u_ingress/net13697``
+166.4       0.200      clock_trunk  ``u_row_rx2/gen_entry[36].u_gate/clk_gated_line32_29063``  ``eco1_net_636``, ``u_ingress/payload_count[3]``
+147.3       0.200      clock_trunk  ``clk_gated_line11_28965``                          ``net13434``
+137.4       0.200      clock_trunk  ``u_col_writer3/leaf4397986``                       ``eco1_net_491``, ``eco1_net_513``
+121.9       0.200      none         ``u_col_rx1/leaf2287775``                           ``eco1_net_519``, ``u_col_writer3/header[9]``
+111.9       0.200      clock_trunk  ``u_row_rx2/clk_gated_line4_28942``                 ``net13691``, ``u_config/_0420_``
+==========  =========  ===========  ==================================================  ============================================
+
+ECO wires run within 0.6 um of 308 of the 4,256 held clock nets. The
+parallel run is 2,827 um on met1 and 905 um on met2 beside clock_trunk
+nets, whose rule widens only met3 and met4, and 1,201 um on met1, 973 um on
+met2 and 317 um on met3 beside nets without a rule. The router kept every
+held clock wire as it was (4,256 unchanged), so the arrivals moved by
+coupling alone.
+
+7.3 Trials to keep the ECO's wires off the clock wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three ways of keeping new wires at twice the spacing from the held clock
+wires were tried on the second pass's placed database, and none of them
+routed. None is in the flow.
+
+==================================  ========================  =========================================================
+Trial                               Database                  Result
+==================================  ========================  =========================================================
+every held clock wire on met1 to    rx64-r12 (h_eco21)        119,730 violations after the first iterations, not falling;
+met3 drawn one spacing wider                                  the wider wires lay over routed neighbours and pins;
+along its length                                              stopped
+double spacing on met1 and met2     rx64-r12 (h_eco21)        set before the guides: global routing ran over 25 minutes
+for the 1,289 ECO nets (a                                     and dropped the rule on 82 congested nets (GRT-0273);
+non-default rule)                                             set after them: 28,557 violations in the first iteration,
+                                                              26,685 in the second, 7 minutes each; stopped
+keep-out strips one spacing wide    rx64-r121 (e13)           1,343,061 shapes indexed in 17 s; 6,061 violations in the
+beside held clock wires longer                                first iteration, 85 after 38 (met1 shorts and spacing),
+than 2 um, cut back 1 spacing from                            10 minutes an iteration by then; stopped
+every other shape
+==================================  ========================  =========================================================
+
+The strips were special wires of the held clock nets, so the detailed
+router could not move them, and the 85 violations that remained were met1
+shorts and spacing between new wires and the strips where pins had to be
+reached. The violation report was not written, because the run was
+stopped, so the places were not read. The scripts of the three trials
+were not committed.
