@@ -439,14 +439,14 @@ released sink that is gone, or a released register among the new sinks,
 fails it (``tests/cases/eco1_clock_new``, under pytest). The result of the
 second pass on rx64-r121 is given below.
 
-======================  ======  =========  ==============================================  ================
-Mode and corner         Sinks   Largest    At                                              Over 10 ps
-======================  ======  =========  ==============================================  ================
-func ss_100C_1v60       12,202  +57.6 ps   ``u_ingress/payload_count[3]$_SDFFE_PP0P_/CLK``  1,663
-func ff_n40C_1v95       12,202  +24.6 ps   the same                                        17
-shift ss_100C_1v60      12,202  +58.3 ps   the same                                        1,731
-shift ff_n40C_1v95      12,202  +25.0 ps   the same                                        17
-======================  ======  =========  ==============================================  ================
+==================  ======  ========  ===============================================  ==========
+Mode and corner     Sinks   Largest   At                                               Over 10 ps
+==================  ======  ========  ===============================================  ==========
+func ss_100C_1v60   12,202  +57.6 ps  ``u_ingress/payload_count[3]$_SDFFE_PP0P_/CLK``  1,663
+func ff_n40C_1v95   12,202  +24.6 ps  the same                                         17
+shift ss_100C_1v60  12,202  +58.3 ps  the same                                         1,731
+shift ff_n40C_1v95  12,202  +25.0 ps  the same                                         17
+==================  ======  ========  ===============================================  ==========
 
 The clock figures moved by a few picoseconds: insertion at ss 5.567 to
 5.570 ns for clk_root, 5.393 to 5.397 ns for clk_half and 5.350 to
@@ -476,17 +476,17 @@ The sinks that moved fall into two groups.
   (``flow/clock_neighbours.py`` on the result, ECO nets against held clock
   nets, within 0.6 um).
 
-==========  =========  ===========  ==================================================  ============================================
-Run (um)    Gap (um)   Rule         Clock net                                           Longest ECO neighbours
-==========  =========  ===========  ==================================================  ============================================
-286.0       0.200      clock_trunk  ``u_row_rx2/gen_entry[35].u_gate/clk_gated_line33_29068``  ``eco1_net_196``, ``eco1_net_629``
-214.3       0.200      clock_trunk  ``u_col_rx0/gen_entry[59].u_gate/clk_gated_line45_29119``  ``net13517``, ``u_ingress/net13697``
-166.4       0.200      clock_trunk  ``u_row_rx2/gen_entry[36].u_gate/clk_gated_line32_29063``  ``eco1_net_636``, ``u_ingress/payload_count[3]``
-147.3       0.200      clock_trunk  ``clk_gated_line11_28965``                          ``net13434``
-137.4       0.200      clock_trunk  ``u_col_writer3/leaf4397986``                       ``eco1_net_491``, ``eco1_net_513``
-121.9       0.200      none         ``u_col_rx1/leaf2287775``                           ``eco1_net_519``, ``u_col_writer3/header[9]``
-111.9       0.200      clock_trunk  ``u_row_rx2/clk_gated_line4_28942``                 ``net13691``, ``u_config/_0420_``
-==========  =========  ===========  ==================================================  ============================================
+========  ========  ===========  =========================================================  ================================================
+Run (um)  Gap (um)  Rule         Clock net                                                  Longest ECO neighbours
+========  ========  ===========  =========================================================  ================================================
+286.0     0.200     clock_trunk  ``u_row_rx2/gen_entry[35].u_gate/clk_gated_line33_29068``  ``eco1_net_196``, ``eco1_net_629``
+214.3     0.200     clock_trunk  ``u_col_rx0/gen_entry[59].u_gate/clk_gated_line45_29119``  ``net13517``, ``u_ingress/net13697``
+166.4     0.200     clock_trunk  ``u_row_rx2/gen_entry[36].u_gate/clk_gated_line32_29063``  ``eco1_net_636``, ``u_ingress/payload_count[3]``
+147.3     0.200     clock_trunk  ``clk_gated_line11_28965``                                 ``net13434``
+137.4     0.200     clock_trunk  ``u_col_writer3/leaf4397986``                              ``eco1_net_491``, ``eco1_net_513``
+121.9     0.200     none         ``u_col_rx1/leaf2287775``                                  ``eco1_net_519``, ``u_col_writer3/header[9]``
+111.9     0.200     clock_trunk  ``u_row_rx2/clk_gated_line4_28942``                        ``net13691``, ``u_config/_0420_``
+========  ========  ===========  =========================================================  ================================================
 
 ECO wires run within 0.6 um of 308 of the 4,256 held clock nets. The
 parallel run is 2,827 um on met1 and 905 um on met2 beside clock_trunk
@@ -524,3 +524,26 @@ shorts and spacing between new wires and the strips where pins had to be
 reached. The violation report was not written, because the run was
 stopped, so the places were not read. The scripts of the three trials
 were not committed.
+
+7.4 The two leaf nets
+~~~~~~~~~~~~~~~~~~~~~
+
+The two leaf nets that gain the nine new registers are given below on the
+released layout, on the second pass of the rehearsal, and on a trial in
+which the patch placed each new register on its clock peer's spot, so that
+the repair's legalization seated it beside that register (``eco1_patch.py``
+changed in the trial only, the rest as in the rehearsal, 4 threads).
+
+================================  =======  ========  ======================  ======================
+Leaf net (clkbuf_16 driven)       Sinks    Released  Second pass             Registers beside peers
+================================  =======  ========  ======================  ======================
+u_ingress/clk_gated_leaf12658840  9 + 5    106 um    323 um                  135 um
+u_ingress/clk_gated_leaf12688843  9 + 4    151 um    273 um                  181 um
+================================  =======  ========  ======================  ======================
+
+In the trial the largest sink change at ff fell from +24.6 ps to +10.5 ps
+(``u_ingress/write_pointer[2]``), with 3 sinks over 10 ps in func against
+17. At ss the coupling on other nets grew instead: 3,276 sinks over 10 ps
+in func, the worst ``u_col_writer2/header[17]`` at +28.1 ps, because the
+ECO nets took other routes past the clock lines. The trial was not
+adopted, and it was not signed off.

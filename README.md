@@ -129,11 +129,12 @@ allows, so the config_regs and config_reads tests share one run
 | `make cts route finish` | clock tree, routing, fill and GDS |
 | `make eco` | repair of slew, load and hold on sign-off's extraction of the routed database, routing of the changed nets with every other clock net held, its own checks (opens, every clock sink's arrival within 10 ps at ss and ff), then fill and GDS again; a layout with nothing to repair passes through (runs/eco_stage.rst) |
 | `make eco1-tree eco1-function` | the patched copy of release 1.3 and its function checks |
-| `make eco1 ECO1_FLOW=FOLDER` | release 1.3 built on a routed database and its own sign-off (`signoff/teak_ct_eco1.toml`), see runs/eco1_stage.rst |
+| `make eco1 ECO1_FLOW=FOLDER` | release 1.3 built on a routed database in two passes, the slew rise of the second pass (`eco1-slew-rise`), and its sign-off (`signoff/teak_ct_eco1.toml`) with the clock-effect check (`eco1-clock-effect`), `check-scan` and `check-clocks`, see runs/eco1_stage.rst |
+| `make eco1-views handoff-tables-eco1` | the hand-off views of release 1.3 and its bf_clk latency table in the integration notes |
 | `make check-x check-gating check-util check-scan check-idle-power check-crossings check-clocks` | the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC |
 | `make handoff-tables` | the generated tables of the integration notes |
-| `make signoff RUN=NAME` | every result from a clean checkout to GDS, the ECO stage (or the routed result restored if the stage fails, and then the target fails), the views, the whole sign-off, the own checks and the tables, which name the run and commit |
+| `make signoff RUN=NAME` | every result from a clean checkout to GDS, the ECO stage (or the routed result restored if the stage fails, and then the target fails), the views, the whole sign-off, the own checks and the tables, which name the run and commit, then release 1.3 on the same database (`make eco1`), its views and its table |
 
 ## Known weaknesses
 
