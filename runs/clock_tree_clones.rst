@@ -156,3 +156,61 @@ shift simulation and power with 2,297 more clock gates (review row C3 of
 the design review, section 8, puts the idle cost at about 2.3 mW), and any
 other placement. The review rows C1 to C7 were not worked through against
 this run beyond the figures above.
+
+6. Lines through the bank gaps
+------------------------------
+
+The clone tree now lays its line repeaters along the way through the bank
+gaps that the flow's tree uses for its relays (``bank_across``,
+``way_between`` and ``reach_of``, taken over from ``flow/clock_tree.tcl``).
+Each repeater is aimed one step back along the line and placed at the legal
+spot nearest the aim. The span is measured again from that spot, gap detour
+included, and the aim is brought back toward the loads in 25 um steps until
+the span fits, with more repeaters while the span from the root cluster is
+over 1,000 um. The two lines that crossed a bank each drove hubs on both
+sides of a south SRAM row (``clk_half_line3`` from the south channel to a
+hub north of u_col_bank1, ``clk_half_line10`` from the centre band to a hub
+south of u_col_bank2), which no repeater spot can reach without crossing,
+so a line's hubs are now grouped by floorplan band first. The tree has 70
+lines with 147 repeaters against 68 with 138.
+
+Both scripts were run on rx64-r12's placement to global route and its hold
+steps, 4 threads each (``flow/clones/run.sh``), and measured as in section
+5. The earlier script reproduced section 5's figures exactly.
+
+=================================================  =====================  =====================
+Figure at global route                             Earlier lines          Lines through gaps
+=================================================  =====================  =====================
+insertion at ss / tt / ff (ns)                     4.161 / 2.415 / 1.660  4.114 / 2.385 / 1.642
+clk_root skew at ss / tt / ff (ns)                 0.319 / 0.275 / 0.218  0.354 / 0.289 / 0.233
+clk_half skew at ss / tt / ff (ns)                 0.294 / 0.243 / 0.195  0.346 / 0.246 / 0.190
+clk_quarter skew at ss / tt / ff (ns)              0.135 / 0.084 / 0.065  0.149 / 0.104 / 0.080
+scan_clk skew in shift at ss / tt / ff (ns)        0.319 / 0.275 / 0.218  0.401 / 0.289 / 0.233
+worst crossing arrival difference, ss (ns)         0.200                  0.315
+clock pins over 0.5 ns at ss / tt / ff             0 / 0 / 0              0 / 0 / 0
+overflow                                           0                      0
+hold cells (tree, global route, hold steps)        1,095                  1,092
+clock net check faults, tree / 4_cts / 5_1_grt     2 / 3 / 4              0 / 0 / 0
+=================================================  =====================  =====================
+
+The per-stage clock net check now passes at the tree step, after CTS and
+after global route. The worst line routes 1,049 um against 792 um of
+half-perimeter (1.32 times), against 1.76 times before. Skew and the
+crossing difference rose but stay within 0.6 ns. The spread at ss after
+the balance step was no wider (3.868 to 4.153 ns against 3.925 to
+4.221 ns), so the rise comes from the finish, global route or hold steps,
+which was not traced.
+
+The delay net of 4 um that routed 21 um
+(``u_col_rx1/gen_entry[45].u_gate/balance_delay9929765``) abuts the clone
+it drives, whose CLK pin lies on a gcell corner. The global router put the
+two pins in neighbouring gcells of one row and joined them by a U-turn one
+row down on met2 (20.7 um of guide against the check's 19.8 um). The cells
+cannot be closer, so the placement is not at fault, and any net shorter
+than a gcell can meet this. The net does not exist in the new run, whose
+shortest nets stay 1.3 to 2.1 um inside the allowance, so the allowance in
+``flow/clock_nets.tcl`` was left as it is and still needs a written floor
+for such nets. ``flow/clones/summary.py`` stopped on the port rows of the
+current clock report, so the port-register offsets were not taken. Not
+run: detailed routing, sign-off extraction and checks, equivalence, scan
+and power of the tree.

@@ -368,30 +368,78 @@ proc point_at {path goal} {
     return [lindex $path end]
 }
 
+# The way from a point to another, through the nearest bank gap where a
+# bank lies across both L-shaped paths.
+proc bank_across {x0 y0 x1 y1} {
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {max($x0, $x1) > $bx0 + 2.0 && min($x0, $x1) < $bx1 - 2.0 \
+                && max($y0, $y1) > $by0 + 2.0 && min($y0, $y1) < $by1 - 2.0} { return 1 }
+    }
+    return 0
+}
+
+proc way_between {x0 y0 x1 y1} {
+    if {![bank_across $x0 $y0 $x1 $y0] && ![bank_across $x1 $y0 $x1 $y1]} {
+        return [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+    }
+    if {![bank_across $x0 $y0 $x0 $y1] && ![bank_across $x0 $y1 $x1 $y1]} {
+        return [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]
+    }
+    set gap [lindex [lsort -real -command [list apply {{x0 x1 a b} {
+        expr {abs($a - $x0) + abs($a - $x1) < abs($b - $x0) + abs($b - $x1) ? -1 : 1}
+    }} $x0 $x1] $::gaps] 0]
+    return [list [list $x0 $y0] [list $gap $y0] [list $gap $y1] [list $x1 $y1]]
+}
+
+# The wire a driver at the spot needs to reach its loads: their span, plus
+# the detour of the way through a bank gap.
+proc reach_of {items x y} {
+    lassign [centre_of $items] cx cy
+    set way [way_between $x $y $cx $cy]
+    expr {[span_of [concat $items [list [list {} $x $y]]]] + [path_length $way] - abs($cx - $x) - abs($cy - $y)}
+}
+
 # Lines that run further than far_line carry at most far_count hubs, and
-# their hubs are buf_16, so that the farthest registers lose least.
+# their hubs are buf_16, so that the farthest registers lose least. The
+# hubs of a line share a band, because a repeater on one side of an SRAM
+# row reaches a hub on the other side only across the bank.
 set ::far_line  2200.0
 set ::far_count 4
 
 proc line_groups {hubs lane_y} {
+    set bands [dict create]
+    foreach hub $hubs {
+        dict lappend bands [band_of [lindex $hub 2]] $hub
+    }
     set groups {}
-    foreach members [bisect $hubs $::line_count $::line_span] {
-        set path [line_path {*}[centre_of $members] $lane_y]
-        if {[path_length $path] > $::far_line && [llength $members] > $::far_count} {
-            set groups [concat $groups [bisect $members $::far_count $::line_span]]
-        } else {
-            lappend groups $members
+    dict for {band members} $bands {
+        foreach group [bisect $members $::line_count $::line_span] {
+            set path [line_path {*}[centre_of $group] $lane_y]
+            if {[path_length $path] > $::far_line && [llength $group] > $::far_count} {
+                set groups [concat $groups [bisect $group $::far_count $::line_span]]
+            } else {
+                lappend groups $group
+            }
         }
     }
     return $groups
 }
 
 # Returns the input of the line's first buffer. A line is cut into equal
-# segments of at most segment_length um, counting the spread and pins of
-# its hubs as wire. With one repeater at the point of equal load, the
-# first segments of lines of 1.2 to 1.8 mm reached 0.5 to 0.74 ns of slew
-# at ss on global routes, over the 0.5 ns clock limit, because the router
-# takes them on met1 and met2 around the banks.
+# steps of at most segment_length um, counting the spread and pins of its
+# hubs as wire. With one repeater at the point of equal load, the first
+# segments of lines of 1.2 to 1.8 mm reached 0.5 to 0.74 ns of slew at ss
+# on global routes, over the 0.5 ns clock limit, because the router takes
+# them on met1 and met2 around the banks.
+#
+# Each repeater is aimed one step back along the line's path from the
+# last, and placed at the legal spot nearest the aim. A spot off the path
+# (a bank edge) can lengthen the span, so the span is measured again from
+# there with its way through a bank gap, and the aim is brought back
+# toward the loads until it fits. Every line has at least one repeater,
+# and more are added while the span from the root cluster is over
+# segment_length.
 set ::segment_length 1000.0
 
 proc lay_line {hubs name lane_y} {
@@ -403,22 +451,39 @@ proc lay_line {hubs name lane_y} {
             [[lindex $hub 0] getInst] swapMaster [[ord::get_db] findMaster $::line_cell]
         }
     }
-    set local [expr {[span_of $hubs] + [llength $hubs] * $::hub_pin_cap / $::line_cap_per_um}]
-    set count [expr {max(2, int(ceil(($length + $local) / $::segment_length)))}]
-    set step [expr {($length + $local) / $count}]
+    set pins [expr {[llength $hubs] * $::hub_pin_cap / $::line_cap_per_um}]
+    set total [expr {$length + [span_of $hubs] + $pins}]
+    set step [expr {$total / max(2, int(ceil($total / $::segment_length)))}]
+
+    # Repeater spots, from the hubs back to the root cluster
     set loads $hubs
     set spots {}
-    for {set index $count} {$index > 1} {incr index -1} {
-        set spot [expr {min($length, ($index - 1) * $step)}]
-        set repeater [drive_group $loads $::line_cell ${name}_$index [point_at $path $spot]]
+    set walked $length
+    while {![llength $spots] || [reach_of $loads $::start_x $lane_y] + $pins > $::segment_length} {
+        set aim [expr {max(0.0, $walked - max(0.0, $step - [span_of $loads] - $pins))}]
+        while {1} {
+            lassign [legal_spot {*}[point_at $path $aim]] px py
+            if {$aim >= $walked || [reach_of $loads $px $py] + $pins <= $::segment_length} break
+            set aim [expr {min($walked, $aim + 25.0)}]
+        }
+        lappend spots [list $aim $px $py]
+        set loads [list [list {} $px $py]]
+        set pins 0.0
+        set walked $aim
+    }
+
+    set loads $hubs
+    set index [expr {[llength $spots] + 1}]
+    foreach spot $spots {
+        set repeater [drive_group $loads $::line_cell ${name}_$index [lrange $spot 1 2]]
         trunk_net [[lindex $repeater 0] getInst]
         set loads [list $repeater]
-        lappend spots [format %.0f $spot]
+        incr index -1
     }
     set driver [drive_group $loads $::start_cell ${name}_1 [list $::start_x $lane_y]]
     trunk_net [[lindex $driver 0] getInst]
     puts [format "Line %s: %d hubs, %.0f um to the hubs, repeaters at %s um" $name [llength $hubs] $length \
-        [join [lreverse $spots] ", "]]
+        [join [lreverse [lmap spot $spots { format %.0f [lindex $spot 0] }]] ", "]]
     return $driver
 }
 
