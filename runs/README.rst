@@ -284,6 +284,32 @@ taps and fill, and cells are cells without taps and fill.
      - 0
      - 633,005
      - 25,079 without buffers and ties (sign-off size)
+   * - e13
+     - rx64-r121 database, the two passes of make eco1 as at 3adf6e2, which
+       7fb80b0 keeps (release 1.3 rehearsal), then the trials of
+       eco1_stage.rst section 7
+     - second pass routed and signed off (30 checks pass, record has no row);
+       touch-up signed off (electrical fails, 13 pins)
+     - +0.030 (sign-off, ss)
+     - 0.00
+     - +0.005 at ff (sign-off)
+     - 0
+     - 0
+     - 641,075
+     - 25,612 without buffers and ties (sign-off size)
+   * - rx64-r13
+     - clean clone of 7fb80b0 (make signoff), release 1.2.1 rebuilt and
+       release 1.3 built on it
+     - release 1.2.1: 6_final equal to rx64-r121's, SIGNOFF PASS (29 checks);
+       release 1.3: both passes equal to e13's, sign-off 29 checks pass and
+       record fails (no row), then record run SIGNOFF PASS (29 checks)
+     - +0.030 (sign-off of teak_ct_eco1, ss)
+     - 0.00
+     - +0.005 at ff (sign-off of teak_ct_eco1)
+     - 0
+     - 0
+     - 641,075
+     - 25,612 without buffers and ties (sign-off size)
 
 2. Records
 ==========
@@ -318,7 +344,8 @@ The runs that decided something are described in their own records:
 - rx64_r12_signoff.rst: the release 1.2 run, its stages, whole sign-off and
   own checks; rx64_r12_paths.rst holds its worst setup and hold paths.
 - eco1_stage.rst: the functional ECO of release 1.3 on a routed database,
-  and on the rx64-r12 database (section 6).
+  on the rx64-r12 database (section 6), and on the release 1.2.1 database
+  in run rx64-r13 with its trials (section 7).
 - rx64_r121_signoff.rst: the release 1.2.1 run, its two earlier attempts,
   whole sign-off and own checks; rx64_r121_paths.rst holds its worst setup
   and hold paths.

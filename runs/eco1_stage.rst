@@ -384,8 +384,8 @@ and the sign-off of the second pass with the clock-effect check,
 release 1.3 latency table of the integration notes follow.
 
 The stage was rehearsed on the rx64-r121 database (``build/e13``, 8
-threads, the scripts of 7fb80b0 up to the second pass), and the figures of
-sections 7.1 to 7.3 come from that rehearsal.
+threads, the two passes as at 3adf6e2, which 7fb80b0 keeps), and the
+figures of sections 7.1 to 7.4 come from that rehearsal and its trials.
 
 7.1 Slew rise of the second pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -547,3 +547,97 @@ In the trial the largest sink change at ff fell from +24.6 ps to +10.5 ps
 in func, the worst ``u_col_writer2/header[17]`` at +28.1 ps, because the
 ECO nets took other routes past the clock lines. The trial was not
 adopted, and it was not signed off.
+
+7.5 Release 1.3 in run rx64-r13
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run rx64-r13 is one ``make signoff RUN=rx64-r13`` in a clean clone of
+7fb80b0, 8 threads. It rebuilt release 1.2.1 with a ``6_final.odb`` equal
+byte for byte to rx64-r121's, whose ECO stage again repaired one hold
+endpoint and passed its clock check, and its sign-off gave SIGNOFF PASS
+with 29 checks. ``make check-clocks`` again missed only insertion at ss.
+``make eco1`` then built release 1.3 on that database, and both passes gave
+databases equal byte for byte to the rehearsal's, so the figures of
+sections 7.1 to 7.4 hold for rx64-r13 as well. The tool's own lines are
+given below.
+
+::
+
+    eco1_match: 52 register inputs changed, 9 registers added, 628 gates copied, 79 nets reused by proof,
+                55 through an inverter, 10 changed nets corrected on their released net
+    eco1_patch: 628 gates and 9 registers added, 52 register inputs rewired, 0 dead cells swept
+    eco1_patch: 2 clock nets gain sinks and are routed again: u_ingress/clk_gated_leaf12658840 u_ingress/clk_gated_leaf12688843
+    ECO1 slow before: slew 429, load 22, setup -12.419 ns, hold 0.312 ns
+    ECO1 slow after: slew 0, load 0, setup 0.006 ns, hold 0.312 ns
+    ECO cells changed: 958, nets to route: 1269
+    ECO clock wires: clock nets 4256: 4256 unchanged, 0 re-encoded, 0 patched, 0 rerouted
+    eco1_match: check of .../layout.json: 1319 inputs proved, 0 differ, 0 registers missing
+    SIGNOFF FAIL teak_ct_eco1 (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+The sign-off of the second pass is summarized below against release
+1.2.1, each from its own sign-off in rx64-r13.
+
+==================================  ======================  ======================
+Figure                              Release 1.2.1           Release 1.3
+==================================  ======================  ======================
+setup at ss, func (ns)              +0.898                  +0.030
+hold at ff / tt (ns)                +0.006 / +0.012         +0.005 / +0.012
+slew pins over 0.75 ns              0                       0
+cells (sign-off size)               25,079                  25,612
+standard-cell area (um2)            633,005                 641,075
+utilization, final                  51.57%                  51.71%
+power, workload at tt (mW)          96.64                   96.74
+wire length (m)                     3.27                    3.33
+IR drop                             0.03%                   0.03%
+frozen                              not applicable          7 of 7
+cells added / resized / moved       none                    918 / 54 / 35
+nets routed again                   none                    1,916
+==================================  ======================  ======================
+
+The new worst setup path runs from
+``u_credit_deadline/g_deadline[1].target_half_last`` to
+``u_credit_deadline/col_silent[1]``, inside the new logic. The record check
+failed because runs/signoff.csv had no row for teak_ct_eco1; the record
+and release runs follow in section 7.6. ``make check-scan`` passed with
+11,616 of 11,616 flops on the chains, the nine new registers included.
+``make check-clocks`` on the result missed only insertion at ss (5.570 ns
+clk_root, 5.397 ns clk_half, 5.360 ns clk_quarter), 3 ps later than
+release 1.2.1 and within the 10 ps that the release allows; skew (0.565 ns
+at ss), crossing arrivals (0.344 ns) and clock-path slew (worst 0.421 ns,
+0 pins over 0.5 ns) pass at every corner and in both modes. The
+clock-effect check failed as in section 7.2.
+
+7.6 Views, notes and record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1-views`` wrote the 18 hand-off views of release 1.3 from the
+second pass's database in rx64-r13 (GDS, LEF, Liberty and SPEF at three
+corners, both netlists, and the SDC as written and resolved), each Liberty
+in a session of its own corner. The LEF's size and pins equal release
+1.2.1's, and its obstructions differ in pwell and met2 shapes (439,529 and
+4,158 rectangles against 439,355 and 3,952). ``make handoff-tables-eco1``
+placed the ``bf_clk`` latency of release 1.3 in the integration notes,
+section 4.5: 4.979 to 5.504 ns at ss, 3 ps later than release 1.2.1 at
+every corner. That section also gives the register change, the new ID and
+what the chip team must change.
+
+After the run, ``signoff run signoff/teak_ct_eco1.toml --record`` in its
+clone at 7fb80b0 gave SIGNOFF PASS with 29 checks and wrote the 21 figures
+of teak_ct_eco1 to runs/signoff.csv.
+
+7.7 Failed or not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clock-effect check fails (section 7.2), and it stays in
+  ``signoff/pending`` as ``eco1_clock_effect``.
+* Hold at tt was not repaired in a session of its own, because the flow
+  defines only the slow and fast corners. Sign-off's tt hold is +0.012 ns.
+* ``make check-gating``, ``check-idle-power``, ``check-crossings``,
+  ``check-util`` and ``check-x`` were not run on release 1.3; ``make
+  eco1-signoff`` runs ``check-scan`` and ``check-clocks`` only.
+* The mutants of the draw ``--seed 2`` and the protocol models were not
+  run on the patched copy.
+* Why ``repair_design`` left ``row_deadline[4]`` at 0.731 ns in the repair
+  view of the rx64-r12 trial was not traced (section 7.1).
+* Review row E1 stays open with its measured waits (889, 828 and 1,319
+  cycles), and row E10 is not run.

@@ -20,3 +20,24 @@ teak_ct,setup_slack_ns,0.897952
 teak_ct,synth_cells,26649
 teak_ct,timed_endpoints,49075
 teak_ct,wire_length_um,3.26567e+06
+teak_ct_eco1,bench_credit_return_cycles,5
+teak_ct_eco1,bench_cycles,16181
+teak_ct_eco1,bench_idle_end_ns,212578
+teak_ct_eco1,bench_idle_start_ns,192444
+teak_ct_eco1,bench_in_words_per_cycle,1
+teak_ct_eco1,bench_out_words_per_cycle,1
+teak_ct_eco1,bench_workload_end_ns,166149
+teak_ct_eco1,bench_workload_start_ns,50189.2
+teak_ct_eco1,cell_area_um2,641075
+teak_ct_eco1,core_area_um2,5.75279e+06
+teak_ct_eco1,die_area_um2,5.85675e+06
+teak_ct_eco1,excepted_endpoints,8
+teak_ct_eco1,exceptions,10
+teak_ct_eco1,hold_slack_ns,0.005474
+teak_ct_eco1,max_delays_ns,6.667
+teak_ct_eco1,period_ns,13.333
+teak_ct_eco1,power_mw,96.7353
+teak_ct_eco1,setup_slack_ns,0.029777
+teak_ct_eco1,synth_cells,27206
+teak_ct_eco1,timed_endpoints,49111
+teak_ct_eco1,wire_length_um,3.33093e+06

@@ -53,59 +53,72 @@ change was reviewed first, review rows I1 to I9).
 Release 1.3 marks a silent column source down after two frames closed at
 COL_DEADLINE (plan section 5.4, LINK_SILENT at 0x0E, ID 0x5443_0103). It is
 a patch in eco/ that `make eco1-tree` applies to a copy of the frozen tree,
-so that `make signoff` still builds release 1.2.1. On the patched copy the
-bench passes 12 of 12 runs, coverage 641 of 641 lines and 292 of 292
+so that `make signoff` still builds release 1.2.1 first. On the patched copy
+the bench passes 12 of 12 runs, coverage 641 of 641 lines and 292 of 292
 branches, and mutants 28 of 30 and 19 of 20 in both draws (`make
-eco1-function`, in CI). `make eco1` builds the change on a routed database
-(runs/eco1_stage.rst, section 6). On the rx64-r12 database it copied 628
-gates, repaired on sign-off's extraction in a second pass, and passed 29
-sign-off checks, setup, frozen, DRC and LVS among them. Electrical (7 slew
-pins on copied cells, 0.796 ns against 0.75 ns) and record (no row yet)
-failed. It has not been built on the release 1.2.1 database, so release 1.3
-is not signed off. What the chip team must change is in the integration
-notes, section 4.4.
+eco1-function`, in CI). `make eco1` builds the change on the routed database
+of release 1.2.1 in two passes, and `make signoff` runs it on the same run's
+database (runs/eco1_stage.rst, section 7). Run rx64-r13, one `make signoff
+RUN=rx64-r13` in a clean clone of 7fb80b0, rebuilt release 1.2.1 with a
+routed database equal byte for byte to rx64-r121's and SIGNOFF PASS with 29
+checks, then built release 1.3 on it: 628 gates and 9 registers copied in,
+918 cells added, 54 resized and 35 moved, 1,916 nets routed again. Its
+sign-off in the run passed 29 checks and failed only record, since
+runs/signoff.csv had no row for it yet; the record run (`signoff run
+signoff/teak_ct_eco1.toml --record` in the run's clone at 7fb80b0) gave
+SIGNOFF PASS with 29 checks, setup +0.030 ns at ss and hold +0.005 ns at ff.
+The ECO's own clock-effect check fails: new ECO wires beside clock lines
+move 1,663 clock sinks by more than 10 ps at ss (worst +57.6 ps, on a leaf
+net that gains new registers), though skew, crossings, clock-path slew and
+insertion stay within their targets, and insertion within 3 ps of release
+1.2.1. This stays in `signoff/pending` as `eco1_clock_effect`, with three
+ways of keeping the wires apart that did not route. What the chip team must
+change is in the integration notes, section 4.5.
 
-The layout figures come from run rx64-r121. The bench, coverage and mutant
-figures come from the same RTL.
+The layout figures of release 1.2.1 come from run rx64-r121, and those of
+release 1.3 from run rx64-r13. The bench, coverage and mutant figures come
+from the RTL of each release.
 
 ## Targets and results
 
 The table below holds the specification's targets against the measured figures,
 with the run that gave each figure. The sign-off figures of rx64-r121 come
-from its run at commit 40d127a.
+from its run at commit 40d127a. Release 1.3 was built and signed off by run
+rx64-r13, which rebuilt release 1.2.1 first, and its column names the check
+behind each figure.
 
-| target (specification) | limit | measured | run |
-|---|---|---|---|
-| ingress words per clk_root cycle | at least 1.0 | 1.0000 | bench "workload", `make function` |
-| output words per clk_quarter cycle | at least 1.0 | 1.0000 | bench "workload" |
-| credit return, flit in to credit out | at most 12 cycles | 5 cycles | bench "workload" |
-| bench runs passing | 12 of 12 | 12 of 12 | `make function` |
-| line and branch coverage | 90% | passes | `make function` (coverage) |
-| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive, see below) | `make function` checks (mutants) |
-| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 11, 24 and 102 survive, see below) | mutants run with `--seed 2` |
-| protocol models | pass | 6 of 6 configurations as expected | `make model` |
-| setup slack, routed, extracted, both modes | at least 0 | +0.898 ns (func, ss) | sign-off of rx64-r121 (40d127a) |
-| hold slack, routed, every mode and corner | at least 0 | +0.006 ns (ff); bf_clk output in shift passes | sign-off of rx64-r121 (40d127a) |
-| standard cells, final | 35,000 planned, corrected to 30,000 | 25,079 cells without buffers and ties (sign-off size), 633,005 um2 | sign-off of rx64-r121 (40d127a) |
-| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2 | sign-off goals of rx64-r121 (40d127a) |
-| die area | at most 5,861,000 um2 | 5,856,753 um2 | sign-off goals of rx64-r121 (40d127a) |
-| utilization at the start | 46% | 46.05% (50.08% placed, 51.57% final) | `make check-util` on rx64-r121 (40d127a) |
-| aspect ratio | 1:1 to 1.5:1 | 1.496 | `make check-floorplan` |
-| flops behind clock gates | at least 90% | 99.7% | `make check-gating` on rx64-r121 (40d127a) |
-| idle standard-cell power against full load | at most 15% | 3.0% (estimate: RTL activity, sign-off's tt extraction) | `make check-idle-power` on rx64-r121 (40d127a) |
-| crossings unconstrained | 0 | 0; no same-clock hold miss | `make check-crossings` on rx64-r121 (40d127a) |
-| scan chains | 8, every flop | 8 chains, 11,607 of 11,607 scan flops (12 spare flops off the chains) | `make check-scan` on rx64-r121 (40d127a) |
-| no control output unknown after reset | 0 | 0 | `make check-x` on rx64-r121 (40d127a) |
-| clock insertion from the clk_root pin | at most 3.5 ns | 5.567 ns at ss (miss; 5.84 on rx64-r12), 3.11 at tt, 2.00 at ff | `make check-clocks` on rx64-r121 (40d127a) |
-| skew in each domain | at most 0.6 ns | 0.564 ns at ss for clk_root and scan_clk, 0.360 ns for clk_half; tt and ff pass | `make check-clocks` on rx64-r121 (40d127a) |
-| arrivals at crossing registers | within 0.6 ns | 0.343 ns at ss (clk_root to clk_half) | `make check-clocks` on rx64-r121 (40d127a) |
-| clock-path slew | at most 0.5 ns | 0 pins over, worst 0.418 ns at ss | `make check-clocks` on rx64-r121 (40d127a) |
-| global route overflow | 0 | 0 | rx64-r121, global route |
-| slew, load and fanout | Liberty and SDC limits | pass at every corner | sign-off of rx64-r121 (40d127a) |
-| static IR drop | at most 2% | 0.03% (0.55 mV; supplies fed at the met5 pins) | sign-off of rx64-r121 (40d127a) |
-| DRC, LVS | clean | clean | sign-off of rx64-r121 (40d127a) |
-| antennas | clean | clean | sign-off of rx64-r121 (40d127a) |
-| well taps | every cell | every cell | sign-off of rx64-r121 (40d127a) |
+| target (specification) | limit | release 1.2.1 | run | release 1.3 (figure, run and commit) |
+|---|---|---|---|---|
+| ingress words per clk_root cycle | at least 1.0 | 1.0000 | bench "workload", `make function` | 1.0000, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| output words per clk_quarter cycle | at least 1.0 | 1.0000 | bench "workload" | 1.0000, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| credit return, flit in to credit out | at most 12 cycles | 5 cycles | bench "workload" | 5 cycles, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| bench runs passing | 12 of 12 | 12 of 12 | `make function` | 12 of 12 on the patched copy, `make eco1-function` (CI) |
+| line and branch coverage | 90% | passes | `make function` (coverage) | 100% lines, 100% branches, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive, see below) | `make function` checks (mutants) | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 11, 24 and 102 survive, see below) | mutants run with `--seed 2` | not run on the patched copy |
+| protocol models | pass | 6 of 6 configurations as expected | `make model` | not run again (no change to the modelled protocols) |
+| setup slack, routed, extracted, both modes | at least 0 | +0.898 ns (func, ss) | sign-off of rx64-r121 (40d127a) | +0.030 ns (func, ss), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| hold slack, routed, every mode and corner | at least 0 | +0.006 ns (ff); bf_clk output in shift passes | sign-off of rx64-r121 (40d127a) | +0.005 ns (ff), +0.012 ns (tt), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| standard cells, final | 35,000 planned, corrected to 30,000 | 25,079 cells without buffers and ties (sign-off size), 633,005 um2 | sign-off of rx64-r121 (40d127a) | 25,612 cells without buffers and ties (sign-off size), 641,075 um2, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2 | sign-off goals of rx64-r121 (40d127a) | 2,276,308 um2, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| die area | at most 5,861,000 um2 | 5,856,753 um2 | sign-off goals of rx64-r121 (40d127a) | 5,856,753 um2, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| utilization at the start | 46% | 46.05% (50.08% placed, 51.57% final) | `make check-util` on rx64-r121 (40d127a) | 46.05% at the start (floorplan unchanged), 51.71% final, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| aspect ratio | 1:1 to 1.5:1 | 1.496 | `make check-floorplan` | 1.496 (outline unchanged, frozen check) |
+| flops behind clock gates | at least 90% | 99.7% | `make check-gating` on rx64-r121 (40d127a) | not run on release 1.3 |
+| idle standard-cell power against full load | at most 15% | 3.0% (estimate: RTL activity, sign-off's tt extraction) | `make check-idle-power` on rx64-r121 (40d127a) | not run on release 1.3 |
+| crossings unconstrained | 0 | 0; no same-clock hold miss | `make check-crossings` on rx64-r121 (40d127a) | sign-off crossings pass; `make check-crossings` not run on release 1.3 |
+| scan chains | 8, every flop | 8 chains, 11,607 of 11,607 scan flops (12 spare flops off the chains) | `make check-scan` on rx64-r121 (40d127a) | 8 chains, 11,616 of 11,616 scan flops (the 9 new registers on the chains), `make eco1` checks, rx64-r13 (7fb80b0) |
+| no control output unknown after reset | 0 | 0 | `make check-x` on rx64-r121 (40d127a) | not run on release 1.3 |
+| clock insertion from the clk_root pin | at most 3.5 ns | 5.567 ns at ss (miss; 5.84 on rx64-r12), 3.11 at tt, 2.00 at ff | `make check-clocks` on rx64-r121 (40d127a) | 5.570 ns at ss (miss, 3 ps later than release 1.2.1), 3.11 at tt, 2.00 at ff, `make eco1` checks, rx64-r13 (7fb80b0) |
+| skew in each domain | at most 0.6 ns | 0.564 ns at ss for clk_root and scan_clk, 0.360 ns for clk_half; tt and ff pass | `make check-clocks` on rx64-r121 (40d127a) | 0.565 ns at ss for clk_root and scan_clk, 0.357 ns for clk_half, `make eco1` checks, rx64-r13 (7fb80b0) |
+| arrivals at crossing registers | within 0.6 ns | 0.343 ns at ss (clk_root to clk_half) | `make check-clocks` on rx64-r121 (40d127a) | 0.344 ns at ss (clk_root to clk_half), `make eco1` checks, rx64-r13 (7fb80b0) |
+| clock-path slew | at most 0.5 ns | 0 pins over, worst 0.418 ns at ss | `make check-clocks` on rx64-r121 (40d127a) | 0 pins over, worst 0.421 ns at ss, `make eco1` checks, rx64-r13 (7fb80b0) |
+| global route overflow | 0 | 0 | rx64-r121, global route | 0 in both passes, rx64-r13 `make eco1` |
+| slew, load and fanout | Liberty and SDC limits | pass at every corner | sign-off of rx64-r121 (40d127a) | pass at every corner, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| static IR drop | at most 2% | 0.03% (0.55 mV; supplies fed at the met5 pins) | sign-off of rx64-r121 (40d127a) | 0.03% (0.55 mV), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| DRC, LVS | clean | clean | sign-off of rx64-r121 (40d127a) | clean, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| antennas | clean | clean | sign-off of rx64-r121 (40d127a) | clean, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| well taps | every cell | every cell | sign-off of rx64-r121 (40d127a) | every cell, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
 
 ## Tests
 
@@ -187,9 +200,18 @@ the review table (section 6) keeps them all with their cases.
   has no free row to take a repeater (rx64-r12 placement, `FLW-0961` and
   `FLW-0962`). Antenna and slew pass there.
 * The ECO stage's router leaves clock wires as they were, but new wires
-  beside them move clock arrivals by up to 15.8 ps at ss through coupling,
-  against the stage's own 10 ps limit (rx64-r11 trial), so any ECO that
-  routes fails that check.
+  beside them move clock arrivals through coupling, against the stage's own
+  10 ps limit: up to 15.8 ps at ss on the rx64-r11 trial, and in release 1.3
+  whole subtrees below clock lines by 10 to 18 ps (1,663 sinks over 10 ps
+  at ss). Wider held clock wires, a spacing rule on the ECO nets and
+  keep-out strips beside the clock wires did not route
+  (runs/eco1_stage.rst, section 7.3).
+* The patch gives a new register the clock net of the nearest register on
+  its clock gate, wherever its logic lies, so the two leaf nets of release
+  1.3 grew by 217 um and 122 um and their sinks arrive up to 57.6 ps later
+  at ss. Placing the registers beside those peers cut the growth to 29 um
+  and 30 um in a trial but was not adopted (runs/eco1_stage.rst, section
+  7.4).
 * The clock tree's latest sinks rose by about 0.37 ns at ss from the balance
   at CTS to sign-off's extraction on rx64-r12, and the insertion at ss went
   from 5.59 to 5.84 ns. Two relay-to-tap nets of u_packer route around
