@@ -302,7 +302,8 @@ taps and fill, and cells are cells without taps and fill.
        release 1.3 built on it
      - release 1.2.1: 6_final equal to rx64-r121's, SIGNOFF PASS (29 checks);
        release 1.3: both passes equal to e13's, sign-off 29 checks pass and
-       record fails (no row), then record run SIGNOFF PASS (29 checks)
+       record fails (no row), then record run SIGNOFF PASS (29 checks) and
+       release run SIGNOFF PASS (30 checks)
      - +0.030 (sign-off of teak_ct_eco1, ss)
      - 0.00
      - +0.005 at ff (sign-off of teak_ct_eco1)
@@ -350,6 +351,9 @@ The runs that decided something are described in their own records:
   whole sign-off and own checks; rx64_r121_paths.rst holds its worst setup
   and hold paths.
 
-signoff.csv holds the main figures of the sign-off of rx64-r121, as
-written by ``signoff run signoff/teak_ct.toml --record`` in the clone of
-that run; the sign-off's record check holds later runs to them.
+signoff.csv holds the main figures of the sign-off of rx64-r121 (rows
+teak_ct), as written by ``signoff run signoff/teak_ct.toml --record`` in
+the clone of that run, and those of release 1.3 from rx64-r13 (rows
+teak_ct_eco1), written by ``signoff run signoff/teak_ct_eco1.toml
+--record`` in its clone; the sign-off's record check holds later runs to
+them.

@@ -452,8 +452,9 @@ The clock figures moved by a few picoseconds: insertion at ss 5.567 to
 5.570 ns for clk_root, 5.393 to 5.397 ns for clk_half and 5.350 to
 5.360 ns for clk_quarter; skew 0.564 to 0.565 ns (clk_root), 0.280 to
 0.284 ns (clk_quarter); the worst clock-pin slew 0.418 to 0.421 ns. Each
-of these fails the check, which allows 1 ps, though each stays within its
-target, and insertion stays within 10 ps of release 1.2.1.
+of these fails the check, which allows 1 ps. Skew and slew stay within
+their targets, and insertion, over its target as in release 1.2.1, stays
+within the 10 ps that the release allows.
 
 The sinks that moved fall into two groups.
 
@@ -623,7 +624,10 @@ what the chip team must change.
 
 After the run, ``signoff run signoff/teak_ct_eco1.toml --record`` in its
 clone at 7fb80b0 gave SIGNOFF PASS with 29 checks and wrote the 21 figures
-of teak_ct_eco1 to runs/signoff.csv.
+of teak_ct_eco1 to runs/signoff.csv, which 03b4b66 committed. The release
+run, ``signoff run signoff/teak_ct_eco1.toml --release`` in the same clone
+at 03b4b66, gave SIGNOFF PASS with 30 checks, the record check's 23 items
+among them.
 
 7.7 Failed or not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~

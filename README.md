@@ -66,12 +66,15 @@ checks, then built release 1.3 on it: 628 gates and 9 registers copied in,
 sign-off in the run passed 29 checks and failed only record, since
 runs/signoff.csv had no row for it yet; the record run (`signoff run
 signoff/teak_ct_eco1.toml --record` in the run's clone at 7fb80b0) gave
-SIGNOFF PASS with 29 checks, setup +0.030 ns at ss and hold +0.005 ns at ff.
+SIGNOFF PASS with 29 checks, setup +0.030 ns at ss and hold +0.005 ns at ff,
+and the release run (`signoff run signoff/teak_ct_eco1.toml --release` at
+03b4b66) SIGNOFF PASS with 30 checks, record included. Release 1.3 is
+**signed off**.
 The ECO's own clock-effect check fails: new ECO wires beside clock lines
 move 1,663 clock sinks by more than 10 ps at ss (worst +57.6 ps, on a leaf
-net that gains new registers), though skew, crossings, clock-path slew and
-insertion stay within their targets, and insertion within 3 ps of release
-1.2.1. This stays in `signoff/pending` as `eco1_clock_effect`, with three
+net that gains new registers), though skew, crossings and clock-path slew
+stay within their targets, and insertion at ss (5.570 ns, over 3.5 ns as
+before) moves by 3 ps against release 1.2.1. This stays in `signoff/pending` as `eco1_clock_effect`, with three
 ways of keeping the wires apart that did not route. What the chip team must
 change is in the integration notes, section 4.5.
 
