@@ -96,6 +96,13 @@ proc clock_net_faults {block} {
 # The global route is read from the guides, one gcell less on each guide
 # for its end and one more of rounding at each end, and is only judged
 # once a global route exists.
+#
+# A net whose pins lie within one gcell pitch is allowed at least three
+# gcells of guide. Pins of abutting cells can fall in neighbouring gcells
+# of one row, and the router sometimes joins them by a U-turn through the
+# next row, which takes exactly three gcells (a 4 um net with 20.7 um of
+# guide against 19.8 um by the ratio). A longer detour still fails.
+set ::clock_short_guide 3
 proc clock_point_of {term} {
     lassign [$term getAvgXY] found x y
     list $x $y
@@ -134,6 +141,13 @@ proc clock_tree_length {points} {
         set outside [lreplace $outside $best $best]
     }
     return $length
+}
+
+# The longest global route allowed, all lengths in one unit.
+proc clock_route_allowance {reference span gcell {ratio 1.5}} {
+    set allowed [expr {$ratio * $reference + 2 * $gcell}]
+    if {$span <= $gcell} { set allowed [expr {max($allowed, $::clock_short_guide * $gcell)}] }
+    return $allowed
 }
 
 proc clock_route_faults {block {ratio 1.5}} {
@@ -179,9 +193,9 @@ proc clock_route_faults {block {ratio 1.5}} {
         set points [concat [list $driver] $loads]
         set xs [lmap point $points { lindex $point 0 }]
         set ys [lmap point $points { lindex $point 1 }]
-        set reference [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {[llength $loads] > 2} { set reference [clock_tree_length $points] }
+        set reference [expr {[llength $loads] > 2 ? [clock_tree_length $points] : $span}]
         set guides [$net getGuides]
         if {![llength $guides]} {
             lappend unrouted [list $net $reference]
@@ -194,7 +208,7 @@ proc clock_route_faults {block {ratio 1.5}} {
             set length [expr {$length + max([$box dx], [$box dy]) - $gcell}]
         }
         incr measured
-        if {$length > $ratio * $reference + 2 * $gcell} {
+        if {$length > [clock_route_allowance $reference $span $gcell $ratio]} {
             lappend faults [format "%s routes %.0f um against %.0f um" [$net getName] \
                 [expr {$length / double($dbu)}] [expr {$reference / double($dbu)}]]
         }

@@ -1,17 +1,42 @@
 # ----------------------------------------------------------------------
-#  clock_tree.tcl    root lines, taps and leaf clusters
+#  clock_tree.tcl    lines, hubs, leaf gate clones and their enables
 # ----------------------------------------------------------------------
+
+# TEAK_FLOW names the folder of the clock procs, by default this one.
+set ::teak_flow [expr {[info exists ::env(TEAK_FLOW)] ? $::env(TEAK_FLOW) : [file dirname [file normalize [info script]]]}]
 
 source $::env(FLOW_BUILD)/floorplan.tcl
 set ::block [ord::get_db_block]
 set ::dbu   [$::block getDbUnitsPerMicron]
 
 set ::leaf_cell  sky130_fd_sc_hd__clkbuf_16
-set ::tap_cell   sky130_fd_sc_hd__buf_16
-set ::line_step  700.0
+set ::hub_cell   sky130_fd_sc_hd__clkbuf_16
+set ::line_cell  sky130_fd_sc_hd__buf_16
+set ::start_cell sky130_fd_sc_hd__clkbuf_16
 set ::row_height 2.72
 
+# Leaf group limits. A gate clone drives at most 6 registers within 100 um,
+# and a leaf buffer 20 within 150 um, which keeps the clock-pin slew under
+# 150 ps at typical. Clones of 8 to 13 registers reached 0.16 to 0.24 ns
+# at tt on global routes. A hub drives at most 16 leaf drivers within
+# 250 um, and a line at most 8 hubs within 900 um.
+set ::clone_count 6
+set ::clone_span  100.0
+set ::leaf_count  20
+set ::leaf_span   150.0
+set ::hub_count   16
+set ::hub_span    250.0
+set ::line_count  8
+set ::line_span   900.0
+set ::root_count  12
+
+# Wire capacitance of a line per um at the platform's met3 figure, and the
+# input capacitance of a hub, both in fF, to place the line repeater.
+set ::line_cap_per_um 0.215
+set ::hub_pin_cap     7.5
+
 proc microns {value} { expr {$value / double($::dbu)} }
+proc to_dbu {value} { expr {round($value * $::dbu)} }
 
 proc driver_of {net} {
     foreach term [$net getITerms] {
@@ -54,7 +79,7 @@ proc centre_of {items} {
 # ======================================================================
 #  Floorplan bands
 # ======================================================================
-# Groups never straddle an SRAM row, so that no buffer lands on a bank.
+# Groups never straddle an SRAM row, so that no driver lands on a bank.
 # Band 0 is the south channel, 2 the centre band, 4 the north channel,
 # and 1 and 3 hold the SRAM side faces.
 set ::macro_boxes {}
@@ -69,11 +94,7 @@ set ::north_bottom [tcl::mathfunc::max {*}[lmap box $::macro_boxes { lindex $box
 set ::south_top    [tcl::mathfunc::min {*}[lmap box $::macro_boxes { lindex $box 3 }]]
 set ::north_top    [tcl::mathfunc::max {*}[lmap box $::macro_boxes { lindex $box 3 }]]
 set ::gaps {}
-foreach box $floorplan_soft_blockages {
-    lassign $box x0 y0 x1 y1
-    if {[lsearch -real $::gaps [expr {($x0 + $x1) / 2.0}]] < 0} { lappend ::gaps [expr {($x0 + $x1) / 2.0}] }
-}
-foreach box $floorplan_hard_blockages {
+foreach box [concat $floorplan_soft_blockages $floorplan_hard_blockages] {
     lassign $box x0 y0 x1 y1
     if {[lsearch -real $::gaps [expr {($x0 + $x1) / 2.0}]] < 0} { lappend ::gaps [expr {($x0 + $x1) / 2.0}] }
 }
@@ -152,40 +173,73 @@ proc bisect {items max_count max_span} {
            [bisect [lrange $sorted $cut end] $max_count $max_span]
 }
 
-proc group {items max_count max_span {by_band 1}} {
-    if {!$by_band} { return [bisect $items $max_count $max_span] }
+# Bisection leaves small groups at the ends of a spread, and a driver
+# with a light load is early. A group of less than a third of max_count
+# joins its nearest neighbour in the band if the two fit within a third
+# more than the limits.
+proc merge_small {groups max_count max_span} {
+    set done 0
+    while {!$done} {
+        set done 1
+        set order [lsort -integer -indices [lmap members $groups { llength $members }]]
+        foreach index $order {
+            set small [lindex $groups $index]
+            if {[llength $small] * 3 >= $max_count} break
+            lassign [centre_of $small] x y
+            set best -1
+            set nearest 1e9
+            for {set other 0} {$other < [llength $groups]} {incr other} {
+                if {$other == $index} continue
+                set members [lindex $groups $other]
+                set joined [concat $members $small]
+                if {[llength $joined] > 4 * $max_count / 3 || [span_of $joined] > 4.0 * $max_span / 3.0} continue
+                lassign [centre_of $members] ox oy
+                set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set best $other
+                }
+            }
+            if {$best < 0} continue
+            lset groups $best [concat [lindex $groups $best] $small]
+            set groups [lreplace $groups $index $index]
+            set done 0
+            break
+        }
+    }
+    return $groups
+}
+
+proc group {items max_count max_span} {
     set bands [dict create]
     foreach item $items {
         dict lappend bands [band_of [lindex $item 2]] $item
     }
     set groups {}
     dict for {band members} $bands {
-        set groups [concat $groups [bisect $members $max_count $max_span]]
+        set groups [concat $groups [merge_small [bisect $members $max_count $max_span] $max_count $max_span]]
     }
     return $groups
 }
 
-# Inserts one buffer at the centre of a group and returns its input as an
-# item.
-proc drive_group {items cell name {beside {}}} {
-    lassign [legal_spot {*}[centre_of [expr {[llength $beside] ? [list $beside] : $items}]]] x y
+# Inserts one buffer at a point, the centre of its loads unless given, and
+# returns its input as an item.
+proc drive_group {items cell name {at {}}} {
+    lassign [legal_spot {*}[expr {[llength $at] ? $at : [centre_of $items]}]] x y
     set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap item $items { pin_name [lindex $item 0] }] \
         -location [list $x $y] -buffer_name $name -net_name $name]
-    set input [[sta::sta_to_db_inst $buffer] findITerm A]
+    set inst [sta::sta_to_db_inst $buffer]
+    set input [$inst findITerm A]
     return [list $input $x $y]
 }
 
-# One level of a tree: every group of more than min_size items gets a
-# buffer, and the rest pass up unchanged.
-proc buffer_level {items max_count max_span min_size cell prefix {by_band 1}} {
+# Every group gets a driver, even a single load, so that every register
+# sits behind the same number of stages.
+proc drive_level {items max_count max_span cell prefix} {
     set upper {}
-    foreach members [group $items $max_count $max_span $by_band] {
-        if {[llength $members] < $min_size} {
-            set upper [concat $upper $members]
-            continue
-        }
+    foreach members [group $items $max_count $max_span] {
         incr ::buffer_count
-        lappend upper [drive_group $members $cell ${prefix}$::buffer_count]
+        lappend upper [drive_group $members $cell ${prefix}_$::buffer_count]
     }
     return $upper
 }
@@ -193,7 +247,7 @@ proc buffer_level {items max_count max_span min_size cell prefix {by_band 1}} {
 # ======================================================================
 #  Trunk rule
 # ======================================================================
-# Double width and spacing on met3 and met4 for the root lines alone.
+# Double width and spacing on met3 and met4 for the lines and hub nets.
 set widths {}
 set spacings {}
 foreach name {met3 met4} {
@@ -203,6 +257,10 @@ foreach name {met3 met4} {
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 set ::trunk_rule [$::block findNonDefaultRule clock_trunk]
+
+proc trunk_net {inst} {
+    [[$inst findITerm X] getNet] setNonDefaultRule $::trunk_rule
+}
 
 # ======================================================================
 #  Root cluster
@@ -222,29 +280,93 @@ foreach gate {u_test_mux u_gate_free u_gate_root u_gate_half u_gate_quarter u_ga
     }
 }
 
+# The test mux drives the five root gates. A mux2_2 took 0.55 ns at ss
+# with them; the mux2_8 of the same function takes 0.36 ns.
+set test_mux [$::block findInst u_clocks/u_test_mux/u_cell]
+$test_mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+
 # ======================================================================
-#  Leaf gates
+#  Leaf gate clones
 # ======================================================================
-# A leaf gate cannot drive even sixteen registers within the 150 ps clock
-# slew at typical, so its registers are split into clusters of at most
-# sixteen, each behind a buffer at its centre. Wide groups (the packer
-# and scheduler capture, the bank writers) get one or two more levels,
-# and their gates are later hung that many levels higher in the domain
-# tree, because their own trees are that much longer.
-#
-# The spans below hold the driver's own spot as well as its loads. The
-# router takes these nets on met1 and met2, where detours around the
-# banks made 783 um of half-perimeter into 1,701 um of wire. A buf_16
-# stayed under 0.42 ns of slew at ss up to 1,100 um of routed wire, and a
-# sdlclkp_4 under 0.41 ns up to 300 um, so a tap net is held to 500 um
-# and a gate net to 250 um. One buf_16 beside a wide gate driving taps
-# 1.4 mm apart reached 0.88 ns of slew at ss, so the taps of such a gate
-# are split by region, each region behind a buf_16 of its own beside the
-# gate, which costs no stage. A region farther than a tap net reaches gets
-# a relay first: single region taps of 612 to 639 um reached 0.46 to
-# 0.57 ns of slew at ss on global routes.
-set ::gate_span 250.0
-set ::tap_span  500.0
+# Each leaf gate is cloned by region. A clone has the gate's own inputs
+# (clock, enable, test enable), sits at the centre of its registers and
+# drives them itself, so no buffer stands below any gate. The first group
+# keeps the original cell.
+set ::clone_total 0
+proc clone_gate {inst} {
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    set groups [group [lmap term [load_terms $net] { item_of $term }] $::clone_count $::clone_span]
+    set items {}
+    set index 0
+    foreach members $groups {
+        lassign [legal_spot {*}[centre_of $members]] x y
+        if {$index == 0} {
+            set cell $inst
+        } else {
+            set cell [odb::dbInst_create $::block [$inst getMaster] "[$inst getName]_r$index" 0 [$inst getModule]]
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+                [$cell findITerm [[$term getMTerm] getName]] connect [$term getNet]
+            }
+            set clock [odb::dbNet_create $::block "[$net getName]_r$index"]
+            $clock setSigType CLOCK
+            [$cell findITerm GCLK] connect $clock
+            foreach item $members {
+                set term [lindex $item 0]
+                $term disconnect
+                $term connect $clock
+            }
+            incr ::clone_total
+        }
+        $cell setLocation [to_dbu $x] [to_dbu $y]
+        $cell setPlacementStatus PLACED
+        lappend items [list [$cell findITerm CLK] $x $y]
+        incr index
+    }
+    return $items
+}
+
+# ======================================================================
+#  Lines
+# ======================================================================
+# A line runs from the root cluster east along its lane of the mid-line,
+# then north or south to its hubs, through the nearest bank gap if they
+# lie beyond an SRAM row. A clkbuf_16 at the root cluster, which loads
+# the root gate least, drives it through buf_16 repeaters, and the last
+# drives the hubs.
+proc line_path {x y lane_y} {
+    if {[band_of $y] == 2} {
+        return [list [list $::start_x $lane_y] [list $x $lane_y] [list $x $y]]
+    }
+    set gap [lindex [lsort -real -command [list apply {{x a b} {
+        expr {abs($a - $x) < abs($b - $x) ? -1 : 1}
+    }} $x] $::gaps] 0]
+    return [list [list $::start_x $lane_y] [list $gap $lane_y] [list $gap $y] [list $x $y]]
+}
+
+proc path_length {path} {
+    set length 0.0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    return $length
+}
+
+proc point_at {path goal} {
+    set walked 0.0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set part [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$walked + $part >= $goal - 1e-6} {
+            set fraction [expr {$part > 0 ? ($goal - $walked) / $part : 0.0}]
+            return [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+        }
+        set walked [expr {$walked + $part}]
+    }
+    return [lindex $path end]
+}
 
 # The way from a point to another, through the nearest bank gap where a
 # bank lies across both L-shaped paths.
@@ -270,234 +392,163 @@ proc way_between {x0 y0 x1 y1} {
     return [list [list $x0 $y0] [list $gap $y0] [list $gap $y1] [list $x1 $y1]]
 }
 
-proc way_length {way} {
-    set length 0.0
-    foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
-        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-    }
-    return $length
-}
-
-proc point_at {way distance} {
-    set walked 0.0
-    foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
-        lassign $from x0 y0
-        lassign $to x1 y1
-        set part [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        if {$part > 0 && $walked + $part >= $distance} {
-            set fraction [expr {($distance - $walked) / $part}]
-            return [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
-        }
-        set walked [expr {$walked + $part}]
-    }
-    return [lindex $way end]
-}
-
-# The wire a driver at the spot needs to reach the group: its span, plus
+# The wire a driver at the spot needs to reach its loads: their span, plus
 # the detour of the way through a bank gap.
 proc reach_of {items x y} {
     lassign [centre_of $items] cx cy
     set way [way_between $x $y $cx $cy]
-    expr {[span_of [concat $items [list [list {} $x $y]]]] + [way_length $way] - abs($cx - $x) - abs($cy - $y)}
+    expr {[span_of [concat $items [list [list {} $x $y]]]] + [path_length $way] - abs($cx - $x) - abs($cy - $y)}
 }
 
-# A relay is aimed along the way from its group to the gate and placed as
-# far as the tap budget allows. The legal spot can lie well off the aim
-# (a bank edge), so the reach is measured again from there, and the
-# relay is brought back toward the group until it fits.
-proc relay_spot {items spot} {
-    lassign [centre_of $items] x y
-    lassign $spot term gx gy
-    set way [way_between $x $y $gx $gy]
-    set total [way_length $way]
-    set move [expr {min($total, max(0.0, $::tap_span - [span_of $items]))}]
-    while {1} {
-        lassign [legal_spot {*}[point_at $way $move]] px py
-        if {$move <= 0.0 || [reach_of $items $px $py] <= $::tap_span} { return [list {} $px $py] }
-        set move [expr {max(0.0, $move - 25.0)}]
-    }
-}
+# Lines that run further than far_line carry at most far_count hubs, and
+# their hubs are buf_16, so that the farthest registers lose least. The
+# hubs of a line share a band, because a repeater on one side of an SRAM
+# row reaches a hub on the other side only across the bank.
+set ::far_line  2200.0
+set ::far_count 4
 
-proc region_taps {items spot} {
-    set upper {}
-    foreach members [group $items 6 [expr {$::tap_span / 2}]] {
-        lassign $spot term gx gy
-        for {set relay 0} {$relay < 8 && [reach_of $members $gx $gy] > $::tap_span} {incr relay} {
-            incr ::buffer_count
-            set members [list [drive_group $members $::tap_cell leaf$::buffer_count [relay_spot $members $spot]]]
-        }
-        incr ::buffer_count
-        lappend upper [drive_group $members $::tap_cell leaf$::buffer_count $spot]
+proc line_groups {hubs lane_y} {
+    set bands [dict create]
+    foreach hub $hubs {
+        dict lappend bands [band_of [lindex $hub 2]] $hub
     }
-    return $upper
-}
-
-set ::buffer_count 0
-set ::gate_depth [dict create]
-foreach inst [$::block getInsts] {
-    if {![is_gate $inst] || [string match u_clocks/* [$inst getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL" || ![llength [load_terms $net]]} continue
-    set spot [item_of [$inst findITerm GCLK]]
-    set items [lmap term [load_terms $net] { item_of $term }]
-    set items [buffer_level $items 16 250.0 1 $::leaf_cell leaf]
-    set depth 1
-    while {[llength $items] > 3 || [reach_of $items {*}[lrange $spot 1 2]] > $::gate_span} {
-        set reach [reach_of $items {*}[lrange $spot 1 2]]
-        if {$depth == 1 && [llength $items] > 1} {
-            set items [buffer_level $items 6 350.0 2 $::tap_cell leaf]
-        } elseif {[span_of $items] > $::tap_span \
-                && [llength [set grouped [buffer_level $items 6 $::tap_span 2 $::tap_cell leaf]]] < [llength $items]} {
-            set items $grouped
-        } elseif {$reach > $::tap_span} {
-            set items [region_taps $items $spot]
-        } else {
-            set items [list [drive_group $items $::tap_cell leaf[incr ::buffer_count] $spot]]
-        }
-        incr depth
-    }
-    dict set ::gate_depth [$inst getName] $depth
-}
-set deep [llength [lmap {name depth} $::gate_depth { expr {$depth > 1 ? $name : [continue]} }]]
-puts "Leaf gates: [dict size $::gate_depth], $deep with more than one level, $::buffer_count buffers"
-
-# ======================================================================
-#  Root lines
-# ======================================================================
-# A line runs from the root cluster east along its lane of the mid-line,
-# then north or south to its group, through the nearest bank gap if the
-# group lies beyond an SRAM row. A buf_16 repeats it every line_step.
-# With 1,700 um steps, which cost least on placement estimates, one routed
-# stage ran 2,870 um to a leaf gate and reached 2.2 ns of slew at ss.
-proc line_path {x y lane_y} {
-    set band [band_of $y]
-    if {$band == 2} {
-        return [list [list $::start_x $lane_y] [list $x $lane_y] [list $x $y]]
-    }
-    set gap [lindex [lsort -real -command [list apply {{x a b} {
-        expr {abs($a - $x) < abs($b - $x) ? -1 : 1}
-    }} $x] $::gaps] 0]
-    return [list [list $::start_x $lane_y] [list $gap $lane_y] [list $gap $y] [list $x $y]]
-}
-
-proc points_along {path count} {
-    set length 0.0
-    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
-        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-    }
-    set points {}
-    for {set i 0} {$i < $count} {incr i} {
-        set goal [expr {$i * $length / $count}]
-        set walked 0.0
-        foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
-            lassign $from x0 y0
-            lassign $to x1 y1
-            set part [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-            if {$walked + $part >= $goal - 1e-6} {
-                set fraction [expr {$part > 0 ? ($goal - $walked) / $part : 0.0}]
-                lappend points [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
-                break
+    set groups {}
+    dict for {band members} $bands {
+        foreach group [bisect $members $::line_count $::line_span] {
+            set path [line_path {*}[centre_of $group] $lane_y]
+            if {[path_length $path] > $::far_line && [llength $group] > $::far_count} {
+                set groups [concat $groups [bisect $group $::far_count $::line_span]]
+            } else {
+                lappend groups $group
             }
-            set walked [expr {$walked + $part}]
         }
     }
-    return [list $length $points]
+    return $groups
 }
 
-# Lays the repeaters of one line, from the far end back to the root, and
-# returns the input of the first.
-proc lay_line {items name lane_y} {
-    if {[llength $items] > 1} {
-        set items [list [drive_group $items $::tap_cell ${name}_end]]
+# Returns the input of the line's first buffer. A line is cut into equal
+# steps of at most segment_length um, counting the spread and pins of its
+# hubs as wire. With one repeater at the point of equal load, the first
+# segments of lines of 1.2 to 1.8 mm reached 0.5 to 0.74 ns of slew at ss
+# on global routes, over the 0.5 ns clock limit, because the router takes
+# them on met1 and met2 around the banks.
+#
+# Each repeater is aimed one step back along the line's path from the
+# last, and placed at the legal spot nearest the aim. A spot off the path
+# (a bank edge) can lengthen the span, so the span is measured again from
+# there with its way through a bank gap, and the aim is brought back
+# toward the loads until it fits. Every line has at least one repeater,
+# and more are added while the span from the root cluster is over
+# segment_length.
+set ::segment_length 1000.0
+
+proc lay_line {hubs name lane_y} {
+    lassign [centre_of $hubs] x y
+    set path [line_path $x $y $lane_y]
+    set length [path_length $path]
+    if {$length > $::far_line} {
+        foreach hub $hubs {
+            [[lindex $hub 0] getInst] swapMaster [[ord::get_db] findMaster $::line_cell]
+        }
     }
-    lassign [lindex $items 0] term x y
-    lassign [points_along [line_path $x $y $lane_y] 1] length
-    set ::line_length $length
-    set count [expr {max(1, int(ceil($length / $::line_step)))}]
-    lassign [points_along [line_path $x $y $lane_y] $count] length points
-    set index $count
-    foreach point [lreverse $points] {
-        lassign [legal_spot {*}$point] px py
-        set buffer [insert_buffer -buffer_cell $::tap_cell -load_pins [list [pin_name $term]] \
-            -location [list $px $py] -buffer_name ${name}_$index -net_name ${name}_$index]
-        set inst [sta::sta_to_db_inst $buffer]
-        [[$inst findITerm X] getNet] setNonDefaultRule $::trunk_rule
-        set term [$inst findITerm A]
+    set pins [expr {[llength $hubs] * $::hub_pin_cap / $::line_cap_per_um}]
+    set total [expr {$length + [span_of $hubs] + $pins}]
+    set step [expr {$total / max(2, int(ceil($total / $::segment_length)))}]
+
+    # Repeater spots, from the hubs back to the root cluster
+    set loads $hubs
+    set spots {}
+    set walked $length
+    while {![llength $spots] || [reach_of $loads $::start_x $lane_y] + $pins > $::segment_length} {
+        set aim [expr {max(0.0, $walked - max(0.0, $step - [span_of $loads] - $pins))}]
+        while {1} {
+            lassign [legal_spot {*}[point_at $path $aim]] px py
+            if {$aim >= $walked || [reach_of $loads $px $py] + $pins <= $::segment_length} break
+            set aim [expr {min($walked, $aim + 25.0)}]
+        }
+        lappend spots [list $aim $px $py]
+        set loads [list [list {} $px $py]]
+        set pins 0.0
+        set walked $aim
+    }
+
+    set loads $hubs
+    set index [expr {[llength $spots] + 1}]
+    foreach spot $spots {
+        set repeater [drive_group $loads $::line_cell ${name}_$index [lrange $spot 1 2]]
+        trunk_net [[lindex $repeater 0] getInst]
+        set loads [list $repeater]
         incr index -1
     }
-    return $term
+    set driver [drive_group $loads $::start_cell ${name}_1 [list $::start_x $lane_y]]
+    trunk_net [[lindex $driver 0] getInst]
+    puts [format "Line %s: %d hubs, %.0f um to the hubs, repeaters at %s um" $name [llength $hubs] $length \
+        [join [lreverse [lmap spot $spots { format %.0f [lindex $spot 0] }]] ", "]]
+    return $driver
+}
+
+# A root gate drives a buf_16 beside it for every twelve lines, because
+# it took 1.1 ns at ss with 28 line drivers on its output.
+proc drive_root {starts name lane_y} {
+    set count [expr {([llength $starts] + $::root_count - 1) / $::root_count}]
+    for {set i 0} {$i < $count} {incr i} {
+        set share [lrange $starts [expr {$i * [llength $starts] / $count}] \
+            [expr {($i + 1) * [llength $starts] / $count - 1}]]
+        drive_group $share $::line_cell ${name}_[expr {$i + 1}] [list [expr {$::start_x - 5.0}] $lane_y]
+    }
+    return $count
 }
 
 # ======================================================================
 #  Domain trees
 # ======================================================================
-# A line ends in a tap at the centre of up to ten leaf clusters within
-# 700 um, and each leaf cluster holds up to sixteen registers, SRAM pins
-# or compact leaf gates within 200 um. A gate with two levels of its own
-# hangs straight on a tap, and one with more gets a line of its own. A tap
-# of twelve clusters reached 0.48 ns of slew at ss on placement
-# estimates, over the 0.45 ns stage budget.
+# Every register lies behind the test mux, its root gate, a root buffer,
+# the buffers of its line, a hub and its leaf driver (gate clone or leaf
+# buffer).
+set ::buffer_count 0
 set lane 0
 foreach {gate name} {u_gate_free clk_free u_gate_root clk_gated u_gate_half clk_half u_gate_quarter clk_quarter} {
     set net [[[$::block findInst u_clocks/$gate/u_cell] findITerm GCLK] getNet]
     set leaves {}
-    set lines {}
-    set singles {}
+    set registers {}
+    set srams {}
     foreach term [load_terms $net] {
         set inst [$term getInst]
-        set depth [expr {[is_gate $inst] ? [dict get $::gate_depth [$inst getName]] : 1}]
-        switch -- [expr {min($depth, 3)}] {
-            1 { lappend leaves  [item_of $term] }
-            2 { lappend lines   [item_of $term] }
-            3 { lappend singles [item_of $term] }
+        if {[is_gate $inst]} {
+            set leaves [concat $leaves [clone_gate $inst]]
+        } elseif {[[$inst getMaster] isBlock]} {
+            lappend srams [item_of $term]
+        } else {
+            lappend registers [item_of $term]
         }
     }
-
-    # Registers, SRAM pins and gates never share a leaf cluster, so that
-    # each cluster can be delayed on its own.
-    set kinds [dict create]
-    foreach item $leaves {
-        set inst [[lindex $item 0] getInst]
-        set kind [expr {[is_gate $inst] ? "gate" : ([[$inst getMaster] isBlock] ? "sram" : "register")}]
-        dict lappend kinds $kind $item
+    set gated [llength $leaves]
+    set leaves [concat $leaves [drive_level $registers $::leaf_count $::leaf_span $::leaf_cell ${name}_leaf]]
+    if {[llength $srams]} {
+        set leaves [concat $leaves [drive_level $srams 2 100.0 $::leaf_cell ${name}_sram]]
     }
-    set first $::buffer_count
-    dict for {kind members} $kinds {
-        set lines [concat $lines [buffer_level $members 16 200.0 1 $::leaf_cell ${name}_leaf]]
-    }
+    set hubs [drive_level $leaves $::hub_count $::hub_span $::hub_cell ${name}_hub]
+    foreach hub $hubs { trunk_net [[lindex $hub 0] getInst] }
 
     set lane_y [expr {$mid_y + ($lane - 2) * 4 * $::row_height}]
     set starts {}
     set index 0
-    set lengths {}
-    foreach members [concat [group $lines 10 700.0] [lmap item $singles { list $item }]] {
-        incr index
-        lappend starts [lay_line $members ${name}_line$index $lane_y]
-        lappend lengths [expr {$::line_length + ([llength $members] > 1 ? 700.0 : 0.0)}]
+    foreach members [line_groups $hubs $lane_y] {
+        lappend starts [lay_line $members ${name}_line[incr index] $lane_y]
     }
-    puts "Domain $name: [llength $leaves] leaf loads, [llength $starts] lines,\
-        [expr {$::buffer_count - $first}] cluster buffers"
-
-    # A root gate drives up to four lines itself. Of more, the two longest
-    # stay on the gate and the others share a buf_16 per sixteen lines,
-    # which costs them a stage.
-    if {[llength $starts] > 4} {
-        set order [lsort -real -decreasing -indices $lengths]
-        set shared [lmap index [lrange $order 2 end] { lindex $starts $index }]
-        set count [expr {([llength $shared] + 15) / 16}]
-        for {set i 0} {$i < $count} {incr i} {
-            set share [lrange $shared [expr {$i * [llength $shared] / $count}] \
-                [expr {($i + 1) * [llength $shared] / $count - 1}]]
-            drive_group [lmap term $share { item_of $term }] $::tap_cell ${name}_root [list {} $::start_x $lane_y]
-        }
-    }
+    set roots [drive_root $starts ${name}_root $lane_y]
+    puts "Domain $name: $gated gate drivers, [expr {[llength $leaves] - $gated}] leaf buffers,\
+        [llength $hubs] hubs, [llength $starts] lines, $roots root buffers"
     incr lane
 }
+puts "Leaf gate clones: $::clone_total"
 
 # ======================================================================
 #  Forwarded clock
 # ======================================================================
-# The bf_clk branch ends at its port buffer, moved to the south edge.
+# The bf_clk branch ends at its port buffer, moved to the south edge. A
+# hub and a leaf buffer stand in front of the port buffer, so that the
+# pin is one stage behind the bf registers, the port buffer's delay.
 set port_pin [lindex [[$::block findBTerm bf_clk] getBPins] 0]
 set port_x [microns [expr {([[$port_pin getBBox] xMin] + [[$port_pin getBBox] xMax]) / 2}]]
 set port_net [[$::block findBTerm bf_clk] getNet]
@@ -507,29 +558,88 @@ if {[[lindex [load_terms $bf_net] 0] getInst] ne $port_buffer} {
     utl::error FLW 911 "bf_clk is not driven by one port buffer behind u_gate_bf."
 }
 set port_y [expr {[microns [[$::block getCoreArea] yMin]] + 5.44}]
-$port_buffer setLocation [expr {round(($port_x - 2.0) * $::dbu)}] [expr {round($port_y * $::dbu)}]
+$port_buffer setLocation [to_dbu [expr {$port_x - 2.0}]] [to_dbu $port_y]
 $port_buffer setPlacementStatus PLACED
-lay_line [list [item_of [$port_buffer findITerm A]]] bf_clk_line [expr {$mid_y + 2 * 4 * $::row_height}]
+set bf_leaf [drive_group [list [item_of [$port_buffer findITerm A]]] $::leaf_cell bf_clk_leaf]
+set bf_hub [drive_group [list $bf_leaf] $::hub_cell bf_clk_hub]
+set bf_lane [expr {$mid_y + 2 * 4 * $::row_height}]
+drive_root [list [lay_line [list $bf_hub] bf_clk_line $bf_lane]] bf_clk_root $bf_lane
+
+# ======================================================================
+#  Enables of the clones
+# ======================================================================
+# A clone keeps its original's GATE and SCE nets, and the largest grew
+# from 41 to 102 pins spread over the block. Unbuffered they gave 1,030
+# slew misses on global routes. On every such net the gate pins are
+# grouped, at most 16 within 250 um, and each group gets a buf_4 at its
+# centre. The other loads stay on the net. It runs here, before any
+# parasitic estimate, because insert_buffer would update one on every call.
+set ::enable_count 16
+set ::enable_span  250.0
+set ::enable_cell  sky130_fd_sc_hd__buf_4
+set ::region_cell  sky130_fd_sc_hd__buf_8
+
+proc enable_nets {} {
+    set nets [dict create]
+    foreach inst [$::block getInsts] {
+        if {![is_gate $inst] || [string match u_clocks/* [$inst getName]]} continue
+        foreach pin {GATE SCE} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    return [dict values $nets]
+}
+
+proc gate_loads {net} {
+    lmap term [load_terms $net] {
+        expr {[is_gate [$term getInst]] && [[$term getMTerm] getName] in {GATE SCE} ? [item_of $term] : [continue]}
+    }
+}
+
+set buffered 0
+set enable_buffers 0
+foreach net [enable_nets] {
+    set gates [gate_loads $net]
+    set driver [driver_of $net]
+    set all [lmap term [load_terms $net] { item_of $term }]
+    if {$driver ne "NULL"} { lappend all [item_of $driver] }
+    if {[llength $gates] < 2 || ([llength $all] <= $::enable_count + 1 && [span_of $all] <= $::enable_span)} continue
+    incr buffered
+    set upper {}
+    foreach members [group $gates $::enable_count $::enable_span] {
+        incr enable_buffers
+        lappend upper [drive_group $members $::enable_cell enable_$enable_buffers]
+    }
+
+    # A driver left with many group buffers far apart gets a second level.
+    if {[llength $upper] > $::enable_count} {
+        foreach members [group $upper $::enable_count 600.0] {
+            incr enable_buffers
+            drive_group $members $::region_cell enable_$enable_buffers
+        }
+    }
+}
+puts "Clone enables: $buffered nets buffered with $enable_buffers buffers"
+
+global_connect
 
 # ======================================================================
 #  Clock net type
 # ======================================================================
 # insert_buffer makes plain signal nets. Every net of the tree takes the
-# clock type, and the lines and taps the trunk rule, so that the router
-# and the repairs treat them as clock.
-source [file join [file dirname [info script]] clock_nets.tcl]
+# clock type, and the buf_16 nets the trunk rule.
+source [file join $::teak_flow clock_nets.tcl]
 mark_clock_nets $::block
 
 # ======================================================================
 #  Tree builder
 # ======================================================================
-# Every clock net is built above, because the tree builder put a root
-# buffer and one to four clkbuf_16 levels on each net that it was given.
-# The flow still runs it, so it is handed one leaf cluster net, which a
-# clock buffer already drives, and it leaves the tree unchanged
-# (CTS-0083).
+# Every clock net is built above. The flow still runs the tree builder,
+# so it is handed one leaf net, which a clock buffer already drives, and
+# it leaves the tree unchanged (CTS-0083).
 foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $::leaf_cell && [string match *leaf* [$inst getName]]} break
+    if {[[$inst getMaster] getName] eq $::leaf_cell && [string match clk_free_leaf* [$inst getName]]} break
 }
 set leaf_net [[$inst findITerm X] getNet]
 set ::env(CTS_ARGS) [list \

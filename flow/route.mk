@@ -18,8 +18,9 @@ ROUTE_GLOBAL_ARGS = -congestion_iterations 50 -verbose
 # (runs/slew_margin.rst). Buffer removal is off, so that timing repair
 # does not take out the repeaters that keep each run within 300 um.
 ROUTE_SETTINGS    = SKIP_CTS_REPAIR_TIMING=1 \
+                    TEAK_FLOW=$(ROUTE_HOOKS) \
                     PRE_CTS_TCL=$(ROUTE_HOOKS)/clock_tree.tcl \
-                    POST_CTS_TCL=$(ROUTE_HOOKS)/clock_balance.tcl \
+                    POST_CTS_TCL= \
                     TEAK_SDC=$(abspath constraints/teak_ct_func.sdc) \
                     PRE_GLOBAL_ROUTE_TCL=$(ROUTE_HOOKS)/global_route_before.tcl \
                     POST_GLOBAL_ROUTE_TCL=$(ROUTE_HOOKS)/global_route_after.tcl \
@@ -49,8 +50,8 @@ ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # As through placement, a stage is redone when the hash of its inputs or
 # of any stage before it changes, never on a file date. Every database of
 # a stage is kept.
-CTS_INPUTS     = flow/route.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_rebalance.tcl flow/clock_nets.tcl \
-                 flow/check_clock_nets.tcl constraints/teak_ct_func.sdc
+CTS_INPUTS     = flow/route.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_finish.tcl flow/clock_rebalance.tcl \
+                 flow/clock_nets.tcl flow/check_clock_nets.tcl flow/global_route_before.tcl constraints/teak_ct_func.sdc
 GRT_INPUTS     = flow/global_route_before.tcl flow/global_route_after.tcl flow/hold_corner.tcl \
                  constraints/teak_ct_shift.sdc
 ROUTE_INPUTS   = flow/route.mk
@@ -76,6 +77,16 @@ clock_nets_check = CLOCK_NETS_DB=$(abspath $(FLOW_BUILD)/$(1)) $(FLOW_OPENROAD) 
                    || { tail -25 $(FLOW_BUILD)/reports/clock_nets_$(basename $(1)).log; exit 1; }
 
 # ======================================================================
+#  Clock tree sessions
+# ======================================================================
+# The tree is built in the flow's tree step and kept as 4_1_tree.odb. It
+# is then balanced at ss on global routes, with the slow corner alone
+# loaded, and finished (bf_clk, enable trunks, timing repair) in two
+# sessions of their own, which write 4_1_cts.odb again.
+BALANCE_SETTINGS = BALANCE_INPUT=4_1_tree.odb BALANCE_WINDOW=0.25 BALANCE_PASSES=8 CORNERS=slow
+clock_session    = $(ROUTE_ORFS) run RUN_SCRIPT=$(ROUTE_HOOKS)/clock_$(1).tcl RUN_LOG_NAME_STEM=$(2)
+
+# ======================================================================
 #  Hold at each corner and mode
 # ======================================================================
 # After global routing, hold is repaired on the routed guides once for
@@ -95,7 +106,13 @@ hold_step    = $(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/hold_corner.tcl) RUN_
 # ======================================================================
 $(FLOW_STAMPS)/cts-$(CTS_KEY): | $(FLOW_STAMPS)/place-$(PLACE_KEY)
 	rm -f $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/grt-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
-	$(ROUTE_ORFS) do-4_1_cts do-4_cts
+	rm -f $(FLOW_BUILD)/4_*.odb $(FLOW_BUILD)/4_cts.sdc
+	$(ROUTE_ORFS) do-4_1_cts
+	cp $(FLOW_BUILD)/4_1_cts.odb $(FLOW_BUILD)/4_1_tree.odb
+	$(call clock_nets_check,4_1_tree.odb)
+	$(call clock_session,balance,4_2_balance) $(BALANCE_SETTINGS)
+	$(call clock_session,finish,4_3_finish)
+	$(ROUTE_ORFS) do-4_cts
 	$(call clock_nets_check,4_cts.odb)
 	touch $@
 

@@ -97,6 +97,19 @@ def test_clock_net_check_finds_each_planted_fault():
     assert len([line for line in lines if line.startswith("FAULT")]) == 2
 
 
+def test_clock_route_floor_passes_a_u_turn_only():
+    case = ROOT / "tests" / "cases" / "clock_route_short"
+    environment = dict(os.environ, TEAK_ROOT=str(ROOT), FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    result = subprocess.run(["openroad", "-no_init", "-exit", str(case / "clock_route_short.tcl")],
+                            capture_output=True, text=True, env=environment, timeout=300)
+    assert result.returncode == 0, result.stderr
+    lines = result.stdout.splitlines()
+    for expected in (case / "expected.txt").read_text().splitlines():
+        assert expected in lines, expected
+    assert len([line for line in lines if line.startswith("FAULT")]) == 1
+    assert len([line for line in lines if line.startswith("WITHOUT FLOOR")]) == 2
+
+
 def run_clock_effect(folder):
     return subprocess.run([sys.executable, str(ROOT / "flow" / "eco_clock_effect.py"), "--tables", "--out",
                            str(folder), "--modes", "func", "--corners", "ss"], capture_output=True, text=True)

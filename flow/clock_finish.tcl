@@ -2,7 +2,7 @@
 #  clock_finish.tcl    forwarded clock, bf hold and timing repair
 # ----------------------------------------------------------------------
 
-# The flow folder holds the shared clock procs, by default this one.
+# TEAK_FLOW names the folder of the clock procs, by default this one.
 set ::teak_flow [expr {[info exists ::env(TEAK_FLOW)] ? $::env(TEAK_FLOW) : [file dirname [file normalize [info script]]]}]
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -23,10 +23,94 @@ estimate_parasitics -global_routing
 # ======================================================================
 #  Forwarded clock
 # ======================================================================
-# As in the flow's tree, the pin is brought 0.15 ns after the later of the
-# bf register and block means at ss and 0.08 ns after the clk_root mean at
-# ff, here on the global routes, by delay stages in front of the port
-# buffer and a trim of its size.
+# bf_clk leaves at the pin's arrival, and the bf registers launch at
+# theirs. In shift mode bf_clk is timed as an output against the mean
+# arrival of every register, which lies about 0.3 ns after the bf
+# registers at ss, and a pin 0.1 ns after the bf registers missed that
+# hold check by 0.15 ns. The pin is brought 0.15 ns after the later of the
+# two means at ss by delay stages in front of its port buffer, on the
+# global routes. The line to the port scales with the corner unlike the
+# tree, and a pin set at ss alone came 0.014 ns before the mean at ff, so
+# the pin is also held 0.08 ns after the mean at ff. With both corners
+# loaded, a divided clock takes the slow corner's latency down to its
+# divider at ff too, so the mean at ff is taken over the clk_root
+# registers alone, and the margin allows for the window between them and
+# the rest.
+proc arrivals {terms {corner slow}} {
+    set found {}
+    foreach term $terms {
+        set pin [get_pins -quiet [pin_name $term]]
+        if {$pin eq ""} continue
+        set arrival [${corner}_arrival $pin]
+        if {$arrival ne ""} { lappend found $arrival }
+    }
+    return [lsort -real $found]
+}
+
+proc mean {values} {
+    if {![llength $values]} { return 0.0 }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc tree_roots {} {
+    set roots {}
+    foreach gate {u_gate_free u_gate_root u_gate_half u_gate_quarter} {
+        set roots [concat $roots [load_terms [[[$::block findInst u_clocks/$gate/u_cell] findITerm GCLK] getNet]]]
+    }
+    return $roots
+}
+
+proc bf_sinks {} {
+    set bf {}
+    foreach port [$::block getBTerms] {
+        if {![string match bf_data* [$port getName]] && [$port getName] ne "bf_valid"} continue
+        set inst [[driver_of [$port getNet]] getInst]
+        while {![[$inst getMaster] isSequential]} {
+            set inst [[driver_of [[$inst findITerm A] getNet]] getInst]
+        }
+        lappend bf [$inst findITerm CLK]
+    }
+    set all {}
+    foreach root [tree_roots] {
+        foreach sink [sinks_below $root] {
+            if {![[[$sink getInst] getMaster] isBlock]} { lappend all $sink }
+        }
+    }
+    set root_registers {}
+    foreach gate {u_gate_free u_gate_root} {
+        foreach root [load_terms [[[$::block findInst u_clocks/$gate/u_cell] findITerm GCLK] getNet]] {
+            foreach sink [sinks_below $root] {
+                if {![[[$sink getInst] getMaster] isBlock]} { lappend root_registers $sink }
+            }
+        }
+    }
+    list $bf $all $root_registers
+}
+
+# The gaps at ss and at ff, positive while the pin is too early.
+proc bf_gaps {sinks} {
+    lassign $sinks bf all root_registers
+    set pin [sta::get_port_pin_error port [get_ports bf_clk]]
+    set target [expr {max([mean [arrivals $bf]], [mean [arrivals $all]]) + 0.15}]
+    set fast_target [expr {[mean [arrivals $root_registers fast]] + 0.08}]
+    list [expr {$target - [slow_arrival $pin]}] [expr {$fast_target - [fast_arrival $pin]}]
+}
+
+proc bf_report {sinks} {
+    lassign $sinks bf all root_registers
+    set pin [sta::get_port_pin_error port [get_ports bf_clk]]
+    puts [format "bf_clk pin %.3f ns, bf registers %.3f ns, all registers %.3f ns at ss" [slow_arrival $pin] \
+        [mean [arrivals $bf]] [mean [arrivals $all]]]
+    puts [format "bf_clk pin %.3f ns, clk_root registers %.3f ns at ff" [fast_arrival $pin] \
+        [mean [arrivals $root_registers fast]]]
+}
+
+proc route_new_cells {} {
+    mark_clock_nets $::block
+    detailed_placement
+    global_route -end_incremental
+}
+
 set bf_sinks [bf_sinks]
 bf_report $bf_sinks
 set port_buffer [[driver_of [[$::block findBTerm bf_clk] getNet]] getInst]
@@ -44,14 +128,23 @@ for {set round 1} {$round <= 4} {incr round} {
     global_route -start_incremental
     estimate_parasitics -placement
     set placed [delay_pin [$port_buffer findITerm A] $gap [expr {$gap + 0.3}] bf_delay]
-    rebalance_place_and_route
+    route_new_cells
     estimate_parasitics -placement
     estimate_parasitics -global_routing
     if {$placed == 0.0} break
 }
-# The trim of the flow's tree, with the estimate cleared by a placement
-# estimate after each resize, because the resizer leaves the global-route
-# parasitics of the resized nets marked invalid (EST-0104).
+
+# The smallest delay stage is 0.3 ns at ss, and a gap below it was left
+# open, which missed the shift output hold by 0.012 ns at tt and 0.020 ns
+# at ff in the routed block. The port buffer and the clkbuf_2 in front of
+# it are sized down instead, a few tens of ps a step. Of the sizes that
+# close both gaps with the pin slew under 0.45 ns at ss, the earliest is
+# kept, and when none does, a clkbuf_2 goes in front and the sizes are
+# tried again.
+#
+# The estimate is cleared by a placement estimate after each resize,
+# because the resizer leaves the global-route parasitics of the resized
+# nets marked invalid (EST-0104).
 proc fresh_estimate {} {
     estimate_parasitics -placement
     estimate_parasitics -global_routing
@@ -94,7 +187,7 @@ proc trim_bf {sinks port_buffer} {
         set dbu [$::block getDbUnitsPerMicron]
         insert_stage [$port_buffer findITerm A] $::restore_cell [expr {$x / double($dbu)}] \
             [expr {$y / double($dbu)}] bf_delay
-        rebalance_place_and_route
+        route_new_cells
         fresh_estimate
     }
     fresh_estimate
@@ -106,14 +199,17 @@ proc trim_bf {sinks port_buffer} {
 
 trim_bf $bf_sinks $port_buffer
 global_route -start_incremental
-rebalance_place_and_route
+route_new_cells
 fresh_estimate
 bf_report $bf_sinks
 
-# The later pin eats into the bf outputs' hold at ff, so each output gets
-# two delay gates in front of its port buffer, as in the flow's tree. On a
-# global-route estimate insert_buffer routes the changed nets again at
-# every call, so a placement estimate is taken first.
+# The later pin eats into the bf outputs' hold at ff. Each output gets two
+# delay gates in front of its port buffer, about 0.4 ns at ff, which its
+# 24 ns output budget easily takes. The hold repair cannot do it, because
+# with both corners loaded bf_clk at its port takes the slow corner's
+# latency at the fast one too. On a global-route estimate insert_buffer
+# routes the changed nets again at every call, so a placement estimate is
+# taken first.
 estimate_parasitics -placement
 set dbu [$::block getDbUnitsPerMicron]
 foreach port [$::block getBTerms] {
@@ -157,8 +253,8 @@ estimate_parasitics -placement
 # ======================================================================
 #  Timing repair
 # ======================================================================
-# As in the flow's tree step, on placement estimates, with the bf outputs'
-# hold left to the corner steps after global routing.
+# On placement estimates, with the bf outputs' hold left to the corner
+# steps after global routing.
 repair_timing_helper -setup
 set_false_path -hold -to [get_ports {bf_data[*] bf_valid}]
 repair_timing_helper -hold
