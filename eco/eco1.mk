@@ -67,7 +67,7 @@ ECO1_LAYOUT_ORFS = $(ECO1_ORFS) $(ROUTE_SETTINGS) \
 ECO1_RUN = $(ECO1_LAYOUT_ORFS) run ECO_DIR=$(abspath $(ECO1_WORK)) ECO_ROUTE=plain
 
 .PHONY: eco1 eco1-synth eco1-patch eco1-logic eco1-layout eco1-frozen eco1-signoff eco1-signoff-run eco1-logic-bad \
-        eco1-clock-effect
+        eco1-clock-effect eco1-checks
 
 # ======================================================================
 #  Patched netlist
@@ -247,9 +247,26 @@ eco1-signoff:
 	status=0; \
 	    $(MAKE) --no-print-directory eco1-signoff-run || status=1; \
 	    $(MAKE) --no-print-directory eco1-clock-effect || status=1; \
-	    $(MAKE) --no-print-directory -k check-scan check-clocks CHECK_FLOW=$(ECO1_RESULTS) \
-	        CHECK_SPEF_DIR=$(ECO1_SIGNOFF)/parasitics CHECK_REPORTS=$(ECO1_STAGE)/checks || status=1; \
+	    $(MAKE) --no-print-directory eco1-checks || status=1; \
 	    exit $$status
+
+# Project checks on release 1.3, reported apart from the base level.
+# Every input is named, so that a missing file fails its check instead
+# of falling back to an earlier stage. Gating is counted on the final
+# layout, where the new registers reach their clock through the ECO's
+# wiring. The die and placement stay the released ones, so the judged
+# start of the utilization check is the patched netlist on that core,
+# and its final figure is the ECO layout's.
+ECO1_CHECK_REPORTS ?= $(ECO1_STAGE)/checks
+ECO1_LAYOUT         = $(ECO1_RESULTS)/6_final.odb
+
+eco1-checks:
+	$(MAKE) --no-print-directory -k checks CHECK_FLOW=$(ECO1_RESULTS) CHECK_SPEF_DIR=$(ECO1_SIGNOFF)/parasitics \
+	    CHECK_REPORTS=$(ECO1_CHECK_REPORTS) CHECK_SOURCE_TREE=$(ECO1_TREE) \
+	    CHECK_SYNTH_DB=$(ECO1_LAYOUT) CHECK_PLACE_DB=$(ECO1_FLOW)/3_place.odb \
+	    CHECK_START_DB=$(ECO1_SYNTH)/1_2_yosys.v CHECK_FINAL_DB=$(ECO1_LAYOUT) \
+	    CHECK_LATEST=$(ECO1_LAYOUT) CHECK_TREE_DB=$(ECO1_LAYOUT) CHECK_POWER_DB=$(ECO1_LAYOUT) \
+	    CHECK_NETLIST=$(ECO1_RESULTS)/6_final.v
 
 # Every clock sink of the released layout, timed on sign-off's extraction
 # of both layouts, against the ECO stage's 10 ps limit

@@ -2,10 +2,11 @@
 #  checks.mk    project checks beside the sign-off command
 # ----------------------------------------------------------------------
 
-CHECK_FLOW     ?= build/flow
-CHECK_SPEF_DIR ?= build/signoff/parasitics
-CHECK_PYTHON   ?= python3
-CHECK_FIRST     = $(firstword $(wildcard $(addprefix $(CHECK_FLOW)/,$(1))))
+CHECK_FLOW        ?= build/flow
+CHECK_SPEF_DIR    ?= build/signoff/parasitics
+CHECK_SOURCE_TREE ?= .
+CHECK_PYTHON      ?= python3
+CHECK_FIRST        = $(firstword $(wildcard $(addprefix $(CHECK_FLOW)/,$(1))))
 
 export CHECK_REPORTS ?= build/checks
 export CHECK_THREADS ?= 4
@@ -19,6 +20,8 @@ CHECK_LATEST   ?= $(call CHECK_FIRST,6_final.odb 5_route.odb 4_cts.odb 3_place.o
 CHECK_TREE_DB  ?= $(call CHECK_FIRST,6_final.odb 5_route.odb 4_cts.odb)
 CHECK_NETLIST  ?= $(call CHECK_FIRST,6_final.v 6_final.odb 5_route.odb 4_cts.odb 3_place.odb)
 CHECK_POWER_DB ?= $(call CHECK_FIRST,6_final.odb 5_route.odb 3_place.odb)
+CHECK_START_DB ?= $(call CHECK_FIRST,1_synth.odb)
+CHECK_FINAL_DB ?= $(call CHECK_FIRST,6_final.odb)
 
 # A routed database is timed on sign-off's own extraction, one SPEF a
 # corner, and never on the flow's. The script fails when a corner's file
@@ -36,10 +39,11 @@ check-scan:
 	$(CHECK_PYTHON) scripts/scan_shift.py $(CHECK_NETLIST)
 
 check-x:
-	$(CHECK_PYTHON) scripts/xcheck.py
+	$(CHECK_PYTHON) scripts/xcheck.py --tree $(CHECK_SOURCE_TREE)
 
 check-idle-power:
-	$(CHECK_PYTHON) scripts/idle_power.py $(CHECK_POWER_DB) $(call CHECK_ROUTED,$(CHECK_POWER_DB))
+	$(CHECK_PYTHON) scripts/idle_power.py $(CHECK_POWER_DB) $(call CHECK_ROUTED,$(CHECK_POWER_DB)) \
+	    --tree $(CHECK_SOURCE_TREE)
 
 # ======================================================================
 #  Netlist and layout
@@ -48,8 +52,8 @@ check-gating:
 	$(CHECK_PYTHON) scripts/gating.py $(CHECK_SYNTH_DB)
 
 check-util:
-	$(CHECK_PYTHON) scripts/utilization.py $(CHECK_PLACE_DB) --start $(call CHECK_FIRST,1_synth.odb) \
-	    $(if $(call CHECK_FIRST,6_final.odb),--final $(call CHECK_FIRST,6_final.odb))
+	$(CHECK_PYTHON) scripts/utilization.py $(CHECK_PLACE_DB) --start $(CHECK_START_DB) \
+	    $(if $(CHECK_FINAL_DB),--final $(CHECK_FINAL_DB))
 
 # ======================================================================
 #  Timing

@@ -7,6 +7,7 @@ import argparse
 import csv
 import json
 import re
+from pathlib import Path
 
 from check_common import ROOT, SRAM_HOME, SRAM_NAME, CELLS, THREADS, Check, CheckError, need_file, run_tool, openroad
 from timing_setup import add_arguments, parasitics_words, timing_env
@@ -21,6 +22,8 @@ parser.add_argument("--vcd", help="activity to use instead of a workload run")
 parser.add_argument("--windows", nargs=4, type=float, metavar="NS",
                     help="load start and end, idle start and end, with --vcd")
 parser.add_argument("--scope", default=SCOPE)
+parser.add_argument("--tree", default=str(ROOT),
+                    help="folder whose design.json names the RTL and bench of the workload run")
 parser.add_argument("--free-root", default="u_clocks/u_gate_free/u_cell/GCLK",
                     help="output of the clock gate that never stops")
 args = parser.parse_args()
@@ -33,24 +36,26 @@ work.mkdir(parents=True, exist_ok=True)
 #  Workload run
 # ======================================================================
 # The bench runs at RTL, because Verilator takes no gate netlist built on
-# the kit's primitives. Only nets that keep their RTL names are read.
+# the kit's primitives. Only nets that keep their RTL names are read. It
+# runs inside the tree, whose bench reads its data by relative path.
 def workload():
-    design = json.loads((ROOT / "design.json").read_text())
+    tree = Path(args.tree).resolve()
+    design = json.loads(need_file(tree / "design.json", "design.json").read_text())
     sources = [CELLS / "verilog" / "primitives.v", CELLS / "verilog" / "sky130_fd_sc_hd.v",
                SRAM_HOME / "verilog" / f"{SRAM_NAME}.v"]
-    sources += [ROOT / path for path in design["files"] + design["bench"]["files"]]
+    sources += [tree / path for path in design["files"] + design["bench"]["files"]]
     sources += [ROOT / "scripts" / "idle_power_top.sv"]
     for path in sources:
         need_file(path, "source")
-    build = work / "obj"
+    build = work.resolve() / "obj"
     run_tool(["verilator", "--binary", "--timing", "--trace", "--timescale", "1ns/1ps",
               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
               "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-j", THREADS, "--Mdir", str(build),
               "--top-module", "idle_power_top", "-o", "idle_power"] + [str(path) for path in sources],
              work / "verilator.log", timeout=3600)
-    vcd = work / "workload.vcd"
+    vcd = work.resolve() / "workload.vcd"
     lines = run_tool([str(build / "idle_power"), "+test=workload", "+period_ns=13.333", f"+vcd={vcd}"],
-                     work / "workload.log", timeout=3600)
+                     work / "workload.log", timeout=3600, cwd=tree)
     figures = {}
     for line in lines:
         match = re.match(r"FIGURE (\w+) (\S+)", line)
@@ -177,6 +182,8 @@ except CheckError as error:
 # ======================================================================
 check.say(f"design       {design}")
 check.say(f"activity     {source}")
+if not args.vcd:
+    check.say(f"sources      {Path(args.tree).resolve() / 'design.json'}")
 check.say(f"parasitics   {parasitics_words(env['CHECK_PARASITICS'], ['tt'])}, "
           f"clocks {'propagated' if env['CHECK_PROPAGATED'] == '1' else 'ideal'}")
 check.say("corner       tt_025C_1v80, SRAM power left out")

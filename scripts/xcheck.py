@@ -5,11 +5,13 @@
 
 import argparse
 import json
+from pathlib import Path
 
 from check_common import ROOT, Check, CheckError, cell_models, need_file, run_tool, sram_model
 
 parser = argparse.ArgumentParser()
-parser.add_argument("design", nargs="*", help="netlist or RTL files; default the RTL of design.json")
+parser.add_argument("design", nargs="*", help="netlist or RTL files; default the RTL of the tree's design.json")
+parser.add_argument("--tree", default=str(ROOT), help="folder whose design.json names the RTL, such as a patched copy")
 parser.add_argument("--stimulus", default=str(ROOT / "tests" / "cases" / "xcheck_stimulus.sv"))
 parser.add_argument("--report")
 args = parser.parse_args()
@@ -23,7 +25,9 @@ try:
     if args.design:
         design = [need_file(path, "design file") for path in args.design]
     else:
-        design = [ROOT / path for path in json.loads((ROOT / "design.json").read_text())["files"]]
+        tree = Path(args.tree).resolve()
+        listed = json.loads(need_file(tree / "design.json", "design.json").read_text())["files"]
+        design = [need_file(tree / path, "design file") for path in listed]
     stimulus = need_file(args.stimulus, "stimulus").resolve()
 
     # ==================================================================
@@ -50,7 +54,8 @@ highs = [record for record in records if record[0] == "high"]
 if len(summary) != 1 or len(records) != len(unknown) + len(highs) + 2:
     check.abort("unexpected simulation output")
 
-check.say(f"design     {'RTL of design.json' if not args.design else ' '.join(map(str, design))}")
+source = " ".join(map(str, design)) if args.design else f"RTL of {tree / 'design.json'}"
+check.say(f"design     {source}")
 check.say(f"stimulus   {stimulus.relative_to(ROOT) if stimulus.is_relative_to(ROOT) else stimulus}")
 check.say(f"checked    {summary[0][1]} clk_root cycles after the reset sequence")
 check.say()

@@ -52,6 +52,17 @@ def test_xcheck_fails_without_reset(tmp_path):
     assert "bf_clk is x at" in output
 
 
+def test_xcheck_simulates_the_trees_rtl(tmp_path):
+    output = run("xcheck.py", "--tree", CASES / "xcheck_tree_bad", report=tmp_path / "xcheck.txt")
+    assert "in_ready is x at" in output
+    assert "bf_clk is x at" in output
+
+
+def test_xcheck_fails_without_the_trees_design_list(tmp_path):
+    output = run("xcheck.py", "--tree", tmp_path, report=tmp_path / "xcheck.txt")
+    assert f"check did not run: no design.json at {tmp_path / 'design.json'}" in output
+
+
 def test_crossings_fail_on_cut_and_slow_paths(tmp_path):
     output = run("crossings.py", CASES / "crossings_bad" / "netlist.v", "--top", "crossings_bad",
                  "--sdc", CASES / "crossings_bad" / "constraints.sdc", "--clocks", "clk_root clk_half",
@@ -178,3 +189,10 @@ def test_idle_power_fails_on_busy_idle(tmp_path):
                  "--vcd", case / "activity.vcd", "--windows", "0", "100", "100", "200", "--scope", "bench/dut",
                  report=tmp_path / "idle_power.txt")
     assert "idle power is 101.4% of full load, over 15%" in output
+
+
+def test_idle_power_fails_without_the_trees_design_list(tmp_path):
+    case = CASES / "idle_power_bad"
+    output = run("idle_power.py", case / "netlist.v", "--top", "idle_power_bad", "--sdc", case / "constraints.sdc",
+                 "--tree", tmp_path, report=tmp_path / "idle_power.txt")
+    assert f"check did not run: no design.json at {tmp_path / 'design.json'}" in output

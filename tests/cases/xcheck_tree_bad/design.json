@@ -1,0 +1,4 @@
+{
+  "top": "teak_ct",
+  "files": ["rtl/teak_ct.sv"]
+}
