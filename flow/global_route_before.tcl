@@ -15,11 +15,13 @@ set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 
-# Clock nets may use every signal layer. Confined to met3 and met4, the
-# 8,291 leaf and delay-cell nets of the tree held most of the overflow
-# of the frozen placement, and on met2 to met4 they still filled met3
-# over the row receivers.
-set_routing_layers -signal met1-met4 -clock met1-met4
+# The router holds to the clock range only the clock nets that clock no
+# register (root, line, hub and delay nets), so the leaf nets keep every
+# layer. On met1 and met2 the lines stay at minimum width and extract at
+# 1.8 ohm/um, 0.31 ns over the latest path of rx64-r121. On met3 and met4
+# the trunk rule doubles their width, and the clone tree's lines routed
+# there without overflow.
+set_routing_layers -signal met1-met4 -clock met3-met4
 
 # ======================================================================
 #  Legalizer padding
