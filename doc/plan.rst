@@ -737,108 +737,98 @@ are scripts that find objects by name.
 ---------------
 
 A root cluster beside the ``clk_root`` pin holds the test mux, the five root
-gates and the divide counter. Below it the flow builds every tree by script.
-The stock tree builder's leaf trees below one tap per domain gave 7.4 ns of
-insertion at ss, so the flow hands it a single leaf cluster net, which it
-leaves unchanged. Each root gate drives lines of buf_16 repeaters, one every
-700 um on double-width met3 and met4 where it runs on those layers. A line runs
-along its gate's lane of the mid-line, and through the nearest bank gap if
-its tap lies beyond an SRAM row. Its tap drives leaf clusters, and each leaf
-cluster drives registers, SRAM clock pins or leaf gates. No group straddles
-an SRAM row, so no buffer is placed on a bank. The SRAM clock pins are sinks
-of the clk_half tree.
+gates and the divide counter. Below it the flow builds every tree by
+script, and the stock tree builder is handed one leaf net that a clock
+buffer already drives, which it leaves unchanged. Every leaf gate is cloned
+by region, so that each clone sits among its registers and drives them
+itself, and no buffer stands below a gate. Registers without a leaf gate
+get leaf buffers, and the SRAM clock pins, which are sinks of the clk_half
+tree, get a leaf buffer for every two. Hubs collect the leaf drivers, and
+each domain's root gate drives lines of repeaters out to its hubs. A
+register therefore lies behind the test mux, its root gate, a root buffer,
+the line, a hub and its leaf driver.
 
-The levels are listed below. A span is the half-perimeter of a net's loads,
-and where the table says so it also includes the driver's own position. The
-spans and counts are derived in section 12.9.
+The levels are listed below. A span is the half-perimeter of a level's
+loads.
 
-=======================  ===========  ==========================================  ======================
-Level                    Cell         Loads                                       Span (um)
-=======================  ===========  ==========================================  ======================
-line repeater            buf_16       next repeater or the tap                    700 of line
-domain tap               buf_16       up to 10 leaf clusters                      700, tap at the centre
-domain leaf cluster      clkbuf_16    up to 16 registers, SRAM pins or gates      200
-leaf gate                sdlclkp_4    up to 3 taps or clusters                    250, gate included
-leaf gate tap            buf_16       up to 6 taps or clusters                    500, driver included
-leaf gate cluster        clkbuf_16    up to 16 registers                          250
-=======================  ===========  ==========================================  ======================
+=======================  ==============  =========================================  ===========
+Level                    Cell            Loads                                      Span (um)
+=======================  ==============  =========================================  ===========
+root buffer              buf_16          up to 12 line starts                       beside gate
+line start and repeater  clkbuf_16,      next repeater, or up to 8 hubs             1,000 a
+                         buf_16                                                     segment
+hub                      clkbuf_16,      up to 16 leaf drivers                      250
+                         buf_16
+leaf gate clone          sdlclkp_4       up to 6 registers                          100
+leaf buffer              clkbuf_16       up to 20 registers                         150
+SRAM leaf buffer         clkbuf_16       up to 2 SRAM clock pins                    100
+=======================  ==============  =========================================  ===========
 
-A leaf cluster keeps the clock-pin slew under 150 ps at typical. A domain
-leaf cluster holds registers, SRAM pins or gates, never two kinds, so that
-each cluster can be delayed on its own. A root gate drives up to four lines
-itself. When it has more, the two longest stay on the gate and the others
-share one buf_16 for every sixteen lines, which costs them a stage.
+The tree step also sizes the test mux from mux2_2 to mux2_8, which saves
+0.175 ns at ss. A clone keeps its original's clock, enable and test enable
+nets. The enable nets of the clones grew from at most 41 to at most 102
+pins spread over the block, so the tree step groups their gate pins, at
+most 16 within 250 um behind a buf_4, with a buf_8 above every 16 groups.
+A clone of 8 to 13 registers put register clock pins over 150 ps of slew at
+tt on global routes, and a clone of 6 did not.
 
-The registers of a wide leaf gate (the packer and scheduler capture and the
-bank writers) need one or more levels of taps below the gate, and the gate
-is hung that many levels higher in its domain. A gate with two levels of its
-own hangs straight on a domain tap, and one with more gets a line of its
-own. When the taps of a gate lie more than 500 um from it, they are split by
-region, up to six within 250 um, and each region is driven by a buf_16 of
-its own placed beside the gate. A region that still spans more than 500 um
-with the gate counted gets relays first, buf_16 cells placed toward the
-gate, until it fits. A relay is aimed along the way to the gate through the
-nearest bank gap, as a line is, and once its spot is legal the reach from
-there to the group it drives is measured again, the detour through a gap
-included. A relay that then reaches more than 500 um is brought back toward
-its group in 25 um steps and another relay is added. Two relays of release
-1.2 that were aimed into u_col_bank1 and legalized beyond it routed 1.5 mm
-around the bank (run record "Clock skew of rx64-r11, traced by stage",
-section 6).
+Hubs are grouped by floorplan band first, so that no line drives hubs on
+both sides of an SRAM row. A line is cut into segments of at most 1,000 um,
+the longest that keeps a buf_16 within the 0.45 ns stage slew at ss on
+routed wire. Each repeater is aimed one segment back along the way from the
+hubs to the root cluster, through the nearest bank gap where the way
+crosses an SRAM row, and placed at the nearest legal spot. The span from
+that spot is measured again with the gap detour included, and the aim is
+brought back toward the loads in 25 um steps until the segment fits.
 
-After the tree is built, a scripted step measures every register at ss on
-placement estimates. Every subtree whose earliest register lies more than
-0.25 ns before the latest register of the block is delayed at its top
-input, as far as its own latest register allows, and one that cannot take
-the delay whole is visited below. All four branches are balanced together,
-because in shift scan_clk reaches every register. The window leaves
-0.35 ns of the 0.6 ns skew limit for the rise from placement estimates to
-the routed layout. Up to six passes are run, and each pass is legalized
-before it is measured. The delay cells collect beside the root cluster at
-the line starts, and when only the final legalization spread them, their
-added wire put the latest registers later than the balance had measured.
-A delay cell never drives another delay cell or a register, because its
-output edge is slow, so each one is followed by a clkbuf_2.
+Line, hub and root nets carry the double-width, double-spacing rule
+``clock_trunk`` on met3 and met4, and global routing holds the clock nets
+that clock no register to those two layers. On met1 and met2, where the
+lines lay before, they stayed at minimum width and extracted at 1.8 ohm/um,
+which put the latest register of rx64-r121 0.31 ns later than its
+global-route estimate (run record "Clock insertion budget at ss", section
+2). Leaf nets keep met1 to met4, because confined to met3 and met4 the leaf
+and delay nets of an earlier tree held most of the overflow.
 
-The ``bf_clk`` branch runs from its own root gate beside that of
-clk_quarter to the port buffer, which is placed at the south edge. The pin
-is brought 0.15 ns after the later of two mean arrivals at ss, that of the
-bf output registers and that of every register, and 0.08 ns after the mean
-of the clk_root registers at ff, to meet the shift-mode output hold of
-``bf_clk`` at every corner. Delay stages in front of the port buffer bring
-the pin near both targets. The smallest stage is 0.3 ns at ss, so a trim
-step then sizes the port buffer (buf_4, buf_2 or buf_1) and the clkbuf_2
-in front of it (clkbuf_2 or clkbuf_1). Of the sizes that meet both targets
-with the pin slew under 0.45 ns at ss, the earliest is kept. When none
-does, a clkbuf_2 is added in front and the sizes are tried again. Each bf
-output then gets two delay gates in front of its port buffer, about 0.4 ns
-at ff, to restore the hold that the later pin takes from it. A second
-balance on the global-route estimate is scripted but is not called by the
-flow, because it had not finished its first pass after 13 minutes (run
-record "Clock skew of rx64-r11, traced by stage", section 5).
+The tree is balanced in a session of its own with the slow corner alone
+loaded, on global routes with the flow's layer settings. Every branch whose
+earliest register lies more than 0.25 ns before the latest register of the
+block gets delay stages at its top input, as far as its own latest register
+allows, and one that cannot take the delay whole is visited below. All four
+branches are balanced to the one window, because in shift scan_clk reaches
+every register and the crossings compare the functional clocks. Each pass
+is legalized and routed again before it is measured, for up to eight
+passes. The delay table holds the stage delays measured on global routes
+(clkdlybuf4s50_2 1.16 ns, s25_2 0.72 ns, s15_2 0.59 ns and clkbuf_2
+0.21 ns, each delay cell followed by a clkbuf_2), because the Liberty
+estimate overstated them by 11 to 30% and the balance stalled. Branches
+still early by less than the smallest stage have their leaf driver stepped
+down a size, unless that takes its output slew past 0.22 ns at ss (150 ps
+at tt) or its registers past the latest one.
+
+A finish session then brings the ``bf_clk`` pin 0.15 ns after the later of
+two mean arrivals at ss, that of the bf output registers and that of every
+register, and 0.08 ns after the mean of the clk_root registers at ff, to
+meet the shift-mode output hold of ``bf_clk`` at every corner. Delay stages
+in front of the port buffer, which stands at the south edge, bring the pin
+near both targets, and a trim step sizes the port buffer (buf_4, buf_2 or
+buf_1) and the clkbuf_2 in front of it. Each bf output gets two delay gates
+in front of its port buffer, about 0.4 ns at ff, to restore the hold that
+the later pin takes from it. The finish session also repairs the enable
+trunks for slew and load before the flow's timing repair.
 
 Every net of the tree is a clock net in the database, from the clock ports
-down to the register and SRAM clock pins. The lines and taps, which buf_16
-cells drive, carry the double-width, double-spacing rule ``clock_trunk`` on
-met3 and met4. The other clock nets keep the default rule. Double spacing
-on met2 to met4 for them left global routing without overflow, but the
-repair after global routing then took about 270 s for every 1,000 nets
-against 35 s, because the global router searched for congested nets after
-each change (run record "Clock skew of rx64-r11, traced by stage", section
-8). An ECO keeps its new wires off the clock nets in its own router
-instead. After the tree, global route,
-detailed route and the final stage the flow checks the net type and rule
-of every clock net, and fails a clock net that crosses an SRAM or whose
-global route is more than 1.5 times its half-perimeter. A net of more than
-two loads is measured against its rectilinear spanning tree instead,
-because a cluster of sixteen registers routes at up to twice its
-half-perimeter with no detour (466 such nets on the global routes of
-rx64-r12). On rx64-r12 the check fails four relay nets that cross a bank
-and two leaf gate nets that detour in a crowded channel. Clock nets may use met1
-to met4 at global route, and most of the line and tap wire is placed on
-met1 and met2 (section 12.9). The constraints hold the clock path to 0.5 ns
-of slew, the worst stage input slew of the budget in section 12.9 (0.45 ns
-at ss) with a little room.
+down to the register and SRAM clock pins. After the tree, CTS, global
+route, detailed route and the final stage the flow checks the net type and
+rule of every clock net, and fails a clock net that crosses an SRAM or
+whose global route is more than 1.5 times its half-perimeter and two
+gcells. A net of more than two loads is measured against its rectilinear
+spanning tree instead, because a cluster routes at up to twice its
+half-perimeter with no detour. A net whose pins lie within one gcell pitch
+may take three gcells of guide, because the pins of abutting cells can fall
+in neighbouring gcells of one row and the router can join them through the
+next row. The constraints hold the clock path to 0.5 ns of slew, the stage
+slew of 0.45 ns at ss with a little room.
 
 The limits on the trees are listed below. Each holds at every corner and is
 measured by the project's clock script on the routed layout.
@@ -853,35 +843,26 @@ insertion from the ``clk_root`` pin                            3.5
 
 Registers on port paths are held to their clock's mean arrival by
 sign-off's ``clocks`` check, within 3% of the period or 500 ps, as the block
-has macros. The clock script does not repeat it. Its own limit of 0.5 ns
-read 0.607 ns on rx64-r12 (u_packer/read_address[0]) where sign-off, with a
-window of 0.8 ns for clk_half, passed.
+has macros. The clock script does not repeat it.
 
-Trees built from the placement of rx64-r11 measured at CTS as listed
-below, on placement estimates at ss (run record "Clock skew of rx64-r11,
-traced by stage", section 4). The second row has the spans and counts of
-this section, the third also legalizes each balance pass, and the last, the
-flow tree, also relays regions past 500 um instead of 700 um. Insertion is
-the latest register, and slew is the worst clock pin, with the number of
-pins over 0.5 ns in brackets. The bf_clk figure is the pin's late arrival
-less the mean late arrival of the registers in shift and less the 0.05 ns
-hold uncertainty, at tt and ff.
+The tree was measured on rx64-r12's placement at global route, with the
+lines on met1 and met2 (run record "Clock tree with cloned leaf gates",
+section 6), against the earlier tree of leaf clusters, taps and lines
+balanced by delay cells. The figures at ss are listed below.
 
-============================  ========  ========  ===========  ========  =========  ==========  ==============
-Tree                          clk_root  clk_half  clk_quarter  scan_clk  Insertion  Slew (ns)   bf_clk tt / ff
-                              skew      skew      skew         skew      (ns)                   (ns)
-============================  ========  ========  ===========  ========  =========  ==========  ==============
-rx64-r11                      0.377     0.460     0.164        0.492     5.296      0.741 (13)  +0.038 / +0.002
-new spans                     0.411     0.525     0.144        0.604     5.573      0.374 (0)   +0.121 / +0.060
-passes legalized              0.305     0.255     0.140        0.305     5.282      0.374 (0)   +0.139 / +0.072
-flow tree                     0.320     0.264     0.140        0.320     5.309      0.374 (0)   +0.154 / +0.085
-============================  ========  ========  ===========  ========  =========  ==========  ==============
+=====================================  ==============  ==============
+Figure at ss, global route             Earlier tree    This tree
+=====================================  ==============  ==============
+insertion (ns)                         5.639           4.114
+clk_root / clk_half / clk_quarter      0.431 / 0.688   0.354 / 0.346
+skew (ns)                              / 0.178         / 0.149
+scan_clk skew in shift (ns)            0.761           0.401
+worst crossing difference (ns)         0.480           0.315
+hold cells                             1,801           1,092
+=====================================  ==============  ==============
 
-In the flow tree no clock pin comes near the limit at tt or ff (0.236 ns
-and 0.176 ns at most), and the worst arrival difference at a crossing is
-0.201 ns at ss. The flow tree has been run through CTS only. Its routed
-skew, insertion and bf_clk output hold are open, and the insertion already
-misses the 3.5 ns limit (section 12.9).
+The insertion limit is missed on this outline (section 12.9) and stays
+listed as open.
 
 ----------------------------
 11. Power, idle and scan
@@ -1197,105 +1178,54 @@ judge the start, the die area, the gaps and the keep-outs.
 12.9 Clock insertion and gating slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The farthest sinks are the clk1 pin of ``u_row_bank3`` and the writer of row
-link 2, about 3.4 mm (Manhattan) from the ``clk_root`` pin. The insertion
-budget at ss is built up below for the path to a register in that corner,
-one stage at a time, from the kit's ss_100C_1v60 tables at each stage's load
-and input slew. Every register sits behind the same stages, so the budget
-holds for all three functional clocks. A register clock pin loads about
-1.7 fF, and short local wires take the platform's 0.17 fF/um.
+The farthest register from the ``clk_root`` pin,
+``u_row_rx2/gen_entry[43].stored[6]``, lies 3,532 um away (Manhattan) in
+the north-east corner. The insertion budget at ss is built up below for its
+path through the tree of section 10, one stage at a time, from delays
+measured in OpenSTA at ss_100C_1v60 with the 5% late derate on the tree's
+global routes (run record "Clock insertion budget at ss"). Every register
+sits behind the same kinds of stage, so the budget holds for all three
+functional clocks.
 
-The lines run on met3 and met4 at twice the minimum width and spacing.
-Their figures per um are listed below, taken from the technology LEF
-(0.047 ohm per square, area and edge capacitance) with the coupling of the
-platform's figures halved for the double spacing.
+=============================  ==========  =========  ============  ==========
+Stage                          Cell        Load (fF)  Slew in (ns)  Delay (ns)
+=============================  ==========  =========  ============  ==========
+port, driving cell             buf_4       11.8       -             0.052
+test mux, five root gates      mux2_8      30.1       0.076         0.347
+root gate, four root buffers   sdlclkp_4   65.3       0.126         0.553
+root buffer, ten lines         buf_16      94.6       0.321         0.376
+line, 3,361 um in 4 segments   clkbuf_16,  150-173    0.17-0.31     1.937
+                               buf_16
+hub, eleven clones             buf_16      103.7      0.297         0.378
+leaf gate clone                sdlclkp_4   30.0       0.180         0.451
+total at global route                                               4.094
+=============================  ==========  =========  ============  ==========
 
-=============  ===============  ==============  ==================
-Layer          Width (um)       R (ohm/um)      C (fF/um)
-=============  ===============  ==============  ==================
-met3           0.30             0.157           0.215 (platform)
-met3, lines    0.60             0.078           0.154
-met4           0.30             0.157           0.148 (platform)
-met4, lines    0.60             0.078           0.114
-=============  ===============  ==============  ==================
+The six fixed stages take 2.157 ns at ss, the line 0.576 ns/mm. On met1 and
+met2 the line rises by about 0.094 ns/mm from the estimate to sign-off's
+extraction, because the extracted resistance is twice the estimate's, so
+the path would read about 4.48 ns signed off. On met3 and met4 at double
+width a buf_16 line within the 0.45 ns stage slew costs about 0.433 ns/mm
+with segments of up to 1,400 um, against 0.598 ns/mm on met1 and met2, and
+the path comes to about 3.70 ns. The kit has no larger mux or clock gate,
+one buffer beside the root gate gains nothing, and the root cluster already
+stands 33 um from the pin, so the fixed stages cannot be cut by the flow.
 
-The stages of the path are listed below. Load is the pin load plus the wire
-capacitance, and the wire delay is the Elmore delay of the net to the next
-stage, and the slew is that at the stage's input. The port row is the
-load-dependent part of the buf_4 driving cell in the constraints, as the
-timer counts it.
-
-============================  ==========  ==========  ==========  ==========  ==========
-Stage                         Cell        Load (fF)   Slew (ns)   Cell (ns)   Wire (ns)
-============================  ==========  ==========  ==========  ==========  ==========
-clock port, 40 um             buf_4       10          0.01        0.05        0.00
-test mux, five root gates     mux2_8      30          0.07        0.33        0.00
-root gate, two root buffers   sdlclkp_4   34          0.13        0.42        0.00
-root buffer, 12 lines         buf_16      141         0.19        0.36        0.01
-line, 1.75 mm                 buf_16      273         0.25        0.52        0.02
-line repeater, 1.6 mm         buf_16      272         0.45        0.58        0.01
-hub, 16 leaf drivers          buf_16      144         0.45        0.45        0.02
-leaf gate clone, 12 flops     sdlclkp_4   46          0.26        0.51        0.00
-total, 3.29 ns                                                    3.22        0.07
-============================  ==========  ==========  ==========  ==========  ==========
-
-The margin against the specification's 3.5 ns is 0.21 ns, and 5% of cell
-derate takes 0.16 ns of it. The cells take 3.22 ns and the wires 0.07 ns,
-so the insertion is set by the number of stages and their loads, not by
-wire resistance. Seven cells from the mux to the leaf cost about 0.3 ns
-each at ss even unloaded, and the 3.4 mm of line adds about 0.16 ns/mm
-through the load on its two buffers. A third line buffer costs more than
-it saves. Leaf gates are cloned by region so that no buffer stands between
-a gate and its registers, since a buffer there costs 0.35 ns.
-
-The placement and global-route estimates of the flow apply the minimum-width
-figures to the lines as well (0.215 fF/um on met3), which puts the path
-0.35 ns later, at about 3.64 ns. A tree built to this budget, with leaf
-gates cloned by region and lines balanced by their tap points instead of
-delay cells, measured 3.9 ns at ss on those estimates, but its skew was
-1.0 to 1.5 ns at ss against the 0.6 ns limit, because sizing slows a
-lightly loaded buffer at ss by 0.15 ns at most and the tap moves were set
-on placement parasitics (run record "Clock tree with cloned leaf gates").
-It was not adopted. The flow keeps the tree of section 10, with leaf
-clusters, taps and lines balanced by delay cells. That tree put the
-registers of rx64-r11 4.79 to 5.18 ns after the pin at ss on placement
-estimates and 4.71 to 5.60 ns on sign-off's extraction, and the flow tree
-reaches 5.31 ns at CTS (run record "Clock skew of rx64-r11, traced by
-stage", sections 1 and 4). The insertion limit is therefore missed and
-stays listed as open. The load of the SRAM clock pins comes from the
-typical-only model, so the clk_half figures are estimates (est.).
-
-The stage slew of 0.45 ns at ss also sets the spans and counts of
-section 10, judged on routed wire rather than on the estimate. The lines and
-taps are laid out for met3 and met4, but clock nets may use met1 to met4
-at global route, and in rx64-r11 the nets with the trunk rule held 112 mm
-of met1, 47 mm of met2, 8.7 mm of met3 and 1.3 mm of met4. Near the banks
-the router's detours doubled the half-perimeter. The tap of
-``u_row_writer1``, 783 um of half-perimeter, was routed as 1,701 um and
-reached 0.84 ns of slew at ss. On the routed nets of rx64-r11 a buf_16
-stayed under 0.42 ns at ss up to 1,100 um of wire, and a sdlclkp_4 under
-0.41 ns up to 300 um. A tap net is therefore held to 500 um of
-half-perimeter and a gate net to 250 um. Both spans count the driver's
-own position, because a tap beside its gate drives from one end of its
-loads.
-
-The top tap of ``u_scheduler`` in rx64-r11, one buf_16 driving taps over
-1,471 um of half-perimeter (2,481 um routed), reached 0.88 ns of slew at
-ss, so the taps of a wide gate are split by region, each behind a buf_16 of
-its own beside the gate. That costs no stage, where a buffer in the middle
-of the net would cost about 0.3 ns at ss. On the global routes of the first
-tree built with these rules, single region taps of 612 and 626 um still put
-two clock pins over the 0.5 ns limit (0.574 ns at worst), so a region
-beyond 500 um gets a relay first. A domain tap of
-twelve leaf clusters reached 0.48 ns of slew at ss on placement estimates,
-over the stage budget, so a domain tap drives at most ten.
+The limit of 3.5 ns is therefore out of reach on this outline. The fixed
+stages leave 1.25 ns for line, which at 0.433 ns/mm needs the farthest
+register within about 3.05 mm of the pin. Of the outlines of the same die
+area within the aspect range, only the tall one of 1,976 x 2,964 um, with
+``clk_root`` at the middle of its long west edge, comes to about 3.50 ns,
+with no margin, and its SRAM rows would have to be laid out again. A root
+without the test mux in the functional path would save its 0.347 ns, but
+needs the scan clock on ``clk_root``, which changes the block's pins.
 
 The idle and divide enables launch from clk_root registers at the full
-insertion, about 5.2 ns at ss with the flow's tree, and are captured at the
-root gates about 0.4 ns after the pin, so the gating check loses the
+insertion, 4.1 to 5.6 ns at ss for the trees built, and are captured at
+the root gates about 1 ns after the pin, so the gating check loses the
 insertion below the gate. With about 1 ns of clock-to-output and logic, the
-gate setup and 0.4 ns of uncertainty, it keeps about 6.5 ns of slack in the
-13.333 ns period. The wake enable of ``u_gate_root`` launches from the input
+gate setup and 0.4 ns of uncertainty, it keeps at least 6.5 ns of slack in
+the 13.333 ns period. The wake enable of ``u_gate_root`` launches from the input
 registers at the same insertion and passes a seven-input OR beside the root
 cluster after up to 3 mm of wire, so it arrives about 8.5 to 11 ns after
 the pin edge against about 13.2 ns, which leaves 2 to 4.5 ns. The data gates
