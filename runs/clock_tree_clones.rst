@@ -214,3 +214,56 @@ for such nets. ``flow/clones/summary.py`` stopped on the port rows of the
 current clock report, so the port-register offsets were not taken. Not
 run: detailed routing, sign-off extraction and checks, equivalence, scan
 and power of the tree.
+
+7. One tree in the flow
+-----------------------
+
+The clone tree replaced the earlier tree in ``flow/``. The tree step
+(``flow/clock_tree.tcl``), the balance session (``flow/clock_balance.tcl``)
+and the finish session (``flow/clock_finish.tcl``) run in the CTS stage of
+``flow/route.mk``, and the procs that only the earlier tree called were
+removed (``clock_rebalance.tcl`` went from 336 to 112 lines). On rx64-r12's
+placement, ``make cts grt`` at 4 threads reproduced section 6 to the last
+digit: insertion at ss, tt and ff 4.114, 2.385 and 1.642 ns, every skew and
+crossing figure, 1,092 hold cells, and the per-stage clock net check
+passing at ``4_1_tree``, ``4_cts`` and ``5_1_grt``. The tree, balance and
+CTS databases were equal byte for byte to section 6's. ``5_1_grt.odb``
+differed in 1,367 bytes with equal instances, nets, connections, guides and
+gcell usage, and the cause was not found.
+
+The clock net check allows a net whose pins lie within one gcell pitch at
+least three gcells of guide. A one-row U-turn between neighbouring gcells
+of one row takes exactly three (the 4 um net of section 6, 20.7 um of
+guide against 19.8 um). The case ``tests/cases/clock_route_short`` passes
+that U-turn and fails a two-row detour, and with the floor set to zero it
+fails both.
+
+The rise of scan_clk skew and of the crossing difference in section 6 was
+traced on both runs, each database timed at ss on a fresh global route in
+the measuring session. The figures are listed below in ns.
+
+================  =====================  =====================
+Database          scan_clk skew          worst crossing
+                  (lines through gaps)   (lines through gaps)
+================  =====================  =====================
+4_2_balance       0.336                  0.222
+4_cts             0.357                  0.229
+5_1_grt_flow      0.405                  0.292
+5_1_grt           0.405                  0.292
+================  =====================  =====================
+
+The hold steps change nothing, and the finish and global-route steps add,
+resize or move no clock buffer or gate beyond the bf_clk trim and
+legalization moves under 13 um. The earliest registers are the clk_half
+group of ``u_col_writer1`` behind ``clk_half_line5``, and they move from
+3.799 to 3.719 ns because the line's segments and the ``clk_half`` root net
+take shorter routes once the repairs of those steps change the congestion
+(``clk_half_line5_18050`` 149.5 to 130.7 fF, ``clk_half`` 15.7 to 11.6 fF).
+The balance had left that group 0.03 ns below its window. In the earlier
+run the same swings fell on the latest group instead. The cause is route
+variation on unchanged cells, so no script change was made for it. A fresh
+route of one database moves these figures by 0.03 to 0.06 ns, and the
+balance session's timer reads 0.04 to 0.06 ns later than the clock check at
+the early end, so the 0.25 ns window shows as 0.30 to 0.37 ns after the
+balance. The first segment of each line is driven by a clkbuf_16 and so
+has no trunk rule, which was not tested as a cause.
