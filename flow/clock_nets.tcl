@@ -6,6 +6,7 @@
 # gates and the test mux. Registers and macros end the network.
 set ::clock_pass_cells {__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|dlygate\w+|sdlclkp|dlclkp|mux2)_}
 set ::clock_trunk_driver sky130_fd_sc_hd__buf_16
+set ::clock_rule_drivers {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16}
 
 # Every net from the clock ports down to the register and SRAM clock pins.
 proc clock_network_nets {block} {
@@ -45,7 +46,12 @@ proc clock_net_driver {net} {
 # spacing rule. Leaf and delay nets stay at the default width, because
 # there are thousands of them beside the registers. A double-spacing rule
 # on them (met2 to met4) slowed the repair after global routing eightfold,
-# in the global router's congestion passes after each change.
+# in the global router's congestion passes after each change. A delay
+# cell inserted below a line or hub passes the rule on to its own net,
+# and such nets confined to met3 and met4 stopped the global router with
+# a heap underflow (GRT-0183), so a net that no buf_16 or clkbuf_16
+# drives loses the rule. The tree gives it to hub nets and line starts,
+# which clkbuf_16 cells drive, itself.
 proc mark_clock_nets {block} {
     set rule [$block findNonDefaultRule clock_trunk]
     if {$rule eq "NULL"} { error "no clock_trunk rule in the database" }
@@ -57,6 +63,8 @@ proc mark_clock_nets {block} {
         if {$driver ne "NULL" && [$driver getName] eq $::clock_trunk_driver} {
             $net setNonDefaultRule $rule
             incr trunks
+        } elseif {$driver ne "NULL" && [$driver getName] ni $::clock_rule_drivers} {
+            $net setNonDefaultRule NULL
         }
     }
     puts "Clock nets: [llength $nets], $trunks with clock_trunk"
