@@ -19,9 +19,9 @@ set_global_routing_layer_adjustment met4 0.0
 # register (root, line, hub and delay nets), so the leaf nets keep every
 # layer. On met1 the lines stay at minimum width and extract at 1.8 ohm/um,
 # 0.31 ns over the latest path of rx64-r121, while on met3 the trunk rule
-# doubles their width. Met2 stays in the range, because the SRAM rings
-# leave no met4 in the bank gaps: confined to met3 and met4, two lines
-# of rx64-r14 went round the die edge (3,802 um against 905 um).
+# doubles their width. Met2 stays in the range, because confined to met3
+# and met4 two lines of rx64-r14 went round the die edge instead of
+# through the bank gap beside their driver (3,802 um against 905 um).
 set_routing_layers -signal met1-met4 -clock met2-met4
 
 # ======================================================================
