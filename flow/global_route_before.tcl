@@ -15,14 +15,11 @@ set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 
-# The router holds to the clock range only the clock nets that clock no
-# register (root, line, hub and delay nets), so the leaf nets keep every
-# layer. On met1 the lines stay at minimum width and extract at 1.8 ohm/um,
-# 0.31 ns over the latest path of rx64-r121, while on met3 the trunk rule
-# doubles their width. Met2 stays in the range, because confined to met3
-# and met4 two lines of rx64-r14 went round the die edge instead of
-# through the bank gap beside their driver (3,802 um against 905 um).
-set_routing_layers -signal met1-met4 -clock met2-met4
+# Clock nets may use every signal layer. Confined to met3 and met4, the
+# 8,291 leaf and delay-cell nets of the tree held most of the overflow
+# of the frozen placement, and on met2 to met4 they still filled met3
+# over the row receivers.
+set_routing_layers -signal met1-met4 -clock met1-met4
 
 # ======================================================================
 #  Legalizer padding
