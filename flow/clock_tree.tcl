@@ -16,6 +16,8 @@ set ::start_cell sky130_fd_sc_hd__clkbuf_16
 set ::row_height 2.72
 
 # Leaf group limits. A gate clone drives at most 6 registers within 100 um,
+# with no allowance for merging small groups, because a merged clone of 7
+# registers over 140 um reached 156 ps at tt on sign-off's extraction,
 # and a leaf buffer 20 within 150 um, which keeps the clock-pin slew under
 # 150 ps at typical. Clones of 8 to 13 registers reached 0.16 to 0.24 ns
 # at tt on global routes. A hub drives at most 16 leaf drivers within
@@ -175,9 +177,9 @@ proc bisect {items max_count max_span} {
 
 # Bisection leaves small groups at the ends of a spread, and a driver
 # with a light load is early. A group of less than a third of max_count
-# joins its nearest neighbour in the band if the two fit within a third
-# more than the limits.
-proc merge_small {groups max_count max_span} {
+# joins its nearest neighbour in the band if the two fit within the
+# limits times the allowance, a ratio given as numerator and denominator.
+proc merge_small {groups max_count max_span allowance} {
     set done 0
     while {!$done} {
         set done 1
@@ -192,7 +194,8 @@ proc merge_small {groups max_count max_span} {
                 if {$other == $index} continue
                 set members [lindex $groups $other]
                 set joined [concat $members $small]
-                if {[llength $joined] > 4 * $max_count / 3 || [span_of $joined] > 4.0 * $max_span / 3.0} continue
+                lassign $allowance above below
+                if {[llength $joined] > $above * $max_count / $below || [span_of $joined] > $above * $max_span / double($below)} continue
                 lassign [centre_of $members] ox oy
                 set distance [expr {abs($ox - $x) + abs($oy - $y)}]
                 if {$distance < $nearest} {
@@ -210,14 +213,14 @@ proc merge_small {groups max_count max_span} {
     return $groups
 }
 
-proc group {items max_count max_span} {
+proc group {items max_count max_span {allowance {4 3}}} {
     set bands [dict create]
     foreach item $items {
         dict lappend bands [band_of [lindex $item 2]] $item
     }
     set groups {}
     dict for {band members} $bands {
-        set groups [concat $groups [merge_small [bisect $members $max_count $max_span] $max_count $max_span]]
+        set groups [concat $groups [merge_small [bisect $members $max_count $max_span] $max_count $max_span $allowance]]
     }
     return $groups
 }
@@ -296,7 +299,7 @@ set ::clone_total 0
 proc clone_gate {inst} {
     set output [$inst findITerm GCLK]
     set net [$output getNet]
-    set groups [group [lmap term [load_terms $net] { item_of $term }] $::clone_count $::clone_span]
+    set groups [group [lmap term [load_terms $net] { item_of $term }] $::clone_count $::clone_span {1 1}]
     set items {}
     set index 0
     foreach members $groups {
