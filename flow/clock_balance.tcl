@@ -13,6 +13,19 @@ source [file join $::teak_flow clock_nets.tcl]
 set_propagated_clock [all_clocks]
 source [file join $::teak_flow global_route_before.tcl]
 
+# ======================================================================
+#  Wire figures at ss
+# ======================================================================
+# The arrivals are read on the figures per um that sign-off's extraction
+# gives this block's routed wire at ss, vias included (run record "Clock
+# insertion budget at ss", section 3), in place of the platform's. On the
+# platform's figures the long lines of rx64-r14a read 0.31 ns early, and
+# the skew of 0.307 ns after this step was 0.674 ns signed off.
+set_layer_rc -layer met1 -resistance 1.795e-03 -capacitance 1.710e-04
+set_layer_rc -layer met2 -resistance 1.817e-03 -capacitance 1.770e-04
+set_layer_rc -layer met3 -resistance 4.700e-04 -capacitance 2.137e-04
+set_layer_rc -layer met4 -resistance 4.420e-04 -capacitance 2.183e-04
+
 # insert_buffer legalizes each new cell, and without a legalizer grid set
 # up by a first detailed_placement it stopped on a division by zero.
 detailed_placement
