@@ -442,8 +442,12 @@ proc line_groups {hubs lane_y} {
 # there with its way through a bank gap, and the aim is brought back
 # toward the loads until it fits. Every line has at least one repeater,
 # and more are added while the span from the root cluster is over
-# segment_length.
-set ::segment_length 1000.0
+# segment_length. Segments of 1,000 um reached 0.62 to 0.66 ns of slew at
+# ss on sign-off's extraction of rx64-r14a, most of them the first one
+# out of the root cluster, where every line leaves on met1 and met2 at
+# 1.8 ohm/um. Slew grows with the square of the length, so 800 um keeps
+# them near 0.42 ns.
+set ::segment_length 800.0
 
 proc lay_line {hubs name lane_y} {
     lassign [centre_of $hubs] x y
