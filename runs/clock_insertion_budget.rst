@@ -99,9 +99,23 @@ lengthens the unbuffered stretch from the pin by exactly what it saves on
 the line. The balance adds delay only to early branches: the latest
 register reads 4.153 ns both before and after it.
 
-The line figures were timed on a chain of six buf_16 at ss with the
-extraction's wire per um, taken from single-layer two-pin nets of
-rx64-r121 of 150 um or more. They are listed below. The double-width row
+The extraction's wire figures per um at ss were taken from single-layer
+two-pin nets of rx64-r121 of 150 um or more, vias included, which is why
+met3 and met4 read about twice the rule file's 0.232 ohm/um. They are
+listed below against the platform's figures that the flow's estimates
+use.
+
+=======  ======  ===========  ==============  ==============  ==============
+Layer    Nets    Length (mm)  R (ohm/um)      C (fF/um)       Platform R, C
+=======  ======  ===========  ==============  ==============  ==============
+met1     990     243.8        1.795           0.171           0.893, 0.172
+met2     505     111.7        1.817           0.177           0.893, 0.136
+met3     217     47.4         0.470           0.214           0.157, 0.215
+met4     66      16.6         0.442           0.218           0.157, 0.148
+=======  ======  ===========  ==============  ==============  ==============
+
+The line figures were timed on a chain of six buf_16 at ss with these
+figures. They are listed below. The double-width row
 halves the rule file's met3 and met4 resistance and scales its
 capacitance for the double spacing, so it is not an extracted figure.
 

@@ -1,0 +1,122 @@
+.. ===========================================================================
+.. rx64_r14_signoff.rst  Run record of the release 1.4 attempts
+.. ===========================================================================
+
+===============================================
+Run record: release 1.4, cloned-gate clock tree
+===============================================
+
+1. Runs
+-------
+
+Release 1.4 replaces the flow's clock tree with the tree of cloned leaf
+gates (plan, section 10) and keeps the RTL and the ID of release 1.2. Each
+run below is a clean clone of one commit, built by ``make signoff
+RUN=NAME`` with its build folder empty. The runs and what stopped them are
+listed below.
+
+==========  =======  =======  ===============================================
+Run         Commit   Threads  Result
+==========  =======  =======  ===============================================
+rx64-r14    308d8d2  8        clock nets of no register on met3 and met4;
+                              the balance stopped on GRT-0183
+rx64-r14    4052c42  8        second start with the trunk rule taken off
+                              delay nets; the clock net check after CTS
+                              failed two lines that went round the die edge
+rx64-r14a   f2953b5  6        routed and signed off: SIGNOFF FAIL (clocks,
+                              record); own checks fail skew and clock-path
+                              slew at ss
+rx64-r14b   04aec83  8        clock nets of no register on met2 to met4;
+                              stopped after global route to free the cores
+rx64-r14c   9b6bf5b  8        clones held to 6 registers within 100 um;
+                              stopped in placement for the balance change
+rx64-r14d   47e75b1  8        balance on sign-off's wire figures; stopped
+                              after the balance for the segment change
+rx64-r14e   4136bbf  8        segments of at most 800 um (section 4)
+==========  =======  =======  ===============================================
+
+2. Lines on met3 and met4
+-------------------------
+
+The budget (run record "Clock insertion budget at ss", section 3) puts the
+lines on met3 and met4, where the trunk rule doubles their width. The first
+start of rx64-r14 held every clock net that clocks no register to those
+layers, and its balance stopped in the first pass::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_clocks/balance_delay1468930
+    [ERROR GRT-0183] Net u_row_writer1/u_gate_write/balance_delay10089792: heap underflow during 3D maze routing.
+
+The delay cells of the balance had taken the trunk rule of the line they
+were inserted on. With the rule taken off every clock net that no buf_16
+or clkbuf_16 drives (4052c42), the balance ran all passes. The second
+start then stopped at the clock net check after CTS::
+
+    CLOCK NET FAULT u_col_rx2/clk_gated_line31_27921 routes 1428 um against 849 um
+    CLOCK NET FAULT clk_half_line14_38080 routes 3802 um against 905 um
+
+``clk_half_line14_38080`` runs from the centre band at (1483, 1312) to a
+hub in the north channel at (1116, 1851). Its guides leave the bank gap
+beside the driver, run west along the centre band, up the west edge and
+back east above the row banks. The gap holds four 1.6 um met4 straps in
+its 60 um, and other lines did cross it on met4, so why the router left it
+was not found. The same database routed again with the range widened to
+met2 to met4 gave no fault, with 131 mm of line on met3 and 58 mm on met2.
+rx64-r14b was started with that range and stopped after global route, so
+that its cores could go to the runs below. The lines on met3 and met4 were
+therefore not routed or extracted.
+
+3. Routed clone tree, rx64-r14a
+-------------------------------
+
+rx64-r14a kept every clock net on met1 to met4, as the clone tree's own
+runs did, and ran to the end of the base level in 111 minutes. Detailed
+routing ended with 0 violations and the ECO stage repaired one hold
+endpoint with one cell (clock check PASS). Sign-off failed two checks::
+
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/tt_025C_1v80: 156.44 ps (at most 150), u_col_rx1/gen_entry[18].stored[2]$_DFF_P_/CLK; 7 of 11607 pins over
+    FAIL  record       18 of 23 items passed
+    SIGNOFF FAIL teak_ct (not signed off): 27 passed; failed: clocks, record
+
+The seven pins hang on one clone of ``u_col_rx1/gen_entry[18]``, which
+drives seven registers over 140 um of half-perimeter. The grouping lets a
+small group join its neighbour up to a third over the limits of 6
+registers and 100 um, so clones are now held to the limits themselves
+(9b6bf5b). The record check failed because the tree moved the figures by
+more than 2% from release 1.2.1 (cell area 633,005 to 657,441 um2, power
+96.67 to 102.33 mW).
+
+``make check-clocks`` on sign-off's extraction gave the figures below.
+
+===================================  ===============  ===============
+Figure at ss                         rx64-r121        rx64-r14a
+                                     (release 1.2.1)
+===================================  ===============  ===============
+insertion, clk_root (ns)             5.567            4.460
+insertion, clk_half / clk_quarter    5.393 / 5.350    4.302 / 4.261
+skew, clk_root and scan_clk (ns)     0.564            0.674
+skew, clk_half (ns)                  0.360            0.485
+worst crossing difference (ns)       0.343            0.386
+clock pins over 0.5 ns               0                13
+===================================  ===============  ===============
+
+Insertion came 1.107 ns earlier than release 1.2.1, within 0.02 ns of the
+budget's projection of 4.48 ns. The spread of 0.307 ns after the balance
+became 0.674 ns, because the balance read the lines on the platform's
+0.893 ohm/um and sign-off's extraction gives them 1.8. The earliest
+registers (``u_row_tx0``, 3.786 ns) sit at the west end, and the latest
+(``u_row_rx2``, 4.460 ns) behind the longest lines, which rose by about
+0.31 ns. The balance now reads its arrivals on sign-off's figures per
+layer (47e75b1). The thirteen pins over 0.5 ns are line repeater inputs,
+most at the end of the first segment out of the root cluster (worst
+``clk_gated_line6_27849/A`` at 0.660 ns), where every line leaves on met1
+and met2. Rerun with the balance on sign-off's figures (rx64-r14d), the
+same segments still read 0.45 to 0.50 ns on the estimate, so segments are
+now cut at 800 um (4136bbf).
+
+The other own checks passed on rx64-r14a: no unknown control output,
+99.7% of flops gated, 52.00% final utilization, no unconstrained crossing
+path, 8 chains over 11,607 flops, and idle power 2.84 mW against 82.27 mW
+at load (3.4%). The final layout holds 1,093 hold cells against 1,810 in
+release 1.2.1, 2,297 clones and 1,388 balance delay cells. Setup at ss
+was +1.282 ns and hold +0.0001 ns at ff in shift.
