@@ -755,7 +755,7 @@ loads.
 Level                    Cell            Loads                                      Span (um)
 =======================  ==============  =========================================  ===========
 root buffer              buf_16          up to 12 line starts                       beside gate
-line start and repeater  clkbuf_16,      next repeater, or up to 8 hubs             1,000 a
+line start and repeater  clkbuf_16,      next repeater, or up to 8 hubs             800 a
                          buf_16                                                     segment
 hub                      clkbuf_16,      up to 16 leaf drivers                      250
                          buf_16
@@ -770,28 +770,36 @@ nets. The enable nets of the clones grew from at most 41 to at most 102
 pins spread over the block, so the tree step groups their gate pins, at
 most 16 within 250 um behind a buf_4, with a buf_8 above every 16 groups.
 A clone of 8 to 13 registers put register clock pins over 150 ps of slew at
-tt on global routes, and a clone of 6 did not.
+tt on global routes, and a clone of 6 did not. Small groups of other levels
+may join a neighbour up to a third over the limits, but a clone may not,
+because a merged clone of 7 registers over 140 um reached 156 ps at tt
+signed off.
 
 Hubs are grouped by floorplan band first, so that no line drives hubs on
-both sides of an SRAM row. A line is cut into segments of at most 1,000 um,
-the longest that keeps a buf_16 within the 0.45 ns stage slew at ss on
-routed wire. Each repeater is aimed one segment back along the way from the
+both sides of an SRAM row. A line is cut into segments of at most 800 um.
+Segments of 1,000 um, the longest that a buf_16 drives within the 0.45 ns
+stage slew on met1 and met2 at sign-off's 1.8 ohm/um, reached 0.66 ns
+signed off where the router lengthened them, most often the first segment
+out of the root cluster. Each repeater is aimed one segment back along the way from the
 hubs to the root cluster, through the nearest bank gap where the way
 crosses an SRAM row, and placed at the nearest legal spot. The span from
 that spot is measured again with the gap detour included, and the aim is
 brought back toward the loads in 25 um steps until the segment fits.
 
 Line, hub and root nets carry the double-width, double-spacing rule
-``clock_trunk`` on met3 and met4, and global routing holds the clock nets
-that clock no register to those two layers. On met1 and met2, where the
-lines lay before, they stayed at minimum width and extracted at 1.8 ohm/um,
-which put the latest register of rx64-r121 0.31 ns later than its
-global-route estimate (run record "Clock insertion budget at ss", section
-2). Leaf nets keep met1 to met4, because confined to met3 and met4 the leaf
-and delay nets of an earlier tree held most of the overflow.
+``clock_trunk`` on met3 and met4. Clock nets may use met1 to met4 at global
+route, and the router lays most line wire on met1 and met2, where it stays
+at minimum width. Held to met3 and met4, two lines went round the die edge
+instead of through a bank gap (run record "Release 1.4, cloned-gate clock
+tree", section 2), so the
+range stays open.
 
 The tree is balanced in a session of its own with the slow corner alone
-loaded, on global routes with the flow's layer settings. Every branch whose
+loaded, on global routes with the flow's layer settings. The session times
+the wire with the figures per um that sign-off's extraction gives this
+block's routed wire at ss (met1 and met2 at 1.8 ohm/um with vias, against
+the platform's 0.893), because on the platform's figures the longest lines
+read 0.31 ns early and a spread of 0.307 ns became 0.674 ns signed off. Every branch whose
 earliest register lies more than 0.25 ns before the latest register of the
 block gets delay stages at its top input, as far as its own latest register
 allows, and one that cannot take the delay whole is visited below. All four
