@@ -704,8 +704,9 @@ It was reviewed against the specification and a description of the change
 alone, before its figures were known. No figure below was run by the
 review. C3, C4 and C5 estimate from the specification's own measurements.
 The findings are listed below, most severe first. The change was run to
-global route (run record "Clock tree with cloned leaf gates", section 5)
-and not adopted.
+global route (run record "Clock tree with cloned leaf gates", section 5),
+then routed and signed off as release 1.4 (run record "Release 1.4,
+cloned-gate clock tree").
 
 .. list-table::
    :header-rows: 1
@@ -728,7 +729,10 @@ and not adopted.
        registers included. The run balanced to 0.25 ns of the latest sink
        of the block.
      - run6 at global route: scan_clk 0.319 ns, crossings 0.200 ns at ss.
-       Routed figures not run.
+       Routed, rx64-r14a: scan_clk 0.674 ns at ss, over the limit, because
+       the balance read the lines at the platform's resistance. With the
+       balance on sign-off's wire figures, rx64-r14e: scan_clk 0.487 ns,
+       crossings 0.314 ns at ss.
    * - C2
      - The estimate of 3.93 ns misses the 3.5 ns limit before the balance,
        and the adoption criterion (0.5 ns under 5.84 ns) accepts 5.34 ns.
@@ -738,7 +742,9 @@ and not adopted.
      - high
      - None within the change. Insertion stays listed as open with the
        best routed figure.
-     - run6: 4.161 ns at ss on global routes. Not routed.
+     - run6: 4.161 ns at ss on global routes. Routed, rx64-r14e: 4.698 ns
+       at ss, listed as open with the budget's best of about 3.70 ns
+       (run record "Clock insertion budget at ss").
    * - C3
      - About 120 more clones on the free branch toggle in idle, at about
        19.6 uW each (7.62 mW over 388 entry gates), about 2.3 mW against
@@ -746,7 +752,9 @@ and not adopted.
      - medium
      - Leave the free-branch gates uncloned, or cap their clones. Add the
        idle figure to the criteria.
-     - not covered. Idle power was not run on the clone tree.
+     - rx64-r14e, ``make check-idle-power``: 3.10 mW idle against
+       87.45 mW at load (3.5%, release 1.2.1 3.0%). The free-branch gates
+       were cloned like the others.
    * - C4
      - The bf_clk trim runs before the balance moves the register means.
        A mean rise of 0.22 ns at ss is 0.085 ns at ff, the whole margin of
@@ -755,7 +763,9 @@ and not adopted.
      - Trim bf_clk and set its output delay gates after the balance,
        before hold repair.
      - run6: the finish step trims after the balance, +0.088 / +0.044 ns
-       at tt / ff on global routes. Sign-off hold not run.
+       at tt / ff on global routes. Routed, rx64-r14e: sign-off slack
+       passes at every corner in both modes, bf_clk output hold in shift
+       included (hold +0.018 ns at ff).
    * - C5
      - A balance on global-route estimates did not finish a pass in 13
        minutes on the current tree, and late delay cells moved the latest
@@ -766,12 +776,17 @@ and not adopted.
        cells of both trees at the same step.
      - run6: balance at ss 221 s, latest sink 4.200 to 4.221 ns during the
        balance; hold cells 1,095 against 1,801 after the hold steps.
+       Routed, rx64-r14e: 1,222 hold cells in the final layout against
+       1,810 in release 1.2.1.
    * - C6
      - Hubs of 16 loads with no span limit: a tap of 12 loads reached
        0.48 ns on estimates, over the 0.45 ns stage budget.
      - low
      - At most 16 loads within 250 um a hub.
-     - run6: no clock pin over 0.5 ns on global routes. Routed slew not run.
+     - run6: no clock pin over 0.5 ns on global routes. Routed, rx64-r14a:
+       13 line repeater inputs over 0.5 ns at ss (0.660 ns at worst), the
+       segments and not the hubs; with 800 um segments, rx64-r14e: none
+       over, worst 0.470 ns.
    * - C7
      - Enable nets of 16 loads within 250 um beside the banks can carry
        500 um of wire and 16 pins, near the 138 fF at which a buf_4 reaches
@@ -779,4 +794,5 @@ and not adopted.
      - low
      - Repair the enable trunks before timing repair.
      - run6: 10 slew pins on 4 nets before the global-route stage's repair,
-       0 after it.
+       0 after it. Routed, rx64-r14e: sign-off's electrical check passes at
+       every corner.

@@ -869,8 +869,13 @@ worst crossing difference (ns)         0.480           0.315
 hold cells                             1,801           1,092
 =====================================  ==============  ==============
 
-The insertion limit is missed on this outline (section 12.9) and stays
-listed as open.
+Routed and extracted in release 1.4 (run rx64-r14e), with the balance on
+sign-off's wire figures and 800 um segments, the tree gave 4.698 ns of
+insertion at ss, skews of 0.471, 0.461 and 0.260 ns for clk_root, clk_half
+and clk_quarter and 0.487 ns for scan_clk in shift, a worst crossing
+difference of 0.314 ns, no clock pin over 0.5 ns (0.470 ns at worst) and
+1,222 hold cells. The insertion limit is missed on this outline (section
+12.9) and stays listed as open.
 
 ----------------------------
 11. Power, idle and scan
