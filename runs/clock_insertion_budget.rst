@@ -209,9 +209,13 @@ stages and saves nothing.
 5. Decision
 -----------
 
-The flow takes the clone tree and confines the clock nets that clock no
-register to met3 and met4, where the trunk rule widens them. Insertion at
-ss stays over 3.5 ns, and the pending row ``clocks`` keeps the budget's
+The flow takes the clone tree. Confined to met3 and met4, two lines went
+round the die edge instead of through a bank gap (run record "Release 1.4,
+cloned-gate clock tree", section 2), so the clock nets keep met1 to met4
+and the lines stay at minimum width. Routed and signed off with that
+range (run rx64-r14e), the tree put the latest register at 4.698 ns at
+ss, the line column of section 4 with 800 um segments. Insertion at ss
+stays over 3.5 ns, and the pending row ``clocks`` keeps the budget's
 3.70 ns and its limit.
 
 Not measured: the clone tree routed and extracted (section 4's sign-off
