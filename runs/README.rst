@@ -311,6 +311,56 @@ taps and fill, and cells are cells without taps and fill.
      - 0
      - 641,075
      - 25,612 without buffers and ties (sign-off size)
+   * - rx64-r14
+     - clean clones of 308d8d2 and 4052c42 (release 1.4 attempts), clock
+       nets of no register on met3 and met4
+     - first start: balance stopped on GRT-0183; second start: clock net
+       check after CTS failed two lines round the die edge
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rx64-r14a
+     - clean clone of f2953b5, the clone tree in the flow (6 threads)
+     - routed and signed off: SIGNOFF FAIL (clocks: 7 pins at 156 ps at
+       tt; record); check-clocks: skew 0.674 ns and 13 line inputs over
+       0.5 ns at ss; eco1 level: SIGNOFF FAIL (slack, clocks, electrical,
+       record)
+     - +1.282 (sign-off, ss)
+     - 0.00
+     - +0.0001 at ff (sign-off)
+     - 0
+     - 0
+     - 657,441
+     - 25,079 without buffers and ties (sign-off size)
+   * - rx64-r14b, r14c, r14d
+     - clean clones of 04aec83 (met2 to met4), 9b6bf5b (clones held to
+       their limits) and 47e75b1 (balance on sign-off's wire figures)
+     - stopped after global route, placement and the balance, each for
+       the next change
+     - -
+     - -
+     - -
+     - 0 (r14b)
+     - -
+     - -
+     - -
+   * - rx64-r14e
+     - clean clone of 4136bbf (make signoff), release 1.4: the clone tree
+       with 800 um segments
+     - sign-off 28 checks pass and record fails (figures moved); record run
+       SIGNOFF PASS (28 checks); release run at 11d0d07
+       SIGNOFF PASS (29 checks)
+     - +1.050 (sign-off, ss)
+     - 0.00
+     - +0.018 at ff (sign-off)
+     - 0
+     - 0
+     - 668,685
+     - 25,079 without buffers and ties (sign-off size)
 
 2. Records
 ==========
@@ -350,10 +400,16 @@ The runs that decided something are described in their own records:
 - rx64_r121_signoff.rst: the release 1.2.1 run, its two earlier attempts,
   whole sign-off and own checks; rx64_r121_paths.rst holds its worst setup
   and hold paths.
+- clock_insertion_budget.rst: the clock insertion budget at ss, measured
+  stage by stage, and the outline that 3.5 ns would need.
+- rx64_r14_signoff.rst: the release 1.4 attempts and run, the adoption
+  gates of the cloned-gate tree, whole sign-off and own checks;
+  rx64_r14e_paths.rst holds its worst setup and hold paths.
 
-signoff.csv holds the main figures of the sign-off of rx64-r121 (rows
-teak_ct), as written by ``signoff run signoff/teak_ct.toml --record`` in
-the clone of that run, and those of release 1.3 from rx64-r13 (rows
+signoff.csv holds the main figures of the sign-off of rx64-r14e (rows
+teak_ct, release 1.4; rx64-r121's before 11d0d07), as written by ``signoff
+run signoff/teak_ct.toml --record`` in the clone of that run, and those of
+release 1.3 from rx64-r13 (rows
 teak_ct_eco1), written by ``signoff run signoff/teak_ct_eco1.toml
 --record`` in its clone; the sign-off's record check holds later runs to
 them.

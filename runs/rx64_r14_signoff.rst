@@ -155,7 +155,9 @@ the tree moved the figures beyond 2% of release 1.2.1's row::
     SIGNOFF FAIL teak_ct (not signed off): 28 passed; failed: record
 
 ``signoff run signoff/teak_ct.toml --record`` in the run's clone then gave
-SIGNOFF PASS with 28 checks and wrote the row of runs/signoff.csv (11d0d07).
+SIGNOFF PASS with 28 checks and wrote the row of runs/signoff.csv (11d0d07),
+and ``signoff run signoff/teak_ct.toml --release`` on the same build in a
+clone of 11d0d07 gave SIGNOFF PASS with 29 checks, record included.
 The adoption gates of the tree are listed below against release 1.2.1, each
 on sign-off's extraction of the routed result.
 

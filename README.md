@@ -10,7 +10,7 @@ beamformer. The block is one flat level, `teak_ct`, in sky130hd with eight
 
 ![layout](runs/layout.png)
 
-The picture shows the GDS of run rx64-r121 (release 1.2.1): the row banks along the north edge, the column banks along the south edge, the logic between them and in the two channels, and fill in the rest of the rows.
+The picture shows the GDS of run rx64-r14e (release 1.4, commit 4136bbf): the row banks along the north edge, the column banks along the south edge, the logic between them and in the two channels, and fill in the rest of the rows.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review table in
@@ -18,6 +18,40 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 [doc/integration.rst](doc/integration.rst).
 
 ## Status
+
+Release 1.4 replaces the flow's clock tree with the tree of cloned leaf
+gates (plan, sections 10 and 12.9), with the RTL and the ID of release 1.2.
+Run rx64-r14e, a clean clone of commit 4136bbf built by one uninterrupted
+`make signoff RUN=rx64-r14e`, put clock insertion at ss at 4.698 ns, 0.869
+ns earlier than release 1.2.1, with skew, crossing arrivals and clock-path
+slew within their targets at every corner and in both modes, idle power at
+3.5% of load and 1,222 hold cells against 1,810. Its sign-off passed 28
+checks and failed only record, because the new tree moved cell area (+5.6%)
+and power (96.6 to 107.2 mW) beyond 2% of release 1.2.1's row. The record
+run (`signoff run signoff/teak_ct.toml --record` in the run's clone) gave
+SIGNOFF PASS with 28 checks and wrote the new row (11d0d07), and the release
+run (`--release` on the same build at 11d0d07) SIGNOFF PASS with 29 checks,
+record included. Release 1.4 is **signed off** on the teak_ct level.
+Insertion at ss stays over the specification's 3.5 ns.
+A budget measured stage by stage (runs/clock_insertion_budget.rst) puts the
+best reachable figure on this outline at about 3.70 ns, limited by the six
+fixed stages at the root and leaf (2.16 ns at ss), and only a tall outline
+of 1,976 x 2,964 um with the pin at the middle of its west edge would come
+to 3.5 ns. The attempts and their figures are in runs/rx64_r14_signoff.rst,
+the worst paths in runs/rx64_r14e_paths.rst. The same run then builds
+release 1.3's change on the release 1.4 database (`make eco1`) and signs it
+off with every own check; that level was still running when this was
+written, and its sign-off on the 1.4 database is not yet claimed.
+
+The releases and the commits that build them are listed below. From
+df45ba9 on, `make signoff` builds the cloned-gate tree, so the earlier
+releases are rebuilt from their own commits.
+
+| release | level | run | commit that `make signoff` builds it from |
+|---|---|---|---|
+| 1.2.1 | teak_ct | rx64-r121 | 40d127a |
+| 1.3 | teak_ct_eco1 on release 1.2.1 | rx64-r13 | 7fb80b0 (it rebuilds release 1.2.1 first) |
+| 1.4 | teak_ct | rx64-r14e | 4136bbf |
 
 Release 1.2.1 is **signed off**: the routed result of run rx64-r121, a clean
 clone of commit 40d127a built by one uninterrupted `make signoff
@@ -32,10 +66,8 @@ clock sink change -1.2 ps). Against rx64-r12, clk_half skew at ss fell from
 0.847 to 0.360 ns, scan_clk skew from 0.847 to 0.564 ns, and clock pins over
 0.5 ns from 6 to 0. `make check-clocks` now misses only insertion at ss
 (5.567 ns against 3.5 ns), which stays in `signoff/pending` as `clocks`.
-A tree with cloned leaf gates reached 4.161 ns on global routes but was not
-adopted, because two of its lines cross a bank (runs/clock_tree_clones.rst,
-section 5). The pending row `eco` keeps the open question of coupling from
-a larger routed ECO.
+The pending row `eco` keeps the open question of coupling from a larger
+routed ECO.
 
 The sign-off's slew check judges clock pins against the 0.75 ns design
 limit and not against the SDC's 0.5 ns clock-path limit, so that limit is
@@ -87,41 +119,41 @@ from the RTL of each release.
 The table below holds the specification's targets against the measured figures,
 with the run that gave each figure. The sign-off figures of rx64-r121 come
 from its run at commit 40d127a. Release 1.3 was built and signed off by run
-rx64-r13, which rebuilt release 1.2.1 first, and its column names the check
-behind each figure.
+rx64-r13, which rebuilt release 1.2.1 first, and release 1.4 by run
+rx64-r14e at 4136bbf. Those columns name the check behind each figure.
 
-| target (specification) | limit | release 1.2.1 | run | release 1.3 (figure, run and commit) |
-|---|---|---|---|---|
-| ingress words per clk_root cycle | at least 1.0 | 1.0000 | bench "workload", `make function` | 1.0000, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
-| output words per clk_quarter cycle | at least 1.0 | 1.0000 | bench "workload" | 1.0000, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
-| credit return, flit in to credit out | at most 12 cycles | 5 cycles | bench "workload" | 5 cycles, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
-| bench runs passing | 12 of 12 | 12 of 12 | `make function` | 12 of 12 on the patched copy, `make eco1-function` (CI) |
-| line and branch coverage | 90% | passes | `make function` (coverage) | 100% lines, 100% branches, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
-| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive, see below) | `make function` checks (mutants) | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
-| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 11, 24 and 102 survive, see below) | mutants run with `--seed 2` | not run on the patched copy |
-| protocol models | pass | 6 of 6 configurations as expected | `make model` | not run again (no change to the modelled protocols) |
-| setup slack, routed, extracted, both modes | at least 0 | +0.898 ns (func, ss) | sign-off of rx64-r121 (40d127a) | +0.030 ns (func, ss), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
-| hold slack, routed, every mode and corner | at least 0 | +0.006 ns (ff); bf_clk output in shift passes | sign-off of rx64-r121 (40d127a) | +0.005 ns (ff), +0.012 ns (tt), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
-| standard cells, final | 35,000 planned, corrected to 30,000 | 25,079 cells without buffers and ties (sign-off size), 633,005 um2 | sign-off of rx64-r121 (40d127a) | 25,612 cells without buffers and ties (sign-off size), 641,075 um2, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
-| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2 | sign-off goals of rx64-r121 (40d127a) | 2,276,308 um2, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
-| die area | at most 5,861,000 um2 | 5,856,753 um2 | sign-off goals of rx64-r121 (40d127a) | 5,856,753 um2, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
-| utilization at the start | 46% | 46.05% (50.08% placed, 51.57% final) | `make check-util` on rx64-r121 (40d127a) | 46.05% at the start (floorplan unchanged), 51.71% final, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
-| aspect ratio | 1:1 to 1.5:1 | 1.496 | `make check-floorplan` | 1.496 (outline unchanged, frozen check) |
-| flops behind clock gates | at least 90% | 99.7% | `make check-gating` on rx64-r121 (40d127a) | not run on release 1.3 |
-| idle standard-cell power against full load | at most 15% | 3.0% (estimate: RTL activity, sign-off's tt extraction) | `make check-idle-power` on rx64-r121 (40d127a) | not run on release 1.3 |
-| crossings unconstrained | 0 | 0; no same-clock hold miss | `make check-crossings` on rx64-r121 (40d127a) | sign-off crossings pass; `make check-crossings` not run on release 1.3 |
-| scan chains | 8, every flop | 8 chains, 11,607 of 11,607 scan flops (12 spare flops off the chains) | `make check-scan` on rx64-r121 (40d127a) | 8 chains, 11,616 of 11,616 scan flops (the 9 new registers on the chains), `make eco1` checks, rx64-r13 (7fb80b0) |
-| no control output unknown after reset | 0 | 0 | `make check-x` on rx64-r121 (40d127a) | not run on release 1.3 |
-| clock insertion from the clk_root pin | at most 3.5 ns | 5.567 ns at ss (miss; 5.84 on rx64-r12), 3.11 at tt, 2.00 at ff | `make check-clocks` on rx64-r121 (40d127a) | 5.570 ns at ss (miss, 3 ps later than release 1.2.1), 3.11 at tt, 2.00 at ff, `make eco1` checks, rx64-r13 (7fb80b0) |
-| skew in each domain | at most 0.6 ns | 0.564 ns at ss for clk_root and scan_clk, 0.360 ns for clk_half; tt and ff pass | `make check-clocks` on rx64-r121 (40d127a) | 0.565 ns at ss for clk_root and scan_clk, 0.357 ns for clk_half, `make eco1` checks, rx64-r13 (7fb80b0) |
-| arrivals at crossing registers | within 0.6 ns | 0.343 ns at ss (clk_root to clk_half) | `make check-clocks` on rx64-r121 (40d127a) | 0.344 ns at ss (clk_root to clk_half), `make eco1` checks, rx64-r13 (7fb80b0) |
-| clock-path slew | at most 0.5 ns | 0 pins over, worst 0.418 ns at ss | `make check-clocks` on rx64-r121 (40d127a) | 0 pins over, worst 0.421 ns at ss, `make eco1` checks, rx64-r13 (7fb80b0) |
-| global route overflow | 0 | 0 | rx64-r121, global route | 0 in both passes, rx64-r13 `make eco1` |
-| slew, load and fanout | Liberty and SDC limits | pass at every corner | sign-off of rx64-r121 (40d127a) | pass at every corner, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
-| static IR drop | at most 2% | 0.03% (0.55 mV; supplies fed at the met5 pins) | sign-off of rx64-r121 (40d127a) | 0.03% (0.55 mV), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
-| DRC, LVS | clean | clean | sign-off of rx64-r121 (40d127a) | clean, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
-| antennas | clean | clean | sign-off of rx64-r121 (40d127a) | clean, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
-| well taps | every cell | every cell | sign-off of rx64-r121 (40d127a) | every cell, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) |
+| target (specification) | limit | release 1.2.1 | run | release 1.3 (figure, run and commit) | release 1.4, teak_ct (figure, run and commit) |
+|---|---|---|---|---|---|
+| ingress words per clk_root cycle | at least 1.0 | 1.0000 | bench "workload", `make function` | 1.0000, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 1.0000, sign-off of rx64-r14e (4136bbf) |
+| output words per clk_quarter cycle | at least 1.0 | 1.0000 | bench "workload" | 1.0000, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 1.0000, sign-off of rx64-r14e (4136bbf) |
+| credit return, flit in to credit out | at most 12 cycles | 5 cycles | bench "workload" | 5 cycles, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 5 cycles, sign-off of rx64-r14e (4136bbf) |
+| bench runs passing | 12 of 12 | 12 of 12 | `make function` | 12 of 12 on the patched copy, `make eco1-function` (CI) | 12 of 12, sign-off of rx64-r14e (4136bbf) (RTL of release 1.2) |
+| line and branch coverage | 90% | passes | `make function` (coverage) | 100% lines, 100% branches, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | passes, sign-off of rx64-r14e (4136bbf) |
+| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive, see below) | `make function` checks (mutants) | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 28 of 30 and 19 of 20, sign-off of rx64-r14e (4136bbf) |
+| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 11, 24 and 102 survive, see below) | mutants run with `--seed 2` | not run on the patched copy | not run again (RTL of release 1.2) |
+| protocol models | pass | 6 of 6 configurations as expected | `make model` | not run again (no change to the modelled protocols) | not run again (RTL of release 1.2) |
+| setup slack, routed, extracted, both modes | at least 0 | +0.898 ns (func, ss) | sign-off of rx64-r121 (40d127a) | +0.030 ns (func, ss), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | +1.050 ns (func, ss), sign-off of rx64-r14e (4136bbf) |
+| hold slack, routed, every mode and corner | at least 0 | +0.006 ns (ff); bf_clk output in shift passes | sign-off of rx64-r121 (40d127a) | +0.005 ns (ff), +0.012 ns (tt), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | +0.018 ns (ff), +0.066 ns (tt); bf_clk output in shift passes, sign-off of rx64-r14e (4136bbf) |
+| standard cells, final | 35,000 planned, corrected to 30,000 | 25,079 cells without buffers and ties (sign-off size), 633,005 um2 | sign-off of rx64-r121 (40d127a) | 25,612 cells without buffers and ties (sign-off size), 641,075 um2, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 25,079 cells without buffers and ties (sign-off size), 668,685 um2, sign-off of rx64-r14e (4136bbf) |
+| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2 | sign-off goals of rx64-r121 (40d127a) | 2,276,308 um2, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 2,276,308 um2, sign-off of rx64-r14e (4136bbf) |
+| die area | at most 5,861,000 um2 | 5,856,753 um2 | sign-off goals of rx64-r121 (40d127a) | 5,856,753 um2, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 5,856,753 um2, sign-off of rx64-r14e (4136bbf) |
+| utilization at the start | 46% | 46.05% (50.08% placed, 51.57% final) | `make check-util` on rx64-r121 (40d127a) | 46.05% at the start (floorplan unchanged), 51.71% final, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 46.05% (50.08% placed, 52.19% final), `make check-util` on rx64-r14e (4136bbf) |
+| aspect ratio | 1:1 to 1.5:1 | 1.496 | `make check-floorplan` | 1.496 (outline unchanged, frozen check) | 1.496 (outline unchanged) |
+| flops behind clock gates | at least 90% | 99.7% | `make check-gating` on rx64-r121 (40d127a) | not run on release 1.3 | 99.7%, `make check-gating` on rx64-r14e (4136bbf) |
+| idle standard-cell power against full load | at most 15% | 3.0% (estimate: RTL activity, sign-off's tt extraction) | `make check-idle-power` on rx64-r121 (40d127a) | not run on release 1.3 | 3.5% (3.10 mW against 87.45 mW, estimate as before), `make check-idle-power` on rx64-r14e (4136bbf) |
+| crossings unconstrained | 0 | 0; no same-clock hold miss | `make check-crossings` on rx64-r121 (40d127a) | sign-off crossings pass; `make check-crossings` not run on release 1.3 | 0, `make check-crossings` on rx64-r14e (4136bbf) |
+| scan chains | 8, every flop | 8 chains, 11,607 of 11,607 scan flops (12 spare flops off the chains) | `make check-scan` on rx64-r121 (40d127a) | 8 chains, 11,616 of 11,616 scan flops (the 9 new registers on the chains), `make eco1` checks, rx64-r13 (7fb80b0) | 8 chains, 11,607 of 11,607 scan flops, `make check-scan` on rx64-r14e (4136bbf) |
+| no control output unknown after reset | 0 | 0 | `make check-x` on rx64-r121 (40d127a) | not run on release 1.3 | 0, `make check-x` on rx64-r14e (4136bbf) |
+| clock insertion from the clk_root pin | at most 3.5 ns | 5.567 ns at ss (miss; 5.84 on rx64-r12), 3.11 at tt, 2.00 at ff | `make check-clocks` on rx64-r121 (40d127a) | 5.570 ns at ss (miss, 3 ps later than release 1.2.1), 3.11 at tt, 2.00 at ff, `make eco1` checks, rx64-r13 (7fb80b0) | 4.698 ns at ss (miss, 0.869 ns earlier than release 1.2.1; best reachable on this outline about 3.70 ns), 2.62 at tt, 1.70 at ff, `make check-clocks` on rx64-r14e (4136bbf) |
+| skew in each domain | at most 0.6 ns | 0.564 ns at ss for clk_root and scan_clk, 0.360 ns for clk_half; tt and ff pass | `make check-clocks` on rx64-r121 (40d127a) | 0.565 ns at ss for clk_root and scan_clk, 0.357 ns for clk_half, `make eco1` checks, rx64-r13 (7fb80b0) | 0.471 ns at ss for clk_root, 0.487 ns for scan_clk, 0.461 ns for clk_half; tt and ff at most 0.325 ns, `make check-clocks` on rx64-r14e (4136bbf) |
+| arrivals at crossing registers | within 0.6 ns | 0.343 ns at ss (clk_root to clk_half) | `make check-clocks` on rx64-r121 (40d127a) | 0.344 ns at ss (clk_root to clk_half), `make eco1` checks, rx64-r13 (7fb80b0) | 0.314 ns at ss (clk_root to clk_half), `make check-clocks` on rx64-r14e (4136bbf) |
+| clock-path slew | at most 0.5 ns | 0 pins over, worst 0.418 ns at ss | `make check-clocks` on rx64-r121 (40d127a) | 0 pins over, worst 0.421 ns at ss, `make eco1` checks, rx64-r13 (7fb80b0) | 0 pins over, worst 0.470 ns at ss, `make check-clocks` on rx64-r14e (4136bbf) |
+| global route overflow | 0 | 0 | rx64-r121, global route | 0 in both passes, rx64-r13 `make eco1` | 0, rx64-r14e (4136bbf) global route |
+| slew, load and fanout | Liberty and SDC limits | pass at every corner | sign-off of rx64-r121 (40d127a) | pass at every corner, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | pass at every corner, sign-off of rx64-r14e (4136bbf) |
+| static IR drop | at most 2% | 0.03% (0.55 mV; supplies fed at the met5 pins) | sign-off of rx64-r121 (40d127a) | 0.03% (0.55 mV), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 0.03% (0.55 mV), sign-off of rx64-r14e (4136bbf) |
+| DRC, LVS | clean | clean | sign-off of rx64-r121 (40d127a) | clean, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | clean, sign-off of rx64-r14e (4136bbf) |
+| antennas | clean | clean | sign-off of rx64-r121 (40d127a) | clean, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | clean, sign-off of rx64-r14e (4136bbf) |
+| well taps | every cell | every cell | sign-off of rx64-r121 (40d127a) | every cell, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | every cell, sign-off of rx64-r14e (4136bbf) |
 
 ## Tests
 
@@ -145,7 +177,7 @@ allows, so the config_regs and config_reads tests share one run
 | `make cts route finish` | clock tree, routing, fill and GDS |
 | `make eco` | repair of slew, load and hold on sign-off's extraction of the routed database, routing of the changed nets with every other clock net held, its own checks (opens, every clock sink's arrival within 10 ps at ss and ff), then fill and GDS again; a layout with nothing to repair passes through (runs/eco_stage.rst) |
 | `make eco1-tree eco1-function` | the patched copy of release 1.3 and its function checks |
-| `make eco1 ECO1_FLOW=FOLDER` | release 1.3 built on a routed database in two passes, the slew rise of the second pass (`eco1-slew-rise`), and its sign-off (`signoff/teak_ct_eco1.toml`) with the clock-effect check (`eco1-clock-effect`), `check-scan` and `check-clocks`, see runs/eco1_stage.rst |
+| `make eco1 ECO1_FLOW=FOLDER` | release 1.3 built on a routed database in two passes, the slew rise of the second pass (`eco1-slew-rise`), and its sign-off (`signoff/teak_ct_eco1.toml`) with the clock-effect check (`eco1-clock-effect`) and every own check on the patched tree and layout (`eco1-checks`), see runs/eco1_stage.rst |
 | `make eco1-views handoff-tables-eco1` | the hand-off views of release 1.3 and its bf_clk latency table in the integration notes |
 | `make check-x check-gating check-util check-scan check-idle-power check-crossings check-clocks` | the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC |
@@ -215,14 +247,19 @@ the review table (section 6) keeps them all with their cases.
   at ss. Placing the registers beside those peers cut the growth to 29 um
   and 30 um in a trial but was not adopted (runs/eco1_stage.rst, section
   7.4).
-* The clock tree's latest sinks rose by about 0.37 ns at ss from the balance
-  at CTS to sign-off's extraction on rx64-r12, and the insertion at ss went
-  from 5.59 to 5.84 ns. Two relay-to-tap nets of u_packer route around
-  u_col_bank1, because their relays were legalized on the far side of the
-  bank, and the span is not measured again after legalization
-  (runs/clock_skew_trace.rst, section 6). The balance on
-  global-route parasitics (flow/clock_rebalance.tcl) cut the skew in a
-  standalone trial but is too slow inside the flow and is not called.
+* The clock lines lie mostly on met1 and met2, where the trunk rule does
+  not widen them and sign-off's extraction gives them 1.8 ohm/um. Held to
+  met3 and met4, two lines of rx64-r14 went round the die edge instead of
+  through a bank gap, for a reason not found, and the range met2 to met4
+  (rx64-r14b) was stopped after global route. The budget's best of about
+  3.70 ns at ss needs the lines on met3 and met4 at double width
+  (runs/clock_insertion_budget.rst, runs/rx64_r14_signoff.rst section 2).
+* The clock balance reads its arrivals on wire figures per um that were
+  measured once, on sign-off's extraction of rx64-r121 at ss. The 800 um
+  line segments cost about 0.24 ns of insertion against 1,000 um.
+* Release 1.4 draws 107.2 mW against 96.6 mW for release 1.2.1, with 35.1
+  mW of clock power for 2,431 gate clones and 2,241 balance delay cells.
+  Its hold margin is +0.018 ns at ff.
 * The slew margin of 30% is derived from one run (rx64-r11) at ss in func
   mode (runs/slew_margin.rst).
 
