@@ -190,3 +190,52 @@ except check-clocks, which misses only insertion at ss (4.698, 4.672 and
 4.502 ns for clk_root, clk_half and clk_quarter): no unknown control
 output, 99.7% of flops gated, 52.19% final utilization, no unconstrained
 crossing path, 8 chains and idle power 3.10 mW against 87.45 mW at load.
+
+5. Release 1.3's change on the release 1.4 database
+---------------------------------------------------
+
+``make signoff`` then built release 1.3's change on rx64-r14e's database
+(``make eco1``). The patch step copied in 628 gates and 9 registers, and two
+clock nets gained the new registers (``u_ingress/clk_gated_leaf_267598`` and
+``u_ingress/clk_gated_leaf_287600``). Both passes routed to 0 violations.
+The slew rise of the second pass had a median of 1.000, a p95 of 1.112 and
+a maximum of 1.423 on 628 nets, and one net ended over the limit::
+
+    net                                       result  repair   ratio  view        pin
+    eco1_net_22                                0.774   0.679   1.139  extraction  eco1_26/A
+
+The sign-off of that level fails electrical on its 7 pins::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 7 pins over; worst eco1_24/A3 0.7738 ns (at most 0.75), eco1_26/A 0.7738 ns (at most 0.75)
+
+The second pass repairs with a slew margin of 20% on the first pass's
+extraction, so a net at 0.679 ns in its view should have been repaired
+toward 0.6 ns. Why repair_design left it was not traced, as in release
+1.3's first trial (row_deadline[4] at 0.731 ns), and it rose by 14% to
+0.774 ns. The sign-off of the level passed 28 checks and failed
+electrical and record, whose row is release 1.3's on release 1.2.1
+(cell area 641,075 to 676,720 um2, power 96.7 to 107.3 mW)::
+
+    SIGNOFF FAIL teak_ct_eco1 (not signed off): 28 passed; failed: electrical, record
+
+Its clock-effect check fails as release 1.3's did, with 1,800 sinks over
+10 ps at ss in func (worst +65.9 ps at ``u_ingress/payload_count[3]``, on a
+leaf net that gains new registers) and 25 at ff. Skew and insertion moved
+by 5 ps at most (scan_clk skew 0.487 to 0.492 ns, insertion 4.698 to
+4.700 ns). The level's own checks (``eco1-checks``) were still running
+when this record was written, and their results are not given here.
+The same change on rx64-r14a's database failed electrical (7 pins at
+0.780 ns), hold by 26 fs at ff and the bf_clk output hold in shift by
+0.6 ps, besides the clone slew that rx64-r14e removed.
+
+6. Open
+-------
+
+* Release 1.3's change on the release 1.4 database is not signed off
+  (section 5), so the levels' record and release runs were not made for
+  it, and its views and latency table were not taken into the notes.
+* Insertion at ss, 4.698 ns against 3.5 ns, stays in ``signoff/pending``.
+  Lines on met3 and met4 at double width were not routed (section 2).
+* The per-um wire figures that the balance reads were measured once, on
+  rx64-r121 at ss.

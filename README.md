@@ -38,10 +38,12 @@ best reachable figure on this outline at about 3.70 ns, limited by the six
 fixed stages at the root and leaf (2.16 ns at ss), and only a tall outline
 of 1,976 x 2,964 um with the pin at the middle of its west edge would come
 to 3.5 ns. The attempts and their figures are in runs/rx64_r14_signoff.rst,
-the worst paths in runs/rx64_r14e_paths.rst. The same run then builds
-release 1.3's change on the release 1.4 database (`make eco1`) and signs it
-off with every own check; that level was still running when this was
-written, and its sign-off on the 1.4 database is not yet claimed.
+the worst paths in runs/rx64_r14e_paths.rst. The same run then built
+release 1.3's change on the release 1.4 database (`make eco1`). Its
+sign-off passed 28 checks and failed electrical, on one ECO net at 0.774 ns
+of slew at ss against 0.75 ns, and record, whose row is release 1.3's on
+release 1.2.1. That level is not signed off, and release 1.3 stays the
+signed-off build of 7fb80b0 (runs/rx64_r14_signoff.rst, section 5).
 
 The releases and the commits that build them are listed below. From
 df45ba9 on, `make signoff` builds the cloned-gate tree, so the earlier
