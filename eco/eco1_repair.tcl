@@ -156,10 +156,12 @@ foreach inst $clock_cells {
 # The kit's own exclusions come first (the flow sets them in each of its
 # steps): repair_design took probec_p_8 as a buffer, whose met5 shapes
 # fail the power grid check of the final report (PSM-0069).
+set registers_and_clock_cells {sky130_fd_sc_hd__df* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp* sky130_fd_sc_hd__sdlclkp*
+    sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv* sky130_fd_sc_hd__clkdlybuf4s*}
+set kept_off [concat $::env(DONT_USE_CELLS) $registers_and_clock_cells]
 set_dont_use $::env(DONT_USE_CELLS)
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__edf* */sky130_fd_sc_hd__sedf*
-    */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__dlclkp* */sky130_fd_sc_hd__sdlclkp*
-    */sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv* */sky130_fd_sc_hd__clkdlybuf4s*}]
+set_dont_use [get_lib_cells [lmap pattern $registers_and_clock_cells { string cat */ $pattern }]]
 puts "ECO1 $corner held: [llength $released_insts] cells, [llength $held_nets] nets, [llength $clock_nets] clock nets,\
     [llength $held_insts] clock cells"
 puts "ECO1 $corner free: $new_cells new cells, $free_nets nets driven by them,\
@@ -223,14 +225,114 @@ proc report_state {label} {
 # this pass. Repaired to the limits alone, 12 slew pins and one setup
 # endpoint (-0.038 ns) missed again on the new routes.
 set routed [info exists ::env(ECO1_SPEF)]
+
+# Drivers of ECO nets near the slew limit, on sign-off's extraction.
+# repair_design left nets between its margin and the limit: in rx64-r14e
+# eco1_net_22 (an and2_1 into six loads, 50 fF) stood at 0.679 ns in this
+# pass's view, above the 20% margin's 0.60 ns, and reached 0.774 ns on
+# its new routes against 0.75 ns. On the placement estimate the same pin
+# reads 0.588 ns, below the margin, so repair_design appears to judge such
+# a net on its own estimate; its code was not read. Here each free net
+# whose worst pin in this view lies over the limit less 25% gets its
+# driver replaced, in place, by the smallest cell of the same family that
+# brings that slew under the mark when scaled by drive strength (size 0
+# counts as half of size 1). Registers and clock cells keep their
+# masters, as everywhere in this repair, and are only listed. 25%
+# allows a rise of 1.33 times on the new routes; on rx64-r14e the rise
+# was 1.112 at p95 and 1.423 on one net of 628 that started lower.
+# The figures are read before repair_design, because that step hands the
+# nets it visits back to the placement estimate: after it, eco1_net_538
+# read below the mark, though sign-off's extraction put it at 0.713 ns.
+set size_margin 0.25
+proc kept_off {name} {
+    foreach pattern $::kept_off {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+proc family_cells {master} {
+    if {![regexp {^(.*)_(\d+)$} $master -> family strength]} { return {} }
+    set cells {}
+    foreach cell [get_lib_cells -quiet */${family}_*] {
+        set name [get_property $cell name]
+        if {![regexp "^[string map {. \\.} $family]_(\\d+)\$" $name -> size]} continue
+        if {[get_property $cell dont_use]} continue
+        if {[kept_off $name]} continue
+        lappend cells [list $size $name]
+    }
+    return [lsort -integer -index 0 -unique $cells]
+}
+
+proc size_plan {} {
+    set limit [sta::max_slew_check_limit]
+    if {!($limit > 0)} { utl::error FLW 941 "No slew limit found for the sizing of ECO drivers" }
+    set mark [expr {$limit * (1.0 - $::size_margin)}]
+    set plan {}
+    set unsized {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+        set source [driver $net]
+        if {$source eq "NULL" || [$source isDoNotTouch]} continue
+        if {[dict exists $::released [$source getName]] && ![dict exists $::drivers [$source getName]]} continue
+        set worst 0.0
+        foreach pin [get_pins -of_objects [sta::find_net [$net getName]]] {
+            set slew [get_property $pin slew_max]
+            if {$slew eq ""} continue
+            if {$slew > $worst} { set worst $slew }
+        }
+        if {$worst <= $mark} continue
+        set master [[$source getMaster] getName]
+        set target ""
+        if {[regexp {_(\d+)$} $master -> strength] && ![kept_off $master]} {
+            foreach cell [family_cells $master] {
+                lassign $cell size name
+                if {$size <= $strength} continue
+                set target $name
+                if {$worst * max($strength, 0.5) / $size <= $mark} break
+            }
+        }
+        if {$target eq ""} {
+            lappend unsized "[$net getName] $master [format %.3f $worst]"
+            continue
+        }
+        lappend plan [list [$source getName] $master $target [$net getName] $worst]
+    }
+    puts "ECO1 $::corner sizing plan: [llength $plan] drivers of nets over [format %.3f $mark] ns,\
+        [llength $unsized] nets without a larger cell for their driver [lrange $unsized 0 9]"
+    return $plan
+}
+
+# The plan is applied after repair_design, to each driver that is still
+# of the planned family and smaller than planned. A driver that the
+# repair made larger or replaced keeps the repair's choice.
+proc size_apply {plan} {
+    set count 0
+    foreach item $plan {
+        lassign $item name master target net worst
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} continue
+        set now [[$inst getMaster] getName]
+        regexp {^(.*)_(\d+)$} $target -> family size
+        if {![regexp "^[string map {. \\.} $family]_(\\d+)\$" $now -> current] || $current >= $size} continue
+        replace_cell [sta::find_instance $name] [get_lib_cells */$target]
+        incr count
+        puts "ECO1 sized $name $now -> $target: $net at [format %.3f $worst] ns"
+    }
+    puts "ECO1 $::corner sizing near the limit: $count drivers replaced"
+    report_state sized
+}
+
 report_state before
 if {$corner eq "slow"} {
     if {$routed} {
+        set plan [size_plan]
         repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 10
     } else {
         repair_design -max_wire_length 300 -slew_margin 30 -cap_margin 20
     }
     report_state design
+    if {$routed} { size_apply $plan }
     foreach inst $released_insts { $inst setDoNotTouch 1 }
     repair_timing -setup -setup_margin [expr {$routed ? 0.1 : 0.0}] -skip_buffer_removal -skip_pin_swap \
         -skip_gate_cloning -repair_tns 100
