@@ -227,22 +227,20 @@ proc report_state {label} {
 set routed [info exists ::env(ECO1_SPEF)]
 
 # Drivers of ECO nets near the slew limit, on sign-off's extraction.
-# repair_design left nets between its margin and the limit: in rx64-r14e
-# eco1_net_22 (an and2_1 into six loads, 50 fF) stood at 0.679 ns in this
-# pass's view, above the 20% margin's 0.60 ns, and reached 0.774 ns on
-# its new routes against 0.75 ns. On the placement estimate the same pin
-# reads 0.588 ns, below the margin, so repair_design appears to judge such
-# a net on its own estimate; its code was not read. Here each free net
-# whose worst pin in this view lies over the limit less 25% gets its
-# driver replaced, in place, by the smallest cell of the same family that
-# brings that slew under the mark when scaled by drive strength (size 0
-# counts as half of size 1). Registers and clock cells keep their
-# masters, as everywhere in this repair, and are only listed. 25%
-# allows a rise of 1.33 times on the new routes; on rx64-r14e the rise
-# was 1.112 at p95 and 1.423 on one net of 628 that started lower.
-# The figures are read before repair_design, because that step hands the
-# nets it visits back to the placement estimate: after it, eco1_net_538
-# read below the mark, though sign-off's extraction put it at 0.713 ns.
+# In rx64-r14e eco1_net_22 (an and2_1 into six loads) read 0.581 ns on
+# this view, under the 20% margin's 0.60 ns; this pass then made one of
+# its loads an a32oi_4 (eco1_43, 8 fF at B2), which raised it to
+# 0.679 ns, and its new routes took it to 0.774 ns against 0.75 ns. Here
+# each free net whose worst pin on this view lies over the limit less 25%
+# gets its driver replaced, in place, by the smallest cell of the same
+# family that brings that slew under the mark when scaled by drive
+# strength (size 0 counts as half of size 1). Registers and clock cells
+# keep their masters, as everywhere in this repair, and are only listed.
+# 25% allows a rise of 1.33 times on the new routes; on rx64-r14e the
+# rise was 1.112 at p95 and 1.423 on one net of 628 that started lower.
+# The figures are read once, before repair_design, on the extraction
+# alone. A load that repair_design or the setup repair enlarges later is
+# not judged again (a known weakness of this step).
 set size_margin 0.25
 proc kept_off {name} {
     foreach pattern $::kept_off {
