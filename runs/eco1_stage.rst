@@ -645,3 +645,17 @@ among them.
   view of the rx64-r12 trial was not traced (section 7.1).
 * Review row E1 stays open with its measured waits (889, 828 and 1,319
   cycles), and row E10 is not run.
+
+8. On the release 1.4 database
+------------------------------
+
+From release 1.4 on, ``make signoff`` builds the change on the database
+of the cloned-gate tree. In rx64-r14e its sign-off failed electrical on
+``eco1_net_22`` (0.774 ns against 0.75 ns; runs/rx64_r14_signoff.rst,
+section 5). The net had been under the second pass's margin when that
+pass judged it, and the pass then enlarged one of its loads. The second
+pass now sizes the drivers of ECO nets over the limit less 25% on the
+first pass's extraction (ca406f8), and ``eco1-checks`` runs all seven
+own checks. The cause, the fix and the runs rx64-r15p, rx64-r15 and
+rx64-r16 that built and signed off both levels are in
+runs/rx64_r15_signoff.rst.
