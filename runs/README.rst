@@ -361,6 +361,45 @@ taps and fill, and cells are cells without taps and fill.
      - 0
      - 668,685
      - 25,079 without buffers and ties (sign-off size)
+   * - rx64-r15p
+     - ``make eco1`` in a clean clone of ca406f8 on rx64-r14e's database
+       (release 1.3 with the driver sizing of the second pass)
+     - release 1.3 level: sign-off 29 checks pass, electrical included, and
+       record fails (row of release 1.3 on 1.2.1); record run SIGNOFF PASS
+       (29 checks), row committed in 872b1a1
+     - +0.114 (sign-off of teak_ct_eco1, ss)
+     - 0.00
+     - +0.018 at ff (sign-off of teak_ct_eco1)
+     - 0
+     - 0
+     - 676,882
+     - 25,612 without buffers and ties (sign-off size)
+   * - rx64-r15
+     - clean clone of ca406f8 (make signoff)
+     - release 1.4: 5_route_base.odb and 6_final.odb equal byte for byte to
+       rx64-r14e's, SIGNOFF PASS (29 checks); release 1.3: 6_final.odb equal
+       to rx64-r15p's, sign-off 29 checks pass and record fails (the row of
+       its clone); release runs at 51018cc on its build:
+       SIGNOFF PASS for both levels (29 and 30 checks)
+     - +1.050 / +0.114 (sign-off, ss)
+     - 0.00
+     - +0.018 at ff (both levels)
+     - 0
+     - 0
+     - 668,685 / 676,882
+     - 25,079 / 25,612 without buffers and ties (sign-off size)
+   * - rx64-r16
+     - clean clone of 872b1a1 (make signoff), with the release 1.3 row
+       of rx64-r15p
+     - release 1.4: SIGNOFF PASS (29 checks); release 1.3 not ended when
+       recorded
+     - +1.050 / +0.114 (sign-off, ss)
+     - 0.00
+     - +0.018 at ff (both levels)
+     - 0
+     - 0
+     - 668,685 / 676,882
+     - 25,079 / 25,612 without buffers and ties (sign-off size)
 
 2. Records
 ==========
@@ -405,11 +444,14 @@ The runs that decided something are described in their own records:
 - rx64_r14_signoff.rst: the release 1.4 attempts and run, the adoption
   gates of the cloned-gate tree, whole sign-off and own checks;
   rx64_r14e_paths.rst holds its worst setup and hold paths.
+- rx64_r15_signoff.rst: release 1.3 on the release 1.4 database, the slew
+  miss of rx64-r14e traced and fixed, runs rx64-r15p, rx64-r15 and
+  rx64-r16 with both levels' sign-off and own checks.
 
 signoff.csv holds the main figures of the sign-off of rx64-r14e (rows
 teak_ct, release 1.4; rx64-r121's before 11d0d07), as written by ``signoff
 run signoff/teak_ct.toml --record`` in the clone of that run, and those of
-release 1.3 from rx64-r13 (rows
-teak_ct_eco1), written by ``signoff run signoff/teak_ct_eco1.toml
---record`` in its clone; the sign-off's record check holds later runs to
-them.
+release 1.3 on the release 1.4 database from rx64-r15p (rows teak_ct_eco1,
+872b1a1; rx64-r13's on release 1.2.1 before), written by ``signoff run
+signoff/teak_ct_eco1.toml --record`` on its build; the sign-off's record
+check holds later runs to them.

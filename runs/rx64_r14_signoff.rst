@@ -210,10 +210,10 @@ The sign-off of that level fails electrical on its 7 pins::
             fail slew/func/ss_100C_1v60: 7 pins over; worst eco1_24/A3 0.7738 ns (at most 0.75), eco1_26/A 0.7738 ns (at most 0.75)
 
 The second pass repairs with a slew margin of 20% on the first pass's
-extraction, so a net at 0.679 ns in its view should have been repaired
-toward 0.6 ns. Why repair_design left it was not traced, as in release
-1.3's first trial (row_deadline[4] at 0.731 ns), and it rose by 14% to
-0.774 ns. The sign-off of the level passed 28 checks and failed
+extraction. The net read 0.581 ns there, under the margin; the pass then
+made one of its loads an a32oi_4, which raised it to 0.679 ns, and its
+new routes took it to 0.774 ns. The trace and the fix (ca406f8) are in
+runs/rx64_r15_signoff.rst. The sign-off of the level passed 28 checks and failed
 electrical and record, whose row is release 1.3's on release 1.2.1
 (cell area 641,075 to 676,720 um2, power 96.7 to 107.3 mW)::
 
@@ -232,9 +232,9 @@ The same change on rx64-r14a's database failed electrical (7 pins at
 6. Open
 -------
 
-* Release 1.3's change on the release 1.4 database is not signed off
-  (section 5), so the levels' record and release runs were not made for
-  it, and its views and latency table were not taken into the notes.
+* Release 1.3's change on the release 1.4 database was not signed off in
+  this run (section 5). It is signed off after the fix of ca406f8, in the
+  runs of runs/rx64_r15_signoff.rst.
 * Insertion at ss, 4.698 ns against 3.5 ns, stays in ``signoff/pending``.
   Lines on met3 and met4 at double width were not routed (section 2).
 * The per-um wire figures that the balance reads were measured once, on

@@ -123,3 +123,64 @@ insertion of clk_root at ss moves from 4.698 to 4.700 ns and scan_clk skew
 from 0.487 to 0.492 ns. Against rx64-r14e's level (1,800 sinks at ss, worst
 +65.9 ps) the count rose with the 32 sized drivers and their new routes.
 That check stays in ``signoff/pending`` as ``eco1_clock_effect``.
+
+4. Run rx64-r15: one make signoff from ca406f8
+==============================================
+
+``make signoff RUN=rx64-r15 FLOW_THREADS=8`` in a clean clone of ca406f8
+(``/var/cache/teak-ct/r15``, CPUs 0 to 7), started at 00:15 and ended at
+about 03:50 UTC.
+
+* Release 1.4 (teak_ct): ``5_route_base.odb`` and ``6_final.odb`` are equal
+  byte for byte to rx64-r14e's (md5 15689d77... and 0acb0de9...). The ECO
+  stage found nothing to repair (``eco clock effect: PASS``). Sign-off::
+
+      SIGNOFF PASS teak_ct: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+  The own checks gave rx64-r14e's results: six pass, check-clocks misses
+  insertion at ss only (4.698 ns).
+* Release 1.3 (teak_ct_eco1): the second pass's ``6_final.odb`` is equal
+  byte for byte to rx64-r15p's (md5 2de5becd...), and every figure of
+  section 3 holds for it. Its sign-off in the run failed only record,
+  because the clone's runs/signoff.csv still held release 1.3's row on
+  release 1.2.1::
+
+      SIGNOFF FAIL teak_ct_eco1 (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+  The clock-effect check failed with section 3's figures, and the own
+  checks gave section 3's results.
+* Views of both levels were written, and the integration notes' tables
+  (doc/integration.rst) were generated from the run: release 1.4's bf_clk
+  latency 4.236 to 4.685 ns at ss, release 1.3's on it 4.243 to 4.692 ns.
+
+The release runs, in a clean clone of 51018cc with its build linked to
+rx64-r15's (``signoff run ... --release``, each with its own ``--out``)::
+
+    SIGNOFF PASS teak_ct: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS teak_ct_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Release 1.3 on the release 1.4 database is signed off.
+
+5. Run rx64-r16
+===============
+
+``make signoff RUN=rx64-r16 FLOW_THREADS=8`` in a clean clone of 872b1a1,
+which holds release 1.3's new row, started at 02:16 UTC on CPUs 8 to 14
+to show both levels passing in one run. Its release 1.4 sign-off gave
+SIGNOFF PASS with 29 checks; the rest had not ended when this record was
+written.
+
+6. Failed or not checked
+========================
+
+* The release 1.3 level's clock-effect check fails (section 3), pending
+  row ``eco1_clock_effect``.
+* check-clocks misses insertion at ss on both levels, pending row
+  ``clocks``.
+* rx64-r15's own make signoff did not pass the release 1.3 level, whose
+  record row was written afterwards (rx64-r15p); one make signoff that
+  passes both levels is rx64-r16's to show (section 5).
+* The sizing step does not judge again a net whose load the repair later
+  enlarges, and does not size registers (section 2).
+* Hold at tt on the release 1.3 level is +0.066 ns at sign-off; the ECO's
+  hold repair runs at ff only, as before.

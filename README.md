@@ -38,12 +38,30 @@ best reachable figure on this outline at about 3.70 ns, limited by the six
 fixed stages at the root and leaf (2.16 ns at ss), and only a tall outline
 of 1,976 x 2,964 um with the pin at the middle of its west edge would come
 to 3.5 ns. The attempts and their figures are in runs/rx64_r14_signoff.rst,
-the worst paths in runs/rx64_r14e_paths.rst. The same run then built
-release 1.3's change on the release 1.4 database (`make eco1`). Its
-sign-off passed 28 checks and failed electrical, on one ECO net at 0.774 ns
-of slew at ss against 0.75 ns, and record, whose row is release 1.3's on
-release 1.2.1. That level is not signed off, and release 1.3 stays the
-signed-off build of 7fb80b0 (runs/rx64_r14_signoff.rst, section 5).
+the worst paths in runs/rx64_r14e_paths.rst.
+
+Release 1.3's change is now also built and signed off on the release 1.4
+database. In rx64-r14e its sign-off failed electrical on one ECO net (0.774
+ns of slew at ss against 0.75 ns), which the second ECO pass had judged
+under its margin before it enlarged one of the net's loads. The second pass
+now sizes the drivers of ECO nets over the limit less 25% on the first
+pass's extraction (ca406f8). Run rx64-r15, one uninterrupted `make signoff
+RUN=rx64-r15` in a clean clone of ca406f8, rebuilt release 1.4 byte for byte
+(SIGNOFF PASS, 29 checks) and built release 1.3 on it: its sign-off passed
+29 checks, electrical included, and failed only record, whose row in that
+commit was release 1.3's on release 1.2.1. The same stage on rx64-r14e's
+database (rx64-r15p) gave an equal layout, and its record run (`signoff run
+signoff/teak_ct_eco1.toml --record`) SIGNOFF PASS with 29 checks and the
+new row (872b1a1). The release runs at 51018cc on rx64-r15's build gave
+SIGNOFF PASS for both levels: teak_ct with 29 checks and teak_ct_eco1 with
+30, record included. Release 1.3 on release 1.4 is **signed off**
+(runs/rx64_r15_signoff.rst). All seven own checks ran on both levels; on
+each, six pass and check-clocks misses only insertion at ss (4.698 and
+4.700 ns). The release 1.3 level's clock-effect check still fails (2,181
+clock sinks over 10 ps at ss), and stays in `signoff/pending`. Run
+rx64-r16, `make signoff` in a clean clone of 872b1a1 with the new row, was
+started to show both levels passing in one run; its result is not in this
+record.
 
 The releases and the commits that build them are listed below. From
 df45ba9 on, `make signoff` builds the cloned-gate tree, so the earlier
@@ -53,7 +71,8 @@ releases are rebuilt from their own commits.
 |---|---|---|---|
 | 1.2.1 | teak_ct | rx64-r121 | 40d127a |
 | 1.3 | teak_ct_eco1 on release 1.2.1 | rx64-r13 | 7fb80b0 (it rebuilds release 1.2.1 first) |
-| 1.4 | teak_ct | rx64-r14e | 4136bbf |
+| 1.4 | teak_ct | rx64-r14e | 4136bbf (rx64-r15 rebuilt it byte for byte from ca406f8) |
+| 1.3 on 1.4 | teak_ct_eco1 on release 1.4 | rx64-r15 | ca406f8 (it builds release 1.4 first; the record row is in 872b1a1) |
 
 Release 1.2.1 is **signed off**: the routed result of run rx64-r121, a clean
 clone of commit 40d127a built by one uninterrupted `make signoff
@@ -124,38 +143,38 @@ from its run at commit 40d127a. Release 1.3 was built and signed off by run
 rx64-r13, which rebuilt release 1.2.1 first, and release 1.4 by run
 rx64-r14e at 4136bbf. Those columns name the check behind each figure.
 
-| target (specification) | limit | release 1.2.1 | run | release 1.3 (figure, run and commit) | release 1.4, teak_ct (figure, run and commit) |
-|---|---|---|---|---|---|
-| ingress words per clk_root cycle | at least 1.0 | 1.0000 | bench "workload", `make function` | 1.0000, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 1.0000, sign-off of rx64-r14e (4136bbf) |
-| output words per clk_quarter cycle | at least 1.0 | 1.0000 | bench "workload" | 1.0000, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 1.0000, sign-off of rx64-r14e (4136bbf) |
-| credit return, flit in to credit out | at most 12 cycles | 5 cycles | bench "workload" | 5 cycles, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 5 cycles, sign-off of rx64-r14e (4136bbf) |
-| bench runs passing | 12 of 12 | 12 of 12 | `make function` | 12 of 12 on the patched copy, `make eco1-function` (CI) | 12 of 12, sign-off of rx64-r14e (4136bbf) (RTL of release 1.2) |
-| line and branch coverage | 90% | passes | `make function` (coverage) | 100% lines, 100% branches, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | passes, sign-off of rx64-r14e (4136bbf) |
-| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive, see below) | `make function` checks (mutants) | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 28 of 30 and 19 of 20, sign-off of rx64-r14e (4136bbf) |
-| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 11, 24 and 102 survive, see below) | mutants run with `--seed 2` | not run on the patched copy | not run again (RTL of release 1.2) |
-| protocol models | pass | 6 of 6 configurations as expected | `make model` | not run again (no change to the modelled protocols) | not run again (RTL of release 1.2) |
-| setup slack, routed, extracted, both modes | at least 0 | +0.898 ns (func, ss) | sign-off of rx64-r121 (40d127a) | +0.030 ns (func, ss), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | +1.050 ns (func, ss), sign-off of rx64-r14e (4136bbf) |
-| hold slack, routed, every mode and corner | at least 0 | +0.006 ns (ff); bf_clk output in shift passes | sign-off of rx64-r121 (40d127a) | +0.005 ns (ff), +0.012 ns (tt), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | +0.018 ns (ff), +0.066 ns (tt); bf_clk output in shift passes, sign-off of rx64-r14e (4136bbf) |
-| standard cells, final | 35,000 planned, corrected to 30,000 | 25,079 cells without buffers and ties (sign-off size), 633,005 um2 | sign-off of rx64-r121 (40d127a) | 25,612 cells without buffers and ties (sign-off size), 641,075 um2, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 25,079 cells without buffers and ties (sign-off size), 668,685 um2, sign-off of rx64-r14e (4136bbf) |
-| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2 | sign-off goals of rx64-r121 (40d127a) | 2,276,308 um2, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 2,276,308 um2, sign-off of rx64-r14e (4136bbf) |
-| die area | at most 5,861,000 um2 | 5,856,753 um2 | sign-off goals of rx64-r121 (40d127a) | 5,856,753 um2, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 5,856,753 um2, sign-off of rx64-r14e (4136bbf) |
-| utilization at the start | 46% | 46.05% (50.08% placed, 51.57% final) | `make check-util` on rx64-r121 (40d127a) | 46.05% at the start (floorplan unchanged), 51.71% final, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 46.05% (50.08% placed, 52.19% final), `make check-util` on rx64-r14e (4136bbf) |
-| aspect ratio | 1:1 to 1.5:1 | 1.496 | `make check-floorplan` | 1.496 (outline unchanged, frozen check) | 1.496 (outline unchanged) |
-| flops behind clock gates | at least 90% | 99.7% | `make check-gating` on rx64-r121 (40d127a) | not run on release 1.3 | 99.7%, `make check-gating` on rx64-r14e (4136bbf) |
-| idle standard-cell power against full load | at most 15% | 3.0% (estimate: RTL activity, sign-off's tt extraction) | `make check-idle-power` on rx64-r121 (40d127a) | not run on release 1.3 | 3.5% (3.10 mW against 87.45 mW, estimate as before), `make check-idle-power` on rx64-r14e (4136bbf) |
-| crossings unconstrained | 0 | 0; no same-clock hold miss | `make check-crossings` on rx64-r121 (40d127a) | sign-off crossings pass; `make check-crossings` not run on release 1.3 | 0, `make check-crossings` on rx64-r14e (4136bbf) |
-| scan chains | 8, every flop | 8 chains, 11,607 of 11,607 scan flops (12 spare flops off the chains) | `make check-scan` on rx64-r121 (40d127a) | 8 chains, 11,616 of 11,616 scan flops (the 9 new registers on the chains), `make eco1` checks, rx64-r13 (7fb80b0) | 8 chains, 11,607 of 11,607 scan flops, `make check-scan` on rx64-r14e (4136bbf) |
-| no control output unknown after reset | 0 | 0 | `make check-x` on rx64-r121 (40d127a) | not run on release 1.3 | 0, `make check-x` on rx64-r14e (4136bbf) |
-| clock insertion from the clk_root pin | at most 3.5 ns | 5.567 ns at ss (miss; 5.84 on rx64-r12), 3.11 at tt, 2.00 at ff | `make check-clocks` on rx64-r121 (40d127a) | 5.570 ns at ss (miss, 3 ps later than release 1.2.1), 3.11 at tt, 2.00 at ff, `make eco1` checks, rx64-r13 (7fb80b0) | 4.698 ns at ss (miss, 0.869 ns earlier than release 1.2.1; best reachable on this outline about 3.70 ns), 2.62 at tt, 1.70 at ff, `make check-clocks` on rx64-r14e (4136bbf) |
-| skew in each domain | at most 0.6 ns | 0.564 ns at ss for clk_root and scan_clk, 0.360 ns for clk_half; tt and ff pass | `make check-clocks` on rx64-r121 (40d127a) | 0.565 ns at ss for clk_root and scan_clk, 0.357 ns for clk_half, `make eco1` checks, rx64-r13 (7fb80b0) | 0.471 ns at ss for clk_root, 0.487 ns for scan_clk, 0.461 ns for clk_half; tt and ff at most 0.325 ns, `make check-clocks` on rx64-r14e (4136bbf) |
-| arrivals at crossing registers | within 0.6 ns | 0.343 ns at ss (clk_root to clk_half) | `make check-clocks` on rx64-r121 (40d127a) | 0.344 ns at ss (clk_root to clk_half), `make eco1` checks, rx64-r13 (7fb80b0) | 0.314 ns at ss (clk_root to clk_half), `make check-clocks` on rx64-r14e (4136bbf) |
-| clock-path slew | at most 0.5 ns | 0 pins over, worst 0.418 ns at ss | `make check-clocks` on rx64-r121 (40d127a) | 0 pins over, worst 0.421 ns at ss, `make eco1` checks, rx64-r13 (7fb80b0) | 0 pins over, worst 0.470 ns at ss, `make check-clocks` on rx64-r14e (4136bbf) |
-| global route overflow | 0 | 0 | rx64-r121, global route | 0 in both passes, rx64-r13 `make eco1` | 0, rx64-r14e (4136bbf) global route |
-| slew, load and fanout | Liberty and SDC limits | pass at every corner | sign-off of rx64-r121 (40d127a) | pass at every corner, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | pass at every corner, sign-off of rx64-r14e (4136bbf) |
-| static IR drop | at most 2% | 0.03% (0.55 mV; supplies fed at the met5 pins) | sign-off of rx64-r121 (40d127a) | 0.03% (0.55 mV), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 0.03% (0.55 mV), sign-off of rx64-r14e (4136bbf) |
-| DRC, LVS | clean | clean | sign-off of rx64-r121 (40d127a) | clean, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | clean, sign-off of rx64-r14e (4136bbf) |
-| antennas | clean | clean | sign-off of rx64-r121 (40d127a) | clean, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | clean, sign-off of rx64-r14e (4136bbf) |
-| well taps | every cell | every cell | sign-off of rx64-r121 (40d127a) | every cell, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | every cell, sign-off of rx64-r14e (4136bbf) |
+| target (specification) | limit | release 1.2.1 | run | release 1.3 (figure, run and commit) | release 1.4, teak_ct (figure, run and commit) | release 1.3 on release 1.4, teak_ct_eco1 (figure, run and commit) |
+|---|---|---|---|---|---|---|
+| ingress words per clk_root cycle | at least 1.0 | 1.0000 | bench "workload", `make function` | 1.0000, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 1.0000, sign-off of rx64-r14e (4136bbf) | 1.0000, teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
+| output words per clk_quarter cycle | at least 1.0 | 1.0000 | bench "workload" | 1.0000, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 1.0000, sign-off of rx64-r14e (4136bbf) | 1.0000, teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
+| credit return, flit in to credit out | at most 12 cycles | 5 cycles | bench "workload" | 5 cycles, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 5 cycles, sign-off of rx64-r14e (4136bbf) | 5 cycles, teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
+| bench runs passing | 12 of 12 | 12 of 12 | `make function` | 12 of 12 on the patched copy, `make eco1-function` (CI) | 12 of 12, sign-off of rx64-r14e (4136bbf) (RTL of release 1.2) | 12 of 12 on the patched copy, teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
+| line and branch coverage | 90% | passes | `make function` (coverage) | 100% lines, 100% branches, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | passes, sign-off of rx64-r14e (4136bbf) | 100% lines, 100% branches, teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
+| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive, see below) | `make function` checks (mutants) | 28 of 30 and 19 of 20 (mutants 0, 6 and 101 survive), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 28 of 30 and 19 of 20, sign-off of rx64-r14e (4136bbf) | 28 of 30 and 19 of 20, teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
+| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (mutants 11, 24 and 102 survive, see below) | mutants run with `--seed 2` | not run on the patched copy | not run again (RTL of release 1.2) | not run on the patched copy |
+| protocol models | pass | 6 of 6 configurations as expected | `make model` | not run again (no change to the modelled protocols) | not run again (RTL of release 1.2) | not run again (no change to the modelled protocols) |
+| setup slack, routed, extracted, both modes | at least 0 | +0.898 ns (func, ss) | sign-off of rx64-r121 (40d127a) | +0.030 ns (func, ss), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | +1.050 ns (func, ss), sign-off of rx64-r14e (4136bbf) | +0.114 ns (func, ss), teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
+| hold slack, routed, every mode and corner | at least 0 | +0.006 ns (ff); bf_clk output in shift passes | sign-off of rx64-r121 (40d127a) | +0.005 ns (ff), +0.012 ns (tt), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | +0.018 ns (ff), +0.066 ns (tt); bf_clk output in shift passes, sign-off of rx64-r14e (4136bbf) | +0.018 ns (ff), +0.066 ns (tt); bf_clk output in shift passes (+0.040 ns at ff), teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
+| standard cells, final | 35,000 planned, corrected to 30,000 | 25,079 cells without buffers and ties (sign-off size), 633,005 um2 | sign-off of rx64-r121 (40d127a) | 25,612 cells without buffers and ties (sign-off size), 641,075 um2, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 25,079 cells without buffers and ties (sign-off size), 668,685 um2, sign-off of rx64-r14e (4136bbf) | 25,612 cells without buffers and ties (sign-off size), 676,882 um2, teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
+| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2 | sign-off goals of rx64-r121 (40d127a) | 2,276,308 um2, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 2,276,308 um2, sign-off of rx64-r14e (4136bbf) | 2,276,308 um2, teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
+| die area | at most 5,861,000 um2 | 5,856,753 um2 | sign-off goals of rx64-r121 (40d127a) | 5,856,753 um2, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 5,856,753 um2, sign-off of rx64-r14e (4136bbf) | 5,856,753 um2, teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
+| utilization at the start | 46% | 46.05% (50.08% placed, 51.57% final) | `make check-util` on rx64-r121 (40d127a) | 46.05% at the start (floorplan unchanged), 51.71% final, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 46.05% (50.08% placed, 52.19% final), `make check-util` on rx64-r14e (4136bbf) | 46.11% at the start (patched netlist on the released core), 50.08% placed, 52.34% final, `make eco1-checks`, rx64-r15 (ca406f8) |
+| aspect ratio | 1:1 to 1.5:1 | 1.496 | `make check-floorplan` | 1.496 (outline unchanged, frozen check) | 1.496 (outline unchanged) | 1.496 (outline unchanged, frozen check) |
+| flops behind clock gates | at least 90% | 99.7% | `make check-gating` on rx64-r121 (40d127a) | not run on release 1.3 | 99.7%, `make check-gating` on rx64-r14e (4136bbf) | 99.7% (11,588 of 11,628 flops), `make eco1-checks`, rx64-r15 (ca406f8) |
+| idle standard-cell power against full load | at most 15% | 3.0% (estimate: RTL activity, sign-off's tt extraction) | `make check-idle-power` on rx64-r121 (40d127a) | not run on release 1.3 | 3.5% (3.10 mW against 87.45 mW, estimate as before), `make check-idle-power` on rx64-r14e (4136bbf) | 3.5% (3.10 mW against 87.59 mW, estimate as before), `make eco1-checks`, rx64-r15 (ca406f8) |
+| crossings unconstrained | 0 | 0; no same-clock hold miss | `make check-crossings` on rx64-r121 (40d127a) | sign-off crossings pass; `make check-crossings` not run on release 1.3 | 0, `make check-crossings` on rx64-r14e (4136bbf) | 0, `make eco1-checks`, rx64-r15 (ca406f8) |
+| scan chains | 8, every flop | 8 chains, 11,607 of 11,607 scan flops (12 spare flops off the chains) | `make check-scan` on rx64-r121 (40d127a) | 8 chains, 11,616 of 11,616 scan flops (the 9 new registers on the chains), `make eco1` checks, rx64-r13 (7fb80b0) | 8 chains, 11,607 of 11,607 scan flops, `make check-scan` on rx64-r14e (4136bbf) | 8 chains, 11,616 of 11,616 scan flops (the 9 new registers on the chains), `make eco1-checks`, rx64-r15 (ca406f8) |
+| no control output unknown after reset | 0 | 0 | `make check-x` on rx64-r121 (40d127a) | not run on release 1.3 | 0, `make check-x` on rx64-r14e (4136bbf) | 0, `make eco1-checks`, rx64-r15 (ca406f8) |
+| clock insertion from the clk_root pin | at most 3.5 ns | 5.567 ns at ss (miss; 5.84 on rx64-r12), 3.11 at tt, 2.00 at ff | `make check-clocks` on rx64-r121 (40d127a) | 5.570 ns at ss (miss, 3 ps later than release 1.2.1), 3.11 at tt, 2.00 at ff, `make eco1` checks, rx64-r13 (7fb80b0) | 4.698 ns at ss (miss, 0.869 ns earlier than release 1.2.1; best reachable on this outline about 3.70 ns), 2.62 at tt, 1.70 at ff, `make check-clocks` on rx64-r14e (4136bbf) | 4.700 ns at ss (miss, 2 ps later than the teak_ct level), 2.62 at tt, 1.70 at ff, `make eco1-checks`, rx64-r15 (ca406f8) |
+| skew in each domain | at most 0.6 ns | 0.564 ns at ss for clk_root and scan_clk, 0.360 ns for clk_half; tt and ff pass | `make check-clocks` on rx64-r121 (40d127a) | 0.565 ns at ss for clk_root and scan_clk, 0.357 ns for clk_half, `make eco1` checks, rx64-r13 (7fb80b0) | 0.471 ns at ss for clk_root, 0.487 ns for scan_clk, 0.461 ns for clk_half; tt and ff at most 0.325 ns, `make check-clocks` on rx64-r14e (4136bbf) | 0.472 ns at ss for clk_root, 0.492 ns for scan_clk, 0.461 ns for clk_half; tt and ff at most 0.328 ns, `make eco1-checks`, rx64-r15 (ca406f8) |
+| arrivals at crossing registers | within 0.6 ns | 0.343 ns at ss (clk_root to clk_half) | `make check-clocks` on rx64-r121 (40d127a) | 0.344 ns at ss (clk_root to clk_half), `make eco1` checks, rx64-r13 (7fb80b0) | 0.314 ns at ss (clk_root to clk_half), `make check-clocks` on rx64-r14e (4136bbf) | 0.318 ns at ss (clk_root to clk_half), `make eco1-checks`, rx64-r15 (ca406f8) |
+| clock-path slew | at most 0.5 ns | 0 pins over, worst 0.418 ns at ss | `make check-clocks` on rx64-r121 (40d127a) | 0 pins over, worst 0.421 ns at ss, `make eco1` checks, rx64-r13 (7fb80b0) | 0 pins over, worst 0.470 ns at ss, `make check-clocks` on rx64-r14e (4136bbf) | 0 pins over, worst 0.470 ns at ss, `make eco1-checks`, rx64-r15 (ca406f8) |
+| global route overflow | 0 | 0 | rx64-r121, global route | 0 in both passes, rx64-r13 `make eco1` | 0, rx64-r14e (4136bbf) global route | 0 in both passes (the ECO's global_route stops with GRT-0116 on any overflow, and did not), rx64-r15 (ca406f8) `make eco1` |
+| slew, load and fanout | Liberty and SDC limits | pass at every corner | sign-off of rx64-r121 (40d127a) | pass at every corner, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | pass at every corner, sign-off of rx64-r14e (4136bbf) | pass at every corner, teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
+| static IR drop | at most 2% | 0.03% (0.55 mV; supplies fed at the met5 pins) | sign-off of rx64-r121 (40d127a) | 0.03% (0.55 mV), sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | 0.03% (0.55 mV), sign-off of rx64-r14e (4136bbf) | 0.03% (0.55 mV), teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
+| DRC, LVS | clean | clean | sign-off of rx64-r121 (40d127a) | clean, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | clean, sign-off of rx64-r14e (4136bbf) | clean, teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
+| antennas | clean | clean | sign-off of rx64-r121 (40d127a) | clean, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | clean, sign-off of rx64-r14e (4136bbf) | clean, teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
+| well taps | every cell | every cell | sign-off of rx64-r121 (40d127a) | every cell, sign-off of teak_ct_eco1, rx64-r13 (7fb80b0) | every cell, sign-off of rx64-r14e (4136bbf) | every cell, teak_ct_eco1 sign-off, rx64-r15 (ca406f8) |
 
 ## Tests
 
@@ -240,7 +259,7 @@ the review table (section 6) keeps them all with their cases.
   beside them move clock arrivals through coupling, against the stage's own
   10 ps limit: up to 15.8 ps at ss on the rx64-r11 trial, and in release 1.3
   whole subtrees below clock lines by 10 to 18 ps (1,663 sinks over 10 ps
-  at ss). Wider held clock wires, a spacing rule on the ECO nets and
+  at ss on release 1.2.1, 2,181 on release 1.4 in rx64-r15). Wider held clock wires, a spacing rule on the ECO nets and
   keep-out strips beside the clock wires did not route
   (runs/eco1_stage.rst, section 7.3).
 * The patch gives a new register the clock net of the nearest register on
@@ -264,6 +283,14 @@ the review table (section 6) keeps them all with their cases.
   Its hold margin is +0.018 ns at ff.
 * The slew margin of 30% is derived from one run (rx64-r11) at ss in func
   mode (runs/slew_margin.rst).
+* The second ECO pass sizes drivers on the first pass's extraction before
+  its own repair, and does not judge a net again when that repair or the
+  setup repair later enlarges one of its loads, which is how eco1_net_22
+  of rx64-r14e went over the limit. Registers are not sized: 25 nets
+  over the 25% mark in rx64-r15 have a register or a cell already at its
+  family's largest size as driver (the ten in the log at 0.564 to 0.745 ns
+  on that view), and are left to repair_design's buffering
+  (runs/rx64_r15_signoff.rst).
 
 ## Tools
 
