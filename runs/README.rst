@@ -391,8 +391,8 @@ taps and fill, and cells are cells without taps and fill.
    * - rx64-r16
      - clean clone of 872b1a1 (make signoff), with the release 1.3 row
        of rx64-r15p
-     - release 1.4: SIGNOFF PASS (29 checks); release 1.3 not ended when
-       recorded
+     - both layouts equal to rx64-r15's; SIGNOFF PASS for release 1.4 (29
+       checks) and release 1.3 (30 checks, record included) in one run
      - +1.050 / +0.114 (sign-off, ss)
      - 0.00
      - +0.018 at ff (both levels)

@@ -59,9 +59,10 @@ SIGNOFF PASS for both levels: teak_ct with 29 checks and teak_ct_eco1 with
 each, six pass and check-clocks misses only insertion at ss (4.698 and
 4.700 ns). The release 1.3 level's clock-effect check still fails (2,181
 clock sinks over 10 ps at ss), and stays in `signoff/pending`. Run
-rx64-r16, `make signoff` in a clean clone of 872b1a1 with the new row, was
-started to show both levels passing in one run; its result is not in this
-record.
+rx64-r16, one uninterrupted `make signoff RUN=rx64-r16` in a clean clone of
+872b1a1, which holds the new row, gave SIGNOFF PASS for both levels in one
+run: teak_ct with 29 checks and teak_ct_eco1 with 30, record included; both
+layouts equal rx64-r15's byte for byte.
 
 The releases and the commits that build them are listed below. From
 df45ba9 on, `make signoff` builds the cloned-gate tree, so the earlier
@@ -71,8 +72,8 @@ releases are rebuilt from their own commits.
 |---|---|---|---|
 | 1.2.1 | teak_ct | rx64-r121 | 40d127a |
 | 1.3 | teak_ct_eco1 on release 1.2.1 | rx64-r13 | 7fb80b0 (it rebuilds release 1.2.1 first) |
-| 1.4 | teak_ct | rx64-r14e | 4136bbf (rx64-r15 rebuilt it byte for byte from ca406f8) |
-| 1.3 on 1.4 | teak_ct_eco1 on release 1.4 | rx64-r15 | ca406f8 (it builds release 1.4 first; the record row is in 872b1a1) |
+| 1.4 | teak_ct | rx64-r14e | 4136bbf (rx64-r15 and rx64-r16 rebuilt it byte for byte from ca406f8 and 872b1a1) |
+| 1.3 on 1.4 | teak_ct_eco1 on release 1.4 | rx64-r15, rx64-r16 | ca406f8, and 872b1a1 with its record row, which signs off both levels in one run (it builds release 1.4 first) |
 
 Release 1.2.1 is **signed off**: the routed result of run rx64-r121, a clean
 clone of commit 40d127a built by one uninterrupted `make signoff
