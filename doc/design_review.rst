@@ -125,8 +125,9 @@ or run that covers each fix. Run names in quotes are testbench runs
      - Ten pins on each side face of an end bank are reachable only through a
        1 um core margin.
      - low
-     - A channel of about 30 um under a placement blockage between each end
-       bank and the core's side edge.
+     - A 10 um channel under a hard placement blockage between each end bank
+       and the core's side edge. The channel carries no pins and holds no
+       cells.
      - floorplan check at placement, and routing without an open or DRC
        marker at those pins
    * - R12
@@ -187,7 +188,7 @@ specification. They are listed below.
      - The bank of a down link is closed late at once in every frame once its
        group's counter has started, the start of each counter is defined, and
        COL_DEADLINE (1,400) exceeds LINK_TIMEOUT + ROW_DEADLINE (1,284) and
-       stays below LINK_TIMEOUT + 514 (1,542). Still open: a column neighbour
+       stays below LINK_TIMEOUT + 502 (1,530). Still open: a column neighbour
        that keeps returning credits but sends nothing is never marked down,
        so every frame waits COL_DEADLINE and the output falls to about one
        frame per 1,795 cycles (57% of the rate). The host must disable such a
@@ -424,7 +425,7 @@ the draw ``--seed 2``, as the row states.
        words per clk_quarter cycle until the host disables the link by
        LINK_DISABLE (row S3). The live column neighbours then wait 1,029
        cycles for credit in every frame, against a LINK_TIMEOUT of 1,028,
-       where the Teak-CT Specification, section 12.5, gives 886 cycles for
+       where the Teak-CT Specification, section 12.5, gives 898 cycles for
        a single late frame. A neighbour of this design may therefore mark
        its link down.
      - reasoning, ``model/bank.m``, "silent_neighbour"

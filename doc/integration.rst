@@ -116,8 +116,8 @@ Specification, section 12.5.
 Register        Default  Rule
 ==============  =======  =================================================================
 LINK_TIMEOUT    1,028    at least 256, to outlast the wait for initial credits after reset
-ROW_DEADLINE    256      at most 514, to keep full rate with a late source
-COL_DEADLINE    1,400    above LINK_TIMEOUT + ROW_DEADLINE, below LINK_TIMEOUT + 514
+ROW_DEADLINE    256      at most 502, to keep full rate with a late source
+COL_DEADLINE    1,400    above LINK_TIMEOUT + ROW_DEADLINE, below LINK_TIMEOUT + 502
 IDLE_COUNT      256      any value, with 0 keeping the clocks running
 ==============  =======  =================================================================
 

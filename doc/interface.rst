@@ -238,8 +238,10 @@ testbench accepts either.
      - The order is free. The counter reads 0 or 1 afterwards.
    * - A read of a register and an update of it by the block
      - The read returns the value in the cycle in which it enters the
-       response queue, a few cycles after its last word is accepted. An update
-       in between may or may not be included, so the order is free.
+       response queue. That is the third clk_root edge after the edge that
+       accepts its last word, and later only while a data frame ahead of it
+       or a full queue holds the parser. An update in between may or may not
+       be included, so the order is free.
    * - A write to LINK_TIMEOUT, ROW_DEADLINE, COL_DEADLINE or IDLE_COUNT while
        the count it bounds is running
      - The running count keeps the old limit, and the next count uses the new

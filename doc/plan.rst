@@ -35,7 +35,7 @@ Links                       6, 16-bit flits with credits, one flit per cycle
 Frame period                1,028 clk_root cycles (13.71 us)
 Memories                    8 SRAMs of 512 x 32 bits, two frames each
 Standard cells              30,000 placed (planned), 29,845 placed at RX_DEPTH 64
-Core                        2,973.4 x 1,982.9 um (1.5:1), 44.9% starting utilization
+Core                        2,933.42 x 1,961.12 um (1.5:1), 46.05% starting utilization
 ==========================  ====================================================
 
 The SRAM macro has a Liberty model at the typical corner only. Every figure
@@ -210,7 +210,9 @@ credits, one per clk_root cycle, starting 64 clk_root cycles after its reset
 ends, and afterwards one credit for each flit that leaves its buffer. The
 specification's limit on credit return is 12 clk_root cycles without
 contention, from the flit's valid at the receiver's pins to its credit at the
-credit pin, wake from idle included.
+credit pin, wake from idle included. Without contention means that the
+receiver has returned all its initial credits and its bank writer is not
+waiting for its reader.
 
 The receiver returns a credit 5 clk_root cycles after its flit arrives at the
 pins, as measured by the "workload" run over eight frames.
@@ -316,12 +318,13 @@ throughout.
 After reset E is zero in every writer, and the next frame of the scheduler
 and of the packer is zero. A write to FRAME_NEXT sets all ten to the written
 value, but only while no frame is open anywhere in the block (STATUS bit 0
-clear). A frame is open from the cycle in which the ingress, a receiver or a
-writer takes any word or flit of it until the packer has released its column
-halves and every transmitter has sent or dropped its words. The host writes
-FRAME_NEXT before every observation whose frame numbers do not continue those
-of the previous one, because otherwise every frame of the new observation is
-dropped by the frame check.
+clear). A frame is open until the packer has sent its last word. A
+neighbour's frame is open from the cycle in which a writer takes its header,
+and a frame that the frame check drops is open only until its header has
+been checked. A frame of the chip's own ingress opens when the writer of row
+bank 0 takes its header. The host writes FRAME_NEXT before every observation
+whose frame numbers do not continue those of the previous one, because
+otherwise every frame of the new observation is dropped by the frame check.
 
 ---------------------------------
 5. Deadlines and link timeout
@@ -386,6 +389,12 @@ rest of the frame and everything after it, keeps its input ready so that the
 splitter and the scheduler never wait on it, and sets its LINK_DOWN bit. The
 link stays down until the next reset.
 
+The credit input register and the flit output register each move that
+boundary by one cycle at the pins. Counted from the last flit on
+``*_tx_valid`` to the next pulse on ``*_tx_credit`` while a flit waits, the
+link stays up when the pulse comes LINK_TIMEOUT - 1 cycles after the flit and
+is marked down when it comes LINK_TIMEOUT cycles after it.
+
 A transmitter whose LINK_DISABLE bit is set drops whole frames from the next
 frame header on, and it resumes sending at the first frame header after the
 bit is cleared. A frame in progress is never truncated. The deadline unit
@@ -407,7 +416,7 @@ chip's own scheduler. The scheduler sends nothing when no row bank of the
 chip closes a frame, which happens when the chip's whole row has no
 ingress, and bank 0 would otherwise hold the column group for COL_DEADLINE
 in every frame, as a silent link does in releases 1.1 and 1.2. A row bank
-closed at ROW_DEADLINE in every frame still leaves the scheduler its 514
+closed at ROW_DEADLINE in every frame still leaves the scheduler its 526
 cycles (section 12.5), so the row banks keep the rule of release 1.1 in
 every release.
 
@@ -690,10 +699,10 @@ register changes master in this step.
 9.1 Outline and macros
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The core is 2,973.4 x 1,982.9 um (1.5:1). The bank row sets its width and the
-aspect limit its height, which starts the placement at 44.9% utilization of
-standard cells and macros over the core, short of the planned 46%
-(section 12.8).
+The core is 2,933.42 x 1,961.12 um (1.496:1). The bank row sets its width.
+The height is the one that the planned 46% utilization of standard cells and
+macros over the core needs, rounded down to whole rows, so the placement
+starts at 46.05% (section 12.8).
 
 The macro placement follows the data flow. The row banks stand in one row
 along the north edge in MX orientation, and the column banks in one row along
@@ -706,9 +715,10 @@ the grid cell that holds a macro's top edge, so with the edge 0.8 um above a
 grid line (the first outline) the cells in the first rows above each bank,
 and the write-port pins on its top face, had no way up or down, and that row
 of grid cells held most of the overflow.
-Each end bank is separated from the core's side edge by a channel of about
-30 um under a placement blockage, because ten control and address pins sit on
-each side face of the macro.
+Each end bank is separated from the core's side edge by a 10 um channel
+under a hard placement blockage. The channel carries no pins and holds no
+cells, which leaves the ten control and address pins on each side face of
+the macro free for routing.
 
 9.2 Regions
 ~~~~~~~~~~~
@@ -976,8 +986,10 @@ A row link carries one payload word in four, which is 256 words and a header,
 or 514 flits, in each 1,028-cycle frame period. That is 50% of its capacity of
 one flit per clk_root cycle, spread evenly over the frame. The column hop is
 bursty. In a scheduler pass each output takes one 32-bit word per clk_half
-cycle, two flits every two clk_root cycles, so a column link runs at one flit
-per cycle for the 514 cycles of the pass and then waits for the next frame.
+cycle, two flits every two clk_root cycles. A pass takes 526 cycles on every
+column link: the two header flits, 12 idle cycles while the chip's own column
+writer checks the header and the scheduler's read pipeline fills, and the 512
+payload flits at one flit per cycle. The link then waits for the next frame.
 Its average load is also 50%, but its credits must carry the burst at full
 rate.
 
@@ -1007,10 +1019,10 @@ trip of T cycles. RX_DEPTH is therefore the longest round trip carried at
 full rate. It must be at least 16, and the planned depth of 32 carries the
 column burst at full rate for round trips up to 32 cycles. When a column link
 falls below full rate, the scheduler stalls all four outputs together and a
-pass takes 514 T / RX_DEPTH cycles. That still fits in the frame period for T
-up to 2 RX_DEPTH, less a few cycles of scheduler pipeline, which is about
-30 cycles at a depth of 16. The row links need only half rate and hold their
-load over the same range.
+pass takes 12 + 514 T / RX_DEPTH cycles, the 12 idle cycles included. That
+still fits in the frame period for T up to 1,016 RX_DEPTH / 514, just under
+2 RX_DEPTH, which is 31 cycles at a depth of 16. The row links need only
+half rate and hold their load over the same range.
 
 12.4 Reset release skew
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1028,10 +1040,11 @@ runs short of credit or times out.
 
 A row half is written over a whole frame period, and the same half is wanted
 again by the frame after next, one frame period after the half closes. In
-that time the row group may wait out its deadline, and the scheduler must
-then read the half in 514 cycles, so ROW_DEADLINE + 514 must not exceed 1,028.
-The default of 256 meets this with 258 cycles to spare, and it covers a skew
-of a quarter of a frame period between the frames of row-mates.
+that time the row group may wait out its deadline, and the scheduler's pass
+then takes 526 cycles, so ROW_DEADLINE + 526 must not exceed 1,028 and
+ROW_DEADLINE is at most 502. The default of 256 meets this with 246 cycles
+to spare, and it covers a skew of a quarter of a frame period between the
+frames of row-mates.
 
 LINK_TIMEOUT defaults to one frame period, 1,028 cycles. It must outlast the
 wait for a neighbour's initial credits after reset, up to 48 + 64 cycles and
@@ -1039,9 +1052,9 @@ three register stages, or about 115 cycles, because a live link would
 otherwise go down at the start of every observation. The host keeps it at
 256 or more.
 
-A column half is written in one 514-cycle burst and read by the packer in
+A column half is written in one 526-cycle pass and read by the packer in
 1,028 cycles. Two halves cover 2,056 cycles, so a column group that waited D
-cycles in every frame would keep full rate only for D up to 514. For this
+cycles in every frame would keep full rate only for D up to 502. For this
 reason the bank of a down link is closed at once, and no frame waits for a
 dead source once its link is down. The column deadline matters in the frame
 in which a neighbour dies. Its row-mates stall at their splitters for up to
@@ -1053,11 +1066,11 @@ sources of that row are kept and not zero-filled.
 The column deadline has an upper bound too. While the packer waits for the
 late row, the column writers of the on-time rows fill their other half and
 then stall on the half that the packer still holds. That stall lasts
-COL_DEADLINE + 1,028 - 1,542 = COL_DEADLINE - 514 cycles, and during it the
+COL_DEADLINE + 1,028 - 1,530 = COL_DEADLINE - 502 cycles, and during it the
 neighbour's transmitter sees no credit. It must stay below LINK_TIMEOUT, or a
-healthy link is marked down, so COL_DEADLINE < 1,028 + 514 = 1,542. The
-default of 1,400 lies inside the window from 1,284 to 1,542, with 116 cycles
-of margin below and 142 above. After that frame the back-pressure delays the
+healthy link is marked down, so COL_DEADLINE < 1,028 + 502 = 1,530. The
+default of 1,400 lies inside the window from 1,284 to 1,530, with 116 cycles
+of margin below and 130 above. After that frame the back-pressure delays the
 on-time rows at their ingress until every row runs at the same offset, and the
 output returns to one word per clk_quarter cycle.
 
@@ -1084,7 +1097,7 @@ between them would need a lag of more than twice COL_DEADLINE, and a
 healthy source reaches a count of 1 at most. N must therefore be at least 2.
 
 A single frame closed at COL_DEADLINE holds the live column writers for at
-most COL_DEADLINE - 514 = 886 cycles, as derived above, but the stalls grow
+most COL_DEADLINE - 502 = 898 cycles, as derived above, but the stalls grow
 when late frames follow each other. Each live column neighbour stalls on the
 half of the frame two earlier, and its longest credit wait in the
 "silent_neighbour" run of release 1.1 is listed below against the number of
@@ -1108,9 +1121,9 @@ the output runs at one word per clk_quarter cycle.
 The upper bound holds only while the column path has slack. A frame closed
 at COL_DEADLINE leaves the ingress backed up for the rest of the
 observation, since input and output then run at the same rate, and the live
-column writers then stall in every frame for about one 514-cycle burst less
+column writers then stall in every frame for about one 526-cycle pass less
 what the receive buffer absorbs, about 430 cycles. A later close at
-COL_DEADLINE adds its 886 cycles to that stall, so the live column
+COL_DEADLINE adds up to 898 cycles to that stall, so the live column
 neighbours wait about 1,320 cycles, beyond LINK_TIMEOUT, whatever N is. This
 follows when a column source falls silent after an earlier late frame of the
 same observation, when a second one falls silent, and when a bank whose count
