@@ -38,13 +38,13 @@
       "+test=wake_idle",
       "+test=late_sources",
       "+test=reset_phases",
-      "+test=reset_skew",
-      "+test=config_regs+config_reads",
+      "+test=reset_skew+status_settled",
+      "+test=config_regs+config_reads+frame_next_after_read+response_latency",
       "+test=round_trip +rt=16",
       "+test=round_trip +rt=24",
       "+test=reset_traffic +seed=7",
-      "+test=resync",
-      "+test=silent_neighbour"
+      "+test=resync+frame_next_header_race",
+      "+test=silent_neighbour+column_stall +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -104,9 +104,9 @@ set_output_delay {*}$root_outside -min 0.000 $scan_out
 # the clock source and not at the registers' mean arrival.
 set_input_delay  0.000 -clock clk_root [get_ports rst_n]
 
-# rst_n is asynchronous at the pin. It enters a two-flop synchronizer and
-# holds the bf_clk gate's enable low. Its paths are bounded to half a
-# clk_root period from the pin, without the clock latencies, instead of
-# timed to a clock, and they have no hold requirement.
+# rst_n is asynchronous at the pin and enters only a two-flop
+# synchronizer. Its path is bounded to half a clk_root period from the
+# pin, without the clock latencies, instead of timed to a clock, and it
+# has no hold requirement.
 set_max_delay 6.667 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

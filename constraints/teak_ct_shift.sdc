@@ -78,9 +78,8 @@ set_output_delay {*}$scan_outside -min  0.000 $data_out
 # the clock source and not at the registers' mean arrival.
 set_input_delay  0.000 -clock scan_clk [get_ports rst_n]
 
-# rst_n is asynchronous at the pin. It enters a two-flop synchronizer and
-# holds the bf_clk gate's enable low. Its paths are bounded from the pin,
-# without the clock latencies, instead of timed to a clock, and they have
-# no hold requirement.
+# rst_n is asynchronous at the pin and enters only a two-flop
+# synchronizer. Its path is bounded from the pin, without the clock
+# latencies, instead of timed to a clock, and it has no hold requirement.
 set_max_delay 6.667 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

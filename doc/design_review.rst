@@ -87,14 +87,19 @@ or run that covers each fix. Run names in quotes are testbench runs
        releases of all chips must lie within 48 cycles.
      - "reset_skew", ``model/link.m``
    * - R7
-     - While the output is busy with frames, a read response gets its first
-       slot about 1,550 clk_root cycles after the read. A burst of reads
-       overflows a short queue, stalls the ingress for about a frame, and the
-       chip is zero-filled at every other chip.
-     - medium
-     - An eight-entry response queue and a host limit of eight outstanding
+     - While the output is busy with frames, a read response that waits for
+       a slot in which no frame is ready gets one about 1,550 clk_root cycles
+       after the read, and none before the observation ends when the packer
+       always has the next frame ready (a backed-up array, or a chip whose
+       row is ahead of the others). A burst of reads overflows a short queue,
+       stalls the ingress for about a frame, and the chip is zero-filled at
+       every other chip.
+     - high
+     - A waiting response takes the slot after each frame's last word, so it
+       leaves within 1,039 cycles and each response ahead of it adds 1,032.
+       An eight-entry response queue and a host limit of eight outstanding
        reads. A ninth read holds ``in_ready`` low and nothing is lost.
-     - "config_reads"
+     - "config_reads", "response_latency"
    * - R8
      - Idle enable registers on an early clock branch (about 1.1 ns), fed from
        registers at 3.2 ns, give clk_root paths 2 ns of skew against the
@@ -264,16 +269,27 @@ listed below.
      - Fix
      - Covered by
    * - G1
-     - At power-up the registered enable of the ``bf_clk`` root gate is
-       unknown until the reset synchronizer has run, so with the enable at 1
-       ``bf_clk`` ran at the clk_root rate (13.3 ns) in the first cycles of
-       reset, against the rule of case S2.
-     - medium
-     - The raw ``rst_n`` also holds the gate's enable low. It can rise only
-       while the registered enable is still low, so the gate's latch never
-       samples a change. The path is bounded to 6.667 ns from the pin.
-     - every bench run from all-ones starts in the sign-off's gate-level
-       bench, whose ``bf_clk`` period check failed on all 24 before the fix
+     - At power-up the registered enable of the ``bf_clk`` root gate and the
+       divide counter are unknown until the reset synchronizer has run, so
+       with the enable at 1 ``bf_clk`` ran at the clk_root rate (13.3 ns) in
+       the first cycles of reset, against the rule of case S2. Holding the
+       enable low with the raw ``rst_n`` instead let the pin change the
+       enable near a clk_root edge. With ``rst_n`` falling 0.26 to 0.42 ns
+       before an edge that ends a cycle with the enable high (the latch's
+       setup window at ss), or rising just before the fourth edge of a
+       3-cycle reset in which the enable was still set, the latch could
+       resolve late and give a runt pulse.
+     - high
+     - The enable is registered on clk_root alone and rises only after three
+       cycles without a pulse, so ``bf_clk`` pulses are at least four
+       clk_root cycles apart from any start state, and ``rst_n`` reaches the
+       gate only through the synchronizer (A + 1 in the Teak-CT
+       Specification, section 7.3). No path from the pin to the gate is
+       left, and no crossing of it is waived.
+     - not shown in a two-state simulation. The bench runs from all-ones
+       and random starts in the sign-off's gate-level bench check the
+       period from the first edge. The crossings check finds no path from
+       ``rst_n`` to the gate.
 
 -------------------------------------
 5. Review of the idle clock change

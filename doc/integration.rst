@@ -101,7 +101,8 @@ section 3.
 * At most eight configuration reads are outstanding on a chip. A read is
   outstanding until its response has left on ``bf_data``. A ninth read holds
   ``in_ready`` low until a response leaves, which can stall the ingress for
-  about 1,550 clk_root cycles and make this chip late at its row-mates.
+  up to 1,039 clk_root cycles and make this chip late at its row-mates. The
+  last of eight outstanding reads is answered within 8,263 cycles.
 * To take a chip out of the array, the host sets the LINK_DISABLE bits of the
   links to it on each of its six neighbours. The links then count as down, and
   no frame waits for that chip.

@@ -188,8 +188,8 @@ Address       Name             Access  Reset        Bits    Function
 0x07          IDLE_COUNT       RW      256          [15:0]  quiet clk_root cycles before idle, and 0 never stops
 0x08          FRAME_NEXT       RW      0            [15:0]  written to every writer, the scheduler and the packer,
                                                             and read back as the next frame of the packer
-0x09          STATUS           RO                   [0]     a frame is open in the block
-                                                    [1]     every receiver has returned its initial credits
+0x09          STATUS           RO                   [0]     a frame is open in the block (read responses do not count)
+                                                    [1]     every receiver has returned its initial credits, until reset
 0x0A          FRAME_COUNT      RC      0            [31:0]  output frames sent
 0x0B          DROP_COUNT       RC      0            [31:0]  payload words dropped by the frame check
 0x0C          LATE_COUNT       RC      0            [31:0]  halves closed late
@@ -271,7 +271,10 @@ testbench accepts either.
        leaves. The read then enters the queue, with the register value of that
        cycle, and the ingress resumes. Nothing is lost.
    * - A read response and a ready output frame, both waiting for the output
-     - The frame goes first. A response is sent only between frames.
+     - In the slot after a frame's last word the response goes first, and in
+       any other slot the frame. At most one response goes between two ready
+       frames, and a response leaves within 1,039 clk_root cycles of its read
+       when none is queued ahead of it (Teak-CT Specification, section 12.6).
    * - A link timing out in the middle of a frame
      - The transmitter drops the rest of the frame and everything after it
        until the next reset, and sets its LINK_DOWN bit. The bank of the same
@@ -310,9 +313,10 @@ testbench accepts either.
        to the end of its current frame and takes the new one at its next frame
        start. One frame can therefore see the old position at one unit and the
        new one at another.
-   * - A FRAME_NEXT write while a frame is open, or in the cycle in which any
-       writer takes a header
-     - The write is ignored and ERR_COUNT is incremented.
+   * - A FRAME_NEXT write while a frame is open, while a header waits at any
+       writer, or in the cycle in which any writer takes a header
+     - The write is ignored and ERR_COUNT is incremented. A read in the same
+       packet stream does not count as an open frame.
    * - A FRAME_NEXT write while no frame is open
      - Every writer, the scheduler and the packer take the written frame
        number in the same cycle.

@@ -132,11 +132,13 @@ of data word t is word {t / 64, t mod 64} of column bank j, so output lane j
 carries source row (r + j) mod 4. The lane order is fixed by wiring and
 follows from the chip row in the header, and the packer does no rotation.
 
-The next frame follows without a gap when it is ready. Otherwise the packer
-sends one read response from the queue if one is waiting, and otherwise it
-leaves ``bf_valid`` low for that cycle. Read responses are therefore sent only
-between frames. After the last word of frame G the packer releases the four
-column halves, moves to G + 1 and adds one to FRAME_COUNT.
+After the last word of a frame, a waiting read response takes the next slot
+even when the next frame is ready, so at most one response goes between two
+ready frames. Otherwise the next frame follows without a gap when it is
+ready, and when it is not, the packer sends a waiting response or leaves
+``bf_valid`` low for that cycle. Two responses go back to back only while at
+least two are queued. After the last word of frame G the packer releases the
+four column halves, moves to G + 1 and adds one to FRAME_COUNT.
 
 -------------------------
 3. Frame and link formats
@@ -319,10 +321,10 @@ After reset E is zero in every writer, and the next frame of the scheduler
 and of the packer is zero. A write to FRAME_NEXT sets all ten to the written
 value, but only while no frame is open anywhere in the block (STATUS bit 0
 clear). A frame is open until the packer has sent its last word. A
-neighbour's frame is open from the cycle in which a writer takes its header,
+neighbour's frame is open from the cycle in which its header reaches a writer,
 and a frame that the frame check drops is open only until its header has
-been checked. A frame of the chip's own ingress opens when the writer of row
-bank 0 takes its header. The host writes FRAME_NEXT before every observation
+been checked. A frame of the chip's own ingress opens when its header reaches
+the writer of row bank 0. A read response is no frame. The host writes FRAME_NEXT before every observation
 whose frame numbers do not continue those of the previous one, because
 otherwise every frame of the new observation is dropped by the frame check.
 
@@ -1143,14 +1145,22 @@ its own (Teak-CT Design Review, section 7, rows E1 and E9).
 ~~~~~~~~~~~~~~~~~~~
 
 A read accepted between frames F and F + 1 delays frame F + 1 by one quad at
-the ingress. The free slot reaches the output after frame F has been sent,
-one frame period and one scheduler pass later, or about
-1,028 + 514 = 1,550 clk_root cycles after the read. Eight entries hold one
-read of each status and counter register (LINK_DOWN, STATUS, FRAME_NEXT and
-the four counters) with one to spare. Release 1.3 adds LINK_SILENT, which
-takes the spare entry. A ninth outstanding read is held at the
-ingress until a response leaves, which can stop the ingress for about
-1,550 cycles, longer than ROW_DEADLINE, and makes this chip's sources late at
+the ingress, and the free slot reaches the output one frame period and one
+scheduler pass later. The response does not wait for that slot. It takes the
+slot after the last word of the frame being sent (section 2.5), and the
+frames behind it move back by one slot until the free slot reaches the
+output. A response therefore enters the queue 3 clk_root cycles after the
+read's last word is accepted, waits at most one frame of 257 slots, and
+reaches ``bf_data`` two slots later, at most 3 + 1,028 + 8 = 1,039 clk_root
+cycles after the read. Each response queued ahead of it adds at most one
+frame and its own slot, 1,032 cycles, so the last of eight outstanding reads
+is answered within 1,039 + 7 x 1,032 = 8,263 cycles.
+
+Eight entries hold one read of each status and counter register (LINK_DOWN,
+STATUS, FRAME_NEXT and the four counters) with one to spare. Release 1.3 adds
+LINK_SILENT, which takes the spare entry. A ninth outstanding read is held at
+the ingress until a response leaves, which can stop the ingress for up to
+1,039 cycles, longer than ROW_DEADLINE, and makes this chip's sources late at
 its row-mates. The host therefore keeps at most eight reads outstanding.
 
 12.7 Cell count

@@ -140,7 +140,11 @@ module teak_bank_writer #(
 
   assign half_closed = owner;
 
-  assign busy = pending || writing || owner != 2'b00 || half_count[0] != 9'd0 || half_count[1] != 9'd0;
+  // A header offered at the input counts as well, so that a FRAME_NEXT write
+  // in the cycle in which the header is taken is refused rather than loaded
+  // behind the header's frame check.
+  assign busy = (word_valid && word_first) || pending || writing || owner != 2'b00 ||
+                half_count[0] != 9'd0 || half_count[1] != 9'd0;
 
   // --------------------------------------------------------------------------
   // Expected frame number

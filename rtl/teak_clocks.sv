@@ -36,7 +36,7 @@ module teak_clocks (
   logic       wake;
   logic       root_gate_enable;
   logic       bf_enable;
-  logic       bf_gate_enable;
+  logic [1:0] bf_recent;
 
   // --------------------------------------------------------------------------
   // Test mux and free branch
@@ -106,11 +106,15 @@ module teak_clocks (
 
   // Each enable is registered one cycle ahead of the edge it opens, so
   // half_tick and quarter_tick mark the cycle that ends on a divided edge.
+  // bf_enable also waits for three cycles without a pulse, because at
+  // power-up the phase and the enable are unknown until the synchronizer
+  // has run, and bf_clk must never run faster than clk_quarter.
   always_ff @(posedge clk_free) begin
     root_enable  <= awake | wake;
     half_tick    <= reset_sync | (phase[0] & awake);
     quarter_tick <= reset_sync | ((phase == 2'd3) & awake);
-    bf_enable    <= (phase == 2'd3) & ~reset_hold_next;
+    bf_enable    <= (phase == 2'd3) & ~reset_hold_next & ~bf_enable & ~|bf_recent;
+    bf_recent    <= {bf_recent[0], bf_enable};
   end
 
   // --------------------------------------------------------------------------
@@ -145,14 +149,11 @@ module teak_clocks (
   );
 
   // bf_clk ignores idle and stays low until the clk_quarter domain leaves
-  // reset. The raw rst_n also holds it low, because the registered enable
-  // is unknown at power-up for the synchronizer's two cycles. It rises only
-  // while bf_enable is held low, so the gate's latch never sees it open.
-  assign bf_gate_enable = bf_enable & rst_n;
-
+  // reset. Its enable is registered on clk_root alone, so rst_n never
+  // changes it near an edge.
   teak_clock_gate u_gate_bf (
     .clk         (clk_tree),
-    .enable      (bf_gate_enable),
+    .enable      (bf_enable),
     .test_enable (scan_en),
     .gated_clk   (bf_clk)
   );

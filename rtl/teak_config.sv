@@ -24,7 +24,7 @@ module teak_config (
   input  logic [7:0]      writer_busy,
   input  logic            scheduler_busy,
   input  logic            packer_busy,
-  input  logic [5:0]      credits_settled,
+  input  logic [5:0]      credits_granted,
   input  logic [5:0]      link_down,
   input  logic [5:0][7:0] credit_count,
   input  logic [15:0]     next_frame,
@@ -41,6 +41,7 @@ module teak_config (
   output logic            response_valid,
   output logic [7:0]      response_address,
   output logic [31:0]     response_data,
+  output logic            response_more,
   input  logic            response_take,
 
   output logic            busy
@@ -66,7 +67,7 @@ module teak_config (
   localparam logic [7:0]  ADDR_ERR_COUNT    = 8'h0d;
   localparam logic [7:0]  ADDR_TX_CREDIT0   = 8'h10;
 
-  localparam logic [31:0] ID_VALUE          = 32'h5443_0100;
+  localparam logic [31:0] ID_VALUE          = 32'h5443_0105;
 
   // --------------------------------------------------------------------------
   // Request handshake
@@ -309,7 +310,7 @@ module teak_config (
       ADDR_COL_DEADLINE:        read_value = {16'd0, col_deadline};
       ADDR_IDLE_COUNT:          read_value = {16'd0, idle_count};
       ADDR_FRAME_NEXT:          read_value = {16'd0, next_frame};
-      ADDR_STATUS:              read_value = {30'd0, credits_settled == 6'h3f, frame_open};
+      ADDR_STATUS:              read_value = {30'd0, credits_granted == 6'h3f, frame_open};
       ADDR_FRAME_COUNT:         read_value = counter[0];
       ADDR_DROP_COUNT:          read_value = counter[1];
       ADDR_LATE_COUNT:          read_value = counter[2];
@@ -340,6 +341,7 @@ module teak_config (
   assign pop              = response_take && quarter_tick;
   assign queue_full       = queue_count[3];
   assign response_valid   = queue_count != 4'd0;
+  assign response_more    = queue_count > 4'd1;
   assign response_address = entry_address[read_pointer];
   assign response_data    = entry_data[read_pointer];
   assign busy             = response_valid || frame_load;

@@ -121,6 +121,7 @@ module teak_ct #(
   logic [5:0]            rx_activity;
   logic [5:0]            rx_busy;
   logic [5:0]            credits_settled;
+  logic [5:0]            credits_granted;
   logic [2:0][3:0]       col_space;
 
   // bank word streams, row banks then column banks
@@ -162,9 +163,11 @@ module teak_ct #(
   logic [7:0]            response_address;
   logic [31:0]           response_data;
   logic                  response_take;
+  logic                  response_more;
   logic                  frame_done;
   logic [15:0]           next_frame;
   logic                  packer_busy;
+  logic                  packer_output_busy;
 
   // --------------------------------------------------------------------------
   // Ingress and splitter
@@ -297,7 +300,8 @@ module teak_ct #(
     .word_ready      (bank_ready[1]),
     .activity        (rx_activity[0]),
     .busy            (rx_busy[0]),
-    .credits_settled (credits_settled[0])
+    .credits_settled (credits_settled[0]),
+    .credits_granted (credits_granted[0])
   );
 
   teak_link_rx #(
@@ -317,7 +321,8 @@ module teak_ct #(
     .word_ready      (bank_ready[2]),
     .activity        (rx_activity[1]),
     .busy            (rx_busy[1]),
-    .credits_settled (credits_settled[1])
+    .credits_settled (credits_settled[1]),
+    .credits_granted (credits_granted[1])
   );
 
   teak_link_rx #(
@@ -337,7 +342,8 @@ module teak_ct #(
     .word_ready      (bank_ready[3]),
     .activity        (rx_activity[2]),
     .busy            (rx_busy[2]),
-    .credits_settled (credits_settled[2])
+    .credits_settled (credits_settled[2]),
+    .credits_granted (credits_granted[2])
   );
 
   // --------------------------------------------------------------------------
@@ -425,7 +431,8 @@ module teak_ct #(
     .word_ready      (bank_ready[5]),
     .activity        (rx_activity[3]),
     .busy            (rx_busy[3]),
-    .credits_settled (credits_settled[3])
+    .credits_settled (credits_settled[3]),
+    .credits_granted (credits_granted[3])
   );
 
   teak_link_rx #(
@@ -445,7 +452,8 @@ module teak_ct #(
     .word_ready      (bank_ready[6]),
     .activity        (rx_activity[4]),
     .busy            (rx_busy[4]),
-    .credits_settled (credits_settled[4])
+    .credits_settled (credits_settled[4]),
+    .credits_granted (credits_granted[4])
   );
 
   teak_link_rx #(
@@ -465,7 +473,8 @@ module teak_ct #(
     .word_ready      (bank_ready[7]),
     .activity        (rx_activity[5]),
     .busy            (rx_busy[5]),
-    .credits_settled (credits_settled[5])
+    .credits_settled (credits_settled[5]),
+    .credits_granted (credits_granted[5])
   );
 
   // --------------------------------------------------------------------------
@@ -842,10 +851,12 @@ module teak_ct #(
     .response_valid   (response_valid),
     .response_address (response_address),
     .response_data    (response_data),
+    .response_more    (response_more),
     .response_take    (response_take),
     .frame_done       (frame_done),
     .next_frame       (next_frame),
     .busy             (packer_busy),
+    .output_busy      (packer_output_busy),
     .bf_data          (bf_data),
     .bf_valid         (bf_valid)
   );
@@ -902,7 +913,7 @@ module teak_ct #(
     .writer_busy      (writer_busy),
     .scheduler_busy   (scheduler_busy),
     .packer_busy      (packer_busy),
-    .credits_settled  (credits_settled),
+    .credits_granted  (credits_granted),
     .link_down        (link_down),
     .credit_count     (credit_count),
     .next_frame       (next_frame),
@@ -917,6 +928,7 @@ module teak_ct #(
     .response_valid   (response_valid),
     .response_address (response_address),
     .response_data    (response_data),
+    .response_more    (response_more),
     .response_take    (response_take),
     .busy             (config_busy)
   );
@@ -938,7 +950,7 @@ module teak_ct #(
     .credits_settled  (credits_settled),
     .writer_busy      (writer_busy),
     .scheduler_busy   (scheduler_busy),
-    .packer_busy      (packer_busy),
+    .packer_busy      (packer_output_busy),
     .config_busy      (config_busy),
     .idle_stop        (idle_stop)
   );

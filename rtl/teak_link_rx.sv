@@ -19,7 +19,8 @@ module teak_link_rx #(
   input  logic        word_ready,
   output logic        activity,
   output logic        busy,
-  output logic        credits_settled
+  output logic        credits_settled,
+  output logic        credits_granted
 );
 
   localparam int INDEX_WIDTH  = $clog2(RX_DEPTH);
@@ -244,5 +245,9 @@ module teak_link_rx #(
   end
 
   assign credits_settled = (credit_count == COUNT_WIDTH'(CREDIT_END)) & ~credit_owed;
+
+  // The count holds its end value from the last initial credit until reset,
+  // so it marks the initial credits as returned whatever traffic follows.
+  assign credits_granted = credit_count == COUNT_WIDTH'(CREDIT_END);
 
 endmodule

@@ -29,11 +29,13 @@ module teak_packer (
   input  logic                 response_valid,
   input  logic [7:0]           response_address,
   input  logic [31:0]          response_data,
+  input  logic                 response_more,
   output logic                 response_take,
 
   output logic                 frame_done,
   output logic [15:0]          next_frame,
   output logic                 busy,
+  output logic                 output_busy,
 
   output logic [127:0]         bf_data,
   output logic                 bf_valid
@@ -54,6 +56,7 @@ module teak_packer (
   logic [15:0] frame;
   slot_t       issued_kind;
   slot_t       captured_kind;
+  logic        frame_word_out;
 
   assign slot_edge  = quarter_tick;
   assign read_half  = frame[0];
@@ -71,14 +74,19 @@ module teak_packer (
                        bank_closed[2][frame[0]] && bank_closed[3][frame[0]] && !frame_load;
   assign last_word   = word == 8'hff;
 
-  // Two responses never go back to back, because the queue count seen here
-  // does not yet include the pop of the slot before.
+  // A waiting response takes the slot after a frame's last word even when
+  // the next frame is ready, because a packer that never runs short of
+  // frames would otherwise hold it until the observation ends. A second
+  // response follows a first only with two or more queued, because the
+  // queue count seen here does not yet include the pop of the slot before.
   always_comb begin
     if (in_frame) begin
       kind = DATA;
+    end else if (response_valid && issued_kind == DATA) begin
+      kind = RESPONSE;
     end else if (frame_ready) begin
       kind = HEADER;
-    end else if (response_valid && issued_kind != RESPONSE) begin
+    end else if (response_valid && (issued_kind != RESPONSE || response_more)) begin
       kind = RESPONSE;
     end else begin
       kind = NONE;
@@ -116,7 +124,12 @@ module teak_packer (
 
   assign response_take = issued_kind == RESPONSE;
 
-  assign busy = in_frame || issued_kind != NONE || captured_kind != NONE || bf_valid;
+  // Response slots are left out of busy, because a read is no frame and must
+  // not refuse the FRAME_NEXT write behind it. The idle count waits on
+  // output_busy, which still covers them.
+  assign busy        = in_frame || issued_kind == HEADER || issued_kind == DATA ||
+                       captured_kind == HEADER || captured_kind == DATA || frame_word_out;
+  assign output_busy = in_frame || issued_kind != NONE || captured_kind != NONE || bf_valid;
 
   // --------------------------------------------------------------------------
   // Frame number
@@ -327,9 +340,11 @@ module teak_packer (
 
   always_ff @(posedge clk_quarter) begin
     if (rst_quarter) begin
-      bf_valid <= 1'b0;
+      bf_valid       <= 1'b0;
+      frame_word_out <= 1'b0;
     end else begin
-      bf_valid <= captured_kind != NONE;
+      bf_valid       <= captured_kind != NONE;
+      frame_word_out <= captured_kind == HEADER || captured_kind == DATA;
     end
   end
 

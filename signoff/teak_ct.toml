@@ -53,15 +53,6 @@ reason = "the macro's 0.04 ns input slew limit is met by no cell of the kit"
 # Crossings and inserted logic
 # -----------------------------------------------------------------------------
 
-# rst_n also holds the bf_clk gate's enable low from power-up, until the
-# registered enable, reset through the synchronizer, takes over. It can only
-# rise while that enable is low, so the gate's latch never samples a change.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["u_clocks.u_gate_bf.u_cell*"]
-reason = "asynchronous hold-off of the bf_clk gate at power-up, released while the registered enable is low"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]

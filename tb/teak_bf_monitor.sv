@@ -110,6 +110,7 @@ module teak_bf_monitor
                      expected.address, word[31:0], expected.value, expected.mask));
     response_data.push_back(word[31:0]);
     response_time.push_back($realtime);
+    response_slot.push_back(out_slot);
   endtask
 
   // Outputs change after a rising edge of bf_clk and are taken by the

@@ -145,6 +145,12 @@ module teak_ct_tb;
   longint   last_payload_cycle [int];
   bit       header_sent_early [6];
   real      last_payload_time [int];
+  int       row_lag [int];              // extra row neighbour delay, by frame * 8 + link
+  int       col_lag [int];              // column frame after our ingress header, same key
+  bit       col_at_header;
+  logic [31:0] packet_head;
+  longint   read_accepted [$];          // edge of the last word of each read
+  longint   frame_write_edge;           // edge of the last word of a FRAME_NEXT write
 
   always @(negedge clk_root)
     accept = in_valid && in_ready;
@@ -165,10 +171,26 @@ module teak_ct_tb;
     end
   endfunction
 
+  function automatic int row_lag_of(int link, int frame);
+    return row_lag.exists(frame * 8 + link) ? row_lag[frame * 8 + link] : 0;
+  endfunction
+
   function automatic void took(ingress_t item);
     feed_word_t entry;
     if (!item.skipped)
       in_words++;
+    if (item.kind == KIND_OTHER && item.frame == NO_FRAME) begin
+      if (item.index == 0)
+        packet_head = item.word;
+      if (item.index == 3 && packet_head[31:28] == 4'h3)
+        read_accepted.push_back(cycle);
+      if (item.index == 3 && packet_head == {4'h2, 20'h0, 8'h08})
+        frame_write_edge = cycle;
+    end
+    if (item.kind == KIND_HEADER && !item.skipped && col_at_header)
+      for (int link = 0; link < 3; link++)
+        if (!dead[link + 3] && !silent(link + 3, item.frame))
+          feed_column(link, item.frame, cycle + col_lag[item.frame * 8 + link]);
     if (item.kind == KIND_HEADER && !item.skipped) begin
       in_header_cycle[item.frame] = cycle;
       ingress_frames.push_back(item.frame);
@@ -182,7 +204,7 @@ module teak_ct_tb;
       for (int link = 0; link < 3; link++)
         if (!dead[link] && !silent(link, item.frame)) begin
           entry.word = 32'(item.frame & 16'hFFFF);
-          entry.ready = cycle + row_delay;
+          entry.ready = cycle + row_delay + row_lag_of(link, item.frame);
           if (header_sent_early[link] && item.frame == 0)
             header_sent_early[link] = 0;
           else
@@ -194,7 +216,7 @@ module teak_ct_tb;
         if (!dead[link] && !silent(link, item.frame)) begin
           int index = item.index / 4;
           entry.word = row_neighbour_word(link, item.frame, index);
-          entry.ready = cycle + row_delay;
+          entry.ready = cycle + row_delay + row_lag_of(link, item.frame);
           if (item.frame == row_pause_frame[link] && index >= row_pause_kept[link])
             entry.ready = in_header_cycle[item.frame] + FRAME_PERIOD + row_pause_cycles[link];
           feed_push(link, entry);
@@ -378,6 +400,7 @@ module teak_ct_tb;
     response_expect.delete();
     response_data.delete();
     response_time.delete();
+    response_slot.delete();
     header_slot.delete();
     header_time.delete();
     in_header_cycle.delete();
@@ -389,6 +412,11 @@ module teak_ct_tb;
     in_frame = 0;
     measure_latency = 0;
     col_lockstep = 1;
+    col_at_header = 0;
+    row_lag.delete();
+    col_lag.delete();
+    read_accepted.delete();
+    frame_write_edge = -1;
     reset_scenario();
   endfunction
 
@@ -696,7 +724,7 @@ module teak_ct_tb;
     wait_cycles(100);
 
     // reset values
-    expect_register(8'h00, 32'h5443_0100, "reset value");
+    expect_register(8'h00, 32'h5443_0105, "reset value");
     expect_register(8'h01, 32'(chip_row * 4 + chip_col), "position");
     expect_register(8'h02, 0, "reset value");
     expect_register(8'h03, 0, "reset value");
@@ -737,7 +765,7 @@ module teak_ct_tb;
     config_write(8'h12, 32'h0);
     config_write(8'h0E, 32'hFFFF_FFFF);
     config_write(8'hFF, 32'hFFFF_FFFF);
-    expect_register(8'h00, 32'h5443_0100, "write to RO");
+    expect_register(8'h00, 32'h5443_0105, "write to RO");
     expect_register(8'h03, 0, "write to RO");
     expect_register(8'h09, 32'h2, "write to RO");
     expect_register(8'h12, POOL, "write to RO");
@@ -797,7 +825,7 @@ module teak_ct_tb;
 
   function automatic logic [31:0] steady_value(logic [7:0] address);
     case (address)
-      8'h00:   return 32'h5443_0100;
+      8'h00:   return 32'h5443_0105;
       8'h01:   return 32'(chip_row * 4 + chip_col);
       8'h04:   return 1028;
       8'h05:   return 256;
@@ -825,8 +853,20 @@ module teak_ct_tb;
       stall_start = -1;
     end
 
+  function automatic int responses_between(longint first, longint last);
+    int count = 0;
+    foreach (response_slot[index])
+      if (response_slot[index] > first && response_slot[index] < last)
+        count++;
+    return count;
+  endfunction
+
   task automatic test_config_reads();
-    longint first_slot;
+    int     responses;
+    longint idle_in;
+    longint idle_out;
+    longint idle_in_total = 0;
+    longint idle_out_total = 0;
     start();
     send_frames(0, 2);
     for (int read = 0; read < 8; read++)
@@ -842,15 +882,41 @@ module teak_ct_tb;
     wait_responses(17, 100, "configuration reads");
     expect_tx_frames(8, "configuration reads");
 
-    // The first eight fit the queue, so the ingress keeps full rate and the
-    // output is busy in every slot, with eight of them taken by responses.
-    if (header_slot.exists(0) && header_slot.exists(4) &&
-        header_slot[4] - header_slot[0] != 4 * (FRAME_WORDS + 1) + 8)
-      fail($sformatf("frames 0 to 4 took %0d output slots with eight responses, %0d expected",
-                     header_slot[4] - header_slot[0], 4 * (FRAME_WORDS + 1) + 8));
+    // no idle slot between headers 0 and 4
+    if (header_slot.exists(0) && header_slot.exists(4)) begin
+      responses = responses_between(header_slot[0], header_slot[4]);
+      if (responses < 8)
+        fail($sformatf("%0d responses between output headers 0 and 4, the first eight expected",
+                       responses));
+      if (header_slot[4] - header_slot[0] != 4 * (FRAME_WORDS + 1) + responses)
+        fail($sformatf("frames 0 to 4 took %0d output slots with %0d responses, %0d expected",
+                       header_slot[4] - header_slot[0], responses,
+                       4 * (FRAME_WORDS + 1) + responses));
+    end
+
+    // ingress at full rate with eight outstanding
     if (in_header_cycle.exists(0) && in_header_cycle.exists(4) &&
         in_word_at_header[4] - in_word_at_header[0] != in_header_cycle[4] - in_header_cycle[0])
       fail("ingress stalled with eight reads outstanding");
+
+    // The neighbours keep step with the ingress, so a frame reaches the packer
+    // a fixed time after its ingress header. An output gap can then be no
+    // longer than the ingress gap in front of its frame, rounded up to slots.
+    for (int frame = 0; frame < 7; frame++)
+      if (header_slot.exists(frame) && header_slot.exists(frame + 1) &&
+          in_header_cycle.exists(frame) && in_header_cycle.exists(frame + 1)) begin
+        idle_in = in_header_cycle[frame + 1] - in_header_cycle[frame] -
+                  (in_word_at_header[frame + 1] - in_word_at_header[frame]);
+        idle_out = header_slot[frame + 1] - header_slot[frame] - (FRAME_WORDS + 1) -
+                   responses_between(header_slot[frame], header_slot[frame + 1]);
+        idle_in_total += idle_in;
+        idle_out_total += idle_out;
+        if (idle_out > (idle_in + 3) / 4)
+          fail($sformatf("output idle for %0d slots between frames %0d and %0d, ingress for %0d cycles",
+                         idle_out, frame, frame + 1, idle_in));
+      end
+    $display("configuration reads: %0d idle output slots and %0d idle ingress cycles between headers 0 and 7",
+             idle_out_total, idle_in_total);
 
     // the ninth holds in_ready low until a response of the second batch leaves
     $display("ninth read: ingress held for %0d cycles", stall_longest);
@@ -903,7 +969,7 @@ module teak_ct_tb;
     // first, so that frame is kept whole.
     config_read(8'h02, 0);
     config_read(8'h03, 0);
-    config_read(8'h00, 32'h5443_0100);
+    config_read(8'h00, 32'h5443_0105);
     config_read(8'h01, 32'(chip_row * 4 + chip_col));
     config_write(8'h02, 32'h2);
     send_frames(7, 2);
@@ -1490,6 +1556,273 @@ module teak_ct_tb;
   endtask
 
   // ===========================================================================
+  // Read responses, FRAME_NEXT and STATUS
+  // ===========================================================================
+
+  // neighbours in step with the ingress, no pauses, no reset skew
+  function automatic void plain_timing();
+    row_delay = 6;
+    col_delay = 24;
+    for (int link = 0; link < 3; link++) begin
+      row_pause_frame[link] = -1;
+      col_pause_frame[link] = -1;
+    end
+    for (int link = 0; link < 6; link++)
+      skew[link] = 0;
+  endfunction
+
+  task automatic expect_answer(int index, logic [31:0] value, string what);
+    if (response_data.size() <= index)
+      fail($sformatf("%s: no response", what));
+    else if (response_data[index] !== value)
+      fail($sformatf("%s reads %08h, %08h expected", what, response_data[index], value));
+  endtask
+
+  // A read waits about one frame period and one scheduler pass for its
+  // slot, and a frame already waiting at the packer can add one more frame
+  // period: 1,028 + 514 + 1,028 cycles.
+  localparam int RESPONSE_BOUND = 2600;
+
+  // One read of ID once "after" output frames have left, with the ingress
+  // kept full up to frame "frames" - 1.
+  task automatic response_case(string label, int after, int frames);
+    int     next = 0;
+    int     behind = -1;
+    longint answered;
+    longint latency;
+
+    while (next < frames) begin
+      if (ingress.size() < FRAME_WORDS) begin
+        send_frame(next);
+        next++;
+      end
+      if (behind < 0 && out_frames_seen >= after) begin
+        config_read(8'h00, 32'h0, 32'h0);
+        behind = frames - next;
+      end
+      wait_cycles(1);
+    end
+    drain(frames, $sformatf("response_latency case (%s)", label));
+    wait_responses(1, 200, $sformatf("response_latency case (%s)", label));
+
+    if (behind < 3)
+      fail($sformatf("response_latency case (%s): %0d frames behind the read, 3 or more needed",
+                     label, behind));
+    if (read_accepted.size() == 0 || response_time.size() == 0)
+      return;
+    answered = longint'(response_time[0] / period_ns + 0.5);
+    latency = answered - read_accepted[0];
+    $display("latency response_%s %0d", label, latency);
+    if (latency > RESPONSE_BOUND)
+      fail($sformatf("response_latency case (%s): ID answered %0d clk_root cycles after the read, at most %0d expected",
+                     label, latency, RESPONSE_BOUND));
+  endtask
+
+  task automatic test_response_latency();
+    int silent_link = 1;
+
+    // Column neighbour 1 skips frame 2, its frame 3 header closes that
+    // half late, and the packer runs back to back from then on.
+    plain_timing();
+    start();
+    silent_first[silent_link + 3] = 2;
+    silent_last[silent_link + 3] = 2;
+    column_kept[2 * 8 + silent_link] = 0;
+    response_case("a", 5, 12);
+
+    // Column frames 1,300 cycles after the ingress headers, on a timeline
+    // that the read does not move. The first header is taken two edges after
+    // the timeline starts.
+    plain_timing();
+    start();
+    col_delay = 1300 - FRAME_PERIOD + 2;
+    schedule_columns(0, 12, cycle);
+    response_case("b", 4, 12);
+  endtask
+
+  // The outcome depends on where the read falls against clk_quarter, so the
+  // packets are repeated with one cycle more before them each time.
+  task automatic test_frame_next_after_read();
+    int answers = 0;
+
+    plain_timing();
+    start();
+    wait_cycles(300);
+
+    for (int step = 0; step < 4; step++) begin
+      config_read(8'h00, 32'h0, 32'h0);
+      config_write(8'h08, 32'h0120 + step);
+      config_read(8'h08, 32'h0, 32'h0);
+      config_read(8'h0D, 32'h0, 32'h0);
+      answers += 3;
+      wait_responses(answers, 400, "frame_next_after_read");
+      expect_answer(answers - 2, 32'h0120 + step,
+                    $sformatf("frame_next_after_read: FRAME_NEXT written right behind a read, step %0d,", step));
+      expect_answer(answers - 1, 32'h0,
+                    $sformatf("frame_next_after_read: ERR_COUNT after that write, step %0d,", step));
+      config_write(8'h0D, 32'h0);
+      wait_cycles(40 + step);
+
+      config_read(8'h00, 32'h0, 32'h0);
+      config_read(8'h09, 32'h0, 32'h0);
+      answers += 2;
+      wait_responses(answers, 400, "frame_next_after_read");
+      expect_answer(answers - 1, 32'h2,
+                    $sformatf("frame_next_after_read: STATUS read right behind a read, step %0d,", step));
+      wait_cycles(40 + step);
+    end
+  endtask
+
+  localparam int RACE_FRAME = 'h0700;
+
+  bit     race_watch;
+  longint race_header_edge;
+
+  always @(negedge clk_root)
+    if (race_watch && race_header_edge < 0 && row_rx_valid[0])
+      race_header_edge = cycle + 1;
+
+  // Row neighbour 0 sends frame RACE_FRAME with its header at the pins
+  // "offset" edges after the edge that takes the last word of the write.
+  task automatic test_frame_next_header_race();
+    feed_word_t  entry;
+    longint      header_edge;
+    logic [31:0] frame_next;
+    logic [31:0] errors;
+    logic [31:0] drops;
+    bit          ignored;
+    bit          taken;
+
+    plain_timing();
+
+    // Headers 5 or more edges early are dropped before the write, which the pins cannot tell from a mix.
+    for (int offset = -4; offset <= 2; offset++) begin
+      start();
+      lenient_first = RACE_FRAME;
+      lenient_last = RACE_FRAME;
+      out_frame = RACE_FRAME;
+      for (int link = 3; link < 6; link++)
+        tx_frame[link] = RACE_FRAME;
+      wait_cycles(300);
+
+      // header ten edges on
+      @(negedge clk_root);
+      header_edge = cycle + 10;
+      entry.word = RACE_FRAME;
+      entry.ready = header_edge - 1;
+      feed_push(0, entry);
+      for (int index = 0; index < FRAME_WORDS; index++) begin
+        entry.word = row_neighbour_word(0, RACE_FRAME, index);
+        feed_push(0, entry);
+      end
+      race_header_edge = -1;
+      race_watch = 1;
+
+      // A packet pushed at a falling edge has its last word taken at the
+      // fifth rising edge after it.
+      while (cycle < header_edge - offset - 5)
+        @(negedge clk_root);
+      config_write(8'h08, RACE_FRAME);
+      wait_cycles(700);
+      race_watch = 0;
+
+      // outcome
+      if (race_header_edge - frame_write_edge != offset)
+        fail($sformatf("frame_next_header_race: header %0d edges after the write, %0d planned",
+                       race_header_edge - frame_write_edge, offset));
+      read_register(8'h08, frame_next);
+      read_register(8'h0D, errors);
+      read_register(8'h0B, drops);
+      $display("frame_next_header_race: header %0d edges after the write, FRAME_NEXT %04h, ERR_COUNT %0d, DROP_COUNT %0d",
+               offset, frame_next, errors, drops);
+      ignored = frame_next == 0 && errors == 1 && drops == FRAME_WORDS;
+      taken = frame_next == RACE_FRAME && errors == 0 && drops == 0;
+      if (!ignored && !taken)
+        fail($sformatf("frame_next_header_race: header %0d edges after the write gives FRAME_NEXT %04h, ERR_COUNT %0d and DROP_COUNT %0d, the outcome of neither order",
+                       offset, frame_next, errors, drops));
+    end
+  endtask
+
+  localparam int STATUS_READS = 30;
+
+  task automatic test_status_settled();
+    int clear = 0;
+
+    plain_timing();
+    start();
+    send_frames(0, 3);
+    wait_ingress_empty(4 * FRAME_PERIOD, "status_settled");
+
+    // reads while the frames drain
+    for (int read = 0; read < STATUS_READS; read++) begin
+      config_read(8'h09, 32'h0, 32'h0);
+      wait_cycles(100);
+    end
+    drain(3, "status_settled");
+    wait_responses(STATUS_READS, 2000, "status_settled");
+
+    // bit 1 in every read
+    foreach (response_data[index])
+      if (!response_data[index][1])
+        clear++;
+    $display("status_settled: STATUS bit 1 clear in %0d of %0d reads", clear, response_data.size());
+    if (clear != 0)
+      fail($sformatf("status_settled: STATUS bit 1 clear in %0d of %0d reads while frames flow",
+                     clear, response_data.size()));
+  endtask
+
+  // ===========================================================================
+  // Column stall with a silent column neighbour
+  // ===========================================================================
+
+  localparam int STALL_FRAMES = 14;
+
+  // Column neighbour A skips frame 2 and B sends nothing from frame 7 on.
+  // Row neighbours send 0 to 100 cycles behind the ingress and column
+  // neighbours 1,100 to 1,300 cycles after its header, drawn for every frame
+  // and neighbour from the run's seed.
+  task automatic test_column_stall();
+    int link_a = 0;
+    int link_b = 1;
+
+    // neighbour timing
+    plain_timing();
+    start();
+    random_state = seed;
+    row_delay = 0;
+    col_lockstep = 0;
+    col_at_header = 1;
+    for (int frame = 0; frame < STALL_FRAMES; frame++)
+      for (int link = 0; link < 3; link++) begin
+        row_lag[frame * 8 + link] = int'(random_below(101));
+        col_lag[frame * 8 + link] = 1100 + int'(random_below(201));
+      end
+
+    // silent column neighbours
+    silent_first[link_a + 3] = 2;
+    silent_last[link_a + 3] = 2;
+    column_kept[2 * 8 + link_a] = 0;
+    silent_first[link_b + 3] = 7;
+    silent_last[link_b + 3] = STALL_FRAMES;
+    dead_col_link = link_b;
+    dead_col_frame = 7;
+
+    send_frames(0, STALL_FRAMES);
+    drain(STALL_FRAMES, "column_stall");
+    expect_tx_frames(STALL_FRAMES, "column_stall");
+
+    // credit waits of the live neighbours
+    $display("column_stall: seed %0d, longest credit waits %0d %0d %0d, %0d %0d %0d", seed,
+             neighbour_wait_max[0], neighbour_wait_max[1], neighbour_wait_max[2],
+             neighbour_wait_max[3], neighbour_wait_max[4], neighbour_wait_max[5]);
+    for (int link = 0; link < 6; link++)
+      if (neighbour_wait_max[link] >= LINK_TIMEOUT)
+        fail($sformatf("column_stall: neighbour on link %0d waited %0d cycles for credit, under %0d expected",
+                       link, neighbour_wait_max[link], LINK_TIMEOUT));
+    expect_register(8'h03, 0, "column_stall: LINK_DOWN");
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
@@ -1517,6 +1850,18 @@ module teak_ct_tb;
       end
   endfunction
 
+  // The testbench patch of release 1.3 matches the list below line for
+  // line, so the new tests take their watchdogs here.
+  function automatic real fault_watchdog_ns(string name);
+    case (name)
+      "response_latency":                                     return 700_000.0;
+      "column_stall":                                         return 500_000.0;
+      "frame_next_after_read", "frame_next_header_race",
+      "status_settled":                                       return 300_000.0;
+      default:                                                return test_watchdog_ns(name);
+    endcase
+  endfunction
+
   function automatic real test_watchdog_ns(string name);
     case (name)
       "workload", "dead_neighbour", "resync", "reset_phases",
@@ -1536,6 +1881,11 @@ module teak_ct_tb;
       "reset_skew":       test_reset_skew();
       "config_reads":     test_config_reads();
       "round_trip":       test_round_trip();
+      "response_latency": test_response_latency();
+      "frame_next_after_read":  test_frame_next_after_read();
+      "frame_next_header_race": test_frame_next_header_race();
+      "status_settled":   test_status_settled();
+      "column_stall":     test_column_stall();
       "config_regs":      test_config_regs();
       "reset_traffic":    test_reset_traffic();
       "resync":           test_resync();
@@ -1552,7 +1902,7 @@ module teak_ct_tb;
     split_tests();
     watchdog_ns = 0.0;
     foreach (tests[index])
-      watchdog_ns += test_watchdog_ns(tests[index]);
+      watchdog_ns += fault_watchdog_ns(tests[index]);
     for (int link = 0; link < 6; link++)
       skew[link] = 0;
     rst_n = 0;

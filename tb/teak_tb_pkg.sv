@@ -96,6 +96,7 @@ package teak_tb_pkg;
   response_t   response_expect [$];
   logic [31:0] response_data [$];
   real         response_time [$];
+  longint      response_slot [$];
 
   // words kept for the comparison with the reference model
   bit          logging;

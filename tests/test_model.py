@@ -140,7 +140,7 @@ def test_row_hop_lateness_reaches_the_output():
 
 def test_register_reset_values():
     chip = model.TeakCT()
-    assert chip.register(model.ID) == 0x5443_0100
+    assert chip.register(model.ID) == 0x5443_0105
     assert chip.register(model.LINK_TIMEOUT) == 1028
     assert chip.register(model.ROW_DEADLINE) == 256
     assert chip.register(model.COL_DEADLINE) == 1400
@@ -154,7 +154,7 @@ def test_register_writes_and_counters():
     chip.ingress(model.write_packet(model.ID, 0))
     chip.ingress([0x4000_0000, 0, 0, 0, 0xF000_0000, 0, 0, 0])
     assert chip.register(model.LINK_DISABLE) == 0x3F
-    assert chip.register(model.ID) == 0x5443_0100
+    assert chip.register(model.ID) == 0x5443_0105
     assert chip.register(model.ERR_COUNT) == 2
     chip.ingress(model.write_packet(model.ERR_COUNT, 0x1234))
     assert chip.register(model.ERR_COUNT) == 0
