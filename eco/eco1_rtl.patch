@@ -1,7 +1,7 @@
 diff -ruN a/rtl/teak_bank_writer.sv b/rtl/teak_bank_writer.sv
 --- a/rtl/teak_bank_writer.sv
 +++ b/rtl/teak_bank_writer.sv
-@@ -33,6 +33,7 @@
+@@ -34,6 +34,7 @@
  
    output logic            drop_event,
    output logic            late_event,
@@ -9,7 +9,7 @@ diff -ruN a/rtl/teak_bank_writer.sv b/rtl/teak_bank_writer.sv
    output logic            busy
  );
  
-@@ -73,6 +74,7 @@
+@@ -74,6 +75,7 @@
    logic        current_free;
    logic        header_match;
    logic        header_early;
@@ -17,7 +17,7 @@ diff -ruN a/rtl/teak_bank_writer.sv b/rtl/teak_bank_writer.sv
    logic        complete_close;
    logic        force_effective;
    logic        resolve;
-@@ -85,6 +87,7 @@
+@@ -87,6 +89,7 @@
    assign current_free    = !owner[current_half];
    assign header_match    = header[15:0] == expected;
    assign header_early    = header[15:0] == expected_next;
@@ -25,7 +25,7 @@ diff -ruN a/rtl/teak_bank_writer.sv b/rtl/teak_bank_writer.sv
    assign complete_close  = payload_write && current_count == 9'd255;
  
    // Every close lands on the current half, because a half that the reader
-@@ -99,6 +102,10 @@
+@@ -108,6 +111,10 @@
    assign drop_frame      = resolve && !header_match && !header_early;
    assign close           = complete_close || force_effective || early_close;
  
@@ -41,25 +41,25 @@ diff -ruN a/rtl/teak_config.sv b/rtl/teak_config.sv
 +++ b/rtl/teak_config.sv
 @@ -26,6 +26,7 @@
    input  logic            packer_busy,
-   input  logic [5:0]      credits_settled,
+   input  logic [5:0]      credits_granted,
    input  logic [5:0]      link_down,
 +  input  logic [3:0]      link_silent,
    input  logic [5:0][7:0] credit_count,
    input  logic [15:0]     next_frame,
  
-@@ -64,9 +65,10 @@
+@@ -65,9 +66,10 @@
    localparam logic [7:0]  ADDR_DROP_COUNT   = 8'h0b;
    localparam logic [7:0]  ADDR_LATE_COUNT   = 8'h0c;
    localparam logic [7:0]  ADDR_ERR_COUNT    = 8'h0d;
 +  localparam logic [7:0]  ADDR_LINK_SILENT  = 8'h0e;
    localparam logic [7:0]  ADDR_TX_CREDIT0   = 8'h10;
  
--  localparam logic [31:0] ID_VALUE          = 32'h5443_0100;
-+  localparam logic [31:0] ID_VALUE          = 32'h5443_0103;
+-  localparam logic [31:0] ID_VALUE          = 32'h5443_0105;
++  localparam logic [31:0] ID_VALUE          = 32'h5443_0106;
  
    // --------------------------------------------------------------------------
    // Request handshake
-@@ -314,6 +316,7 @@
+@@ -315,6 +317,7 @@
        ADDR_DROP_COUNT:          read_value = counter[1];
        ADDR_LATE_COUNT:          read_value = counter[2];
        ADDR_ERR_COUNT:           read_value = counter[3];
@@ -78,7 +78,7 @@ diff -ruN a/rtl/teak_credit_deadline.sv b/rtl/teak_credit_deadline.sv
  
    input  logic [2:0]           row_tx_credit,
    input  logic [2:0]           col_tx_credit,
-@@ -28,7 +29,9 @@
+@@ -30,7 +31,9 @@
    input  logic [3:0][1:0]      row_closed,
    input  logic [3:0][1:0]      col_closed,
    output logic [3:0]           row_force,
@@ -89,7 +89,7 @@ diff -ruN a/rtl/teak_credit_deadline.sv b/rtl/teak_credit_deadline.sv
  );
  
    // --------------------------------------------------------------------------
-@@ -132,7 +135,7 @@
+@@ -184,7 +187,7 @@
    assign deadline       = {col_deadline, row_deadline};
    assign closed         = {col_closed, row_closed};
    assign bank_down[0]   = {link_down[2:0] | link_disable[2:0], 1'b0};
@@ -98,7 +98,7 @@ diff -ruN a/rtl/teak_credit_deadline.sv b/rtl/teak_credit_deadline.sv
    assign row_force      = force_close[0];
    assign col_force      = force_close[1];
    assign row_force_half = force_half[0];
-@@ -199,6 +202,35 @@
+@@ -251,6 +254,35 @@
        end
      end
  
@@ -137,7 +137,7 @@ diff -ruN a/rtl/teak_credit_deadline.sv b/rtl/teak_credit_deadline.sv
 diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
 --- a/rtl/teak_ct.sv
 +++ b/rtl/teak_ct.sv
-@@ -143,6 +143,8 @@
+@@ -145,6 +145,8 @@
    logic [7:0]            writer_busy;
    logic [3:0]            row_force;
    logic [3:0]            col_force;
@@ -146,7 +146,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
  
    // readers
    logic                  row_read_half;
-@@ -505,6 +507,7 @@
+@@ -516,6 +518,7 @@
      .write_data     (write_data[0]),
      .drop_event     (drop_event[0]),
      .late_event     (late_event[0]),
@@ -154,7 +154,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[0])
    );
  
-@@ -544,6 +547,7 @@
+@@ -556,6 +559,7 @@
      .write_data     (write_data[1]),
      .drop_event     (drop_event[1]),
      .late_event     (late_event[1]),
@@ -162,7 +162,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[1])
    );
  
-@@ -583,6 +587,7 @@
+@@ -596,6 +600,7 @@
      .write_data     (write_data[2]),
      .drop_event     (drop_event[2]),
      .late_event     (late_event[2]),
@@ -170,7 +170,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[2])
    );
  
-@@ -622,6 +627,7 @@
+@@ -636,6 +641,7 @@
      .write_data     (write_data[3]),
      .drop_event     (drop_event[3]),
      .late_event     (late_event[3]),
@@ -178,7 +178,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[3])
    );
  
-@@ -662,6 +668,7 @@
+@@ -677,6 +683,7 @@
      .write_data     (write_data[4]),
      .drop_event     (drop_event[4]),
      .late_event     (late_event[4]),
@@ -186,7 +186,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[4])
    );
  
-@@ -701,6 +708,7 @@
+@@ -717,6 +724,7 @@
      .write_data     (write_data[5]),
      .drop_event     (drop_event[5]),
      .late_event     (late_event[5]),
@@ -194,7 +194,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[5])
    );
  
-@@ -740,6 +748,7 @@
+@@ -757,6 +765,7 @@
      .write_data     (write_data[6]),
      .drop_event     (drop_event[6]),
      .late_event     (late_event[6]),
@@ -202,7 +202,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[6])
    );
  
-@@ -779,6 +788,7 @@
+@@ -797,6 +806,7 @@
      .write_data     (write_data[7]),
      .drop_event     (drop_event[7]),
      .late_event     (late_event[7]),
@@ -210,7 +210,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[7])
    );
  
-@@ -859,6 +869,7 @@
+@@ -879,6 +889,7 @@
      .clk_gated      (clk_gated),
      .rst            (rst_root),
      .scan_en        (scan_en),
@@ -218,7 +218,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .row_tx_credit  (row_tx_credit),
      .col_tx_credit  (col_tx_credit),
      .flit_sent      (flit_sent),
-@@ -877,7 +888,9 @@
+@@ -899,7 +910,9 @@
      .row_closed     (half_closed[3:0]),
      .col_closed     (half_closed[7:4]),
      .row_force      (row_force),
@@ -229,9 +229,9 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
    );
  
    // --------------------------------------------------------------------------
-@@ -904,6 +917,7 @@
+@@ -926,6 +939,7 @@
      .packer_busy      (packer_busy),
-     .credits_settled  (credits_settled),
+     .credits_granted  (credits_granted),
      .link_down        (link_down),
 +    .link_silent      (col_silent),
      .credit_count     (credit_count),
@@ -443,8 +443,8 @@ diff -ruN a/model/teak_ct.py b/model/teak_ct.py
 +LINK_SILENT = 0x0E
  TX_CREDIT0 = 0x10
  
--ID_VALUE = 0x54430100
-+ID_VALUE = 0x54430103
+-ID_VALUE = 0x54430105
++ID_VALUE = 0x54430106
 +
 +SILENT_CLOSES = 2
  
@@ -518,14 +518,15 @@ diff -ruN a/model/teak_ct.py b/model/teak_ct.py
          row, col = self.position()
          late = 0
          for bank, writer in enumerate(self.col_writers):
+diff -ruN a/tests/test_model.py b/tests/test_model.py
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
 @@ -140,7 +140,7 @@
  
  def test_register_reset_values():
      chip = model.TeakCT()
--    assert chip.register(model.ID) == 0x5443_0100
-+    assert chip.register(model.ID) == 0x5443_0103
+-    assert chip.register(model.ID) == 0x5443_0105
++    assert chip.register(model.ID) == 0x5443_0106
      assert chip.register(model.LINK_TIMEOUT) == 1028
      assert chip.register(model.ROW_DEADLINE) == 256
      assert chip.register(model.COL_DEADLINE) == 1400
@@ -533,8 +534,8 @@ diff -ruN a/model/teak_ct.py b/model/teak_ct.py
      chip.ingress(model.write_packet(model.ID, 0))
      chip.ingress([0x4000_0000, 0, 0, 0, 0xF000_0000, 0, 0, 0])
      assert chip.register(model.LINK_DISABLE) == 0x3F
--    assert chip.register(model.ID) == 0x5443_0100
-+    assert chip.register(model.ID) == 0x5443_0103
+-    assert chip.register(model.ID) == 0x5443_0105
++    assert chip.register(model.ID) == 0x5443_0106
      assert chip.register(model.ERR_COUNT) == 2
      chip.ingress(model.write_packet(model.ERR_COUNT, 0x1234))
      assert chip.register(model.ERR_COUNT) == 0

@@ -18,6 +18,7 @@ module teak_bank_writer #(
   input  logic            force_half,
   input  logic [1:0]      release_half,
   input  logic            force_close,
+  input  logic            hold_drop,
   input  logic            frame_load,
   input  logic [15:0]     frame_value,
 
@@ -79,6 +80,7 @@ module teak_bank_writer #(
   logic        open_frame;
   logic        early_close;
   logic        drop_frame;
+  logic        drop_waiting;
   logic        close;
 
   assign expected_next   = expected + 16'd1;
@@ -90,6 +92,13 @@ module teak_bank_writer #(
   // Every close lands on the current half, because a half that the reader
   // waits for and the writer still owns is always the frame being written.
   assign force_effective = force_close && current_free && force_half == current_half;
+
+  // A header for frame E that has waited too long on a half the reader holds
+  // is dropped with its frame, so that the link gets credits again before the
+  // neighbour's own timeout. A header for E + 1 is never dropped here,
+  // because the writer would then stay two frames behind its source.
+  assign drop_waiting    = pending && hold_drop && header_match && !current_free &&
+                           !release_half[current_half];
 
   // A pending header waits while the force is applied, so that it is checked
   // against the advanced frame number.
@@ -114,7 +123,7 @@ module teak_bank_writer #(
     end else begin
       if (header_accept) begin
         pending <= 1'b1;
-      end else if (open_frame || drop_frame) begin
+      end else if (open_frame || drop_frame || drop_waiting) begin
         pending <= 1'b0;
       end
 

@@ -18,6 +18,8 @@ module teak_credit_deadline (
   input  logic [15:0]          link_timeout,
   input  logic [5:0]           link_disable,
   output logic [5:0]           link_down,
+  input  logic [3:0]           col_ready,
+  output logic [3:0]           col_hold_drop,
 
   input  logic [15:0]          row_deadline,
   input  logic [15:0]          col_deadline,
@@ -115,6 +117,56 @@ module teak_credit_deadline (
     end
 
     assign link_down[k] = down;
+  end
+
+  // --------------------------------------------------------------------------
+  // Column writer hold limit
+  // --------------------------------------------------------------------------
+
+  // A linked column writer that keeps its input ready low for LINK_TIMEOUT
+  // less HOLD_MARGIN cycles drops the frame it waits with. The margin covers
+  // the credit's way back to the neighbour's transmitter.
+  localparam logic [15:0] HOLD_MARGIN = 16'd32;
+
+  logic [15:0] hold_limit;
+  logic [3:0]  held;
+  logic [3:0]  held_last;
+
+  assign hold_limit = link_timeout > HOLD_MARGIN ? link_timeout - HOLD_MARGIN : 16'd0;
+  assign held       = {~col_ready[3:1], 1'b0};
+
+  always_ff @(posedge clk_gated) begin
+    if (rst) begin
+      held_last <= 4'd0;
+    end else begin
+      held_last <= held;
+    end
+  end
+
+  assign col_hold_drop[0] = 1'b0;
+
+  for (genvar j = 1; j < 4; j++) begin : g_hold
+    logic        clk_hold;
+    logic [15:0] remaining;
+
+    teak_clock_gate u_gate_hold (
+      .clk         (clk_gated),
+      .enable      (rst || held[j]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_hold)
+    );
+
+    always_ff @(posedge clk_hold) begin
+      if (rst) begin
+        remaining <= 16'd0;
+      end else if (!held_last[j]) begin
+        remaining <= hold_limit;
+      end else if (remaining != 16'd0) begin
+        remaining <= remaining - 16'd1;
+      end
+    end
+
+    assign col_hold_drop[j] = held[j] && held_last[j] && remaining == 16'd0;
   end
 
   // --------------------------------------------------------------------------

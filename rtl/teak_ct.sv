@@ -141,6 +141,7 @@ module teak_ct #(
   logic [7:0][31:0]      write_data;
   logic [7:0]            drop_event;
   logic [7:0]            late_event;
+  logic [3:0]            col_hold_drop;
   logic [7:0]            writer_busy;
   logic [3:0]            row_force;
   logic [3:0]            col_force;
@@ -502,6 +503,7 @@ module teak_ct #(
     .force_half     (row_force_half),
     .release_half   (row_release),
     .force_close    (row_force[0]),
+    .hold_drop      (1'b0),
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[0]),
@@ -541,6 +543,7 @@ module teak_ct #(
     .force_half     (row_force_half),
     .release_half   (row_release),
     .force_close    (row_force[1]),
+    .hold_drop      (1'b0),
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[1]),
@@ -580,6 +583,7 @@ module teak_ct #(
     .force_half     (row_force_half),
     .release_half   (row_release),
     .force_close    (row_force[2]),
+    .hold_drop      (1'b0),
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[2]),
@@ -619,6 +623,7 @@ module teak_ct #(
     .force_half     (row_force_half),
     .release_half   (row_release),
     .force_close    (row_force[3]),
+    .hold_drop      (1'b0),
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[3]),
@@ -659,6 +664,7 @@ module teak_ct #(
     .force_half     (col_force_half),
     .release_half   (col_release),
     .force_close    (col_force[0]),
+    .hold_drop      (col_hold_drop[0]),
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[4]),
@@ -698,6 +704,7 @@ module teak_ct #(
     .force_half     (col_force_half),
     .release_half   (col_release),
     .force_close    (col_force[1]),
+    .hold_drop      (col_hold_drop[1]),
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[5]),
@@ -737,6 +744,7 @@ module teak_ct #(
     .force_half     (col_force_half),
     .release_half   (col_release),
     .force_close    (col_force[2]),
+    .hold_drop      (col_hold_drop[2]),
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[6]),
@@ -776,6 +784,7 @@ module teak_ct #(
     .force_half     (col_force_half),
     .release_half   (col_release),
     .force_close    (col_force[3]),
+    .hold_drop      (col_hold_drop[3]),
     .frame_load     (frame_load),
     .frame_value    (frame_value),
     .half_closed    (half_closed[7]),
@@ -879,6 +888,8 @@ module teak_ct #(
     .link_timeout   (link_timeout),
     .link_disable   (link_disable),
     .link_down      (link_down),
+    .col_ready      (bank_ready[7:4]),
+    .col_hold_drop  (col_hold_drop),
     .row_deadline   (row_deadline),
     .col_deadline   (col_deadline),
     .row_read_half  (row_read_half),
