@@ -27,14 +27,10 @@ eco1-tree:
 # ======================================================================
 #  Function
 # ======================================================================
-# Both parts run, and the target fails if either fails. teak_ct_eco1.toml
-# includes the frozen except list of an ECO layout, which the function
-# checks do not judge, so they are given an empty one.
+# Both parts run, and the target fails if either fails.
 ECO1_FUNCTION_STAGE = $(ECO1_BUILD)/function-stage
 
 eco1-function: eco1-tree
-	mkdir -p $(ECO1_FUNCTION_STAGE)/flow/eco
-	printf '[frozen]\nexcept = []\n' > $(ECO1_FUNCTION_STAGE)/flow/eco/eco1_frozen.toml
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -D eco1=$(ECO1_BUILD) \
 	    -D stage=$(ECO1_FUNCTION_STAGE) --out $(ECO1_OUT); \
 	    status=$$?; \
@@ -64,7 +60,7 @@ ECO1_LAYOUT_ORFS = $(ECO1_ORFS) $(ROUTE_SETTINGS) \
             FLOW_BUILD=$(abspath $(ECO1_RESULTS)) RESULTS_DIR=$(abspath $(ECO1_RESULTS)) \
             LOG_DIR=$(abspath $(ECO1_RESULTS)/logs) REPORTS_DIR=$(abspath $(ECO1_RESULTS)/reports) \
             OBJECTS_DIR=$(abspath $(ECO1_RESULTS)/objects)
-ECO1_RUN = $(ECO1_LAYOUT_ORFS) run ECO_DIR=$(abspath $(ECO1_WORK)) ECO_ROUTE=plain
+ECO1_RUN = $(ECO1_LAYOUT_ORFS) run ECO_DIR=$(abspath $(ECO1_WORK)) ECO_ROUTE=plain ECO_HOLD_BASE=1
 
 .PHONY: eco1 eco1-synth eco1-patch eco1-logic eco1-layout eco1-frozen eco1-signoff eco1-signoff-run eco1-logic-bad \
         eco1-clock-effect eco1-checks
@@ -165,15 +161,15 @@ eco1-route:
 	fi
 	$(ECO1_LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory eco1-frozen
 
-# Sign-off's frozen check compares the result with the released layout,
-# and every name of its except list must match a change. The list is
-# therefore taken from the result: released cells removed or moved, new
-# registers on the clock tree, and changed clock cells and sinks.
+# Sign-off's frozen check compares the result with the released layout
+# and reads the committed except list, eco/eco1_frozen.toml: the released
+# gates that the patch removes and the registers that it adds. The list
+# is written again from the plan and must equal the committed one, so a
+# rebuilt release whose plan differs fails here and is reviewed anew.
 eco1-frozen:
-	$(FLOW_PYTHON) eco/eco1_frozen.py --start $(ECO1_FLOW)/6_final.odb --final $(ECO1_RESULTS)/6_final.odb \
-	    --out $(ECO1_WORK)/eco1_frozen.toml
+	$(FLOW_PYTHON) eco/eco1_frozen.py --start $(ECO1_FLOW)/6_final.odb --plan $(ECO1_WORK)/plan.json \
+	    --swept $(ECO1_WORK)/eco1_swept.txt --out $(ECO1_WORK)/eco1_frozen.toml --committed eco/eco1_frozen.toml
 
 # ======================================================================
 #  Timing repair on the routed result
@@ -201,7 +197,7 @@ eco1-timing:
 	cp $(ECO1_SYNTH)/1_2_yosys.v $(ECO1_TIMING)/synth/
 	cp -r $(ECO1_RESULTS)/5_route_base.odb $(ECO1_RESULTS)/5_route.sdc $(ECO1_RESULTS)/views $(ECO1_TIMING)/flow/
 	cd $(ECO1_WORK) && cp placed.odb input_state.txt clock_nets.txt clock_nets_eco1.txt untapped.txt \
-	    patched.json routed.json released.json $(abspath $(ECO1_TIMING))/flow/eco/
+	    patched.json routed.json released.json plan.json eco1_swept.txt $(abspath $(ECO1_TIMING))/flow/eco/
 	$(MAKE) --no-print-directory eco1-timing-layout ECO1_STAGE=$(ECO1_TIMING) \
 	    ECO1_PARASITICS=$(abspath $(ECO1_EXTRACT))/parasitics
 
@@ -292,6 +288,7 @@ eco1:
 	$(MAKE) --no-print-directory eco1-timing
 	$(MAKE) --no-print-directory eco1-extract ECO1_STAGE=$(ECO1_TIMING)
 	status=0; \
+	    $(MAKE) --no-print-directory eco1-frozen ECO1_STAGE=$(ECO1_TIMING) || status=1; \
 	    $(MAKE) --no-print-directory eco1-slew-rise ECO1_STAGE=$(ECO1_TIMING) || status=1; \
 	    $(MAKE) --no-print-directory eco1-signoff ECO1_STAGE=$(ECO1_FINAL) || status=1; \
 	    exit $$status

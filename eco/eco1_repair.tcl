@@ -42,7 +42,7 @@ set released [dict create]
 set state_pins [dict create]
 foreach line [read_lines $work/input_state.txt] {
     if {[lindex $line 0] eq "inst"} {
-        dict set released [lindex $line 1] 1
+        dict set released [lindex $line 1] [lindex $line 2]
     } else {
         dict set state_pins [lindex $line 1] [lindex $line 2]
     }
@@ -321,6 +321,81 @@ proc size_apply {plan} {
     report_state sized
 }
 
+# ======================================================================
+#  Released drivers kept in place
+# ======================================================================
+# A released driver that the repair made larger keeps its origin, and
+# the legalizer of flow/eco.tcl holds it there with every other released
+# cell, because sign-off's frozen check allows no released cell to move.
+# Where the new master at that origin would overlap another released cell
+# or leave its row, the driver takes the largest master of its family
+# that fits, or its released master again, and the repair then buffers
+# its net instead. Fill does not count, because it is placed again after
+# routing. The new cells do not count either, because they are legalized
+# around the released ones.
+proc row_spans {} {
+    set spans [dict create]
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::released [$inst getName]]} continue
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
+            dict lappend spans $y [list [$box xMin] [$box xMax] [$inst getName]]
+        }
+    }
+    return $spans
+}
+
+proc fits {inst master spans} {
+    lassign [$inst getLocation] x y
+    set x1 [expr {$x + [$master getWidth]}]
+    set inside 0
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && $x1 <= [$box xMax]} { set inside 1; break }
+    }
+    if {!$inside} { return 0 }
+    if {![dict exists $spans $y]} { return 1 }
+    foreach span [dict get $spans $y] {
+        lassign $span sx0 sx1 name
+        if {$name eq [$inst getName]} continue
+        if {$sx0 < $x1 && $x < $sx1} { return 0 }
+    }
+    return 1
+}
+
+proc fit_drivers {} {
+    set spans [row_spans]
+    set kept 0
+    set smaller {}
+    foreach name [dict keys $::drivers] {
+        set inst [$::block findInst $name]
+        set released_master [dict get $::released $name]
+        set now [[$inst getMaster] getName]
+        if {$now eq $released_master} continue
+        if {[fits $inst [$inst getMaster] $spans]} {
+            incr kept
+            continue
+        }
+        set choice $released_master
+        if {[regexp {^(.*)_(\d+)$} $released_master -> family strength] && [regexp {_(\d+)$} $now -> reached]} {
+            foreach cell [family_cells $released_master] {
+                lassign $cell size cell_name
+                if {$size <= $strength || $size >= $reached} continue
+                if {[fits $inst [[ord::get_db] findMaster $cell_name] $spans]} { set choice $cell_name }
+            }
+        }
+        replace_cell [sta::find_instance $name] [get_lib_cells */$choice]
+        lappend smaller "$name $now->$choice"
+    }
+    puts "ECO1 $::corner released drivers resized in place: $kept fit, [llength $smaller] took a smaller\
+        master [lrange $smaller 0 9]"
+    return [llength $smaller]
+}
+
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+
 report_state before
 if {$corner eq "slow"} {
     if {$routed} {
@@ -336,8 +411,19 @@ if {$corner eq "slow"} {
         -skip_gate_cloning -repair_tns 100
     foreach inst $released_insts { $inst setDoNotTouch 0 }
     foreach inst $held_insts { $inst setDoNotTouch 1 }
+    if {[fit_drivers]} {
+        foreach name [dict keys $drivers] { [$block findInst $name] setDoNotTouch 1 }
+        repair_design -max_wire_length 300 -slew_margin [expr {$routed ? 20 : 30}] -cap_margin [expr {$routed ? 10 : 20}]
+        foreach inst $released_insts { $inst setDoNotTouch 1 }
+        repair_timing -setup -setup_margin [expr {$routed ? 0.1 : 0.0}] -skip_buffer_removal -skip_pin_swap \
+            -skip_gate_cloning -repair_tns 100
+        foreach inst $released_insts { $inst setDoNotTouch 0 }
+        foreach name [dict keys $drivers] { [$block findInst $name] setDoNotTouch 0 }
+        report_state refit
+    }
 } else {
     repair_timing -hold -hold_margin 0.03 -skip_buffer_removal -verbose
+    if {[fit_drivers]} { report_state refit }
 }
 report_state after
 

@@ -74,11 +74,18 @@ proc changed_nets {} {
 # Sign-off's placement check names any cell whose well has no tap. Such a
 # cell is moved three rows toward the core's middle, clear of the short
 # row ends beside the macros, and the legalizer seats it there.
+# With ECO_HOLD_BASE set, every cell of the routed base keeps its place,
+# resized or not, and only new cells are legalized (release 1.3, whose
+# frozen check allows no released cell to move).
+set hold_base [expr {[info exists ::env(ECO_HOLD_BASE)] && $::env(ECO_HOLD_BASE)}]
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach {all name x y} [regexp -all -inline {(\S+) at \(([-\d.]+), ([-\d.]+)\)} [join [read_lines $work/untapped.txt] \n]] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { utl::error FLW 932 "untapped cell $name is not in the database" }
+    if {$hold_base && [dict exists $cells_before $name]} {
+        utl::error FLW 942 "untapped cell $name belongs to the routed base, whose cells keep their places"
+    }
     lassign [$inst getLocation] cell_x cell_y
     set step [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
     set cell_y [expr {$cell_y > $middle ? $cell_y - $step : $cell_y + $step}]
@@ -98,12 +105,16 @@ if {![llength $repaired] && ![dict size $touched]} {
 # ======================================================================
 #  Legalization
 # ======================================================================
-# Only new and resized cells move. The rest are locked while the
-# legalizer runs, and placed again after it.
+# Only new and resized cells move, and with ECO_HOLD_BASE only new
+# cells. The rest are locked while the legalizer runs, and placed again
+# after it.
 set plain [expr {$::env(ECO_ROUTE) eq "plain"}]
 remove_fillers
 set free [dict create]
-foreach inst $repaired { dict set free [$inst getName] 1 }
+foreach inst $repaired {
+    if {$hold_base && [dict exists $cells_before [$inst getName]]} continue
+    dict set free [$inst getName] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $free [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -212,6 +223,18 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 # check, and sign-off's DRC judges the rule it guards.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement
+if {$hold_base} {
+    set shifted {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        if {[lrange [dict get $cells_before $name] 1 2] ne [$inst getLocation]} { lappend shifted $name }
+    }
+    if {[llength $shifted]} {
+        utl::error FLW 943 "[llength $shifted] cells of the routed base moved: [lrange $shifted 0 9]"
+    }
+    puts "ECO cells of the routed base in their places: [dict size $cells_before] listed, none moved"
+}
 puts "ECO changed cells against clock wires after legalization: [count_against [changed_cells]]"
 
 # ======================================================================

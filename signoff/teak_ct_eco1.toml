@@ -2,7 +2,7 @@
 # teak_ct_eco1.toml : sign-off configuration of release 1.3
 # =============================================================================
 
-include = ["signoff/teak_ct.limits.toml", "$stage/flow/eco/eco1_frozen.toml"]
+include = ["signoff/teak_ct.limits.toml", "eco/eco1_frozen.toml"]
 patience = 4
 
 # signoff reads the paths in design.json from the repository root, so
@@ -31,10 +31,10 @@ synth = "$stage/synth/1_2_yosys.v"
 odb   = "$stage/flow/6_final.odb"
 gds   = "$stage/flow/6_final.gds"
 
-# The release layout stays as it was, but for the changes that the ECO
-# makes to the kept items: the released cells that it removed or moved
-# and the new registers on the clock tree. make eco1 lists them from the
-# result in the stage's eco1_frozen.toml, which is included above.
+# The release layout stays as it was, but for the released gates that the
+# patch removes and the registers that it adds, which the committed
+# eco/eco1_frozen.toml included above lists by name. Every other released
+# cell keeps its place, and every clock cell and sink its clock.
 [frozen]
 start  = "$flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -69,12 +69,6 @@ reason = "the macro's 0.04 ns input slew limit is met by no cell of the kit"
 # -----------------------------------------------------------------------------
 # Crossings and inserted logic
 # -----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["u_clocks.u_gate_bf.u_cell*"]
-reason = "asynchronous hold-off of the bf_clk gate at power-up, released while the registered enable is low"
 
 [[crossing]]
 scheme = "reset"
