@@ -1,7 +1,7 @@
 diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 --- a/tb/teak_ct_tb.sv
 +++ b/tb/teak_ct_tb.sv
-@@ -205,8 +205,13 @@
+@@ -227,8 +227,13 @@
        last_payload_time[item.frame] = $realtime;
        if (col_lockstep)
          for (int link = 0; link < 3; link++)
@@ -17,16 +17,16 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
      end
    endfunction
  
-@@ -696,7 +701,7 @@
+@@ -724,7 +729,7 @@
      wait_cycles(100);
  
      // reset values
--    expect_register(8'h00, 32'h5443_0100, "reset value");
-+    expect_register(8'h00, 32'h5443_0103, "reset value");
+-    expect_register(8'h00, 32'h5443_0105, "reset value");
++    expect_register(8'h00, 32'h5443_0106, "reset value");
      expect_register(8'h01, 32'(chip_row * 4 + chip_col), "position");
      expect_register(8'h02, 0, "reset value");
      expect_register(8'h03, 0, "reset value");
-@@ -706,7 +711,7 @@
+@@ -734,7 +739,7 @@
      expect_register(8'h07, 256, "reset value");
      expect_register(8'h08, 0, "reset value");
      expect_register(8'h09, 32'h2, "reset value");
@@ -35,12 +35,12 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
        expect_register(8'(address), 0, "reset value");
      for (int link = 0; link < 6; link++)
        expect_register(8'h10 + 8'(link), POOL, "initial credits");
-@@ -737,11 +742,11 @@
+@@ -765,11 +770,11 @@
      config_write(8'h12, 32'h0);
      config_write(8'h0E, 32'hFFFF_FFFF);
      config_write(8'hFF, 32'hFFFF_FFFF);
--    expect_register(8'h00, 32'h5443_0100, "write to RO");
-+    expect_register(8'h00, 32'h5443_0103, "write to RO");
+-    expect_register(8'h00, 32'h5443_0105, "write to RO");
++    expect_register(8'h00, 32'h5443_0106, "write to RO");
      expect_register(8'h03, 0, "write to RO");
      expect_register(8'h09, 32'h2, "write to RO");
      expect_register(8'h12, POOL, "write to RO");
@@ -49,25 +49,25 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
      expect_register(8'h0F, 0, "unmapped");
      expect_register(8'h16, 0, "unmapped");
      expect_register(8'h80, 0, "unmapped");
-@@ -797,7 +802,7 @@
+@@ -825,7 +830,7 @@
  
    function automatic logic [31:0] steady_value(logic [7:0] address);
      case (address)
--      8'h00:   return 32'h5443_0100;
-+      8'h00:   return 32'h5443_0103;
+-      8'h00:   return 32'h5443_0105;
++      8'h00:   return 32'h5443_0106;
        8'h01:   return 32'(chip_row * 4 + chip_col);
        8'h04:   return 1028;
        8'h05:   return 256;
-@@ -903,7 +908,7 @@
+@@ -969,7 +974,7 @@
      // first, so that frame is kept whole.
      config_read(8'h02, 0);
      config_read(8'h03, 0);
--    config_read(8'h00, 32'h5443_0100);
-+    config_read(8'h00, 32'h5443_0103);
+-    config_read(8'h00, 32'h5443_0105);
++    config_read(8'h00, 32'h5443_0106);
      config_read(8'h01, 32'(chip_row * 4 + chip_col));
      config_write(8'h02, 32'h2);
      send_frames(7, 2);
-@@ -1023,79 +1028,400 @@
+@@ -1089,79 +1094,400 @@
    // Silent column neighbour
    // ===========================================================================
  
@@ -519,7 +519,7 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
    // ===========================================================================
    // Wake from idle
    // ===========================================================================
-@@ -1520,7 +1846,9 @@
+@@ -1865,7 +2191,9 @@
    function automatic real test_watchdog_ns(string name);
      case (name)
        "workload", "dead_neighbour", "resync", "reset_phases",
@@ -530,7 +530,7 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
        "round_trip":                                           return 600_000.0;
        default:                                                return 300_000.0;
      endcase
-@@ -1539,7 +1867,13 @@
+@@ -1889,7 +2217,13 @@
        "config_regs":      test_config_regs();
        "reset_traffic":    test_reset_traffic();
        "resync":           test_resync();
@@ -548,7 +548,7 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 diff -ruN a/tb/teak_tb_pkg.sv b/tb/teak_tb_pkg.sv
 --- a/tb/teak_tb_pkg.sv
 +++ b/tb/teak_tb_pkg.sv
-@@ -127,6 +127,7 @@
+@@ -128,6 +128,7 @@
    int          silent_last [6];
    int          disable_first [6];       // frames a disabled transmitter may drop,
    int          disable_last [6];        // and must drop strictly inside the range
@@ -556,7 +556,7 @@ diff -ruN a/tb/teak_tb_pkg.sv b/tb/teak_tb_pkg.sv
  
    // ===========================================================================
    // Neighbour feed
-@@ -172,6 +173,7 @@
+@@ -173,6 +174,7 @@
      row_kept.delete();
      remote_kept.delete();
      column_kept.delete();
