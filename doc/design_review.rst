@@ -440,14 +440,17 @@ the draw ``--seed 2``, as the row states.
        every frame, zero-filled and flagged, and the output falls to 0.7022
        words per clk_quarter cycle until the host disables the link by
        LINK_DISABLE (row S3). The live column neighbours then wait 1,029
-       cycles for credit in every frame, against a LINK_TIMEOUT of 1,028,
-       where the Teak-CT Specification, section 12.5, gives 898 cycles for
-       a single late frame. A neighbour of this design may therefore mark
-       its link down.
+       cycles for credit in every frame of releases 1.1, 1.2 and 1.4,
+       against a LINK_TIMEOUT of 1,028, where the Teak-CT Specification,
+       section 12.5, gives 898 cycles for a single late frame. A neighbour
+       of this design may therefore mark its link down.
      - reasoning, ``model/bank.m``, "silent_neighbour"
-     - open; the "silent_neighbour" run checks the late close, zero fill
-       and flags of every frame and the data of every other source, and
-       reports the rate and the wait
+     - open in releases 1.1, 1.2 and 1.4. In release 1.5 the hold limit of
+       section 9 keeps every wait below LINK_TIMEOUT and drops the waiting
+       live frame instead; release 1.3 and 1.6 mark the source silent. The
+       "silent_neighbour" run checks the late close, zero fill and flags of
+       every frame and the data of every other source, and reports the
+       rate and the wait
    * - W2
      - The idle-power figure propagates activity from the 1,689 pins that the
        RTL workload run names, through the rest of the netlist, and the SRAM
@@ -559,18 +562,17 @@ taken it. The findings are listed below.
        N = 2 meets both bounds, and section 5.4 that the live neighbours get
        their credits back as at full rate.
      - high
-     - No fix within this change. The wait is then about COL_DEADLINE - 86
-       cycles, and the window of section 12.5 needs COL_DEADLINE above
-       LINK_TIMEOUT + ROW_DEADLINE, so no N and no register setting meets
-       it. The change does not cause the case: in the "silent_neighbour" run
-       of release 1.1 the live column neighbours wait 1,029 cycles in every
-       frame, and the change bounds the case to the frames closed at
-       COL_DEADLINE before the count reaches N. It stays open as a listed
-       weakness beside W1, and its figures will be the waits measured by the
-       release 1.3 run. Sections 5.4 and 12.5 and Teak-CT Ports and
-       Registers, section 2.5, state the case. A cure is proposed in row E9.
-     - "silent_neighbour" in release 1.3, with a frame closed at
-       COL_DEADLINE before the link falls silent, which reports the wait
+     - No fix within release 1.3, because the wait is then about
+       COL_DEADLINE - 86 cycles and the window of section 12.5 needs
+       COL_DEADLINE above LINK_TIMEOUT + ROW_DEADLINE, so no N and no
+       register setting meets it. Releases 1.5 and 1.6 add the column
+       writer hold limit of section 5.3 (section 9): the
+       live writer drops the frame it waits with after LINK_TIMEOUT - 32
+       cycles, so the live neighbours get credit before their own timeout,
+       and that frame of each live source is zero-filled and flagged.
+     - "column_stall" and "silent_neighbour", which fail a live
+       neighbour's wait of LINK_TIMEOUT or more and count the dropped
+       frames against DROP_COUNT
    * - E2
      - A silent neighbour resumes with frame numbers four behind the
        expected frame. Every header cleared the count whatever the frame
@@ -669,17 +671,13 @@ taken it. The findings are listed below.
      - Proposed change, not built. A cure of E1 and W1 changes the
        link-down rule of section 5.3: a transmitter does not mark its link
        down while the receiver of the same link still takes flits from that
-       neighbour. A neighbour whose credits are held back by this chip's
-       stalled column writers still receives this chip's column frames, so
-       it keeps its link up.
+       neighbour. A neighbour whose receiver has died while its transmitter
+       runs would never be marked down, and the rule does not shorten the
+       wait for credit itself.
      - high
-     - None in release 1.3. The rule needs its own specification and review,
-       with its own failing cases. A neighbour whose receiver has died while
-       its transmitter runs would never be marked down, and this chip's
-       splitter and scheduler would wait on the link for good. The window
-       in which a column link, which carries one burst a frame, counts as
-       taking flits must be derived.
-     - its own review, before any RTL
+     - Not built. The column writer hold limit (section 9) bounds the wait at the receiving chip instead and keeps the
+       link-down rule.
+     - section 9
    * - E10
      - Rule 2 of section 5.4 left the count at 0 or 1 when a header and a
        close by COL_DEADLINE fall in the same clk_half cycle. That holds
@@ -707,8 +705,9 @@ observation resumed at the first frame after a FRAME_NEXT write. The other
 eleven runs of the testbench passed with the rule in place.
 
 The change goes ahead with N = 2 and the fixes of rows E2 to E8. Row E1
-stays open as a listed weakness, and row E9 is recorded for a change of its
-own. Row E10 changes the wording of section 5.4 only.
+stays open in release 1.3 and is closed in releases 1.5 and 1.6 by the hold
+limit of section 9, and row E9 is not built. Row E10 changes the wording of
+section 5.4 only.
 
 ----------------------------------------------
 8. Review of the cloned-leaf clock tree change
@@ -813,3 +812,81 @@ cloned-gate clock tree").
      - run6: 10 slew pins on 4 nets before the global-route stage's repair,
        0 after it. Routed, rx64-r14e: sign-off's electrical check passes at
        every corner.
+
+-------------------------------------------
+9. Review of the column writer hold limit
+-------------------------------------------
+
+The hold limit of the Teak-CT Specification, section 5.3, was worked through
+the cases below against the specification and the RTL of release 1.5. Its
+figures come from runs of the testbench at RX_DEPTH 16 and 64 over 12 seeds
+each, with the RTL changed in a copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - In a backed-up array a close at COL_DEADLINE held the live column
+       writers on frame G + 2 until the packer had read frame G, and their
+       neighbours held a flit without credit for 1,029 to 1,079 cycles,
+       against a LINK_TIMEOUT of 1,028 (row E1).
+     - high
+     - A linked column writer whose input has been held for
+       LINK_TIMEOUT - 32 cycles with the header of frame E waiting drops
+       that frame. Longest wait 969 to 997 cycles at both depths.
+     - "column_stall", "silent_neighbour"
+   * - H2
+     - The drop loses a live source's frame, which reaches the output
+       zero-filled and flagged. In release 1.5 with a silent column source
+       in a backed-up array this happened in 4 of 7 frames in 11 of 12
+       seeds, and in release 1.3's rule in one frame of one seed.
+     - medium
+     - Accepted: a lost frame costs less than a healthy link marked down
+       until reset. The dropped words are counted in DROP_COUNT and the
+       close in LATE_COUNT, so the host sees every loss.
+     - "silent_neighbour", which counts the dropped live frames against
+       DROP_COUNT
+   * - H3
+     - Dropping a header for frame E + 1 leaves the writer two frames
+       behind its source, and every later frame is dropped by the frame
+       check.
+     - high
+     - Only a header for the expected frame E is dropped by the limit.
+     - reasoning on the RTL, "column_stall"
+   * - H4
+     - With a LINK_TIMEOUT of 256 the steady stall of a backed-up array
+       (up to about 510 cycles at an RX_DEPTH of 16) passes the limit, and
+       a live frame is dropped in every frame. Waits of 322 cycles at 256
+       were seen before the limit, 218 with it.
+     - medium
+     - The integration notes, section 4.2, raise the floor of LINK_TIMEOUT
+       to 550.
+     - reasoning, section 12.5
+   * - H5
+     - A neighbour whose LINK_TIMEOUT is shorter than this chip's times out
+       before the limit fires.
+     - medium
+     - LINK_TIMEOUT must be the same on every chip (integration notes,
+       section 4.2). The 32 cycles cover the credit's way back.
+     - reasoning
+   * - H6
+     - Column bank 0 is written by the chip's own scheduler, which has no
+       link timeout, and a drop there would only lose data.
+     - low
+     - Bank 0 has no limit.
+     - reasoning on the RTL
+   * - H7
+     - A single late frame at the default settings must not drop a live
+       frame, or every neighbour's death costs data at the other rows.
+     - medium
+     - The stall of a single late frame, COL_DEADLINE - 502, stays below
+       the limit while COL_DEADLINE < LINK_TIMEOUT + 470, which the
+       default of 1,400 meets with 98 cycles to spare.
+     - section 12.5, "late_sources", "dead_neighbour"
+

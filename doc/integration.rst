@@ -116,9 +116,9 @@ Specification, section 12.5.
 ==============  =======  =================================================================
 Register        Default  Rule
 ==============  =======  =================================================================
-LINK_TIMEOUT    1,028    at least 256, to outlast the wait for initial credits after reset
-ROW_DEADLINE    256      at most 502, to keep full rate with a late source
-COL_DEADLINE    1,400    above LINK_TIMEOUT + ROW_DEADLINE, below LINK_TIMEOUT + 502
+LINK_TIMEOUT    1,028    at least 550 and the same on every chip, so that a steady backed-up array drops no frame
+ROW_DEADLINE    256      at most 502, to keep full rate with a late source, and below 470 for COL_DEADLINE
+COL_DEADLINE    1,400    above LINK_TIMEOUT + ROW_DEADLINE, below LINK_TIMEOUT + 470
 IDLE_COUNT      256      any value, with 0 keeping the clocks running
 ==============  =======  =================================================================
 
@@ -148,17 +148,23 @@ Release  ID           Content
 1.4      0x5443_0100  RTL of release 1.2, clock tree with cloned leaf gates, new layout
 1.3 on   0x5443_0103  release 1.3's change as a functional ECO on the release 1.4
 1.4                   layout
+1.5      0x5443_0105  RTL of release 1.4 with the read response slot, FRAME_NEXT, STATUS
+                      bit 1, bf_clk gate and column hold limit repairs, new layout
+1.6      0x5443_0106  release 1.3's change as a functional ECO on the release 1.5 layout
 =======  ===========  ================================================================
 
 In release 1.3 a column source that sends no frame is marked silent after
 two frames, and from the third frame on it costs no output rate (Teak-CT
 Specification, section 5.4). The host needs no write to end the state.
 
-In releases 1.1 and 1.2 the live column neighbours wait beyond LINK_TIMEOUT
-for credit in every frame of a silent source, and a neighbour may then mark
-a healthy link down. Release 1.3 leaves this wait only in a frame closed at
-COL_DEADLINE after an earlier such frame of the same observation (Teak-CT
-Design Review, section 7, row E1).
+In releases 1.1, 1.2 and 1.4 the live column neighbours wait beyond
+LINK_TIMEOUT for credit in every frame of a silent source, and a neighbour
+may then mark a healthy link down. Release 1.3 leaves this wait only in a
+frame closed at COL_DEADLINE after an earlier such frame of the same
+observation. In releases 1.5 and 1.6 a live column writer drops the frame it
+waits with after LINK_TIMEOUT - 32 cycles instead, so no healthy link goes
+down, and that frame of the live source is zero-filled and flagged (Teak-CT
+Specification, section 5.3).
 
 4.5 Changes for release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -114,18 +114,21 @@ and the block wakes on it.
 
 A column neighbour on column link k can keep its link up and return credits
 while it sends no frame. Its sources are those of output lane k + 1, source
-row (r + k + 1) mod 4. Releases 1.1 and 1.2 wait for it in every frame, and
-release 1.3 marks the link silent after two frames (Teak-CT Specification,
-section 5.4). In release 1.3 column bank 0, output lane 0, is silent in the
+row (r + k + 1) mod 4. Releases 1.1, 1.2, 1.4 and 1.5 wait for it in every
+frame, and release 1.3 marks the link silent after two frames (Teak-CT
+Specification, section 5.4). Release 1.6 behaves as release 1.3 in this
+section. In release 1.3 column bank 0, output lane 0, is silent in the
 same way when the chip's own row has no ingress, and LINK_SILENT bit 6 shows
 it. What is seen at the outputs and registers is listed below.
 
 =============================  ==================  =====================  ==================  ==============================
 Release and case               Column bank closed  Lane k + 1             LINK_SILENT bit     Output
 =============================  ==================  =====================  ==================  ==============================
-1.1 and 1.2, every frame       at COL_DEADLINE     zero, 4 flags set      address unmapped    0.7022 words per clk_quarter
-                                                                                              cycle, live column neighbours
-                                                                                              wait up to 1,029 cycles
+1.1, 1.2, 1.4 and 1.5, every   at COL_DEADLINE     zero, 4 flags set      address unmapped    0.7022 words per clk_quarter
+frame                                                                                         cycle, live column neighbours
+                                                                                              wait up to 1,029 cycles (1.5:
+                                                                                              below LINK_TIMEOUT, live frames
+                                                                                              dropped)
 1.3, first and second frames   at COL_DEADLINE     zero, 4 flags set      set at the second   each frame waits COL_DEADLINE,
                                                                           close               live column neighbours wait
                                                                                               up to 890 cycles
@@ -145,9 +148,15 @@ link silent. The payload words of every dropped frame are counted in
 DROP_COUNT.
 
 The waits of up to 890 cycles hold only if no frame of the observation was
-closed at COL_DEADLINE before. Otherwise the live column neighbours wait
-about 1,320 cycles at the first close at COL_DEADLINE, beyond LINK_TIMEOUT
-(Teak-CT Specification, section 12.5).
+closed at COL_DEADLINE before. Otherwise, in releases 1.1 to 1.4, the live
+column neighbours wait about 1,320 cycles at the first close at COL_DEADLINE,
+beyond LINK_TIMEOUT (Teak-CT Specification, section 12.5). In releases 1.5
+and 1.6 a live column writer drops the frame it waits with after
+LINK_TIMEOUT - 32 cycles instead (Teak-CT Specification, section 5.3), so no
+live neighbour waits LINK_TIMEOUT. That frame of the live source's lane reads
+zero with its four flags set, and its 256 words are counted in DROP_COUNT.
+Release 1.5 keeps the rule of releases 1.1 and 1.2 for a silent source, and
+release 1.6 that of release 1.3.
 
 In every release a silent link is up. ``col_tx_valid[k]`` carries flits to
 the neighbour for as long as it returns credits, ``col_rx_credit[k]``

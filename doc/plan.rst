@@ -289,7 +289,8 @@ the header of frame F a writer acts as listed below.
 Header frame    Action
 ==============  ================================================================================
 F = E           The frame is written into half E[0]. While the reader still owns that half the
-                writer stalls, which stops its credits and back-pressures the link.
+                writer stalls, which stops its credits and back-pressures the link. A column
+                writer on a link drops the frame after LINK_TIMEOUT - 32 cycles (section 5.3).
 F = E + 1       Frame E was never sent, so half E[0] is closed late and E becomes E + 1. The
                 frame is then written as above.
 any other F     The header and its 256 payload words are dropped, the payload words are counted
@@ -397,6 +398,20 @@ boundary by one cycle at the pins. Counted from the last flit on
 link stays up when the pulse comes LINK_TIMEOUT - 1 cycles after the flit and
 is marked down when it comes LINK_TIMEOUT cycles after it.
 
+A column writer on a link (column banks 1 to 3) never holds its neighbour
+that long. When its input has been held for LINK_TIMEOUT - 32 consecutive
+clk_root cycles while it waits with the header of its expected frame E on a
+half that the packer still reads, it drops that frame: the header and its
+256 payload words are dropped, the words counted in DROP_COUNT, and their
+credits returned, so the neighbour's transmitter gets credit again before
+its own LINK_TIMEOUT. The half is then closed late by the header of frame
+E + 1 or by the column deadline, zero-filled and flagged (sections 4.3 and
+5.2). A header for frame E + 1 is never dropped in this way, because the
+writer would then stay two frames behind its source. The 32 cycles cover
+the credit's way back to the neighbour, and LINK_TIMEOUT must be the same on
+every chip of the array. Column bank 0, written by the chip's own scheduler,
+has no such limit.
+
 A transmitter whose LINK_DISABLE bit is set drops whole frames from the next
 frame header on, and it resumes sending at the first frame header after the
 bit is cleared. A frame in progress is never truncated. The deadline unit
@@ -412,7 +427,10 @@ frame until the host sets its LINK_DISABLE bit, and the output falls to
 0.7022 words per clk_quarter cycle in the "silent_neighbour" run. Release
 1.2 closes the layout of release 1.1 and keeps its RTL and function.
 Release 1.3, the functional ECO on the released block, marks the link
-silent instead. The rule applies to the four column banks, to banks 1 to 3
+silent instead. Release 1.4 keeps the RTL of release 1.2 under a new clock
+tree, and release 1.5 repairs it (sections 2.5, 4.4, 5.3, 7.3 and 12.6).
+Release 1.6 is release 1.3's change on release 1.5, and what this
+specification says of release 1.3 holds for release 1.6. The rule applies to the four column banks, to banks 1 to 3
 with the headers of their links and to bank 0 with the headers of the
 chip's own scheduler. The scheduler sends nothing when no row bank of the
 chip closes a frame, which happens when the chip's whole row has no
@@ -1051,8 +1069,12 @@ frames of row-mates.
 LINK_TIMEOUT defaults to one frame period, 1,028 cycles. It must outlast the
 wait for a neighbour's initial credits after reset, up to 48 + 64 cycles and
 three register stages, or about 115 cycles, because a live link would
-otherwise go down at the start of every observation. The host keeps it at
-256 or more.
+otherwise go down at the start of every observation. In a backed-up array
+the live column writers stall in every frame for one 526-cycle pass less
+what the receive buffer absorbs, up to about 510 cycles at an RX_DEPTH of
+16, and that stall must stay below the hold limit LINK_TIMEOUT - 32 of
+section 5.3, or a live frame is dropped in every frame. The host therefore
+keeps LINK_TIMEOUT at 550 or more, the same on every chip.
 
 A column half is written in one 526-cycle pass and read by the packer in
 1,028 cycles. Two halves cover 2,056 cycles, so a column group that waited D
@@ -1069,10 +1091,13 @@ The column deadline has an upper bound too. While the packer waits for the
 late row, the column writers of the on-time rows fill their other half and
 then stall on the half that the packer still holds. That stall lasts
 COL_DEADLINE + 1,028 - 1,530 = COL_DEADLINE - 502 cycles, and during it the
-neighbour's transmitter sees no credit. It must stay below LINK_TIMEOUT, or a
-healthy link is marked down, so COL_DEADLINE < 1,028 + 502 = 1,530. The
-default of 1,400 lies inside the window from 1,284 to 1,530, with 116 cycles
-of margin below and 130 above. After that frame the back-pressure delays the
+neighbour's transmitter sees no credit. The hold limit of section 5.3 ends
+the stall at LINK_TIMEOUT - 32 by dropping the waiting frame, so a healthy
+link is never marked down, but the frame of a live source is then lost. A
+single late frame drops nothing while COL_DEADLINE - 502 < LINK_TIMEOUT - 32,
+that is COL_DEADLINE < LINK_TIMEOUT + 470 = 1,498. The default of 1,400 lies
+inside the window from 1,284 to 1,498, with 116 cycles of margin below and
+98 above. The window exists only for ROW_DEADLINE below 470. After that frame the back-pressure delays the
 on-time rows at their ingress until every row runs at the same offset, and the
 output returns to one word per clk_quarter cycle.
 
@@ -1113,10 +1138,11 @@ Frames closed at COL_DEADLINE       Wait (clk_root)
 3                                   1,029
 ==================================  ===================
 
-After three late frames the wait passes LINK_TIMEOUT (1,028), so a
-neighbour of this design may mark a healthy link down. Two late frames keep
-it at 890, 138 cycles below LINK_TIMEOUT, so N must be at most 2, and N = 2
-is the only value that meets both bounds on a column path with slack. The
+After three late frames the wait passes LINK_TIMEOUT (1,028), which the
+hold limit of section 5.3 turns into a dropped live frame. Two late frames
+keep it at 890, below the hold limit of 996, so N must be at most 2, and
+N = 2 is the only value that meets both bounds on a column path with
+slack. The
 third frame of a silent source is then closed at once, and from that frame on
 the output runs at one word per clk_quarter cycle.
 
@@ -1125,21 +1151,25 @@ at COL_DEADLINE leaves the ingress backed up for the rest of the
 observation, since input and output then run at the same rate, and the live
 column writers then stall in every frame for about one 526-cycle pass less
 what the receive buffer absorbs, about 430 cycles. A later close at
-COL_DEADLINE adds up to 898 cycles to that stall, so the live column
-neighbours wait about 1,320 cycles, beyond LINK_TIMEOUT, whatever N is. This
-follows when a column source falls silent after an earlier late frame of the
-same observation, when a second one falls silent, and when a bank whose count
-was left at 1 is closed at COL_DEADLINE again. No setting of the registers
-avoids it while ROW_DEADLINE covers the skew between row-mates, because the
-wait is then about COL_DEADLINE - 86 cycles and the window above needs
-COL_DEADLINE above LINK_TIMEOUT + ROW_DEADLINE.
+COL_DEADLINE adds up to 898 cycles to that stall, about 1,320 cycles in all,
+whatever N is. This follows when a column source falls silent after an
+earlier late frame of the same observation, when a second one falls silent,
+and when a bank whose count was left at 1 is closed at COL_DEADLINE again.
+No setting of the registers shortens that stall while ROW_DEADLINE covers the
+skew between row-mates, because it is then about COL_DEADLINE - 86 cycles and
+the window above needs COL_DEADLINE above LINK_TIMEOUT + ROW_DEADLINE. The
+hold limit of section 5.3 ends it at LINK_TIMEOUT - 32 by dropping the frame
+that the live writer waits with, so the live column neighbours wait at most
+LINK_TIMEOUT - 32 cycles plus the credit's way back, and that frame of each
+live source in the row reaches the output zero-filled and flagged.
 
-The silent count does not cause this case. Releases 1.1 and 1.2 have it in
-every frame of a silent source, with waits of 1,029 cycles in their
-"silent_neighbour" run, and release 1.3 bounds it to the frames closed at
-COL_DEADLINE before the count reaches N. It stays open as a listed weakness.
-A cure changes the link-down rule of section 5.3 and is left to a change of
-its own (Teak-CT Design Review, section 7, rows E1 and E9).
+The silent count does not cause this case. Releases 1.1, 1.2 and 1.4 have
+it in every frame of a silent source, with waits of 1,029 cycles in their
+"silent_neighbour" run, and a neighbour may then mark a healthy link down.
+Releases 1.5 and 1.6 have the hold limit of section 5.3 instead. In release
+1.5 a silent source can then cost a live frame in every frame in which the
+limit fires, and release 1.6 bounds that to the frames closed at
+COL_DEADLINE before the count reaches N (Teak-CT Design Review, section 9).
 
 12.6 Response queue
 ~~~~~~~~~~~~~~~~~~~
