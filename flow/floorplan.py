@@ -69,9 +69,14 @@ def main(synth_odb, out_dir):
     gap = snap_up(MACRO_GAP, SITE_WIDTH)
     core_width = snap_up(4 * width + 3 * gap + 2 * SIDE_CHANNEL, SITE_WIDTH)
     # The height is rounded down to whole rows, so the start is 46% or just
-    # above, unless the aspect limit asks for more rows.
+    # above, unless the aspect limit asks for more rows. It is also capped
+    # at the die limit, because the outline was fixed with the frozen
+    # netlist: a netlist that has since grown by a row's worth of cells
+    # starts a little above 46% on the same outline instead.
     core_area = (cell_area + macro_area) / UTILIZATION
     core_height = max(snap_down(core_area / core_width, ROW_HEIGHT), snap_up(core_width / ASPECT_MAX, ROW_HEIGHT))
+    die_width = core_width + 2 * DIE_MARGIN_X
+    core_height = min(core_height, snap_down(DIE_AREA_MAX / die_width - 2 * DIE_MARGIN_Y, ROW_HEIGHT))
     core_x0, core_y0 = DIE_MARGIN_X, DIE_MARGIN_Y
     core_x1, core_y1 = core_x0 + core_width, core_y0 + core_height
     die_x1, die_y1 = core_x1 + DIE_MARGIN_X, core_y1 + DIE_MARGIN_Y
