@@ -843,9 +843,10 @@ each, with the RTL changed in a copy.
      - "column_stall", "silent_neighbour"
    * - H2
      - The drop loses a live source's frame, which reaches the output
-       zero-filled and flagged. In release 1.5 with a silent column source
-       in a backed-up array this happened in 4 of 7 frames in 11 of 12
-       seeds, and in release 1.3's rule in one frame of one seed.
+       zero-filled and flagged. In the "silent_neighbour" run of release
+       1.5 the limit dropped six live frames (frames 4, 6 and 8 on links 0
+       and 2), in that of release 1.6 four (frames 60 and 61), and in
+       "column_stall" one (frame 9 on link 2).
      - medium
      - Accepted: a lost frame costs less than a healthy link marked down
        until reset. The dropped words are counted in DROP_COUNT and the

@@ -1448,51 +1448,61 @@ specification. It plays the 15 other chips over the six links with
 credit-correct link models and checks every ``bf_data`` word and every word
 on the transmit links. Its runs are listed below.
 
-=====================  ===========================================================================
-Run                    Shows
-=====================  ===========================================================================
-workload               full ingress rate and full link traffic for eight frames in steady state,
-                       with the figures in_words_per_cycle, out_words_per_cycle and
-                       credit_return_cycles, then a stopped-traffic window of at least 20 us
-                       for idle power
-dead_neighbour         two row neighbours and a column neighbour stop sending and returning
-                       credits in mid-observation, the ingress resumes one LINK_TIMEOUT later,
-                       live outputs keep full rate, dead sources are zero and flagged,
-                       LINK_DOWN shows them, then column link 1 is disabled for two frames
-wake_idle              back-to-back words and flits and credit pulses while idle lose nothing,
-                       the column links and the ingress each wake the block alone, every
-                       credit count is exact, and a frame from idle reaches the row links, and
-                       a lone column flit from idle has its credit back, in the same cycle as
-                       with IDLE_COUNT at 0
-late_sources           two row neighbours late at this chip, a column header reporting a late
-                       row-hop source, a row link disabled for two frames and one skipped local
-                       frame give the right output and column header flags, zero fill and
-                       counters
-reset_phases           reset at the minimum length at each of the four divide counter phases in
-                       mid-frame, outputs low in reset, no word after reset without a header,
-                       no bf_clk period under 53.332 ns
-reset_skew             neighbour releases up to 48 cycles apart keep exact credit counts and
-                       full link rate
-config_regs and        one run, each test from its own reset: reset values, writes and reads
-config_reads           of every register, clearing counters, unmapped addresses, unknown
-                       quads and a high FRAME_NEXT value, then eight reads in mid-observation,
-                       then nine, every response arrives and in_ready is held on the ninth
-round_trip rt=16       full rate at a link round trip of 16 cycles, with a column link's
-                       credits held back for 100 cycles, a column link idle after a burst
-                       with an exact credit count, and a sweep of held column credits that
-                       backs the local path up into the ingress
-round_trip rt=24       the same at a round trip of 24 cycles
-reset_traffic          reset in mid-traffic from a random start state (seed 7), with an access
-                       in the first cycle after reset ends, a row neighbour pacing its
-                       credits, and LINK_DISABLE of that backed-up row link for two frames
-resync                 a second observation after idle restarting at frame 0 after a
-                       FRAME_NEXT write, idle entry waiting for initial credits, and bf_clk
-                       running after the last frame while idle
-silent_neighbour       column neighbour 1 keeps its link up and returns credits but sends
-                       nothing for ten frames: each frame closes 1,400 to 1,416 cycles after
-                       its group starts timing it, that source is zero-filled and flagged
-                       late, every other source is delivered, and the output rate is reported
-=====================  ===========================================================================
+======================  ===========================================================================
+Run                     Shows
+======================  ===========================================================================
+workload                full ingress rate and full link traffic for eight frames in steady state,
+                        with the figures in_words_per_cycle, out_words_per_cycle and
+                        credit_return_cycles, then a stopped-traffic window of at least 20 us
+                        for idle power
+dead_neighbour          two row neighbours and a column neighbour stop sending and returning
+                        credits in mid-observation, the ingress resumes one LINK_TIMEOUT later,
+                        live outputs keep full rate, dead sources are zero and flagged,
+                        LINK_DOWN shows them, then column link 1 is disabled for two frames
+wake_idle               back-to-back words and flits and credit pulses while idle lose nothing,
+                        the column links and the ingress each wake the block alone, every
+                        credit count is exact, and a frame from idle reaches the row links, and
+                        a lone column flit from idle has its credit back, in the same cycle as
+                        with IDLE_COUNT at 0
+late_sources            two row neighbours late at this chip, a column header reporting a late
+                        row-hop source, a row link disabled for two frames and one skipped local
+                        frame give the right output and column header flags, zero fill and
+                        counters
+reset_phases            reset at the minimum length at each of the four divide counter phases in
+                        mid-frame, outputs low in reset, no word after reset without a header,
+                        no bf_clk period under 53.332 ns
+reset_skew and          neighbour releases up to 48 cycles apart keep exact credit counts and
+status_settled          full link rate, then STATUS bit 1 read 30 times while frames flow
+config_regs,            one run, each test from its own reset: reset values, writes and reads
+config_reads,           of every register, clearing counters, unmapped addresses, unknown
+frame_next_after_read   quads and a high FRAME_NEXT value, then eight reads in mid-observation
+and response_latency    with no output slot idle, then nine, every response arrives and in_ready
+                        is held on the ninth, then a FRAME_NEXT write and a STATUS read right
+                        behind a read at four phases, then one read in a backed-up array and
+                        one with this chip's row 200 cycles ahead, each answered within 2,600
+                        cycles
+round_trip rt=16        full rate at a link round trip of 16 cycles, with a column link's
+                        credits held back for 100 cycles, a column link idle after a burst
+                        with an exact credit count, and a sweep of held column credits that
+                        backs the local path up into the ingress
+round_trip rt=24        the same at a round trip of 24 cycles
+reset_traffic           reset in mid-traffic from a random start state (seed 7), with an access
+                        in the first cycle after reset ends, a row neighbour pacing its
+                        credits, and LINK_DISABLE of that backed-up row link for two frames
+resync and              a second observation after idle restarting at frame 0 after a
+frame_next_header_race  FRAME_NEXT write, idle entry waiting for initial credits, and bf_clk
+                        running after the last frame while idle, then a FRAME_NEXT write swept
+                        from 4 cycles after to 2 cycles before a row neighbour's header, which
+                        gives the outcome of one order of the two
+silent_neighbour and    column neighbour 1 keeps its link up and returns credits but sends
+column_stall            nothing for ten frames: each frame closes 1,400 to 1,416 cycles after
+                        its group starts timing it, that source is zero-filled and flagged
+                        late, every other source is delivered unless the hold limit of section
+                        5.3 drops its frame, which the neighbour's credit span predicts and
+                        DROP_COUNT and LATE_COUNT count, no live neighbour waits LINK_TIMEOUT,
+                        and the output rate is reported; then the case of section 12.5 with a
+                        column frame closed late before another source falls silent
+======================  ===========================================================================
 
 In release 1.3 three runs change as listed below. The bench stays at twelve
 runs, so the new cases of section 5.4 join the "silent_neighbour" run, which
@@ -1519,9 +1529,10 @@ silent_at_once         column links 1 and 2 silent and their headers of frames E
                        swept across a close at once, with the count following the order that
                        the frame check shows, then COL_DEADLINE 0 with every column link
                        disabled, which moves no count
-config_regs and        ID 0x5443_0103, and LINK_SILENT read as a register instead of an unmapped
-config_reads           address
-late_sources           ID 0x5443_0103 in the register reads before the row link is disabled
+config_regs and        ID 0x5443_0103 (0x5443_0106 in release 1.6), and LINK_SILENT read as a
+config_reads           register instead of an unmapped address
+late_sources           ID 0x5443_0103 (0x5443_0106 in release 1.6) in the register reads
+                       before the row link is disabled
 =====================  ===========================================================================
 
 13.4 Other checks

@@ -67,7 +67,7 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
      config_read(8'h01, 32'(chip_row * 4 + chip_col));
      config_write(8'h02, 32'h2);
      send_frames(7, 2);
-@@ -1089,79 +1094,400 @@
+@@ -1089,97 +1094,414 @@
    // Silent column neighbour
    // ===========================================================================
  
@@ -96,13 +96,22 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 +      end
      end
  
+-  // A half dropped by the hold limit closes when its writer takes the header
+-  // of the next frame, 3 or 4 cycles after the credit of that header's last
+-  // flit. The last flit of bank 0's frame on column link 0 trails bank 0's
+-  // own close by 12 cycles, so the dropped half is placed 15 cycles after
+-  // the credit on the same scale.
+-  localparam int DROPPED_CLOSE = 15;
+-
 -  // Column neighbour 1 keeps its link up and returns every credit, but never
 -  // sends a frame. Its column bank closes late in every frame, and no link
--  // goes down.
+-  // goes down. The live column writers wait at the half of the frame two
+-  // back, and the hold limit drops the frame they wait with in some frames.
 -  task automatic test_silent_neighbour();
 -    int  silent_link = 1;
 -    int  longest_wait = 0;
 -    real timed_from;
+-    real dropped_close;
 +  always @(negedge clk_root)
 +    if (!in_reset && col_rx_valid[0]) begin
 +      col_flits_in++;
@@ -154,13 +163,17 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 +                     what, frame, delay));
 +  endtask
 +
++  // A read response takes the slot after the last word of a frame, so its
++  // slot is not counted as idle.
 +  task automatic expect_back_to_back(int first, int last, string what);
      real out_rate;
 +    if (!header_slot.exists(first) || !header_slot.exists(last)) begin
 +      fail($sformatf("%s: frames %0d to %0d were not all seen at the output", what, first, last));
 +      return;
 +    end
-+    out_rate = real'((last - first) * (FRAME_WORDS + 1)) / real'(header_slot[last] - header_slot[first]);
++    out_rate = real'((last - first) * (FRAME_WORDS + 1)) /
++               real'(header_slot[last] - header_slot[first] -
++                     responses_between(header_slot[first], header_slot[last]));
 +    $display("%s: frames %0d to %0d, %0.4f words out per clk_quarter cycle", what, first, last, out_rate);
 +    if (out_rate < 0.9999)
 +      fail($sformatf("%s: output rate %0.4f words per clk_quarter cycle over frames %0d to %0d",
@@ -176,10 +189,15 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 +      fail($sformatf("%s: %0d read responses outstanding", what, response_expect.size()));
 +  endtask
 +
-+  // counters of one step, cleared for the next
++  int hold_drops_counted;
++
++  // Counters of one step, cleared for the next. Every frame that the hold
++  // limit dropped in the step adds a late half and its words.
 +  task automatic expect_counts(int late, int dropped, string what);
-+    expect_register(8'h0C, late, $sformatf("%s, LATE_COUNT", what));
-+    expect_register(8'h0B, dropped, $sformatf("%s, DROP_COUNT", what));
++    int drops = hold_drops - hold_drops_counted;
++    hold_drops_counted = hold_drops;
++    expect_register(8'h0C, late + drops, $sformatf("%s, LATE_COUNT", what));
++    expect_register(8'h0B, dropped + FRAME_WORDS * drops, $sformatf("%s, DROP_COUNT", what));
 +    config_write(8'h0B, 0);
 +    config_write(8'h0C, 0);
 +  endtask
@@ -207,6 +225,7 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 +    real latest;
  
      start();
++    hold_drops_counted = 0;
      col_flits_out = 0;
      col_frame_end.delete();
 -    silent_first[silent_link + 3] = 0;
@@ -220,7 +239,16 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 -    wait_cycles(2 * round_trip + 60);
 -    expect_tx_frames(SILENT_FRAMES, "silent column neighbour");
 +    col_frame_end_cycle.delete();
-+
+ 
+-    // Column bank 0 closes with the last column flit of the scheduler, and a
+-    // dropped half with the next header of its link. The group times a frame
+-    // from the first of these closes, or from the output header of the frame
+-    // before if that comes later, and the silent bank is closed COL_DEADLINE
+-    // after it. The header follows within four clk_quarter slots.
+-    for (int frame = 0; frame < SILENT_FRAMES; frame++) begin
+-      if (!col_frame_end.exists(frame) || !header_time.exists(frame)) begin
+-        fail($sformatf("silent column neighbour: frame %0d not seen on the column link and the output", frame));
+-        continue;
 +    // silent from reset
 +    clear_waits();
 +    mute_column(silent_link, 0, SILENT_FRAMES - 1);
@@ -239,15 +267,7 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 +    expect_register(8'h0E, silent_bit, "LINK_SILENT after two closes at COL_DEADLINE");
 +    expect_register(8'h0A, SILENT_FRAMES, "FRAME_COUNT");
 +    expect_counts(SILENT_FRAMES, 0, "silent from reset");
- 
--    // Column bank 0 closes with the last column flit of the scheduler. The
--    // group times a frame from that close, or from the output header of the
--    // frame before if that comes later, and the silent bank is closed
--    // COL_DEADLINE after it. The header follows within four clk_quarter slots.
--    for (int frame = 0; frame < SILENT_FRAMES; frame++) begin
--      if (!col_frame_end.exists(frame) || !header_time.exists(frame)) begin
--        fail($sformatf("silent column neighbour: frame %0d not seen on the column link and the output", frame));
--        continue;
++
 +    // Headers out of step while quiet, frames E + 2 and E - 4, are dropped
 +    // and leave the link silent.
 +    column_frame_alone(silent_link, SILENT_FRAMES + 2, "header of frame E + 2");
@@ -340,6 +360,12 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 +          latest = delay;
        end
 -      timed_from = col_frame_end[frame];
+-      for (int link = 0; link < 3; link++)
+-        if (hold_dropped.exists(frame * 8 + link) && header_credit.exists((frame + 1) * 8 + link)) begin
+-          dropped_close = header_credit[(frame + 1) * 8 + link] + real'(DROPPED_CLOSE) * period_ns;
+-          if (dropped_close < timed_from)
+-            timed_from = dropped_close;
+-        end
 -      if (frame > 0 && header_time.exists(frame - 1) && header_time[frame - 1] > timed_from)
 -        timed_from = header_time[frame - 1];
 -      delay = (header_time[frame] - timed_from) / period_ns;
@@ -357,7 +383,8 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 +    expect_counts(COLLISION_TRIALS, 0, "headers at the close");
 +
 +    // Silent after an earlier close at COL_DEADLINE in the same traffic. The
-+    // live neighbours then wait beyond LINK_TIMEOUT, which is reported only.
++    // live column writers then wait longer than the hold limit, which drops
++    // the frames they wait with, so no live neighbour waits LINK_TIMEOUT.
 +    clear_waits();
 +    col_pause_frame[late_link] = frame;
 +    col_pause_kept[late_link] = 200;
@@ -368,6 +395,7 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 +    drain(frame + 7, "silent after a late frame");
 +    expect_back_to_back(frame + 4, frame + 6, "silent after a late frame");
 +    $display("WAIT silent_after_late_close %0d", longest_wait());
++    expect_no_timeout("silent after a late frame");
 +    expect_register(8'h0E, silent_bit, "LINK_SILENT after a late frame");
 +    expect_counts(6, FRAME_WORDS - 200, "silent after a late frame");
 +    col_pause_frame[late_link] = -1;
@@ -381,18 +409,19 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 -        longest_wait = neighbour_wait_max[link];
 -    $display("silent column neighbour: live neighbours waited at most %0d cycles for credit",
 -             longest_wait);
--
--    expect_register(8'h0C, SILENT_FRAMES, "LATE_COUNT, one half of each frame");
--    expect_register(8'h0B, 0, "nothing dropped");
--    expect_register(8'h0A, SILENT_FRAMES, "FRAME_COUNT");
+-    if (longest_wait >= LINK_TIMEOUT)
+-      fail($sformatf("silent column neighbour: a live neighbour waited %0d cycles for credit, under %0d expected",
+-                     longest_wait, LINK_TIMEOUT));
 +      if (tx_frames_seen[link] != frame - (link == silent_link + 3))
 +        fail($sformatf("silent column neighbour: %0d frames on transmit link %0d, %0d expected",
 +                       tx_frames_seen[link], link, frame - (link == silent_link + 3)));
 +    expect_register(8'h0A, frame, "FRAME_COUNT");
-     expect_register(8'h03, 0, "LINK_DOWN with a silent column neighbour");
-     expect_credits("silent column neighbour");
-   endtask
++    expect_register(8'h03, 0, "LINK_DOWN with a silent column neighbour");
++    expect_credits("silent column neighbour");
+     $display("hold drops %0d", hold_drops);
++  endtask
  
+-    expect_register(8'h0C, SILENT_FRAMES + hold_drops, "LATE_COUNT, the silent half and the dropped halves");
 +  // No ingress and no row traffic, so the chip's own scheduler sends
 +  // nothing and column bank 0 is silent after two closes at COL_DEADLINE.
 +  task automatic test_silent_bank0();
@@ -416,9 +445,13 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 +      if (tx_frames_seen[link] != 0)
 +        fail($sformatf("silent column bank 0: %0d frames on transmit link %0d with no ingress",
 +                       tx_frames_seen[link], link));
++    $display("hold drops %0d", hold_drops);
 +    expect_register(8'h0E, 32'h40, "LINK_SILENT of column bank 0");
-+    expect_register(8'h0C, BANK0_FRAMES, "LATE_COUNT, column bank 0 in each frame");
-+    expect_register(8'h0B, 0, "nothing dropped");
++    expect_register(8'h0C, BANK0_FRAMES + hold_drops, "LATE_COUNT, column bank 0 in each frame");
+     expect_register(8'h0B, FRAME_WORDS * hold_drops, "DROP_COUNT of the frames dropped by the hold limit");
+-    expect_register(8'h0A, SILENT_FRAMES, "FRAME_COUNT");
+-    expect_register(8'h03, 0, "LINK_DOWN with a silent column neighbour");
+-    expect_credits("silent column neighbour");
 +    expect_register(8'h0A, BANK0_FRAMES, "FRAME_COUNT");
 +    expect_register(8'h03, 0, "LINK_DOWN with no ingress");
 +    expect_credits("silent column bank 0");
@@ -447,6 +480,7 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 +    bit          after_seen = 0;
 +
 +    start();
++    hold_drops_counted = 0;
 +
 +    // headers of frames E - 1 and E at a close at once
 +    for (int trial = 0; trial < AT_ONCE_TRIALS; trial++) begin
@@ -514,12 +548,11 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 +    expect_register(8'h0A, frame, "FRAME_COUNT");
 +    expect_register(8'h03, 0, "LINK_DOWN with silent and disabled column links");
 +    expect_credits("closes at once");
-+  endtask
-+
++    $display("hold drops %0d", hold_drops);
+   endtask
+ 
    // ===========================================================================
-   // Wake from idle
-   // ===========================================================================
-@@ -1865,7 +2191,9 @@
+@@ -1890,7 +2212,9 @@
    function automatic real test_watchdog_ns(string name);
      case (name)
        "workload", "dead_neighbour", "resync", "reset_phases",
@@ -530,7 +563,7 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
        "round_trip":                                           return 600_000.0;
        default:                                                return 300_000.0;
      endcase
-@@ -1889,7 +2217,13 @@
+@@ -1914,7 +2238,13 @@
        "config_regs":      test_config_regs();
        "reset_traffic":    test_reset_traffic();
        "resync":           test_resync();
@@ -548,7 +581,7 @@ diff -ruN a/tb/teak_ct_tb.sv b/tb/teak_ct_tb.sv
 diff -ruN a/tb/teak_tb_pkg.sv b/tb/teak_tb_pkg.sv
 --- a/tb/teak_tb_pkg.sv
 +++ b/tb/teak_tb_pkg.sv
-@@ -128,6 +128,7 @@
+@@ -133,6 +133,7 @@
    int          silent_last [6];
    int          disable_first [6];       // frames a disabled transmitter may drop,
    int          disable_last [6];        // and must drop strictly inside the range
@@ -556,11 +589,11 @@ diff -ruN a/tb/teak_tb_pkg.sv b/tb/teak_tb_pkg.sv
  
    // ===========================================================================
    // Neighbour feed
-@@ -173,6 +174,7 @@
+@@ -178,6 +179,7 @@
      row_kept.delete();
      remote_kept.delete();
      column_kept.delete();
 +    col_send_as.delete();
-     for (int column = 0; column < 4; column++)
-       dead_row_source[column] = 0;
-     dead_col_link   = -1;
+     hold_dropped.delete();
+     hold_drops = 0;
+     header_credit.delete();

@@ -1101,13 +1101,22 @@ module teak_ct_tb;
         col_frame_end[col_flits_out / FRAME_FLITS - 1] = $realtime;
     end
 
+  // A half dropped by the hold limit closes when its writer takes the header
+  // of the next frame, 3 or 4 cycles after the credit of that header's last
+  // flit. The last flit of bank 0's frame on column link 0 trails bank 0's
+  // own close by 12 cycles, so the dropped half is placed 15 cycles after
+  // the credit on the same scale.
+  localparam int DROPPED_CLOSE = 15;
+
   // Column neighbour 1 keeps its link up and returns every credit, but never
   // sends a frame. Its column bank closes late in every frame, and no link
-  // goes down.
+  // goes down. The live column writers wait at the half of the frame two
+  // back, and the hold limit drops the frame they wait with in some frames.
   task automatic test_silent_neighbour();
     int  silent_link = 1;
     int  longest_wait = 0;
     real timed_from;
+    real dropped_close;
     real delay;
     real in_rate;
     real out_rate;
@@ -1126,16 +1135,23 @@ module teak_ct_tb;
     wait_cycles(2 * round_trip + 60);
     expect_tx_frames(SILENT_FRAMES, "silent column neighbour");
 
-    // Column bank 0 closes with the last column flit of the scheduler. The
-    // group times a frame from that close, or from the output header of the
-    // frame before if that comes later, and the silent bank is closed
-    // COL_DEADLINE after it. The header follows within four clk_quarter slots.
+    // Column bank 0 closes with the last column flit of the scheduler, and a
+    // dropped half with the next header of its link. The group times a frame
+    // from the first of these closes, or from the output header of the frame
+    // before if that comes later, and the silent bank is closed COL_DEADLINE
+    // after it. The header follows within four clk_quarter slots.
     for (int frame = 0; frame < SILENT_FRAMES; frame++) begin
       if (!col_frame_end.exists(frame) || !header_time.exists(frame)) begin
         fail($sformatf("silent column neighbour: frame %0d not seen on the column link and the output", frame));
         continue;
       end
       timed_from = col_frame_end[frame];
+      for (int link = 0; link < 3; link++)
+        if (hold_dropped.exists(frame * 8 + link) && header_credit.exists((frame + 1) * 8 + link)) begin
+          dropped_close = header_credit[(frame + 1) * 8 + link] + real'(DROPPED_CLOSE) * period_ns;
+          if (dropped_close < timed_from)
+            timed_from = dropped_close;
+        end
       if (frame > 0 && header_time.exists(frame - 1) && header_time[frame - 1] > timed_from)
         timed_from = header_time[frame - 1];
       delay = (header_time[frame] - timed_from) / period_ns;
@@ -1154,9 +1170,13 @@ module teak_ct_tb;
         longest_wait = neighbour_wait_max[link];
     $display("silent column neighbour: live neighbours waited at most %0d cycles for credit",
              longest_wait);
+    if (longest_wait >= LINK_TIMEOUT)
+      fail($sformatf("silent column neighbour: a live neighbour waited %0d cycles for credit, under %0d expected",
+                     longest_wait, LINK_TIMEOUT));
+    $display("hold drops %0d", hold_drops);
 
-    expect_register(8'h0C, SILENT_FRAMES, "LATE_COUNT, one half of each frame");
-    expect_register(8'h0B, 0, "nothing dropped");
+    expect_register(8'h0C, SILENT_FRAMES + hold_drops, "LATE_COUNT, the silent half and the dropped halves");
+    expect_register(8'h0B, FRAME_WORDS * hold_drops, "DROP_COUNT of the frames dropped by the hold limit");
     expect_register(8'h0A, SILENT_FRAMES, "FRAME_COUNT");
     expect_register(8'h03, 0, "LINK_DOWN with a silent column neighbour");
     expect_credits("silent column neighbour");
@@ -1819,6 +1839,11 @@ module teak_ct_tb;
       if (neighbour_wait_max[link] >= LINK_TIMEOUT)
         fail($sformatf("column_stall: neighbour on link %0d waited %0d cycles for credit, under %0d expected",
                        link, neighbour_wait_max[link], LINK_TIMEOUT));
+    $display("hold drops %0d", hold_drops);
+
+    // frame 2 of A, frames 7 on of B, and every dropped half close late
+    expect_register(8'h0C, 1 + STALL_FRAMES - 7 + hold_drops, "column_stall: LATE_COUNT");
+    expect_register(8'h0B, FRAME_WORDS * hold_drops, "column_stall: DROP_COUNT");
     expect_register(8'h03, 0, "column_stall: LINK_DOWN");
   endtask
 

@@ -44,14 +44,28 @@ module teak_link_model
 
   longint credit_due [$];               // cycles at which dut credits become usable
   longint flit_cycle [$];               // flits still owed a credit by the dut
+  int     flit_frame [$];               // their frames
+  int     flit_prior [$];               // frames sent before theirs
+  int     flit_place [$];               // their places in the frame, header flits 0 and 1
   longint wait_start;
   bit     high_half;
   int     credits_counted;
   int     early_sent;
+  int     words_sent;
+  int     sending_frame;
+  int     prior_frame;
+  longint header_credited;              // cycle of the credit of the latest flit 1
 
   task automatic reset_transmitter();
     credit_due.delete();
     flit_cycle.delete();
+    flit_frame.delete();
+    flit_prior.delete();
+    flit_place.delete();
+    prior_frame = NO_FRAME;
+    words_sent = 0;
+    sending_frame = NO_FRAME;
+    header_credited = -1;
     neighbour_credit[LINK] = 0;
     credits_counted = 0;
     high_half = 0;
@@ -61,6 +75,35 @@ module teak_link_model
     first_credit_cycle[LINK] = -1;
     flits_to_dut[LINK] = 0;
     credits_from_dut[LINK] = 0;
+  endtask
+
+  // ===========================================================================
+  // Column writer hold limit
+  // ===========================================================================
+
+  // A column writer takes a header at the first clk_half edge after the
+  // credit of its last flit, and holds its input until it opens or drops the
+  // frame. Flits 2 to 4 are still credited, and flit 5 is credited 3 cycles
+  // after the writer lets go. The hold limit drops the frame HOLD_LIMIT + 2
+  // cycles after the header was taken, so flit 5 follows flit 1 by HOLD_SPAN
+  // or HOLD_SPAN + 1 cycles, by the clk_half phase, and a kept frame gives
+  // less. A header of E + 1 behaves the same when E closes before the limit.
+  task automatic note_span(int frame, int prior, longint span);
+    if (!COLUMN || span < HOLD_SPAN)
+      return;
+    if (span <= HOLD_SPAN + 1) begin
+      hold_dropped[frame * 8 + INDEX] = 1;
+      hold_drops++;
+      $display("%s: frame %0d dropped by the hold limit, header held for %0d cycles", NAME, frame, span);
+    end else if (prior == NO_FRAME || (prior == frame - 1 && !hold_dropped.exists(prior * 8 + INDEX))) begin
+      fail($sformatf("%s: header of frame %0d held for %0d cycles, past the hold limit",
+                     NAME, frame, span));
+    end else begin
+      // After a missing frame the header can be E + 1 until E closes late,
+      // and whether the writer then opens or drops its frame is not seen here.
+      fail($sformatf("%s: header of frame %0d after frame %0d held for %0d cycles, which the bench cannot predict",
+                     NAME, frame, prior, span));
+    end
   endtask
 
   // The dut may still drive its outputs until edge A + 2 of its reset, while
@@ -87,7 +130,21 @@ module teak_link_model
           fail($sformatf("%s: credit pulse with no flit outstanding", NAME));
         end else begin
           longint sent;
+          int     frame;
+          int     prior;
+          int     place;
           sent = flit_cycle.pop_front();
+          frame = flit_frame.pop_front();
+          prior = flit_prior.pop_front();
+          place = flit_place.pop_front();
+          if (place == 1) begin
+            header_credited = cycle;
+            if (COLUMN)
+              header_credit[frame * 8 + INDEX] = $realtime;
+          end
+          // flit 5 late at the dut shows its own arrival, not the writer
+          if (place == 5 && sent < header_credited + HOLD_LIMIT)
+            note_span(frame, prior, cycle - header_credited);
           if (measure_latency) begin
             latency_count++;
             if (cycle - sent > latency_max)
@@ -116,13 +173,22 @@ module teak_link_model
           early_sent++;
         end
         if (neighbour_credit[LINK] > 0 || early) begin
+          if (words_sent % (FRAME_WORDS + 1) == 0 && !high_half) begin
+            prior_frame = sending_frame;
+            sending_frame = int'(feed_front(LINK).word[15:0]);
+          end
+          flit_frame.push_back(sending_frame);
+          flit_prior.push_back(prior_frame);
+          flit_place.push_back(2 * (words_sent % (FRAME_WORDS + 1)) + int'(high_half));
           rx_valid = 1;
           rx_data  = high_half ? feed_front(LINK).word[31:16] : feed_front(LINK).word[15:0];
           neighbour_credit[LINK]--;
           flits_to_dut[LINK]++;
           flit_cycle.push_back(cycle);
-          if (high_half)
+          if (high_half) begin
             feed_pop(LINK);
+            words_sent++;
+          end
           high_half = !high_half;
           wait_start = -1;
         end else begin

@@ -1,5 +1,5 @@
 // =============================================================================
-// teak_tb_pkg.sv    Shared state and expected data of the testbench
+// teak_tb_pkg.sv    Common state and expected data of the testbench
 // =============================================================================
 
 package teak_tb_pkg;
@@ -16,6 +16,8 @@ package teak_tb_pkg;
   localparam int LINK_TIMEOUT = 1028;   // reset values of the registers
   localparam int COL_DEADLINE = 1400;
   localparam int NO_FRAME     = -1;
+  localparam int HOLD_LIMIT   = LINK_TIMEOUT - 32;
+  localparam int HOLD_SPAN    = HOLD_LIMIT + 5;   // credits of flits 1 and 5 of a dropped frame
 
   // ===========================================================================
   // Run state
@@ -124,6 +126,9 @@ package teak_tb_pkg;
   int          dead_col_frame;
   int          lenient_first = -1;      // frames whose lateness is not known exactly
   int          lenient_last  = -1;
+  bit          hold_dropped [int];      // column frames dropped by the hold limit
+  int          hold_drops;
+  real         header_credit [int];     // time of the credit of the last header flit
   int          silent_first [6];        // frames a neighbour never sends
   int          silent_last [6];
   int          disable_first [6];       // frames a disabled transmitter may drop,
@@ -173,6 +178,9 @@ package teak_tb_pkg;
     row_kept.delete();
     remote_kept.delete();
     column_kept.delete();
+    hold_dropped.delete();
+    hold_drops = 0;
+    header_credit.delete();
     for (int column = 0; column < 4; column++)
       dead_row_source[column] = 0;
     dead_col_link   = -1;
@@ -260,6 +268,8 @@ package teak_tb_pkg;
 
   function automatic int kept_column(int frame, int link);
     if (link == dead_col_link && frame >= dead_col_frame)
+      return 0;
+    if (hold_dropped.exists(frame * 8 + link))
       return 0;
     if (column_kept.exists(frame * 8 + link))
       return column_kept[frame * 8 + link];
