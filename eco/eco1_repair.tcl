@@ -333,39 +333,53 @@ proc size_apply {plan} {
 # its net instead. Fill does not count, because it is placed again after
 # routing. The new cells do not count either, because they are legalized
 # around the released ones.
-proc row_spans {} {
+proc row_spans {{as_released 0}} {
     set spans [dict create]
     foreach inst [$::block getInsts] {
-        if {![dict exists $::released [$inst getName]]} continue
+        set name [$inst getName]
+        if {![dict exists $::released $name]} continue
         if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
         set box [$inst getBBox]
+        set x1 [$box xMax]
+        if {$as_released && [dict exists $::drivers $name]} {
+            set x1 [expr {[$box xMin] + [width [dict get $::released $name]]}]
+        }
         for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
-            dict lappend spans $y [list [$box xMin] [$box xMax] [$inst getName]]
+            dict lappend spans $y [list [$box xMin] $x1 $name]
         }
     }
     return $spans
 }
 
-proc fits {inst master spans} {
+# The width free at a driver's origin, up to the next released cell or
+# the end of its row
+proc room {inst spans} {
     lassign [$inst getLocation] x y
-    set x1 [expr {$x + [$master getWidth]}]
-    set inside 0
+    set end -1
     foreach row [$::block getRows] {
         set box [$row getBBox]
-        if {[$box yMin] == $y && [$box xMin] <= $x && $x1 <= [$box xMax]} { set inside 1; break }
+        if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} { set end [$box xMax]; break }
     }
-    if {!$inside} { return 0 }
-    if {![dict exists $spans $y]} { return 1 }
-    foreach span [dict get $spans $y] {
-        lassign $span sx0 sx1 name
-        if {$name eq [$inst getName]} continue
-        if {$sx0 < $x1 && $x < $sx1} { return 0 }
+    if {$end < 0} { return 0 }
+    if {[dict exists $spans $y]} {
+        foreach span [dict get $spans $y] {
+            lassign $span sx0 sx1 name
+            if {$name eq [$inst getName] || $sx1 <= $x} continue
+            set end [expr {min($end, $sx0)}]
+        }
     }
-    return 1
+    return [expr {$end - $x}]
 }
 
+proc width {cell_name} {
+    [[ord::get_db] findMaster $cell_name] getWidth
+}
+
+# Each driver is judged against the other drivers at their released
+# widths, and two enlarged neighbours that then overlap both go back to
+# their released masters.
 proc fit_drivers {} {
-    set spans [row_spans]
+    set spans [row_spans 1]
     set kept 0
     set smaller {}
     foreach name [dict keys $::drivers] {
@@ -373,24 +387,33 @@ proc fit_drivers {} {
         set released_master [dict get $::released $name]
         set now [[$inst getMaster] getName]
         if {$now eq $released_master} continue
-        if {[fits $inst [$inst getMaster] $spans]} {
+        set free [room $inst $spans]
+        if {[width $now] <= $free} {
             incr kept
             continue
         }
         set choice $released_master
-        if {[regexp {^(.*)_(\d+)$} $released_master -> family strength] && [regexp {_(\d+)$} $now -> reached]} {
+        if {[regexp {^(.*)_(\d+)$} $released_master -> family strength]} {
             foreach cell [family_cells $released_master] {
                 lassign $cell size cell_name
-                if {$size <= $strength || $size >= $reached} continue
-                if {[fits $inst [[ord::get_db] findMaster $cell_name] $spans]} { set choice $cell_name }
+                if {$size > $strength && [width $cell_name] <= $free} { set choice $cell_name }
             }
         }
         replace_cell [sta::find_instance $name] [get_lib_cells */$choice]
-        lappend smaller "$name $now->$choice"
+        lappend smaller [list $name $choice $now $free]
+    }
+    set spans [row_spans]
+    foreach name [dict keys $::drivers] {
+        set inst [$::block findInst $name]
+        set released_master [dict get $::released $name]
+        set now [[$inst getMaster] getName]
+        if {$now eq $released_master || [width $now] <= [room $inst $spans]} continue
+        replace_cell [sta::find_instance $name] [get_lib_cells */$released_master]
+        lappend smaller [list $name $released_master $now [width $released_master]]
     }
     puts "ECO1 $::corner released drivers resized in place: $kept fit, [llength $smaller] took a smaller\
         master [lrange $smaller 0 9]"
-    return [llength $smaller]
+    return $smaller
 }
 
 set row_height [[lindex [$block getRows] 0] getBBox]
@@ -411,19 +434,39 @@ if {$corner eq "slow"} {
         -skip_gate_cloning -repair_tns 100
     foreach inst $released_insts { $inst setDoNotTouch 0 }
     foreach inst $held_insts { $inst setDoNotTouch 1 }
-    if {[fit_drivers]} {
-        foreach name [dict keys $drivers] { [$block findInst $name] setDoNotTouch 1 }
+    # A do-not-touch driver would refuse a buffer at its own inputs
+    # (RSZ-3006), so every master of the families that the repair chose for
+    # such a driver that is wider than the room at its origin is kept off
+    # the library instead while the repair runs again.
+    set barred {}
+    for {set pass 0} {$pass < 5 && [llength [set smaller [fit_drivers]]]} {incr pass} {
+        set rooms [dict create]
+        foreach item $smaller {
+            lassign $item name choice now free
+            foreach master [list $choice $now] {
+                if {![dict exists $rooms $master] || $free < [dict get $rooms $master]} { dict set rooms $master $free }
+            }
+        }
+        dict for {master free} $rooms {
+            foreach cell [family_cells $master] {
+                set cell_name [lindex $cell 1]
+                if {[width $cell_name] > $free} { lappend barred {*}[get_lib_cells */$cell_name] }
+            }
+        }
+        set barred [lsort -unique $barred]
+        if {[llength $barred]} { set_dont_use $barred }
         repair_design -max_wire_length 300 -slew_margin [expr {$routed ? 20 : 30}] -cap_margin [expr {$routed ? 10 : 20}]
         foreach inst $released_insts { $inst setDoNotTouch 1 }
         repair_timing -setup -setup_margin [expr {$routed ? 0.1 : 0.0}] -skip_buffer_removal -skip_pin_swap \
             -skip_gate_cloning -repair_tns 100
         foreach inst $released_insts { $inst setDoNotTouch 0 }
-        foreach name [dict keys $drivers] { [$block findInst $name] setDoNotTouch 0 }
         report_state refit
     }
+    if {[llength $barred]} { unset_dont_use $barred }
+    if {[llength [fit_drivers]]} { utl::error FLW 944 "Released drivers still do not fit at their origins after five passes" }
 } else {
     repair_timing -hold -hold_margin 0.03 -skip_buffer_removal -verbose
-    if {[fit_drivers]} { report_state refit }
+    if {[llength [fit_drivers]]} { report_state refit }
 }
 report_state after
 
