@@ -846,7 +846,8 @@ each, with the RTL changed in a copy.
        zero-filled and flagged. In the "silent_neighbour" run of release
        1.5 the limit dropped six live frames (frames 4, 6 and 8 on links 0
        and 2), in that of release 1.6 four (frames 60 and 61), and in
-       "column_stall" one (frame 9 on link 2).
+       "column_stall" and "column_stall_rotated" one each (frame 9 on link 2
+       and on link 1).
      - medium
      - Accepted: a lost frame costs less than a healthy link marked down
        until reset. The dropped words are counted in DROP_COUNT and the

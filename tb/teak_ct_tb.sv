@@ -1797,13 +1797,17 @@ module teak_ct_tb;
 
   localparam int STALL_FRAMES = 14;
 
-  // Column neighbour A skips frame 2 and B sends nothing from frame 7 on.
-  // Row neighbours send 0 to 100 cycles behind the ingress and column
-  // neighbours 1,100 to 1,300 cycles after its header, drawn for every frame
-  // and neighbour from the run's seed.
-  task automatic test_column_stall();
-    int link_a = 0;
-    int link_b = 1;
+  // Column neighbour A skips frame 2, B sends nothing from frame 7 on and C
+  // sends every frame. Row neighbours send 0 to 100 cycles behind the ingress
+  // and column neighbours 1,100 to 1,300 cycles after its header, drawn for
+  // every frame and neighbour from the run's seed. The roles and the column
+  // draws move on by "turn" links, so turn 0 makes C link 2 and turn 2 makes
+  // it link 1.
+  task automatic column_stall(string what, int turn);
+    int link_a = turn % 3;
+    int link_b = (turn + 1) % 3;
+    int link_c = (turn + 2) % 3;
+    int held = 0;
 
     // neighbour timing
     plain_timing();
@@ -1815,7 +1819,7 @@ module teak_ct_tb;
     for (int frame = 0; frame < STALL_FRAMES; frame++)
       for (int link = 0; link < 3; link++) begin
         row_lag[frame * 8 + link] = int'(random_below(101));
-        col_lag[frame * 8 + link] = 1100 + int'(random_below(201));
+        col_lag[frame * 8 + (link + turn) % 3] = 1100 + int'(random_below(201));
       end
 
     // silent column neighbours
@@ -1828,23 +1832,39 @@ module teak_ct_tb;
     dead_col_frame = 7;
 
     send_frames(0, STALL_FRAMES);
-    drain(STALL_FRAMES, "column_stall");
-    expect_tx_frames(STALL_FRAMES, "column_stall");
+    drain(STALL_FRAMES, what);
+    expect_tx_frames(STALL_FRAMES, what);
 
     // credit waits of the live neighbours
-    $display("column_stall: seed %0d, longest credit waits %0d %0d %0d, %0d %0d %0d", seed,
+    $display("%s: seed %0d, longest credit waits %0d %0d %0d, %0d %0d %0d", what, seed,
              neighbour_wait_max[0], neighbour_wait_max[1], neighbour_wait_max[2],
              neighbour_wait_max[3], neighbour_wait_max[4], neighbour_wait_max[5]);
     for (int link = 0; link < 6; link++)
       if (neighbour_wait_max[link] >= LINK_TIMEOUT)
-        fail($sformatf("column_stall: neighbour on link %0d waited %0d cycles for credit, under %0d expected",
-                       link, neighbour_wait_max[link], LINK_TIMEOUT));
+        fail($sformatf("%s: neighbour on link %0d waited %0d cycles for credit, under %0d expected",
+                       what, link, neighbour_wait_max[link], LINK_TIMEOUT));
     $display("hold drops %0d", hold_drops);
 
+    // A run in which C loses no frame to the hold limit leaves the limit of
+    // its column writer untested, so it fails.
+    for (int frame = 0; frame < STALL_FRAMES; frame++)
+      if (hold_dropped.exists(frame * 8 + link_c))
+        held++;
+    if (held == 0)
+      fail($sformatf("%s: no frame of col link %0d dropped by the hold limit", what, link_c));
+
     // frame 2 of A, frames 7 on of B, and every dropped half close late
-    expect_register(8'h0C, 1 + STALL_FRAMES - 7 + hold_drops, "column_stall: LATE_COUNT");
-    expect_register(8'h0B, FRAME_WORDS * hold_drops, "column_stall: DROP_COUNT");
-    expect_register(8'h03, 0, "column_stall: LINK_DOWN");
+    expect_register(8'h0C, 1 + STALL_FRAMES - 7 + hold_drops, $sformatf("%s: LATE_COUNT", what));
+    expect_register(8'h0B, FRAME_WORDS * hold_drops, $sformatf("%s: DROP_COUNT", what));
+    expect_register(8'h03, 0, $sformatf("%s: LINK_DOWN", what));
+  endtask
+
+  task automatic test_column_stall();
+    column_stall("column_stall", 0);
+  endtask
+
+  task automatic test_column_stall_rotated();
+    column_stall("column_stall_rotated", 2);
   endtask
 
   // ===========================================================================
@@ -1880,7 +1900,7 @@ module teak_ct_tb;
   function automatic real fault_watchdog_ns(string name);
     case (name)
       "response_latency":                                     return 700_000.0;
-      "column_stall":                                         return 500_000.0;
+      "column_stall", "column_stall_rotated":                 return 500_000.0;
       "frame_next_after_read", "frame_next_header_race",
       "status_settled":                                       return 300_000.0;
       default:                                                return test_watchdog_ns(name);
@@ -1911,6 +1931,7 @@ module teak_ct_tb;
       "frame_next_header_race": test_frame_next_header_race();
       "status_settled":   test_status_settled();
       "column_stall":     test_column_stall();
+      "column_stall_rotated": test_column_stall_rotated();
       "config_regs":      test_config_regs();
       "reset_traffic":    test_reset_traffic();
       "resync":           test_resync();
