@@ -353,6 +353,47 @@ proc row_spans {{as_released 0}} {
 
 # The width free at a driver's origin, up to the next released cell or
 # the end of its row
+# The li1 and met1 shapes of the held clock wires, widened by 0.2 um, by
+# row. A larger master's pins could short a clock wire that crossed the
+# released master clear of its pins, so a driver under such a wire keeps
+# its released master.
+proc clock_bands {} {
+    if {[info exists ::clock_bands]} { return $::clock_bands }
+    set clear [expr {round(0.2 * [$::block getDbUnitsPerMicron])}]
+    set row_y0 [[[lindex [$::block getRows] 0] getBBox] yMin]
+    set bands [dict create]
+    set path_itr  [odb::new_dbWirePathItr]
+    set wire_path [odb::new_dbWirePath]
+    set path_item [odb::new_dbWirePathShape]
+    foreach net $::clock_nets {
+        if {[set wire [$net getWire]] eq "NULL"} continue
+        odb::dbWirePathItr_begin $path_itr $wire
+        while {[odb::dbWirePathItr_getNextPath $path_itr $wire_path]} {
+            while {[odb::dbWirePathItr_getNextShape $path_itr $path_item]} {
+                set shape [odb::dbWirePathShape_shape_get $path_item]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$shape getTechLayer] getName]
+                }
+                if {$layer ni {li1 met1}} continue
+                set y0 [expr {[$shape yMin] - $clear}]
+                set y1 [expr {[$shape yMax] + $clear}]
+                set first [expr {($y0 - $row_y0) / $::row_height}]
+                set last  [expr {($y1 - 1 - $row_y0) / $::row_height}]
+                for {set row $first} {$row <= $last} {incr row} {
+                    dict lappend bands [expr {$row_y0 + $row * $::row_height}] \
+                        [list [expr {[$shape xMin] - $clear}] [expr {[$shape xMax] + $clear}]]
+                }
+            }
+        }
+    }
+    set ::clock_bands $bands
+    return $bands
+}
+
 proc room {inst spans} {
     lassign [$inst getLocation] x y
     set end -1
@@ -366,6 +407,14 @@ proc room {inst spans} {
             lassign $span sx0 sx1 name
             if {$name eq [$inst getName] || $sx1 <= $x} continue
             set end [expr {min($end, $sx0)}]
+        }
+    }
+    set bands [clock_bands]
+    if {[dict exists $bands $y]} {
+        foreach band [dict get $bands $y] {
+            lassign $band bx0 bx1
+            if {$bx1 <= $x} continue
+            set end [expr {min($end, max($bx0, $x))}]
         }
     }
     return [expr {$end - $x}]
