@@ -659,3 +659,61 @@ first pass's extraction (ca406f8), and ``eco1-checks`` runs all seven
 own checks. The cause, the fix and the runs rx64-r15p, rx64-r15 and
 rx64-r16 that built and signed off both levels are in
 runs/rx64_r15_signoff.rst.
+
+9. Released cells held in place
+-------------------------------
+
+The frozen check of release 1.3 took its except list from the result, so
+every move of a released cell and every change of a clock driver was
+excused by construction; the recorded runs moved 32 to 37 released cells.
+From release 1.6 on the list is committed (``eco/eco1_frozen.toml``) and
+names only what the RTL change asks for: the released gates that the patch
+sweeps and the registers that it adds. ``make eco1-frozen`` writes the list
+again from the plan and fails on any difference, and sign-off's frozen check
+then fails on any other move or clock change.
+
+Three flow changes keep the released cells where they are.
+
+* ``flow/eco.tcl`` (``ECO_HOLD_BASE``, set by ``eco/eco1.mk``) locks every
+  cell of the routed base through legalization, resized or not, refuses an
+  untapped base cell (FLW 942) and stops if any base cell has moved
+  (FLW 943).
+* ``eco/eco1_repair.tcl`` keeps a released driver that the repair enlarged
+  at its origin only where the larger master fits: up to the next released
+  cell, the end of its row, and the first held li1 or met1 clock wire. Any
+  other driver takes the largest master of its family that fits, or its
+  released master, and the repair runs again with the masters that do not
+  fit kept off the library, so that it buffers the net instead. A driver
+  held do-not-touch instead refused buffers at its inputs (RSZ-3006).
+* ``eco/eco1_frozen.py`` writes the list from ``plan.json`` and
+  ``eco1_swept.txt`` alone.
+
+A trial on rx64-r17, a rebuild of release 1.4's database at 437f19c with
+these scripts copied in, gave the figures below. Its RTL is release 1.4's,
+so its sign-off also failed crossings on the ``rst_n`` path to the bf_clk
+gate whose waiver release 1.5 removes.
+
+===============================================  =====================================
+Step (rx64-r17 trial)                            Result
+===============================================  =====================================
+first pass, drivers enlarged by the repair       47; 28 took a smaller master, converged
+                                                 in three passes, 26 kept in place
+legalization, both passes                        443,689 base cells listed, none moved
+``eco1-frozen`` against the placeholder list     fails, as it must (9 new registers,
+                                                 0 swept gates)
+sign-off frozen check with the written list      pass, 7 of 7 (9 changes allowed)
+sign-off routing                                 fail, 3 met1 shorts between the enlarged
+                                                 ``u_credit_deadline/_1668_`` and
+                                                 ``clk_free_line7``
+sign-off electrical                              fail, ``eco1_net_423`` 0.834 ns (0.493 ns
+                                                 in the second pass's view, a rise of
+                                                 1.69) and ``u_config/_0366_`` 0.767 ns
+===============================================  =====================================
+
+The shorts came from a larger master under a held clock wire, so the fit
+now stops at clock wires (a37f37e); the first pass of the trial then keeps
+18 drivers enlarged in place. The two slew misses were not traced before
+release 1.6 was built: ``eco1_net_423`` rose more on its new route than any
+margin of the second pass allows, and ``u_config/_0366_`` was over the
+second pass's mark in its view, which the hold pass at ff may have loaded
+after the slow pass had judged it.
