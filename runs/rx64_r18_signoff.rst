@@ -1,0 +1,107 @@
+===============================================================
+Releases 1.5 and 1.6: RTL repairs and one layout pass, rx64-r18
+===============================================================
+
+Release 1.5 is the RTL of release 1.4 with six faults repaired, on a new
+layout. Release 1.6 is release 1.3's change built on that layout as a
+functional ECO, which now keeps every released cell in place. This record
+gives each fault with its failing test, the repair and the figures, then
+the layout run. Bench figures come from the sign-off's bench check on the
+working tree unless a run is named.
+
+1. Faults and repairs
+=====================
+
+Each fault has a test in the testbench that fails on the RTL of release 1.4
+(built from commit 177c4f6's ``rtl/``) and passes on release 1.5.
+
+=======================  ====================================================  ========================================
+Test (run)               Release 1.4                                           Release 1.5
+=======================  ====================================================  ========================================
+response_latency         case (a): ID answered 6,210 cycles after the read,    42 and 803 cycles
+(config_regs run)        case (b): 6,971, bound 2,600
+frame_next_after_read    FRAME_NEXT reads 0x0121 where 0x0122 is written,      FRAME_NEXT taken, ERR_COUNT 0,
+(config_regs run)        ERR_COUNT 1, STATUS 0x3 at three of four phases       STATUS 0x2 at all four phases
+frame_next_header_race   header at w - 2: FRAME_NEXT 0x0700, ERR_COUNT 0,      w - 4 to w - 1 ignored (0x0000, 1,
+(resync run)             DROP_COUNT 256, the outcome of neither order          256); w to w + 2 written (0x0700, 0, 0)
+status_settled           STATUS bit 1 clear in 6 of 30 reads during traffic    set in 30 of 30
+(reset_skew run)
+column_stall             live neighbours wait 1,029 and 1,031 cycles           977 and 979 cycles, one frame dropped
+(silent_neighbour run)   (LINK_TIMEOUT 1,028)                                  by the hold limit (frame 9, link 2)
+=======================  ====================================================  ========================================
+
+The repairs are in commits 78710a0 (the first four and the bf_clk gate) and
+d9514c9 (the hold limit):
+
+* Read responses (``teak_packer.sv``). A waiting response takes the slot
+  after a frame's last word even when the next frame is ready, and a
+  second one follows back to back only while two or more are queued
+  (``response_more`` from ``teak_config.sv``). Before, a packer that always
+  had the next frame ready, in a backed-up array or on a chip whose row is
+  ahead of the others, held every response until the observation ended. The
+  bound is 1,039 cycles for one read (3 to enter the queue, one frame of
+  1,028, 8 to reach ``bf_data``) and 1,032 more for each response queued
+  ahead, 8,263 for the last of eight; the worst single read in a sweep of
+  the column delay from 0 to 1,200 cycles took 1,039. The config_reads
+  check now counts the responses that leave between headers 0 and 4 (nine,
+  one of them from the second batch) and still finds no idle slot.
+* FRAME_NEXT behind a read (``teak_packer.sv``). The packer's busy, which
+  makes a frame open, covers frame slots only; ``output_busy`` keeps the
+  response slots for idle.
+* FRAME_NEXT in the cycle of a header (``teak_bank_writer.sv``). A header
+  offered at a writer's input counts as busy, so the write is refused instead
+  of loading behind the header's frame check. A frame that the frame check
+  has dropped no longer holds the write off, as the Specification,
+  section 4.4, states, so the test sweeps from w - 4; at w - 6 and w - 5 the
+  header is checked before the write is taken, and both orders give the
+  same registers.
+* STATUS bit 1 (``teak_link_rx.sv``). ``credits_granted``, the credit count
+  at its end value, holds from the last initial credit to reset;
+  ``credits_settled``, which falls while a credit is owed, stays for idle.
+* The bf_clk gate (``teak_clocks.sv``). The enable is registered on
+  clk_root alone and rises only after three cycles without a pulse, so
+  pulses are at least four cycles apart from any start state, and ``rst_n``
+  reaches the gate only through the synchronizer. The crossing waiver of
+  ``rst_n`` to ``u_gate_bf`` is removed from both sign-off configurations.
+  A two-state simulation cannot show the runt pulse; the cases and the
+  reasoning are in review row G1.
+* Column writer hold limit (``teak_credit_deadline.sv``,
+  ``teak_bank_writer.sv``). A linked column writer whose input has been
+  held for LINK_TIMEOUT - 32 cycles with the header of frame E waiting drops
+  that frame, so its neighbour gets credit before its own timeout. The
+  cost is the dropped live frame, zero-filled and flagged: six in release
+  1.5's silent_neighbour run, four in release 1.6's, one in column_stall.
+  Three other cures were judged first (review rows E9 and H1 to H7): the
+  link-down rule of row E9 does not shorten the wait for credit, and
+  closing the late frame early when a writer holds frame G + 2 left waits
+  of 1,029 to 1,037 cycles.
+
+The ID is 0x5443_0105 for release 1.5 and 0x5443_0106 for release 1.6.
+On the tree at 0fe9dae the mutant check left survivor 1 of the default draw,
+column writer 2's hold limit held off, which no run reached, because column
+link 1 was the silent source in both runs that drop frames. The test
+column_stall_rotated turns the column roles so that link 1 is live and held
+(frame 9 dropped after 1,002 cycles of hold); with the mutant built in, it
+fails with a hold of 1,092 cycles and a neighbour wait of 1,031, and the old
+runs pass. The function checks on the tree that adds it: bench 12 of 12
+runs (13.3 s of simulation), coverage 647 of 647 lines and 295 of 295
+branches, mutants 28 of 30 and 19 of 20, with survivors 7 (the idle
+countdown, as mutant 6 of the earlier draw), 15 (column bank 1's write
+select, as mutant 0) and 102 of the control draw (a FRAME_NEXT load held
+through reset, as mutant 101). Release 1.3's patched bench passes 12 of 12
+(17.0 s).
+
+2. Layout pass
+==============
+
+Run rx64-r18 is ``make signoff RUN=rx64-r18 FLOW_THREADS=8`` in a clean
+clone of commit 7014051 on CPUs 0 to 7. Its first start at 519db1e stopped
+at the floorplan, because the larger netlist of release 1.5 (374,828 um2 of
+cells) asked for a 722nd row and a die of 5,864,787 um2 against the
+specification's 5,861,000; the floorplan now caps the core at the die limit
+and keeps the frozen outline, on which release 1.5 starts at 46.1%
+(7014051). While its flow ran, the clone was brought forward to the later
+commits, which change only the testbench, the documents and the release
+1.6 ECO scripts (a37f37e), none of them read by the flow before its ECO
+stage. Detailed routing took 4,059 s to reach no violation, and the antenna
+repair's 206 diodes were then routed again.
