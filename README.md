@@ -81,7 +81,7 @@ and in `runs/signoff.csv`.
 | bench runs passing | 12 of 12 | 12 of 12 (13.3 s of simulation), `make function` at 0cc64a5 | 12 of 12 (17.0 s), patched bench at 0cc64a5 |
 | line and branch coverage | 90% | 100% (647 of 647 lines, 295 of 295 branches), `make function` at 0cc64a5 | passes, `make eco1-function` at 952d055 |
 | mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 7, 15 and 102, see below), `make function` at 0cc64a5 | 27 of 30 and 19 of 20 at 952d055, before column_stall_rotated (survivors 1, 7, 15 and 102) |
-| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | not run on release 1.5 | not run |
+| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 11, 24 and 102, see below), `signoff run ... --seed 2` at eefa261 | not run on the patched copy |
 | protocol models | pass | not run again (no change to the modelled protocols) | not run again |
 | setup slack, routed, extracted, both modes | at least 0 | rx64-r18 running | rx64-r18 running |
 | hold slack, routed, every mode and corner | at least 0 | rx64-r18 running | rx64-r18 running |
@@ -174,10 +174,14 @@ These stay open, and the review table keeps them with their cases.
 * Mutant 102 of the control draw (a FRAME_NEXT load held through reset)
   survives. It reloads frame 0 into registers that reset has just cleared,
   and ends at the first edge out of reset.
-* The draw `--seed 2` was last run on the RTL of release 1.2 (mutants 11,
-  24 and 102 of that draw survived there, for the reasons of the idle
-  countdown and of an unconnected in_ready); it has not been run on release
-  1.5.
+* Mutants 11 and 24 of the draw `--seed 2` survive for the reason of
+  mutant 7. Mutant 11 lets idle ignore the receivers' busy bits, so the
+  block can stop while a receiver waits for the second flit of a word, and
+  that flit wakes it in the same cycle. Mutant 24 keeps row receiver 1
+  busy, so the block never goes idle.
+* Mutant 102 of the draw `--seed 2` (column transmitter 1's in_ready held
+  high on a full queue) survives. That in_ready is not connected, and the
+  scheduler never offers a word to a full column queue.
 
 * Two repeater chains keep a free stretch over the 300 um of plan section
   12.10, the longest run 429 um from u_row_bank0/wire5472/X, where the path
