@@ -400,6 +400,33 @@ taps and fill, and cells are cells without taps and fill.
      - 0
      - 668,685 / 676,882
      - 25,079 / 25,612 without buffers and ties (sign-off size)
+   * - rx64-r17
+     - clean clone of 437f19c (make finish eco), a rebuild of release
+       1.4's database, with the held-in-place ECO scripts copied in for
+       a trial of release 1.3's change on it
+     - ECO of both passes: no base cell moved, frozen check 7 of 7 with
+       the written list; sign-off failed routing (3 met1 shorts under a
+       clock wire), electrical (2 ECO nets) and crossings (the rst_n
+       waiver removed for release 1.5)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 3
+     - not read
+     - not read
+   * - rx64-r18
+     - clean clone of 7014051 (make signoff), release 1.5; brought
+       forward to a37f37e during its flow
+     - detailed routing: no violation after 4,059 s, then four met2 shorts
+       after the antenna diodes from iteration 38 to at least 46 of 64
+     - not read
+     - not read
+     - not read
+     - 0
+     - 4
+     - not read
+     - not read
 
 2. Records
 ==========
@@ -447,6 +474,9 @@ The runs that decided something are described in their own records:
 - rx64_r15_signoff.rst: release 1.3 on the release 1.4 database, the slew
   miss of rx64-r14e traced and fixed, runs rx64-r15p, rx64-r15 and
   rx64-r16 with both levels' sign-off and own checks.
+- rx64_r18_signoff.rst: the repairs of release 1.5 with their failing tests,
+  and its layout pass rx64-r18. eco1_stage.rst, section 9, holds the
+  held-in-place ECO of release 1.6 and its rx64-r17 trial.
 
 signoff.csv holds the main figures of the sign-off of rx64-r14e (rows
 teak_ct, release 1.4; rx64-r121's before 11d0d07), as written by ``signoff

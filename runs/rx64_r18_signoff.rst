@@ -104,4 +104,20 @@ and keeps the frozen outline, on which release 1.5 starts at 46.1%
 commits, which change only the testbench, the documents and the release
 1.6 ECO scripts (a37f37e), none of them read by the flow before its ECO
 stage. Detailed routing took 4,059 s to reach no violation, and the antenna
-repair's 206 diodes were then routed again.
+repair's 206 diodes were then routed again. That second routing held four
+met2 shorts from its 38th iteration on, still there at its 46th::
+
+    violation type: Short  net:u_row_bank1/net2821 net:u_scheduler/net3166       (760.54, 1422.15)
+    violation type: Short  net:u_row_rx0/_0403_ net:u_row_rx0/repeater_net6891   (763.30, 1419.43)
+    violation type: Short  net:u_row_writer0/net5005 net:u_row_bank1/net5139     (766.52, 1424.02)
+    violation type: Short  net:u_row_writer0/net5005 net:u_row_writer1/net5649   (763.76, 1425.55)
+
+All four lie at the south-west corner of ``u_row_bank1`` (origin 763.6,
+1,425.46 um), where the gap between banks 0 and 1 opens into the centre
+band. The rows under the corner hold mux4 cells and flops of
+``u_row_rx0``, 22 long-wire buffers of ``u_row_bank1``, ``u_row_writer0``,
+``u_row_writer1`` and ``u_scheduler``, and taps, 84 instances in 50 x 27
+um. The cause was not traced further, and no change was made for it. The
+run had given no sign-off result when this record was written; the base
+sign-off, the own checks and release 1.6 on its database were to follow
+its ECO stage.

@@ -20,18 +20,21 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 ## Status
 
 The design is **not signed off**. Releases 1.5 and 1.6 carry the repairs
-below, and their layout pass, run rx64-r18, has not yet given a sign-off
-result. Every earlier release misses clock insertion at ss in the project's
+below, and their layout pass, run rx64-r18, has given no sign-off result:
+its detailed routing cleared every violation, then held four met2 shorts
+after the antenna repair's diodes were routed again, at the south-west
+corner of `u_row_bank1` (760 to 767 um, 1,419 to 1,426 um), from iteration
+38 to at least iteration 46 of 64. Every earlier release misses clock insertion at ss in the project's
 own clock check, and the release 1.3 levels also fail its clock-effect
 check. Each open item stays in `signoff/pending` with its figures.
 
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
-| 1.5 | teak_ct | rx64-r18 (a37f37e) | no result yet | not run | layout pass running; clocks |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r18 (a37f37e) | no result yet | not run | layout pass running; clocks, eco1_clock_effect |
+| 1.5 | teak_ct | rx64-r18 (7014051, a37f37e) | no result: detailed routing not finished | not run | layout not finished (four met2 shorts); clocks |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r18 | not run | not run | layout of release 1.5 not finished; clocks, eco1_clock_effect |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
-0x5443_0105, on a new layout (runs/rx64_r18_signoff.rst): read responses no
+0x5443_0105, for a new layout (runs/rx64_r18_signoff.rst): read responses no
 longer wait for the end of an observation (at most 1,039 clk_root cycles for
 one read, 8,263 for the last of eight), a read no longer refuses the
 FRAME_NEXT write behind it, a FRAME_NEXT write in the cycle of a header is
@@ -44,7 +47,13 @@ chip). Release 1.6 is release 1.3's change (the silent column source and
 LINK_SILENT) as a functional ECO on release 1.5's layout, with ID
 0x5443_0106. Its ECO keeps every released cell in place, and its frozen
 check excuses only the released gates that the patch removes and the
-registers that it adds, listed in the committed `eco/eco1_frozen.toml`.
+registers that it adds, listed in the committed `eco/eco1_frozen.toml`,
+which holds no name yet: `make eco1-frozen` writes the list of release
+1.5's plan, which is reviewed and committed before its sign-off. A trial of
+this ECO on a rebuild of release 1.4 (rx64-r17) passed the frozen check
+with its nine new registers listed and moved none of 443,689 base cells;
+its sign-off failed routing and electrical (runs/eco1_stage.rst, section
+9).
 
 The earlier releases keep the six faults above and are superseded; their
 runs and commits are listed below. They are not signed off either: each
@@ -57,8 +66,8 @@ check.
 | 1.3 | teak_ct_eco1 on 1.2.1 | rx64-r13 | 7fb80b0 | insertion 5.570 ns; clock effect 1,663 sinks over 10 ps; frozen except list written from the result; keeps the faults |
 | 1.4 | teak_ct | rx64-r14e | 4136bbf | insertion 4.698 ns; keeps the faults |
 | 1.3 on 1.4 | teak_ct_eco1 on 1.4 | rx64-r15, rx64-r16 | ca406f8, 872b1a1 | insertion 4.700 ns; clock effect 2,181 sinks; frozen except list written from the result; keeps the faults |
-| 1.5 | teak_ct | rx64-r18 | a37f37e (running) | see above |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r18 | a37f37e (running) | see above |
+| 1.5 | teak_ct | rx64-r18 | not yet built | see above |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r18 | not yet built | see above |
 
 The RTL of release 1.5 changes the frozen RTL of release 1.2 for the faults
 above; two earlier changes had been made for reports (bd85b62, bf_clk in
@@ -69,8 +78,8 @@ on the gated branch for idle power).
 
 The table below holds the specification's targets against the measured
 figures of releases 1.5 and 1.6, with the check behind each figure. The
-layout figures come from run rx64-r18, which had not ended when this table
-was written. The figures of the earlier releases are in their run records
+layout figures are to come from run rx64-r18, whose detailed routing had
+not finished when this table was written. The figures of the earlier releases are in their run records
 and in `runs/signoff.csv`.
 
 | target (specification) | limit | release 1.5, teak_ct | release 1.6, teak_ct_eco1 |
@@ -83,28 +92,28 @@ and in `runs/signoff.csv`.
 | mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 7, 15 and 102, see below), `make function` at 0cc64a5 | 27 of 30 and 19 of 20 at 952d055, before column_stall_rotated (survivors 1, 7, 15 and 102) |
 | mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 11, 24 and 102, see below), `signoff run ... --seed 2` at eefa261 | not run on the patched copy |
 | protocol models | pass | not run again (no change to the modelled protocols) | not run again |
-| setup slack, routed, extracted, both modes | at least 0 | rx64-r18 running | rx64-r18 running |
-| hold slack, routed, every mode and corner | at least 0 | rx64-r18 running | rx64-r18 running |
-| standard cells, final | 35,000 planned, corrected to 30,000 | rx64-r18 running | rx64-r18 running |
-| SRAM macro area | at least 2,270,000 um2 | rx64-r18 running | rx64-r18 running |
+| setup slack, routed, extracted, both modes | at least 0 | not yet measured | not yet measured |
+| hold slack, routed, every mode and corner | at least 0 | not yet measured | not yet measured |
+| standard cells, final | 35,000 planned, corrected to 30,000 | not yet measured | not yet measured |
+| SRAM macro area | at least 2,270,000 um2 | not yet measured | not yet measured |
 | die area | at most 5,861,000 um2 | 5,856,753 um2 (outline of the frozen netlist), `make check-floorplan` in CI at 952d055 | outline of release 1.5 (frozen check) |
-| utilization at the start | 46% | 46.08% (the netlist of release 1.5 on the frozen outline), `make check-floorplan` in CI at 952d055 | rx64-r18 running |
+| utilization at the start | 46% | 46.08% (the netlist of release 1.5 on the frozen outline), `make check-floorplan` in CI at 952d055 | not yet measured |
 | aspect ratio | 1:1 to 1.5:1 | 1.496, `make check-floorplan` in CI at 952d055 | outline of release 1.5 (frozen check) |
-| flops behind clock gates | at least 90% | rx64-r18 running | rx64-r18 running |
-| idle standard-cell power against full load | at most 15% | rx64-r18 running | rx64-r18 running |
-| crossings unconstrained | 0 | rx64-r18 running | rx64-r18 running |
-| scan chains | 8, every flop | rx64-r18 running | rx64-r18 running |
-| no control output unknown after reset | 0 | rx64-r18 running | rx64-r18 running |
-| clock insertion from the clk_root pin | at most 3.5 ns | rx64-r18 running | rx64-r18 running |
-| skew in each domain | at most 0.6 ns | rx64-r18 running | rx64-r18 running |
-| arrivals at crossing registers | within 0.6 ns | rx64-r18 running | rx64-r18 running |
-| clock-path slew | at most 0.5 ns | rx64-r18 running | rx64-r18 running |
-| global route overflow | 0 | rx64-r18 running | rx64-r18 running |
-| slew, load and fanout | Liberty and SDC limits | rx64-r18 running | rx64-r18 running |
-| static IR drop | at most 2% | rx64-r18 running | rx64-r18 running |
-| DRC, LVS | clean | rx64-r18 running | rx64-r18 running |
-| antennas | clean | rx64-r18 running | rx64-r18 running |
-| well taps | every cell | rx64-r18 running | rx64-r18 running |
+| flops behind clock gates | at least 90% | not yet measured | not yet measured |
+| idle standard-cell power against full load | at most 15% | not yet measured | not yet measured |
+| crossings unconstrained | 0 | not yet measured | not yet measured |
+| scan chains | 8, every flop | not yet measured | not yet measured |
+| no control output unknown after reset | 0 | not yet measured | not yet measured |
+| clock insertion from the clk_root pin | at most 3.5 ns | not yet measured | not yet measured |
+| skew in each domain | at most 0.6 ns | not yet measured | not yet measured |
+| arrivals at crossing registers | within 0.6 ns | not yet measured | not yet measured |
+| clock-path slew | at most 0.5 ns | not yet measured | not yet measured |
+| global route overflow | 0 | not yet measured | not yet measured |
+| slew, load and fanout | Liberty and SDC limits | not yet measured | not yet measured |
+| static IR drop | at most 2% | not yet measured | not yet measured |
+| DRC, LVS | clean | not yet measured | not yet measured |
+| antennas | clean | not yet measured | not yet measured |
+| well taps | every cell | not yet measured | not yet measured |
 
 ## Tests
 
