@@ -418,13 +418,14 @@ taps and fill, and cells are cells without taps and fill.
    * - rx64-r18
      - clean clone of 7014051 (make signoff), release 1.5; brought
        forward to a37f37e during its flow
-     - detailed routing: no violation after 4,059 s, then four met2 shorts
-       after the antenna diodes from iteration 38 to at least 46 of 64
+     - detailed routing: no violation after 4,059 s, then met2 shorts
+       after the antenna diodes, four from iteration 38 and one from
+       iteration 52 of 64
      - not read
      - not read
      - not read
      - 0
-     - 4
+     - 1 (iteration 52)
      - not read
      - not read
 

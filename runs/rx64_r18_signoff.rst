@@ -105,7 +105,9 @@ commits, which change only the testbench, the documents and the release
 1.6 ECO scripts (a37f37e), none of them read by the flow before its ECO
 stage. Detailed routing took 4,059 s to reach no violation, and the antenna
 repair's 206 diodes were then routed again. That second routing held four
-met2 shorts from its 38th iteration on, still there at its 46th::
+met2 shorts from its 38th iteration on, still there at its 46th, and one at
+its 52nd (the third below, at 766.52, 1,424.36), and its 53rd iteration had
+run for over 30 minutes when this record was written::
 
     violation type: Short  net:u_row_bank1/net2821 net:u_scheduler/net3166       (760.54, 1422.15)
     violation type: Short  net:u_row_rx0/_0403_ net:u_row_rx0/repeater_net6891   (763.30, 1419.43)

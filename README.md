@@ -21,16 +21,17 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 
 The design is **not signed off**. Releases 1.5 and 1.6 carry the repairs
 below, and their layout pass, run rx64-r18, has given no sign-off result:
-its detailed routing cleared every violation, then held four met2 shorts
-after the antenna repair's diodes were routed again, at the south-west
-corner of `u_row_bank1` (760 to 767 um, 1,419 to 1,426 um), from iteration
-38 to at least iteration 46 of 64. Every earlier release misses clock insertion at ss in the project's
+its detailed routing cleared every violation, then held met2 shorts after
+the antenna repair's diodes were routed again, at the south-west corner of
+`u_row_bank1` (760 to 767 um, 1,419 to 1,426 um): four from iteration 38,
+one from iteration 52, and its 53rd iteration of 64 had run for over 30
+minutes when this was written. Every earlier release misses clock insertion at ss in the project's
 own clock check, and the release 1.3 levels also fail its clock-effect
 check. Each open item stays in `signoff/pending` with its figures.
 
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
-| 1.5 | teak_ct | rx64-r18 (7014051, a37f37e) | no result: detailed routing not finished | not run | layout not finished (four met2 shorts); clocks |
+| 1.5 | teak_ct | rx64-r18 (7014051, a37f37e) | no result: detailed routing not finished | not run | layout not finished (met2 shorts under `u_row_bank1`); clocks |
 | 1.6 | teak_ct_eco1 on 1.5 | rx64-r18 | not run | not run | layout of release 1.5 not finished; clocks, eco1_clock_effect |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
