@@ -171,7 +171,7 @@ def check_keepouts(block, hard, microns):
         if any(rect[0] < x < rect[2] and rect[1] < y < rect[3] for rect in hard):
             inside += 1
     if inside:
-        fault(f"{inside} cells placed inside the side channels")
+        fault(f"{inside} cells placed inside the hard keep-outs (side channels and gap mouths)")
 
 
 def check_pins(block, rows, microns):

@@ -14,6 +14,8 @@ UTILIZATION    = 0.46       # cells and macros over the core
 ASPECT_MAX     = 1.5
 SIDE_CHANNEL   = 10.0       # end bank to core side edge, under a hard blockage
 MACRO_GAP      = 60.0       # least space between banks
+MOUTH_DEPTH    = 20.0       # centre-band keep-out below and above each bank gap
+MOUTH_MARGIN   = 10.0       # its overhang past the bank corners on each side
 DIE_AREA_MAX   = 5861000.0  # the specification's outline limit
 NORTH_CHANNEL  = 130.0      # row link logic and pins
 SOUTH_CHANNEL  = 100.0      # packer and bf_* pins
@@ -110,6 +112,19 @@ def main(synth_odb, out_dir):
             left = columns[index] + width
             soft.append((left, y, columns[index + 1], y + height))
 
+    # Every route into a bank gap turns the corners of its two banks at the
+    # gap's mouth in the centre band. Placed up to 93% there, with the
+    # repeaters of the gap's routes and the clock cells on top, the mouth
+    # between row banks 0 and 1 held the only met1 and met2 shorts that
+    # detailed routing could not clear (rx64-r18, release 1.5). The mouths
+    # are kept free of cells, so that the turns have every track.
+    mouths = []
+    for index in range(3):
+        left = columns[index] + width - MOUTH_MARGIN
+        right = columns[index + 1] + MOUTH_MARGIN
+        mouths.append((left, north_y - MOUTH_DEPTH, right, north_y))
+        mouths.append((left, south_top, right, south_top + MOUTH_DEPTH))
+
     # Pin regions along each edge, in die coordinates
     middle_x = die_x1 / 2
     middle_y = die_y1 / 2
@@ -149,6 +164,10 @@ def main(synth_odb, out_dir):
         tcl.write("}\n")
         tcl.write("set floorplan_hard_blockages {\n")
         for box in hard:
+            tcl.write("    {" + " ".join(f"{value:.3f}" for value in box) + "}\n")
+        tcl.write("}\n")
+        tcl.write("set floorplan_mouth_blockages {\n")
+        for box in mouths:
             tcl.write("    {" + " ".join(f"{value:.3f}" for value in box) + "}\n")
         tcl.write("}\n")
         tcl.write("set floorplan_soft_blockages {\n")

@@ -32,6 +32,14 @@ foreach box $floorplan_hard_blockages {
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
+# The centre band at each gap's mouth stays free of cells, so that the
+# routes into the gap can turn the bank corners (flow/floorplan.py).
+foreach box $floorplan_mouth_blockages {
+    lassign $box x0 y0 x1 y1
+    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
 # Soft keep-outs in the gaps between banks stop global placement from
 # filling them, which crowds the routes at their mouths.
 foreach box $floorplan_soft_blockages {
