@@ -5,6 +5,37 @@
 set block [ord::get_db_block]
 cut_rows
 
+# A row that crosses a hard keep-out, as the centre-band rows cross the
+# keep-outs at the bank gaps' mouths, is split around it, so that the taps
+# stand at the new row ends and none is left inside the keep-out.
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set keepout [$blockage getBBox]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= [$keepout yMax] || [$box yMax] <= [$keepout yMin]} continue
+        if {[$box xMax] <= [$keepout xMin] || [$box xMin] >= [$keepout xMax]} continue
+        if {[$box xMin] >= [$keepout xMin] && [$box xMax] <= [$keepout xMax]} continue
+        lassign [$row getOrigin] x0 y0
+        set pitch [$row getSpacing]
+        set count [$row getSiteCount]
+        set left  [expr {max(0, ([$keepout xMin] - $x0) / $pitch)}]
+        set skip  [expr {min($count, ([$keepout xMax] - $x0 + $pitch - 1) / $pitch)}]
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        set direction [$row getDirection]
+        odb::dbRow_destroy $row
+        if {$left > 0} {
+            odb::dbRow_create $block ${name}_w $site $x0 $y0 $orient $direction $left $pitch
+        }
+        if {$skip < $count} {
+            odb::dbRow_create $block ${name}_e $site [expr {$x0 + $skip * $pitch}] $y0 $orient $direction \
+                [expr {$count - $skip}] $pitch
+        }
+    }
+}
+
 # Row pieces that reach into a hard keep-out go, so that no tap is left
 # in a side channel where the legalizer counts it as off its row.
 foreach row [$block getRows] {
