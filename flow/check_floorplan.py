@@ -156,6 +156,13 @@ def check_macros(block, core, microns):
             if not any(rect[0] <= left[3] + 0.01 and rect[2] >= right[1] - 0.01 for rect in soft
                        if rect[1] < left[4] and rect[3] > left[2]):
                 fault(f"{group} gap between banks {left[0]} and {right[0]} has no soft blockage")
+            # The gap's mouth on the centre band's side is under a hard keep-out
+            # that reaches past both bank corners.
+            edge = left[2] if group == "row" else left[4]
+            if not any(rect[0] < left[3] - 0.01 and rect[2] > right[1] + 0.01
+                       and (abs(rect[3] - edge) < 0.01 if group == "row" else abs(rect[1] - edge) < 0.01)
+                       for rect in hard):
+                fault(f"{group} gap mouth between banks {left[0]} and {right[0]} has no hard keep-out")
     return rows, hard
 
 

@@ -24,6 +24,15 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# Keep-out at the centre-band mouth of the row gap between banks 1 and 2 removed
+set bank1 [[$block findInst u_row_bank1/u_sram] getBBox]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box yMax] == $north_y && [$box xMin] < [$bank1 xMax] && [$box xMax] > [$bank1 xMax]} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # One chain cut at a scan flop's data input
 foreach inst [$block getInsts] {
     set scan_data [$inst findITerm SCD]
