@@ -739,6 +739,14 @@ Each end bank is separated from the core's side edge by a 10 um channel
 under a hard placement blockage. The channel carries no pins and holds no
 cells, which leaves the ten control and address pins on each side face of
 the macro free for routing.
+The gaps between banks lie under soft placement blockages, so that global
+placement leaves them to the repeaters of the routes through them. Where
+each gap opens into the centre band, a hard placement blockage 20 um deep
+reaches 10 um past both bank corners, and the rows that cross it are split
+around it, so that every route into the gap turns the bank corners on free
+tracks. Without it, the centre band below the gap between row banks 0 and
+1 was placed at up to 93%, and detailed routing left its only shorts at
+that bank corner (run record "Releases 1.5 and 1.6", section 2).
 
 9.2 Regions
 ~~~~~~~~~~~

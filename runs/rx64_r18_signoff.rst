@@ -105,21 +105,62 @@ commits, which change only the testbench, the documents and the release
 1.6 ECO scripts (a37f37e), none of them read by the flow before its ECO
 stage. Detailed routing took 4,059 s to reach no violation, and the antenna
 repair's 206 diodes were then routed again. That second routing held four
-met2 shorts from its 38th iteration on, still there at its 46th, and one at
-its 52nd (the third below, at 766.52, 1,424.36), and its 53rd iteration had
-run for over 30 minutes when this record was written::
+met2 shorts from its 38th iteration to its 46th, one from its 52nd, and
+cleared it in its 53rd, which took 51 minutes; these were the shorts at
+iteration 45 (``5_route_drc.rpt-45.rpt``)::
 
     violation type: Short  net:u_row_bank1/net2821 net:u_scheduler/net3166       (760.54, 1422.15)
     violation type: Short  net:u_row_rx0/_0403_ net:u_row_rx0/repeater_net6891   (763.30, 1419.43)
     violation type: Short  net:u_row_writer0/net5005 net:u_row_bank1/net5139     (766.52, 1424.02)
     violation type: Short  net:u_row_writer0/net5005 net:u_row_writer1/net5649   (763.76, 1425.55)
 
-All four lie at the south-west corner of ``u_row_bank1`` (origin 763.6,
-1,425.46 um), where the gap between banks 0 and 1 opens into the centre
-band. The rows under the corner hold mux4 cells and flops of
-``u_row_rx0``, 22 long-wire buffers of ``u_row_bank1``, ``u_row_writer0``,
-``u_row_writer1`` and ``u_scheduler``, and taps, 84 instances in 50 x 27
-um. The cause was not traced further, and no change was made for it. The
-run had given no sign-off result when this record was written; the base
-sign-off, the own checks and release 1.6 on its database were to follow
-its ECO stage.
+The antenna check then found 11 nets, 12 more diodes were placed, and the
+third routing had just begun its track assignment when the session's end
+stopped the run, 3 h 56 min after routing began. No database of the
+routing was written, and the run gave no sign-off result.
+
+All four shorts lie at the south-west corner of ``u_row_bank1`` (origin
+763.6, 1,425.46 um), where the gap between banks 0 and 1 opens into the
+centre band. Of the 472 violations left at the second routing's fifth
+iteration, 313 lay in the 100 x 100 um around that corner and 108 at the
+mouth of the gap between banks 1 and 2. The placement explains it. Cell
+area over the top 40 um of the centre band, in 60 um bins, was 44 to 87%
+from x = 600 to 1,080 um in rx64-r18 against 7 to 58% in rx64-r17 (a
+rebuild of release 1.4 that routed in 72 minutes with three antenna rounds);
+in 20 um bins under the corner it was 76 to 93%, with 144 pins in the bin
+at 740 to 760, 1,420 to 1,440 um. The density rose from global placement
+(24 to 51%), through the repairs (32 to 71%), to the clock tree (44 to
+87%). Every route into the gap, to the ten side-face pins of each bank and
+to the write-port pins on the top faces, turns the bank corners there, and
+the cells' own pin escapes left it no free tracks.
+
+3. Gap-mouth keep-outs and run rx64-r19
+=======================================
+
+The floorplan now puts a hard placement blockage 20 um deep at the
+centre-band mouth of each bank gap, reaching 10 um past both bank corners
+(1e9ab00), and splits the rows that cross it (2baeac4), because tapcell
+had left 46 taps inside it and the placement check failed (DPL-0033) in the
+first start. ``check_floorplan.py`` fails a gap mouth without such a
+keep-out, and its planted faults remove one (3777737): on rx64-r19's
+placement it passes, and on the mutant it fails on all eight planted faults.
+
+Run rx64-r19 builds commit 2baeac4 (a clean clone, brought from 1e9ab00
+with the same tapcell script) with 8 threads on CPUs 0 to 7, by ``make grt``
+and then ``make finish``, ``make eco`` and the steps of ``make signoff``
+run side by side (base sign-off, own checks and views on CPUs 0 to 7,
+release 1.6 with 7 threads on CPUs 8 to 14). A second run, rx64-r20, built
+the same with keep-outs of 30 um reaching 20 um past the corners, with 7
+threads on CPUs 8 to 14, as a fallback.
+
+At global route, rx64-r19 had no overflow, and the band under the corner of
+``u_row_bank1`` held 0 to 1% of cell area in the keep-out, 36% with 76 pins
+in the gap's own first rows above it, and 44 to 107% in the 20 um bins
+below it.
+
+Detailed routing of rx64-r19 took 62 min 41 s: no violation after 13
+iterations (55,307 at the first), then 197 antenna diodes routed again to
+no violation in 9 iterations, 9 more diodes in 5, and the antenna check
+found no net. rx64-r20 was stopped in its first routing once rx64-r19 had
+routed, so the 30 um keep-outs were not judged.
+
