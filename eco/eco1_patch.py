@@ -186,32 +186,50 @@ for name, pin, reference in plan["rewire"]:
 # ======================================================================
 #  Placement beside the connected pins
 # ======================================================================
-# Each new cell starts at the centroid of the placed pins on its nets, in
-# rounds, so that cells joined only to other new cells follow them. The
-# legalizer of flow/eco.tcl then seats them.
+# Each new cell starts at the mean of the centres of its nets, each centre
+# the centroid of that net's other placed pins, in rounds, so that cells
+# joined only to other new cells follow them. A net with more than
+# WIDE_NET other pins, such as a tick or a synchronized reset spread
+# across the die, counts only when the cell has no narrower net, because
+# its centre says nothing of where the cell's path runs. Counted pin by
+# pin, half_tick and rst_half put a gate of u_credit_deadline's silent
+# count 1.3 mm west of both its input and its loads, and the path through
+# it missed setup by 0.901 ns at ss after the first repair (rx64-r19).
+# The legalizer of flow/eco.tcl then seats them.
+WIDE_NET = 8
 new_names = {inst.getName() for inst in created_cells}
 places = {}
 for _ in range(12):
     for inst in created_cells:
-        points = []
+        narrow = []
+        wide = []
         for term in inst.getITerms():
             net = term.getNet()
             if net is None or net.getSigType() in ("POWER", "GROUND") or len(net.getITerms()) > 40:
                 continue
+            points = []
+            others = 0
             for other in net.getITerms():
                 name = other.getInst().getName()
                 if other.getInst() == inst:
                     continue
+                others += 1
                 if name in new_names:
                     if name in places:
                         points.append(places[name])
                 elif other.getInst().isPlaced():
                     points.append(centre(other.getInst()))
             for bterm in net.getBTerms():
+                others += 1
                 box = bterm.getBBox()
                 points.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
-        if points:
-            places[inst.getName()] = (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+            if points:
+                middle = (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+                (wide if others > WIDE_NET else narrow).append(middle)
+        centres = narrow or wide
+        if centres:
+            places[inst.getName()] = (sum(x for x, _ in centres) // len(centres),
+                                      sum(y for _, y in centres) // len(centres))
 unplaced = [inst.getName() for inst in created_cells if inst.getName() not in places]
 if unplaced:
     fail(f"no placed neighbour for {unplaced[:10]}")
