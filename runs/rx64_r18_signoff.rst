@@ -164,3 +164,57 @@ no violation in 9 iterations, 9 more diodes in 5, and the antenna check
 found no net. rx64-r20 was stopped in its first routing once rx64-r19 had
 routed, so the 30 um keep-outs were not judged.
 
+4. Release 1.5 on rx64-r19
+==========================
+
+After routing, the fill, final report and GDS, the ECO stage found nothing
+to repair on sign-off's extraction (slew 0, load 0, hold +0.219 ns at ss
+and +0.003 ns at ff before and after) and passed its checks. Sign-off with
+``--record`` on CPUs 0 to 7::
+
+    SIGNOFF PASS teak_ct: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its 21 figures were written to runs/signoff.csv (setup +0.913 ns at ss,
+hold +0.003 ns at ff, 54,071 timed endpoints, 670,390 um2 of cells, 106.6
+mW, 3,449 mm of wire); ``lock`` is not applicable because the clone has no
+lock beside it. Drc took 2,047 s of the run's 34 minutes.
+
+The own checks (``make -k checks``) pass six of seven:
+
+=================  =======================================================
+Check              Result on rx64-r19
+=================  =======================================================
+check-x            pass
+check-gating       pass, 99.6% of 11,673 flops behind a live clock gate
+check-util         pass, 46.08% at the start, 50.13% placed, 52.23% final
+check-crossings    pass, no unconstrained crossing path
+check-scan         pass, 8 chains, 11,661 of 11,661 scan flops shifted
+check-idle-power   pass, idle 3.3% of load (2.90 against 86.84 mW)
+check-clocks       fail: insertion at ss 4.784 ns (clk_root), 4.788 ns
+                   (clk_half), 4.642 ns (clk_quarter) against 3.5 ns; one
+                   clock-path pin over 0.5 ns at ss in both modes,
+                   ``clk_gated_line14_27862/A`` at 0.505 ns
+=================  =======================================================
+
+Skew is at most 0.492 ns (scan_clk at ss) and crossing arrivals differ by at
+most 0.328 ns. The slew miss is the input of the first line buffer of line
+14, at the end of a 742 um segment from the root cluster that the router
+laid on met1 (736 um) and met2 (132 um), 1,484 ohm and 0.177 pF on
+sign-off's extraction at ss. It is not repaired: a change to the routed
+clock tree would call for the layout and sign-off of both levels again,
+and the run's time went to release 1.6. It is listed in the pending row
+``clocks`` with the insertion miss.
+
+``make handoff-tables`` wrote the integration notes' tables from the run
+(bf_clk latency 4.376 to 4.839 ns at ss), and ``make views`` wrote the
+hand-off views.
+
+The release run, in a clean clone of df9ca59 (which holds the record row)
+beside the project's lock, with its build linked to rx64-r19's
+(``signoff run signoff/teak_ct.toml --release --out build/signoff-release``
+on CPUs 0 to 7, 36 minutes)::
+
+    SIGNOFF PASS teak_ct: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Lock and record pass in it (2 of 2 and 23 of 23 items).
+

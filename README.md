@@ -19,20 +19,20 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-The design is **not signed off**. Releases 1.5 and 1.6 carry the repairs
-below, and their layout pass, run rx64-r18, has given no sign-off result:
-its detailed routing cleared every violation, then held met2 shorts after
-the antenna repair's diodes were routed again, at the south-west corner of
-`u_row_bank1` (760 to 767 um, 1,419 to 1,426 um): four from iteration 38,
-one from iteration 52, and its 53rd iteration of 64 had run for over 30
-minutes when this was written. Every earlier release misses clock insertion at ss in the project's
-own clock check, and the release 1.3 levels also fail its clock-effect
-check. Each open item stays in `signoff/pending` with its figures.
+The design is **not signed off**. Release 1.5, built in run rx64-r19,
+passes the `signoff` command (SIGNOFF PASS, 28 checks, and 30 in its
+release run), but the project's
+own clock check misses insertion at ss on it (4.784 ns against 3.5 ns, as
+every release before it) and, by 5 ps, the clock-path slew limit at one
+line buffer input (`clk_gated_line14_27862/A`, 0.505 ns against 0.5 ns at
+ss, on a 742 um segment out of the root cluster). Release 1.6 is built on
+its database in the same run; its results are given below as they stand.
+Each open item stays in `signoff/pending` with its figures.
 
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
-| 1.5 | teak_ct | rx64-r18 (7014051, a37f37e) | no result: detailed routing not finished | not run | layout not finished (met2 shorts under `u_row_bank1`); clocks |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r18 | not run | not run | layout of release 1.5 not finished; clocks, eco1_clock_effect |
+| 1.5 | teak_ct | rx64-r19 (a413ead) | SIGNOFF PASS, 28 checks with `--record` (setup +0.913 ns, hold +0.003 ns); release run at df9ca59 SIGNOFF PASS, 30 checks | 6 of 7 pass; check-clocks fails | clocks: insertion 4.784 ns at ss, one clock pin at 0.505 ns of slew |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r19 (a413ead) | being built | not run | see below |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
 0x5443_0105, for a new layout (runs/rx64_r18_signoff.rst): read responses no
@@ -67,8 +67,8 @@ check.
 | 1.3 | teak_ct_eco1 on 1.2.1 | rx64-r13 | 7fb80b0 | insertion 5.570 ns; clock effect 1,663 sinks over 10 ps; frozen except list written from the result; keeps the faults |
 | 1.4 | teak_ct | rx64-r14e | 4136bbf | insertion 4.698 ns; keeps the faults |
 | 1.3 on 1.4 | teak_ct_eco1 on 1.4 | rx64-r15, rx64-r16 | ca406f8, 872b1a1 | insertion 4.700 ns; clock effect 2,181 sinks; frozen except list written from the result; keeps the faults |
-| 1.5 | teak_ct | rx64-r18 | not yet built | see above |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r18 | not yet built | see above |
+| 1.5 | teak_ct | rx64-r19 | a413ead | see above |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r19 | a413ead | see above |
 
 The RTL of release 1.5 changes the frozen RTL of release 1.2 for the faults
 above; two earlier changes had been made for reports (bd85b62, bf_clk in
@@ -79,8 +79,7 @@ on the gated branch for idle power).
 
 The table below holds the specification's targets against the measured
 figures of releases 1.5 and 1.6, with the check behind each figure. The
-layout figures are to come from run rx64-r18, whose detailed routing had
-not finished when this table was written. The figures of the earlier releases are in their run records
+layout figures of release 1.5 come from run rx64-r19 at a413ead. The figures of the earlier releases are in their run records
 and in `runs/signoff.csv`.
 
 | target (specification) | limit | release 1.5, teak_ct | release 1.6, teak_ct_eco1 |
@@ -93,28 +92,28 @@ and in `runs/signoff.csv`.
 | mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 7, 15 and 102, see below), `make function` at 0cc64a5 | 27 of 30 and 19 of 20 at 952d055, before column_stall_rotated (survivors 1, 7, 15 and 102) |
 | mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 11, 24 and 102, see below), `signoff run ... --seed 2` at eefa261 | not run on the patched copy |
 | protocol models | pass | not run again (no change to the modelled protocols) | not run again |
-| setup slack, routed, extracted, both modes | at least 0 | not yet measured | not yet measured |
-| hold slack, routed, every mode and corner | at least 0 | not yet measured | not yet measured |
-| standard cells, final | 35,000 planned, corrected to 30,000 | not yet measured | not yet measured |
-| SRAM macro area | at least 2,270,000 um2 | not yet measured | not yet measured |
-| die area | at most 5,861,000 um2 | 5,856,753 um2 (outline of the frozen netlist), `make check-floorplan` in CI at 952d055 | outline of release 1.5 (frozen check) |
+| setup slack, routed, extracted, both modes | at least 0 | +0.913 ns at ss in func, +5.893 ns in shift, sign-off rx64-r19 | not yet measured |
+| hold slack, routed, every mode and corner | at least 0 | +0.003 ns at ff (func and shift), +0.035 ns at tt, +0.219 ns at ss, sign-off rx64-r19 | not yet measured |
+| standard cells, final | 35,000 planned, corrected to 30,000 | 25,315 logic cells (sign-off size, without buffers, ties, taps and fill), 42,948 placed, sign-off rx64-r19 | not yet measured |
+| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2, sign-off rx64-r19 | not yet measured |
+| die area | at most 5,861,000 um2 | 5,856,753 um2 (outline of the frozen netlist), `make check-floorplan` in CI and sign-off rx64-r19 | outline of release 1.5 (frozen check) |
 | utilization at the start | 46% | 46.08% (the netlist of release 1.5 on the frozen outline), `make check-floorplan` in CI at 952d055 | not yet measured |
 | aspect ratio | 1:1 to 1.5:1 | 1.496, `make check-floorplan` in CI at 952d055 | outline of release 1.5 (frozen check) |
-| flops behind clock gates | at least 90% | not yet measured | not yet measured |
-| idle standard-cell power against full load | at most 15% | not yet measured | not yet measured |
-| crossings unconstrained | 0 | not yet measured | not yet measured |
-| scan chains | 8, every flop | not yet measured | not yet measured |
-| no control output unknown after reset | 0 | not yet measured | not yet measured |
-| clock insertion from the clk_root pin | at most 3.5 ns | not yet measured | not yet measured |
-| skew in each domain | at most 0.6 ns | not yet measured | not yet measured |
-| arrivals at crossing registers | within 0.6 ns | not yet measured | not yet measured |
-| clock-path slew | at most 0.5 ns | not yet measured | not yet measured |
-| global route overflow | 0 | not yet measured | not yet measured |
-| slew, load and fanout | Liberty and SDC limits | not yet measured | not yet measured |
-| static IR drop | at most 2% | not yet measured | not yet measured |
-| DRC, LVS | clean | not yet measured | not yet measured |
-| antennas | clean | not yet measured | not yet measured |
-| well taps | every cell | not yet measured | not yet measured |
+| flops behind clock gates | at least 90% | 99.6%, `make check-gating` on rx64-r19 | not yet measured |
+| idle standard-cell power against full load | at most 15% | 3.3%, `make check-idle-power` on rx64-r19 | not yet measured |
+| crossings unconstrained | 0 | 0, `make check-crossings` on rx64-r19, and sign-off crossings pass | not yet measured |
+| scan chains | 8, every flop | 8, 11,661 of 11,661 scan flops shifted, `make check-scan` on rx64-r19 | not yet measured |
+| no control output unknown after reset | 0 | 0, `make check-x` on rx64-r19 | not yet measured |
+| clock insertion from the clk_root pin | at most 3.5 ns | **4.784 ns at ss (miss)**, 2.653 ns at tt, 1.733 ns at ff, `make check-clocks` on rx64-r19 | not yet measured |
+| skew in each domain | at most 0.6 ns | 0.492 ns at most (scan_clk at ss), `make check-clocks` on rx64-r19 | not yet measured |
+| arrivals at crossing registers | within 0.6 ns | within 0.328 ns, `make check-clocks` on rx64-r19 | not yet measured |
+| clock-path slew | at most 0.5 ns | **0.505 ns at one pin (miss)**, `clk_gated_line14_27862/A` at ss, no other pin over the limit, `make check-clocks` on rx64-r19 | not yet measured |
+| global route overflow | 0 | 0, global route of rx64-r19 | not yet measured |
+| slew, load and fanout | Liberty and SDC limits | pass, sign-off electrical rx64-r19 | not yet measured |
+| static IR drop | at most 2% | 0.030% (0.546 mV) on vccd1, sign-off ir rx64-r19 | not yet measured |
+| DRC, LVS | clean | clean, sign-off drc and lvs rx64-r19 | not yet measured |
+| antennas | clean | clean, sign-off antenna rx64-r19 | not yet measured |
+| well taps | every cell | pass, sign-off placement rx64-r19 | not yet measured |
 
 ## Tests
 
