@@ -428,6 +428,32 @@ taps and fill, and cells are cells without taps and fill.
      - 1 (iteration 52)
      - not read
      - not read
+   * - rx64-r19
+     - clean clone of 1e9ab00 brought to 2baeac4 before its floorplan ran
+       again (same tapcell script), later to a413ead for release 1.6's
+       build; release 1.5 with the gap-mouth keep-outs
+     - release 1.5 routed in 63 min, ECO stage with nothing to repair;
+       SIGNOFF PASS (28 checks), release run at df9ca59 SIGNOFF PASS (30
+       checks); own checks 6 of 7 (check-clocks: insertion 4.784 ns,
+       one clock pin at 0.505 ns)
+     - +0.913 (sign-off, ss)
+     - 0.00
+     - +0.003 at ff
+     - 0
+     - 0
+     - 670,390
+     - 25,315 without buffers and ties (sign-off size), 42,948 placed
+   * - rx64-r20
+     - as rx64-r19 with keep-outs of 30 um reaching 20 um past the
+       corners, 7 threads
+     - stopped in its first detailed routing once rx64-r19 had routed
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
 
 2. Records
 ==========
@@ -476,7 +502,9 @@ The runs that decided something are described in their own records:
   miss of rx64-r14e traced and fixed, runs rx64-r15p, rx64-r15 and
   rx64-r16 with both levels' sign-off and own checks.
 - rx64_r18_signoff.rst: the repairs of release 1.5 with their failing tests,
-  and its layout pass rx64-r18. eco1_stage.rst, section 9, holds the
+  its layout pass rx64-r18 and the cause of its routing stall, the
+  gap-mouth keep-outs, and run rx64-r19 with release 1.5's sign-off and
+  own checks. eco1_stage.rst, section 9, holds the
   held-in-place ECO of release 1.6 and its rx64-r17 trial.
 
 signoff.csv holds the main figures of the sign-off of rx64-r14e (rows
