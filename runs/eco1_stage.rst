@@ -717,3 +717,32 @@ release 1.6 was built: ``eco1_net_423`` rose more on its new route than any
 margin of the second pass allows, and ``u_config/_0366_`` was over the
 second pass's mark in its view, which the hold pass at ff may have loaded
 after the slow pass had judged it.
+
+9.1 The list of release 1.6 on release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/eco1_frozen.py`` run on rx64-r19's plan (release 1.6 on release 1.5,
+ECO scripts of a413ead) wrote 43 names, and the list was read against the
+RTL change and the two synthesized netlists before it was committed:
+
+* 33 released gates of ``u_credit_deadline`` (``_2102_`` to ``_2314_``),
+  which lost their last load when the patch rewired the four changed
+  ``col_force`` inputs to the copied logic. None is a register or a clock
+  cell.
+* 8 registers of the silent count, ``silent_count[3:0][1:0]`` of
+  ``g_deadline[1].g_silent``: synthesis names bit 1 of each count after the
+  output it drives, ``col_silent[0]`` to ``col_silent[3]``, and bit 0
+  ``silent_count[0]``, ``[2]``, ``[4]`` and ``[6]`` of the flattened array.
+* ``g_deadline[1].g_silent.expired_last``, the new edge register of the
+  deadline's expiry.
+* ``g_timeout[4].remaining[15]``, which the RTL change does not add.
+  Release 1.5's synthesis left that register of link 4's timeout counter
+  unnamed (``u_credit_deadline/_2382_``), so the matcher takes the patched
+  netlist's named register for a new one, and the ECO adds a second
+  register with the same function. The released ``_2382_`` stays in place
+  and drives the released gate ``_2098_`` and, on the scan chain, the new
+  register; the new one drives the copied logic. The layout proof
+  (``eco1_match --check``, 1,348 register inputs proved) holds with both.
+  The matcher does not pair registers by function, so this is listed as a
+  weakness, not repaired.
+
