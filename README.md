@@ -48,13 +48,17 @@ chip). Release 1.6 is release 1.3's change (the silent column source and
 LINK_SILENT) as a functional ECO on release 1.5's layout, with ID
 0x5443_0106. Its ECO keeps every released cell in place, and its frozen
 check excuses only the released gates that the patch removes and the
-registers that it adds, listed in the committed `eco/eco1_frozen.toml`,
-which holds no name yet: `make eco1-frozen` writes the list of release
-1.5's plan, which is reviewed and committed before its sign-off. A trial of
+registers that it adds, listed in the committed `eco/eco1_frozen.toml`:
+43 names written from rx64-r19's plan and read against the RTL change (33
+released gates that lost their last load, the nine registers of the
+silent count, and a second copy of `g_timeout[4].remaining[15]`, which
+release 1.5's synthesis left unnamed; runs/eco1_stage.rst, section 9.1).
+`make eco1-frozen` fails if a rebuilt plan differs from it. A trial of
 this ECO on a rebuild of release 1.4 (rx64-r17) passed the frozen check
 with its nine new registers listed and moved none of 443,689 base cells;
 its sign-off failed routing and electrical (runs/eco1_stage.rst, section
-9).
+9). In rx64-r19, the first pass held every one of 442,619 base cells in
+place.
 
 The earlier releases keep the six faults above and are superseded; their
 runs and commits are listed below. They are not signed off either: each
@@ -224,6 +228,13 @@ These stay open, and the review table keeps them with their cases.
   Its hold margin is +0.018 ns at ff.
 * The slew margin of 30% is derived from one run (rx64-r11) at ss in func
   mode (runs/slew_margin.rst).
+* The ECO's matcher pairs registers by name. Release 1.5's synthesis left
+  `u_credit_deadline/g_timeout[4].remaining[15]` unnamed (`_2382_`), so
+  release 1.6 adds a second register with its function, and the except
+  list names it (runs/eco1_stage.rst, section 9.1).
+* Release 1.5's clock line 14 leaves the root cluster on a 742 um segment
+  that the router laid on met1 and met2, and the line buffer at its end sees
+  0.505 ns of slew at ss against the 0.5 ns limit (pending row `clocks`).
 * Release 1.6's ECO keeps every released cell in place, so a released
   driver whose larger master would not fit at its origin, or would lie
   under a held clock wire, keeps a smaller master and its net is buffered
