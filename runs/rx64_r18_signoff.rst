@@ -218,3 +218,45 @@ on CPUs 0 to 7, 36 minutes)::
 
 Lock and record pass in it (2 of 2 and 23 of 23 items).
 
+5. Release 1.6 on rx64-r19
+==========================
+
+Release 1.6 is built on rx64-r19's routed database by the steps of
+``make eco1``, with 7 threads on CPUs 8 to 14 for the first pass and 15
+threads on CPUs 0 to 14 from the second pass on.
+
+The first start ended its first pass's repair at -0.901 ns of setup at ss
+on placement estimates: the new gates of ``u_credit_deadline``'s silent
+count started at the centroid of every pin on their nets, and ``half_tick``
+and ``rst_half`` pulled one a21oi 1.3 mm west of its input and its loads,
+so that 21 repeaters carried the path there and back. It was stopped, and
+the patch now places each new cell at the mean of its nets' centres,
+counting a net with more than eight other pins only where the cell has no
+narrower net (a413ead). The figures below are from that second start.
+
+=========================================  =====================================================
+Step                                       Result on rx64-r19
+=========================================  =====================================================
+match                                      68 register inputs changed, 10 registers added,
+                                           631 gates copied, 33 released gates swept
+first pass, repair at ss on estimates      setup -8.200 ns before, +1.133 ns after; 284 cells
+                                           added, 143 resized (19 released drivers)
+first pass, hold at ff                     +0.025 ns, nothing to repair
+legalization                               442,619 base cells listed, none moved; 925 new
+                                           cells clear of held clock wires
+first pass, routing                        no violation after 43 iterations (one short left
+                                           from the 33rd to the 42nd), then 16, 1 and no
+                                           antenna diodes; 2,030 nets changed, no clock net,
+                                           no open net; 2 h 17 min from the patch
+proof on the final layout                  1,348 register inputs proved, none differs
+second pass, repair at ss on extraction    setup +0.867 ns, 2 slew pins before and none after;
+                                           15 drivers sized near the limit, 12 cells added
+second pass, hold at ff                    +0.003 ns, nothing to repair
+second pass, legalization                  442,619 base cells listed, none moved
+=========================================  =====================================================
+
+The second pass's routing, of every ECO net again from the released
+layout, was at its sixth iteration (948 violations) when this record was
+written, so release 1.6 has no sign-off result, frozen check, clock-effect
+figure or own check from this run yet.
+

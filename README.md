@@ -25,14 +25,17 @@ release run), but the project's
 own clock check misses insertion at ss on it (4.784 ns against 3.5 ns, as
 every release before it) and, by 5 ps, the clock-path slew limit at one
 line buffer input (`clk_gated_line14_27862/A`, 0.505 ns against 0.5 ns at
-ss, on a 742 um segment out of the root cluster). Release 1.6 is built on
-its database in the same run; its results are given below as they stand.
+ss, on a 742 um segment out of the root cluster). Release 1.6 is being
+built on its database in the same run: both ECO passes held every base cell
+in place, the first routed clean, and the second was routing when this was
+written, so release 1.6 has no sign-off result (runs/rx64_r18_signoff.rst,
+section 5).
 Each open item stays in `signoff/pending` with its figures.
 
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
 | 1.5 | teak_ct | rx64-r19 (a413ead) | SIGNOFF PASS, 28 checks with `--record` (setup +0.913 ns, hold +0.003 ns); release run at df9ca59 SIGNOFF PASS, 30 checks | 6 of 7 pass; check-clocks fails | clocks: insertion 4.784 ns at ss, one clock pin at 0.505 ns of slew |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r19 (a413ead) | being built | not run | see below |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r19 (a413ead, e9973a9) | no result: the second ECO pass was routing when this was written | not run | layout not finished; frozen check, clock effect and own checks not measured |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
 0x5443_0105, for a new layout (runs/rx64_r18_signoff.rst): read responses no
