@@ -256,7 +256,33 @@ second pass, legalization                  442,619 base cells listed, none moved
 =========================================  =====================================================
 
 The second pass's routing, of every ECO net again from the released
-layout, was at its sixth iteration (948 violations) when this record was
-written, so release 1.6 has no sign-off result, frozen check, clock-effect
-figure or own check from this run yet.
+layout, with 15 threads, reached no violation and passed the antenna check
+and the proof at 01:45 UTC (1 h 30 min from its start). ``make
+eco1-frozen`` then wrote a list equal to the committed one. The slew rise
+of the ECO nets, result against the second pass's view, was 1.002 at the
+median, 1.123 at p95 and 1.581 at most (``eco1_net_141``); one net ended
+over 0.75 ns, ``eco1_net_12`` at 0.774 ns from 0.574 ns in the view.
+
+Sign-off with ``--record`` on CPUs 0 to 7 (35 minutes)::
+
+    SIGNOFF FAIL teak_ct_eco1 (not signed off): 28 passed; failed: electrical; not applicable: lock, rebuilt, levels, faults, record
+
+* frozen: pass, 7 of 7, with the committed list (33 placement changes and
+  10 clock-tree changes allowed).
+* electrical: four pins of two nets over the SDC's 0.75 ns slew limit at ss
+  in both modes: ``eco1_12/Y`` and ``eco1_17/B2`` at 0.774 ns (the new
+  o21ai_1 ``eco1_12`` into one a32oi_2 pin 42 um away), and
+  ``u_col_writer1/_395_/Y`` and ``u_col_writer1/_407_/A1`` at 0.767 ns.
+  The first was 0.574 ns in the second pass's view, over the sizing step's
+  0.5625 ns mark, yet its driver kept its master; why was not traced, nor
+  the rise of the second, which is no ECO net. They are not repaired: a
+  third pass and a new sign-off did not fit in the session.
+* Setup +0.894 ns at ss, hold +0.003 ns at ff, +0.036 ns at tt; 25,903
+  logic cells, 677,821 um2, 106.7 mW; drc and lvs clean.
+
+Its 21 figures were written to runs/signoff.csv from this failing run. The
+clock-effect check, the own checks, the views and the integration table of
+release 1.6 were started after the sign-off and had given no result when
+this record was written, so the pending row ``eco1_clock_effect`` stays
+unmeasured for release 1.6.
 

@@ -25,17 +25,19 @@ release run), but the project's
 own clock check misses insertion at ss on it (4.784 ns against 3.5 ns, as
 every release before it) and, by 5 ps, the clock-path slew limit at one
 line buffer input (`clk_gated_line14_27862/A`, 0.505 ns against 0.5 ns at
-ss, on a 742 um segment out of the root cluster). Release 1.6 is being
-built on its database in the same run: both ECO passes held every base cell
-in place, the first routed clean, and the second was routing when this was
-written, so release 1.6 has no sign-off result (runs/rx64_r18_signoff.rst,
-section 5).
+ss, on a 742 um segment out of the root cluster). Release 1.6, built on
+its database in the same run, held every one of its 442,619 base cells in
+place and passes the frozen check with the committed except list, but fails
+sign-off on slew at ss: `eco1_net_12` (0.774 ns, from the new `eco1_12`)
+and `u_col_writer1/_395_` (0.767 ns) against 0.75 ns. Its clock effect and
+own checks were not run to an end in this session
+(runs/rx64_r18_signoff.rst, section 5).
 Each open item stays in `signoff/pending` with its figures.
 
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
 | 1.5 | teak_ct | rx64-r19 (a413ead) | SIGNOFF PASS, 28 checks with `--record` (setup +0.913 ns, hold +0.003 ns); release run at df9ca59 SIGNOFF PASS, 30 checks | 6 of 7 pass; check-clocks fails | clocks: insertion 4.784 ns at ss, one clock pin at 0.505 ns of slew |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r19 (a413ead, e9973a9) | no result: the second ECO pass was routing when this was written | not run | layout not finished; frozen check, clock effect and own checks not measured |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r19 (a413ead, e9973a9) | SIGNOFF FAIL: electrical (slew at ss on two nets, 0.774 and 0.767 ns against 0.75 ns); frozen 7 of 7 with the committed list; every other check passes | not run | electrical; clock effect and own checks not measured; clocks as release 1.5 |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
 0x5443_0105, for a new layout (runs/rx64_r18_signoff.rst): read responses no
@@ -99,8 +101,8 @@ and in `runs/signoff.csv`.
 | mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 7, 15 and 102, see below), `make function` at 0cc64a5 | 27 of 30 and 19 of 20 at 952d055, before column_stall_rotated (survivors 1, 7, 15 and 102) |
 | mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 11, 24 and 102, see below), `signoff run ... --seed 2` at eefa261 | not run on the patched copy |
 | protocol models | pass | not run again (no change to the modelled protocols) | not run again |
-| setup slack, routed, extracted, both modes | at least 0 | +0.913 ns at ss in func, +5.893 ns in shift, sign-off rx64-r19 | not yet measured |
-| hold slack, routed, every mode and corner | at least 0 | +0.003 ns at ff (func and shift), +0.035 ns at tt, +0.219 ns at ss, sign-off rx64-r19 | not yet measured |
+| setup slack, routed, extracted, both modes | at least 0 | +0.913 ns at ss in func, +5.893 ns in shift, sign-off rx64-r19 | +0.894 ns at ss in func, +5.894 ns in shift, sign-off rx64-r19 |
+| hold slack, routed, every mode and corner | at least 0 | +0.003 ns at ff (func and shift), +0.035 ns at tt, +0.219 ns at ss, sign-off rx64-r19 | +0.003 ns at ff, +0.036 ns at tt, sign-off rx64-r19 |
 | standard cells, final | 35,000 planned, corrected to 30,000 | 25,315 logic cells (sign-off size, without buffers, ties, taps and fill), 42,948 placed, sign-off rx64-r19 | not yet measured |
 | SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2, sign-off rx64-r19 | not yet measured |
 | die area | at most 5,861,000 um2 | 5,856,753 um2 (outline of the frozen netlist), `make check-floorplan` in CI and sign-off rx64-r19 | outline of release 1.5 (frozen check) |
@@ -116,11 +118,11 @@ and in `runs/signoff.csv`.
 | arrivals at crossing registers | within 0.6 ns | within 0.328 ns, `make check-clocks` on rx64-r19 | not yet measured |
 | clock-path slew | at most 0.5 ns | **0.505 ns at one pin (miss)**, `clk_gated_line14_27862/A` at ss, no other pin over the limit, `make check-clocks` on rx64-r19 | not yet measured |
 | global route overflow | 0 | 0, global route of rx64-r19 | not yet measured |
-| slew, load and fanout | Liberty and SDC limits | pass, sign-off electrical rx64-r19 | not yet measured |
-| static IR drop | at most 2% | 0.030% (0.546 mV) on vccd1, sign-off ir rx64-r19 | not yet measured |
-| DRC, LVS | clean | clean, sign-off drc and lvs rx64-r19 | not yet measured |
-| antennas | clean | clean, sign-off antenna rx64-r19 | not yet measured |
-| well taps | every cell | pass, sign-off placement rx64-r19 | not yet measured |
+| slew, load and fanout | Liberty and SDC limits | pass, sign-off electrical rx64-r19 | **fail**: 4 pins of 2 nets over 0.75 ns at ss (worst `eco1_17/B2` 0.774 ns), sign-off electrical rx64-r19 |
+| static IR drop | at most 2% | 0.030% (0.546 mV) on vccd1, sign-off ir rx64-r19 | 0.030%, sign-off ir rx64-r19 |
+| DRC, LVS | clean | clean, sign-off drc and lvs rx64-r19 | clean, sign-off drc and lvs rx64-r19 |
+| antennas | clean | clean, sign-off antenna rx64-r19 | clean, sign-off antenna rx64-r19 |
+| well taps | every cell | pass, sign-off placement rx64-r19 | pass, sign-off placement rx64-r19 |
 
 ## Tests
 
