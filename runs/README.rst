@@ -435,7 +435,8 @@ taps and fill, and cells are cells without taps and fill.
      - release 1.5 routed in 63 min, ECO stage with nothing to repair;
        SIGNOFF PASS (28 checks), release run at df9ca59 SIGNOFF PASS (30
        checks); own checks 6 of 7 (check-clocks: insertion 4.784 ns,
-       one clock pin at 0.505 ns)
+       one clock pin at 0.505 ns); release 1.6 on it: frozen 7 of 7,
+       SIGNOFF FAIL on electrical (two nets over 0.75 ns at ss)
      - +0.913 (sign-off, ss)
      - 0.00
      - +0.003 at ff

@@ -246,7 +246,10 @@ These stay open, and the review table keeps them with their cases.
   instead. In a trial on a rebuild of release 1.4 (rx64-r17) two ECO nets
   then missed slew in sign-off, `eco1_net_423` at 0.834 ns after a rise of
   1.69 times from the second pass's view and `u_config/_0366_` at 0.767 ns,
-  and neither was traced (runs/eco1_stage.rst, section 9).
+  and neither was traced (runs/eco1_stage.rst, section 9). On release 1.5
+  (rx64-r19) release 1.6 fails sign-off the same way, on `eco1_net_12`
+  (0.774 ns) and `u_col_writer1/_395_` (0.767 ns), also untraced
+  (runs/rx64_r18_signoff.rst, section 5).
 * The second ECO pass sizes drivers on the first pass's extraction before
   its own repair, and does not judge a net again when that repair or the
   setup repair later enlarges one of its loads, which is how eco1_net_22
