@@ -280,9 +280,14 @@ Sign-off with ``--record`` on CPUs 0 to 7 (35 minutes)::
 * Setup +0.894 ns at ss, hold +0.003 ns at ff, +0.036 ns at tt; 25,903
   logic cells, 677,821 um2, 106.7 mW; drc and lvs clean.
 
-Its 21 figures were written to runs/signoff.csv from this failing run. The
-clock-effect check, the own checks, the views and the integration table of
-release 1.6 were started after the sign-off and had given no result when
-this record was written, so the pending row ``eco1_clock_effect`` stays
-unmeasured for release 1.6.
+Its 21 figures were written to runs/signoff.csv from this failing run.
+
+``make eco1-clock-effect`` failed: 227 clock sinks move by more than 10 ps
+at ss in func (232 in shift) and 13 at ff, the worst
+``u_config/queue_count[3]`` by +47.9 ps; the ten new registers are in one
+layout only, and clk_quarter insertion at ss goes from 4.642 to 4.644 ns
+and its skew from 0.273 to 0.275 ns. Release 1.3 on release 1.4 had moved
+2,181 sinks. The moves were not traced. The own checks, the views and the
+integration table of release 1.6 had given no result when this record was
+written.
 

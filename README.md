@@ -29,15 +29,16 @@ ss, on a 742 um segment out of the root cluster). Release 1.6, built on
 its database in the same run, held every one of its 442,619 base cells in
 place and passes the frozen check with the committed except list, but fails
 sign-off on slew at ss: `eco1_net_12` (0.774 ns, from the new `eco1_12`)
-and `u_col_writer1/_395_` (0.767 ns) against 0.75 ns. Its clock effect and
-own checks were not run to an end in this session
+and `u_col_writer1/_395_` (0.767 ns) against 0.75 ns, and its clock-effect
+check (227 sinks over 10 ps at ss, against 2,181 for release 1.3 on release
+1.4). Its own checks were not run to an end in this session
 (runs/rx64_r18_signoff.rst, section 5).
 Each open item stays in `signoff/pending` with its figures.
 
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
 | 1.5 | teak_ct | rx64-r19 (a413ead) | SIGNOFF PASS, 28 checks with `--record` (setup +0.913 ns, hold +0.003 ns); release run at df9ca59 SIGNOFF PASS, 30 checks | 6 of 7 pass; check-clocks fails | clocks: insertion 4.784 ns at ss, one clock pin at 0.505 ns of slew |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r19 (a413ead, e9973a9) | SIGNOFF FAIL: electrical (slew at ss on two nets, 0.774 and 0.767 ns against 0.75 ns); frozen 7 of 7 with the committed list; every other check passes | not run | electrical; clock effect and own checks not measured; clocks as release 1.5 |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r19 (a413ead, e9973a9) | SIGNOFF FAIL: electrical (slew at ss on two nets, 0.774 and 0.767 ns against 0.75 ns); frozen 7 of 7 with the committed list; every other check passes | not run | electrical; clock effect 227 sinks over 10 ps at ss (worst +47.9 ps); own checks not run; clocks as release 1.5 |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
 0x5443_0105, for a new layout (runs/rx64_r18_signoff.rst): read responses no
