@@ -78,7 +78,7 @@ diff -ruN a/rtl/teak_credit_deadline.sv b/rtl/teak_credit_deadline.sv
  
    input  logic [2:0]           row_tx_credit,
    input  logic [2:0]           col_tx_credit,
-@@ -30,7 +31,9 @@
+@@ -31,7 +32,9 @@
    input  logic [3:0][1:0]      row_closed,
    input  logic [3:0][1:0]      col_closed,
    output logic [3:0]           row_force,
@@ -89,7 +89,7 @@ diff -ruN a/rtl/teak_credit_deadline.sv b/rtl/teak_credit_deadline.sv
  );
  
    // --------------------------------------------------------------------------
-@@ -184,7 +187,7 @@
+@@ -191,7 +194,7 @@
    assign deadline       = {col_deadline, row_deadline};
    assign closed         = {col_closed, row_closed};
    assign bank_down[0]   = {link_down[2:0] | link_disable[2:0], 1'b0};
@@ -98,7 +98,7 @@ diff -ruN a/rtl/teak_credit_deadline.sv b/rtl/teak_credit_deadline.sv
    assign row_force      = force_close[0];
    assign col_force      = force_close[1];
    assign row_force_half = force_half[0];
-@@ -251,6 +254,35 @@
+@@ -258,6 +261,35 @@
        end
      end
  
@@ -137,7 +137,7 @@ diff -ruN a/rtl/teak_credit_deadline.sv b/rtl/teak_credit_deadline.sv
 diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
 --- a/rtl/teak_ct.sv
 +++ b/rtl/teak_ct.sv
-@@ -145,6 +145,8 @@
+@@ -150,6 +150,8 @@
    logic [7:0]            writer_busy;
    logic [3:0]            row_force;
    logic [3:0]            col_force;
@@ -146,7 +146,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
  
    // readers
    logic                  row_read_half;
-@@ -516,6 +518,7 @@
+@@ -527,6 +529,7 @@
      .write_data     (write_data[0]),
      .drop_event     (drop_event[0]),
      .late_event     (late_event[0]),
@@ -154,7 +154,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[0])
    );
  
-@@ -556,6 +559,7 @@
+@@ -567,6 +570,7 @@
      .write_data     (write_data[1]),
      .drop_event     (drop_event[1]),
      .late_event     (late_event[1]),
@@ -162,7 +162,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[1])
    );
  
-@@ -596,6 +600,7 @@
+@@ -607,6 +611,7 @@
      .write_data     (write_data[2]),
      .drop_event     (drop_event[2]),
      .late_event     (late_event[2]),
@@ -170,7 +170,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[2])
    );
  
-@@ -636,6 +641,7 @@
+@@ -647,6 +652,7 @@
      .write_data     (write_data[3]),
      .drop_event     (drop_event[3]),
      .late_event     (late_event[3]),
@@ -178,7 +178,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[3])
    );
  
-@@ -677,6 +683,7 @@
+@@ -688,6 +694,7 @@
      .write_data     (write_data[4]),
      .drop_event     (drop_event[4]),
      .late_event     (late_event[4]),
@@ -186,7 +186,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[4])
    );
  
-@@ -717,6 +724,7 @@
+@@ -728,6 +735,7 @@
      .write_data     (write_data[5]),
      .drop_event     (drop_event[5]),
      .late_event     (late_event[5]),
@@ -194,7 +194,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[5])
    );
  
-@@ -757,6 +765,7 @@
+@@ -768,6 +776,7 @@
      .write_data     (write_data[6]),
      .drop_event     (drop_event[6]),
      .late_event     (late_event[6]),
@@ -202,7 +202,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[6])
    );
  
-@@ -797,6 +806,7 @@
+@@ -808,6 +817,7 @@
      .write_data     (write_data[7]),
      .drop_event     (drop_event[7]),
      .late_event     (late_event[7]),
@@ -210,7 +210,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .busy           (writer_busy[7])
    );
  
-@@ -879,6 +889,7 @@
+@@ -890,6 +900,7 @@
      .clk_gated      (clk_gated),
      .rst            (rst_root),
      .scan_en        (scan_en),
@@ -218,7 +218,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
      .row_tx_credit  (row_tx_credit),
      .col_tx_credit  (col_tx_credit),
      .flit_sent      (flit_sent),
-@@ -899,7 +910,9 @@
+@@ -911,7 +922,9 @@
      .row_closed     (half_closed[3:0]),
      .col_closed     (half_closed[7:4]),
      .row_force      (row_force),
@@ -229,7 +229,7 @@ diff -ruN a/rtl/teak_ct.sv b/rtl/teak_ct.sv
    );
  
    // --------------------------------------------------------------------------
-@@ -926,6 +939,7 @@
+@@ -938,6 +951,7 @@
      .packer_busy      (packer_busy),
      .credits_granted  (credits_granted),
      .link_down        (link_down),

@@ -90,7 +90,8 @@ proc measure {label} {
     }
     set all [lsort -real $::sinks]
     set ::latest [lindex $all end]
-    set count [llength [lmap time $all { expr {$time < $::latest - $::window ? 1 : [continue]} }]]
+    set floor [expr {[info exists ::floor] ? $::floor : $::latest - $::window}]
+    set count [llength [lmap time $all { expr {$time < $floor ? 1 : [continue]} }]]
     puts [format "%s: %d sinks from %.3f to %.3f ns at ss, %d before the window, %s, %d s" $label \
         [llength $all] [lindex $all 0] $::latest $count [join $lines ", "] [expr {[clock seconds] - $::started}]]
     return $count
@@ -150,14 +151,23 @@ set ::restore_delay 0.18
 # take them whole is visited below, down to single sinks. The delay asked
 # for centres the branch in the window. The latest sink of the block is
 # never delayed, so the insertion stays where it is.
+#
+# The top of the window is the latest sink of the tree before the first
+# pass, less a headroom, and stays there through every pass. Measured
+# again after each pass, the top rose with every overshoot of a planned
+# delay, and the next pass aimed the early branches at it: in rx64-r19 it
+# climbed from 4.785 to 4.879 ns at ss, and the balanced sinks, not the
+# farthest one, set the insertion at sign-off.
+set ::headroom $::env(BALANCE_HEADROOM)
+
 proc plan_branch {term floor} {
     if {![dict exists $::span $term]} return
     lassign [dict get $::span $term] low high
     set need [expr {$floor - $low}]
     if {$need < 0.03} return
-    set room [expr {$::latest - $high}]
+    set room [expr {$::ceiling - $high}]
     set net [passes_on [$term getInst]]
-    set centre [expr {$::latest - $::window / 2.0 - ($low + $high) / 2.0}]
+    set centre [expr {($::ceiling + $floor) / 2.0 - ($low + $high) / 2.0}]
     if {$net eq "NULL" || ($need + 0.08 <= $room - 0.03 && $room - 0.03 >= 0.21)} {
         lappend ::plan [list $term [expr {max($need + 0.08, $centre)}] [expr {$room - 0.03}]]
         return
@@ -177,11 +187,15 @@ proc place_and_route {} {
 
 set early [measure "Tree on global routes"]
 trace_late 5
+set ::top     $::latest
+set ::ceiling [expr {$::top - $::headroom}]
+set ::floor   [expr {$::top - $::window}]
+puts [format "Balance window %.3f to %.3f ns at ss" $::floor $::ceiling]
 for {set pass 1} {$pass <= $::passes && $early} {incr pass} {
     set ::plan {}
     foreach gate {u_gate_free u_gate_root u_gate_half u_gate_quarter} {
         foreach root [load_terms [[[$::block findInst u_clocks/$gate/u_cell] findITerm GCLK] getNet]] {
-            plan_branch $root [expr {$::latest - $::window}]
+            plan_branch $root $::floor
         }
     }
     set before $::added
@@ -237,10 +251,9 @@ proc output_pin {inst} {
 
 for {set round 1} {$round <= 2 && $early} {incr round} {
     set changed {}
-    set floor [expr {$::latest - $::window}]
     foreach driver [leaf_drivers] {
         lassign $driver inst low high
-        if {$low >= $floor || $high > $::latest - 0.1} continue
+        if {$low >= $::floor || $high > $::ceiling - 0.1} continue
         set from [[$inst getMaster] getName]
         if {![dict exists $::smaller $from]} continue
         $inst swapMaster [[ord::get_db] findMaster [dict get $::smaller $from]]
@@ -254,7 +267,7 @@ for {set round 1} {$round <= 2 && $early} {incr round} {
         set pin [output_pin $inst]
         set late {}
         foreach load [load_terms [passes_on $inst]] { lappend late [arrival_of $load] }
-        if {[get_property $pin slew_max] > 0.22 || [tcl::mathfunc::max {*}$late] > $::latest + 0.02} {
+        if {[get_property $pin slew_max] > 0.22 || [tcl::mathfunc::max {*}$late] > $::ceiling + 0.02} {
             $inst swapMaster [[ord::get_db] findMaster $from]
             incr undone
         }

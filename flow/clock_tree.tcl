@@ -447,7 +447,12 @@ proc line_groups {hubs lane_y} {
 # out of the root cluster, where every line leaves on met1 and met2 at
 # 1.8 ohm/um. Slew grows with the square of the length, so 800 um keeps
 # them near 0.42 ns.
+#
+# The first segment is held to 700 um. It leaves the root cluster through
+# the most crowded wiring, and line 14's of rx64-r19, 756 um apart and
+# routed over 868 um of met1 and met2, reached 0.505 ns at ss.
 set ::segment_length 800.0
+set ::first_length   700.0
 
 proc lay_line {hubs name lane_y} {
     lassign [centre_of $hubs] x y
@@ -460,13 +465,21 @@ proc lay_line {hubs name lane_y} {
     }
     set pins [expr {[llength $hubs] * $::hub_pin_cap / $::line_cap_per_um}]
     set total [expr {$length + [span_of $hubs] + $pins}]
-    set step [expr {$total / max(2, int(ceil($total / $::segment_length)))}]
+    set count [expr {max(2, int(ceil($total / $::segment_length)))}]
+    set first [expr {min($::first_length, $total / $count)}]
+    if {($total - $first) / ($count - 1) > $::segment_length} {
+        incr count
+        set first [expr {min($::first_length, $total / $count)}]
+    }
+    set step [expr {($total - $first) / ($count - 1)}]
 
     # Repeater spots, from the hubs back to the root cluster
     set loads $hubs
     set spots {}
     set walked $length
-    while {![llength $spots] || [reach_of $loads $::start_x $lane_y] + $pins > $::segment_length} {
+    # 50 um of slack on the first segment, so a spot pushed off the path
+    # does not add a stage
+    while {![llength $spots] || [reach_of $loads $::start_x $lane_y] + $pins > $::first_length + 50.0} {
         set aim [expr {max(0.0, $walked - max(0.0, $step - [span_of $loads] - $pins))}]
         while {1} {
             lassign [legal_spot {*}[point_at $path $aim]] px py

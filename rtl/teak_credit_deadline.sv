@@ -19,6 +19,7 @@ module teak_credit_deadline (
   input  logic [5:0]           link_disable,
   output logic [5:0]           link_down,
   input  logic [3:0]           col_ready,
+  input  logic [2:0]           col_spent,
   output logic [3:0]           col_hold_drop,
 
   input  logic [15:0]          row_deadline,
@@ -123,9 +124,15 @@ module teak_credit_deadline (
   // Column writer hold limit
   // --------------------------------------------------------------------------
 
-  // A linked column writer that keeps its input ready low for LINK_TIMEOUT
-  // less HOLD_MARGIN cycles drops the frame it waits with. The margin covers
-  // the credit's way back to the neighbour's transmitter.
+  // A linked column writer drops the frame it waits with once its
+  // neighbour has waited LINK_TIMEOUT less HOLD_MARGIN cycles for credit.
+  // The wait counted is the one that the neighbour's own timeout counts:
+  // cycles in which the writer holds its input and the column link's
+  // receive buffer has taken back every credit granted (col_spent), so
+  // the neighbour's transmitter has none. The count starts again whenever
+  // either ends, as the neighbour's does when a credit reaches it. The
+  // margin covers the link's delays: a flit's way in, which starts this
+  // count a few cycles after the neighbour's, and the credit's way back.
   localparam logic [15:0] HOLD_MARGIN = 16'd32;
 
   logic [15:0] hold_limit;
@@ -133,7 +140,7 @@ module teak_credit_deadline (
   logic [3:0]  held_last;
 
   assign hold_limit = link_timeout > HOLD_MARGIN ? link_timeout - HOLD_MARGIN : 16'd0;
-  assign held       = {~col_ready[3:1], 1'b0};
+  assign held       = {~col_ready[3:1] & col_spent, 1'b0};
 
   always_ff @(posedge clk_gated) begin
     if (rst) begin

@@ -122,6 +122,11 @@ module teak_ct #(
   logic [5:0]            rx_busy;
   logic [5:0]            credits_settled;
   logic [5:0]            credits_granted;
+  // Only the column links' copy is read: the hold limit serves the
+  // column writers alone.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0]            credits_spent;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0][3:0]       col_space;
 
   // bank word streams, row banks then column banks
@@ -302,7 +307,8 @@ module teak_ct #(
     .activity        (rx_activity[0]),
     .busy            (rx_busy[0]),
     .credits_settled (credits_settled[0]),
-    .credits_granted (credits_granted[0])
+    .credits_granted (credits_granted[0]),
+    .credits_spent   (credits_spent[0])
   );
 
   teak_link_rx #(
@@ -323,7 +329,8 @@ module teak_ct #(
     .activity        (rx_activity[1]),
     .busy            (rx_busy[1]),
     .credits_settled (credits_settled[1]),
-    .credits_granted (credits_granted[1])
+    .credits_granted (credits_granted[1]),
+    .credits_spent   (credits_spent[1])
   );
 
   teak_link_rx #(
@@ -344,7 +351,8 @@ module teak_ct #(
     .activity        (rx_activity[2]),
     .busy            (rx_busy[2]),
     .credits_settled (credits_settled[2]),
-    .credits_granted (credits_granted[2])
+    .credits_granted (credits_granted[2]),
+    .credits_spent   (credits_spent[2])
   );
 
   // --------------------------------------------------------------------------
@@ -433,7 +441,8 @@ module teak_ct #(
     .activity        (rx_activity[3]),
     .busy            (rx_busy[3]),
     .credits_settled (credits_settled[3]),
-    .credits_granted (credits_granted[3])
+    .credits_granted (credits_granted[3]),
+    .credits_spent   (credits_spent[3])
   );
 
   teak_link_rx #(
@@ -454,7 +463,8 @@ module teak_ct #(
     .activity        (rx_activity[4]),
     .busy            (rx_busy[4]),
     .credits_settled (credits_settled[4]),
-    .credits_granted (credits_granted[4])
+    .credits_granted (credits_granted[4]),
+    .credits_spent   (credits_spent[4])
   );
 
   teak_link_rx #(
@@ -475,7 +485,8 @@ module teak_ct #(
     .activity        (rx_activity[5]),
     .busy            (rx_busy[5]),
     .credits_settled (credits_settled[5]),
-    .credits_granted (credits_granted[5])
+    .credits_granted (credits_granted[5]),
+    .credits_spent   (credits_spent[5])
   );
 
   // --------------------------------------------------------------------------
@@ -889,6 +900,7 @@ module teak_ct #(
     .link_disable   (link_disable),
     .link_down      (link_down),
     .col_ready      (bank_ready[7:4]),
+    .col_spent      (credits_spent[5:3]),
     .col_hold_drop  (col_hold_drop),
     .row_deadline   (row_deadline),
     .col_deadline   (col_deadline),

@@ -20,7 +20,8 @@ module teak_link_rx #(
   output logic        activity,
   output logic        busy,
   output logic        credits_settled,
-  output logic        credits_granted
+  output logic        credits_granted,
+  output logic        credits_spent
 );
 
   localparam int INDEX_WIDTH  = $clog2(RX_DEPTH);
@@ -249,5 +250,12 @@ module teak_link_rx #(
   // The count holds its end value from the last initial credit until reset,
   // so it marks the initial credits as returned whatever traffic follows.
   assign credits_granted = credit_count == COUNT_WIDTH'(CREDIT_END);
+
+  // Every credit granted to the neighbour has come back as a flit: the
+  // write pointer is one buffer ahead of the credited pointer, so the
+  // neighbour's transmitter holds no credit, up to the link's delays.
+  // Before the last initial credit both pointers are at 0 and the
+  // output is low.
+  assign credits_spent = (write_index == credited_index) & (write_wrap != credited_wrap);
 
 endmodule
