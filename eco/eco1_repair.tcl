@@ -204,6 +204,55 @@ if {[info exists ::env(ECO1_SPEF)]} {
     read_spef -corner $corner $::env(ECO1_SPEF)
 }
 
+# Released drivers near the slew limit
+# A released net that gained no load can still pass the limit when a
+# changed net slows one of its driver's inputs. In rx64-r19 the second
+# pass left u_col_writer1/_395_ (o21ai_1, 49 um to its load) untouched,
+# and sign-off read its output at 0.767 ns against 0.75 ns. On the
+# extraction, each released combinational driver whose net reads over
+# the limit less 10% is freed like the drivers of the gained nets, and
+# is sized in place or keeps its master as they are.
+if {$corner eq "slow" && [info exists ::env(ECO1_SPEF)]} {
+    set limit [sta::max_slew_check_limit]
+    if {!($limit > 0)} { utl::error FLW 945 "No slew limit found for the released drivers" }
+    set near_mark [expr {$limit * 0.9}]
+    set held_names [dict create]
+    foreach inst $held_insts { dict set held_names [$inst getName] 1 }
+    set near {}
+    foreach inst $released_insts {
+        set name [$inst getName]
+        if {[dict exists $held_names $name] || [dict exists $clock_cell_names $name]} continue
+        set master [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} continue
+        set registered 0
+        foreach pattern $registers_and_clock_cells {
+            if {[string match $pattern $master]} { set registered 1 }
+        }
+        if {$registered} continue
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal] || [set net [$term getNet]] eq "NULL"} continue
+            if {[$net isSpecial] || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+            set worst 0.0
+            foreach pin [get_pins -of_objects [sta::find_net [$net getName]]] {
+                set slew [get_property $pin slew_max]
+                if {$slew ne "" && $slew > $worst} { set worst $slew }
+            }
+            if {$worst > $near_mark} { lappend near [list $inst [$net getName] $worst] }
+        }
+    }
+    foreach item $near {
+        lassign $item inst net worst
+        set name [$inst getName]
+        if {[dict exists $drivers $name]} continue
+        dict set drivers $name 1
+        dict unset held_places $name
+        dict set driver_places $name [$inst getLocation]
+        puts "ECO1 $corner released driver near the limit: $name on $net at [format %.3f $worst] ns"
+    }
+    set released_insts [lmap inst $released_insts { expr {[dict exists $drivers [$inst getName]] ? [continue] : $inst} }]
+    puts "ECO1 $corner released drivers near the limit: [llength $near], over [format %.3f $near_mark] ns"
+}
+
 proc report_state {label} {
     puts "ECO1 $::corner $label: slew [sta::max_slew_violation_count],\
         load [sta::max_capacitance_violation_count],\
@@ -238,9 +287,11 @@ set routed [info exists ::env(ECO1_SPEF)]
 # keep their masters, as everywhere in this repair, and are only listed.
 # 25% allows a rise of 1.33 times on the new routes; on rx64-r14e the
 # rise was 1.112 at p95 and 1.423 on one net of 628 that started lower.
-# The figures are read once, before repair_design, on the extraction
-# alone. A load that repair_design or the setup repair enlarges later is
-# not judged again (a known weakness of this step).
+# The figures are read first before repair_design, on the extraction
+# alone, and then again after each sizing, because a sized load slows
+# its own inputs: in rx64-r19 eco1_17 went from a32oi_1 to a32oi_2, and
+# eco1_net_12, which drives its B2, read 0.774 ns at sign-off. A load that
+# the setup repair enlarges later is not judged again.
 set size_margin 0.25
 proc kept_off {name} {
     foreach pattern $::kept_off {
@@ -319,6 +370,7 @@ proc size_apply {plan} {
     }
     puts "ECO1 $::corner sizing near the limit: $count drivers replaced"
     report_state sized
+    return $count
 }
 
 # ======================================================================
@@ -477,7 +529,13 @@ if {$corner eq "slow"} {
         repair_design -max_wire_length 300 -slew_margin 30 -cap_margin 20
     }
     report_state design
-    if {$routed} { size_apply $plan }
+    if {$routed} {
+        size_apply $plan
+        for {set round 2} {$round <= 4} {incr round} {
+            set plan [size_plan]
+            if {![llength $plan] || ![size_apply $plan]} break
+        }
+    }
     foreach inst $released_insts { $inst setDoNotTouch 1 }
     repair_timing -setup -setup_margin [expr {$routed ? 0.1 : 0.0}] -skip_buffer_removal -skip_pin_swap \
         -skip_gate_cloning -repair_tns 100
