@@ -152,13 +152,19 @@ set ::restore_delay 0.18
 # for centres the branch in the window. The latest sink of the block is
 # never delayed, so the insertion stays where it is.
 #
-# The top of the window is the latest sink of the tree before the first
-# pass, less a headroom, and stays there through every pass. Measured
-# again after each pass, the top rose with every overshoot of a planned
-# delay, and the next pass aimed the early branches at it: in rx64-r19 it
-# climbed from 4.785 to 4.879 ns at ss, and the balanced sinks, not the
-# farthest one, set the insertion at sign-off.
+# The top of the window is taken once, from the tree before the first
+# pass, and stays there through every pass. Measured again after each
+# pass, the top rose with every overshoot of a planned delay, and the
+# next pass aimed the early branches at it: in rx64-r19 it climbed from
+# 4.785 to 4.879 ns at ss, and the balanced sinks, not the farthest one,
+# set the insertion at sign-off. The top is the arrival below which all
+# but one sink in a thousand lie, because in rx64-r21 four registers of
+# one leaf gate stood 0.11 ns after every other sink, and a window under
+# them took 5,359 delay cells. Those few sinks keep their arrival, and
+# the skew is counted from them. The balanced branches aim a headroom
+# below the top, since a planned delay overshoots.
 set ::headroom $::env(BALANCE_HEADROOM)
+set ::top_rank $::env(BALANCE_TOP_RANK)
 
 proc plan_branch {term floor} {
     if {![dict exists $::span $term]} return
@@ -187,10 +193,11 @@ proc place_and_route {} {
 
 set early [measure "Tree on global routes"]
 trace_late 5
-set ::top     $::latest
+set ::top     [lindex [lsort -real $::sinks] [expr {int(floor($::top_rank * ([llength $::sinks] - 1)))}]]
 set ::ceiling [expr {$::top - $::headroom}]
 set ::floor   [expr {$::top - $::window}]
-puts [format "Balance window %.3f to %.3f ns at ss" $::floor $::ceiling]
+puts [format "Balance window %.3f to %.3f ns at ss, below the top %.3f ns and the latest sink %.3f ns" \
+    $::floor $::ceiling $::top $::latest]
 for {set pass 1} {$pass <= $::passes && $early} {incr pass} {
     set ::plan {}
     foreach gate {u_gate_free u_gate_root u_gate_half u_gate_quarter} {

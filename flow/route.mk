@@ -83,7 +83,7 @@ clock_nets_check = CLOCK_NETS_DB=$(abspath $(FLOW_BUILD)/$(1)) $(FLOW_OPENROAD) 
 # is then balanced at ss on global routes, with the slow corner alone
 # loaded, and finished (bf_clk, enable trunks, timing repair) in two
 # sessions of their own, which write 4_1_cts.odb again.
-BALANCE_SETTINGS = BALANCE_INPUT=4_1_tree.odb BALANCE_WINDOW=0.25 BALANCE_HEADROOM=0.05 BALANCE_PASSES=8 CORNERS=slow
+BALANCE_SETTINGS = BALANCE_INPUT=4_1_tree.odb BALANCE_WINDOW=0.25 BALANCE_HEADROOM=0.05 BALANCE_TOP_RANK=0.999 BALANCE_PASSES=8 CORNERS=slow
 clock_session    = $(ROUTE_ORFS) run RUN_SCRIPT=$(ROUTE_HOOKS)/clock_$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 # ======================================================================
