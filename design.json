@@ -36,7 +36,7 @@
       "+test=workload",
       "+test=dead_neighbour",
       "+test=wake_idle",
-      "+test=late_sources",
+      "+test=late_sources+hold_limit_live",
       "+test=reset_phases",
       "+test=reset_skew+status_settled",
       "+test=config_regs+config_reads+frame_next_after_read+response_latency",

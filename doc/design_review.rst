@@ -442,8 +442,8 @@ the draw ``--seed 2``, as the row states.
        LINK_DISABLE (row S3). The live column neighbours then wait 1,029
        cycles for credit in every frame of releases 1.1, 1.2 and 1.4,
        against a LINK_TIMEOUT of 1,028, where the Teak-CT Specification,
-       section 12.5, gives 898 cycles for a single late frame. A neighbour
-       of this design may therefore mark its link down.
+       section 12.5, gives about 834 cycles for a single late frame. A
+       neighbour of this design may therefore mark its link down.
      - reasoning, ``model/bank.m``, "silent_neighbour"
      - open in releases 1.1, 1.2 and 1.4. In release 1.5 the hold limit of
        section 9 keeps every wait below LINK_TIMEOUT and drops the waiting
@@ -566,10 +566,11 @@ taken it. The findings are listed below.
        COL_DEADLINE - 86 cycles and the window of section 12.5 needs
        COL_DEADLINE above LINK_TIMEOUT + ROW_DEADLINE, so no N and no
        register setting meets it. Releases 1.5 and 1.6 add the column
-       writer hold limit of section 5.3 (section 9): the
-       live writer drops the frame it waits with after LINK_TIMEOUT - 32
-       cycles, so the live neighbours get credit before their own timeout,
-       and that frame of each live source is zero-filled and flagged.
+       writer hold limit of section 5.3 (section 9). The live writer drops
+       the frame it waits with once its neighbour has waited
+       LINK_TIMEOUT - 32 cycles for credit, so the live neighbours get
+       credit before their own timeout, and that frame of each live source
+       is zero-filled and flagged.
      - "column_stall" and "silent_neighbour", which fail a live
        neighbour's wait of LINK_TIMEOUT or more and count the dropped
        frames against DROP_COUNT
@@ -837,21 +838,26 @@ each, with the RTL changed in a copy.
        neighbours held a flit without credit for 1,029 to 1,079 cycles,
        against a LINK_TIMEOUT of 1,028 (row E1).
      - high
-     - A linked column writer whose input has been held for
-       LINK_TIMEOUT - 32 cycles with the header of frame E waiting drops
-       that frame. Longest wait 969 to 997 cycles at both depths.
+     - A linked column writer that waits with the header of frame E drops
+       that frame once its neighbour has waited LINK_TIMEOUT - 32 cycles
+       for credit, counted in the cycles in which the writer holds its
+       input and the link's receive buffer is full. Longest neighbour wait
+       1,005 cycles at RX_DEPTH 64, where the limit ends it. RX_DEPTH 16
+       was not run with the repaired limit.
      - "column_stall", "silent_neighbour"
    * - H2
      - The drop loses a live source's frame, which reaches the output
        zero-filled and flagged. In the "silent_neighbour" run of release
-       1.5 the limit dropped six live frames (frames 4, 6 and 8 on links 0
-       and 2), in that of release 1.6 four (frames 60 and 61), and in
-       "column_stall" and "column_stall_rotated" one each (frame 9 on link 2
-       and on link 1).
+       1.5 the limit dropped no live frame, in that of release 1.6 four
+       (frames 60 and 61 on column links 0 and 2), and in "column_stall"
+       and "column_stall_rotated" none in release 1.5 and one each in
+       release 1.6 (frame 9).
      - medium
      - Accepted: a lost frame costs less than a healthy link marked down
-       until reset. The dropped words are counted in DROP_COUNT and the
-       close in LATE_COUNT, so the host sees every loss.
+       until reset. The limit fires only when the neighbour's wait comes
+       within 32 cycles of its timeout. The dropped words are counted in
+       DROP_COUNT and the close in LATE_COUNT, so the host sees every
+       loss.
      - "silent_neighbour", which counts the dropped live frames against
        DROP_COUNT
    * - H3
@@ -862,20 +868,21 @@ each, with the RTL changed in a copy.
      - Only a header for the expected frame E is dropped by the limit.
      - reasoning on the RTL, "column_stall"
    * - H4
-     - With a LINK_TIMEOUT of 256 the steady stall of a backed-up array
-       (up to about 510 cycles at an RX_DEPTH of 16) passes the limit, and
-       a live frame is dropped in every frame. Waits of 322 cycles at 256
-       were seen before the limit, 218 with it.
+     - With a LINK_TIMEOUT of 256 the neighbours' steady wait in a
+       backed-up array (up to about 510 cycles at an RX_DEPTH of 16) passes
+       the limit, and a live frame is dropped in every frame. Waits of 322
+       cycles at 256 were seen without the limit.
      - medium
      - The integration notes, section 4.2, raise the floor of LINK_TIMEOUT
-       to 550.
+       to 550, which keeps that wait below LINK_TIMEOUT - 32.
      - reasoning, section 12.5
    * - H5
      - A neighbour whose LINK_TIMEOUT is shorter than this chip's times out
        before the limit fires.
      - medium
      - LINK_TIMEOUT must be the same on every chip (integration notes,
-       section 4.2). The 32 cycles cover the credit's way back.
+       section 4.2). The 32 cycles cover the delays of the link, the last
+       flit's way in and the credit's way back.
      - reasoning
    * - H6
      - Column bank 0 is written by the chip's own scheduler, which has no
@@ -887,8 +894,27 @@ each, with the RTL changed in a copy.
      - A single late frame at the default settings must not drop a live
        frame, or every neighbour's death costs data at the other rows.
      - medium
-     - The stall of a single late frame, COL_DEADLINE - 502, stays below
-       the limit while COL_DEADLINE < LINK_TIMEOUT + 470, which the
-       default of 1,400 meets with 98 cycles to spare.
+     - A single late frame holds the writer for COL_DEADLINE - 502 cycles,
+       and the neighbour waits for the part of it after the RX_DEPTH flits
+       of the receive buffer have filled. That wait stays below the limit
+       while COL_DEADLINE < LINK_TIMEOUT + 470 + RX_DEPTH, which the
+       default of 1,400 meets with 162 cycles to spare at RX_DEPTH 64.
      - section 12.5, "late_sources", "dead_neighbour"
+   * - H8
+     - The limit as first built counted the writer's hold from the cycle
+       in which it took the header. The neighbour runs out of credit only
+       once it has filled the receive buffer, about RX_DEPTH cycles later,
+       so the limit dropped live frames that no timeout threatened, the
+       more the deeper the buffer. At RX_DEPTH 64 with the default
+       registers and a silent column source, it dropped frame 9 of a live
+       neighbour in 8 of 40 draws of the "hold_limit_live" traffic run to
+       14 frames, 941 cycles into the neighbour's wait in draw 19.
+     - medium
+     - The limit counts the neighbour's own wait, as in H1. The count
+       starts again when the writer takes its input again or the receive
+       buffer returns a credit, as the neighbour's does when a credit
+       reaches it.
+     - "hold_limit_live", with fixed link delays at
+       RX_DEPTH 64, and "column_stall" and "column_stall_rotated", which
+       expect a drop only when the neighbour's wait reaches the limit
 

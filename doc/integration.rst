@@ -117,8 +117,8 @@ Specification, section 12.5.
 Register        Default  Rule
 ==============  =======  =================================================================
 LINK_TIMEOUT    1,028    at least 550 and the same on every chip, so that a steady backed-up array drops no frame
-ROW_DEADLINE    256      at most 502, to keep full rate with a late source, and below 470 for COL_DEADLINE
-COL_DEADLINE    1,400    above LINK_TIMEOUT + ROW_DEADLINE, below LINK_TIMEOUT + 470
+ROW_DEADLINE    256      at most 502, to keep full rate with a late source
+COL_DEADLINE    1,400    above LINK_TIMEOUT + ROW_DEADLINE, below LINK_TIMEOUT + 534 (470 + RX_DEPTH)
 IDLE_COUNT      256      any value, with 0 keeping the clocks running
 ==============  =======  =================================================================
 
@@ -134,9 +134,9 @@ afterwards.
 4.4 Releases
 ~~~~~~~~~~~~
 
-The releases are listed below, and the host tells release 1.3 from the
-others by the ID register. Release 1.2 closes the layout of release 1.1 and
-keeps its RTL, so the two behave alike at every pin and register.
+The releases are listed below with the ID that each reads. Releases 1.2 and
+1.4 keep the RTL of release 1.1, so the three behave alike at every pin and
+register, and the host tells the others apart by the ID register.
 
 =======  ===========  ================================================================
 Release  ID           Content
@@ -161,10 +161,10 @@ In releases 1.1, 1.2 and 1.4 the live column neighbours wait beyond
 LINK_TIMEOUT for credit in every frame of a silent source, and a neighbour
 may then mark a healthy link down. Release 1.3 leaves this wait only in a
 frame closed at COL_DEADLINE after an earlier such frame of the same
-observation. In releases 1.5 and 1.6 a live column writer drops the frame it
-waits with after LINK_TIMEOUT - 32 cycles instead, so no healthy link goes
-down, and that frame of the live source is zero-filled and flagged (Teak-CT
-Specification, section 5.3).
+observation. In releases 1.5 and 1.6 a live column writer instead drops the
+frame it waits with once its neighbour has waited LINK_TIMEOUT - 32 cycles
+for credit, so no healthy link goes down, and that frame of the live source
+is zero-filled and flagged (Teak-CT Specification, section 5.3).
 
 4.5 Changes for release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,6 +182,7 @@ ID register (0x00)    reads 0x5443_0103 in place of 0x5443_0100
 LINK_SILENT (0x0E)    new read-only register, bits [6:3] as in Teak-CT Ports and
                       Registers, section 3; unmapped in the earlier releases
 Host software         tell the release by the ID, and read LINK_SILENT only on 0x5443_0103
+                      and 0x5443_0106
 Views                 every view of release 1.3 replaces that of the release below it
                       (``make eco1-views``); the LEF keeps its size and pins, and only its
                       obstruction shapes follow the changed cells and wires

@@ -151,10 +151,12 @@ The waits of up to 890 cycles hold only if no frame of the observation was
 closed at COL_DEADLINE before. Otherwise, in releases 1.1 to 1.4, the live
 column neighbours wait about 1,320 cycles at the first close at COL_DEADLINE,
 beyond LINK_TIMEOUT (Teak-CT Specification, section 12.5). In releases 1.5
-and 1.6 a live column writer drops the frame it waits with after
-LINK_TIMEOUT - 32 cycles instead (Teak-CT Specification, section 5.3), so no
-live neighbour waits LINK_TIMEOUT. That frame of the live source's lane reads
-zero with its four flags set, and its 256 words are counted in DROP_COUNT.
+and 1.6 a live column writer instead drops the frame it waits with once its
+neighbour has waited LINK_TIMEOUT - 32 cycles for credit, counted while the
+writer holds its input and the link's receive buffer is full (Teak-CT
+Specification, section 5.3), so no live neighbour waits LINK_TIMEOUT. That
+frame of the live source's lane reads zero with its four flags set, and its
+256 words are counted in DROP_COUNT.
 Release 1.5 keeps the rule of releases 1.1 and 1.2 for a silent source, and
 release 1.6 that of release 1.3.
 
@@ -204,22 +206,22 @@ Address       Name             Access  Reset        Bits    Function
 0x0C          LATE_COUNT       RC      0            [31:0]  halves closed late
 0x0D          ERR_COUNT        RC      0            [31:0]  unknown quads and ignored FRAME_NEXT writes
 0x0E          LINK_SILENT      RO      0            [5:3]   column links 0 to 2 silent, in the order of LINK_DISABLE,
-                                                            release 1.3 only
-                                                    [6]     column bank 0 silent, release 1.3 only
+                                                            releases 1.3 and 1.6
+                                                    [6]     column bank 0 silent, releases 1.3 and 1.6
 0x10 to 0x15  TX_CREDIT0 to 5  RO      0            [7:0]   credit count of row links 0 to 2, then column links 0 to 2
 ============  ===============  ======  ===========  ======  ==============================================================
 
-Release 1.2 is the physical closure of release 1.1 and has the same RTL and
-ID. Release 1.3 differs from both in the registers listed below. In releases
-1.1 and 1.2 the address of LINK_SILENT is unmapped, and the host tells
-release 1.3 from them by the ID.
+Releases 1.2 and 1.4 keep the RTL of release 1.1 and read the same ID. The
+other releases differ from them in the registers listed below, and the host
+tells them apart by the ID.
 
-============  ===============  ==========================  ==========================
-Address       Name             Releases 1.1 and 1.2        Release 1.3
-============  ===============  ==========================  ==========================
-0x00          ID               0x5443_0100                 0x5443_0103
-0x0E          LINK_SILENT      reads as zero               bits [6:3] as listed above
-============  ===============  ==========================  ==========================
+============  ===============  ===================  ===================  ===================  ===================
+Address       Name             Releases 1.1, 1.2    Release 1.3          Release 1.5          Release 1.6
+                               and 1.4
+============  ===============  ===================  ===================  ===================  ===================
+0x00          ID               0x5443_0100          0x5443_0103          0x5443_0105          0x5443_0106
+0x0E          LINK_SILENT      unmapped             bits [6:3] as above  unmapped             bits [6:3] as above
+============  ===============  ===================  ===================  ===================  ===================
 
 The counters wrap at 2^32. CHIP_POS is taken by the splitter, the scheduler
 and the packer, each at the start of its own frame. LINK_TIMEOUT, the two
@@ -296,26 +298,26 @@ testbench accepts either.
        or as up, from the cycle after the write.
    * - LINK_DISABLE cleared on a link that has timed out
      - The link stays down until the next reset.
-   * - In release 1.3, a header and the close of its column bank by
+   * - In releases 1.3 and 1.6, a header and the close of its column bank by
        COL_DEADLINE in the same clk_half cycle
      - The close takes effect first, and the header is checked against the
        advanced expected frame. The order of the two in the silent count is
        free, so the count ends as either order would leave it: 0 or 1 from a
        count of 0, and 1 or 2 from a count of 1 when the header is for the
        frame just closed (Teak-CT Specification, section 5.4).
-   * - In release 1.3, a header from a silent column link and the close at
-       once of its half, at the same clk_half edge
+   * - In releases 1.3 and 1.6, a header from a silent column link and the
+       close at once of its half, at the same clk_half edge
      - The close takes effect first and the header is checked against the
        advanced expected frame, as frame E - 1. The link is no longer silent,
        and its next frame is timed by COL_DEADLINE.
-   * - In release 1.3, LINK_DISABLE set and later cleared on a silent column
-       link
+   * - In releases 1.3 and 1.6, LINK_DISABLE set and later cleared on a
+       silent column link
      - While the bit is set the bank is closed at once as for any disabled
        link, and the closes leave the silent count unchanged. A header that
        clears the count ends the silence whether the bit is set or not, and
        otherwise the link stays silent after the bit is cleared.
-   * - In release 1.3, a silent column link timing out
-     - The link is down until the next reset, as in releases 1.1 and 1.2. Its
+   * - In releases 1.3 and 1.6, a silent column link timing out
+     - The link is down until the next reset, as in the other releases. Its
        LINK_SILENT bit still follows the silent count.
    * - A CHIP_POS write in the middle of a frame
      - Each of the splitter, the scheduler and the packer keeps the old value

@@ -35,7 +35,7 @@ Links                       6, 16-bit flits with credits, one flit per cycle
 Frame period                1,028 clk_root cycles (13.71 us)
 Memories                    8 SRAMs of 512 x 32 bits, two frames each
 Standard cells              30,000 placed (planned), 29,845 placed at RX_DEPTH 64
-Core                        2,933.42 x 1,961.12 um (1.5:1), 46.05% starting utilization
+Core                        2,933.42 x 1,961.12 um (1.5:1), 46.09% starting utilization
 ==========================  ====================================================
 
 The SRAM macro has a Liberty model at the typical corner only. Every figure
@@ -290,7 +290,8 @@ Header frame    Action
 ==============  ================================================================================
 F = E           The frame is written into half E[0]. While the reader still owns that half the
                 writer stalls, which stops its credits and back-pressures the link. A column
-                writer on a link drops the frame after LINK_TIMEOUT - 32 cycles (section 5.3).
+                writer on a link drops the frame once its neighbour has waited LINK_TIMEOUT - 32
+                cycles for credit (section 5.3).
 F = E + 1       Frame E was never sent, so half E[0] is closed late and E becomes E + 1. The
                 frame is then written as above.
 any other F     The header and its 256 payload words are dropped, the payload words are counted
@@ -321,13 +322,15 @@ throughout.
 After reset E is zero in every writer, and the next frame of the scheduler
 and of the packer is zero. A write to FRAME_NEXT sets all ten to the written
 value, but only while no frame is open anywhere in the block (STATUS bit 0
-clear). A frame is open until the packer has sent its last word. A
-neighbour's frame is open from the cycle in which its header reaches a writer,
-and a frame that the frame check drops is open only until its header has
-been checked. A frame of the chip's own ingress opens when its header reaches
-the writer of row bank 0. A read response is no frame. The host writes FRAME_NEXT before every observation
-whose frame numbers do not continue those of the previous one, because
-otherwise every frame of the new observation is dropped by the frame check.
+clear). A frame is open until the packer has sent its last word and the
+scheduler has passed the frame's last word to the column links and column
+bank 0. A neighbour's frame is open from the cycle in which its header
+reaches a writer, and a frame that the frame check drops is open only until
+its header has been checked. A frame of the chip's own ingress opens when its
+header reaches the writer of row bank 0. A read response is no frame. The
+host writes FRAME_NEXT before every observation whose frame numbers do not
+continue those of the previous one, because otherwise every frame of the new
+observation is dropped by the frame check.
 
 ---------------------------------
 5. Deadlines and link timeout
@@ -398,19 +401,26 @@ boundary by one cycle at the pins. Counted from the last flit on
 link stays up when the pulse comes LINK_TIMEOUT - 1 cycles after the flit and
 is marked down when it comes LINK_TIMEOUT cycles after it.
 
-A column writer on a link (column banks 1 to 3) never holds its neighbour
-that long. When its input has been held for LINK_TIMEOUT - 32 consecutive
-clk_root cycles while it waits with the header of its expected frame E on a
-half that the packer still reads, it drops that frame: the header and its
-256 payload words are dropped, the words counted in DROP_COUNT, and their
-credits returned, so the neighbour's transmitter gets credit again before
-its own LINK_TIMEOUT. The half is then closed late by the header of frame
-E + 1 or by the column deadline, zero-filled and flagged (sections 4.3 and
-5.2). A header for frame E + 1 is never dropped in this way, because the
-writer would then stay two frames behind its source. The 32 cycles cover
-the credit's way back to the neighbour, and LINK_TIMEOUT must be the same on
-every chip of the array. Column bank 0, written by the chip's own scheduler,
-has no such limit.
+A column writer on a link (column banks 1 to 3) never lets its neighbour
+wait that long. It counts the neighbour's wait for credit as the consecutive
+clk_root cycles in which the writer holds its input and the link's receive
+buffer has taken back, as flits, every credit that it granted, so that the
+neighbour's transmitter has none. The count starts again whenever either
+condition ends. At full link rate it therefore starts about RX_DEPTH cycles
+after the writer begins to hold, when the neighbour has filled the buffer.
+When the count reaches LINK_TIMEOUT - 32 while the writer waits with the
+header of its expected frame E on a half that the packer still reads, the
+writer drops that frame. The header and its 256 payload words are dropped,
+the words counted in DROP_COUNT, and their credits returned, so the
+neighbour's transmitter gets credit again before its own LINK_TIMEOUT. The
+half is then closed late by the header of frame E + 1 or by the column
+deadline, zero-filled and flagged (sections 4.3 and 5.2). A header for frame
+E + 1 is never dropped in this way, because the writer would then stay two
+frames behind its source. The 32 cycles cover the delays of the link. The
+count starts a few cycles after the neighbour's wait, when the last flit has
+come in, and the returned credits take a few cycles to reach the neighbour.
+LINK_TIMEOUT must be the same on every chip of the array. Column bank 0,
+written by the chip's own scheduler, has no such limit.
 
 A transmitter whose LINK_DISABLE bit is set drops whole frames from the next
 frame header on, and it resumes sending at the first frame header after the
@@ -484,7 +494,8 @@ closed at once. The two frames closed at COL_DEADLINE before it are the only
 ones that the silent source costs in output rate. They leave the ingress
 backed up for the rest of the observation, because input and output then
 run at the same rate, so the live column writers still stall on a half that
-the packer holds in every frame, for about 430 cycles (section 12.5).
+the packer holds in every frame, and their neighbours wait about 430 cycles
+for credit (section 12.5).
 
 The silent state and the down state are independent. A silent link that
 times out is down until the next reset, as in section 5.3, and a disabled
@@ -512,7 +523,7 @@ Group                 Registers
 Identification        ID
 Array position        CHIP_POS
 Links                 LINK_DISABLE, LINK_DOWN, LINK_TIMEOUT, TX_CREDIT0 to 5,
-                      and LINK_SILENT in release 1.3
+                      and LINK_SILENT in releases 1.3 and 1.6
 Deadlines             ROW_DEADLINE, COL_DEADLINE
 Idle                  IDLE_COUNT
 Frame numbering       FRAME_NEXT
@@ -721,8 +732,8 @@ register changes master in this step.
 
 The core is 2,933.42 x 1,961.12 um (1.496:1). The bank row sets its width.
 The height is the one that the planned 46% utilization of standard cells and
-macros over the core needs, rounded down to whole rows, so the placement
-starts at 46.05% (section 12.8).
+macros over the core needs, rounded down to whole rows and capped at the die
+limit, so the placement starts at 46.09% (section 12.8).
 
 The macro placement follows the data flow. The row banks stand in one row
 along the north edge in MX orientation, and the column banks in one row along
@@ -1078,11 +1089,12 @@ LINK_TIMEOUT defaults to one frame period, 1,028 cycles. It must outlast the
 wait for a neighbour's initial credits after reset, up to 48 + 64 cycles and
 three register stages, or about 115 cycles, because a live link would
 otherwise go down at the start of every observation. In a backed-up array
-the live column writers stall in every frame for one 526-cycle pass less
-what the receive buffer absorbs, up to about 510 cycles at an RX_DEPTH of
-16, and that stall must stay below the hold limit LINK_TIMEOUT - 32 of
-section 5.3, or a live frame is dropped in every frame. The host therefore
-keeps LINK_TIMEOUT at 550 or more, the same on every chip.
+the live column writers stall in every frame, and their neighbours wait for
+credit for up to one 526-cycle pass less what the receive buffer absorbs,
+about 510 cycles at an RX_DEPTH of 16. That wait must stay below the hold
+limit LINK_TIMEOUT - 32 of section 5.3, or a live frame is dropped in every
+frame. The host therefore keeps LINK_TIMEOUT at 550 or more, the same on
+every chip.
 
 A column half is written in one 526-cycle pass and read by the packer in
 1,028 cycles. Two halves cover 2,056 cycles, so a column group that waited D
@@ -1098,16 +1110,22 @@ sources of that row are kept and not zero-filled.
 The column deadline has an upper bound too. While the packer waits for the
 late row, the column writers of the on-time rows fill their other half and
 then stall on the half that the packer still holds. That stall lasts
-COL_DEADLINE + 1,028 - 1,530 = COL_DEADLINE - 502 cycles, and during it the
-neighbour's transmitter sees no credit. The hold limit of section 5.3 ends
-the stall at LINK_TIMEOUT - 32 by dropping the waiting frame, so a healthy
+COL_DEADLINE + 1,028 - 1,530 = COL_DEADLINE - 502 cycles. The neighbour's
+transmitter keeps sending until it has filled the receive buffer, RX_DEPTH
+flits at one flit per cycle, and then waits for credit for the rest of the
+stall, COL_DEADLINE - 502 - RX_DEPTH cycles. At the default registers and
+RX_DEPTH 64 that wait is about 834 cycles. The hold limit of section 5.3
+ends it at LINK_TIMEOUT - 32 by dropping the waiting frame, so a healthy
 link is never marked down, but the frame of a live source is then lost. A
-single late frame drops nothing while COL_DEADLINE - 502 < LINK_TIMEOUT - 32,
-that is COL_DEADLINE < LINK_TIMEOUT + 470 = 1,498. The default of 1,400 lies
-inside the window from 1,284 to 1,498, with 116 cycles of margin below and
-98 above. The window exists only for ROW_DEADLINE below 470. After that frame the back-pressure delays the
-on-time rows at their ingress until every row runs at the same offset, and the
-output returns to one word per clk_quarter cycle.
+single late frame drops nothing while
+COL_DEADLINE - 502 - RX_DEPTH < LINK_TIMEOUT - 32, that is
+COL_DEADLINE < LINK_TIMEOUT + 470 + RX_DEPTH = 1,562. The default of 1,400
+lies inside the window from 1,284 to 1,562, with 116 cycles of margin below
+and 162 above. The window exists only for ROW_DEADLINE below
+470 + RX_DEPTH, which the bound of 502 meets at RX_DEPTH 64. After that
+frame the back-pressure delays the on-time rows at their ingress until
+every row runs at the same offset, and the output returns to one word per
+clk_quarter cycle.
 
 In release 1.3 a column bank is silent after N = 2 consecutive closes by
 COL_DEADLINE with no header between them that clears its count
@@ -1132,9 +1150,10 @@ between them would need a lag of more than twice COL_DEADLINE, and a
 healthy source reaches a count of 1 at most. N must therefore be at least 2.
 
 A single frame closed at COL_DEADLINE holds the live column writers for at
-most COL_DEADLINE - 502 = 898 cycles, as derived above, but the stalls grow
-when late frames follow each other. Each live column neighbour stalls on the
-half of the frame two earlier, and its longest credit wait in the
+most COL_DEADLINE - 502 = 898 cycles, and their neighbours wait about
+RX_DEPTH cycles less, as derived above, but the waits grow when late frames
+follow each other. Each live column writer stalls on the half of the frame
+two earlier, and the longest credit wait of its neighbour in the
 "silent_neighbour" run of release 1.1 is listed below against the number of
 frames that had closed at COL_DEADLINE before the stall.
 
@@ -1157,18 +1176,19 @@ the output runs at one word per clk_quarter cycle.
 The upper bound holds only while the column path has slack. A frame closed
 at COL_DEADLINE leaves the ingress backed up for the rest of the
 observation, since input and output then run at the same rate, and the live
-column writers then stall in every frame for about one 526-cycle pass less
-what the receive buffer absorbs, about 430 cycles. A later close at
-COL_DEADLINE adds up to 898 cycles to that stall, about 1,320 cycles in all,
-whatever N is. This follows when a column source falls silent after an
-earlier late frame of the same observation, when a second one falls silent,
-and when a bank whose count was left at 1 is closed at COL_DEADLINE again.
-No setting of the registers shortens that stall while ROW_DEADLINE covers the
+column writers then stall in every frame. Their neighbours wait for credit
+for about one 526-cycle pass less what the receive buffer absorbs, about 430
+cycles. A later close at COL_DEADLINE adds up to 898 cycles to that wait,
+about 1,320 cycles in all, whatever N is. This follows when a column source
+falls silent after an earlier late frame of the same observation, when a
+second one falls silent, and when a bank whose count was left at 1 is closed
+at COL_DEADLINE again.
+No setting of the registers shortens that wait while ROW_DEADLINE covers the
 skew between row-mates, because it is then about COL_DEADLINE - 86 cycles and
 the window above needs COL_DEADLINE above LINK_TIMEOUT + ROW_DEADLINE. The
 hold limit of section 5.3 ends it at LINK_TIMEOUT - 32 by dropping the frame
 that the live writer waits with, so the live column neighbours wait at most
-LINK_TIMEOUT - 32 cycles plus the credit's way back, and that frame of each
+LINK_TIMEOUT - 32 cycles plus the delays of the link, and that frame of each
 live source in the row reaches the output zero-filled and flagged.
 
 The silent count does not cause this case. Releases 1.1, 1.2 and 1.4 have
@@ -1195,11 +1215,12 @@ frame and its own slot, 1,032 cycles, so the last of eight outstanding reads
 is answered within 1,039 + 7 x 1,032 = 8,263 cycles.
 
 Eight entries hold one read of each status and counter register (LINK_DOWN,
-STATUS, FRAME_NEXT and the four counters) with one to spare. Release 1.3 adds
-LINK_SILENT, which takes the spare entry. A ninth outstanding read is held at
-the ingress until a response leaves, which can stop the ingress for up to
-1,039 cycles, longer than ROW_DEADLINE, and makes this chip's sources late at
-its row-mates. The host therefore keeps at most eight reads outstanding.
+STATUS, FRAME_NEXT and the four counters) with one to spare. Releases 1.3
+and 1.6 add LINK_SILENT, which takes the spare entry. A ninth outstanding
+read is held at the ingress until a response leaves, which can stop the
+ingress for up to 1,039 cycles, longer than ROW_DEADLINE, and makes this
+chip's sources late at its row-mates. The host therefore keeps at most eight
+reads outstanding.
 
 12.7 Cell count
 ~~~~~~~~~~~~~~~
@@ -1218,20 +1239,24 @@ size. The runs are recorded in ``runs/``.
 
 The outline follows from 46% starting utilization, counted as the
 synthesized standard cells plus the macros over the core, from the SRAM
-rows and from the 1:1 to 1.5:1 aspect limit. The table below gives the
-derivation for the synthesized netlist (2,648,961 um2 of cells and macros).
+rows, from the 1:1 to 1.5:1 aspect limit and from the specification's die
+area of at most 5,861,000 um2. The table below gives the derivation for the
+synthesized netlist of release 1.5 (375,018 um2 of cells, 2,651,326 um2 with
+the macros).
 
 ==============================================================  ==================
 Item                                                            Value
 ==============================================================  ==================
 SRAM macro                                                      683.1 x 416.54 um
 eight SRAMs                                                     2.276 mm2
-synthesized standard-cell area                                  0.373 mm2
-core that 46% needs                                             5,758,611 um2
+synthesized standard-cell area                                  0.375 mm2
+core that 46% needs                                             5,763,753 um2
 width, 4 x 683.1 + 3 x 60.26 + 2 x 10 um, on the site grid      2,933.42 um
-height, whole rows rounded down (721 rows of 2.72 um)           1,961.12 um
+height that 46% needs, whole rows rounded down (722 rows)       1,963.84 um
+die at that height                                              5,864,787 um2
+height capped at the die limit (721 rows of 2.72 um)            1,961.12 um
 aspect                                                          1.496
-starting utilization                                            46.05%
+starting utilization                                            46.09%
 die, with margins of 22 sites and 4 rows                        2,953.66 x 1,982.88 um
 die area                                                        5,856,753 um2
 ==============================================================  ==================
@@ -1244,10 +1269,12 @@ there. With 50 um gaps and 25 um side channels, global routing
 overflowed on met2 in the gap between row banks 1 and 2 (run
 rx64-outline2). The side channels shrink to 10 um instead. They carry no
 pins, and they stay under a hard blockage, because rows that short get no
-well tap. The height is rounded down to whole rows, so the start lies at
-46% or just above. ``floorplan.py`` stops on a die over the
-specification's 5,861,000 um2, and ``check-floorplan`` and ``check-util``
-judge the start, the die area, the gaps and the keep-outs.
+well tap. The height is rounded down to whole rows and capped at the die
+limit, so the start lies at 46% or a little above. The netlist of the frozen
+RTL (2,648,961 um2 of cells and macros) needs 721 rows without the cap and
+starts at 46.05% on the same outline. ``floorplan.py`` applies the cap, and
+``check-floorplan`` and ``check-util`` judge the start, the die area, the
+gaps and the keep-outs.
 
 12.9 Clock insertion and gating slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1476,6 +1503,11 @@ late_sources            two row neighbours late at this chip, a column header re
                         row-hop source, a row link disabled for two frames and one skipped local
                         frame give the right output and column header flags, zero fill and
                         counters
+hold_limit_live         ten frames at full rate with column link 2 silent for frame 2 and column
+                        link 1 silent from frame 7, so the array stays backed up: every frame of
+                        the live column neighbours is written and sent, each live neighbour
+                        waits under LINK_TIMEOUT - 32 cycles for credit, and only the silent
+                        sources count in LATE_COUNT and DROP_COUNT
 reset_phases            reset at the minimum length at each of the four divide counter phases in
                         mid-frame, outputs low in reset, no word after reset without a header,
                         no bf_clk period under 53.332 ns
@@ -1506,7 +1538,7 @@ silent_neighbour,       column neighbour 1 keeps its link up and returns credits
 column_stall and        nothing for ten frames: each frame closes 1,400 to 1,416 cycles after
 column_stall_rotated    its group starts timing it, that source is zero-filled and flagged
                         late, every other source is delivered unless the hold limit of section
-                        5.3 drops its frame, which the neighbour's credit span predicts and
+                        5.3 drops its frame, which the neighbour's credit wait predicts and
                         DROP_COUNT and LATE_COUNT count, no live neighbour waits LINK_TIMEOUT,
                         and the output rate is reported; then the case of section 12.5 with a
                         column frame closed late before another source falls silent, once

@@ -44,6 +44,7 @@ module teak_bf_monitor
     flags = word[47:32];
     if (frame != out_frame)
       fail($sformatf("output frame %0d, %0d expected", frame, out_frame));
+    resolve_hold(frame, word);
     expected = out_header(frame);
     if (lenient(frame)) begin
       expected[47:32] = word[47:32];

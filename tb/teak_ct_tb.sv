@@ -1800,23 +1800,19 @@ module teak_ct_tb;
   // Column neighbour A skips frame 2, B sends nothing from frame 7 on and C
   // sends every frame. Row neighbours send 0 to 100 cycles behind the ingress
   // and column neighbours 1,100 to 1,300 cycles after its header, drawn for
-  // every frame and neighbour from the run's seed. The roles and the column
-  // draws move on by "turn" links, so turn 0 makes C link 2 and turn 2 makes
-  // it link 1.
-  task automatic column_stall(string what, int turn);
-    int link_a = turn % 3;
-    int link_b = (turn + 1) % 3;
-    int link_c = (turn + 2) % 3;
-    int held = 0;
+  // every frame and neighbour from "draw". The column draws move on by "turn"
+  // links.
+  task automatic stall_traffic(string what, int link_a, int link_b, int turn, int unsigned draw,
+                               int frames = STALL_FRAMES);
 
     // neighbour timing
     plain_timing();
     start();
-    random_state = seed;
+    random_state = draw;
     row_delay = 0;
     col_lockstep = 0;
     col_at_header = 1;
-    for (int frame = 0; frame < STALL_FRAMES; frame++)
+    for (int frame = 0; frame < frames; frame++)
       for (int link = 0; link < 3; link++) begin
         row_lag[frame * 8 + link] = int'(random_below(101));
         col_lag[frame * 8 + (link + turn) % 3] = 1100 + int'(random_below(201));
@@ -1827,23 +1823,30 @@ module teak_ct_tb;
     silent_last[link_a + 3] = 2;
     column_kept[2 * 8 + link_a] = 0;
     silent_first[link_b + 3] = 7;
-    silent_last[link_b + 3] = STALL_FRAMES;
+    silent_last[link_b + 3] = frames;
     dead_col_link = link_b;
     dead_col_frame = 7;
 
-    send_frames(0, STALL_FRAMES);
-    drain(STALL_FRAMES, what);
-    expect_tx_frames(STALL_FRAMES, what);
-
-    // credit waits of the live neighbours
-    $display("%s: seed %0d, longest credit waits %0d %0d %0d, %0d %0d %0d", what, seed,
+    send_frames(0, frames);
+    drain(frames, what);
+    expect_tx_frames(frames, what);
+    $display("%s: draw %0d, longest credit waits %0d %0d %0d, %0d %0d %0d", what, draw,
              neighbour_wait_max[0], neighbour_wait_max[1], neighbour_wait_max[2],
              neighbour_wait_max[3], neighbour_wait_max[4], neighbour_wait_max[5]);
+    $display("hold drops %0d", hold_drops);
+  endtask
+
+  // The roles move on by "turn" links with the draws, so turn 0 makes C
+  // link 2 and turn 2 makes it link 1. The draws come from the run's seed.
+  task automatic column_stall(string what, int turn);
+    int link_c = (turn + 2) % 3;
+    int held = 0;
+
+    stall_traffic(what, turn % 3, (turn + 1) % 3, turn, seed);
     for (int link = 0; link < 6; link++)
       if (neighbour_wait_max[link] >= LINK_TIMEOUT)
         fail($sformatf("%s: neighbour on link %0d waited %0d cycles for credit, under %0d expected",
                        what, link, neighbour_wait_max[link], LINK_TIMEOUT));
-    $display("hold drops %0d", hold_drops);
 
     // A run in which C loses no frame to the hold limit leaves the limit of
     // its column writer untested, so it fails.
@@ -1865,6 +1868,36 @@ module teak_ct_tb;
 
   task automatic test_column_stall_rotated();
     column_stall("column_stall_rotated", 2);
+  endtask
+
+  // ===========================================================================
+  // Hold limit with live column neighbours
+  // ===========================================================================
+
+  // Draw 19 with A on link 2, B on link 1 and C on link 0. No live neighbour
+  // waits more than 977 cycles for credit here, even with the limit off, so
+  // every frame they send must reach the output. A limit counted from the
+  // header drops frame 9 of link 0 about 940 cycles into its neighbour's
+  // wait. Frames 11 on are left out, because from there the live neighbours
+  // wait 1,029 cycles with the limit off and the limit rightly drops them.
+  localparam int unsigned HOLD_LIVE_DRAW   = 19;
+  localparam int          HOLD_LIVE_FRAMES = 11;
+
+  task automatic test_hold_limit_live();
+    string what = "hold_limit_live";
+
+    stall_traffic(what, 2, 1, 0, HOLD_LIVE_DRAW, HOLD_LIVE_FRAMES);
+    for (int link = 0; link < 6; link++)
+      if (neighbour_wait_max[link] >= HOLD_LIMIT)
+        fail($sformatf("%s: neighbour on link %0d waited %0d cycles for credit, under %0d expected",
+                       what, link, neighbour_wait_max[link], HOLD_LIMIT));
+    if (hold_drops != 0)
+      fail($sformatf("%s: %0d frames of live column neighbours dropped", what, hold_drops));
+
+    // frame 2 of A and frames 7 on of B close late, and nothing is dropped
+    expect_register(8'h0C, 1 + HOLD_LIVE_FRAMES - 7, $sformatf("%s: LATE_COUNT", what));
+    expect_register(8'h0B, 0, $sformatf("%s: DROP_COUNT", what));
+    expect_register(8'h03, 0, $sformatf("%s: LINK_DOWN", what));
   endtask
 
   // ===========================================================================
@@ -1900,7 +1933,8 @@ module teak_ct_tb;
   function automatic real fault_watchdog_ns(string name);
     case (name)
       "response_latency":                                     return 700_000.0;
-      "column_stall", "column_stall_rotated":                 return 500_000.0;
+      "column_stall", "column_stall_rotated",
+      "hold_limit_live":                                      return 500_000.0;
       "frame_next_after_read", "frame_next_header_race",
       "status_settled":                                       return 300_000.0;
       default:                                                return test_watchdog_ns(name);
@@ -1932,6 +1966,7 @@ module teak_ct_tb;
       "status_settled":   test_status_settled();
       "column_stall":     test_column_stall();
       "column_stall_rotated": test_column_stall_rotated();
+      "hold_limit_live":  test_hold_limit_live();
       "config_regs":      test_config_regs();
       "reset_traffic":    test_reset_traffic();
       "resync":           test_resync();

@@ -54,7 +54,6 @@ module teak_link_model
   int     words_sent;
   int     sending_frame;
   int     prior_frame;
-  longint header_credited;              // cycle of the credit of the latest flit 1
 
   task automatic reset_transmitter();
     credit_due.delete();
@@ -65,7 +64,6 @@ module teak_link_model
     prior_frame = NO_FRAME;
     words_sent = 0;
     sending_frame = NO_FRAME;
-    header_credited = -1;
     neighbour_credit[LINK] = 0;
     credits_counted = 0;
     high_half = 0;
@@ -81,29 +79,27 @@ module teak_link_model
   // Column writer hold limit
   // ===========================================================================
 
-  // A column writer takes a header at the first clk_half edge after the
-  // credit of its last flit, and holds its input until it opens or drops the
-  // frame. Flits 2 to 4 are still credited, and flit 5 is credited 3 cycles
-  // after the writer lets go. The hold limit drops the frame HOLD_LIMIT + 2
-  // cycles after the header was taken, so flit 5 follows flit 1 by HOLD_SPAN
-  // or HOLD_SPAN + 1 cycles, by the clk_half phase, and a kept frame gives
-  // less. A header of E + 1 behaves the same when E closes before the limit.
-  task automatic note_span(int frame, int prior, longint span);
-    if (!COLUMN || span < HOLD_SPAN)
+  int     waited;
+  int     wait_frame;
+  int     wait_prior;
+
+  // A wait that ends at the limit leaves the frame to the output header.
+  task automatic end_wait();
+    if (COLUMN && waited >= hold_wait_first())
+      hold_wait[wait_frame * 8 + INDEX] = waited;
+  endtask
+
+  // A header of E + 1 after a missing frame E is never dropped by the limit,
+  // and whether the writer drops it once E closes is not seen here.
+  task automatic watch_wait();
+    if (!COLUMN || waited != hold_wait_last() + 1)
       return;
-    if (span <= HOLD_SPAN + 1) begin
-      hold_dropped[frame * 8 + INDEX] = 1;
-      hold_drops++;
-      $display("%s: frame %0d dropped by the hold limit, header held for %0d cycles", NAME, frame, span);
-    end else if (prior == NO_FRAME || (prior == frame - 1 && !hold_dropped.exists(prior * 8 + INDEX))) begin
-      fail($sformatf("%s: header of frame %0d held for %0d cycles, past the hold limit",
-                     NAME, frame, span));
-    end else begin
-      // After a missing frame the header can be E + 1 until E closes late,
-      // and whether the writer then opens or drops its frame is not seen here.
-      fail($sformatf("%s: header of frame %0d after frame %0d held for %0d cycles, which the bench cannot predict",
-                     NAME, frame, prior, span));
-    end
+    if (wait_prior == NO_FRAME || wait_prior == wait_frame - 1)
+      fail($sformatf("%s: credit wait of %0d cycles with frame %0d, which a drop by the hold limit ends after %0d or %0d",
+                     NAME, waited, wait_frame, hold_wait_first(), hold_wait_drop_last()));
+    else
+      fail($sformatf("%s: frame %0d after frame %0d held past the hold limit, which the bench cannot predict",
+                     NAME, wait_frame, wait_prior));
   endtask
 
   // The dut may still drive its outputs until edge A + 2 of its reset, while
@@ -131,20 +127,13 @@ module teak_link_model
         end else begin
           longint sent;
           int     frame;
-          int     prior;
           int     place;
           sent = flit_cycle.pop_front();
           frame = flit_frame.pop_front();
-          prior = flit_prior.pop_front();
+          void'(flit_prior.pop_front());
           place = flit_place.pop_front();
-          if (place == 1) begin
-            header_credited = cycle;
-            if (COLUMN)
-              header_credit[frame * 8 + INDEX] = $realtime;
-          end
-          // flit 5 late at the dut shows its own arrival, not the writer
-          if (place == 5 && sent < header_credited + HOLD_LIMIT)
-            note_span(frame, prior, cycle - header_credited);
+          if (place == 1 && COLUMN)
+            header_credit[frame * 8 + INDEX] = $realtime;
           if (measure_latency) begin
             latency_count++;
             if (cycle - sent > latency_max)
@@ -190,12 +179,19 @@ module teak_link_model
             words_sent++;
           end
           high_half = !high_half;
+          if (wait_start >= 0)
+            end_wait();
           wait_start = -1;
         end else begin
-          if (wait_start < 0)
+          if (wait_start < 0) begin
             wait_start = cycle;
-          if (cycle - wait_start > neighbour_wait_max[LINK])
-            neighbour_wait_max[LINK] = int'(cycle - wait_start);
+            wait_frame = flit_frame.size() > 0 ? flit_frame[0] : sending_frame;
+            wait_prior = flit_prior.size() > 0 ? flit_prior[0] : prior_frame;
+          end
+          waited = int'(cycle - wait_start);
+          if (waited > neighbour_wait_max[LINK])
+            neighbour_wait_max[LINK] = waited;
+          watch_wait();
         end
       end else begin
         wait_start = -1;

@@ -17,7 +17,6 @@ package teak_tb_pkg;
   localparam int COL_DEADLINE = 1400;
   localparam int NO_FRAME     = -1;
   localparam int HOLD_LIMIT   = LINK_TIMEOUT - 32;
-  localparam int HOLD_SPAN    = HOLD_LIMIT + 5;   // credits of flits 1 and 5 of a dropped frame
 
   // ===========================================================================
   // Run state
@@ -128,6 +127,7 @@ package teak_tb_pkg;
   int          lenient_last  = -1;
   bit          hold_dropped [int];      // column frames dropped by the hold limit
   int          hold_drops;
+  int          hold_wait [int];         // credit waits that ended at the hold limit
   real         header_credit [int];     // time of the credit of the last header flit
   int          silent_first [6];        // frames a neighbour never sends
   int          silent_last [6];
@@ -181,6 +181,7 @@ package teak_tb_pkg;
     hold_dropped.delete();
     hold_drops = 0;
     header_credit.delete();
+    hold_wait.delete();
     for (int column = 0; column < 4; column++)
       dead_row_source[column] = 0;
     dead_col_link   = -1;
@@ -313,6 +314,63 @@ package teak_tb_pkg;
     segment = segment_of(3 - link, source_col);
     return kept_remote(frame, link, source_col) < FRAME_WORDS ||
            kept_column(frame, link) < SEGMENT * (segment + 1);
+  endfunction
+
+  // ===========================================================================
+  // Column writer hold limit
+  // ===========================================================================
+
+  // A column neighbour counts its credit wait from the cycle after its last
+  // flit. The dut starts its own count two edges after that flit, once the
+  // flit is in the receive buffer, and the limit fires HOLD_LIMIT + 3 edges
+  // after the flit. The writer lets go at the next clk_half edge, the first
+  // credit leaves 3 cycles later and is usable round_trip - 12 cycles after
+  // its pulse. A drop thus ends a wait of HOLD_LIMIT + round_trip - 7 cycles,
+  // or one more by the clk_half phase.
+  function automatic int hold_wait_first();
+    return HOLD_LIMIT + round_trip - 7;
+  endfunction
+
+  function automatic int hold_wait_drop_last();
+    return hold_wait_first() + 1;
+  endfunction
+
+  // A half that the packer has released by the limit's clk_half edge is
+  // opened there instead, and one that it releases at that very edge is
+  // opened at the next, two cycles later. Both keep the frame.
+  function automatic int hold_wait_last();
+    return hold_wait_first() + 3;
+  endfunction
+
+  // The lane flags of the output header tell whether a frame whose credit
+  // wait ended at the limit was dropped or kept.
+  function automatic void resolve_hold(int frame, logic [127:0] word);
+    for (int link = 0; link < 3; link++) begin
+      int         key = frame * 8 + link;
+      logic [3:0] got;
+      logic [3:0] kept;
+      if (!hold_wait.exists(key))
+        continue;
+      for (int column = 0; column < 4; column++) begin
+        got[column]  = word[32 + 4 * wrap4(chip_row + link + 1) + column];
+        kept[column] = out_late(frame, link + 1, column);
+      end
+      if (kept == 4'hF) begin
+        fail($sformatf("col link %0d: frame %0d has every source late, so its drop by the hold limit cannot be seen",
+                       link, frame));
+      end else if (got != 4'hF) begin
+        $display("col link %0d: frame %0d kept, its half released at the hold limit", link, frame);
+      end else if (hold_wait[key] > hold_wait_drop_last()) begin
+        fail($sformatf("col link %0d: frame %0d dropped after a credit wait of %0d cycles, %0d to %0d expected",
+                       link, frame, hold_wait[key], hold_wait_first(), hold_wait_drop_last()));
+      end else begin
+        hold_dropped[key] = 1;
+        hold_drops++;
+        $display("col link %0d: frame %0d dropped by the hold limit after a credit wait of %0d cycles",
+                 link, frame, hold_wait[key]);
+      end
+      hold_wait.delete(key);
+    end
   endfunction
 
   // ===========================================================================
