@@ -152,7 +152,7 @@ eco1-layout:
 
 # A pass that changed no net leaves its routed base as it is.
 eco1-route:
-	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_place
+	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_place $(ECO1_ROUTE_SETTINGS)
 	if [ -s $(ECO1_WORK)/route_nets.txt ]; then \
 	    $(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_route_plain.py) RUN_LOG_NAME_STEM=5_4_eco_route && \
 	    $(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_check.py) RUN_LOG_NAME_STEM=5_4_eco_check; \
@@ -210,6 +210,41 @@ eco1-timing-layout:
 	    ECO1_INPUT=eco/repair_slow.odb ECO1_OUTPUT=eco/repair_fast.odb ECO1_SPEF=$(abspath $(ECO1_WORK))/ff_n40C_1v95.spef
 	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_WORK)/repair_fast.odb
 	$(MAKE) --no-print-directory eco1-route
+
+# ======================================================================
+#  Last repair on the routed result
+# ======================================================================
+# The second pass's routes move some nets over the slew limit that its
+# repair view cannot show. In rx64-r19 the router laid the released net
+# u_col_writer1/_122_ again with twice its wire (0.446 ns to 0.767 ns),
+# and the sizing of eco1_17 slowed eco1_net_12 to 0.774 ns. The second
+# pass's routed result is therefore repaired once more in place, on
+# sign-off's extraction of it at ss: each net over the limit less 5% has
+# its driver sized where the larger master fits at its origin, or is
+# buffered, with every other cell and net held, and only the changed nets
+# are routed again. A result with no such net passes through unchanged.
+ECO1_LAST = $(ECO1_TIMING)/final
+
+.PHONY: eco1-final eco1-final-layout
+
+eco1-final:
+	test -f $(ECO1_TIMING)/extraction/parasitics/ss_100C_1v60.spef
+	rm -rf $(ECO1_LAST)
+	mkdir -p $(ECO1_LAST)/synth $(ECO1_LAST)/flow/eco
+	cp $(ECO1_TIMING)/synth/1_2_yosys.v $(ECO1_LAST)/synth/
+	cp $(ECO1_TIMING)/flow/5_route.odb $(ECO1_LAST)/flow/5_route_base.odb
+	cp -r $(ECO1_TIMING)/flow/5_route.sdc $(ECO1_TIMING)/flow/views $(ECO1_LAST)/flow/
+	cd $(ECO1_TIMING)/flow/eco && cp untapped.txt patched.json routed.json released.json plan.json \
+	    $(abspath $(ECO1_LAST))/flow/eco/
+	$(MAKE) --no-print-directory eco1-final-layout ECO1_STAGE=$(ECO1_LAST) \
+	    ECO1_PARASITICS=$(abspath $(ECO1_TIMING))/extraction/parasitics
+
+eco1-final-layout:
+	$(ECO1_RUN) RUN_SCRIPT=$(abspath eco/eco1_final.tcl) RUN_LOG_NAME_STEM=5_4_eco1_final CORNERS=slow \
+	    ECO1_FINAL_MARGIN=5 ECO1_INPUT=5_route_base.odb ECO1_OUTPUT=eco/repair_fast.odb \
+	    ECO1_SPEF=$(ECO1_PARASITICS)/ss_100C_1v60.spef
+	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_WORK)/repair_fast.odb
+	$(MAKE) --no-print-directory eco1-route ECO1_ROUTE_SETTINGS=ECO_ALLOW_CONGESTION=1
 
 # ======================================================================
 #  Slew rise of the ECO nets
@@ -278,7 +313,7 @@ eco1-signoff-run:
 	signoff run $(ECO1_CONFIG) -D eco1=$(ECO1_BUILD) -D flow=$(ECO1_FLOW) -D stage=$(ECO1_STAGE) \
 	    --out $(ECO1_SIGNOFF)
 
-ECO1_FINAL = $(ECO1_TIMING)
+ECO1_FINAL = $(ECO1_LAST)
 
 eco1:
 	$(MAKE) --no-print-directory eco1-synth
@@ -287,6 +322,7 @@ eco1:
 	$(MAKE) --no-print-directory eco1-extract
 	$(MAKE) --no-print-directory eco1-timing
 	$(MAKE) --no-print-directory eco1-extract ECO1_STAGE=$(ECO1_TIMING)
+	$(MAKE) --no-print-directory eco1-final
 	status=0; \
 	    $(MAKE) --no-print-directory eco1-frozen ECO1_STAGE=$(ECO1_TIMING) || status=1; \
 	    $(MAKE) --no-print-directory eco1-slew-rise ECO1_STAGE=$(ECO1_TIMING) || status=1; \

@@ -271,11 +271,21 @@ write_lines $work/route_nets.txt [dict keys $touched]
 # copy read from DEF with every other net held (flow/eco_route.py). Pin
 # access needs the new cells legal, so the guides are made here, after
 # the legalizer, and the router runs in a session of its own.
+#
+# With ECO_ALLOW_CONGESTION set, the global route may end with overflow.
+# Release 1.6's last repair routes a few nets in a layout whose other nets
+# keep their wires, and the router's fresh guides for those nets overflowed
+# on met2 (GRT-0116). The guides of a net that keeps its wire are not
+# used, and the detailed router must still end with no violation.
 if {$plain} {
     set_global_routing_layer_adjustment met1 0.10
     set_routing_layers -signal met1-met4 -clock met1-met4
     pin_access
-    global_route -congestion_iterations 50
+    if {[info exists ::env(ECO_ALLOW_CONGESTION)] && $::env(ECO_ALLOW_CONGESTION)} {
+        global_route -congestion_iterations 50 -allow_congestion
+    } else {
+        global_route -congestion_iterations 50
+    }
     write_db $work/placed.odb
     exit
 }

@@ -13,12 +13,12 @@ design = "$eco1/design.json"
 related_clocks = [["clk_root", "clk_half", "clk_quarter", "bf_clk"]]
 
 # The patched tree from make eco1-tree, the released flow folder, and the
-# second pass's stage of make eco1 with the patched netlist and the ECO
+# last repair's stage of make eco1 with the patched netlist and the ECO
 # layout
 [vars]
 eco1  = "build/eco1"
 flow  = "build/flow"
-stage = "build/eco1-stage/timing"
+stage = "build/eco1-stage/timing/final"
 
 # -----------------------------------------------------------------------------
 # Physical ECO
