@@ -236,8 +236,13 @@ eco1-final:
 	cp -r $(ECO1_TIMING)/flow/5_route.sdc $(ECO1_TIMING)/flow/views $(ECO1_LAST)/flow/
 	cd $(ECO1_TIMING)/flow/eco && cp untapped.txt patched.json routed.json released.json plan.json \
 	    $(abspath $(ECO1_LAST))/flow/eco/
+	cp $(ECO1_TIMING)/flow/eco/clock_wires.txt $(ECO1_LAST)/flow/eco/clock_wires_second.txt
 	$(MAKE) --no-print-directory eco1-final-layout ECO1_STAGE=$(ECO1_LAST) \
 	    ECO1_PARASITICS=$(abspath $(ECO1_TIMING))/extraction/parasitics
+	cd $(ECO1_LAST)/flow/eco && { echo "Second pass against the released layout:"; cat clock_wires_second.txt; \
+	    echo "Last repair against the second pass:"; \
+	    if [ -f clock_wires.txt ]; then cat clock_wires.txt; else echo "no net routed again"; fi; } > clock_wires_all.txt
+	mv $(ECO1_LAST)/flow/eco/clock_wires_all.txt $(ECO1_LAST)/flow/eco/clock_wires.txt
 
 eco1-final-layout:
 	$(ECO1_RUN) RUN_SCRIPT=$(abspath eco/eco1_final.tcl) RUN_LOG_NAME_STEM=5_4_eco1_final CORNERS=slow \
