@@ -1,0 +1,125 @@
+===================================================================
+Releases 1.5 and 1.6: hold limit repair and layout pass, rx64-r23
+===================================================================
+
+This pass builds the repaired column writer hold limit into releases 1.5
+and 1.6, changes the clock tree's balance and first line segment, adds a
+last slew repair to release 1.6's ECO, and lays both releases out again.
+Bench figures come from the sign-off's bench check on the working tree
+unless a run is named.
+
+1. Hold limit
+=============
+
+The limit of ``rtl/teak_credit_deadline.sv`` counted from the cycle in
+which a column writer took a header (``held = ~col_ready``). The
+neighbour's own LINK_TIMEOUT counts only while it has a flit and no
+credit, which starts once the receive buffer behind the header is full,
+up to RX_DEPTH flits later, so the limit fired about RX_DEPTH cycles
+before the neighbour's wait came near LINK_TIMEOUT - 32. Each column
+receiver now reports ``credits_spent``, set while its write pointer is
+one buffer ahead of its credited pointer, and the limit counts the cycles
+in which the writer holds and that flag is set (commit 2589bda).
+
+The test ``hold_limit_live`` (in the ``late_sources`` run) plays ten
+frames at full rate with column link 2 silent for frame 2 and column link
+1 silent from frame 7, and needs every live frame written and sent.
+
+=====================================  ==========================================  ==========================================
+Figure                                 Count from the header (189a37c)             Count of the neighbour's wait
+=====================================  ==========================================  ==========================================
+hold_limit_live, frame 9 of link 0     dropped 941 cycles into the wait, lane 1    written and sent, longest wait 977
+                                       zero with four flags
+silent_neighbour run, live drops       six (release 1.5), four (release 1.6)       none (release 1.5), four (release 1.6)
+column_stall runs, live drops          one each                                    none (release 1.5), one each (1.6)
+drop at the limit                      not measured                                1,005 cycles of wait (round_trip 16)
+bench, coverage, mutants               12 of 12 on 189a37c's bench                 12 of 12, 647 of 647 lines, 295 of 295
+                                                                                   branches, 28 of 30 and 19 of 20
+=====================================  ==========================================  ==========================================
+
+Over draws 1 to 40 of the hold_limit_live traffic run to 14 frames, the
+old count dropped frame 9 of a live neighbour early in 8. Run to 14
+frames, frames 11 and 13 of the live neighbours wait 1,029 cycles with
+the limit disabled, so the repaired limit drops them, as Specification
+section 12.5 gives for a backed-up array; the test therefore stops after
+frame 10. Three altered copies of the RTL, not kept, each fail the
+seed-2 run: a drop two cycles late, two cycles early, and none.
+
+2. Clock tree trials on one placement
+=====================================
+
+Synthesis, floorplan and placement of the repaired RTL ran once, in
+rx64-r21 (commit 2589bda, 8 threads). The later runs took that placement
+by its stage key and built the clock tree again. The figures are the
+balance stage's, at ss on global routes.
+
+=========  ============================================  ===============  ============  ========  =========================================
+Run        Clock tree change                             Tree before      Window        Latest    Result
+                                                         balance, latest  (ns)          after     
+                                                         sink (ns)                      (ns)      
+=========  ============================================  ===============  ============  ========  =========================================
+rx64-r21   window fixed below the latest sink, 50 ps     4.916            4.666-4.866   4.979     5,359 delay cells; the clock net check
+           of headroom; first line segment 700 um                                               stopped the run: a 17 um delay-cell net
+                                                                                                routed over 62 um
+rx64-r22a  as rx64-r21, clock nets on met2 to met4       5.060            -             -         stopped at the balance
+rx64-r22b  as rx64-r21, first segment 800 um             5.003            -             -         stopped at the balance
+rx64-r23   window below the 99.9th percentile of the     4.916            4.537-4.737   4.848     4,898 delay cells, clock net check
+           arrivals (4.787 ns), 50 ps of headroom                                               passes; carried on to GDS
+rx64-r24   as rx64-r23, far lines with one hub each      -                -             -         stopped by the global router in the
+                                                                                                balance (GRT-0228, an edge over its
+                                                                                                limit)
+=========  ============================================  ===============  ============  ========  =========================================
+
+The latest sinks of every trial are four registers of
+``u_scheduler/u_gate_address/u_cell_r12`` on clock line 14 of clk_half,
+3,304 um from the root cluster with six line stages, whose last repeater
+drives two hubs 480 um apart (hub input slew 0.37 ns). In rx64-r19 the
+balance raised its window with every pass, from a latest sink of 4.785 ns
+to 4.879 ns, and the balanced sinks set the insertion at sign-off
+(4.784 ns). A window fixed from the tree stops that, but rx64-r21's tree
+started 0.13 ns later than rx64-r19's, so no window below its latest sink
+brings the insertion to the 4.698 ns at which the miss was listed.
+
+3. Last slew repair of release 1.6, trial on rx64-r19
+=====================================================
+
+Release 1.6 on rx64-r19 failed sign-off on two nets. Both causes were
+traced on sign-off's extraction at ss:
+
+* ``u_col_writer1/_122_``, a released net, has the same two pins in both
+  layouts, but the second pass's router laid it again with 0.021 pF of
+  wire against 0.010 pF, and its o21ai_1 driver went from 0.446 ns to
+  0.767 ns.
+* ``eco1_net_12`` was 0.574 ns in the second pass's view. The sizing step
+  judged every net once, before it sized ``eco1_17`` up from a32oi_1 to
+  a32oi_2, whose B2 input then loaded ``eco1_net_12`` more.
+
+Two changes follow (1a20ad2, a52607d). The second pass makes its sizing
+plan again after each sizing, and frees released drivers over 90% of the
+limit on its view (none in rx64-r19). make eco1 then repairs the second
+pass's routed result in place (``make eco1-final``): each net over the
+limit less 5% on sign-off's extraction at ss has its driver sized where
+the larger master fits at its origin, or a buf_4 at its driver, and only
+those nets are routed again with the clock wires held. repair_design
+could not serve here: it judges a net on its own placement estimate, on
+which none of these nets is over the limit, and with every other cell
+held it changed nothing.
+
+The trial on rx64-r19's release 1.6 (4 threads, 42 minutes) buffered four
+nets, ``u_col_writer1/_122_`` (0.767 ns), ``eco1_net_12`` (0.774 ns),
+``eco1_net_207`` (0.725 ns) and ``u_col_tx0/net13186`` (0.715 ns), none of
+whose drivers had room for a larger master. The detailed router started
+from 96 violations around the eight changed nets and reached none after
+five iterations. The global route of the changed nets needed
+``-allow_congestion``, because the fresh guides of the whole layout
+overflowed on met2 (GRT-0116). Every clock net stayed as it was, and the
+proof held for 1,348 register inputs. Sign-off's checks on the result,
+run alone::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    figures: period_ns=13.333 setup_slack_ns=0.88913 hold_slack_ns=0.002814
+
+The drc, lvs, antenna and other checks were not run on this trial.

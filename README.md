@@ -47,10 +47,10 @@ one read, 8,263 for the last of eight), a read no longer refuses the
 FRAME_NEXT write behind it, a FRAME_NEXT write in the cycle of a header is
 refused, STATUS bit 1 holds from the last initial credit to reset, the bf_clk
 gate's enable no longer sees the raw `rst_n`, and a live column writer drops
-the frame it waits with after LINK_TIMEOUT - 32 cycles, so no live
-neighbour waits LINK_TIMEOUT for credit (at the cost of that frame, zero-filled
-and flagged; LINK_TIMEOUT must now be at least 550 and the same on every
-chip). Release 1.6 is release 1.3's change (the silent column source and
+the frame it waits with once its neighbour has waited LINK_TIMEOUT - 32
+cycles for credit, so no live neighbour waits LINK_TIMEOUT (at the cost of
+that frame, zero-filled and flagged; LINK_TIMEOUT must now be at least 550
+and the same on every chip). Release 1.6 is release 1.3's change (the silent column source and
 LINK_SILENT) as a functional ECO on release 1.5's layout, with ID
 0x5443_0106. Its ECO keeps every released cell in place, and its frozen
 check excuses only the released gates that the patch removes and the
@@ -148,7 +148,7 @@ Other targets:
 | `make cts route finish` | clock tree, routing, fill and GDS |
 | `make eco` | repair of slew, load and hold on sign-off's extraction of the routed database, routing of the changed nets with every other clock net held, its own checks (opens, every clock sink's arrival within 10 ps at ss and ff), then fill and GDS again; a layout with nothing to repair passes through (runs/eco_stage.rst) |
 | `make eco1-tree eco1-function` | the patched copy of release 1.6 (release 1.3's change on release 1.5) and its function checks |
-| `make eco1 ECO1_FLOW=FOLDER` | release 1.6 built on a routed database in two passes with every released cell held in place, the except list written from the plan and compared with `eco/eco1_frozen.toml` (`eco1-frozen`), the slew rise of the second pass (`eco1-slew-rise`), and its sign-off (`signoff/teak_ct_eco1.toml`) with the clock-effect check (`eco1-clock-effect`) and every own check on the patched tree and layout (`eco1-checks`), see runs/eco1_stage.rst |
+| `make eco1 ECO1_FLOW=FOLDER` | release 1.6 built on a routed database in two passes with every released cell held in place, then a last slew repair of the routed result in place (`eco1-final`), the except list written from the plan and compared with `eco/eco1_frozen.toml` (`eco1-frozen`), the slew rise of the second pass (`eco1-slew-rise`), and its sign-off (`signoff/teak_ct_eco1.toml`) with the clock-effect check (`eco1-clock-effect`) and every own check on the patched tree and layout (`eco1-checks`), see runs/eco1_stage.rst and runs/rx64_r23_signoff.rst |
 | `make eco1-views handoff-tables-eco1` | the hand-off views of release 1.6 and its bf_clk latency table in the integration notes |
 | `make check-x check-gating check-util check-scan check-idle-power check-crossings check-clocks` | the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC |
@@ -160,16 +160,21 @@ Other targets:
 These stay open, and the review table keeps them with their cases.
 
 * The column writer hold limit of releases 1.5 and 1.6 drops a live
-  source's frame, zero-filled and flagged, where a late close in a
-  backed-up array would otherwise hold the neighbour past LINK_TIMEOUT: six
-  live frames in release 1.5's silent_neighbour run, four in release 1.6's,
-  one in each column_stall run. In release 1.5 a silent column source costs
-  such frames in every frame in which the limit fires, until the host sets
-  its LINK_DISABLE bit. LINK_TIMEOUT must be at least 550 and the same on
-  every chip, and COL_DEADLINE below LINK_TIMEOUT + 470 (integration notes,
+  source's frame, zero-filled and flagged, where the neighbour's wait for
+  credit in a backed-up array would otherwise reach LINK_TIMEOUT - 32: none
+  in release 1.5's silent_neighbour and column_stall runs, four in release
+  1.6's silent_neighbour run and one in each of its column_stall runs, and
+  two more (frames 11 and 13) when the hold_limit_live traffic runs to 14
+  frames. LINK_TIMEOUT must be at least 550 and the same on every chip, and
+  COL_DEADLINE below LINK_TIMEOUT + 470 + RX_DEPTH (integration notes,
   section 4.2). Releases 1.4 and older keep the credit wait of 1,029 to
   1,320 cycles, which may mark a healthy link down (review rows E1, W1, H1
-  to H7).
+  to H8).
+* The bench does not know the clk_half phase, so a hold-limit drop one
+  cycle late (a wait of 1,006 cycles at round_trip 16) passes, and a frame
+  kept after a wait of 1,005 to 1,008 cycles passes even if the limit never
+  fired. No run produced a drop at 1,006, and no hold-limit event occurs at
+  round_trip 24.
 * The response bound of releases 1.5 and 1.6 is one frame per queued
   response: the last of eight outstanding reads is answered within 8,263
   clk_root cycles.
@@ -243,22 +248,17 @@ These stay open, and the review table keeps them with their cases.
   0.505 ns of slew at ss against the 0.5 ns limit (pending row `clocks`).
 * Release 1.6's ECO keeps every released cell in place, so a released
   driver whose larger master would not fit at its origin, or would lie
-  under a held clock wire, keeps a smaller master and its net is buffered
-  instead. In a trial on a rebuild of release 1.4 (rx64-r17) two ECO nets
-  then missed slew in sign-off, `eco1_net_423` at 0.834 ns after a rise of
-  1.69 times from the second pass's view and `u_config/_0366_` at 0.767 ns,
-  and neither was traced (runs/eco1_stage.rst, section 9). On release 1.5
-  (rx64-r19) release 1.6 fails sign-off the same way, on `eco1_net_12`
-  (0.774 ns) and `u_col_writer1/_395_` (0.767 ns), also untraced
-  (runs/rx64_r18_signoff.rst, section 5).
-* The second ECO pass sizes drivers on the first pass's extraction before
-  its own repair, and does not judge a net again when that repair or the
-  setup repair later enlarges one of its loads, which is how eco1_net_22
-  of rx64-r14e went over the limit. Registers are not sized: 25 nets
-  over the 25% mark in rx64-r15 have a register or a cell already at its
-  family's largest size as driver (the ten in the log at 0.564 to 0.745 ns
-  on that view), and are left to repair_design's buffering
-  (runs/rx64_r15_signoff.rst).
+  under a held clock wire, keeps its master and its net is buffered
+  instead. The second pass's router may lay a released net again with a
+  longer wire: on rx64-r19 `u_col_writer1/_122_` went from 0.010 to
+  0.021 pF of wire and from 0.446 to 0.767 ns of slew at ss. The last
+  repair (`make eco1-final`) mends such nets on sign-off's extraction, but
+  the nets it routes are not judged again before sign-off.
+* The second ECO pass sizes drivers on the first pass's extraction and
+  judges each net again after a sizing, but not after the setup repair,
+  which can enlarge a load later. Registers are not sized: nets over the
+  25% mark with a register or a cell already at its family's largest size
+  as driver are left to repair_design's buffering (runs/rx64_r15_signoff.rst).
 
 ## Tools
 
