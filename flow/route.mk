@@ -82,8 +82,12 @@ clock_nets_check = CLOCK_NETS_DB=$(abspath $(FLOW_BUILD)/$(1)) $(FLOW_OPENROAD) 
 # The tree is built in the flow's tree step and kept as 4_1_tree.odb. It
 # is then balanced at ss on global routes, with the slow corner alone
 # loaded, and finished (bf_clk, enable trunks, timing repair) in two
-# sessions of their own, which write 4_1_cts.odb again.
-BALANCE_SETTINGS = BALANCE_INPUT=4_1_tree.odb BALANCE_WINDOW=0.25 BALANCE_HEADROOM=0.05 BALANCE_TOP_RANK=0.999 BALANCE_PASSES=8 CORNERS=slow
+# sessions of their own, which write 4_1_cts.odb again. The balance
+# aims its branches at the top of its window with no headroom: 50 ps of
+# headroom narrowed the window that a whole branch must fit, took 4,898
+# delay cells in rx64-r23, and a delay-cell net in the crowded north
+# channel then detoured at global route (55 um for 11 um).
+BALANCE_SETTINGS = BALANCE_INPUT=4_1_tree.odb BALANCE_WINDOW=0.25 BALANCE_HEADROOM=0.0 BALANCE_TOP_RANK=0.999 BALANCE_PASSES=8 CORNERS=slow
 clock_session    = $(ROUTE_ORFS) run RUN_SCRIPT=$(ROUTE_HOOKS)/clock_$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 # ======================================================================
