@@ -82,13 +82,35 @@ proc insert_stage {term cell x y prefix} {
     return [[sta::sta_to_db_inst $buffer] findITerm A]
 }
 
+# Delay stages start 10 um clear of an SRAM's top and bottom edges. The
+# rows along a bank's edge carry its pin escapes, and in rx64-r21 and
+# rx64-r23 a delay-cell net placed there, beside a hub under row bank 2,
+# detoured 55 um for 11 um at global route.
+set ::bank_boxes {}
+foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set dbu [$::block getDbUnitsPerMicron]
+    lappend ::bank_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+}
+
+proc clear_of_banks {x y} {
+    foreach box $::bank_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x0 - 10.0 || $x > $x1 + 10.0} continue
+        if {$y <= $y0 && $y > $y0 - 10.0} { set y [expr {$y0 - 10.0}] }
+        if {$y >= $y1 && $y < $y1 + 10.0} { set y [expr {$y1 + 10.0}] }
+    }
+    return $y
+}
+
 # Places a chain of delay stages worth about delay ns, and at most limit,
 # in front of one input pin, beside the pin, and returns the delay placed.
 proc delay_pin {term delay limit prefix} {
     set dbu [$::block getDbUnitsPerMicron]
     lassign [$term getAvgXY] found x y
     set x [expr {$x / double($dbu)}]
-    set y [expr {$y / double($dbu)}]
+    set y [clear_of_banks $x [expr {$y / double($dbu)}]]
     set sink [expr {[passes_on [$term getInst]] eq "NULL"}]
     set placed [expr {$sink ? $::restore_delay : 0.0}]
     set stages {}
