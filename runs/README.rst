@@ -455,6 +455,77 @@ taps and fill, and cells are cells without taps and fill.
      - not read
      - not read
      - not read
+   * - rx64-r21
+     - 2589bda, the hold limit that counts the neighbour's
+       wait; clock window fixed with 50 ps of headroom
+     - clock net check after the tree: a 17 um
+       delay-cell net routed over 62 um (5,359 delay cells)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - rx64-r22a, rx64-r22b
+     - rx64-r21's placement, clock nets on met2 to met4
+       (r22a) or a first line segment of 800 um (r22b)
+     - stopped at the balance, latest sink 5.060 and
+       5.003 ns on global routes against 4.916 ns
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - rx64-r23
+     - rx64-r21's placement, window top at the 99.9th
+       percentile with 50 ps of headroom
+     - clock net check after global route failed
+       (4,898 delay cells)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - rx64-r24
+     - as rx64-r23, far lines with one hub each
+     - stopped in the balance by GRT-0228
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - rx64-r25, rx64-r26
+     - rx64-r21's placement without headroom; rx64-r26 at
+       bd5370d (delay stages clear of the SRAM edges)
+     - global route; ended by the machine's shutdown
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - rx64-r27
+     - clean clone of bd5370d on a new machine (make
+       finish, 8 threads), release 1.5
+     - release 1.5 to GDS in 2 h 2 min, ECO stage with
+       nothing to repair; SIGNOFF PASS (28 checks); own
+       checks 6 of 7 (check-clocks: insertion 4.732 ns)
+     - +0.880 (sign-off, ss)
+     - 0.00
+     - +0.025 at ff
+     - 0
+     - 0
+     - 659,427
+     - 25,037 without buffers and ties (sign-off size),
+       41,373 placed
 
 2. Records
 ==========
@@ -507,11 +578,13 @@ The runs that decided something are described in their own records:
   gap-mouth keep-outs, and run rx64-r19 with release 1.5's sign-off and
   own checks. eco1_stage.rst, section 9, holds the
   held-in-place ECO of release 1.6 and its rx64-r17 trial.
+- rx64_r27_signoff.rst: the hold limit that counts the neighbour's wait,
+  the clock tree trials rx64-r21 to rx64-r26 on one placement, the last
+  slew repair of release 1.6 and its trial on rx64-r19, and run rx64-r27
+  with release 1.5's sign-off and own checks.
 
-signoff.csv holds the main figures of the sign-off of rx64-r14e (rows
-teak_ct, release 1.4; rx64-r121's before 11d0d07), as written by ``signoff
-run signoff/teak_ct.toml --record`` in the clone of that run, and those of
-release 1.3 on the release 1.4 database from rx64-r15p (rows teak_ct_eco1,
-872b1a1; rx64-r13's on release 1.2.1 before), written by ``signoff run
-signoff/teak_ct_eco1.toml --record`` on its build; the sign-off's record
-check holds later runs to them.
+signoff.csv holds the main figures of the latest recorded sign-off of
+each level, as written by ``signoff run ... --record`` on the run's
+build: rows teak_ct from rx64-r27 (release 1.5, d2e4a0c; rx64-r19's
+before it), rows teak_ct_eco1 from release 1.6 on rx64-r19 (0abaa44).
+The sign-off's record check holds later runs to them.

@@ -1,10 +1,11 @@
 ===================================================================
-Releases 1.5 and 1.6: hold limit repair and layout pass, rx64-r23
+Releases 1.5 and 1.6: hold limit repair and layout pass, rx64-r27
 ===================================================================
 
 This pass builds the repaired column writer hold limit into releases 1.5
 and 1.6, changes the clock tree's balance and first line segment, adds a
-last slew repair to release 1.6's ECO, and lays both releases out again.
+last slew repair to release 1.6's ECO, and lays both releases out again
+in run rx64-r27.
 Bench figures come from the sign-off's bench check on the working tree
 unless a run is named.
 
@@ -59,15 +60,22 @@ Run        Clock tree change                             Tree before      Window
                                                          sink (ns)                      (ns)      
 =========  ============================================  ===============  ============  ========  =========================================
 rx64-r21   window fixed below the latest sink, 50 ps     4.916            4.666-4.866   4.979     5,359 delay cells; the clock net check
-           of headroom; first line segment 700 um                                               stopped the run: a 17 um delay-cell net
-                                                                                                routed over 62 um
+           of headroom; first line segment 700 um                                                 stopped the run: a 17 um delay-cell net
+                                                                                                  routed over 62 um
 rx64-r22a  as rx64-r21, clock nets on met2 to met4       5.060            -             -         stopped at the balance
 rx64-r22b  as rx64-r21, first segment 800 um             5.003            -             -         stopped at the balance
 rx64-r23   window below the 99.9th percentile of the     4.916            4.537-4.737   4.848     4,898 delay cells, clock net check
-           arrivals (4.787 ns), 50 ps of headroom                                               passes; carried on to GDS
+           arrivals (4.787 ns), 50 ps of headroom                                                 passes; carried on to GDS
 rx64-r24   as rx64-r23, far lines with one hub each      -                -             -         stopped by the global router in the
-                                                                                                balance (GRT-0228, an edge over its
-                                                                                                limit)
+                                                                                                  balance (GRT-0228, an edge over its
+                                                                                                  limit)
+rx64-r25   as rx64-r23 without headroom: the window      4.916            4.537-4.787   4.854     1,411 delay cells, clock net check
+           top at the 99.9th percentile                                                           passes; the machine was shut down in
+                                                                                                  its global route
+rx64-r26   as rx64-r25, delay stages 10 um clear of      4.916            4.537-4.787   4.874     1,409 delay cells; shut down in its
+           the SRAM edges (bd5370d)                                                               global route like rx64-r25
+rx64-r27   clean clone of bd5370d on a new machine,      4.916            4.537-4.787   4.874     1,409 delay cells, as rx64-r26; routed
+           from synthesis                                                                         and signed off (section 4)
 =========  ============================================  ===============  ============  ========  =========================================
 
 The latest sinks of every trial are four registers of
@@ -123,3 +131,60 @@ run alone::
     figures: period_ns=13.333 setup_slack_ns=0.88913 hold_slack_ns=0.002814
 
 The drc, lvs, antenna and other checks were not run on this trial.
+
+4. Release 1.5 in rx64-r27
+==========================
+
+rx64-r27 is a clean clone of bd5370d on a new machine (``make finish``,
+8 threads on CPUs 0 to 7): synthesis to GDS in 2 h 2 min, of which the
+detailed route took 72 min (4,337 s, no violation left, antenna repair
+included). Its clock balance gave rx64-r26's figures (section 2). Global
+routing ended with no overflow and the clock net check passed after the
+tree, after global routing and on the final database. The ECO stage
+(``make eco``) found nothing to repair and passed the routed result
+through.
+
+Sign-off (``signoff run signoff/teak_ct.toml -j 4 --record``, 27 min)::
+
+    SIGNOFF PASS teak_ct: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.880314 hold_slack_ns=0.024577 cell_area_um2=6.5943e+05 power_mw=103.32
+
+The own checks (``make -k checks`` on the same build):
+
+=====================  ========================================================
+Check                  Result on rx64-r27
+=====================  ========================================================
+check-x                pass, 2,665 clk_root cycles after the reset sequence
+check-gating           pass, 99.6% of flops behind clock gates
+check-util             pass, 46.09% at the start, 50.08% placed, 52.03% final
+check-crossings        pass
+check-scan             pass, 11,661 of 11,661 flops on 8 chains
+check-idle-power       pass, 3.4% (2.750 of 81.965 mW at tt)
+check-clocks           fail on insertion at ss only: clk_root 4.732 ns,
+                       scan_clk 4.737 ns, clk_half 4.673 ns, clk_quarter
+                       4.537 ns against 3.5 ns; skew at most 0.476 ns
+                       (scan_clk, ss); crossing arrivals within 0.268 ns;
+                       no clock pin over 0.5 ns of slew (worst 0.445 ns at
+                       ``u_col_rx2/clk_gated_line28_37681/A``)
+=====================  ========================================================
+
+Line 14 of clk_gated now leaves the root cluster on a segment of 629 um,
+and its first buffer's slew, 0.505 ns in rx64-r19, is no longer the worst.
+
+Insertion is 52 ps earlier than rx64-r19's 4.784 ns but 34 ps over the
+4.698 ns of rx64-r14e at which the miss was listed. Of the 62 sinks over
+4.698 ns at ss, every one is a clk_root register of ``u_row_rx1`` or
+``u_row_rx2`` on a branch that the balance lifted with delay cells: two
+balance stages on the clock path of 51 of them (a clkbuf_2 and a
+clkdlybuf4s25_2 ahead of the hub, as for ``u_row_rx1/gen_entry[43]`` on
+line 21 of clk_gated) and one on the other 11, read from the final
+database by a script not kept. The latest natural sinks, the clk_half registers of line
+14, read 4.874 ns on global routes but 4.673 ns on sign-off's extraction,
+while the balanced branches, whose delay is mostly in cells, fell only
+from 4.779 to 4.732 ns. The window's top (4.787 ns, the 99.9th
+percentile on global routes) therefore lies about 60 ps above the
+latest natural sink once extracted, and the balance itself sets the
+insertion. A window top that allows for the overestimate of the long
+line wires on global routes, or delay cells on those branches traded for
+faster ones on the routed database, would bring these sinks under the
+clk_half figure; neither was built or run.

@@ -10,7 +10,7 @@ beamformer. The block is one flat level, `teak_ct`, in sky130hd with eight
 
 ![layout](runs/layout.png)
 
-The picture shows the GDS of run rx64-r19 (release 1.5, commit a413ead): the row banks along the north edge, the column banks along the south edge, the logic between them and in the two channels, and fill in the rest of the rows.
+The picture shows the GDS of run rx64-r27 (release 1.5, commit bd5370d): the row banks along the north edge, the column banks along the south edge, the logic between them and in the two channels, and fill in the rest of the rows.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review table in
@@ -19,26 +19,27 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 
 ## Status
 
-The design is **not signed off**. Release 1.5, built in run rx64-r19,
-passes the `signoff` command (SIGNOFF PASS, 28 checks, and 30 in its
-release run), but the project's
-own clock check misses insertion at ss on it (4.784 ns against 3.5 ns, as
-every release before it) and, by 5 ps, the clock-path slew limit at one
-line buffer input (`clk_gated_line14_27862/A`, 0.505 ns against 0.5 ns at
-ss, on a 742 um segment out of the root cluster). Release 1.6, built on
-its database in the same run, held every one of its 442,619 base cells in
-place and passes the frozen check with the committed except list, but fails
-sign-off on slew at ss: `eco1_net_12` (0.774 ns, from the new `eco1_12`)
-and `u_col_writer1/_395_` (0.767 ns) against 0.75 ns, and its clock-effect
-check (227 sinks over 10 ps at ss, against 2,181 for release 1.3 on release
-1.4). Its own checks were not run to an end in this session
-(runs/rx64_r18_signoff.rst, section 5).
+The design is **not signed off**. Release 1.5, built in run rx64-r27
+(commit bd5370d, with the column writer hold limit that counts the
+neighbour's wait for credit), passes the `signoff` command (SIGNOFF PASS,
+28 checks with `--record`) and six of the project's seven own checks.
+check-clocks misses insertion at ss: 4.732 ns for clk_root (4.737 ns for
+scan_clk) against 3.5 ns, 52 ps earlier than the first layout of release
+1.5 (rx64-r19, 4.784 ns) but 34 ps over the 4.698 ns of release 1.4 at
+which the miss was listed; the 62 latest sinks sit on branches that the
+clock balance lifted with delay cells (runs/rx64_r27_signoff.rst, section
+4). Every clock pin is within the slew limit (worst 0.445 ns at ss).
+Release 1.6 on this database was being built (`make eco1` in rx64-r27)
+when this status was written, and has no sign-off yet. Its only complete
+build is on the first layout of release 1.5 (rx64-r19), which counts the
+hold limit from the header and is superseded: there it fails sign-off on
+slew at ss (two nets) and its clock-effect check (227 sinks over 10 ps).
 Each open item stays in `signoff/pending` with its figures.
 
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
-| 1.5 | teak_ct | rx64-r19 (a413ead) | SIGNOFF PASS, 28 checks with `--record` (setup +0.913 ns, hold +0.003 ns); release run at df9ca59 SIGNOFF PASS, 30 checks | 6 of 7 pass; check-clocks fails | clocks: insertion 4.784 ns at ss, one clock pin at 0.505 ns of slew |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r19 (a413ead, e9973a9) | SIGNOFF FAIL: electrical (slew at ss on two nets, 0.774 and 0.767 ns against 0.75 ns); frozen 7 of 7 with the committed list; every other check passes | not run | electrical; clock effect 227 sinks over 10 ps at ss (worst +47.9 ps); own checks not run; clocks as release 1.5 |
+| 1.5 | teak_ct | rx64-r27 (bd5370d) | SIGNOFF PASS, 28 checks with `--record` (setup +0.880 ns, hold +0.025 ns); RELEASE_RUN | 6 of 7 pass; check-clocks fails | clocks: insertion 4.732 ns at ss |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27 (bd5370d, bc987e6) | not yet run | not yet run | sign-off and own checks; clock effect; clocks as release 1.5 |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
 0x5443_0105, for a new layout (runs/rx64_r18_signoff.rst): read responses no
@@ -55,21 +56,19 @@ LINK_SILENT) as a functional ECO on release 1.5's layout, with ID
 0x5443_0106. Its ECO keeps every released cell in place, and its frozen
 check excuses only the released gates that the patch removes and the
 registers that it adds, listed in the committed `eco/eco1_frozen.toml`:
-43 names written from rx64-r19's plan and read against the RTL change (33
-released gates that lost their last load, the nine registers of the
-silent count, and a second copy of `g_timeout[4].remaining[15]`, which
-release 1.5's synthesis left unnamed; runs/eco1_stage.rst, section 9.1).
-`make eco1-frozen` fails if a rebuilt plan differs from it. A trial of
-this ECO on a rebuild of release 1.4 (rx64-r17) passed the frozen check
-with its nine new registers listed and moved none of 443,689 base cells;
-its sign-off failed routing and electrical (runs/eco1_stage.rst, section
-9). In rx64-r19, the first pass held every one of 442,619 base cells in
-place.
+nine names written from rx64-r27's plan and read against the RTL change,
+the nine registers of the silent count (four `col_silent` bits, which
+synthesis merges with the counts' upper bits, the four lower bits and
+`expired_last`). On this database the patch leaves no released gate
+without a load, so it removes none. `make eco1-frozen` fails if a rebuilt
+plan differs from the list.
 
-The earlier releases keep the six faults above and are superseded; their
-runs and commits are listed below. They are not signed off either: each
-misses insertion at ss, and the release 1.3 levels fail the clock-effect
-check.
+The earlier releases are superseded. Releases 1.2.1 to 1.4 keep the six
+faults above, and the first layout of release 1.5 and release 1.6 on it
+(rx64-r19) count the column writer hold limit from the header, so they
+drop live frames that no link timeout threatened. None of them is signed
+off either: each misses insertion at ss, and the release 1.3 levels fail
+the clock-effect check.
 
 | release | level | run | commit that `make signoff` builds it from | not signed off |
 |---|---|---|---|---|
@@ -77,8 +76,10 @@ check.
 | 1.3 | teak_ct_eco1 on 1.2.1 | rx64-r13 | 7fb80b0 | insertion 5.570 ns; clock effect 1,663 sinks over 10 ps; frozen except list written from the result; keeps the faults |
 | 1.4 | teak_ct | rx64-r14e | 4136bbf | insertion 4.698 ns; keeps the faults |
 | 1.3 on 1.4 | teak_ct_eco1 on 1.4 | rx64-r15, rx64-r16 | ca406f8, 872b1a1 | insertion 4.700 ns; clock effect 2,181 sinks; frozen except list written from the result; keeps the faults |
-| 1.5 | teak_ct | rx64-r19 | a413ead | see above |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r19 | a413ead | see above |
+| 1.5, first layout | teak_ct | rx64-r19 | a413ead | insertion 4.784 ns, one clock pin at 0.505 ns of slew; hold limit counted from the header |
+| 1.6 on the first layout of 1.5 | teak_ct_eco1 | rx64-r19 | a413ead, e9973a9 | slew of two nets at ss; clock effect 227 sinks; hold limit counted from the header |
+| 1.5 | teak_ct | rx64-r27 | bd5370d | see above |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27 | bd5370d | see above |
 
 The RTL of release 1.5 changes the frozen RTL of release 1.2 for the faults
 above; two earlier changes had been made for reports (bd85b62, bf_clk in
@@ -89,41 +90,41 @@ on the gated branch for idle power).
 
 The table below holds the specification's targets against the measured
 figures of releases 1.5 and 1.6, with the check behind each figure. The
-layout figures of release 1.5 come from run rx64-r19 at a413ead. The figures of the earlier releases are in their run records
+layout figures of release 1.5 come from run rx64-r27 at bd5370d. The figures of the earlier releases are in their run records
 and in `runs/signoff.csv`.
 
-| target (specification) | limit | release 1.5, teak_ct | release 1.6, teak_ct_eco1 |
+| target (specification) | limit | release 1.5, teak_ct | release 1.6, teak_ct_eco1 (layout rows: on the superseded first layout of 1.5, rx64-r19) |
 |---|---|---|---|
-| ingress words per clk_root cycle | at least 1.0 | 1.0000, bench "workload", `make function` at 0cc64a5 | 1.0000, patched bench, `make eco1-function` |
+| ingress words per clk_root cycle | at least 1.0 | 1.0000, bench "workload", sign-off rx64-r27 at bd5370d | 1.0000, patched bench, `make eco1-function` |
 | output words per clk_quarter cycle | at least 1.0 | 1.0000, bench "workload" | 1.0000, patched bench |
 | credit return, flit in to credit out | at most 12 cycles | 5 cycles, bench "workload" | 5 cycles, patched bench |
-| bench runs passing | 12 of 12 | 12 of 12 (13.3 s of simulation), `make function` at 0cc64a5 | 12 of 12 (17.0 s), patched bench at 0cc64a5 |
-| line and branch coverage | 90% | 100% (647 of 647 lines, 295 of 295 branches), `make function` at 0cc64a5 | passes, `make eco1-function` at 952d055 |
-| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 7, 15 and 102, see below), `make function` at 0cc64a5 | 27 of 30 and 19 of 20 at 952d055, before column_stall_rotated (survivors 1, 7, 15 and 102) |
-| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 11, 24 and 102, see below), `signoff run ... --seed 2` at eefa261 | not run on the patched copy |
+| bench runs passing | 12 of 12 | 12 of 12 (14.1 s of simulation), sign-off rx64-r27 at bd5370d | 12 of 12 (17.0 s), patched bench at 0cc64a5 |
+| line and branch coverage | 90% | 100% (647 of 647 lines, 295 of 295 branches), sign-off rx64-r27 at bd5370d | passes, `make eco1-function` at 952d055 |
+| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 7, 15 and 102, see below), sign-off rx64-r27 at bd5370d | 27 of 30 and 19 of 20 at 952d055, before column_stall_rotated (survivors 1, 7, 15 and 102) |
+| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 11, 24 and 102, see below), `signoff run ... --seed 2` at eefa261, before the hold limit change; not run again | not run on the patched copy |
 | protocol models | pass | not run again (no change to the modelled protocols) | not run again |
-| setup slack, routed, extracted, both modes | at least 0 | +0.913 ns at ss in func, +5.893 ns in shift, sign-off rx64-r19 | +0.894 ns at ss in func, +5.894 ns in shift, sign-off rx64-r19 |
-| hold slack, routed, every mode and corner | at least 0 | +0.003 ns at ff (func and shift), +0.035 ns at tt, +0.219 ns at ss, sign-off rx64-r19 | +0.003 ns at ff, +0.036 ns at tt, sign-off rx64-r19 |
-| standard cells, final | 35,000 planned, corrected to 30,000 | 25,315 logic cells (sign-off size, without buffers, ties, taps and fill), 42,948 placed, sign-off rx64-r19 | not yet measured |
-| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2, sign-off rx64-r19 | not yet measured |
-| die area | at most 5,861,000 um2 | 5,856,753 um2 (outline of the frozen netlist), `make check-floorplan` in CI and sign-off rx64-r19 | outline of release 1.5 (frozen check) |
-| utilization at the start | 46% | 46.08% (the netlist of release 1.5 on the frozen outline), `make check-floorplan` in CI at 952d055 | not yet measured |
+| setup slack, routed, extracted, both modes | at least 0 | +0.880 ns at ss in func, +5.891 ns in shift, sign-off rx64-r27 | +0.894 ns at ss in func, +5.894 ns in shift, sign-off rx64-r19 |
+| hold slack, routed, every mode and corner | at least 0 | +0.025 ns at ff (func and shift), +0.055 ns at tt in func (+0.040 ns in shift), +0.276 ns at ss in func, sign-off rx64-r27 | +0.003 ns at ff, +0.036 ns at tt, sign-off rx64-r19 |
+| standard cells, final | 35,000 planned, corrected to 30,000 | 25,037 logic cells (sign-off size, without buffers, ties, taps and fill), 41,373 placed, sign-off rx64-r27 | not yet measured |
+| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2, sign-off rx64-r27 | not yet measured |
+| die area | at most 5,861,000 um2 | 5,856,753 um2 (outline of the frozen netlist), `make check-floorplan` in CI and sign-off rx64-r27 | outline of release 1.5 (frozen check) |
+| utilization at the start | 46% | 46.09% (the netlist of release 1.5 on the frozen outline), `make check-util` on rx64-r27 | not yet measured |
 | aspect ratio | 1:1 to 1.5:1 | 1.496, `make check-floorplan` in CI at 952d055 | outline of release 1.5 (frozen check) |
-| flops behind clock gates | at least 90% | 99.6%, `make check-gating` on rx64-r19 | not yet measured |
-| idle standard-cell power against full load | at most 15% | 3.3%, `make check-idle-power` on rx64-r19 | not yet measured |
-| crossings unconstrained | 0 | 0, `make check-crossings` on rx64-r19, and sign-off crossings pass | not yet measured |
-| scan chains | 8, every flop | 8, 11,661 of 11,661 scan flops shifted, `make check-scan` on rx64-r19 | not yet measured |
-| no control output unknown after reset | 0 | 0, `make check-x` on rx64-r19 | not yet measured |
-| clock insertion from the clk_root pin | at most 3.5 ns | **4.784 ns at ss (miss)**, 2.653 ns at tt, 1.733 ns at ff, `make check-clocks` on rx64-r19 | not yet measured |
-| skew in each domain | at most 0.6 ns | 0.492 ns at most (scan_clk at ss), `make check-clocks` on rx64-r19 | not yet measured |
-| arrivals at crossing registers | within 0.6 ns | within 0.328 ns, `make check-clocks` on rx64-r19 | not yet measured |
-| clock-path slew | at most 0.5 ns | **0.505 ns at one pin (miss)**, `clk_gated_line14_27862/A` at ss, no other pin over the limit, `make check-clocks` on rx64-r19 | not yet measured |
-| global route overflow | 0 | 0, global route of rx64-r19 | not yet measured |
-| slew, load and fanout | Liberty and SDC limits | pass, sign-off electrical rx64-r19 | **fail**: 4 pins of 2 nets over 0.75 ns at ss (worst `eco1_17/B2` 0.774 ns), sign-off electrical rx64-r19 |
-| static IR drop | at most 2% | 0.030% (0.546 mV) on vccd1, sign-off ir rx64-r19 | 0.030%, sign-off ir rx64-r19 |
-| DRC, LVS | clean | clean, sign-off drc and lvs rx64-r19 | clean, sign-off drc and lvs rx64-r19 |
-| antennas | clean | clean, sign-off antenna rx64-r19 | clean, sign-off antenna rx64-r19 |
-| well taps | every cell | pass, sign-off placement rx64-r19 | pass, sign-off placement rx64-r19 |
+| flops behind clock gates | at least 90% | 99.6%, `make check-gating` on rx64-r27 | not yet measured |
+| idle standard-cell power against full load | at most 15% | 3.4%, `make check-idle-power` on rx64-r27 | not yet measured |
+| crossings unconstrained | 0 | 0, `make check-crossings` on rx64-r27, and sign-off crossings pass | not yet measured |
+| scan chains | 8, every flop | 8, 11,661 of 11,661 scan flops shifted, `make check-scan` on rx64-r27 | not yet measured |
+| no control output unknown after reset | 0 | 0, `make check-x` on rx64-r27 | not yet measured |
+| clock insertion from the clk_root pin | at most 3.5 ns | **4.732 ns at ss (miss)**, 2.627 ns at tt, 1.703 ns at ff, `make check-clocks` on rx64-r27 | not yet measured |
+| skew in each domain | at most 0.6 ns | 0.476 ns at most (scan_clk at ss), `make check-clocks` on rx64-r27 | not yet measured |
+| arrivals at crossing registers | within 0.6 ns | within 0.268 ns, `make check-clocks` on rx64-r27 | not yet measured |
+| clock-path slew | at most 0.5 ns | 0.445 ns at most (`u_col_rx2/clk_gated_line28_37681/A` at ss), no pin over the limit, `make check-clocks` on rx64-r27 | not yet measured |
+| global route overflow | 0 | 0, global route of rx64-r27 | not yet measured |
+| slew, load and fanout | Liberty and SDC limits | pass, sign-off electrical rx64-r27 | **fail**: 4 pins of 2 nets over 0.75 ns at ss (worst `eco1_17/B2` 0.774 ns), sign-off electrical rx64-r19 |
+| static IR drop | at most 2% | 0.030% (0.546 mV) on vccd1, sign-off ir rx64-r27 | 0.030%, sign-off ir rx64-r19 |
+| DRC, LVS | clean | clean, sign-off drc and lvs rx64-r27 | clean, sign-off drc and lvs rx64-r19 |
+| antennas | clean | clean, sign-off antenna rx64-r27 | clean, sign-off antenna rx64-r19 |
+| well taps | every cell | pass, sign-off placement rx64-r27 | pass, sign-off placement rx64-r19 |
 
 ## Tests
 
@@ -148,7 +149,7 @@ Other targets:
 | `make cts route finish` | clock tree, routing, fill and GDS |
 | `make eco` | repair of slew, load and hold on sign-off's extraction of the routed database, routing of the changed nets with every other clock net held, its own checks (opens, every clock sink's arrival within 10 ps at ss and ff), then fill and GDS again; a layout with nothing to repair passes through (runs/eco_stage.rst) |
 | `make eco1-tree eco1-function` | the patched copy of release 1.6 (release 1.3's change on release 1.5) and its function checks |
-| `make eco1 ECO1_FLOW=FOLDER` | release 1.6 built on a routed database in two passes with every released cell held in place, then a last slew repair of the routed result in place (`eco1-final`), the except list written from the plan and compared with `eco/eco1_frozen.toml` (`eco1-frozen`), the slew rise of the second pass (`eco1-slew-rise`), and its sign-off (`signoff/teak_ct_eco1.toml`) with the clock-effect check (`eco1-clock-effect`) and every own check on the patched tree and layout (`eco1-checks`), see runs/eco1_stage.rst and runs/rx64_r23_signoff.rst |
+| `make eco1 ECO1_FLOW=FOLDER` | release 1.6 built on a routed database in two passes with every released cell held in place, then a last slew repair of the routed result in place (`eco1-final`), the except list written from the plan and compared with `eco/eco1_frozen.toml` (`eco1-frozen`), the slew rise of the second pass (`eco1-slew-rise`), and its sign-off (`signoff/teak_ct_eco1.toml`) with the clock-effect check (`eco1-clock-effect`) and every own check on the patched tree and layout (`eco1-checks`), see runs/eco1_stage.rst and runs/rx64_r27_signoff.rst |
 | `make eco1-views handoff-tables-eco1` | the hand-off views of release 1.6 and its bf_clk latency table in the integration notes |
 | `make check-x check-gating check-util check-scan check-idle-power check-crossings check-clocks` | the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC |
@@ -239,13 +240,19 @@ These stay open, and the review table keeps them with their cases.
   Its hold margin is +0.018 ns at ff.
 * The slew margin of 30% is derived from one run (rx64-r11) at ss in func
   mode (runs/slew_margin.rst).
-* The ECO's matcher pairs registers by name. Release 1.5's synthesis left
-  `u_credit_deadline/g_timeout[4].remaining[15]` unnamed (`_2382_`), so
-  release 1.6 adds a second register with its function, and the except
-  list names it (runs/eco1_stage.rst, section 9.1).
-* Release 1.5's clock line 14 leaves the root cluster on a 742 um segment
-  that the router laid on met1 and met2, and the line buffer at its end sees
-  0.505 ns of slew at ss against the 0.5 ns limit (pending row `clocks`).
+* The ECO's matcher pairs registers by name. rx64-r19's synthesis of
+  release 1.5 left `u_credit_deadline/g_timeout[4].remaining[15]` unnamed
+  (`_2382_`), so release 1.6 added a second register with its function
+  there (runs/eco1_stage.rst, section 9.1). On rx64-r27 the plan adds only
+  the nine registers of the RTL change, but nothing in the flow ensures
+  that synthesis names every register.
+* The clock balance sets its window on arrivals from global routes, which
+  overestimate the long line wires more than the delay cells: in rx64-r27
+  the latest natural sinks (clk_half, line 14) read 4.874 ns there and
+  4.673 ns on sign-off's extraction at ss, while 62 clk_root sinks of
+  `u_row_rx1` and `u_row_rx2` behind balance delay cells end at up to
+  4.732 ns, so the balance sets the insertion (runs/rx64_r27_signoff.rst,
+  section 4).
 * Release 1.6's ECO keeps every released cell in place, so a released
   driver whose larger master would not fit at its origin, or would lie
   under a held clock wire, keeps its master and its net is buffered
