@@ -825,11 +825,12 @@ because a merged clone of 7 registers over 140 um reached 156 ps at tt
 signed off.
 
 Hubs are grouped by floorplan band first, so that no line drives hubs on
-both sides of an SRAM row. A line is cut into segments of at most 800 um.
+both sides of an SRAM row. A line is cut into segments of at most 800 um,
+and its first segment, out of the root cluster, into at most 700 um.
 Segments of 1,000 um, the longest that a buf_16 drives within the 0.45 ns
 stage slew on met1 and met2 at sign-off's 1.8 ohm/um, reached 0.66 ns
-signed off where the router lengthened them, most often the first segment
-out of the root cluster. Each repeater is aimed one segment back along the way from the
+signed off where the router lengthened them, and a first segment of 742 um
+reached 0.505 ns. Each repeater is aimed one segment back along the way from the
 hubs to the root cluster, through the nearest bank gap where the way
 crosses an SRAM row, and placed at the nearest legal spot. The span from
 that spot is measured again with the gap detour included, and the aim is
@@ -848,10 +849,17 @@ loaded, on global routes with the flow's layer settings. The session times
 the wire with the figures per um that sign-off's extraction gives this
 block's routed wire at ss (met1 and met2 at 1.8 ohm/um with vias, against
 the platform's 0.893), because on the platform's figures the longest lines
-read 0.31 ns early and a spread of 0.307 ns became 0.674 ns signed off. Every branch whose
-earliest register lies more than 0.25 ns before the latest register of the
-block gets delay stages at its top input, as far as its own latest register
-allows, and one that cannot take the delay whole is visited below. All four
+read 0.31 ns early and a spread of 0.307 ns became 0.674 ns signed off.
+The window is fixed once, from the tree before balance: its top is the
+arrival that all but one register in a thousand reach, and it reaches
+0.25 ns below. Every branch whose earliest register lies before the window
+gets delay stages at its top input, as far as its own latest register and
+the window's top allow, and one that cannot take the delay whole is
+visited below. Delay stages are placed at least 10 um clear of the SRAM
+edges. The long line wires still read later on global routes than signed
+off (clk_half's latest registers 4.874 against 4.673 ns at ss in
+rx64-r27), while the delay stages do not, so the balanced branches end
+above the latest natural register once extracted. All four
 branches are balanced to the one window, because in shift scan_clk reaches
 every register and the crossings compare the functional clocks. Each pass
 is legalized and routed again before it is measured, for up to eight
@@ -918,13 +926,12 @@ worst crossing difference (ns)         0.480           0.315
 hold cells                             1,801           1,092
 =====================================  ==============  ==============
 
-Routed and extracted in release 1.4 (run rx64-r14e), with the balance on
-sign-off's wire figures and 800 um segments, the tree gave 4.698 ns of
-insertion at ss, skews of 0.471, 0.461 and 0.260 ns for clk_root, clk_half
-and clk_quarter and 0.487 ns for scan_clk in shift, a worst crossing
-difference of 0.314 ns, no clock pin over 0.5 ns (0.470 ns at worst) and
-1,222 hold cells. The insertion limit is missed on this outline (section
-12.9) and stays listed as open.
+Routed and extracted in release 1.5 (run rx64-r27), the tree gave 4.732 ns
+of insertion at ss (4.737 ns for scan_clk in shift), skews of 0.475, 0.417
+and 0.238 ns for clk_root, clk_half and clk_quarter and 0.476 ns for
+scan_clk, a worst crossing difference of 0.268 ns and no clock pin over
+0.5 ns (0.445 ns at worst). The insertion limit is missed on this outline
+(section 12.9) and stays listed as open.
 
 ----------------------------
 11. Power, idle and scan

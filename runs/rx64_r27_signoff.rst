@@ -184,7 +184,15 @@ while the balanced branches, whose delay is mostly in cells, fell only
 from 4.779 to 4.732 ns. The window's top (4.787 ns, the 99.9th
 percentile on global routes) therefore lies about 60 ps above the
 latest natural sink once extracted, and the balance itself sets the
-insertion. A window top that allows for the overestimate of the long
-line wires on global routes, or delay cells on those branches traded for
-faster ones on the routed database, would bring these sinks under the
-clk_half figure; neither was built or run.
+insertion. A what-if in OpenSTA on the final database with sign-off's ss
+extraction (a script not kept, with ``replace_cell`` and no new routes)
+measured two remedies on the routed database. Swapping the five
+clkdlybuf4s25_2 balance stages on those branches (0.56 ns each at ss) to
+clkdlybuf4s18_2, of the same width, moves the latest sink to 4.711 ns;
+the 30 sinks then over 4.690 ns all sit behind seven clkbuf_2 balance
+stages between a hub of line 41 of clk_gated and a clock gate of
+``u_row_rx2`` (0.23 ns each), which have no faster master of their width.
+Taking those seven out, or sizing them up where the rows have room, with
+their clock nets routed again, is the change that the what-if points to.
+Neither that ECO nor a lower window top at the balance was built, and
+hold at ff was not judged for either.
