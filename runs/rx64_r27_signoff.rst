@@ -149,6 +149,11 @@ Sign-off (``signoff run signoff/teak_ct.toml -j 4 --record``, 27 min)::
     SIGNOFF PASS teak_ct: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     figures: setup_slack_ns=0.880314 hold_slack_ns=0.024577 cell_area_um2=6.5943e+05 power_mw=103.32
 
+The release run, ``signoff run signoff/teak_ct.toml`` in a clean clone of
+d2e4a0c (which holds the recorded row) on rx64-r27's build, 23 min::
+
+    SIGNOFF PASS teak_ct: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 The own checks (``make -k checks`` on the same build):
 
 =====================  ========================================================

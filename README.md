@@ -38,7 +38,7 @@ Each open item stays in `signoff/pending` with its figures.
 
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
-| 1.5 | teak_ct | rx64-r27 (bd5370d) | SIGNOFF PASS, 28 checks with `--record` (setup +0.880 ns, hold +0.025 ns); RELEASE_RUN | 6 of 7 pass; check-clocks fails | clocks: insertion 4.732 ns at ss |
+| 1.5 | teak_ct | rx64-r27 (bd5370d) | SIGNOFF PASS, 28 checks with `--record` (setup +0.880 ns, hold +0.025 ns); release run at d2e4a0c SIGNOFF PASS, 29 checks (record included) | 6 of 7 pass; check-clocks fails | clocks: insertion 4.732 ns at ss |
 | 1.6 | teak_ct_eco1 on 1.5 | rx64-r27 (bd5370d, bc987e6) | not yet run | not yet run | sign-off and own checks; clock effect; clocks as release 1.5 |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
