@@ -201,3 +201,30 @@ Taking those seven out, or sizing them up where the rows have room, with
 their clock nets routed again, is the change that the what-if points to.
 Neither that ECO nor a lower window top at the balance was built, and
 hold at ff was not judged for either.
+
+5. Release 1.6 on rx64-r27, not finished
+========================================
+
+``make eco1`` started on rx64-r27's database at 08:17 UTC (7 threads on
+CPUs 8 to 14), after the base's ECO stage and views. Figures from its log:
+
+* Plan: 52 register inputs rewired, the nine registers of the silent
+  count added, 600 gates copied, 1,350 proofs held and 93 refuted; no
+  released gate lost its last load, so none is removed. The except list
+  written from this plan is the committed ``eco/eco1_frozen.toml``
+  (nine names).
+* First pass: 262 cells added and 151 resized (21 released drivers in
+  place); setup +1.121 ns at ss and hold +0.047 ns at ff on the pass's
+  views. Its detailed route (about 60 min) reached no violation in its
+  28th iteration, and again after each of two antenna rounds; 2,054 nets
+  changed, none of them a clock net, no open net; all 441,104 base cells
+  in their places; the logic check proved 1,365 register inputs.
+* Second pass, on the first pass's extraction: 46 slew violations on its
+  view and setup +0.823 ns at ss before it, 6 after; 13 cells added and
+  51 resized (2 released drivers); again no base cell moved. Its detailed
+  route (from 09:35 UTC) has held one violation since its 44th iteration
+  and was still running at 11:40 UTC, with 64 allowed.
+
+The last slew repair, the frozen check, sign-off, the clock-effect check
+and the own checks of release 1.6 had not run when this record was
+written, so release 1.6 on rx64-r27 has no sign-off result.
