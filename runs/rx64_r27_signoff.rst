@@ -202,8 +202,8 @@ their clock nets routed again, is the change that the what-if points to.
 Neither that ECO nor a lower window top at the balance was built, and
 hold at ff was not judged for either.
 
-5. Release 1.6 on rx64-r27, not finished
-========================================
+5. Release 1.6 on rx64-r27, stopped
+===================================
 
 ``make eco1`` started on rx64-r27's database at 08:17 UTC (7 threads on
 CPUs 8 to 14), after the base's ECO stage and views. Figures from its log:
@@ -222,9 +222,12 @@ CPUs 8 to 14), after the base's ECO stage and views. Figures from its log:
 * Second pass, on the first pass's extraction: 46 slew violations on its
   view and setup +0.823 ns at ss before it, 6 after; 13 cells added and
   51 resized (2 released drivers); again no base cell moved. Its detailed
-  route (from 09:35 UTC) has held one violation since its 44th iteration
-  and was still running at 11:40 UTC, with 64 allowed.
+  route (from 09:35 UTC) held one violation from its 44th iteration on,
+  while each iteration grew to over 13 minutes, and was stopped at
+  12:44 UTC in its 56th of 64 allowed iterations as not converging. Where
+  the violation lies was not read: the router writes its report only at
+  its end.
 
 The last slew repair, the frozen check, sign-off, the clock-effect check
-and the own checks of release 1.6 had not run when this record was
-written, so release 1.6 on rx64-r27 has no sign-off result.
+and the own checks of release 1.6 did not run, so release 1.6 on rx64-r27
+has no sign-off result.

@@ -29,10 +29,10 @@ scan_clk) against 3.5 ns, 52 ps earlier than the first layout of release
 which the miss was listed; the 62 latest sinks sit on branches that the
 clock balance lifted with delay cells (runs/rx64_r27_signoff.rst, section
 4). Every clock pin is within the slew limit (worst 0.445 ns at ss).
-Release 1.6 on this database was being built (`make eco1` in rx64-r27:
-first ECO pass routed clean with every base cell in place, second pass
-routing) when this status was written, and has no sign-off yet
-(runs/rx64_r27_signoff.rst, section 5). Its only complete
+Release 1.6 on this database has no sign-off: `make eco1` in rx64-r27
+routed its first ECO pass clean with every base cell in place, and its
+second pass's detailed route was stopped with one violation that twelve
+iterations did not clear (runs/rx64_r27_signoff.rst, section 5). Its only complete
 build is on the first layout of release 1.5 (rx64-r19), which counts the
 hold limit from the header and is superseded: there it fails sign-off on
 slew at ss (two nets) and its clock-effect check (227 sinks over 10 ps).
@@ -41,7 +41,7 @@ Each open item stays in `signoff/pending` with its figures.
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
 | 1.5 | teak_ct | rx64-r27 (bd5370d) | SIGNOFF PASS, 28 checks with `--record` (setup +0.880 ns, hold +0.025 ns); release run at d2e4a0c SIGNOFF PASS, 29 checks (record included) | 6 of 7 pass; check-clocks fails | clocks: insertion 4.732 ns at ss |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27 (bd5370d, bc987e6) | not yet run (build not finished) | not yet run | sign-off and own checks; clock effect; clocks as release 1.5 |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27 (bd5370d, bc987e6) | not run (second ECO pass stopped in detailed routing) | not run | sign-off and own checks; clock effect; clocks as release 1.5 |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
 0x5443_0105, for a new layout (runs/rx64_r18_signoff.rst): read responses no
@@ -263,6 +263,10 @@ These stay open, and the review table keeps them with their cases.
   0.021 pF of wire and from 0.446 to 0.767 ns of slew at ss. The last
   repair (`make eco1-final`) mends such nets on sign-off's extraction, but
   the nets it routes are not judged again before sign-off.
+* On rx64-r27 the detailed route of release 1.6's second ECO pass, with
+  every clock wire held, held one violation from its 44th iteration and
+  was stopped in its 56th; the violation was not located
+  (runs/rx64_r27_signoff.rst, section 5).
 * The second ECO pass sizes drivers on the first pass's extraction and
   judges each net again after a sizing, but not after the setup repair,
   which can enlarge a load later. Registers are not sized: nets over the
