@@ -48,6 +48,7 @@ include eco/eco1.mk
 # ======================================================================
 include flow/flow.mk
 include flow/eco.mk
+include flow/trim.mk
 include flow/views.mk
 
 # ======================================================================
@@ -58,17 +59,24 @@ include scripts/checks.mk
 # ======================================================================
 #  Sign-off
 # ======================================================================
-# Every result from the checkout to GDS, the ECO stage on the routed
-# result, the hand-off views, then the whole sign-off and the own checks,
-# followed by release 1.3 built on the same database and signed off.
-# The checks and integration tables are written even when the sign-off or
-# a check fails, and the target then fails. If the ECO stage fails its own
-# checks, the routed result without it is restored and signed off, and
-# the target fails. It takes hours, so it runs outside CI.
+# Every result from the checkout to GDS, the ECO stage and the clock trim
+# on the routed result, the hand-off views, then the whole sign-off and
+# the own checks, followed by release 1.3 built on the same database and
+# signed off. The checks and integration tables are written even when the
+# sign-off or a check fails, and the target then fails. If the ECO stage
+# fails its own checks, the routed result without it is restored and
+# signed off untrimmed; if the clock trim fails its own, the ECO stage's
+# result is restored and signed off. Either way the target fails. It
+# takes hours, so it runs outside CI.
 signoff: finish
 	status=0; \
-	    $(MAKE) eco || { status=1; echo "signoff: the ECO stage failed, the routed result is signed off without it"; \
-	        $(MAKE) eco-restore || exit 1; }; \
+	    if $(MAKE) eco; then \
+	        $(MAKE) clock-trim || { status=1; echo "signoff: the clock trim failed, the ECO result is signed off without it"; \
+	            $(MAKE) clock-trim-restore || exit 1; }; \
+	    else \
+	        status=1; echo "signoff: the ECO stage failed, the routed result is signed off without it or the clock trim"; \
+	        $(MAKE) eco-restore || exit 1; \
+	    fi; \
 	    $(MAKE) views || exit 1; \
 	    signoff run $(CONFIG) --out build/signoff || status=1; \
 	    $(MAKE) -k checks || status=1; \

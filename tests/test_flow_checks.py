@@ -186,3 +186,28 @@ def test_eco_wires_shape_sets_see_through_the_encoding():
     assert result.returncode == 0, result.stderr
     for expected in (case / "shapes_expected.txt").read_text().splitlines():
         assert expected in result.stdout, expected
+
+
+def run_trim_gate(result, inputs):
+    return subprocess.run([sys.executable, str(ROOT / "flow" / "trim_gate.py"), str(result), str(inputs)],
+                          capture_output=True, text=True)
+
+
+def test_trim_gate_fails_on_lost_slack_and_routing():
+    case = ROOT / "tests" / "cases" / "trim_gate_bad"
+    result = run_trim_gate(case / "result.json", case / "input.json")
+    assert result.returncode == 1
+    assert "routing is fail" in result.stderr
+    assert "slack is fail, was pass" in result.stderr
+
+
+def test_trim_gate_fails_without_a_report(tmp_path):
+    result = run_trim_gate(tmp_path / "report.json", tmp_path / "input.json")
+    assert result.returncode == 1
+    assert "no sign-off report" in result.stderr
+
+
+def test_trim_gate_passes_its_input():
+    case = ROOT / "tests" / "cases" / "trim_gate_bad"
+    result = run_trim_gate(case / "input.json", case / "input.json")
+    assert result.returncode == 0, result.stderr
