@@ -58,11 +58,14 @@ proc sinks {} {
 }
 
 proc arrivals {} {
+    set ::unclocked 0
     report_checks -path_delay max -group_path_count 1 > /dev/null
     set out {}
     foreach pin [sinks] {
         set late [get_property $pin arrival_max_rise]
         if {$late eq ""} { utl::error FLW 960 "Clock sink [get_full_name $pin] has no arrival" }
+        # A register that no clock edge of this kind reaches reads -inf.
+        if {![string is double -strict $late] || $late < -1e6 || $late > 1e6} { incr ::unclocked; continue }
         lappend out [list $pin $late]
     }
     if {![llength $out]} { utl::error FLW 961 "No clock sink found" }
@@ -74,8 +77,8 @@ proc summary {label} {
     set count [llength $times]
     set over [llength [lmap time $times { expr {$time > $::env(TRIM_TARGET) ? $time : [continue]} }]]
     set line [format "Clock trim %s: %d sinks at ss, earliest %.3f ns, median %.3f ns, latest %.3f ns,\
-        %d later than %.3f ns" $label $count [lindex $times 0] [lindex $times [expr {$count / 2}]] \
-        [lindex $times end] $over $::env(TRIM_TARGET)]
+        %d later than %.3f ns (%d register clock pins with no rising arrival left out)" $label $count \
+        [lindex $times 0] [lindex $times [expr {$count / 2}]] [lindex $times end] $over $::env(TRIM_TARGET) $::unclocked]
     puts $line
     return [list $line [lindex $times end]]
 }
@@ -179,7 +182,7 @@ for {set round 1} {$round <= 6} {incr round} {
     dict for {name action} $stages {
         set inst [get_cells $name]
         set master [get_property $inst ref_name]
-        set db_inst [$block findInst $name]
+        set db_inst [sta::sta_to_db_inst $inst]
         foreach term [$db_inst getITerms] {
             if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} { dict set changed_nets [[$term getNet] getName] 1 }
         }
@@ -190,7 +193,8 @@ for {set round 1} {$round <= 6} {incr round} {
         } else {
             set input  [get_nets -of_objects [get_pins $name/A]]
             set output [get_nets -of_objects [get_pins $name/X]]
-            set output_name [get_full_name $output]
+            set db_output [sta::sta_to_db_net $output]
+            set output_name [$db_output getName]
             set load [lindex [get_pins -of_objects $output -filter "direction==input"] 0]
             set load_name [get_full_name $load]
             disconnect_pin $output $load
@@ -198,8 +202,7 @@ for {set round 1} {$round <= 6} {incr round} {
             disconnect_pin $output [get_pins $name/X]
             connect_pin $input $load
             delete_instance $inst
-            set db_net [$block findNet $output_name]
-            if {$db_net ne "NULL"} { odb::dbNet_destroy $db_net }
+            odb::dbNet_destroy $db_output
             dict unset changed_nets $output_name
             lappend trimmed [list $name remove $master "load $load_name to [get_full_name $input]"]
         }
