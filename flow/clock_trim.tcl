@@ -204,6 +204,7 @@ for {set round 1} {$round <= 6} {incr round} {
             delete_instance $inst
             odb::dbNet_destroy $db_output
             dict unset changed_nets $output_name
+            dict unset clock_names $output_name
             lappend trimmed [list $name remove $master "load $load_name to [get_full_name $input]"]
         }
     }
