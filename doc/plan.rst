@@ -871,6 +871,21 @@ still early by less than the smallest stage have their leaf driver stepped
 down a size, unless that takes its output slew past 0.22 ns at ss (150 ps
 at tt) or its registers past the latest one.
 
+After routing and the ECO stage, a clock trim corrects the balanced
+branches on sign-off's extraction at ss (``make clock-trim``). Each
+register later than 4.650 ns has the balance stage nearest to it on its
+clock path made faster: a clkdlybuf4s25_2 becomes a clkdlybuf4s18_2 of the
+same width, and a clkbuf_2 that drives one clock gate or register alone is
+taken out, its load joining the hub in front of it. Only balance stages
+are touched. The trimmed clock nets are routed again with every other
+clock net held. The trim runs twice, the second time on the extraction of
+the first, because the estimate of a trimmed net misses its new wire and
+the hubs that take the loads of removed stages become slower. The result
+replaces the routed database only if sign-off's routing, parasitics,
+antenna, electrical and slack checks keep their results and no register is
+later than 4.690 ns in the functional mode, 8 ps under the insertion at
+which the miss is listed, for scan_clk's later arrival in shift.
+
 A finish session then brings the ``bf_clk`` pin 0.15 ns after the later of
 two mean arrivals at ss, that of the bf output registers and that of every
 register, and 0.08 ns after the mean of the clk_root registers at ff, to

@@ -231,3 +231,59 @@ CPUs 8 to 14), after the base's ECO stage and views. Figures from its log:
 The last slew repair, the frozen check, sign-off, the clock-effect check
 and the own checks of release 1.6 did not run, so release 1.6 on rx64-r27
 has no sign-off result.
+
+6. Clock trim on the routed database, run rx64-r27t
+===================================================
+
+Section 4 traced the insertion miss to balance stages that global-route
+arrivals had asked for. The clock trim stage (``flow/trim.mk``,
+``flow/clock_trim.tcl``) makes those stages faster on sign-off's
+extraction at ss, after the ECO stage: for each register later than
+TRIM_TARGET (4.650 ns) the balance stage nearest to it on its clock path
+is a clkdlybuf4s25_2, which becomes a clkdlybuf4s18_2 of the same width,
+or a clkbuf balance stage that drives one clock gate or register alone,
+which is taken out and its load joined to the hub before it. The trimmed
+nets are routed again by the ECO stage's placement, routing and check
+scripts with every other clock net held; a second pass trims again on the
+extraction of the first. The result is kept only if sign-off's
+parasitics, routing, antenna, electrical and slack checks keep their
+results (``flow/trim_gate.py``, seen failing on the planted report of
+``tests/cases/trim_gate_bad``) and no register is later than TRIM_LIMIT
+(4.690 ns) on the final extraction.
+
+``make clock-trim`` ran in rx64-r27's clone at 38dc94b and later commits
+of the stage (8 threads, 13:43 to 14:21 UTC). Its first start stopped on
+its own clock net check: flow/check_clock_nets.tcl also measures every
+clock net's global route, which an ECO result keeps only for the nets it
+routed again (3,476 faults, nearly all "no global route"), so the stage
+no longer runs it; its type and rule part found no fault on the result.
+A single pass had given 4.695 ns against its own estimate of 4.673 ns,
+so the stage now runs twice. Figures of the two passes, from their logs
+and sign-off's partial runs:
+
+===============================  ================================  ================================
+Figure                           Pass 1 (on rx64-r27)              Pass 2 (on pass 1)
+===============================  ================================  ================================
+latest register, input (ss)      4.732 ns, 524 over 4.650 ns       4.695 ns, 92 over 4.650 ns
+stages trimmed                   69: 13 clkdlybuf4s25_2 to s18_2,  26 clkbuf_2 taken out
+                                 56 clkbuf_2 taken out
+estimate after the trim          4.673 ns                          4.671 ns
+clock nets routed again          42 (10 delay stages moved off     8
+                                 other clock wires by the
+                                 legalizer, within 10 um)
+detailed route                   no violation after iteration 5;   no violation after iteration 3
+                                 one antenna round, clean again
+                                 after its iteration 3
+other nets moved by the router   29                                11
+held clock wires changed         none of 4,796                     none of 4,804
+sign-off partial                 5 of 5 pass; setup +0.863 ns,     5 of 5 pass; setup +0.862 ns,
+                                 hold +0.025 ns                    hold +0.025 ns
+latest register, extracted (ss)  4.695 ns                          4.671 ns, 17 over 4.650 ns
+===============================  ================================  ================================
+
+The earliest register stays at 4.256 ns and the median moves from 4.516
+to 4.499 ns. Twelve register clock pins have no rising arrival in the
+functional mode and are left out of these counts. Of the 82 clkbuf_2
+stages taken out, 70 stood in front of leaf gates of u_row_rx2, 4 of
+u_col_rx0, 3 of u_col_tx1, 2 of u_col_tx0 and 3 at the top level; the
+stage lists each in its trim.txt.
