@@ -150,13 +150,14 @@ Other targets:
 | `make synth floorplan place` | the flow stages, each redone when the content of its inputs changes |
 | `make cts route finish` | clock tree, routing, fill and GDS |
 | `make eco` | repair of slew, load and hold on sign-off's extraction of the routed database, routing of the changed nets with every other clock net held, its own checks (opens, every clock sink's arrival within 10 ps at ss and ff), then fill and GDS again; a layout with nothing to repair passes through (runs/eco_stage.rst) |
+| `make clock-trim` | on sign-off's extraction of the ECO stage's result at ss, the balance stage nearest to each register later than 4.650 ns made faster (clkdlybuf4s25_2 to s18_2 in place) or taken out (a clkbuf_2 in front of one gate or register), in two passes, each routed with every other clock net held; kept only if sign-off's routing, parasitics, antenna, electrical and slack results hold and no register is later than 4.690 ns (runs/rx64_r27_signoff.rst, section 6) |
 | `make eco1-tree eco1-function` | the patched copy of release 1.6 (release 1.3's change on release 1.5) and its function checks |
 | `make eco1 ECO1_FLOW=FOLDER` | release 1.6 built on a routed database in two passes with every released cell held in place, then a last slew repair of the routed result in place (`eco1-final`), the except list written from the plan and compared with `eco/eco1_frozen.toml` (`eco1-frozen`), the slew rise of the second pass (`eco1-slew-rise`), and its sign-off (`signoff/teak_ct_eco1.toml`) with the clock-effect check (`eco1-clock-effect`) and every own check on the patched tree and layout (`eco1-checks`), see runs/eco1_stage.rst and runs/rx64_r27_signoff.rst |
 | `make eco1-views handoff-tables-eco1` | the hand-off views of release 1.6 and its bf_clk latency table in the integration notes |
 | `make check-x check-gating check-util check-scan check-idle-power check-crossings check-clocks` | the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC |
 | `make handoff-tables` | the generated tables of the integration notes |
-| `make signoff RUN=NAME` | every result from a clean checkout to GDS, the ECO stage (or the routed result restored if the stage fails, and then the target fails), the views, the whole sign-off, the own checks and the tables, which name the run and commit, then release 1.6 on the same database (`make eco1`), its views and its table |
+| `make signoff RUN=NAME` | every result from a clean checkout to GDS, the ECO stage (or the routed result restored if the stage fails, and then the target fails), the clock trim (or the ECO stage's result restored if the trim fails, and then the target fails), the views, the whole sign-off, the own checks and the tables, which name the run and commit, then release 1.6 on the same database (`make eco1`), its views and its table |
 
 ## Known weaknesses
 
@@ -253,8 +254,13 @@ These stay open, and the review table keeps them with their cases.
   the latest natural sinks (clk_half, line 14) read 4.874 ns there and
   4.673 ns on sign-off's extraction at ss, while 62 clk_root sinks of
   `u_row_rx1` and `u_row_rx2` behind balance delay cells end at up to
-  4.732 ns, so the balance sets the insertion (runs/rx64_r27_signoff.rst,
-  section 4).
+  4.732 ns (runs/rx64_r27_signoff.rst, section 4). The clock trim corrects
+  this after routing by taking out or speeding up balance stages (82 and
+  13 in rx64-r27t), so the balance still places stages that the routed
+  tree does not need. The trim only makes registers earlier; its estimate
+  of a trimmed net misses the new wire (4.673 ns expected, 4.695 ns
+  extracted after its first pass), which its second pass covers, and it
+  judges hold only through sign-off's slack check on its result.
 * Release 1.6's ECO keeps every released cell in place, so a released
   driver whose larger master would not fit at its origin, or would lie
   under a held clock wire, keeps its master and its net is buffered
