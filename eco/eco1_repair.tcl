@@ -683,6 +683,13 @@ if {$corner eq "fast"} {
     }
     set before_count [llength [lmap inst $movable { expr {[against $inst] ? $inst : [continue]} }]]
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    # Each new cell keeps one site free on either side. In rx64-r27 the
+    # second pass's detailed route held one met1 short between
+    # u_col_writer1/_051_ and u_col_writer1/_122_ at (1479.5, 607.4) um
+    # from its 44th iteration to its 56th, where the new eco1_211 abutted
+    # the released u_col_writer1/_395_, the driver of _122_, whose net
+    # gained loads in the patch; an iteration took over 13 minutes there.
+    foreach inst $movable { dpl::set_padding_inst $inst 1 1 }
     detailed_placement
     foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
     foreach inst $locked { $inst setPlacementStatus PLACED }
