@@ -760,9 +760,10 @@ cloned-gate clock tree").
      - None within the change. Insertion stays listed as open with the
        best routed figure.
      - run6: 4.161 ns at ss on global routes. Routed, rx64-r27 (release
-       1.5): 4.732 ns at ss, set by balanced branches; listed as open with
-       the budget's best of about 3.70 ns (run record "Clock insertion
-       budget at ss").
+       1.5): 4.732 ns at ss, set by balanced branches; after the clock
+       trim, rx64-r27t: 4.663 ns at ss. Listed as open with the budget's
+       best of about 3.70 ns (run record "Clock insertion budget at
+       ss").
    * - C3
      - About 120 more clones on the free branch toggle in idle, at about
        19.6 uW each (7.62 mW over 388 entry gates), about 2.3 mW against

@@ -942,11 +942,12 @@ hold cells                             1,801           1,092
 =====================================  ==============  ==============
 
 Routed and extracted in release 1.5 (run rx64-r27), the tree gave 4.732 ns
-of insertion at ss (4.737 ns for scan_clk in shift), skews of 0.475, 0.417
-and 0.238 ns for clk_root, clk_half and clk_quarter and 0.476 ns for
-scan_clk, a worst crossing difference of 0.268 ns and no clock pin over
-0.5 ns (0.445 ns at worst). The insertion limit is missed on this outline
-(section 12.9) and stays listed as open.
+of insertion at ss, set by balanced branches. After the clock trim (run
+rx64-r27t) it gives 4.663 ns (4.676 ns for scan_clk in shift), skews of
+0.406, 0.415 and 0.238 ns for clk_root, clk_half and clk_quarter and
+0.415 ns for scan_clk, a worst crossing difference of 0.264 ns and no clock
+pin over 0.5 ns (0.445 ns at worst). The insertion limit is missed on this
+outline (section 12.9) and stays listed as open.
 
 ----------------------------
 11. Power, idle and scan

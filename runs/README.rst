@@ -526,6 +526,20 @@ taps and fill, and cells are cells without taps and fill.
      - 659,427
      - 25,037 without buffers and ties (sign-off size),
        41,373 placed
+   * - rx64-r27t
+     - rx64-r27's result through the clock trim stage at
+       900d6b9 (two passes, 8 threads)
+     - trimmed release 1.5, 38 min; SIGNOFF PASS (28
+       checks); own checks 6 of 7 (check-clocks:
+       insertion 4.663 ns)
+     - +0.862 (sign-off, ss)
+     - 0.00
+     - +0.025 at ff
+     - 0
+     - 0
+     - 659,020
+     - 25,037 without buffers and ties (sign-off size),
+       41,292 placed
 
 2. Records
 ==========
@@ -580,11 +594,13 @@ The runs that decided something are described in their own records:
   held-in-place ECO of release 1.6 and its rx64-r17 trial.
 - rx64_r27_signoff.rst: the hold limit that counts the neighbour's wait,
   the clock tree trials rx64-r21 to rx64-r26 on one placement, the last
-  slew repair of release 1.6 and its trial on rx64-r19, and run rx64-r27
-  with release 1.5's sign-off and own checks.
+  slew repair of release 1.6 and its trial on rx64-r19, run rx64-r27
+  with release 1.5's sign-off and own checks, release 1.6 on it, and the
+  clock trim stage with run rx64-r27t, release 1.5's sign-off and own
+  checks on it.
 
 signoff.csv holds the main figures of the latest recorded sign-off of
 each level, as written by ``signoff run ... --record`` on the run's
-build: rows teak_ct from rx64-r27 (release 1.5, d2e4a0c; rx64-r19's
-before it), rows teak_ct_eco1 from release 1.6 on rx64-r19 (0abaa44).
+build: rows teak_ct from rx64-r27t (release 1.5 after the clock trim;
+rx64-r27's before it, d2e4a0c), rows teak_ct_eco1 from release 1.6 on rx64-r19 (0abaa44).
 The sign-off's record check holds later runs to them.

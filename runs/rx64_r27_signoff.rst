@@ -287,3 +287,48 @@ functional mode and are left out of these counts. Of the 82 clkbuf_2
 stages taken out, 70 stood in front of leaf gates of u_row_rx2, 4 of
 u_col_rx0, 3 of u_col_tx1, 2 of u_col_tx0 and 3 at the top level; the
 stage lists each in its trim.txt.
+
+7. Release 1.5 on rx64-r27t: sign-off and own checks
+====================================================
+
+The trimmed result replaced rx64-r27's routed and final databases in its
+flow folder (``make clock-trim`` copies them once every check of the
+stage has passed), and the chain that followed ran there at 900d6b9:
+``make views``, ``signoff run signoff/teak_ct.toml -j 4 --record`` (14:28
+to 15:00 UTC), ``make -k checks`` and ``make handoff-tables
+RUN=rx64-r27t``.
+
+* Sign-off: SIGNOFF PASS, 28 checks (lock, frozen, rebuilt, levels and
+  faults not applicable; the record written, not compared). Setup
+  +0.862 ns at ss in func (+5.891 ns in shift), hold +0.025 ns at ff in
+  both modes, +0.073 ns at tt, +0.283 ns at ss; 659,020 um2 of cells,
+  103.1 mW, 25,037 logic cells, IR drop 0.030%; DRC, LVS, antenna and
+  routing clean; bench 12 of 12, coverage 647 of 647 lines and 295 of 295
+  branches, mutants 28 of 30 and 19 of 20 (survivors 7, 15 and 102).
+* Own checks: check-x, gating (99.6%), utilization (46.09%, 50.08%,
+  52.03%), crossings, scan (11,661 of 11,661 flops) and idle power (3.4%)
+  pass. check-clocks misses insertion alone, against 3.5 ns at ss:
+
+======================  ===========  =======  =========  ===========  ======
+Mode and corner         Clock        Sinks    Earliest   Insertion    Skew
+======================  ===========  =======  =========  ===========  ======
+func ss_100C_1v60       clk_root     9,998    4.257      4.663        0.406
+func ss_100C_1v60       clk_half     1,549    4.256      4.671        0.415
+func ss_100C_1v60       clk_quarter  130      4.300      4.538        0.238
+shift ss_100C_1v60      scan_clk     11,677   4.261      4.676        0.415
+func tt_025C_1v80       clk_root     9,998    2.338      2.604        0.266
+func ff_n40C_1v95       clk_root     9,998    1.525      1.692        0.167
+======================  ===========  =======  =========  ===========  ======
+
+Crossing arrivals are within 0.264 ns at ss, and no clock pin is over the
+0.5 ns slew limit (worst 0.445 ns at ``u_col_rx2/clk_gated_line28_37681/A``,
+as before the trim; delay cells at most 0.195 ns, small clock buffers
+0.331 ns).
+
+Against rx64-r27: clk_root insertion 4.732 to 4.663 ns, scan_clk 4.737 to
+4.676 ns, clk_root skew 0.475 to 0.406 ns, setup at ss 0.880 to 0.862 ns,
+hold at tt 0.055 to 0.073 ns, hold at ff unchanged (the same u_col_rx1
+path), power 103.3 to 103.1 mW, placed cells 41,373 to 41,292.
+
+The integration tables and the layout picture were written from this
+result.

@@ -10,7 +10,7 @@ beamformer. The block is one flat level, `teak_ct`, in sky130hd with eight
 
 ![layout](runs/layout.png)
 
-The picture shows the GDS of run rx64-r27 (release 1.5, commit bd5370d): the row banks along the north edge, the column banks along the south edge, the logic between them and in the two channels, and fill in the rest of the rows.
+The picture shows the GDS of run rx64-r27t (release 1.5, run rx64-r27 at commit bd5370d with the clock trim at 900d6b9): the row banks along the north edge, the column banks along the south edge, the logic between them and in the two channels, and fill in the rest of the rows.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review table in
@@ -21,27 +21,28 @@ in [doc/interface.rst](doc/interface.rst), the review table in
 
 The design is **not signed off**. Release 1.5, built in run rx64-r27
 (commit bd5370d, with the column writer hold limit that counts the
-neighbour's wait for credit), passes the `signoff` command (SIGNOFF PASS,
+neighbour's wait for credit) and trimmed by the clock trim stage in run
+rx64-r27t (commit 900d6b9), passes the `signoff` command (SIGNOFF PASS,
 28 checks with `--record`) and six of the project's seven own checks.
-check-clocks misses insertion at ss: 4.732 ns for clk_root (4.737 ns for
-scan_clk) against 3.5 ns, 52 ps earlier than the first layout of release
-1.5 (rx64-r19, 4.784 ns) but 34 ps over the 4.698 ns of release 1.4 at
-which the miss was listed; the 62 latest sinks sit on branches that the
-clock balance lifted with delay cells (runs/rx64_r27_signoff.rst, section
-4). Every clock pin is within the slew limit (worst 0.445 ns at ss).
-Release 1.6 on this database has no sign-off: `make eco1` in rx64-r27
+check-clocks misses only insertion at ss against 3.5 ns: 4.663 ns for
+clk_root (4.676 ns for scan_clk, 4.671 ns for clk_half, 4.538 ns for
+clk_quarter), under the 4.698 ns at which the miss was listed; before the
+trim, rx64-r27 gave 4.732 ns, set by branches that the clock balance had
+lifted with delay stages (runs/rx64_r27_signoff.rst, sections 4, 6 and 7).
+Every clock pin is within the slew limit (worst 0.445 ns at ss).
+Release 1.6 is being built again on rx64-r27t: on rx64-r27, `make eco1`
 routed its first ECO pass clean with every base cell in place, and its
 second pass's detailed route was stopped with one violation that twelve
-iterations did not clear (runs/rx64_r27_signoff.rst, section 5). Its only complete
-build is on the first layout of release 1.5 (rx64-r19), which counts the
-hold limit from the header and is superseded: there it fails sign-off on
-slew at ss (two nets) and its clock-effect check (227 sinks over 10 ps).
-Each open item stays in `signoff/pending` with its figures.
+iterations did not clear (runs/rx64_r27_signoff.rst, section 5). Its only
+complete build is on the first layout of release 1.5 (rx64-r19), which
+counts the hold limit from the header and is superseded: there it fails
+sign-off on slew at ss (two nets) and its clock-effect check (227 sinks
+over 10 ps). Each open item stays in `signoff/pending` with its figures.
 
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
-| 1.5 | teak_ct | rx64-r27 (bd5370d) | SIGNOFF PASS, 28 checks with `--record` (setup +0.880 ns, hold +0.025 ns); release run at d2e4a0c SIGNOFF PASS, 29 checks (record included) | 6 of 7 pass; check-clocks fails | clocks: insertion 4.732 ns at ss |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27 (bd5370d, bc987e6) | not run (second ECO pass stopped in detailed routing) | not run | sign-off and own checks; clock effect; clocks as release 1.5 |
+| 1.5 | teak_ct | rx64-r27t (rx64-r27 at bd5370d, clock trim at 900d6b9) | SIGNOFF PASS, 28 checks with `--record` (setup +0.862 ns, hold +0.025 ns) | 6 of 7 pass; check-clocks fails on insertion alone | clocks: insertion 4.663 ns at ss (3.5 ns limit) |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27t | not yet run to sign-off (on rx64-r27 the second ECO pass stopped in detailed routing) | not run | sign-off and own checks; clock effect; clocks as release 1.5 |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
 0x5443_0105, for a new layout (runs/rx64_r18_signoff.rst): read responses no
@@ -80,8 +81,10 @@ the clock-effect check.
 | 1.3 on 1.4 | teak_ct_eco1 on 1.4 | rx64-r15, rx64-r16 | ca406f8, 872b1a1 | insertion 4.700 ns; clock effect 2,181 sinks; frozen except list written from the result; keeps the faults |
 | 1.5, first layout | teak_ct | rx64-r19 | a413ead | insertion 4.784 ns, one clock pin at 0.505 ns of slew; hold limit counted from the header |
 | 1.6 on the first layout of 1.5 | teak_ct_eco1 | rx64-r19 | a413ead, e9973a9 | slew of two nets at ss; clock effect 227 sinks; hold limit counted from the header |
-| 1.5 | teak_ct | rx64-r27 | bd5370d | see above |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27 | bd5370d | see above |
+| 1.5 before the clock trim | teak_ct | rx64-r27 | bd5370d | insertion 4.732 ns at ss; SIGNOFF PASS (release run at d2e4a0c, 29 checks) |
+| 1.6 on rx64-r27 | teak_ct_eco1 on 1.5 | rx64-r27 | bd5370d, bc987e6 | second ECO pass stopped in detailed routing; not signed off |
+| 1.5 | teak_ct | rx64-r27t | 900d6b9 | see above |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27t | see above | see above |
 
 The RTL of release 1.5 changes the frozen RTL of release 1.2 for the faults
 above; two earlier changes had been made for reports (bd85b62, bf_clk in
@@ -92,41 +95,41 @@ on the gated branch for idle power).
 
 The table below holds the specification's targets against the measured
 figures of releases 1.5 and 1.6, with the check behind each figure. The
-layout figures of release 1.5 come from run rx64-r27 at bd5370d. The figures of the earlier releases are in their run records
+layout figures of release 1.5 come from run rx64-r27t (rx64-r27 at bd5370d with the clock trim at 900d6b9). The figures of the earlier releases are in their run records
 and in `runs/signoff.csv`.
 
 | target (specification) | limit | release 1.5, teak_ct | release 1.6, teak_ct_eco1 (layout rows: on the superseded first layout of 1.5, rx64-r19) |
 |---|---|---|---|
-| ingress words per clk_root cycle | at least 1.0 | 1.0000, bench "workload", sign-off rx64-r27 at bd5370d | 1.0000, patched bench, `make eco1-function` |
+| ingress words per clk_root cycle | at least 1.0 | 1.0000, bench "workload", sign-off rx64-r27t at 900d6b9 | 1.0000, patched bench, `make eco1-function` |
 | output words per clk_quarter cycle | at least 1.0 | 1.0000, bench "workload" | 1.0000, patched bench |
 | credit return, flit in to credit out | at most 12 cycles | 5 cycles, bench "workload" | 5 cycles, patched bench |
-| bench runs passing | 12 of 12 | 12 of 12 (14.1 s of simulation), sign-off rx64-r27 at bd5370d | 12 of 12 (17.0 s), patched bench at 0cc64a5 |
-| line and branch coverage | 90% | 100% (647 of 647 lines, 295 of 295 branches), sign-off rx64-r27 at bd5370d | passes, `make eco1-function` at 952d055 |
-| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 7, 15 and 102, see below), sign-off rx64-r27 at bd5370d | 27 of 30 and 19 of 20 at 952d055, before column_stall_rotated (survivors 1, 7, 15 and 102) |
+| bench runs passing | 12 of 12 | 12 of 12, sign-off rx64-r27t at 900d6b9 | 12 of 12 (17.0 s), patched bench at 0cc64a5 |
+| line and branch coverage | 90% | 100% (647 of 647 lines, 295 of 295 branches), sign-off rx64-r27t at 900d6b9 | passes, `make eco1-function` at 952d055 |
+| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 7, 15 and 102, see below), sign-off rx64-r27t at 900d6b9 | 27 of 30 and 19 of 20 at 952d055, before column_stall_rotated (survivors 1, 7, 15 and 102) |
 | mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 11, 24 and 102, see below), `signoff run ... --seed 2` at eefa261, before the hold limit change; not run again | not run on the patched copy |
 | protocol models | pass | not run again (no change to the modelled protocols) | not run again |
-| setup slack, routed, extracted, both modes | at least 0 | +0.880 ns at ss in func, +5.891 ns in shift, sign-off rx64-r27 | +0.894 ns at ss in func, +5.894 ns in shift, sign-off rx64-r19 |
-| hold slack, routed, every mode and corner | at least 0 | +0.025 ns at ff (func and shift), +0.055 ns at tt in func (+0.040 ns in shift), +0.276 ns at ss in func, sign-off rx64-r27 | +0.003 ns at ff, +0.036 ns at tt, sign-off rx64-r19 |
-| standard cells, final | 35,000 planned, corrected to 30,000 | 25,037 logic cells (sign-off size, without buffers, ties, taps and fill), 41,373 placed, sign-off rx64-r27 | not yet measured |
-| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2, sign-off rx64-r27 | not yet measured |
-| die area | at most 5,861,000 um2 | 5,856,753 um2 (outline of the frozen netlist), `make check-floorplan` in CI and sign-off rx64-r27 | outline of release 1.5 (frozen check) |
-| utilization at the start | 46% | 46.09% (the netlist of release 1.5 on the frozen outline), `make check-util` on rx64-r27 | not yet measured |
+| setup slack, routed, extracted, both modes | at least 0 | +0.862 ns at ss in func, +5.891 ns in shift, sign-off rx64-r27t | +0.894 ns at ss in func, +5.894 ns in shift, sign-off rx64-r19 |
+| hold slack, routed, every mode and corner | at least 0 | +0.025 ns at ff (func and shift), +0.073 ns at tt (func and shift), +0.283 ns at ss, sign-off rx64-r27t | +0.003 ns at ff, +0.036 ns at tt, sign-off rx64-r19 |
+| standard cells, final | 35,000 planned, corrected to 30,000 | 25,037 logic cells (sign-off size, without buffers, ties, taps and fill), 41,292 placed (41,373 before the clock trim), sign-off rx64-r27t | not yet measured |
+| SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2, sign-off rx64-r27t | not yet measured |
+| die area | at most 5,861,000 um2 | 5,856,753 um2 (outline of the frozen netlist), `make check-floorplan` in CI and sign-off rx64-r27t | outline of release 1.5 (frozen check) |
+| utilization at the start | 46% | 46.09% (the netlist of release 1.5 on the frozen outline), `make check-util` on rx64-r27t | not yet measured |
 | aspect ratio | 1:1 to 1.5:1 | 1.496, `make check-floorplan` in CI at 952d055 | outline of release 1.5 (frozen check) |
-| flops behind clock gates | at least 90% | 99.6%, `make check-gating` on rx64-r27 | not yet measured |
-| idle standard-cell power against full load | at most 15% | 3.4%, `make check-idle-power` on rx64-r27 | not yet measured |
-| crossings unconstrained | 0 | 0, `make check-crossings` on rx64-r27, and sign-off crossings pass | not yet measured |
-| scan chains | 8, every flop | 8, 11,661 of 11,661 scan flops shifted, `make check-scan` on rx64-r27 | not yet measured |
-| no control output unknown after reset | 0 | 0, `make check-x` on rx64-r27 | not yet measured |
-| clock insertion from the clk_root pin | at most 3.5 ns | **4.732 ns at ss (miss)**, 2.627 ns at tt, 1.703 ns at ff, `make check-clocks` on rx64-r27 | not yet measured |
-| skew in each domain | at most 0.6 ns | 0.476 ns at most (scan_clk at ss), `make check-clocks` on rx64-r27 | not yet measured |
-| arrivals at crossing registers | within 0.6 ns | within 0.268 ns, `make check-clocks` on rx64-r27 | not yet measured |
-| clock-path slew | at most 0.5 ns | 0.445 ns at most (`u_col_rx2/clk_gated_line28_37681/A` at ss), no pin over the limit, `make check-clocks` on rx64-r27 | not yet measured |
+| flops behind clock gates | at least 90% | 99.6%, `make check-gating` on rx64-r27t | not yet measured |
+| idle standard-cell power against full load | at most 15% | 3.4%, `make check-idle-power` on rx64-r27t | not yet measured |
+| crossings unconstrained | 0 | 0, `make check-crossings` on rx64-r27t, and sign-off crossings pass | not yet measured |
+| scan chains | 8, every flop | 8, 11,661 of 11,661 scan flops shifted, `make check-scan` on rx64-r27t | not yet measured |
+| no control output unknown after reset | 0 | 0, `make check-x` on rx64-r27t | not yet measured |
+| clock insertion from the clk_root pin | at most 3.5 ns | **4.663 ns at ss (miss)**, 2.604 ns at tt, 1.692 ns at ff (4.676 ns for scan_clk in shift at ss), `make check-clocks` on rx64-r27t | not yet measured |
+| skew in each domain | at most 0.6 ns | 0.415 ns at most (clk_half and scan_clk at ss), `make check-clocks` on rx64-r27t | not yet measured |
+| arrivals at crossing registers | within 0.6 ns | within 0.264 ns, `make check-clocks` on rx64-r27t | not yet measured |
+| clock-path slew | at most 0.5 ns | 0.445 ns at most (`u_col_rx2/clk_gated_line28_37681/A` at ss), no pin over the limit, `make check-clocks` on rx64-r27t | not yet measured |
 | global route overflow | 0 | 0, global route of rx64-r27 | not yet measured |
-| slew, load and fanout | Liberty and SDC limits | pass, sign-off electrical rx64-r27 | **fail**: 4 pins of 2 nets over 0.75 ns at ss (worst `eco1_17/B2` 0.774 ns), sign-off electrical rx64-r19 |
-| static IR drop | at most 2% | 0.030% (0.546 mV) on vccd1, sign-off ir rx64-r27 | 0.030%, sign-off ir rx64-r19 |
-| DRC, LVS | clean | clean, sign-off drc and lvs rx64-r27 | clean, sign-off drc and lvs rx64-r19 |
-| antennas | clean | clean, sign-off antenna rx64-r27 | clean, sign-off antenna rx64-r19 |
-| well taps | every cell | pass, sign-off placement rx64-r27 | pass, sign-off placement rx64-r19 |
+| slew, load and fanout | Liberty and SDC limits | pass, sign-off electrical rx64-r27t | **fail**: 4 pins of 2 nets over 0.75 ns at ss (worst `eco1_17/B2` 0.774 ns), sign-off electrical rx64-r19 |
+| static IR drop | at most 2% | 0.030% (0.546 mV) on vccd1, sign-off ir rx64-r27t | 0.030%, sign-off ir rx64-r19 |
+| DRC, LVS | clean | clean, sign-off drc and lvs rx64-r27t | clean, sign-off drc and lvs rx64-r19 |
+| antennas | clean | clean, sign-off antenna rx64-r27t | clean, sign-off antenna rx64-r19 |
+| well taps | every cell | pass, sign-off placement rx64-r27t | pass, sign-off placement rx64-r19 |
 
 ## Tests
 
