@@ -224,9 +224,15 @@ CPUs 8 to 14), after the base's ECO stage and views. Figures from its log:
   51 resized (2 released drivers); again no base cell moved. Its detailed
   route (from 09:35 UTC) held one violation from its 44th iteration on,
   while each iteration grew to over 13 minutes, and was stopped at
-  12:44 UTC in its 56th of 64 allowed iterations as not converging. Where
-  the violation lies was not read: the router writes its report only at
-  its end.
+  12:44 UTC in its 56th of 64 allowed iterations as not converging. The
+  same route, run again from the pass's placed database with its end set
+  at iteration 45 (6 threads, 13:00 to 14:55 UTC, the same counts at
+  every iteration), reported the violation: a met1 short between
+  ``u_col_writer1/_051_`` and ``u_col_writer1/_122_`` at (1479.5, 607.4)
+  um, where the new cell ``eco1_211`` (or3_1) abutted the released
+  ``u_col_writer1/_395_`` (o21ai_1), the driver of ``_122_``, whose net
+  gained loads in the patch, and ``_051_`` runs through on met1. Since
+  7c92757 each new cell is legalized with one site free on either side.
 
 The last slew repair, the frozen check, sign-off, the clock-effect check
 and the own checks of release 1.6 did not run, so release 1.6 on rx64-r27
