@@ -274,8 +274,12 @@ These stay open, and the review table keeps them with their cases.
   the nets it routes are not judged again before sign-off.
 * On rx64-r27 the detailed route of release 1.6's second ECO pass, with
   every clock wire held, held one violation from its 44th iteration and
-  was stopped in its 56th; the violation was not located
-  (runs/rx64_r27_signoff.rst, section 5).
+  was stopped in its 56th: a met1 short beside the new cell `eco1_211`,
+  which abutted the released driver `u_col_writer1/_395_` of a net that
+  gained loads (runs/rx64_r27_signoff.rst, section 5). New cells are now
+  legalized with a site free on either side; nothing else in the flow
+  keeps such a spot from recurring, and the route stops only at its
+  64-iteration limit.
 * The second ECO pass sizes drivers on the first pass's extraction and
   judges each net again after a sizing, but not after the setup repair,
   which can enlarge a load later. Registers are not sized: nets over the
