@@ -338,3 +338,32 @@ path), power 103.3 to 103.1 mW, placed cells 41,373 to 41,292.
 
 The integration tables and the layout picture were written from this
 result.
+
+8. Release 1.6 on rx64-r27t
+===========================
+
+Two builds of release 1.6 started on rx64-r27t's flow folder, each step
+of ``make eco1`` in turn with 7 threads: one in rx64-r27's clone at
+900d6b9, without the padding of new cells, and one in a clone at 7c92757
+with it (run rx64-r27p), its own ECO folders and the flow folder read from
+rx64-r27t. Both had the plan of section 5 (the nine registers, no gate
+removed) and the same first-pass repair: 262 cells added and 151 resized
+(21 released drivers in place), 871 new cells legalized clear of the
+clock wires, 1,218 nets to route.
+
+==================================  ================================  ================================
+First pass, detailed route          Without padding (900d6b9)         With padding (7c92757)
+==================================  ================================  ================================
+violations after iteration 0        5,756                             5,788
+route                               16 violations from iteration 35,  no violation after iteration
+                                    8 from iteration 39; stopped in   29, about 37 min with its
+                                    iteration 43 after about 75 min   antenna rounds
+==================================  ================================  ================================
+
+The build without padding was stopped there. In rx64-r27p the first
+pass's result kept all 441,072 base cells in place, changed 1,988 nets
+(1,218 routed for the ECO, 770 moved by the router, no clock net), left
+no net open, and its 1,365 register inputs were proved. Its second pass,
+on the first pass's extraction, found 92 slew violations and setup
++0.785 ns at ss, and added 29 cells and resized 79 (5 released drivers),
+with hold +0.024 ns at ff on its view.
