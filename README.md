@@ -23,7 +23,8 @@ The design is **not signed off**. Release 1.5, built in run rx64-r27
 (commit bd5370d, with the column writer hold limit that counts the
 neighbour's wait for credit) and trimmed by the clock trim stage in run
 rx64-r27t (commit 900d6b9), passes the `signoff` command (SIGNOFF PASS,
-28 checks with `--record`) and six of the project's seven own checks.
+28 checks with `--record`, and 29 with the record in the release run at
+b4bcc0e) and six of the project's seven own checks.
 check-clocks misses only insertion at ss against 3.5 ns: 4.663 ns for
 clk_root (4.676 ns for scan_clk, 4.671 ns for clk_half, 4.538 ns for
 clk_quarter), under the 4.698 ns at which the miss was listed; before the
@@ -41,7 +42,7 @@ over 10 ps). Each open item stays in `signoff/pending` with its figures.
 
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
-| 1.5 | teak_ct | rx64-r27t (rx64-r27 at bd5370d, clock trim at 900d6b9) | SIGNOFF PASS, 28 checks with `--record` (setup +0.862 ns, hold +0.025 ns) | 6 of 7 pass; check-clocks fails on insertion alone | clocks: insertion 4.663 ns at ss (3.5 ns limit) |
+| 1.5 | teak_ct | rx64-r27t (rx64-r27 at bd5370d, clock trim at 900d6b9) | SIGNOFF PASS, 28 checks with `--record` (setup +0.862 ns, hold +0.025 ns); release run at b4bcc0e SIGNOFF PASS, 29 checks (record included) | 6 of 7 pass; check-clocks fails on insertion alone | clocks: insertion 4.663 ns at ss (3.5 ns limit) |
 | 1.6 | teak_ct_eco1 on 1.5 | rx64-r27t | not yet run to sign-off (on rx64-r27 the second ECO pass stopped in detailed routing) | not run | sign-off and own checks; clock effect; clocks as release 1.5 |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
