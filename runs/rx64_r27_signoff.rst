@@ -338,7 +338,7 @@ path), power 103.3 to 103.1 mW, placed cells 41,373 to 41,292.
 
 The integration tables and the layout picture were written from this
 result. The release run, ``signoff run signoff/teak_ct.toml -j 4`` in a
-clean clone of b4bcc0e on rx64-r27t's flow folder (15:47 to 16:14 UTC),
+clean clone of b4bcc0e on rx64-r27t's flow folder (15:46 to 16:08 UTC),
 gave SIGNOFF PASS with 29 checks, the record among them.
 
 8. Release 1.6 on rx64-r27t
