@@ -107,7 +107,7 @@ and in `runs/signoff.csv`.
 | bench runs passing | 12 of 12 | 12 of 12, sign-off rx64-r27t at 900d6b9 | 12 of 12 (17.0 s), patched bench at 0cc64a5 |
 | line and branch coverage | 90% | 100% (647 of 647 lines, 295 of 295 branches), sign-off rx64-r27t at 900d6b9 | passes, `make eco1-function` at 952d055 |
 | mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 7, 15 and 102, see below), sign-off rx64-r27t at 900d6b9 | 27 of 30 and 19 of 20 at 952d055, before column_stall_rotated (survivors 1, 7, 15 and 102) |
-| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 11, 24 and 102, see below), `signoff run ... --seed 2` at eefa261, before the hold limit change; not run again | not run on the patched copy |
+| mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 11, 24 and 102, see below), `signoff run ... --only lock,design,bench,coverage,mutants --seed 2` at b4bcc0e | not run on the patched copy |
 | protocol models | pass | not run again (no change to the modelled protocols) | not run again |
 | setup slack, routed, extracted, both modes | at least 0 | +0.862 ns at ss in func, +5.891 ns in shift, sign-off rx64-r27t | +0.894 ns at ss in func, +5.894 ns in shift, sign-off rx64-r19 |
 | hold slack, routed, every mode and corner | at least 0 | +0.025 ns at ff (func and shift), +0.073 ns at tt (func and shift), +0.283 ns at ss, sign-off rx64-r27t | +0.003 ns at ff, +0.036 ns at tt, sign-off rx64-r19 |
