@@ -213,6 +213,13 @@ puts "ECO clock blockages: [llength $blockages], changed cells against clock wir
     [count_against $repaired]"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# With ECO_HOLD_BASE, each new cell keeps one site free on either side, as
+# in release 1.6's own legalization (eco/eco1_repair.tcl): its last repair
+# on rx64-r27t put 17 buffers among the held cells of u_col_writer1, and
+# the router held six violations there from its 36th iteration on.
+if {$hold_base} {
+    foreach name [dict keys $free] { dpl::set_padding_inst [$block findInst $name] 1 1 }
+}
 detailed_placement
 foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 foreach inst $locked { $inst setPlacementStatus PLACED }
