@@ -133,6 +133,15 @@ set unit  [$block getDbUnitsPerMicron]
 set tile  [expr {10 * $unit}]
 set clear [expr {round(0.2 * $unit)}]
 set reach [expr {10 * $unit}]
+# With the base held, a new cell may have to move farther than 10 um to
+# find room, and a cell moved past the blocked area can land on a clock
+# wire that the router may not move: release 1.6's last repair on
+# rx64-r27t left five buffers against clock wires, and the router ended
+# with six shorts and spacing violations between them and clk_half_hub,
+# clk_half_line1 and word_clk nets. The area is blocked out to 40 um, as in
+# eco/eco1_repair.tcl, and a new cell left against a clock wire fails the
+# step.
+if {$hold_base} { set reach [expr {40 * $unit}] }
 
 proc tiles {x0 y0 x1 y1} {
     set keys {}
@@ -214,9 +223,7 @@ puts "ECO clock blockages: [llength $blockages], changed cells against clock wir
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # With ECO_HOLD_BASE, each new cell keeps one site free on either side, as
-# in release 1.6's own legalization (eco/eco1_repair.tcl): its last repair
-# on rx64-r27t put 17 buffers among the held cells of u_col_writer1, and
-# the router held six violations there from its 36th iteration on.
+# in release 1.6's own legalization (eco/eco1_repair.tcl).
 if {$hold_base} {
     foreach name [dict keys $free] { dpl::set_padding_inst [$block findInst $name] 1 1 }
 }
@@ -242,7 +249,14 @@ if {$hold_base} {
     }
     puts "ECO cells of the routed base in their places: [dict size $cells_before] listed, none moved"
 }
-puts "ECO changed cells against clock wires after legalization: [count_against [changed_cells]]"
+set against_after [count_against [changed_cells]]
+puts "ECO changed cells against clock wires after legalization: $against_after"
+if {$hold_base && $against_after} {
+    set stuck [lmap inst [changed_cells] { expr {[dict exists $free [$inst getName]] && [against_clock $inst] ? [$inst getName] : [continue]} }]
+    if {[llength $stuck]} {
+        utl::error FLW 944 "[llength $stuck] new cells left against held clock wires: [lrange $stuck 0 9]"
+    }
+}
 
 # ======================================================================
 #  Nets to route
