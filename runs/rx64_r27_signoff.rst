@@ -369,3 +369,27 @@ no net open, and its 1,365 register inputs were proved. Its second pass,
 on the first pass's extraction, found 92 slew violations and setup
 +0.785 ns at ss, and added 29 cells and resized 79 (5 released drivers),
 with hold +0.024 ns at ff on its view.
+The second pass's detailed route (15:59 to 16:37 UTC) reached no
+violation after iteration 28 and again after one antenna round; 2,133 nets
+changed (1,247 routed for the ECO, 886 moved by the router, no clock net)
+and no base cell moved.
+
+On sign-off's extraction of that result, 39 pins at ss were over the slew
+limit, on released nets of ``u_col_writer1`` that gained loads, several
+driven by registers (``u_col_writer1/header[8]`` 0.888 ns,
+``_057_`` 0.897 ns). The last repair found 18 nets over 0.712 ns (the
+limit less 5%), sized one driver and put a buf_4 on 17 nets. Three
+attempts routed that change:
+
+* with flow/eco.tcl as it was, five of the buffers were left against held
+  clock wires after legalization, which blocked the clock wires only
+  within 10 um of each new cell; the route held six violations from
+  iteration 36, shorts and spacing between those buffers' nets and
+  ``clk_half_hub_3017792``, ``clk_half_line1_47827`` and
+  ``u_col_rx1/word_clk_r4``, which the router may not move, and ended at
+  iteration 63 with six (report read after the route);
+* with the padding of new cells also in flow/eco.tcl (84fb067), the same
+  five stayed against clock wires; stopped in its 5th iteration;
+* with clock wires blocked out to 40 um around each new cell when the
+  base is held, and a new cell left against one failing the step
+  (f04bf80), no buffer was left against a clock wire.
