@@ -393,3 +393,22 @@ attempts routed that change:
 * with clock wires blocked out to 40 um around each new cell when the
   base is held, and a new cell left against one failing the step
   (f04bf80), no buffer was left against a clock wire.
+
+The third route reached no violation after iteration 16, and again after
+one antenna round (two diodes). The eco check found no open net, every
+held clock wire as it was and the 1,365 register inputs proved, and
+``make eco1-frozen`` wrote the committed except list again (nine names).
+Sign-off of this result (``signoff run signoff/teak_ct_eco1.toml -j 6
+--record``, from 17:54 UTC) passes the frozen check (7 of 7 items,
+the nine changes of the list allowed) and slack (setup and hold at every
+corner and mode), and fails electrical: 19 pins over 0.75 ns at ss, the
+worst ``u_col_writer1/eco1_final_buffer_212311/A`` at 1.486 ns and its
+driver ``u_col_writer1/_310_/X`` at 1.485 ns with 81.7 fF against
+80.58 fF. That buffer, which the last repair put on ``u_col_writer1/_052_``
+(0.867 ns), was legalized at (1523.06, 633.76) um against its driver's
+(1518.0, 609.28), nine rows away, because the 40 um blocking and the
+padding kept it off the clock wires around ``clk_half_hub_3017792``, and
+the router laid the two-pin net from the driver to it
+(``u_col_writer1/eco1_final_net_212302``) with 413.7 um of wire for a
+span of about 30 um. Release 1.6 on rx64-r27t is therefore not signed
+off.
