@@ -31,11 +31,16 @@ clk_quarter), under the 4.698 ns at which the miss was listed; before the
 trim, rx64-r27 gave 4.732 ns, set by branches that the clock balance had
 lifted with delay stages (runs/rx64_r27_signoff.rst, sections 4, 6 and 7).
 Every clock pin is within the slew limit (worst 0.445 ns at ss).
-Release 1.6 is being built again on rx64-r27t: on rx64-r27, `make eco1`
-routed its first ECO pass clean with every base cell in place, and its
-second pass's detailed route was stopped with one violation that twelve
-iterations did not clear (runs/rx64_r27_signoff.rst, section 5). Its only
-complete build is on the first layout of release 1.5 (rx64-r19), which
+Release 1.6 on rx64-r27t (run rx64-r27p) is not signed off: with each
+new cell legalized a site apart from its neighbours, both ECO passes
+routed clean with every base cell in place and every clock wire held, and
+the frozen check passes with the committed except list, but its last slew
+repair left a buffer nine rows from its driver and sign-off fails
+electrical: 19 pins over 0.75 ns at ss, worst 1.486 ns on
+`u_col_writer1/eco1_final_buffer_212311/A` (runs/rx64_r27_signoff.rst,
+section 8). On rx64-r27, the second pass's route had stopped with one
+violation (section 5). Release 1.6's only complete sign-off is on the
+first layout of release 1.5 (rx64-r19), which
 counts the hold limit from the header and is superseded: there it fails
 sign-off on slew at ss (two nets) and its clock-effect check (227 sinks
 over 10 ps). Each open item stays in `signoff/pending` with its figures.
@@ -43,7 +48,7 @@ over 10 ps). Each open item stays in `signoff/pending` with its figures.
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
 | 1.5 | teak_ct | rx64-r27t (rx64-r27 at bd5370d, clock trim at 900d6b9) | SIGNOFF PASS, 28 checks with `--record` (setup +0.862 ns, hold +0.025 ns); release run at b4bcc0e SIGNOFF PASS, 29 checks (record included) | 6 of 7 pass; check-clocks fails on insertion alone | clocks: insertion 4.663 ns at ss (3.5 ns limit) |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27t | not yet run to sign-off (on rx64-r27 the second ECO pass stopped in detailed routing) | not run | sign-off and own checks; clock effect; clocks as release 1.5 |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27p on rx64-r27t (f04bf80) | SIGNOFF FAIL: electrical, 19 pins over the slew limit at ss (worst 1.486 ns); frozen, slack and the other checks pass | see section 8 of the run record | electrical; own checks; clock effect; clocks as release 1.5 |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
 0x5443_0105, for a new layout (runs/rx64_r18_signoff.rst): read responses no
@@ -85,7 +90,7 @@ the clock-effect check.
 | 1.5 before the clock trim | teak_ct | rx64-r27 | bd5370d | insertion 4.732 ns at ss; SIGNOFF PASS (release run at d2e4a0c, 29 checks) |
 | 1.6 on rx64-r27 | teak_ct_eco1 on 1.5 | rx64-r27 | bd5370d, bc987e6 | second ECO pass stopped in detailed routing; not signed off |
 | 1.5 | teak_ct | rx64-r27t | 900d6b9 | see above |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27t | see above | see above |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27p on rx64-r27t | f04bf80 | see above |
 
 The RTL of release 1.5 changes the frozen RTL of release 1.2 for the faults
 above; two earlier changes had been made for reports (bd85b62, bf_clk in
@@ -281,6 +286,13 @@ These stay open, and the review table keeps them with their cases.
   legalized with a site free on either side; nothing else in the flow
   keeps such a spot from recurring, and the route stops only at its
   64-iteration limit.
+* Release 1.6's last slew repair puts a buf_4 at the driver of each net
+  near the limit, and the legalizer, which must keep new cells a site
+  apart and clear of held clock wires out to 40 um, may seat it far from
+  the driver: on rx64-r27t the buffer of `u_col_writer1/_052_` stood nine
+  rows away and its input net took 413.7 um of wire (1.486 ns at ss).
+  Nothing bounds that distance or judges the buffered net before
+  sign-off (runs/rx64_r27_signoff.rst, section 8).
 * The second ECO pass sizes drivers on the first pass's extraction and
   judges each net again after a sizing, but not after the setup repair,
   which can enlarge a load later. Registers are not sized: nets over the
