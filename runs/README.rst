@@ -540,6 +540,19 @@ taps and fill, and cells are cells without taps and fill.
      - 659,020
      - 25,037 without buffers and ties (sign-off size),
        41,292 placed
+   * - rx64-r27p
+     - release 1.6 on rx64-r27t, new cells padded (7c92757),
+       last repair routed again at f04bf80 (7 threads)
+     - both ECO passes and the last repair routed clean;
+       SIGNOFF FAIL (28 checks pass, electrical fails: 19
+       pins over 0.75 ns at ss)
+     - +0.823 (sign-off, ss)
+     - 0.00
+     - +0.024 at ff
+     - not read
+     - 0
+     - 666,890
+     - not read
 
 2. Records
 ==========

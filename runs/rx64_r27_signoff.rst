@@ -399,9 +399,13 @@ one antenna round (two diodes). The eco check found no open net, every
 held clock wire as it was and the 1,365 register inputs proved, and
 ``make eco1-frozen`` wrote the committed except list again (nine names).
 Sign-off of this result (``signoff run signoff/teak_ct_eco1.toml -j 6
---record``, from 17:54 UTC) passes the frozen check (7 of 7 items,
-the nine changes of the list allowed) and slack (setup and hold at every
-corner and mode), and fails electrical: 19 pins over 0.75 ns at ss, the
+--record``, 17:54 to 18:14 UTC) gives SIGNOFF FAIL with 28 checks passed
+and electrical failed. The frozen check passes with no change to ports,
+pins, pin order, outline, placement or clock tree beyond the nine names
+of the list; slack passes at every corner and mode (setup +0.823 ns at
+ss, hold +0.024 ns at ff); 666,890 um2 of cells, 103.2 mW; DRC, LVS,
+antenna, routing, gate-level simulation, bench, coverage and mutants
+pass. Electrical fails on 19 pins over 0.75 ns at ss, the
 worst ``u_col_writer1/eco1_final_buffer_212311/A`` at 1.486 ns and its
 driver ``u_col_writer1/_310_/X`` at 1.485 ns with 81.7 fF against
 80.58 fF. That buffer, which the last repair put on ``u_col_writer1/_052_``

@@ -48,7 +48,7 @@ over 10 ps). Each open item stays in `signoff/pending` with its figures.
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
 | 1.5 | teak_ct | rx64-r27t (rx64-r27 at bd5370d, clock trim at 900d6b9) | SIGNOFF PASS, 28 checks with `--record` (setup +0.862 ns, hold +0.025 ns); release run at b4bcc0e SIGNOFF PASS, 29 checks (record included) | 6 of 7 pass; check-clocks fails on insertion alone | clocks: insertion 4.663 ns at ss (3.5 ns limit) |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27p on rx64-r27t (f04bf80) | SIGNOFF FAIL: electrical, 19 pins over the slew limit at ss (worst 1.486 ns); frozen, slack and the other checks pass | see section 8 of the run record | electrical; own checks; clock effect; clocks as release 1.5 |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27p on rx64-r27t (f04bf80) | SIGNOFF FAIL, 28 checks pass and electrical fails: 19 pins over the slew limit at ss (worst 1.486 ns); frozen passes with the committed list; setup +0.823 ns, hold +0.024 ns | see section 8 of the run record | electrical; own checks; clock effect; clocks as release 1.5 |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
 0x5443_0105, for a new layout (runs/rx64_r18_signoff.rst): read responses no
