@@ -416,3 +416,14 @@ the router laid the two-pin net from the driver to it
 (``u_col_writer1/eco1_final_net_212302``) with 413.7 um of wire for a
 span of about 30 um. Release 1.6 on rx64-r27t is therefore not signed
 off.
+
+``make eco1-checks`` on the result: check-x, gating (99.6%),
+utilization (46.15% at the start, 50.08% placed, 52.16% final), crossings,
+scan (11,670 of 11,670 flops) and idle power (3.4%) pass; check-clocks
+misses insertion alone against 3.5 ns at ss (clk_root 4.662 ns, scan_clk
+4.672 ns, clk_half 4.668 ns, clk_quarter 4.543 ns), with skew at most
+0.414 ns, crossing arrivals within 0.266 ns and no clock pin over 0.5 ns
+(0.448 ns at worst). ``make eco1-clock-effect`` fails, as listed in
+signoff/pending (row eco1_clock_effect): 317 sinks over 10 ps at ss in
+func and in shift and 15 at ff, the worst +55.9 ps on
+``u_config/frame_increment``.

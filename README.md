@@ -38,7 +38,8 @@ the frozen check passes with the committed except list, but its last slew
 repair left a buffer nine rows from its driver and sign-off fails
 electrical: 19 pins over 0.75 ns at ss, worst 1.486 ns on
 `u_col_writer1/eco1_final_buffer_212311/A` (runs/rx64_r27_signoff.rst,
-section 8). On rx64-r27, the second pass's route had stopped with one
+section 8). Its own checks pass but for insertion (4.662 ns at ss), and
+its clock-effect check fails (317 sinks over 10 ps). On rx64-r27, the second pass's route had stopped with one
 violation (section 5). Release 1.6's only complete sign-off is on the
 first layout of release 1.5 (rx64-r19), which
 counts the hold limit from the header and is superseded: there it fails
@@ -48,7 +49,7 @@ over 10 ps). Each open item stays in `signoff/pending` with its figures.
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
 | 1.5 | teak_ct | rx64-r27t (rx64-r27 at bd5370d, clock trim at 900d6b9) | SIGNOFF PASS, 28 checks with `--record` (setup +0.862 ns, hold +0.025 ns); release run at b4bcc0e SIGNOFF PASS, 29 checks (record included) | 6 of 7 pass; check-clocks fails on insertion alone | clocks: insertion 4.663 ns at ss (3.5 ns limit) |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27p on rx64-r27t (f04bf80) | SIGNOFF FAIL, 28 checks pass and electrical fails: 19 pins over the slew limit at ss (worst 1.486 ns); frozen passes with the committed list; setup +0.823 ns, hold +0.024 ns | see section 8 of the run record | electrical; own checks; clock effect; clocks as release 1.5 |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27p on rx64-r27t (f04bf80) | SIGNOFF FAIL, 28 checks pass and electrical fails: 19 pins over the slew limit at ss (worst 1.486 ns); frozen passes with the committed list; setup +0.823 ns, hold +0.024 ns | 6 of 7 pass; check-clocks fails on insertion alone (4.662 ns); clock effect fails (317 sinks over 10 ps) | electrical; clock effect; clocks as release 1.5 |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
 0x5443_0105, for a new layout (runs/rx64_r18_signoff.rst): read responses no
@@ -104,7 +105,7 @@ figures of releases 1.5 and 1.6, with the check behind each figure. The
 layout figures of release 1.5 come from run rx64-r27t (rx64-r27 at bd5370d with the clock trim at 900d6b9). The figures of the earlier releases are in their run records
 and in `runs/signoff.csv`.
 
-| target (specification) | limit | release 1.5, teak_ct | release 1.6, teak_ct_eco1 (layout rows: on the superseded first layout of 1.5, rx64-r19) |
+| target (specification) | limit | release 1.5, teak_ct | release 1.6, teak_ct_eco1 (layout rows: rx64-r27p on rx64-r27t, not signed off) |
 |---|---|---|---|
 | ingress words per clk_root cycle | at least 1.0 | 1.0000, bench "workload", sign-off rx64-r27t at 900d6b9 | 1.0000, patched bench, `make eco1-function` |
 | output words per clk_quarter cycle | at least 1.0 | 1.0000, bench "workload" | 1.0000, patched bench |
@@ -114,28 +115,28 @@ and in `runs/signoff.csv`.
 | mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 7, 15 and 102, see below), sign-off rx64-r27t at 900d6b9 | 27 of 30 and 19 of 20 at 952d055, before column_stall_rotated (survivors 1, 7, 15 and 102) |
 | mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 11, 24 and 102, see below), `signoff run ... --only lock,design,bench,coverage,mutants --seed 2` at b4bcc0e | not run on the patched copy |
 | protocol models | pass | not run again (no change to the modelled protocols) | not run again |
-| setup slack, routed, extracted, both modes | at least 0 | +0.862 ns at ss in func, +5.891 ns in shift, sign-off rx64-r27t | +0.894 ns at ss in func, +5.894 ns in shift, sign-off rx64-r19 |
-| hold slack, routed, every mode and corner | at least 0 | +0.025 ns at ff (func and shift), +0.073 ns at tt (func and shift), +0.283 ns at ss, sign-off rx64-r27t | +0.003 ns at ff, +0.036 ns at tt, sign-off rx64-r19 |
-| standard cells, final | 35,000 planned, corrected to 30,000 | 25,037 logic cells (sign-off size, without buffers, ties, taps and fill), 41,292 placed (41,373 before the clock trim), sign-off rx64-r27t | not yet measured |
+| setup slack, routed, extracted, both modes | at least 0 | +0.862 ns at ss in func, +5.891 ns in shift, sign-off rx64-r27t | +0.823 ns at ss in func, +5.890 ns in shift, sign-off rx64-r27p |
+| hold slack, routed, every mode and corner | at least 0 | +0.025 ns at ff (func and shift), +0.073 ns at tt (func and shift), +0.283 ns at ss, sign-off rx64-r27t | +0.024 ns at ff, +0.073 ns at tt, +0.284 ns at ss, sign-off rx64-r27p |
+| standard cells, final | 35,000 planned, corrected to 30,000 | 25,037 logic cells (sign-off size, without buffers, ties, taps and fill), 41,292 placed (41,373 before the clock trim), sign-off rx64-r27t | 25,651 logic cells, sign-off rx64-r27p |
 | SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2, sign-off rx64-r27t | not yet measured |
 | die area | at most 5,861,000 um2 | 5,856,753 um2 (outline of the frozen netlist), `make check-floorplan` in CI and sign-off rx64-r27t | outline of release 1.5 (frozen check) |
-| utilization at the start | 46% | 46.09% (the netlist of release 1.5 on the frozen outline), `make check-util` on rx64-r27t | not yet measured |
+| utilization at the start | 46% | 46.09% (the netlist of release 1.5 on the frozen outline), `make check-util` on rx64-r27t | 46.15% (patched netlist on the released outline), 52.16% final, `make eco1-checks` on rx64-r27p |
 | aspect ratio | 1:1 to 1.5:1 | 1.496, `make check-floorplan` in CI at 952d055 | outline of release 1.5 (frozen check) |
-| flops behind clock gates | at least 90% | 99.6%, `make check-gating` on rx64-r27t | not yet measured |
-| idle standard-cell power against full load | at most 15% | 3.4%, `make check-idle-power` on rx64-r27t | not yet measured |
-| crossings unconstrained | 0 | 0, `make check-crossings` on rx64-r27t, and sign-off crossings pass | not yet measured |
-| scan chains | 8, every flop | 8, 11,661 of 11,661 scan flops shifted, `make check-scan` on rx64-r27t | not yet measured |
-| no control output unknown after reset | 0 | 0, `make check-x` on rx64-r27t | not yet measured |
-| clock insertion from the clk_root pin | at most 3.5 ns | **4.663 ns at ss (miss)**, 2.604 ns at tt, 1.692 ns at ff (4.676 ns for scan_clk in shift at ss), `make check-clocks` on rx64-r27t | not yet measured |
-| skew in each domain | at most 0.6 ns | 0.415 ns at most (clk_half and scan_clk at ss), `make check-clocks` on rx64-r27t | not yet measured |
-| arrivals at crossing registers | within 0.6 ns | within 0.264 ns, `make check-clocks` on rx64-r27t | not yet measured |
-| clock-path slew | at most 0.5 ns | 0.445 ns at most (`u_col_rx2/clk_gated_line28_37681/A` at ss), no pin over the limit, `make check-clocks` on rx64-r27t | not yet measured |
+| flops behind clock gates | at least 90% | 99.6%, `make check-gating` on rx64-r27t | 99.6%, `make eco1-checks` on rx64-r27p |
+| idle standard-cell power against full load | at most 15% | 3.4%, `make check-idle-power` on rx64-r27t | 3.4%, `make eco1-checks` on rx64-r27p |
+| crossings unconstrained | 0 | 0, `make check-crossings` on rx64-r27t, and sign-off crossings pass | 0, `make eco1-checks` and sign-off crossings on rx64-r27p |
+| scan chains | 8, every flop | 8, 11,661 of 11,661 scan flops shifted, `make check-scan` on rx64-r27t | 8, 11,670 of 11,670, `make eco1-checks` on rx64-r27p |
+| no control output unknown after reset | 0 | 0, `make check-x` on rx64-r27t | 0, `make eco1-checks` on rx64-r27p |
+| clock insertion from the clk_root pin | at most 3.5 ns | **4.663 ns at ss (miss)**, 2.604 ns at tt, 1.692 ns at ff (4.676 ns for scan_clk in shift at ss), `make check-clocks` on rx64-r27t | **4.662 ns at ss (miss)** (4.672 ns scan_clk, 4.668 ns clk_half), `make eco1-checks` on rx64-r27p |
+| skew in each domain | at most 0.6 ns | 0.415 ns at most (clk_half and scan_clk at ss), `make check-clocks` on rx64-r27t | 0.414 ns at most, `make eco1-checks` on rx64-r27p |
+| arrivals at crossing registers | within 0.6 ns | within 0.264 ns, `make check-clocks` on rx64-r27t | within 0.266 ns, `make eco1-checks` on rx64-r27p |
+| clock-path slew | at most 0.5 ns | 0.445 ns at most (`u_col_rx2/clk_gated_line28_37681/A` at ss), no pin over the limit, `make check-clocks` on rx64-r27t | 0.448 ns at most, same pin, `make eco1-checks` on rx64-r27p |
 | global route overflow | 0 | 0, global route of rx64-r27 | not yet measured |
-| slew, load and fanout | Liberty and SDC limits | pass, sign-off electrical rx64-r27t | **fail**: 4 pins of 2 nets over 0.75 ns at ss (worst `eco1_17/B2` 0.774 ns), sign-off electrical rx64-r19 |
-| static IR drop | at most 2% | 0.030% (0.546 mV) on vccd1, sign-off ir rx64-r27t | 0.030%, sign-off ir rx64-r19 |
-| DRC, LVS | clean | clean, sign-off drc and lvs rx64-r27t | clean, sign-off drc and lvs rx64-r19 |
-| antennas | clean | clean, sign-off antenna rx64-r27t | clean, sign-off antenna rx64-r19 |
-| well taps | every cell | pass, sign-off placement rx64-r27t | pass, sign-off placement rx64-r19 |
+| slew, load and fanout | Liberty and SDC limits | pass, sign-off electrical rx64-r27t | **fail**: 19 pins over 0.75 ns at ss (worst `u_col_writer1/eco1_final_buffer_212311/A` 1.486 ns), one pin over its load limit (81.7 fF), sign-off electrical rx64-r27p |
+| static IR drop | at most 2% | 0.030% (0.546 mV) on vccd1, sign-off ir rx64-r27t | 0.030%, sign-off ir rx64-r27p |
+| DRC, LVS | clean | clean, sign-off drc and lvs rx64-r27t | clean, sign-off drc and lvs rx64-r27p |
+| antennas | clean | clean, sign-off antenna rx64-r27t | clean, sign-off antenna rx64-r27p |
+| well taps | every cell | pass, sign-off placement rx64-r27t | pass, sign-off placement rx64-r27p |
 
 ## Tests
 
