@@ -162,7 +162,7 @@ Other targets:
 | `make eco` | repair of slew, load and hold on sign-off's extraction of the routed database, routing of the changed nets with every other clock net held, its own checks (opens, every clock sink's arrival within 10 ps at ss and ff), then fill and GDS again; a layout with nothing to repair passes through (runs/eco_stage.rst) |
 | `make clock-trim` | on sign-off's extraction of the ECO stage's result at ss, the balance stage nearest to each register later than 4.650 ns made faster (clkdlybuf4s25_2 to s18_2 in place) or taken out (a clkbuf_2 in front of one gate or register), in two passes, each routed with every other clock net held; kept only if sign-off's routing, parasitics, antenna, electrical and slack results hold and no register is later than 4.690 ns (runs/rx64_r27_signoff.rst, section 6) |
 | `make eco1-tree eco1-function` | the patched copy of release 1.6 (release 1.3's change on release 1.5) and its function checks |
-| `make eco1 ECO1_FLOW=FOLDER` | release 1.6 built on a routed database in two passes with every released cell held in place, then a last slew repair of the routed result in place (`eco1-final`), the except list written from the plan and compared with `eco/eco1_frozen.toml` (`eco1-frozen`), the slew rise of the second pass (`eco1-slew-rise`), and its sign-off (`signoff/teak_ct_eco1.toml`) with the clock-effect check (`eco1-clock-effect`) and every own check on the patched tree and layout (`eco1-checks`), see runs/eco1_stage.rst and runs/rx64_r27_signoff.rst |
+| `make eco1 ECO1_FLOW=FOLDER` | release 1.6 built on a routed database in two passes with every released cell held in place and each new cell legalized a site apart from its neighbours and clear of the held clock wires, then a last slew repair of the routed result in place (`eco1-final`), the except list written from the plan and compared with `eco/eco1_frozen.toml` (`eco1-frozen`), the slew rise of the second pass (`eco1-slew-rise`), and its sign-off (`signoff/teak_ct_eco1.toml`) with the clock-effect check (`eco1-clock-effect`) and every own check on the patched tree and layout (`eco1-checks`), see runs/eco1_stage.rst and runs/rx64_r27_signoff.rst |
 | `make eco1-views handoff-tables-eco1` | the hand-off views of release 1.6 and its bf_clk latency table in the integration notes |
 | `make check-x check-gating check-util check-scan check-idle-power check-crossings check-clocks` | the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC |
