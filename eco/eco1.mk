@@ -153,6 +153,10 @@ eco1-layout:
 # A pass that changed no net leaves its routed base as it is.
 eco1-route:
 	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_place $(ECO1_ROUTE_SETTINGS)
+	if [ -s $(ECO1_WORK)/route_nets.txt ] && [ -n "$(ECO1_GUIDE_MARGIN)" ]; then \
+	    $(ECO1_RUN) RUN_SCRIPT=$(abspath eco/eco1_guides.tcl) RUN_LOG_NAME_STEM=5_4_eco1_guides \
+	        ECO1_GUIDE_MARGIN=$(ECO1_GUIDE_MARGIN) ECO1_GUIDE_PATTERN='$(ECO1_GUIDE_PATTERN)' || exit 1; \
+	fi
 	if [ -s $(ECO1_WORK)/route_nets.txt ]; then \
 	    $(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_route_plain.py) RUN_LOG_NAME_STEM=5_4_eco_route && \
 	    $(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco_check.py) RUN_LOG_NAME_STEM=5_4_eco_check; \
@@ -219,10 +223,11 @@ eco1-timing-layout:
 # u_col_writer1/_122_ again with twice its wire (0.446 ns to 0.767 ns),
 # and the sizing of eco1_17 slowed eco1_net_12 to 0.774 ns. The second
 # pass's routed result is therefore repaired once more in place, on
-# sign-off's extraction of it at ss: each net over the limit less 5% has
-# its driver sized where the larger master fits at its origin, or is
-# buffered, with every other cell and net held, and only the changed nets
-# are routed again. A result with no such net passes through unchanged.
+# sign-off's extraction of it at ss: each net over the limit less 5% gets
+# a buf_4 at its driver, with every other cell and net held, and only the
+# changed nets are routed again, the nets from a driver to its new buffer
+# with guides over their own pins (eco/eco1_guides.tcl). A result with no
+# such net passes through unchanged.
 ECO1_LAST = $(ECO1_TIMING)/final
 
 .PHONY: eco1-final eco1-final-layout
@@ -246,10 +251,11 @@ eco1-final:
 
 eco1-final-layout:
 	$(ECO1_RUN) RUN_SCRIPT=$(abspath eco/eco1_final.tcl) RUN_LOG_NAME_STEM=5_4_eco1_final CORNERS=slow \
-	    ECO1_FINAL_MARGIN=5 ECO1_INPUT=5_route_base.odb ECO1_OUTPUT=eco/repair_fast.odb \
+	    ECO1_FINAL_MARGIN=5 ECO1_FINAL_SIZING=0 ECO1_INPUT=5_route_base.odb ECO1_OUTPUT=eco/repair_fast.odb \
 	    ECO1_SPEF=$(ECO1_PARASITICS)/ss_100C_1v60.spef
 	$(MAKE) --no-print-directory eco1-logic ECO1_LOGIC_DB=$(ECO1_WORK)/repair_fast.odb
-	$(MAKE) --no-print-directory eco1-route ECO1_ROUTE_SETTINGS=ECO_ALLOW_CONGESTION=1
+	$(MAKE) --no-print-directory eco1-route ECO1_ROUTE_SETTINGS=ECO_ALLOW_CONGESTION=1 \
+	    ECO1_GUIDE_MARGIN=14 ECO1_GUIDE_PATTERN='*eco1_final_net_*'
 
 # ======================================================================
 #  Slew rise of the ECO nets

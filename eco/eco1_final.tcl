@@ -7,6 +7,7 @@ load_design $::env(ECO1_INPUT) 5_route.sdc
 set block  [ord::get_db_block]
 set work   $::env(ECO_DIR)
 set margin $::env(ECO1_FINAL_MARGIN)
+set sizing $::env(ECO1_FINAL_SIZING)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal met1-met4 -clock met1-met4
 
@@ -132,11 +133,16 @@ puts "ECO1 final nets over [format %.3f $mark] ns: [dict size $repaired_nets]"
 # ======================================================================
 # repair_design reads each net it judges from its own placement estimate,
 # on which none of these nets is over the limit, so they are mended here
-# on the extraction's figures. A driver takes the smallest larger master
-# of its family whose drive brings the net under the mark, where that
-# master fits at its origin, clear of the next cell in its row and of the
-# held clock wires on li1 and met1. Any other net gets a buf_4 at its
-# driver, which flow/eco.tcl then legalizes; the driver keeps its master.
+# on the extraction's figures. With ECO1_FINAL_SIZING set to 1, a driver
+# takes the smallest larger master of its family whose drive brings the
+# net under the mark, where that master fits at its origin, clear of the
+# next cell in its row and of the held clock wires on li1 and met1. Any
+# other net gets a buf_4 at its driver, which flow/eco.tcl then legalizes;
+# the driver keeps its master. make eco1-final sets it to 0: a resized
+# driver's input nets are routed again too, and on rx64-r27p two of them
+# went round the dense gcells beside u_col_writer1 (u_col_writer1/header[3],
+# 75 um across, 269 um of wire and 1.054 ns at ss after the sizing of
+# eco1_226), where a buffer leaves every other net as it is.
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 set row_y0 [[[lindex [$block getRows] 0] getBBox] yMin]
@@ -232,7 +238,7 @@ dict for {name item} $repaired_nets {
     set master [[$inst getMaster] getName]
     set space [room $inst]
     set target ""
-    if {![kept_off $master] && [regexp {^(.*)_(\d+)$} $master -> family strength]} {
+    if {$sizing && ![kept_off $master] && [regexp {^(.*)_(\d+)$} $master -> family strength]} {
         set sizes {}
         foreach cell [get_lib_cells -quiet */${family}_*] {
             set cell_name [get_property $cell name]
