@@ -230,7 +230,7 @@ eco1-timing-layout:
 # such net passes through unchanged.
 ECO1_LAST = $(ECO1_TIMING)/final
 
-.PHONY: eco1-final eco1-final-layout
+.PHONY: eco1-final eco1-final-layout eco1-route-lengths
 
 eco1-final:
 	test -f $(ECO1_TIMING)/extraction/parasitics/ss_100C_1v60.spef
@@ -248,6 +248,19 @@ eco1-final:
 	    echo "Last repair against the second pass:"; \
 	    if [ -f clock_wires.txt ]; then cat clock_wires.txt; else echo "no net routed again"; fi; } > clock_wires_all.txt
 	mv $(ECO1_LAST)/flow/eco/clock_wires_all.txt $(ECO1_LAST)/flow/eco/clock_wires.txt
+	if [ -s $(ECO1_LAST)/flow/eco/route_nets.txt ]; then \
+	    $(MAKE) --no-print-directory eco1-route-lengths ECO1_STAGE=$(ECO1_LAST); \
+	fi
+
+# The routed length of each net that a step routed, against the span of
+# its pins: a report for the run records, which fails only where a net is
+# missing or unrouted.
+eco1-route-lengths:
+	ECO1_DB=$(ECO1_RESULTS)/6_final.odb ECO1_NETS=$(ECO1_WORK)/route_nets.txt \
+	    ECO1_LENGTHS=$(ECO1_WORK)/route_lengths.txt \
+	    openroad -no_init -no_splash -exit eco/eco1_route_lengths.tcl > $(ECO1_WORK)/route_lengths.log 2>&1 || \
+	    { tail -5 $(ECO1_WORK)/route_lengths.log; exit 1; }
+	head -12 $(ECO1_WORK)/route_lengths.txt
 
 eco1-final-layout:
 	$(ECO1_RUN) RUN_SCRIPT=$(abspath eco/eco1_final.tcl) RUN_LOG_NAME_STEM=5_4_eco1_final CORNERS=slow \
@@ -354,4 +367,4 @@ eco1-views:
 handoff-tables-eco1:
 	$(VIEWS_PYTHON) scripts/handoff_tables.py --flow $(ECO1_FINAL)/flow --checks $(ECO1_FINAL)/checks \
 	    --parasitics $(ECO1_SIGNOFF)/parasitics --threads $(VIEWS_THREADS) --run "$(RUN)" --commit "$(COMMIT)" \
-	    --doc $(VIEWS_DOC) --only "clock latency" --release 1.3
+	    --doc $(VIEWS_DOC) --only "clock latency" --release 1.6

@@ -141,7 +141,7 @@ puts "ECO1 final nets over [format %.3f $mark] ns: [dict size $repaired_nets]"
 # the driver keeps its master. make eco1-final sets it to 0: a resized
 # driver's input nets are routed again too, and on rx64-r27p two of them
 # went round the dense gcells beside u_col_writer1 (u_col_writer1/header[3],
-# 75 um across, 269 um of wire and 1.054 ns at ss after the sizing of
+# 75 um across, 263 um of wire and 1.054 ns at ss after the sizing of
 # eco1_226), where a buffer leaves every other net as it is.
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]

@@ -6,7 +6,7 @@
 # whole global-routing cells (gcells, 6.9 um), finds no room in the dense
 # gcells under the clock lines around u_col_writer1 and sends nets round
 # them: on rx64-r27p the two-pin net from u_col_writer1/_310_ to its new
-# buffer, 25 um apart, took 418 um of wire (1.486 ns at ss).
+# buffer, 25 um apart, took 413.5 um of wire (1.486 ns at ss).
 #
 # Each net of the route list whose name matches ECO1_GUIDE_PATTERN (the
 # repair's nets from a driver to its new buffer) is therefore given one

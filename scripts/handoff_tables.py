@@ -451,7 +451,7 @@ if __name__ == "__main__":
             blocks["idle power"] = idle_block(args, design)
         if "clock latency" in wanted:
             rows = latency(args, design)
-            command = "make handoff-tables-eco1" if args.release == "1.3" else "make handoff-tables"
+            command = "make handoff-tables-eco1" if args.release else "make handoff-tables"
             blocks["clock latency"] = latency_block(rows, source_line(command, design,
                                                                       parasitics_words("spef", ["ss", "tt", "ff"])))
         if {"pins", "scan chains", "spare cells"} & set(wanted):
