@@ -553,6 +553,20 @@ taps and fill, and cells are cells without taps and fill.
      - 0
      - 666,890
      - not read
+   * - rx64-r27q
+     - rx64-r27p's two ECO passes, last repair built again
+       at 9ad5316 (buffers only, guides over the pins of
+       each buffer input; 8 threads)
+     - last repair routed clean; SIGNOFF PASS (29 checks);
+       own checks 6 of 7 (check-clocks: insertion
+       4.662 ns); clock effect fails (291 sinks)
+     - +0.823 (sign-off, ss)
+     - 0.00
+     - +0.024 at ff
+     - not read
+     - 0
+     - 666,893
+     - 25,651 without buffers and ties (sign-off size)
 
 2. Records
 ==========

@@ -410,12 +410,12 @@ worst ``u_col_writer1/eco1_final_buffer_212311/A`` at 1.486 ns and its
 driver ``u_col_writer1/_310_/X`` at 1.485 ns with 81.7 fF against
 80.58 fF. That buffer, which the last repair put on ``u_col_writer1/_052_``
 (0.867 ns), was legalized at (1523.06, 633.76) um against its driver's
-(1518.0, 609.28), nine rows away, because the 40 um blocking and the
+(1518.0, 609.28), nine rows away, since the 40 um blocking and the
 padding kept it off the clock wires around ``clk_half_hub_3017792``, and
-the router laid the two-pin net from the driver to it
-(``u_col_writer1/eco1_final_net_212302``) with 413.7 um of wire for a
-span of about 30 um. Release 1.6 on rx64-r27t is therefore not signed
-off.
+the two-pin net from the driver to it
+(``u_col_writer1/eco1_final_net_212302``) took 413.7 um of wire for a
+span of 25 um, along the global router's guides (section 9 gives the
+cause and the repair).
 
 ``make eco1-checks`` on the result: check-x, gating (99.6%),
 utilization (46.15% at the start, 50.08% placed, 52.16% final), crossings,
@@ -427,3 +427,77 @@ misses insertion alone against 3.5 ns at ss (clk_root 4.662 ns, scan_clk
 signoff/pending (row eco1_clock_effect): 317 sinks over 10 ps at ss in
 func and in shift and 15 at ff, the worst +55.9 ps on
 ``u_config/frame_increment``.
+
+9. Release 1.6's last repair routed again, run rx64-r27q
+=========================================================
+
+Run rx64-r27q is rx64-r27p's first and second passes (section 8) with
+the last repair built again on the second pass's extraction (``make
+eco1-final``, 8 threads, in the clone of rx64-r27p): a first attempt with
+the guides of eco/eco1_guides.tcl and the repair still sizing drivers
+(19:27 to 19:54 UTC), and the result of the run at 9ad5316, which
+buffers only (19:57 to 20:24 UTC).
+
+The cause of the long net in section 8 lies in the guides. The last
+repair's route (flow/eco.tcl with ECO_ALLOW_CONGESTION, then
+flow/eco_route_plain.py) makes a global route of the changed nets alone,
+and the global router counts every wire that the other nets keep as a
+blockage of its whole gcell (6.9 um): a run of that global route on the
+legalized database of section 8, by hand with its congestion report,
+routed 39 nets with 27 overflows, 25 of them in the gcells beside
+``u_col_writer1`` under the clock lines (20 in gcells of capacity 0),
+and the guides of
+``u_col_writer1/eco1_final_net_212302`` ran from the driver's gcell down
+to y = 538 um, west to x = 1,414 um, up to y = 655 um and back east, the
+path of its 413.5 um of wire. ``make eco1-route-lengths`` (new at this
+run, eco/eco1_route_lengths.tcl) measures each routed net's wire against
+the half-perimeter of its pins; on section 8's result 18 of the 39 nets
+were over three times their span, seven of them nets from a driver to
+its new buffer.
+
+Two trials by hand on a copy of that legalized database, each stopped
+after a few iterations of the detailed router: one guide a routing layer
+over the pins of every one of the 39 nets, in place of the global
+router's guides, left 1,012 violations after iteration 0 and 691 after
+iterations 4 and 5; the same boxes beside the global router's guides,
+963 and then 606 after iteration 5. The violations stood where the nets
+of ``u_col_writer1`` cross ``u_packer/u_gate_output/clk_quarter_line2``,
+``u_row_rx2/clk_gated_line41``, ``clk_gated_line27`` and the clk_half
+line nets, at about (1,450 to 1,550, 600 to 650) um, whose held wires
+the router may not move: the long nets there need the way round.
+
+The repair (9ad5316) gives the extra guides only to the nets from a
+driver to its new buffer (eco/eco1_guides.tcl, a 14 um margin), whose
+pins lie a few gcells apart, and keeps the global router's guides for
+the rest, which the new buffers drive:
+
+=========================================  =============================  =============================
+Attempt                                    Guides on the buffer inputs,   Buffers only
+                                           one driver sized               (ECO1_FINAL_SIZING=0)
+=========================================  =============================  =============================
+repair                                     17 buffers, ``eco1_226``       18 buffers, no sizing
+                                           and4_2 to and4_4
+nets routed                                39                             36
+detailed route                             no violation after iteration   no violation after iteration
+                                           19, one antenna round          21, no antenna fault
+                                           (one diode)
+``u_col_writer1/eco1_final_net_212302``    27.6 um (413.5 before)         27.6 um
+longest buffer input                       81.7 um for a 57.9 um span     73.0 um for a 57.9 um span
+sign-off electrical at ss                  11 pins over, worst            pass, 0 pins over
+                                           ``eco1_297/A1`` 1.054 ns
+=========================================  =============================  =============================
+
+In the first attempt the two nets left over the limit were the input
+nets of the resized ``eco1_226``, which the ECO stage routes again with
+the resized cell, and which went round the same gcells:
+``u_col_writer1/header[3]`` (74.9 um span, 262.5 um of wire, 1.054 ns
+at ss, driven by a register) and ``net12232`` from ``load_slew12241``
+(409.6 um for 83.2 um, 0.83 ns).
+The last repair therefore buffers only (ECO1_FINAL_SIZING=0 in
+eco/eco1.mk), which leaves every other net as it is. In the second
+attempt the eco check found 244 nets changed (36 routed for the repair,
+208 moved by the router, no clock net), no open net, every one of the
+4,812 clock wires as it was, no base cell moved and the register inputs
+proved; every buffer input is within 1.7 times its span, while the
+buffered nets keep their way round (``u_col_writer1/_054_`` 360.9 um for
+53.7 um, ``_057_`` 498.8 um for 77.2 um), driven by buf_4.

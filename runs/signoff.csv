@@ -28,16 +28,16 @@ teak_ct_eco1,bench_in_words_per_cycle,1
 teak_ct_eco1,bench_out_words_per_cycle,1
 teak_ct_eco1,bench_workload_end_ns,166149
 teak_ct_eco1,bench_workload_start_ns,50189.2
-teak_ct_eco1,cell_area_um2,677821
+teak_ct_eco1,cell_area_um2,666893
 teak_ct_eco1,core_area_um2,5.75279e+06
 teak_ct_eco1,die_area_um2,5.85675e+06
 teak_ct_eco1,excepted_endpoints,4
 teak_ct_eco1,exceptions,10
-teak_ct_eco1,hold_slack_ns,0.002814
+teak_ct_eco1,hold_slack_ns,0.024461
 teak_ct_eco1,max_delays_ns,6.667
 teak_ct_eco1,period_ns,13.333
-teak_ct_eco1,power_mw,106.657
-teak_ct_eco1,setup_slack_ns,0.894305
-teak_ct_eco1,synth_cells,27538
-teak_ct_eco1,timed_endpoints,54111
-teak_ct_eco1,wire_length_um,3.50362e+06
+teak_ct_eco1,power_mw,103.2
+teak_ct_eco1,setup_slack_ns,0.822811
+teak_ct_eco1,synth_cells,27267
+teak_ct_eco1,timed_endpoints,53895
+teak_ct_eco1,wire_length_um,3.38788e+06

@@ -31,25 +31,23 @@ clk_quarter), under the 4.698 ns at which the miss was listed; before the
 trim, rx64-r27 gave 4.732 ns, set by branches that the clock balance had
 lifted with delay stages (runs/rx64_r27_signoff.rst, sections 4, 6 and 7).
 Every clock pin is within the slew limit (worst 0.445 ns at ss).
-Release 1.6 on rx64-r27t (run rx64-r27p) is not signed off: with each
-new cell legalized a site apart from its neighbours, both ECO passes
-routed clean with every base cell in place and every clock wire held, and
-the frozen check passes with the committed except list, but its last slew
-repair left a buffer nine rows from its driver and sign-off fails
-electrical: 19 pins over 0.75 ns at ss, worst 1.486 ns on
-`u_col_writer1/eco1_final_buffer_212311/A` (runs/rx64_r27_signoff.rst,
-section 8). Its own checks pass but for insertion (4.662 ns at ss), and
-its clock-effect check fails (317 sinks over 10 ps). On rx64-r27, the second pass's route had stopped with one
-violation (section 5). Release 1.6's only complete sign-off is on the
-first layout of release 1.5 (rx64-r19), which
-counts the hold limit from the header and is superseded: there it fails
-sign-off on slew at ss (two nets) and its clock-effect check (227 sinks
-over 10 ps). Each open item stays in `signoff/pending` with its figures.
+Release 1.6 on rx64-r27t (run rx64-r27q, commit 9ad5316) passes the
+`signoff` command (SIGNOFF PASS, 29 checks with `--record`): both ECO
+passes and the last slew repair routed clean with every base cell in
+place and every clock wire held, and the frozen check passes with the
+committed except list. Its last repair now puts a buffer on each net near
+the limit and routes each new driver-to-buffer net on guides over its own
+pins (runs/rx64_r27_signoff.rst, section 9). It is not signed off: its
+own checks pass but for insertion (4.662 ns at ss for clk_root, 4.672 ns
+for scan_clk), and its clock-effect check fails (291 sinks over 10 ps at
+ss, worst +56.0 ps). Release 1.6's only other complete sign-off, on the
+first layout of release 1.5 (rx64-r19), counts the hold limit from the
+header and is superseded. Each open item stays in `signoff/pending` with its figures.
 
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
 | 1.5 | teak_ct | rx64-r27t (rx64-r27 at bd5370d, clock trim at 900d6b9) | SIGNOFF PASS, 28 checks with `--record` (setup +0.862 ns, hold +0.025 ns); release run at b4bcc0e SIGNOFF PASS, 29 checks (record included) | 6 of 7 pass; check-clocks fails on insertion alone | clocks: insertion 4.663 ns at ss (3.5 ns limit) |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27p on rx64-r27t (f04bf80) | SIGNOFF FAIL, 28 checks pass and electrical fails: 19 pins over the slew limit at ss (worst 1.486 ns); frozen passes with the committed list; setup +0.823 ns, hold +0.024 ns | 6 of 7 pass; check-clocks fails on insertion alone (4.662 ns); clock effect fails (317 sinks over 10 ps) | electrical; clock effect; clocks as release 1.5 |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27q on rx64-r27t (9ad5316) | SIGNOFF PASS, 29 checks with `--record`; frozen passes with the committed list; setup +0.823 ns, hold +0.024 ns | 6 of 7 pass; check-clocks fails on insertion alone (4.662 ns); clock effect fails (291 sinks over 10 ps) | clock effect; clocks as release 1.5 |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
 0x5443_0105, for a new layout (runs/rx64_r18_signoff.rst): read responses no
@@ -91,7 +89,8 @@ the clock-effect check.
 | 1.5 before the clock trim | teak_ct | rx64-r27 | bd5370d | insertion 4.732 ns at ss; SIGNOFF PASS (release run at d2e4a0c, 29 checks) |
 | 1.6 on rx64-r27 | teak_ct_eco1 on 1.5 | rx64-r27 | bd5370d, bc987e6 | second ECO pass stopped in detailed routing; not signed off |
 | 1.5 | teak_ct | rx64-r27t | 900d6b9 | see above |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27p on rx64-r27t | f04bf80 | see above |
+| 1.6, first last repair on rx64-r27t | teak_ct_eco1 on 1.5 | rx64-r27p | f04bf80 | electrical: 19 pins over 0.75 ns at ss (a buffer input net of 413.7 um); clock effect 317 sinks |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27q on rx64-r27t | 9ad5316 | see above |
 
 The RTL of release 1.5 changes the frozen RTL of release 1.2 for the faults
 above; two earlier changes had been made for reports (bd85b62, bf_clk in
@@ -105,7 +104,7 @@ figures of releases 1.5 and 1.6, with the check behind each figure. The
 layout figures of release 1.5 come from run rx64-r27t (rx64-r27 at bd5370d with the clock trim at 900d6b9). The figures of the earlier releases are in their run records
 and in `runs/signoff.csv`.
 
-| target (specification) | limit | release 1.5, teak_ct | release 1.6, teak_ct_eco1 (layout rows: rx64-r27p on rx64-r27t, not signed off) |
+| target (specification) | limit | release 1.5, teak_ct | release 1.6, teak_ct_eco1 (layout rows: rx64-r27q on rx64-r27t, not signed off) |
 |---|---|---|---|
 | ingress words per clk_root cycle | at least 1.0 | 1.0000, bench "workload", sign-off rx64-r27t at 900d6b9 | 1.0000, patched bench, `make eco1-function` |
 | output words per clk_quarter cycle | at least 1.0 | 1.0000, bench "workload" | 1.0000, patched bench |
@@ -115,28 +114,28 @@ and in `runs/signoff.csv`.
 | mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 7, 15 and 102, see below), sign-off rx64-r27t at 900d6b9 | 27 of 30 and 19 of 20 at 952d055, before column_stall_rotated (survivors 1, 7, 15 and 102) |
 | mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 11, 24 and 102, see below), `signoff run ... --only lock,design,bench,coverage,mutants --seed 2` at b4bcc0e | not run on the patched copy |
 | protocol models | pass | not run again (no change to the modelled protocols) | not run again |
-| setup slack, routed, extracted, both modes | at least 0 | +0.862 ns at ss in func, +5.891 ns in shift, sign-off rx64-r27t | +0.823 ns at ss in func, +5.890 ns in shift, sign-off rx64-r27p |
-| hold slack, routed, every mode and corner | at least 0 | +0.025 ns at ff (func and shift), +0.073 ns at tt (func and shift), +0.283 ns at ss, sign-off rx64-r27t | +0.024 ns at ff, +0.073 ns at tt, +0.284 ns at ss, sign-off rx64-r27p |
-| standard cells, final | 35,000 planned, corrected to 30,000 | 25,037 logic cells (sign-off size, without buffers, ties, taps and fill), 41,292 placed (41,373 before the clock trim), sign-off rx64-r27t | 25,651 logic cells, sign-off rx64-r27p |
+| setup slack, routed, extracted, both modes | at least 0 | +0.862 ns at ss in func, +5.891 ns in shift, sign-off rx64-r27t | +0.823 ns at ss in func, +5.890 ns in shift, sign-off rx64-r27q |
+| hold slack, routed, every mode and corner | at least 0 | +0.025 ns at ff (func and shift), +0.073 ns at tt (func and shift), +0.283 ns at ss, sign-off rx64-r27t | +0.024 ns at ff, +0.073 ns at tt, +0.284 ns at ss, sign-off rx64-r27q |
+| standard cells, final | 35,000 planned, corrected to 30,000 | 25,037 logic cells (sign-off size, without buffers, ties, taps and fill), 41,292 placed (41,373 before the clock trim), sign-off rx64-r27t | 25,651 logic cells, sign-off rx64-r27q |
 | SRAM macro area | at least 2,270,000 um2 | 2,276,308 um2, sign-off rx64-r27t | not yet measured |
 | die area | at most 5,861,000 um2 | 5,856,753 um2 (outline of the frozen netlist), `make check-floorplan` in CI and sign-off rx64-r27t | outline of release 1.5 (frozen check) |
-| utilization at the start | 46% | 46.09% (the netlist of release 1.5 on the frozen outline), `make check-util` on rx64-r27t | 46.15% (patched netlist on the released outline), 52.16% final, `make eco1-checks` on rx64-r27p |
+| utilization at the start | 46% | 46.09% (the netlist of release 1.5 on the frozen outline), `make check-util` on rx64-r27t | 46.15% (patched netlist on the released outline), 52.16% final, `make eco1-checks` on rx64-r27q |
 | aspect ratio | 1:1 to 1.5:1 | 1.496, `make check-floorplan` in CI at 952d055 | outline of release 1.5 (frozen check) |
-| flops behind clock gates | at least 90% | 99.6%, `make check-gating` on rx64-r27t | 99.6%, `make eco1-checks` on rx64-r27p |
-| idle standard-cell power against full load | at most 15% | 3.4%, `make check-idle-power` on rx64-r27t | 3.4%, `make eco1-checks` on rx64-r27p |
-| crossings unconstrained | 0 | 0, `make check-crossings` on rx64-r27t, and sign-off crossings pass | 0, `make eco1-checks` and sign-off crossings on rx64-r27p |
-| scan chains | 8, every flop | 8, 11,661 of 11,661 scan flops shifted, `make check-scan` on rx64-r27t | 8, 11,670 of 11,670, `make eco1-checks` on rx64-r27p |
-| no control output unknown after reset | 0 | 0, `make check-x` on rx64-r27t | 0, `make eco1-checks` on rx64-r27p |
-| clock insertion from the clk_root pin | at most 3.5 ns | **4.663 ns at ss (miss)**, 2.604 ns at tt, 1.692 ns at ff (4.676 ns for scan_clk in shift at ss), `make check-clocks` on rx64-r27t | **4.662 ns at ss (miss)** (4.672 ns scan_clk, 4.668 ns clk_half), `make eco1-checks` on rx64-r27p |
-| skew in each domain | at most 0.6 ns | 0.415 ns at most (clk_half and scan_clk at ss), `make check-clocks` on rx64-r27t | 0.414 ns at most, `make eco1-checks` on rx64-r27p |
-| arrivals at crossing registers | within 0.6 ns | within 0.264 ns, `make check-clocks` on rx64-r27t | within 0.266 ns, `make eco1-checks` on rx64-r27p |
-| clock-path slew | at most 0.5 ns | 0.445 ns at most (`u_col_rx2/clk_gated_line28_37681/A` at ss), no pin over the limit, `make check-clocks` on rx64-r27t | 0.448 ns at most, same pin, `make eco1-checks` on rx64-r27p |
+| flops behind clock gates | at least 90% | 99.6%, `make check-gating` on rx64-r27t | 99.6%, `make eco1-checks` on rx64-r27q |
+| idle standard-cell power against full load | at most 15% | 3.4%, `make check-idle-power` on rx64-r27t | 3.4%, `make eco1-checks` on rx64-r27q |
+| crossings unconstrained | 0 | 0, `make check-crossings` on rx64-r27t, and sign-off crossings pass | 0, `make eco1-checks` and sign-off crossings on rx64-r27q |
+| scan chains | 8, every flop | 8, 11,661 of 11,661 scan flops shifted, `make check-scan` on rx64-r27t | 8, 11,670 of 11,670, `make eco1-checks` on rx64-r27q |
+| no control output unknown after reset | 0 | 0, `make check-x` on rx64-r27t | 0, `make eco1-checks` on rx64-r27q |
+| clock insertion from the clk_root pin | at most 3.5 ns | **4.663 ns at ss (miss)**, 2.604 ns at tt, 1.692 ns at ff (4.676 ns for scan_clk in shift at ss), `make check-clocks` on rx64-r27t | **4.662 ns at ss (miss)** (4.672 ns scan_clk, 4.668 ns clk_half), `make eco1-checks` on rx64-r27q |
+| skew in each domain | at most 0.6 ns | 0.415 ns at most (clk_half and scan_clk at ss), `make check-clocks` on rx64-r27t | 0.414 ns at most, `make eco1-checks` on rx64-r27q |
+| arrivals at crossing registers | within 0.6 ns | within 0.264 ns, `make check-clocks` on rx64-r27t | within 0.266 ns, `make eco1-checks` on rx64-r27q |
+| clock-path slew | at most 0.5 ns | 0.445 ns at most (`u_col_rx2/clk_gated_line28_37681/A` at ss), no pin over the limit, `make check-clocks` on rx64-r27t | 0.448 ns at most, same pin, `make eco1-checks` on rx64-r27q |
 | global route overflow | 0 | 0, global route of rx64-r27 | not yet measured |
-| slew, load and fanout | Liberty and SDC limits | pass, sign-off electrical rx64-r27t | **fail**: 19 pins over 0.75 ns at ss (worst `u_col_writer1/eco1_final_buffer_212311/A` 1.486 ns), one pin over its load limit (81.7 fF), sign-off electrical rx64-r27p |
-| static IR drop | at most 2% | 0.030% (0.546 mV) on vccd1, sign-off ir rx64-r27t | 0.030%, sign-off ir rx64-r27p |
-| DRC, LVS | clean | clean, sign-off drc and lvs rx64-r27t | clean, sign-off drc and lvs rx64-r27p |
-| antennas | clean | clean, sign-off antenna rx64-r27t | clean, sign-off antenna rx64-r27p |
-| well taps | every cell | pass, sign-off placement rx64-r27t | pass, sign-off placement rx64-r27p |
+| slew, load and fanout | Liberty and SDC limits | pass, sign-off electrical rx64-r27t | pass (worst slew 0.271 ns at ss, `u_row_bank0/u_sram/addr0[7]`), sign-off electrical rx64-r27q |
+| static IR drop | at most 2% | 0.030% (0.546 mV) on vccd1, sign-off ir rx64-r27t | 0.030%, sign-off ir rx64-r27q |
+| DRC, LVS | clean | clean, sign-off drc and lvs rx64-r27t | clean, sign-off drc and lvs rx64-r27q |
+| antennas | clean | clean, sign-off antenna rx64-r27t | clean, sign-off antenna rx64-r27q |
+| well taps | every cell | pass, sign-off placement rx64-r27t | pass, sign-off placement rx64-r27q |
 
 ## Tests
 
@@ -162,7 +161,7 @@ Other targets:
 | `make eco` | repair of slew, load and hold on sign-off's extraction of the routed database, routing of the changed nets with every other clock net held, its own checks (opens, every clock sink's arrival within 10 ps at ss and ff), then fill and GDS again; a layout with nothing to repair passes through (runs/eco_stage.rst) |
 | `make clock-trim` | on sign-off's extraction of the ECO stage's result at ss, the balance stage nearest to each register later than 4.650 ns made faster (clkdlybuf4s25_2 to s18_2 in place) or taken out (a clkbuf_2 in front of one gate or register), in two passes, each routed with every other clock net held; kept only if sign-off's routing, parasitics, antenna, electrical and slack results hold and no register is later than 4.690 ns (runs/rx64_r27_signoff.rst, section 6) |
 | `make eco1-tree eco1-function` | the patched copy of release 1.6 (release 1.3's change on release 1.5) and its function checks |
-| `make eco1 ECO1_FLOW=FOLDER` | release 1.6 built on a routed database in two passes with every released cell held in place and each new cell legalized a site apart from its neighbours and clear of the held clock wires, then a last slew repair of the routed result in place (`eco1-final`), the except list written from the plan and compared with `eco/eco1_frozen.toml` (`eco1-frozen`), the slew rise of the second pass (`eco1-slew-rise`), and its sign-off (`signoff/teak_ct_eco1.toml`) with the clock-effect check (`eco1-clock-effect`) and every own check on the patched tree and layout (`eco1-checks`), see runs/eco1_stage.rst and runs/rx64_r27_signoff.rst |
+| `make eco1 ECO1_FLOW=FOLDER` | release 1.6 built on a routed database in two passes with every released cell held in place and each new cell legalized a site apart from its neighbours and clear of the held clock wires, then a last slew repair of the routed result in place, buffers only, with guides over the pins of each new driver-to-buffer net (`eco1-final`, with `eco1-route-lengths`, each routed net's wire against its span), the except list written from the plan and compared with `eco/eco1_frozen.toml` (`eco1-frozen`), the slew rise of the second pass (`eco1-slew-rise`), and its sign-off (`signoff/teak_ct_eco1.toml`) with the clock-effect check (`eco1-clock-effect`) and every own check on the patched tree and layout (`eco1-checks`), see runs/eco1_stage.rst and runs/rx64_r27_signoff.rst |
 | `make eco1-views handoff-tables-eco1` | the hand-off views of release 1.6 and its bf_clk latency table in the integration notes |
 | `make check-x check-gating check-util check-scan check-idle-power check-crossings check-clocks` | the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC |
@@ -277,8 +276,8 @@ These stay open, and the review table keeps them with their cases.
   instead. The second pass's router may lay a released net again with a
   longer wire: on rx64-r19 `u_col_writer1/_122_` went from 0.010 to
   0.021 pF of wire and from 0.446 to 0.767 ns of slew at ss. The last
-  repair (`make eco1-final`) mends such nets on sign-off's extraction, but
-  the nets it routes are not judged again before sign-off.
+  repair (`make eco1-final`) mends such nets on sign-off's extraction with
+  buffers only, but the nets it routes are judged again only by sign-off.
 * On rx64-r27 the detailed route of release 1.6's second ECO pass, with
   every clock wire held, held one violation from its 44th iteration and
   was stopped in its 56th: a met1 short beside the new cell `eco1_211`,
@@ -287,13 +286,18 @@ These stay open, and the review table keeps them with their cases.
   legalized with a site free on either side; nothing else in the flow
   keeps such a spot from recurring, and the route stops only at its
   64-iteration limit.
-* Release 1.6's last slew repair puts a buf_4 at the driver of each net
-  near the limit, and the legalizer, which must keep new cells a site
-  apart and clear of held clock wires out to 40 um, may seat it far from
-  the driver: on rx64-r27t the buffer of `u_col_writer1/_052_` stood nine
-  rows away and its input net took 413.7 um of wire (1.486 ns at ss).
-  Nothing bounds that distance or judges the buffered net before
-  sign-off (runs/rx64_r27_signoff.rst, section 8).
+* The ECO stage's global route of the changed nets counts every held wire
+  as a blockage of its whole gcell, so in the dense gcells under the
+  clock lines beside `u_col_writer1` it sends nets several times round
+  their span (on rx64-r27q, `u_col_writer1/_054_` has 360.9 um of wire
+  for 53.7 um, `make eco1-route-lengths`). Only the last repair's nets
+  from a driver to its new buffer get guides over their own pins
+  (runs/rx64_r27_signoff.rst, section 9); the nets of the two ECO passes,
+  and the buffered nets, keep the global router's way round, which the
+  last repair and sign-off then judge on the extraction. The legalizer,
+  which keeps new cells a site apart and clear of held clock wires out to
+  40 um, may still seat a buffer rows from its driver (nine rows on
+  rx64-r27p); nothing bounds that distance.
 * The second ECO pass sizes drivers on the first pass's extraction and
   judges each net again after a sizing, but not after the setup repair,
   which can enlarge a load later. Registers are not sized: nets over the
