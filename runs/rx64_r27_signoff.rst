@@ -449,8 +449,8 @@ routed 39 nets with 27 overflows, 25 of them in the gcells beside
 and the guides of
 ``u_col_writer1/eco1_final_net_212302`` ran from the driver's gcell down
 to y = 538 um, west to x = 1,414 um, up to y = 655 um and back east, the
-path of its 413.5 um of wire. ``make eco1-route-lengths`` (new at this
-run, eco/eco1_route_lengths.tcl) measures each routed net's wire against
+path of its 413.5 um of wire. ``make eco1-route-lengths`` (eco/eco1_route_lengths.tcl,
+added at 47373d9 and run on each result of this section) measures each routed net's wire against
 the half-perimeter of its pins; on section 8's result 18 of the 39 nets
 were over three times their span, seven of them nets from a driver to
 its new buffer.
@@ -501,3 +501,25 @@ attempt the eco check found 244 nets changed (36 routed for the repair,
 proved; every buffer input is within 1.7 times its span, while the
 buffered nets keep their way round (``u_col_writer1/_054_`` 360.9 um for
 53.7 um, ``_057_`` 498.8 um for 77.2 um), driven by buf_4.
+
+Sign-off of the second attempt (``signoff run signoff/teak_ct_eco1.toml
+-j 6 --record`` at 9ad5316, 20:34 to 20:54 UTC) gives SIGNOFF PASS with
+29 checks passed and lock, rebuilt, levels, faults and record not
+applicable. Frozen passes with no change to ports, pins, pin order,
+outline, placement or clock tree beyond the nine names of the list, and
+``make eco1-frozen`` wrote the committed list again; electrical passes
+(worst slew 0.271 ns at ss on ``u_row_bank0/u_sram/addr0[7]``); setup
++0.823 ns at ss, hold +0.024 ns at ff; 666,893 um2 of cells, 103.2 mW;
+DRC, LVS (441,920 instances), antenna, routing, IR (0.030% on vccd1),
+gate-level simulation, bench, coverage and mutants pass.
+``make eco1-checks``: check-x, gating (99.6%), utilization (46.15%,
+50.08%, 52.16%), crossings, scan (11,670 of 11,670) and idle power
+(3.4%) pass; check-clocks misses insertion alone against 3.5 ns at ss
+(clk_root 4.662 ns, scan_clk 4.672 ns, clk_half 4.668 ns, clk_quarter
+4.543 ns), with skew at most 0.414 ns, crossing arrivals within
+0.266 ns and no clock pin over 0.5 ns (0.448 ns at worst).
+``make eco1-clock-effect`` fails as listed in signoff/pending: 291 sinks
+over 10 ps at ss in func and in shift and 15 at ff, the worst +56.0 ps on
+``u_config/frame_increment``, with clk_quarter insertion at ss from 4.538
+to 4.543 ns. Release 1.6 on rx64-r27t passes the signoff command and is
+not signed off for its insertion and clock-effect misses.
