@@ -521,5 +521,8 @@ gate-level simulation, bench, coverage and mutants pass.
 ``make eco1-clock-effect`` fails as listed in signoff/pending: 291 sinks
 over 10 ps at ss in func and in shift and 15 at ff, the worst +56.0 ps on
 ``u_config/frame_increment``, with clk_quarter insertion at ss from 4.538
-to 4.543 ns. Release 1.6 on rx64-r27t passes the signoff command and is
-not signed off for its insertion and clock-effect misses.
+to 4.543 ns. The release run of the same layout at 4e09370 (``signoff run
+signoff/teak_ct_eco1.toml -j 6``, 21:10 to 21:30 UTC) gives SIGNOFF PASS
+with 30 checks, the record's 23 figures included. Release 1.6 on
+rx64-r27t passes the signoff command and is not signed off for its
+insertion and clock-effect misses.

@@ -32,22 +32,25 @@ trim, rx64-r27 gave 4.732 ns, set by branches that the clock balance had
 lifted with delay stages (runs/rx64_r27_signoff.rst, sections 4, 6 and 7).
 Every clock pin is within the slew limit (worst 0.445 ns at ss).
 Release 1.6 on rx64-r27t (run rx64-r27q, commit 9ad5316) passes the
-`signoff` command (SIGNOFF PASS, 29 checks with `--record`): both ECO
+`signoff` command (SIGNOFF PASS, 29 checks with `--record`, and 30 with
+the record in the release run at 4e09370): both ECO
 passes and the last slew repair routed clean with every base cell in
 place and every clock wire held, and the frozen check passes with the
 committed except list. Its last repair now puts a buffer on each net near
 the limit and routes each new driver-to-buffer net on guides over its own
 pins (runs/rx64_r27_signoff.rst, section 9). It is not signed off: its
 own checks pass but for insertion (4.662 ns at ss for clk_root, 4.672 ns
-for scan_clk), and its clock-effect check fails (291 sinks over 10 ps at
-ss, worst +56.0 ps). Release 1.6's only other complete sign-off, on the
-first layout of release 1.5 (rx64-r19), counts the hold limit from the
-header and is superseded. Each open item stays in `signoff/pending` with its figures.
+for scan_clk, under the 4.698 ns listed; every clock pin within the slew
+limit, worst 0.448 ns), and its clock-effect check fails (291 sinks over
+10 ps at ss, worst +56.0 ps). Its earlier builds, rx64-r27p on the same
+database (electrical failed at the last repair) and rx64-r19 on the first
+layout of release 1.5 (hold limit counted from the header), are
+superseded. Each open item stays in `signoff/pending` with its figures.
 
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
 | 1.5 | teak_ct | rx64-r27t (rx64-r27 at bd5370d, clock trim at 900d6b9) | SIGNOFF PASS, 28 checks with `--record` (setup +0.862 ns, hold +0.025 ns); release run at b4bcc0e SIGNOFF PASS, 29 checks (record included) | 6 of 7 pass; check-clocks fails on insertion alone | clocks: insertion 4.663 ns at ss (3.5 ns limit) |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27q on rx64-r27t (9ad5316) | SIGNOFF PASS, 29 checks with `--record`; frozen passes with the committed list; setup +0.823 ns, hold +0.024 ns | 6 of 7 pass; check-clocks fails on insertion alone (4.662 ns); clock effect fails (291 sinks over 10 ps) | clock effect; clocks as release 1.5 |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27q on rx64-r27t (9ad5316) | SIGNOFF PASS, 29 checks with `--record` (setup +0.823 ns, hold +0.024 ns), frozen passes with the committed list; release run at 4e09370 SIGNOFF PASS, 30 checks (record included) | 6 of 7 pass; check-clocks fails on insertion alone (4.662 ns); clock effect fails (291 sinks over 10 ps) | clock effect; clocks as release 1.5 |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
 0x5443_0105, for a new layout (runs/rx64_r18_signoff.rst): read responses no
