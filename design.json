@@ -44,7 +44,7 @@
       "+test=round_trip +rt=24",
       "+test=reset_traffic +seed=7",
       "+test=resync+frame_next_header_race",
-      "+test=silent_neighbour+column_stall+column_stall_rotated +seed=2"
+      "+test=silent_neighbour+column_stall+column_stall_rotated+column_stall_link0 +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

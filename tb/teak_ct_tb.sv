@@ -1837,7 +1837,8 @@ module teak_ct_tb;
   endtask
 
   // The roles move on by "turn" links with the draws, so turn 0 makes C
-  // link 2 and turn 2 makes it link 1. The draws come from the run's seed.
+  // link 2, turn 1 makes it link 0 and turn 2 makes it link 1. The draws
+  // come from the run's seed.
   task automatic column_stall(string what, int turn);
     int link_c = (turn + 2) % 3;
     int held = 0;
@@ -1868,6 +1869,10 @@ module teak_ct_tb;
 
   task automatic test_column_stall_rotated();
     column_stall("column_stall_rotated", 2);
+  endtask
+
+  task automatic test_column_stall_link0();
+    column_stall("column_stall_link0", 1);
   endtask
 
   // ===========================================================================
@@ -1934,7 +1939,7 @@ module teak_ct_tb;
     case (name)
       "response_latency":                                     return 700_000.0;
       "column_stall", "column_stall_rotated",
-      "hold_limit_live":                                      return 500_000.0;
+      "column_stall_link0", "hold_limit_live":                return 500_000.0;
       "frame_next_after_read", "frame_next_header_race",
       "status_settled":                                       return 300_000.0;
       default:                                                return test_watchdog_ns(name);
@@ -1966,6 +1971,7 @@ module teak_ct_tb;
       "status_settled":   test_status_settled();
       "column_stall":     test_column_stall();
       "column_stall_rotated": test_column_stall_rotated();
+      "column_stall_link0":   test_column_stall_link0();
       "hold_limit_live":  test_hold_limit_live();
       "config_regs":      test_config_regs();
       "reset_traffic":    test_reset_traffic();
