@@ -1558,15 +1558,16 @@ frame_next_header_race  FRAME_NEXT write, idle entry waiting for initial credits
                         from 4 cycles after to 2 cycles before a row neighbour's header, which
                         gives the outcome of one order of the two
 silent_neighbour,       column neighbour 1 keeps its link up and returns credits but sends
-column_stall and        nothing for ten frames: each frame closes 1,400 to 1,416 cycles after
+column_stall,           nothing for ten frames: each frame closes 1,400 to 1,416 cycles after
 column_stall_rotated    its group starts timing it, that source is zero-filled and flagged
+and column_stall_link0
                         late, every other source is delivered unless the hold limit of section
                         5.3 drops its frame, which the neighbour's credit wait predicts and
                         DROP_COUNT and LATE_COUNT count, no live neighbour waits LINK_TIMEOUT,
                         and the output rate is reported; then the case of section 12.5 with a
-                        column frame closed late before another source falls silent, once
-                        with column link 2 and once, with the roles turned, with column
-                        link 1 held by the limit
+                        column frame closed late before another source falls silent, three
+                        times, with the roles turned so that column link 2, 1 and then 0 is
+                        held by the limit
 ======================  ===========================================================================
 
 In release 1.3 three runs change as listed below. The bench stays at twelve

@@ -112,9 +112,9 @@ and in `runs/signoff.csv`.
 | ingress words per clk_root cycle | at least 1.0 | 1.0000, bench "workload", sign-off rx64-r27t at 900d6b9 | 1.0000, patched bench, `make eco1-function` |
 | output words per clk_quarter cycle | at least 1.0 | 1.0000, bench "workload" | 1.0000, patched bench |
 | credit return, flit in to credit out | at most 12 cycles | 5 cycles, bench "workload" | 5 cycles, patched bench |
-| bench runs passing | 12 of 12 | 12 of 12, sign-off rx64-r27t at 900d6b9 | 12 of 12 (17.0 s), patched bench at 0cc64a5 |
-| line and branch coverage | 90% | 100% (647 of 647 lines, 295 of 295 branches), sign-off rx64-r27t at 900d6b9 | passes, `make eco1-function` at 952d055 |
-| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 7, 15 and 102, see below), sign-off rx64-r27t at 900d6b9 | 27 of 30 and 19 of 20 at 952d055, before column_stall_rotated (survivors 1, 7, 15 and 102) |
+| bench runs passing | 12 of 12 | 12 of 12, sign-off rx64-r27t at 900d6b9, and 12 of 12 at 3060a5e (function checks) | 12 of 12, sign-off rx64-r27q at 9ad5316, and 12 of 12 at 3060a5e (function checks) |
+| line and branch coverage | 90% | 100% (647 of 647 lines, 295 of 295 branches), sign-off rx64-r27t at 900d6b9 | 100% (659 of 659 lines, 301 of 301 branches), sign-off rx64-r27q at 9ad5316 and function checks at 3060a5e |
+| mutants caught, default draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 7, 15 and 102, see below), sign-off rx64-r27t at 900d6b9, the same at 3060a5e (function checks) | 28 of 30 and 19 of 20 (survivors 7, 15 and 102) at 3060a5e (`signoff run signoff/teak_ct_eco1.toml --only lock,design,bench,coverage,mutants`); 27 of 30 with mutant 19 surviving as well before column_stall_link0 (sign-off rx64-r27q at 9ad5316) |
 | mutants caught, draw `--seed 2` | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (survivors 11, 24 and 102, see below), `signoff run ... --only lock,design,bench,coverage,mutants --seed 2` at b4bcc0e | not run on the patched copy |
 | protocol models | pass | not run again (no change to the modelled protocols) | not run again |
 | setup slack, routed, extracted, both modes | at least 0 | +0.862 ns at ss in func, +5.891 ns in shift, sign-off rx64-r27t | +0.823 ns at ss in func, +5.890 ns in shift, sign-off rx64-r27q |
@@ -211,6 +211,14 @@ These stay open, and the review table keeps them with their cases.
   block never goes idle) survives. A word, flit or credit is handled in the
   same cycle from idle as with IDLE_COUNT 0, and no register reports idle,
   so only the idle-power check can show it.
+* In release 1.6's default draw the survivors are 7, 15 and 102, the same
+  changes as those of release 1.5 below. Its mutant 19 (column receiver
+  0's write wrap stuck at 0 in credits_spent, so that column writer's hold
+  limit counts only in every other wrap) survived release 1.6's sign-off
+  at 9ad5316: release 1.5's silent_neighbour test catches it, but release
+  1.6's silent count changes that test's waits. column_stall_link0
+  (3060a5e), the column stall with its live neighbour on column link 0,
+  catches it on both releases.
 * Mutant 102 of the control draw (a FRAME_NEXT load held through reset)
   survives. It reloads frame 0 into registers that reset has just cleared,
   and ends at the first edge out of reset.
