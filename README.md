@@ -23,8 +23,9 @@ The design is **not signed off**. Release 1.5, built in run rx64-r27
 (commit bd5370d, with the column writer hold limit that counts the
 neighbour's wait for credit) and trimmed by the clock trim stage in run
 rx64-r27t (commit 900d6b9), passes the `signoff` command (SIGNOFF PASS,
-28 checks with `--record`, and 29 with the record in the release run at
-b4bcc0e) and six of the project's seven own checks.
+28 checks with `--record`, and 29 with the record in the release runs at
+b4bcc0e and, after the bench gained column_stall_link0, at 478d2d4) and
+six of the project's seven own checks.
 check-clocks misses only insertion at ss against 3.5 ns: 4.663 ns for
 clk_root (4.676 ns for scan_clk, 4.671 ns for clk_half, 4.538 ns for
 clk_quarter), under the 4.698 ns at which the miss was listed; before the
@@ -33,7 +34,7 @@ lifted with delay stages (runs/rx64_r27_signoff.rst, sections 4, 6 and 7).
 Every clock pin is within the slew limit (worst 0.445 ns at ss).
 Release 1.6 on rx64-r27t (run rx64-r27q, commit 9ad5316) passes the
 `signoff` command (SIGNOFF PASS, 29 checks with `--record`, and 30 with
-the record in the release run at 4e09370): both ECO
+the record in the release runs at 4e09370 and 478d2d4): both ECO
 passes and the last slew repair routed clean with every base cell in
 place and every clock wire held, and the frozen check passes with the
 committed except list. Its last repair now puts a buffer on each net near
@@ -49,8 +50,8 @@ superseded. Each open item stays in `signoff/pending` with its figures.
 
 | release | level | run (commit) | `signoff` | own checks | open items |
 |---|---|---|---|---|---|
-| 1.5 | teak_ct | rx64-r27t (rx64-r27 at bd5370d, clock trim at 900d6b9) | SIGNOFF PASS, 28 checks with `--record` (setup +0.862 ns, hold +0.025 ns); release run at b4bcc0e SIGNOFF PASS, 29 checks (record included) | 6 of 7 pass; check-clocks fails on insertion alone | clocks: insertion 4.663 ns at ss (3.5 ns limit) |
-| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27q on rx64-r27t (9ad5316) | SIGNOFF PASS, 29 checks with `--record` (setup +0.823 ns, hold +0.024 ns), frozen passes with the committed list; release run at 4e09370 SIGNOFF PASS, 30 checks (record included) | 6 of 7 pass; check-clocks fails on insertion alone (4.662 ns); clock effect fails (291 sinks over 10 ps) | clock effect; clocks as release 1.5 |
+| 1.5 | teak_ct | rx64-r27t (rx64-r27 at bd5370d, clock trim at 900d6b9) | SIGNOFF PASS, 28 checks with `--record` (setup +0.862 ns, hold +0.025 ns); release runs at b4bcc0e and 478d2d4 SIGNOFF PASS, 29 checks (record included) | 6 of 7 pass; check-clocks fails on insertion alone | clocks: insertion 4.663 ns at ss (3.5 ns limit) |
+| 1.6 | teak_ct_eco1 on 1.5 | rx64-r27q on rx64-r27t (9ad5316) | SIGNOFF PASS, 29 checks with `--record` (setup +0.823 ns, hold +0.024 ns), frozen passes with the committed list; release runs at 4e09370 and 478d2d4 SIGNOFF PASS, 30 checks (record included) | 6 of 7 pass; check-clocks fails on insertion alone (4.662 ns); clock effect fails (291 sinks over 10 ps) | clock effect; clocks as release 1.5 |
 
 Release 1.5 is the RTL of release 1.4 with six faults repaired and ID
 0x5443_0105, for a new layout (runs/rx64_r18_signoff.rst): read responses no
