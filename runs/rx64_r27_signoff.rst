@@ -523,6 +523,19 @@ over 10 ps at ss in func and in shift and 15 at ff, the worst +56.0 ps on
 ``u_config/frame_increment``, with clk_quarter insertion at ss from 4.538
 to 4.543 ns. The release run of the same layout at 4e09370 (``signoff run
 signoff/teak_ct_eco1.toml -j 6``, 21:10 to 21:30 UTC) gives SIGNOFF PASS
-with 30 checks, the record's 23 figures included. Release 1.6 on
-rx64-r27t passes the signoff command and is not signed off for its
-insertion and clock-effect misses.
+with 30 checks, the record's 23 figures included. After column_stall_link0 joined the bench (3060a5e),
+the release runs of both levels at 478d2d4 gave SIGNOFF PASS, 29 checks
+for release 1.5 on rx64-r27t and 30 for release 1.6 on this layout, the
+record included.
+
+The whole of release 1.6 was built once more from rx64-r27t's flow folder
+in a clean clone at 4e09370 (run rx64-r27r, ``make eco1``, 8 threads,
+21:10 to 23:29 UTC), with flow/eco.tcl as it now stands in both ECO
+passes. Each pass changed the same nets as in rx64-r27p (1,988 and 2,133),
+the last repair put in the same 18 buffers, and the final DEF equals
+rx64-r27q's once its header lines are set aside. Its sign-off gives
+SIGNOFF PASS with 30 checks (the record included), and its own checks and
+clock effect give the figures above (insertion 4.662 ns, 291 sinks), so
+``make eco1`` ends with an error for those two listed misses alone.
+Release 1.6 on rx64-r27t passes the signoff command and is not signed off
+for its insertion and clock-effect misses.

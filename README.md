@@ -43,7 +43,9 @@ pins (runs/rx64_r27_signoff.rst, section 9). It is not signed off: its
 own checks pass but for insertion (4.662 ns at ss for clk_root, 4.672 ns
 for scan_clk, under the 4.698 ns listed; every clock pin within the slew
 limit, worst 0.448 ns), and its clock-effect check fails (291 sinks over
-10 ps at ss, worst +56.0 ps). Its earlier builds, rx64-r27p on the same
+10 ps at ss, worst +56.0 ps). `make eco1` from scratch on rx64-r27t's
+flow folder (run rx64-r27r at 4e09370) gave the same final layout and the
+same results. Its earlier builds, rx64-r27p on the same
 database (electrical failed at the last repair) and rx64-r19 on the first
 layout of release 1.5 (hold limit counted from the header), are
 superseded. Each open item stays in `signoff/pending` with its figures.
