@@ -553,19 +553,6 @@ taps and fill, and cells are cells without taps and fill.
      - 0
      - 666,890
      - not read
-   * - rx64-r27r
-     - make eco1 from scratch at 4e09370 on rx64-r27t's
-       flow folder (8 threads, 2 h 19 min)
-     - final DEF equal to rx64-r27q's; SIGNOFF PASS (30
-       checks, record included); own checks and clock
-       effect as rx64-r27q
-     - +0.823 (sign-off, ss)
-     - 0.00
-     - +0.024 at ff
-     - not read
-     - 0
-     - 666,893
-     - 25,651 without buffers and ties (sign-off size)
    * - rx64-r27q
      - rx64-r27p's two ECO passes, last repair built again
        at 9ad5316 (buffers only, guides over the pins of
@@ -573,6 +560,19 @@ taps and fill, and cells are cells without taps and fill.
      - last repair routed clean; SIGNOFF PASS (29 checks);
        own checks 6 of 7 (check-clocks: insertion
        4.662 ns); clock effect fails (291 sinks)
+     - +0.823 (sign-off, ss)
+     - 0.00
+     - +0.024 at ff
+     - not read
+     - 0
+     - 666,893
+     - 25,651 without buffers and ties (sign-off size)
+   * - rx64-r27r
+     - make eco1 from scratch at 4e09370 on rx64-r27t's
+       flow folder (8 threads, 2 h 19 min)
+     - final DEF equal to rx64-r27q's; SIGNOFF PASS (30
+       checks, record included); own checks and clock
+       effect as rx64-r27q
      - +0.823 (sign-off, ss)
      - 0.00
      - +0.024 at ff
